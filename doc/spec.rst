@@ -1,0 +1,112 @@
+Retry combiner specification
+============================
+
+The retry combiner sits in the read channel of a 32-track tape drive, between
+the track detectors and the LDPC decoder. When a segment fails to decode,
+firmware rereads it, and the block keeps up to ``PASSES`` reads (passes) of
+the same segment. It deskews the tracks of each pass, flags defect regions
+where the passes disagree or the amplitude collapses, and sends the decoder
+one combined reliability and one erasure flag per bit. The decoder returns
+per-track counts of flipped bits, and the block reweights the passes and
+replays them without moving tape.
+
+What is seen at the ports and registers, with the exact function, is given
+in the interface document (doc/interface.rst). This document describes how
+the block is built: the partitioning into eight slices and a top, the
+interfaces between them, the pipelines, and the physical plan.
+
+``PASSES`` is set in the package ``src_pkg``. It is 4, within the accepted
+range of 3 to 5, and one store macro is used per pass.
+
+Partitioning
+------------
+
+The block is eight copies of the hardened slice ``src_slice`` (instances
+``u_slice0`` to ``u_slice7``, four tracks each) inside the top ``src_top``.
+Slice ``k`` holds tracks ``4k`` to ``4k+3``. The top holds the register port,
+the configuration and status registers, the pass sequencer, the weight unit,
+the input and output stations, the output buffer with the advance source, and
+the feedback receiver.
+
+Slice interface
+---------------
+
+The slice's ports are synchronous to ``clk``. Every input is registered
+inside the slice before it is used, and every output comes from a register,
+so a path between a slice and the top is one register to one register across
+the top's wiring.
+
+==============  ====  =======  ==================================================
+Port            Dir   Width    Meaning
+==============  ====  =======  ==================================================
+``clk``         in    1        core clock
+``rst_n``       in    1        synchronous core reset, active low, from the top's
+                               synchronizer
+``scan_en``     in    1        scan shift enable
+``scan_mode``   in    1        scan mode
+``scan_in``     in    2        chain inputs
+``scan_out``    out   2        chain outputs, 0 in the RTL
+``det_valid``   in    4        track valids from the top's input stations
+``det_data``    in    64       track data, same layout as at the top
+``out_valid``   out   1        beat valid
+``out_last``    out   1        beat 255 of a replay
+``out_data``    out   64       output symbols, same layout as at the top
+``ctl_adv``     in    1        advance enable of the replay pipeline
+``ctl_replay``  in    1        one-cycle pulse, starts a replay
+``ctl_mask``    in    PASSES   passes of the replay, valid with ``ctl_replay``
+``ctl_capture`` in    1        one-cycle pulse, opens a capture into ``ctl_pass``
+``ctl_close``   in    1        one-cycle pulse, closes the open capture
+``ctl_pass``    in    3        pass of the capture, valid with ``ctl_capture``
+``cfg_disagree`` in   5        disagreement threshold, latched at ``ctl_replay``
+``cfg_collapse`` in   5        collapse threshold, latched at ``ctl_replay``
+``wt_we``       in    1        writes one pending weight
+``wt_sel``      in    5        ``{track[1:0], pass[2:0]}`` of the write
+``wt_data``     in    4        the weight
+``wt_commit``   in    1        one-cycle pulse, pending weights become active
+``wt_revert``   in    1        one-cycle pulse, pending weights return to active
+``st_sel``      in    6        ``{kind, track[1:0], pass[2:0]}``; kind 0 selects
+                               the latched count, kind 1 the active weight
+``st_data``     out   10       the selected value, one cycle after ``st_sel``
+``st_full``     out   1        a track of the slice has delivered 256 beats in
+                               the open capture
+``st_busy``     out   1        a capture is open or its store writes are not done
+``st_short``    out   4        per track, fewer than 256 beats in the last
+                               completed capture; valid while ``st_busy`` is 0
+``nb_lo_in``    in    2        widened flags of the neighbor's track below
+``nb_lo_out``   out   2        widened flags of local track 0
+``nb_hi_in``    in    2        widened flags of the neighbor's track above
+``nb_hi_out``   out   2        widened flags of local track 3
+==============  ====  =======  ==================================================
+
+Bit ``p`` of each ``nb_*`` pair is position ``2b+p`` of the beat. Slice
+``k``'s ``nb_hi_out`` drives slice ``k+1``'s ``nb_lo_in`` and the reverse.
+Slice 0's ``nb_lo_in`` and slice 7's ``nb_hi_in`` are tied to 0.
+
+Timing at the slice pins, counted in cycles at the slice's own pins:
+
+* A beat on ``det_valid`` in cycle ``c`` is taken if ``ctl_capture`` was 1 in
+  an earlier cycle of the same capture and ``ctl_close`` was not 1 in any
+  cycle before ``c``. A beat in the same cycle as ``ctl_close`` is still
+  taken.
+* ``st_full`` is 1 from exactly 3 cycles after the cycle in which a track's
+  256th beat is on ``det_valid``, until the next ``ctl_capture``.
+* ``st_busy`` is 1 from at most 2 cycles after ``ctl_capture`` until the last
+  store write after ``ctl_close``. ``st_short`` is then valid.
+* ``ctl_adv`` = 1 in cycle ``c`` moves the replay pipeline at the end of cycle
+  ``c+1``. A beat that this move places in the output register shows on
+  ``out_valid`` in cycle ``c+2``. ``out_valid`` is 1 for exactly one cycle per
+  beat.
+* ``ctl_replay`` in cycle ``c`` resets the read address to 0 and latches
+  ``ctl_mask``, ``cfg_disagree`` and ``cfg_collapse``. The top holds
+  ``ctl_adv`` at 0 in that cycle.
+* ``wt_we``, ``wt_commit`` and ``wt_revert`` act once for each cycle in which
+  they are 1. A ``ctl_capture`` for pass ``p`` sets the active and the
+  pending weight of pass ``p`` to 8 on all four tracks, and wins over a
+  ``wt_we`` to that pass in the same cycle.
+* ``nb_*_out`` come from registers on the replay pipeline's gated clock, and
+  ``nb_*_in`` are taken into registers on the same clock, so the neighbor hop
+  is one pipeline stage in both slices.
+
+While ``rst_n`` is 0 the slice opens every clock gate of its replay pipeline,
+with the store chip enables off, so that registers behind a closed gate are
+reset too, and ``out_valid``, ``st_full`` and ``st_busy`` are 0.
