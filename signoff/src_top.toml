@@ -1,0 +1,48 @@
+include = "signoff/src_top.limits.toml"
+design = "designs/src_top.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/src_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/src_top.shift.sdc"]
+
+[files]
+synth = "build/src_top/synth.v"
+odb = "build/src_top/final.odb"
+gds = "build/src_top/final.gds"
+
+[[macro]]
+name = "src_slice"
+lef = "build/src_slice/abstract/src_slice.lef"
+gds = "build/src_slice/final.gds"
+lib = { slow = "build/src_slice/abstract/src_slice_SS.lib", typical = "build/src_slice/abstract/src_slice_TT.lib", fast = "build/src_slice/abstract/src_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macro/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macro/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, each taken through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets still during shift"
