@@ -1,0 +1,34 @@
+// Count and weight readout to the top
+module src_slice_readout
+  import src_pkg::*;
+(
+  input  logic                                                 clk,
+  input  logic                                                 reset,
+  input  logic [5:0]                                           st_sel,
+  input  logic [SLICE_TRACKS-1:0][PASSES-1:0][COUNT_BITS-1:0]  count,
+  input  logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] weight,
+  output logic [COUNT_BITS-1:0]                                st_data
+);
+
+  logic       kind;
+  logic [1:0] track;
+  logic [2:0] pass;
+
+  assign kind = st_sel[5];
+  assign track = st_sel[4:3];
+  assign pass = st_sel[2:0];
+
+  // The select goes straight from the pin into this register, so the value
+  // shows one cycle after the select as the slice contract asks. The path is
+  // one register at the top to this register, through a 32-way multiplexer.
+  always_ff @(posedge clk) begin
+    if (reset || pass >= 3'(PASSES)) begin
+      st_data <= '0;
+    end else if (kind) begin
+      st_data <= COUNT_BITS'(weight[track][pass]);
+    end else begin
+      st_data <= count[track][pass];
+    end
+  end
+
+endmodule

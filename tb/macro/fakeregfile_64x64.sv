@@ -1,0 +1,31 @@
+// Simulation model of the 64x64 two-port deskew macro with bit write mask
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [5:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [5:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic        wclk,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  // write replaces the masked bits only
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read in the same cycle as a write to its word returns the old word.
+  // Without ren_in, rdata_out holds.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
