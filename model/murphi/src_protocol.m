@@ -497,3 +497,25 @@ invariant "decoder owes at most one round per frame"
 liveness "idle is reachable"
   !core_reset & master = M_IDLE & !reg_req & !core_ack & !replaying & !replay_pending
   & weight_state = WU_IDLE & !work_busy & !capture_busy() & round_count = 0 & !fb_valid;
+
+-- collisions the run must reach
+cover "replay while a capture is open"
+  replaying & capture_busy();
+
+cover "capture opens while a feedback beat is worked on"
+  work_busy & exists p : pass_t do latched_mask[p] & opened[p] & pass_state[p] = OPEN endexists;
+
+cover "feedback beat dropped during the next replay"
+  replaying & fb_valid & fb_ready();
+
+cover "feedback beat held by a core reset"
+  core_reset & fb_valid;
+
+cover "commanded replay held while the weights apply"
+  replay_pending & weight_state = WU_APPLY;
+
+cover "request pending across a core reset"
+  core_reset & core_req_sync & !core_ack;
+
+cover "acknowledged request across a core reset"
+  core_reset & core_ack & reg_req;
