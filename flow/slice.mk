@@ -1,1 +1,37 @@
 # slice targets
+SLICE := src_slice
+SLICE_DIR := $(BUILD)/$(SLICE)
+SLICE_JSON ?= designs/$(SLICE).json
+SLICE_SETUP := flow/$(SLICE)/setup.tcl
+SLICE_SDC := constraints/$(SLICE).func.sdc constraints/$(SLICE).shift.sdc
+slice_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON))
+
+# kit views
+$(KIT)/lib/%.lib:
+	@mkdir -p $(@D)
+	source=$$(ls $(PLATFORM_DIR)/lib/NLDM/$*_nldm_2*.lib*) && \
+	  if [[ $$source == *.gz ]]; then gunzip -c $$source; else cat $$source; fi > $@.part && mv $@.part $@
+
+# Each stage has a key file with the hashes of its inputs and settings. The key
+# is rewritten only when that content changes, so a stage reruns when an input's
+# content changes and not when a checkout touches its date.
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: stage-keys
+stage-keys:
+
+# synthesis
+SLICE_SYNTH_ENV := SYNTH_DIR=$(SLICE_DIR) DESIGN_JSON=$(SLICE_JSON) HARD_BLOCKS=
+$(SLICE_DIR)/synth.key: stage-keys $(call kit_libs,SS)
+	$(call stage_key,$(SLICE_JSON) $(slice_rtl) flow/synth.tcl $(call kit_libs,SS) $(MACRO_LIBS),$(SYNTH_ENV) $(SLICE_SYNTH_ENV))
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.key
+	$(SYNTH_ENV) $(SLICE_SYNTH_ENV) $(YOSYS) -l $(SLICE_DIR)/synth.log -c flow/synth.tcl
+	cp $(SLICE_DIR)/cells.csv runs/cells_$(SLICE).csv
+
+.PHONY: slice-synth
+slice-synth: $(SLICE_DIR)/synth.v ## slice netlist, with its cell counts in runs/

@@ -1,0 +1,96 @@
+include = "signoff/src_slice.limits.toml"
+design = "designs/src_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/src_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/src_slice.shift.sdc"]
+
+[files]
+synth = "build/src_slice/synth.v"
+odb = "build/src_slice/final.odb"
+gds = "build/src_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macro/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macro/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops at the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# Port budgets, derived from the top's floorplan in the slice floorplan
+# document. Every path across the slice's edge runs from a register to a
+# register through the top's wiring.
+[[timing.port]]
+name = "det_*"
+input_ns = [0.020, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.020, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.020, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "wt_*"
+input_ns = [0.020, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.020, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_*"
+input_ns = [0.020, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "nb_*"
+input_ns = [0.020, 0.480]
+output_ns = [-0.020, 0.480]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.020, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
