@@ -217,6 +217,10 @@ has been opened for capture since the replay started keeps unity and gets no
 new weight. Passes outside the replay and tracks without a beat keep their
 weights. A later beat for the same track replaces the earlier result.
 
+A feedback beat carries no replay identity. The decoder must therefore
+finish the feedback of one frame before it takes beat 255 of the next frame,
+or the late beats are taken as feedback for the newer replay.
+
 New weights are pending until the beat with ``last`` = 1 has been handled.
 They then all apply together, from the next replay on, and never in the middle
 of a replay. If the wait ends any other way, the pending weights are
@@ -227,7 +231,10 @@ weights apply. A replay commanded while the weights are being applied is held
 until they apply (``STATUS.REPLAY_PENDING``), so every replay after complete
 feedback uses the weights that this feedback produced. A replay commanded
 while the block is still waiting for beats ends the wait, discards the pending
-weights and starts at once.
+weights and starts at once. A replay commanded in the cycle in which the new
+weights apply starts at once with them. When a commanded replay is pending
+and ``CONTROL.AUTO`` is 1, exactly one replay starts once the weights apply,
+and nothing is refused.
 
 Register port
 -------------

@@ -103,6 +103,13 @@ Timing at the slice pins, counted in cycles at the slice's own pins:
   they are 1. A ``ctl_capture`` for pass ``p`` sets the active and the
   pending weight of pass ``p`` to 8 on all four tracks, and wins over a
   ``wt_we`` to that pass in the same cycle.
+* The top sends ``ctl_capture`` and ``wt_we`` through the same number of
+  register stages, and its weight unit checks the pass of each weight write
+  again in the cycle the write leaves for the slice. A weight computed from a
+  pass's old contents can then never land after the capture has reset that
+  pass to unity.
+* When ``wt_commit`` and ``ctl_replay`` are 1 in the same cycle, the slice
+  applies the commit first, so the replay uses the new weights.
 * ``nb_*_out`` come from registers on the replay pipeline's gated clock, and
   ``nb_*_in`` are taken into registers on the same clock, so the neighbor hop
   is one pipeline stage in both slices.
@@ -110,3 +117,63 @@ Timing at the slice pins, counted in cycles at the slice's own pins:
 While ``rst_n`` is 0 the slice opens every clock gate of its replay pipeline,
 with the store chip enables off, so that registers behind a closed gate are
 reset too, and ``out_valid``, ``st_full`` and ``st_busy`` are 0.
+
+Flow control
+------------
+
+The decoder can hold ``out_ready`` low at any time, and the detectors have
+no ready at all. We do not let the replay pipeline drain into a large buffer,
+because a credit scheme over the whole pipeline would need about 20 x 512
+flip-flops at the top. Instead every slice freezes. One advance enable,
+``ctl_adv``, drives the clock gates of the replay pipeline, the read address
+and the store macros in every slice. It is registered once at its source in
+the east margin and once in each slice, so all slices freeze on the same
+edge. The output buffer in the east margin only has to absorb the beats that
+are already in flight around the advance loop when it drops the advance. Its
+depth is derived in the top's section below.
+
+The capture side never stalls. A capture writes the store at one word a
+cycle, which is the rate at which the tracks deliver beats, so the deskew
+buffers never overflow.
+
+Replay latency
+--------------
+
+The requirements fix the latency from the store read address to the top's
+output port at 28 cycles at most, because the decoder's iteration schedule
+assumes it. The slice's share is in the slice section and the top's share
+(the wire to the output buffer and the buffer register at the port) in the
+top section. The bench measures the bound at the ports, as the interface
+document describes.
+
+Resets
+------
+
+Each domain can be reset alone. What the ports show is in the interface
+document, section Reset behaviour. Inside the block, every flip-flop has a
+synchronous reset or none, since the scan flip-flops of the kit have no
+asynchronous reset. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously
+at the pins and pass through two-stage synchronizers into each clock domain
+that uses them. ``scan_mode`` bypasses the synchronizers so that a tester
+controls reset directly.
+
+A reset must reach registers that sit behind a closed clock gate. While the
+synchronized core reset is active, every slice opens the clock gates of its
+replay pipeline with the store chip enables off, so a reset that arrives
+during a decoder stall clears the beats frozen in the pipeline. The reset is
+held for at least four cycles, which gives every gated register at least one
+edge.
+
+The core side of the register-port handshake is reset by ``reg_rst_n``
+synchronized to ``clk``, and never by ``rst_n``. A core reset only holds the
+access off until it ends.
+
+Scan
+----
+
+Every flip-flop is replaced by a scan flip-flop after synthesis. Each slice
+has two chains on ``clk``, and the top has one chain on ``clk`` and one on
+``reg_clk``, 18 in all. The chains are stitched by placement order. Clock
+gates take ``scan_en`` on their test pin, so every gated register shifts.
+The scan ports exist in the RTL with the outputs tied to 0, so that the
+slice's LEF and RTL agree.
