@@ -1,0 +1,70 @@
+// Control station of one slice: one register stage each way on the control,
+// settings, weight and status buses. Every slice has its own copy, kept apart
+// in synthesis, so that each can be placed near the slice that it serves.
+module src_top_station
+  import src_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    core_rst_n,
+
+  // from the sequencer, registers and weight unit
+  input  logic                    ctl_replay,
+  input  logic [PASSES-1:0]       ctl_mask,
+  input  logic                    ctl_capture,
+  input  logic                    ctl_close,
+  input  logic [2:0]              ctl_pass,
+  input  logic [4:0]              cfg_disagree,
+  input  logic [4:0]              cfg_collapse,
+  input  logic                    wt_we,
+  input  logic [4:0]              wt_sel,
+  input  logic [WEIGHT_BITS-1:0]  wt_data,
+  input  logic                    wt_commit,
+  input  logic                    wt_revert,
+  input  logic [5:0]              st_sel,
+  output logic                    st_full,
+  output logic                    st_busy,
+  output logic [SLICE_TRACKS-1:0] st_short,
+  output logic [COUNT_BITS-1:0]   st_data,
+
+  // slice pins
+  output logic                    slice_rst_n,
+  output logic                    slice_ctl_replay,
+  output logic [PASSES-1:0]       slice_ctl_mask,
+  output logic                    slice_ctl_capture,
+  output logic                    slice_ctl_close,
+  output logic [2:0]              slice_ctl_pass,
+  output logic [4:0]              slice_cfg_disagree,
+  output logic [4:0]              slice_cfg_collapse,
+  output logic                    slice_wt_we,
+  output logic [4:0]              slice_wt_sel,
+  output logic [WEIGHT_BITS-1:0]  slice_wt_data,
+  output logic                    slice_wt_commit,
+  output logic                    slice_wt_revert,
+  output logic [5:0]              slice_st_sel,
+  input  logic                    slice_st_full,
+  input  logic                    slice_st_busy,
+  input  logic [SLICE_TRACKS-1:0] slice_st_short,
+  input  logic [COUNT_BITS-1:0]   slice_st_data
+);
+
+  // The sources are reset, so the stations follow them within one cycle of
+  // a reset that lasts at least four.
+  localparam int OUTWARD_BITS = 35 + PASSES;
+  localparam int INWARD_BITS = 2 + SLICE_TRACKS + COUNT_BITS;
+
+  (* keep *) logic [OUTWARD_BITS-1:0] outward;
+  (* keep *) logic [INWARD_BITS-1:0]  inward;
+
+  always_ff @(posedge clk) begin
+    outward <= {core_rst_n, ctl_replay, ctl_mask, ctl_capture, ctl_close, ctl_pass,
+                cfg_disagree, cfg_collapse, wt_we, wt_sel, wt_data, wt_commit,
+                wt_revert, st_sel};
+    inward <= {slice_st_full, slice_st_busy, slice_st_short, slice_st_data};
+  end
+
+  assign {slice_rst_n, slice_ctl_replay, slice_ctl_mask, slice_ctl_capture, slice_ctl_close,
+          slice_ctl_pass, slice_cfg_disagree, slice_cfg_collapse, slice_wt_we, slice_wt_sel,
+          slice_wt_data, slice_wt_commit, slice_wt_revert, slice_st_sel} = outward;
+  assign {st_full, st_busy, st_short, st_data} = inward;
+
+endmodule
