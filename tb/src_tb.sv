@@ -1,0 +1,870 @@
+// Self-checking testbench of src_top, driven by the programs in tests/cases
+module src_tb;
+
+  localparam int TRACKS = 32;
+  localparam int BEATS = 256;
+  localparam int MAX_SEGMENTS = 32;
+  localparam int MAX_FRAMES = 96;
+  localparam int MAX_PROFILES = 128;
+  localparam int MAX_WORDS = 8192;
+  localparam int MAX_ERRORS = 40;
+  localparam int CAPTURE_BOUND = 300;
+  localparam int WAIT_LIMIT = 200000;
+  localparam int REG_WAIT_LIMIT = 400;
+
+  // program opcodes, as written by model/gen_cases.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_POLL = 8'h03;
+  localparam logic [7:0] OP_CAPTURE = 8'h04;
+  localparam logic [7:0] OP_CAPTURE_WAIT = 8'h05;
+  localparam logic [7:0] OP_CAPTURE_DONE = 8'h06;
+  localparam logic [7:0] OP_CLOSE_MARK = 8'h07;
+  localparam logic [7:0] OP_EXPECT = 8'h08;
+  localparam logic [7:0] OP_WAIT_FRAME = 8'h09;
+  localparam logic [7:0] OP_WAIT_BEAT = 8'h0A;
+  localparam logic [7:0] OP_READY = 8'h0B;
+  localparam logic [7:0] OP_FEEDBACK = 8'h0C;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0D;
+  localparam logic [7:0] OP_REG_RESET = 8'h0E;
+  localparam logic [7:0] OP_DELAY = 8'h0F;
+  localparam logic [7:0] OP_LATENCY_ARM = 8'h10;
+  localparam logic [7:0] OP_LATENCY_CHECK = 8'h11;
+  localparam logic [7:0] OP_FIGURE = 8'h12;
+  localparam logic [7:0] OP_RESET_WRITE = 8'h13;
+  localparam logic [7:0] OP_STEP = 8'h14;
+  localparam logic [7:0] OP_IN_FRAME = 8'h15;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_HOLD = 3;
+  localparam int READY_BURSTS = 4;
+  localparam int READY_LOW = 5;
+
+  localparam logic [31:0] NO_CLOSE = 32'hFFFF_FFFF;
+  localparam logic [9:0] STATUS_ADDR = 10'h004;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [31:0]  det_valid = '0;
+  logic [511:0] det_data = '0;
+  logic         out_valid;
+  logic         out_ready = 1'b1;
+  logic         out_last;
+  logic [511:0] out_data;
+  logic         fb_valid = 1'b0;
+  logic         fb_ready;
+  logic [15:0]  fb_data = '0;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [9:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [17:0]  scan_in = '0;
+  logic [17:0]  scan_out;
+
+  src_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .det_valid(det_valid),
+    .det_data(det_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_last(out_last),
+    .out_data(out_data),
+    .fb_valid(fb_valid),
+    .fb_ready(fb_ready),
+    .fb_data(fb_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case files
+  logic [511:0] segments [MAX_SEGMENTS * BEATS];
+  logic [511:0] frames [MAX_FRAMES * BEATS];
+  logic [31:0]  profiles [MAX_PROFILES * 2 * TRACKS];
+  logic [31:0]  program_words [MAX_WORDS];
+
+  // run state
+  string   test_name;
+  real     period_ns = 0.8888;
+  int      errors = 0;
+  int      step = 0;
+  int      pc = 0;
+  longint  cycle = 0;
+  bit      checking = 1'b0;
+
+  // clocks: reg_clk starts at an odd phase, since the two are asynchronous
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.217;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // errors
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR [%s step %0d, cycle %0d] %s", test_name, step, cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic abort(input string text);
+    errors++;
+    $display("ERROR [%s step %0d, cycle %0d] %s", test_name, step, cycle, text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // expected frames
+  typedef struct {
+    int frame;
+    bit cut;
+  } expect_t;
+
+  expect_t expected[$];
+  int      head_beats = 0;
+  longint  head_first = 0;
+  bit      head_stalled = 1'b0;
+  int      frames_done = 0;
+  int      replay_cycles_max = 0;
+
+  // latency of a commanded replay
+  bit      latency_armed = 1'b0;
+  bit      latency_req_seen = 1'b0;
+  bit      latency_done = 1'b0;
+  longint  latency_req_cycle = 0;
+  int      latency_result = 0;
+
+  // out_ready modes
+  int      ready_mode = READY_ALWAYS;
+  int      ready_param = 0;
+  bit      hold_armed = 1'b0;
+  int      hold_left = 0;
+
+  // core domain monitor
+  int           rst_low = 0;
+  bit           rst_n_seen = 1'b0;
+  bit           stall_seen = 1'b0;
+  logic         last_seen;
+  logic [511:0] data_seen;
+
+  task automatic compare_beat(input int frame, input int beat);
+    logic [511:0] want;
+    int           shown;
+    want = frames[frame * BEATS + beat];
+    if (out_data !== want) begin
+      shown = 0;
+      for (int s = 0; s < 2 * TRACKS; s++) begin
+        if (out_data[8*s +: 8] !== want[8*s +: 8] && shown < 4) begin
+          fail($sformatf("frame %0d beat %0d track %0d position %0d: got %02h, expected %02h",
+                         frame, beat, s / 2, 2 * beat + s % 2, out_data[8*s +: 8], want[8*s +: 8]));
+          shown++;
+        end
+      end
+    end
+    if (out_last !== (beat == BEATS - 1)) begin
+      fail($sformatf("frame %0d beat %0d: out_last %0b", frame, beat, out_last));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      rst_low++;
+    end else begin
+      rst_low = 0;
+    end
+
+    if (checking) begin
+      // a request's first edge, for the replay latency
+      if (latency_armed && !latency_req_seen && reg_req) begin
+        latency_req_seen = 1'b1;
+        latency_req_cycle = cycle;
+      end
+
+      // no transfer while the core is in reset
+      if (rst_low >= 4) begin
+        if (out_valid !== 1'b0) fail("out_valid during core reset");
+        if (fb_ready !== 1'b0) fail("fb_ready during core reset");
+      end
+
+      // a stalled beat holds
+      if (stall_seen && rst_n && rst_n_seen) begin
+        if (out_valid !== 1'b1) begin
+          fail("out_valid fell while out_ready was low");
+        end else if (out_data !== data_seen || out_last !== last_seen) begin
+          fail("out_data or out_last changed while out_ready was low");
+        end
+      end
+
+      if (expected.size() > 0 && head_beats > 0 && !out_ready) begin
+        head_stalled = 1'b1;
+      end
+
+      // beats that move
+      if (out_valid === 1'b1 && out_ready) begin
+        if (expected.size() == 0) begin
+          fail("a beat with no replay expected");
+        end else begin
+          compare_beat(expected[0].frame, head_beats);
+          if (head_beats == 0) begin
+            head_first = cycle;
+            head_stalled = 1'b0;
+            if (latency_armed && latency_req_seen) begin
+              latency_result = int'(cycle - latency_req_cycle);
+              latency_armed = 1'b0;
+              latency_done = 1'b1;
+            end
+          end
+          if (hold_armed && head_beats == ready_param[31:16]) begin
+            hold_armed = 1'b0;
+            hold_left = ready_param[15:0];
+          end
+          head_beats++;
+          if (head_beats == BEATS) begin
+            if (!head_stalled) begin
+              if (cycle - head_first + 1 != BEATS) begin
+                fail($sformatf("replay took %0d cycles with out_ready held at 1",
+                               cycle - head_first + 1));
+              end
+              if (int'(cycle - head_first + 1) > replay_cycles_max) begin
+                replay_cycles_max = int'(cycle - head_first + 1);
+              end
+            end
+            void'(expected.pop_front());
+            head_beats = 0;
+            frames_done++;
+          end
+        end
+      end
+
+      // a core reset ends every replay in flight
+      if (rst_n && !rst_n_seen) begin
+        foreach (expected[i]) begin
+          if (!expected[i].cut) fail($sformatf("frame %0d cut by a core reset", expected[i].frame));
+        end
+        expected.delete();
+        head_beats = 0;
+      end
+    end
+
+    stall_seen = out_valid === 1'b1 && !out_ready;
+    data_seen = out_data;
+    last_seen = out_last;
+    rst_n_seen = rst_n;
+  end
+
+  // out_ready
+  always @(posedge clk) begin
+    #0.1;
+    case (ready_mode)
+      READY_RANDOM: out_ready <= $urandom_range(99) < ready_param;
+      READY_TOGGLE: out_ready <= !out_ready;
+      READY_HOLD: begin
+        if (hold_left > 0) begin
+          out_ready <= 1'b0;
+          hold_left--;
+        end else begin
+          out_ready <= 1'b1;
+        end
+      end
+      READY_BURSTS: begin
+        if (hold_left > 0) begin
+          out_ready <= 1'b0;
+          hold_left--;
+        end else if ($urandom_range(99) < 4) begin
+          out_ready <= 1'b0;
+          hold_left = $urandom_range(ready_param, 1);
+        end else begin
+          out_ready <= 1'b1;
+        end
+      end
+      READY_LOW: out_ready <= 1'b0;
+      default: out_ready <= 1'b1;
+    endcase
+  end
+
+  // register port checks
+  int   reg_rst_low = 0;
+  logic ack_seen = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_rst_low++;
+    end else begin
+      reg_rst_low = 0;
+    end
+    if (checking) begin
+      if (reg_rst_low >= 4 && reg_ack !== 1'b0) fail("reg_ack during register-port reset");
+      if (reg_ack === 1'b1 && !ack_seen && !reg_req && reg_rst_n) fail("reg_ack rose with no request");
+    end
+    ack_seen = reg_ack === 1'b1;
+  end
+
+  // register master
+  bit      start_now = 1'b0;
+  longint  last_ack_cycle = 0;
+  longint  last_req_cycle = 0;
+
+  task automatic scramble();
+    reg_we = 1'($urandom);
+    reg_addr = 10'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  task automatic raise_request(input logic we, input logic [9:0] addr, input logic [31:0] wdata);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    last_req_cycle = cycle;
+  endtask
+
+  task automatic wait_ack(input logic level, output logic [31:0] rdata);
+    int count;
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+      if (count > REG_WAIT_LIMIT) abort($sformatf("reg_ack stuck at %0b", !level));
+    end while (reg_ack !== level);
+    rdata = reg_rdata;
+    if (level) last_ack_cycle = cycle;
+  endtask
+
+  task automatic release_request(input logic [31:0] rdata, input logic check_read);
+    logic [31:0] ignored;
+    int          count;
+    #0.2;
+    reg_req = 1'b0;
+    scramble();
+    count = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1) break;
+      if (check_read && reg_rdata !== rdata) fail("reg_rdata changed while reg_ack was high");
+      count++;
+      if (count > REG_WAIT_LIMIT) abort("reg_ack stuck at 1");
+    end
+  endtask
+
+  task automatic reg_access(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    if (start_now) begin
+      start_now = 1'b0;
+    end else begin
+      @(posedge reg_clk);
+      #0.2;
+    end
+    raise_request(we, addr, wdata);
+    wait_ack(1'b1, rdata);
+    release_request(rdata, !we);
+  endtask
+
+  task automatic reg_write(input logic [9:0] addr, input logic [31:0] wdata);
+    logic [31:0] ignored;
+    reg_access(1'b1, addr, wdata, ignored);
+  endtask
+
+  task automatic reg_read(input logic [9:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'h0, rdata);
+  endtask
+
+  // detector driver
+  bit      det_busy = 1'b0;
+  longint  close_cycle = 0;
+  bit      close_known = 1'b0;
+
+  task automatic junk_detectors();
+    for (int k = 0; k < 16; k++) det_data[32*k +: 32] = $urandom;
+  endtask
+
+  task automatic run_stimulus(input int segment, input int profile, input logic [31:0] close_rel);
+    int     start [TRACKS];
+    int     count [TRACKS];
+    int     pause_at [TRACKS];
+    int     pause_len [TRACKS];
+    int     next [TRACKS];
+    int     arrival [TRACKS];
+    int     span;
+    int     r;
+    longint origin;
+    logic [31:0] valid;
+    logic [511:0] data;
+    logic [511:0] word;
+
+    span = -1;
+    for (int t = 0; t < TRACKS; t++) begin
+      start[t] = int'(profiles[profile * 2 * TRACKS + 2 * t][31:16]);
+      count[t] = int'(profiles[profile * 2 * TRACKS + 2 * t][15:0]);
+      pause_at[t] = int'(profiles[profile * 2 * TRACKS + 2 * t + 1][31:16]);
+      pause_len[t] = int'(profiles[profile * 2 * TRACKS + 2 * t + 1][15:0]);
+      next[t] = 0;
+      arrival[t] = start[t];
+      if (count[t] > 0) begin
+        r = start[t] + count[t] - 1 + (count[t] - 1 >= pause_at[t] ? pause_len[t] : 0);
+        if (r > span) span = r;
+      end
+    end
+
+    @(posedge clk);
+    origin = cycle + 1;
+    if (close_rel != NO_CLOSE) begin
+      close_cycle = origin + longint'(close_rel);
+      close_known = 1'b1;
+    end
+
+    for (r = 0; r <= span; r++) begin
+      #0.1;
+      valid = '0;
+      data = det_data;
+      for (int t = 0; t < TRACKS; t++) begin
+        if (next[t] < count[t] && arrival[t] == r) begin
+          word = segments[segment * BEATS + (next[t] % BEATS)];
+          valid[t] = 1'b1;
+          data[16*t +: 16] = next[t] < BEATS ? word[16*t +: 16] : ~word[16*t +: 16];
+          next[t]++;
+          arrival[t] = start[t] + next[t] + (next[t] >= pause_at[t] ? pause_len[t] : 0);
+        end else begin
+          data[16*t +: 16] = 16'($urandom);
+        end
+      end
+      det_valid = valid;
+      det_data = data;
+      @(posedge clk);
+    end
+    #0.1;
+    det_valid = '0;
+    junk_detectors();
+    det_busy = 1'b0;
+  endtask
+
+  // program access
+  function automatic logic [31:0] word_at(input int index);
+    if (index >= MAX_WORDS) return 32'h0;
+    return program_words[index];
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // reset helpers
+  task automatic hold_core_reset(input int count, input bit junk);
+    for (int k = 0; k < count; k++) begin
+      @(posedge clk);
+      #0.15;
+      if (junk && k >= 3 && k < count - 1) begin
+        fb_valid = 1'b1;
+        fb_data = 16'($urandom);
+        if (!det_busy) begin
+          det_valid = $urandom;
+          junk_detectors();
+        end
+      end else if (junk) begin
+        fb_valid = 1'b0;
+        if (!det_busy) det_valid = '0;
+      end
+    end
+    fb_valid = 1'b0;
+    if (!det_busy) det_valid = '0;
+  endtask
+
+  task automatic core_reset(input int count, input bit with_access);
+    @(posedge clk);
+    #0.15;
+    rst_n = 1'b0;
+    hold_core_reset(count, 1'b1);
+    if (with_access) begin
+      @(posedge reg_clk);
+      #0.2;
+      rst_n = 1'b1;
+      start_now = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic reg_reset(input int count, input bit with_access, input bit inflight,
+                           input logic [9:0] addr, input logic [31:0] wdata);
+    @(posedge reg_clk);
+    #0.2;
+    if (inflight) begin
+      raise_request(1'b1, addr, wdata);
+      @(posedge reg_clk);
+      #0.2;
+    end
+    reg_rst_n = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b0;
+    scramble();
+    repeat (count) @(posedge reg_clk);
+    #0.2;
+    reg_rst_n = 1'b1;
+    if (with_access) begin
+      start_now = 1'b1;
+    end else begin
+      repeat (2) @(posedge reg_clk);
+      #0.2;
+    end
+  endtask
+
+  // a write with a core reset in one phase of its handshake
+  task automatic reset_write(input int phase, input logic [9:0] addr, input logic [31:0] wdata,
+                             input int count);
+    logic [31:0] ignored;
+    @(posedge reg_clk);
+    #0.2;
+    case (phase)
+      1: begin
+        rst_n = 1'b0;
+        raise_request(1'b1, addr, wdata);
+        fork
+          begin
+            hold_core_reset(count, 1'b1);
+            rst_n = 1'b1;
+          end
+        join_none
+        do begin
+          @(posedge reg_clk);
+          if (reg_ack === 1'b1 && !rst_n) fail("reg_ack rose while the core was in reset");
+        end while (reg_ack !== 1'b1);
+        last_ack_cycle = cycle;
+        release_request(ignored, 1'b0);
+      end
+      2: begin
+        raise_request(1'b1, addr, wdata);
+        wait_ack(1'b1, ignored);
+        #0.2;
+        rst_n = 1'b0;
+        fork
+          begin
+            hold_core_reset(count, 1'b0);
+            rst_n = 1'b1;
+          end
+        join_none
+        @(posedge reg_clk);
+        release_request(ignored, 1'b0);
+      end
+      3: begin
+        raise_request(1'b1, addr, wdata);
+        wait_ack(1'b1, ignored);
+        #0.2;
+        reg_req = 1'b0;
+        scramble();
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b1) $display("note: reg_ack fell one edge after reg_req in phase 3");
+        #0.2;
+        rst_n = 1'b0;
+        fork
+          begin
+            hold_core_reset(count, 1'b0);
+            rst_n = 1'b1;
+          end
+        join_none
+        wait_ack(1'b0, ignored);
+      end
+      default: begin
+        raise_request(1'b1, addr, wdata);
+        wait_ack(1'b1, ignored);
+        release_request(ignored, 1'b0);
+        @(posedge reg_clk);
+        #0.2;
+        rst_n = 1'b0;
+        hold_core_reset(count, 1'b1);
+        @(posedge reg_clk);
+        #0.2;
+        rst_n = 1'b1;
+        start_now = 1'b1;
+      end
+    endcase
+    wait (rst_n === 1'b1);
+  endtask
+
+  // feedback link
+  task automatic send_feedback(input int first, input int count);
+    int gap;
+    int waited;
+    for (int k = 0; k < count; k++) begin
+      gap = int'(word_at(first + k)[23:16]);
+      if (k == 0 && gap < 4) gap = 4;
+      repeat (gap) @(posedge clk);
+      #0.1;
+      fb_valid = 1'b1;
+      fb_data = word_at(first + k)[15:0];
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1000) abort("fb_ready stuck at 0");
+      end while (fb_ready !== 1'b1);
+      #0.1;
+      fb_valid = 1'b0;
+      fb_data = 16'($urandom);
+    end
+  endtask
+
+  // capture completion, polled through STATUS
+  task automatic capture_done(input int reads);
+    logic [31:0] status;
+    longint      started;
+    for (int k = 0; k < reads; k++) begin
+      started = cycle;
+      reg_read(STATUS_ADDR, status);
+      if (!status[8]) begin
+        close_known = 1'b0;
+        return;
+      end
+      if (close_known && started >= close_cycle + CAPTURE_BOUND) begin
+        fail($sformatf("capture still open %0d cycles after it closed", started - close_cycle));
+        close_known = 1'b0;
+      end
+    end
+    abort("capture never completed");
+  endtask
+
+  task automatic wait_frames();
+    int count;
+    count = 0;
+    while (expected.size() > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > WAIT_LIMIT) abort($sformatf("replay stuck after beat %0d", head_beats));
+    end
+  endtask
+
+  task automatic wait_beat(input int beat);
+    int count;
+    count = 0;
+    forever begin
+      @(posedge clk);
+      #0.05;
+      if (expected.size() == 0) begin
+        fail($sformatf("the replay ended before beat %0d was seen", beat));
+        break;
+      end
+      if (head_beats > beat) break;
+      count++;
+      if (count > WAIT_LIMIT) abort($sformatf("beat %0d never came", beat));
+    end
+  endtask
+
+  // program interpreter
+  task automatic run_program();
+    logic [31:0] word;
+    logic [7:0]  op;
+    logic [23:0] operand;
+    logic [31:0] value;
+    int          count;
+    bit          matched;
+
+    forever begin
+      word = word_at(pc);
+      op = word[31:24];
+      operand = word[23:0];
+      case (op)
+        OP_END: return;
+        OP_STEP: begin
+          step = int'(operand);
+          pc += 1;
+        end
+        OP_WRITE: begin
+          reg_write(operand[9:0], word_at(pc + 1));
+          pc += 2;
+        end
+        OP_READ: begin
+          reg_read(operand[9:0], value);
+          if ((value & word_at(pc + 2)) !== word_at(pc + 1)) begin
+            fail($sformatf("read 0x%03h: got %08h, expected %08h under mask %08h",
+                           operand[9:0], value, word_at(pc + 1), word_at(pc + 2)));
+          end
+          pc += 3;
+        end
+        OP_POLL: begin
+          matched = 1'b0;
+          for (int k = 0; k < int'(word_at(pc + 3)) && !matched; k++) begin
+            reg_read(operand[9:0], value);
+            matched = (value & word_at(pc + 1)) == word_at(pc + 2);
+          end
+          if (!matched) begin
+            fail($sformatf("poll 0x%03h: still %08h", operand[9:0], value));
+          end
+          pc += 4;
+        end
+        OP_CAPTURE: begin
+          if (det_busy) abort("a stimulus started while another runs");
+          det_busy = 1'b1;
+          begin
+            // the forked call reads its arguments later, so they are copied here
+            automatic int segment = int'(word_at(pc + 1));
+            automatic int profile = int'(word_at(pc + 2));
+            automatic logic [31:0] close_rel = word_at(pc + 3);
+            fork
+              run_stimulus(segment, profile, close_rel);
+            join_none
+          end
+          pc += 4;
+        end
+        OP_CAPTURE_WAIT: begin
+          wait (det_busy == 1'b0);
+          pc += 1;
+        end
+        OP_CAPTURE_DONE: begin
+          capture_done(int'(operand));
+          pc += 1;
+        end
+        OP_CLOSE_MARK: begin
+          close_cycle = last_ack_cycle;
+          close_known = 1'b1;
+          pc += 1;
+        end
+        OP_EXPECT: begin
+          expected.push_back('{frame: int'(operand), cut: word_at(pc + 1)[0]});
+          pc += 2;
+        end
+        OP_WAIT_FRAME: begin
+          wait_frames();
+          pc += 1;
+        end
+        OP_WAIT_BEAT: begin
+          wait_beat(int'(operand));
+          pc += 1;
+        end
+        OP_IN_FRAME: begin
+          if (expected.size() == 0) fail("the replay ended before this point");
+          pc += 1;
+        end
+        OP_READY: begin
+          ready_param = int'(word_at(pc + 1));
+          hold_left = 0;
+          hold_armed = int'(operand) == READY_HOLD;
+          ready_mode = int'(operand);
+          pc += 2;
+        end
+        OP_FEEDBACK: begin
+          send_feedback(pc + 1, int'(operand));
+          pc += 1 + int'(operand);
+        end
+        OP_CORE_RESET: begin
+          core_reset(int'(operand[15:0]), operand[23]);
+          pc += 1;
+        end
+        OP_REG_RESET: begin
+          if (operand[22]) begin
+            reg_reset(int'(operand[15:0]), operand[23], 1'b1, word_at(pc + 1)[9:0], word_at(pc + 2));
+            pc += 3;
+          end else begin
+            reg_reset(int'(operand[15:0]), operand[23], 1'b0, 10'h0, 32'h0);
+            pc += 1;
+          end
+        end
+        OP_RESET_WRITE: begin
+          reset_write(int'(operand[23:20]), operand[9:0], word_at(pc + 1), int'(word_at(pc + 2)));
+          pc += 3;
+        end
+        OP_DELAY: begin
+          wait_cycles(int'(operand));
+          pc += 1;
+        end
+        OP_LATENCY_ARM: begin
+          latency_done = 1'b0;
+          latency_req_seen = 1'b0;
+          latency_armed = 1'b1;
+          pc += 1;
+        end
+        OP_LATENCY_CHECK: begin
+          if (!latency_done) begin
+            fail("no replay latency measured");
+          end else begin
+            $display("replay latency %0d cycles", latency_result);
+            if (latency_result > int'(operand)) begin
+              fail($sformatf("replay latency %0d cycles, limit %0d", latency_result, operand));
+            end
+          end
+          pc += 1;
+        end
+        OP_FIGURE: begin
+          $display("FIGURE replay_cycles %0d", replay_cycles_max);
+          pc += 1;
+        end
+        default: abort($sformatf("unknown opcode %02h at word %0d", op, pc));
+      endcase
+    end
+  endtask
+
+  // run
+  initial begin
+    string path;
+    longint limit;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cycles=%d", limit)) limit = 4000000;
+    $readmemh("tests/cases/segments.hex", segments);
+    $readmemh("tests/cases/frames.hex", frames);
+    $readmemh("tests/cases/profiles.hex", profiles);
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, program_words);
+    $display("test %s", test_name);
+
+    fork
+      begin
+        wait (cycle >= limit);
+        abort("watchdog: the run did not finish");
+      end
+    join_none
+
+    // both resets at the start
+    junk_detectors();
+    repeat (6) @(posedge reg_clk);
+    #0.2;
+    reg_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    #0.15;
+    rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    #0.2;
+    checking = 1'b1;
+
+    run_program();
+
+    wait_cycles(50);
+    if (expected.size() != 0) fail("frames still expected at the end");
+    $display("%0d frames checked, %0d cycles", frames_done, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
