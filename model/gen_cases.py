@@ -811,6 +811,7 @@ def run_capture_replay(cases, data):
     program.write(m.CONTROL, 1)
     program.feedback(beats_for(rng))
     program.stimulus(data.other[1], skewed(rng, 3))
+    program.wait_beat(1)
     program.read_status()
     program.wait_frame()
     program.write(m.CONTROL, 0)
