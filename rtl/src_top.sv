@@ -43,10 +43,6 @@ module src_top
   logic                  idle_close;
 
   // register port
-  logic        req_level;
-  logic        hold_we;
-  logic [9:0]  hold_addr;
-  logic [31:0] hold_wdata;
   logic        ack_level;
   logic [31:0] ack_rdata;
   logic        access_valid;
@@ -181,16 +177,8 @@ module src_top
   src_top_register_port u_register_port (
     .reg_clk    (reg_clk),
     .port_rst_n (port_rst_n),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .req_level  (req_level),
-    .hold_we    (hold_we),
-    .hold_addr  (hold_addr),
-    .hold_wdata (hold_wdata),
     .ack_level  (ack_level),
     .ack_rdata  (ack_rdata)
   );
@@ -199,7 +187,7 @@ module src_top
     .clk          (clk),
     .access_rst_n (access_rst_n),
     .core_rst_n   (core_rst_n),
-    .req_level    (req_level),
+    .reg_req      (reg_req),
     .ack_level    (ack_level),
     .ack_rdata    (ack_rdata),
     .access_valid (access_valid),
@@ -211,9 +199,9 @@ module src_top
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .access_valid       (access_valid),
-    .hold_we            (hold_we),
-    .hold_addr          (hold_addr),
-    .hold_wdata         (hold_wdata),
+    .access_we          (reg_we),
+    .access_addr        (reg_addr),
+    .access_wdata       (reg_wdata),
     .access_done        (access_done),
     .access_rdata       (access_rdata),
     .read_valid         (read_valid),

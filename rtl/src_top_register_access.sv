@@ -1,14 +1,16 @@
 // Register port, core side of the four-phase crossing.
-// The synchronized request asks the registers for one access. The access is
-// asserted while the request is up and not yet acknowledged, and stays off
-// during a core reset, so a request made before or during the reset is served
-// once after it. This side is reset by the register port reset only.
+// reg_req is synchronized into the core domain, and the master holds reg_we,
+// reg_addr and reg_wdata until reg_ack rises, so the access reads them at
+// the pins. The access is asserted while the request is up and not yet
+// acknowledged, and stays off during a core reset, so a request made before
+// or during the reset is served once after it. This side is reset by the
+// register port reset only.
 module src_top_register_access (
   input  logic        clk,
   input  logic        access_rst_n,
   input  logic        core_rst_n,
 
-  input  logic        req_level,
+  input  logic        reg_req,
   output logic        ack_level,
   output logic [31:0] ack_rdata,
 
@@ -21,7 +23,7 @@ module src_top_register_access (
 
   src_sync u_req_sync (
     .clk (clk),
-    .d   (req_level),
+    .d   (reg_req),
     .q   (req_sync)
   );
 

@@ -7,9 +7,9 @@ module src_top_registers
 
   // access from the register port
   input  logic                  access_valid,
-  input  logic                  hold_we,
-  input  logic [9:0]            hold_addr,
-  input  logic [31:0]           hold_wdata,
+  input  logic                  access_we,
+  input  logic [9:0]            access_addr,
+  input  logic [31:0]           access_wdata,
   output logic                  access_done,
   output logic [31:0]           access_rdata,
 
@@ -80,16 +80,16 @@ module src_top_registers
   logic [31:0] register_word;
 
   // weight and count reads
-  assign table_read = (hold_addr[9:8] == 2'd1) || (hold_addr[9:8] == 2'd2);
-  assign read_valid = access_valid & ~hold_we & table_read & (hold_addr[2:0] < 3'(PASSES));
-  assign read_weight = ~hold_addr[9];
-  assign read_track = hold_addr[7:3];
-  assign read_pass = hold_addr[2:0];
+  assign table_read = (access_addr[9:8] == 2'd1) || (access_addr[9:8] == 2'd2);
+  assign read_valid = access_valid & ~access_we & table_read & (access_addr[2:0] < 3'(PASSES));
+  assign read_weight = ~access_addr[9];
+  assign read_track = access_addr[7:3];
+  assign read_pass = access_addr[2:0];
   assign access_done = ~read_valid | read_done;
 
-  assign write = access_valid & hold_we;
-  assign cmd_valid = write & (hold_addr == ADDR_COMMAND);
-  assign cmd_data = hold_wdata[6:0];
+  assign write = access_valid & access_we;
+  assign cmd_valid = write & (access_addr == ADDR_COMMAND);
+  assign cmd_data = access_wdata[6:0];
 
   // settings
   always_ff @(posedge clk) begin
@@ -102,28 +102,28 @@ module src_top_registers
       collapse_threshold <= 5'd8;
       weight_table <= {TABLE1_RESET, TABLE0_RESET};
     end else if (write) begin
-      case (hold_addr)
+      case (access_addr)
         ADDR_CONTROL: begin
-          auto_replay <= hold_wdata[0];
+          auto_replay <= access_wdata[0];
         end
         ADDR_PASS_MASK: begin
-          pass_mask <= hold_wdata[PASSES-1:0];
+          pass_mask <= access_wdata[PASSES-1:0];
         end
         ADDR_SKEW_LIMIT: begin
-          skew_limit <= (hold_wdata[11:0] < 12'd8) ? 12'd8 : hold_wdata[11:0];
+          skew_limit <= (access_wdata[11:0] < 12'd8) ? 12'd8 : access_wdata[11:0];
         end
         ADDR_IDLE_LIMIT: begin
-          idle_limit <= (hold_wdata[15:0] < 16'd8) ? 16'd8 : hold_wdata[15:0];
+          idle_limit <= (access_wdata[15:0] < 16'd8) ? 16'd8 : access_wdata[15:0];
         end
         ADDR_THRESHOLD: begin
-          disagree_threshold <= hold_wdata[4:0];
-          collapse_threshold <= hold_wdata[12:8];
+          disagree_threshold <= access_wdata[4:0];
+          collapse_threshold <= access_wdata[12:8];
         end
         ADDR_WEIGHT_TABLE0: begin
-          weight_table[31:0] <= hold_wdata;
+          weight_table[31:0] <= access_wdata;
         end
         ADDR_WEIGHT_TABLE1: begin
-          weight_table[63:32] <= hold_wdata;
+          weight_table[63:32] <= access_wdata;
         end
         default: begin
         end
@@ -138,7 +138,7 @@ module src_top_registers
       error_flags <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (write && hold_addr == ADDR_ERROR && hold_wdata[i]) begin
+        if (write && access_addr == ADDR_ERROR && access_wdata[i]) begin
           error_flags[i] <= 1'b0;
         end
       end
@@ -161,7 +161,7 @@ module src_top_registers
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       drop_count <= '0;
-    end else if (write && hold_addr == ADDR_FB_DROP_COUNT) begin
+    end else if (write && access_addr == ADDR_FB_DROP_COUNT) begin
       drop_count <= {15'd0, fb_dropped};
     end else if (fb_dropped && drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
@@ -183,7 +183,7 @@ module src_top_registers
 
   // read mux
   always_comb begin
-    case (hold_addr)
+    case (access_addr)
       ADDR_ID: register_word = ID_VALUE;
       ADDR_CONTROL: register_word = {31'd0, auto_replay};
       ADDR_PASS_MASK: register_word = 32'(pass_mask);
