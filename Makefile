@@ -24,6 +24,9 @@ SYNTH_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_LIBS="$(call kit_libs,SS)" 
   ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 \
   TIE_HIGH="TIEHIx1_ASAP7_75t_L H" TIE_LOW="TIELOx1_ASAP7_75t_L L"
 
+# settings that every openroad stage reads
+FLOW_ENV = KIT=$(KIT) VTS="$(VTS)" MACRO_NAMES="$(MACRO_NAMES)" DONT_USE="$(DONT_USE)"
+
 # tools, with their thread counts pinned
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit

@@ -35,3 +35,24 @@ $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.key
 
 .PHONY: slice-synth
 slice-synth: $(SLICE_DIR)/synth.v ## slice netlist, with its cell counts in runs/
+
+# floorplan
+SLICE_FLOW_LIB := flow/lib/kit.tcl flow/lib/check.tcl flow/lib/report.tcl
+$(SLICE_DIR)/floorplan.key: stage-keys | $(SLICE_DIR)/synth.v
+	$(call stage_key,$(SLICE_DIR)/synth.v $(SLICE_SETUP) flow/$(SLICE)/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl $(SLICE_FLOW_LIB) $(SLICE_SDC),$(FLOW_ENV))
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.key
+	$(FLOW_ENV) $(OPENROAD) -log $(SLICE_DIR)/floorplan.log flow/$(SLICE)/floorplan.tcl
+
+.PHONY: slice-floorplan
+slice-floorplan: $(SLICE_DIR)/floorplan.odb ## slice floorplan with macros, pins, taps and power grid
+
+# placement
+$(SLICE_DIR)/place.key: stage-keys | $(SLICE_DIR)/floorplan.odb
+	$(call stage_key,$(SLICE_DIR)/floorplan.odb $(SLICE_SETUP) flow/lib/place.tcl $(SLICE_FLOW_LIB) constraints/$(SLICE).func.sdc,$(FLOW_ENV))
+
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/place.key
+	BLOCK=$(SLICE) $(FLOW_ENV) $(OPENROAD) -log $(SLICE_DIR)/place.log flow/lib/place.tcl
+
+.PHONY: slice-place
+slice-place: $(SLICE_DIR)/placed.odb ## slice global and detailed placement, with placed timing at SS
