@@ -1,6 +1,5 @@
 // Control station of one slice: one register stage each way on the control,
-// settings, weight and status buses. Every slice has its own copy, kept apart
-// in synthesis, so that each can be placed near the slice that it serves.
+// settings, weight and status buses, placed near the slice that it serves
 module src_top_station
   import src_pkg::*;
 (
@@ -47,18 +46,22 @@ module src_top_station
   input  logic [COUNT_BITS-1:0]   slice_st_data
 );
 
-  // The sources are reset, so the stations follow them within one cycle of
-  // a reset that lasts at least four.
   localparam int OUTWARD_BITS = 35 + PASSES;
   localparam int INWARD_BITS = 2 + SLICE_TRACKS + COUNT_BITS;
 
-  (* keep *) logic [OUTWARD_BITS-1:0] outward;
-  (* keep *) logic [INWARD_BITS-1:0]  inward;
+  logic [OUTWARD_BITS-1:0] outward;
+  logic [INWARD_BITS-1:0]  inward;
 
+  // The keep stops synthesis from merging the eight copies into one. The
+  // sources are reset, so the stations need no reset of their own.
+  (* keep *)
   always_ff @(posedge clk) begin
     outward <= {core_rst_n, ctl_replay, ctl_mask, ctl_capture, ctl_close, ctl_pass,
                 cfg_disagree, cfg_collapse, wt_we, wt_sel, wt_data, wt_commit,
                 wt_revert, st_sel};
+  end
+
+  always_ff @(posedge clk) begin
     inward <= {slice_st_full, slice_st_busy, slice_st_short, slice_st_data};
   end
 

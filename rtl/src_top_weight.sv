@@ -159,8 +159,11 @@ module src_top_weight
           end else if (sample) begin
             wait_count <= '0;
             pass_index <= pass_index + 3'd1;
-            if (last_pass) begin
-              state <= beat_data[15] ? UNIT_COMMIT : UNIT_IDLE;
+            if (last_pass && beat_data[15]) begin
+              state <= UNIT_COMMIT;
+              beat_done <= 1'b1;
+            end else if (last_pass) begin
+              state <= UNIT_IDLE;
               beat_done <= 1'b1;
             end
           end
