@@ -157,11 +157,12 @@ module src_top_registers
     end
   end
 
-  // dropped feedback beats
+  // Dropped feedback beats. Any access clears the count, and a drop in the
+  // same cycle counts after the clear.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       drop_count <= '0;
-    end else if (write && access_addr == ADDR_FB_DROP_COUNT) begin
+    end else if (access_valid && access_addr == ADDR_FB_DROP_COUNT) begin
       drop_count <= {15'd0, fb_dropped};
     end else if (fb_dropped && drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
