@@ -54,7 +54,9 @@ module src_slice
   logic                                                 replay_start;
   logic [PASSES-1:0]                                    replay_mask;
   logic [4:0]                                           disagree_threshold;
+  logic [4:0]                                           disagree_threshold_less;
   logic [4:0]                                           collapse_threshold;
+  logic [4:0]                                           collapse_threshold_less;
   logic                                                 capture_open;
   logic                                                 capture_close;
   logic [2:0]                                           capture_pass;
@@ -75,6 +77,7 @@ module src_slice
   logic [SLICE_TRACKS-1:0][1:0]                         erase;
 
   logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] weight;
+  logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] replay_weight;
   logic [SLICE_TRACKS-1:0][1:0][PASSES-1:0]             differ;
   logic                                                 differ_valid;
   logic                                                 differ_first;
@@ -105,7 +108,9 @@ module src_slice
     .replay_start(replay_start),
     .replay_mask(replay_mask),
     .disagree_threshold(disagree_threshold),
+    .disagree_threshold_less(disagree_threshold_less),
     .collapse_threshold(collapse_threshold),
+    .collapse_threshold_less(collapse_threshold_less),
     .capture_open(capture_open),
     .capture_close(capture_close),
     .capture_pass(capture_pass)
@@ -158,7 +163,9 @@ module src_slice
     .reset(reset),
     .replay_mask(replay_mask),
     .disagree_threshold(disagree_threshold),
+    .disagree_threshold_less(disagree_threshold_less),
     .collapse_threshold(collapse_threshold),
+    .collapse_threshold_less(collapse_threshold_less),
     .read_data(read_data),
     .read_valid(read_valid),
     .region(region)
@@ -179,7 +186,7 @@ module src_slice
     .pipe_clk(pipe_clk),
     .reset(reset),
     .replay_mask(replay_mask),
-    .weight(weight),
+    .weight(replay_weight),
     .read_data(read_data),
     .read_valid(read_valid),
     .read_first(read_first),
@@ -213,7 +220,9 @@ module src_slice
     .wt_revert(wt_revert),
     .capture_open(capture_open),
     .capture_pass(capture_pass),
-    .active(weight)
+    .replay_mask(replay_mask),
+    .active(weight),
+    .effective(replay_weight)
   );
 
   src_slice_readout u_readout (

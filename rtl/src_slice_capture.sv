@@ -94,9 +94,9 @@ module src_slice_capture
   end
 
   // st_full is registered once more after the counter, three cycles after
-  // the 256th beat at the slice pins
+  // the 256th beat at the slice pins. A new capture clears it at once.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || capture_open) begin
       full <= 1'b0;
     end else begin
       full <= |track_full;

@@ -1,12 +1,12 @@
 // Weighted combiner and LLR delay line.
-// The sum of weight x LLR over the passes of the replay is formed in three
-// stages (products, sum, shift and clamp) and then waits for its erasure
+// The sum of weight x LLR over the passes of the replay is formed in four
+// stages (products, pair sums, sum, shift and clamp) and then waits for its erasure
 // flag in a delay line, where it is only 7 bits a position. The signs of the
 // pass LLRs travel with the sum to mark the passes that disagree with it.
 module src_slice_combine
   import src_pkg::*;
 #(
-  parameter int DELAY = 11
+  parameter int DELAY = 10
 ) (
   input  logic                                     pipe_clk,
   input  logic                                     reset,
@@ -31,6 +31,8 @@ module src_slice_combine
 
   localparam int PRODUCT_BITS = WEIGHT_BITS + LLR_BITS;
   localparam int SUM_BITS = PRODUCT_BITS + 3;
+  localparam int PAIR_BITS = PRODUCT_BITS + 1;
+  localparam int PAIRS = 4;
   localparam int SHIFT = 3;
   localparam logic signed [SUM_BITS-SHIFT-1:0] LIMIT = 63;
 
@@ -38,14 +40,20 @@ module src_slice_combine
   typedef logic [SLICE_TRACKS-1:0][1:0][OUT_LLR_BITS-1:0] llr_beat_t;
 
   logic signed [PRODUCT_BITS-1:0] product [SLICE_TRACKS][2][PASSES];
+  logic signed [PAIR_BITS-1:0]    pair [SLICE_TRACKS][2][PAIRS];
   logic signed [SUM_BITS-1:0]     sum [SLICE_TRACKS][2];
   pass_bits_t                     positive_product;
   pass_bits_t                     negative_product;
+  pass_bits_t                     positive_pair;
+  pass_bits_t                     negative_pair;
   pass_bits_t                     positive_sum;
   pass_bits_t                     negative_sum;
   logic                           product_valid;
   logic                           product_first;
   logic                           product_last;
+  logic                           pair_valid;
+  logic                           pair_first;
+  logic                           pair_last;
   logic                           sum_valid;
   logic                           sum_first;
   logic                           sum_last;
@@ -54,7 +62,7 @@ module src_slice_combine
   logic                           valid_line [DELAY];
   logic                           last_line [DELAY];
 
-  // products; a pass outside the replay gets weight 0 and no sign
+  // products; a pass outside the replay has weight 0 and no sign
   always_ff @(posedge pipe_clk) begin
     for (int t = 0; t < SLICE_TRACKS; t++) begin
       for (int q = 0; q < 2; q++) begin
@@ -62,7 +70,7 @@ module src_slice_combine
           logic signed [LLR_BITS-1:0]  value;
           logic signed [WEIGHT_BITS:0] factor;
           value = read_data[p][16*t+8*q+:LLR_BITS];
-          factor = replay_mask[p] ? $signed({1'b0, weight[t][p]}) : '0;
+          factor = $signed({1'b0, weight[t][p]});
           product[t][q][p] <= PRODUCT_BITS'(factor * value);
           positive_product[t][q][p] <= replay_mask[p] && !value[LLR_BITS-1] && (value != '0);
           negative_product[t][q][p] <= replay_mask[p] && value[LLR_BITS-1];
@@ -71,20 +79,32 @@ module src_slice_combine
     end
   end
 
-  // sum
+  // pair sums
   always_ff @(posedge pipe_clk) begin
     for (int t = 0; t < SLICE_TRACKS; t++) begin
       for (int q = 0; q < 2; q++) begin
-        logic signed [SUM_BITS-1:0] total;
-        total = '0;
-        for (int p = 0; p < PASSES; p++) begin
-          total = total + SUM_BITS'(product[t][q][p]);
+        for (int i = 0; i < PAIRS; i++) begin
+          logic signed [PAIR_BITS-1:0] first_term;
+          logic signed [PAIR_BITS-1:0] second_term;
+          first_term = (2 * i < PASSES) ? PAIR_BITS'(product[t][q][(2 * i < PASSES) ? 2 * i : 0]) : '0;
+          second_term = (2 * i + 1 < PASSES) ? PAIR_BITS'(product[t][q][(2 * i + 1 < PASSES) ? 2 * i + 1 : 0]) : '0;
+          pair[t][q][i] <= first_term + second_term;
         end
-        sum[t][q] <= total;
       end
     end
-    positive_sum <= positive_product;
-    negative_sum <= negative_product;
+    positive_pair <= positive_product;
+    negative_pair <= negative_product;
+  end
+
+  // sum of the pairs
+  always_ff @(posedge pipe_clk) begin
+    for (int t = 0; t < SLICE_TRACKS; t++) begin
+      for (int q = 0; q < 2; q++) begin
+        sum[t][q] <= (SUM_BITS'(pair[t][q][0]) + SUM_BITS'(pair[t][q][1])) + (SUM_BITS'(pair[t][q][2]) + SUM_BITS'(pair[t][q][3]));
+      end
+    end
+    positive_sum <= positive_pair;
+    negative_sum <= negative_pair;
   end
 
   // Shift, clamp and compare signs. The sign of the full sum is used, so a
@@ -127,6 +147,9 @@ module src_slice_combine
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
@@ -141,9 +164,12 @@ module src_slice_combine
       product_valid <= read_valid;
       product_first <= read_first;
       product_last <= read_last;
-      sum_valid <= product_valid;
-      sum_first <= product_first;
-      sum_last <= product_last;
+      pair_valid <= product_valid;
+      pair_first <= product_first;
+      pair_last <= product_last;
+      sum_valid <= pair_valid;
+      sum_first <= pair_first;
+      sum_last <= pair_last;
       differ_valid <= sum_valid;
       differ_first <= sum_first;
       differ_last <= sum_last;

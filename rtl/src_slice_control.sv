@@ -25,7 +25,9 @@ module src_slice_control
   output logic              replay_start,
   output logic [PASSES-1:0] replay_mask,
   output logic [4:0]        disagree_threshold,
+  output logic [4:0]        disagree_threshold_less,
   output logic [4:0]        collapse_threshold,
+  output logic [4:0]        collapse_threshold_less,
   output logic              capture_open,
   output logic              capture_close,
   output logic [2:0]        capture_pass
@@ -71,11 +73,15 @@ module src_slice_control
     if (reset) begin
       replay_mask <= '0;
       disagree_threshold <= '0;
+      disagree_threshold_less <= '0;
       collapse_threshold <= '0;
+      collapse_threshold_less <= '0;
     end else if (replay_start) begin
       replay_mask <= mask_in;
       disagree_threshold <= disagree_in;
+      disagree_threshold_less <= disagree_in - 5'd1;
       collapse_threshold <= collapse_in;
+      collapse_threshold_less <= collapse_in - 5'd1;
     end
   end
 

@@ -13,8 +13,10 @@ module src_slice_weights
 
   input  logic                        capture_open,
   input  logic [2:0]                  capture_pass,
+  input  logic [PASSES-1:0]           replay_mask,
 
-  output logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] active
+  output logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] active,
+  output logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] effective
 );
 
   logic                                               write;
@@ -61,6 +63,16 @@ module src_slice_weights
             pending[t][p] <= active[t][p];
           end
         end
+      end
+    end
+  end
+
+  // Weights of the replay, 0 for passes outside it. Registered so that the
+  // multipliers start from a flip-flop.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < SLICE_TRACKS; t++) begin
+      for (int p = 0; p < PASSES; p++) begin
+        effective[t][p] <= replay_mask[p] ? active[t][p] : '0;
       end
     end
   end
