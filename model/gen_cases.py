@@ -229,7 +229,7 @@ class Program:
             self.op(OP_REG_RESET, operand | INFLIGHT_WRITE, addr, data)
         self.model.reg_reset()
 
-    def reset_write(self, phase, addr, data, cycles=40):
+    def reset_write(self, phase, addr, data, cycles=8):
         """A write with a core reset asserted in the given handshake phase."""
         if phase == 1:
             self.model.core_reset()

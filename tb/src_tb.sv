@@ -571,7 +571,9 @@ module src_tb;
             rst_n = 1'b1;
           end
         join_none
-        @(posedge reg_clk);
+        // keep the request up past the reset, as a slow master may
+        wait (rst_n === 1'b1);
+        repeat (3) @(posedge reg_clk);
         release_request(ignored, 1'b0);
       end
       3: begin
