@@ -10,17 +10,21 @@ module src_slice_readout
   output logic [COUNT_BITS-1:0]                                st_data
 );
 
+  logic [5:0] select;
   logic       kind;
   logic [1:0] track;
   logic [2:0] pass;
 
-  assign kind = st_sel[5];
-  assign track = st_sel[4:3];
-  assign pass = st_sel[2:0];
+  // The select is registered like every other input, so the value shows two
+  // cycles after the select.
+  always_ff @(posedge clk) begin
+    select <= st_sel;
+  end
 
-  // The select goes straight from the pin into this register, so the value
-  // shows one cycle after the select as the slice contract asks. The path is
-  // one register at the top to this register, through a 32-way multiplexer.
+  assign kind = select[5];
+  assign track = select[4:3];
+  assign pass = select[2:0];
+
   always_ff @(posedge clk) begin
     if (reset || pass >= 3'(PASSES)) begin
       st_data <= '0;
