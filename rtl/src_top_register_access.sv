@@ -40,9 +40,12 @@ module src_top_register_access (
     end
   end
 
-  // read data, held while the acknowledge crosses
+  // Read data, held while the acknowledge crosses. It is reset because the
+  // port side copies it whenever reg_ack is low.
   always_ff @(posedge clk) begin
-    if (access_valid && access_done) begin
+    if (!access_rst_n) begin
+      ack_rdata <= '0;
+    end else if (access_valid && access_done) begin
       ack_rdata <= access_rdata;
     end
   end

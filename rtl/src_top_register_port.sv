@@ -1,8 +1,9 @@
 // Register port, reg_clk side of the four-phase crossing.
-// The core's acknowledge level comes back through a synchronizer, and
-// reg_ack follows it one reg_clk edge later. The read data is taken from the
-// core's hold register on that edge, when it has been stable for at least
-// two reg_clk edges.
+// The core's acknowledge level comes back through a synchronizer whose
+// output is reg_ack. While reg_ack is low, reg_rdata follows the core's hold
+// register, which changes on the same core edge as the acknowledge level.
+// By the edge on which the synchronizer shows the acknowledge, the data has
+// been stable for a whole reg_clk period, and reg_rdata holds from there.
 module src_top_register_port (
   input  logic        reg_clk,
   input  logic        port_rst_n,
@@ -15,7 +16,6 @@ module src_top_register_port (
 );
 
   logic ack_sync;
-  logic answer;
 
   src_sync u_ack_sync (
     .clk (reg_clk),
@@ -23,21 +23,10 @@ module src_top_register_port (
     .q   (ack_sync)
   );
 
-  assign answer = ack_sync & ~reg_ack;
+  assign reg_ack = ack_sync & port_rst_n;
 
   always_ff @(posedge reg_clk) begin
-    if (!port_rst_n) begin
-      reg_ack <= 1'b0;
-    end else begin
-      reg_ack <= ack_sync;
-    end
-  end
-
-  // read data, loaded with the acknowledge
-  always_ff @(posedge reg_clk) begin
-    if (!port_rst_n) begin
-      reg_rdata <= '0;
-    end else if (answer) begin
+    if (!reg_ack) begin
       reg_rdata <= ack_rdata;
     end
   end
