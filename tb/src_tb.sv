@@ -119,7 +119,9 @@ module src_tb;
   end
 
   initial begin
-    #3.217;
+    real phase_ns;
+    if (!$value$plusargs("reg_phase_ns=%f", phase_ns)) phase_ns = 3.217;
+    #(phase_ns);
     forever #5.0 reg_clk = ~reg_clk;
   end
 
