@@ -1,0 +1,403 @@
+Top of the retry combiner
+=========================
+
+The top ``src_top`` holds the eight slices and everything they share. Detector
+beats enter at the west edge, are registered once in the input stations and
+fan out to the slices. Each slice sends its 64 output bits east, where a
+five-entry buffer and the port register drive the decoder stream. The control
+of the block sits in the south strip: the register port, the configuration
+and status registers, the pass sequencer and the weight unit. Every slice has
+its own control station, one register stage on every control, setting, weight
+and status wire between the shared units and the slice pins. The only control
+that bypasses the stations is the advance enable, which is registered once at
+its source in the east margin.
+
+The behaviour at the block's ports is specified in Interface of the retry
+combiner, and the timing at the slice pins in Retry combiner specification,
+section Slice interface. The cycle counts below are the ones that the top
+builds on them.
+
+Units
+-----
+
+=============================  ============================  ============  ==========================================
+Unit                           Module                        Place         Function
+=============================  ============================  ============  ==========================================
+input stations                 ``src_top_input``             west margin   all 544 detector bits registered, idle
+                                                                           limit
+output buffer, advance source  ``src_top_output``            east margin   five entries of 513 bits, port register,
+                                                                           ``ctl_adv``
+feedback receiver              ``src_top_feedback``          east margin   ``fb_ready``, one beat held for the weight
+                                                                           unit, dropped beats
+register port, reg_clk side    ``src_top_register_port``     south strip   ``reg_ack`` and ``reg_rdata``
+register port, core side       ``src_top_register_access``   south strip   request synchronizer, one access per
+                                                                           request
+registers                      ``src_top_registers``         south strip   settings, status, errors, read mux
+pass sequencer                 ``src_top_sequencer``         south strip   captures, replays, pass states
+weight unit                    ``src_top_weight``            south strip   feedback rounds, weight writes, commits,
+                                                                           ``WEIGHT`` and ``COUNT`` reads
+control stations (8)           ``src_top_station``           south strip   ``ctl_*``, ``cfg_*``, ``wt_*``, ``st_*``
+                                                                           and ``rst_n`` of one slice
+reset synchronizers            ``src_top_reset``             south strip   three synchronizers, scan bypass
+=============================  ============================  ============  ==========================================
+
+The slices are instantiated one by one as ``u_slice0`` to ``u_slice7``, and
+slice ``k`` takes tracks ``4k`` to ``4k+3`` (bits ``64k+63`` to ``64k`` of
+``det_*`` and ``out_data``) and scan chains ``2k`` and ``2k+1``. Slice ``k``'s
+``nb_hi_out`` is wired to slice ``k+1``'s ``nb_lo_in`` and slice ``k+1``'s
+``nb_lo_out`` to slice ``k``'s ``nb_hi_in``, with no logic on the way. Slice
+0's ``nb_lo_in`` and slice 7's ``nb_hi_in`` are tied to 0, and the flags of
+tracks 0 and 31 are left unconnected. The slices run in lockstep, so
+``out_valid`` and ``out_last`` are taken from slice 0 only. Scan outputs 16 and
+17, the top's own chains, are tied to 0 until the chains are stitched.
+
+Control stations
+----------------
+
+All station registers are plain flip-flops without reset. Their sources are
+reset, and a reset lasts at least four cycles, so the stations are clean one
+cycle after the reset starts. The eight copies carry ``(* keep *)`` on their
+outward registers, because synthesis would otherwise merge the copies of
+every broadcast signal into one flip-flop. The table counts from the cycle in
+which the source register shows a value.
+
+==========================================  =====================================  ======
+Signal                                      Path                                   Cycles
+==========================================  =====================================  ======
+``ctl_replay``, ``ctl_capture``,            sequencer register, station            1
+``ctl_close``, ``ctl_mask``, ``ctl_pass``
+``cfg_disagree``, ``cfg_collapse``          ``THRESHOLD`` register, station        1
+``wt_we``, ``wt_sel``, ``wt_data``,         weight unit register, station          1
+``wt_commit``, ``wt_revert``
+``st_sel``                                  weight unit register, station          1
+``st_data``, ``st_full``, ``st_busy``,      slice pin, station                     1
+``st_short``
+slice ``rst_n``                             synchronizer output, station           1
+``ctl_adv``                                 advance register, wire                 0
+==========================================  =====================================  ======
+
+Because ``ctl_capture`` and ``wt_we`` take the same path, a weight write that
+passed the weight unit's pass check one cycle before a capture opens arrives
+at the slice together with ``ctl_capture``, which wins.
+
+Advance loop and output buffer
+------------------------------
+
+The decoder may stall at any beat, and the slices freeze instead of draining.
+The advance register in the east margin drives ``ctl_adv`` of all eight
+slices. Its input in cycle ``c`` moves a beat into the buffer four edges
+later:
+
+======  ===============================================================
+Cycle   Event
+======  ===============================================================
+c       advance decided, loaded into the advance register at the end
+c+1     ``ctl_adv`` at the slice pins
+c+2     the slice's own advance register is 1, the pipeline moves at the
+        end of the cycle
+c+3     the beat on the slice's ``out_valid``, written into the buffer at
+        the end of the cycle
+c+4     the beat in a buffer entry, loaded into the port register at the
+        end of the cycle if the port is free
+c+5     the beat on ``out_valid`` at the port
+======  ===============================================================
+
+When the advance is decided in cycle ``c``, the advances of cycles ``c-3``,
+``c-2`` and ``c-1`` have not reached the buffer yet, and the one being decided
+will also produce a beat. That makes four beats in flight around the loop. A
+beat written at the end of one cycle can leave the buffer at the end of the
+next at the earliest, so while the stream runs at full rate one entry is
+always occupied. The buffer therefore needs the beats in flight plus one,
+five entries, with the port register as a sixth stage. The advance is given
+only when
+
+    occupancy + in flight + 1 <= 5
+
+where the beats in flight are the three advance registers (the source and two
+delay stages that mirror the loop). The sum of occupancy and beats in flight
+never exceeds five, so no beat is lost. With ``out_ready`` held at 1 the
+occupancy stays at 1 and the condition holds in every cycle, so the 256 beats
+of a replay leave on 256 consecutive cycles. The decision uses registers only,
+so ``out_ready`` (445 ps input budget) reaches just the port load, the read
+pointer and the occupancy count.
+
+The advance register is 0 while no replay runs. It loads its first 1 two
+edges after the sequencer's ``ctl_replay`` register, so ``ctl_adv`` is still 0
+in the cycle in which ``ctl_replay`` is at the slice pins. It stops once beat 255 has been written
+into the buffer, and the at most four advances still in flight move the slice
+pipelines without producing beats. A replay is complete when beat 255 moves at
+the port, which ``last_moved`` reports one cycle later.
+
+The five entries and the port register sit on gated clocks (``src_clock_gate``,
+test enable on ``scan_en``), because the kit has no enable flip-flop and a
+hold multiplexer on 3,078 bits would nearly double the buffer. The port gate
+also opens during reset, so that ``out_last`` is cleared.
+
+Replay latency
+--------------
+
+The top adds two register stages after the slice output register: the buffer
+entry and the port register. The requirement counts from the edge that
+launches the store read address to the output port, at most 28 cycles, and
+the slice's stages are given in the slice's own stage table. A trial
+simulation with the slice RTL measured the following, counting edges from
+the first ``clk`` edge at which ``reg_req`` of a ``REPLAY`` command is high:
+
+=====  ========================================================
+Edge   Event
+=====  ========================================================
+0      ``reg_req`` enters the first synchronizer stage
+1      the synchronizer shows the request, the access is valid
+2      the sequencer loads ``ctl_replay`` and the replay mask
+3      the stations load ``ctl_replay``
+4      the advance register loads 1
+5      the slice launches read address 0
+21     the slice output register loads beat 0
+22     beat 0 enters the buffer
+23     beat 0 enters the port register
+24     beat 0 moves at the port
+=====  ========================================================
+
+The read address to the port takes 18 cycles, against 28, and the command to
+the first beat 24 cycles, against the 40 that the interface document
+(section Decoder stream) allows.
+
+Captures
+--------
+
+A capture opens when the sequencer accepts ``CAPTURE``. ``ctl_capture`` is at
+the slice pins one cycle after the sequencer's register, and the slices take
+beats from the next cycle on, which are the beats at the top's pins from the
+cycle after the sequencer's register. The command's ``reg_ack`` rises more
+than two ``reg_clk`` edges later, so every beat after it is captured.
+
+Skew limit
+    The slices report a full track on ``st_full`` exactly three cycles after
+    the 256th beat was at their pins. Counting from the cycle ``c0`` in which
+    that beat was at the top's pins, the chain is:
+
+    ==========  ======================================================
+    Cycle       Event
+    ==========  ======================================================
+    c0          256th beat of the first full track at the top's pins
+    c0+1        the beat at the slice pins
+    c0+4        ``st_full`` at the slice pins
+    c0+5        ``st_full`` in the return station, ORed over the slices
+    c0+L        ``ctl_close`` in the sequencer register
+    c0+L+1      ``ctl_close`` at the slice pins, the last cycle taken
+    ==========  ======================================================
+
+    The sequencer counts the cycles since it first saw ``st_full`` and loads
+    ``ctl_close`` when the count reaches ``SKEW_LIMIT`` - 6. Beats at the
+    pins up to cycle ``c0 + SKEW_LIMIT`` are captured, because the slices
+    still take the beat in the cycle of ``ctl_close``. The loop needs
+    ``SKEW_LIMIT`` of at least 6, so the register's minimum of 8 leaves two
+    cycles. For 15 cycles after a capture opens, ``st_full`` is ignored,
+    because the slices clear the flag of the last capture only once the new
+    ``ctl_capture`` has reached them.
+
+Idle limit
+    A ``ctl_close`` from the sequencer would reach the slices two cycles too
+    late to drop the first beat after the idle run, so the limit is decided
+    at the input stations. Station cycle ``s`` holds the pins of cycle
+    ``s-1``. A counter holds the length of the idle run, and a flag set one
+    cycle ahead says that it has reached ``IDLE_LIMIT`` - 1. In the cycle in
+    which the flag is set and no station holds a valid beat, the valids on
+    their way into the stations are forced to 0, and stay so until the next
+    capture opens. With ``IDLE_LIMIT`` of 8 and the last beat at pin cycle
+    ``f``, pins ``f+1`` to ``f+8`` are idle, and a beat at ``f+9`` is dropped
+    at the stations in that same cycle. The sequencer then sends
+    ``ctl_close``, so the slices write their erasures. The counter starts
+    with the first beat of the capture and is armed two cycles after the
+    capture opens, when the stations begin to hold beats that the slices
+    take.
+
+``CLOSE`` command
+    ``ctl_close`` is at the slice pins two cycles after the access, long
+    before ``reg_ack`` rises.
+
+After a close the sequencer waits at least four cycles and then for
+``st_busy`` of every slice to be 0. It then marks the pass valid and copies
+``st_short`` of all slices into ``SHORT_TRACKS``.
+
+Pass sequencer
+--------------
+
+The capture side is a state machine, and the replay side two flags.
+
+========  ==========================  ============================================
+State     Left on                     Action
+========  ==========================  ============================================
+IDLE      accepted ``CAPTURE``        pass invalid, its bit set in the mask of
+                                      passes opened since the replay started,
+                                      ``ctl_capture``
+OPEN      ``CLOSE``, idle limit,      ``ctl_close``
+          skew limit
+DONE      four cycles and every       pass valid, ``SHORT_TRACKS`` loaded
+          ``st_busy`` low
+========  ==========================  ============================================
+
+A ``CAPTURE`` is refused when its pass is ``PASSES`` or above, when a capture
+is open or completing, or when the running replay reads the pass. A replay
+starts with the mask ``PASS_MASK`` and ``PASS_VALID``, and because a capture
+clears its pass's valid bit at once, the pass of an open capture is left out
+without a further test. A replay that starts in the same cycle as an accepted
+capture leaves that pass out as well. ``REPLAYING`` is set with
+``ctl_replay`` and cleared by ``last_moved``, which also counts
+``REPLAY_COUNT``.
+
+A ``REPLAY`` is refused while a replay runs or is pending. While the weight
+unit applies new weights it is held in ``REPLAY_PENDING``. The commit of the
+weights (``wt_commit`` in the weight unit's register) then starts one replay
+if a replay is pending or ``CONTROL.AUTO`` is 1, and ``ctl_replay`` follows
+``wt_commit`` by one cycle at the slice pins. A replay that finds no pass is
+refused and changes nothing else, which for a commanded replay during a
+feedback wait means that the wait goes on.
+
+Weight unit
+-----------
+
+The weight unit owns the feedback round. ``FB_WAIT`` is set when beat 255
+has moved, and the receiver already accepts a beat in the very next cycle.
+The wait ends with the beat whose ``last`` is 1, which also sets
+``WEIGHTS_BUSY``, or with a replay start or a core reset.
+
+=======  ====================================================================
+State    Work
+=======  ====================================================================
+IDLE     a register read goes to READ, a held beat of the round to BEAT, and
+         a held beat that no longer belongs to a round is discarded
+READ     ``st_sel`` set, the answer sampled four cycles later
+BEAT     for each pass in turn: ``st_sel`` set to the count of the beat's
+         track, the answer sampled four cycles later, and a weight written if
+         the pass was in the replay and has not been opened for capture
+COMMIT   ``wt_commit``, ``WEIGHTS_BUSY`` cleared
+=======  ====================================================================
+
+The answer is sampled four cycles after ``st_sel`` leaves the weight unit:
+one for the station, two for the slice (``st_data`` two cycles after
+``st_sel`` at the pins) and one for the return station. A beat takes five
+cycles a pass, 20 for four passes. The pass check is made in the cycle in
+which the write is loaded into the weight unit's register, against the
+registered mask of passes opened since the replay started.
+
+A replay start during the wait stops the beat in progress, suppresses any
+write in that cycle and sends ``wt_revert`` one cycle later, so the revert
+follows the last write at the slice pins. The receiver holds one taken beat,
+with ``fb_ready`` low until the weight unit is done with it. Beats that come
+outside the wait are taken with ``fb_ready`` high, dropped and counted at
+once.
+
+Register port
+-------------
+
+The request crosses into the core domain through ``src_sync``. The master
+holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from before ``reg_req``
+rises until ``reg_ack`` rises, so the core reads them at the pins while the
+synchronized request is high and the acknowledge is low. The access is done
+exactly once, in the first such cycle for every register except ``WEIGHT``
+and ``COUNT``, which wait for the weight unit. The core then loads the read
+data into a hold register and raises its acknowledge level in the same edge.
+
+=================================  ===============  ========  ============================================
+Synchronizer                       From             Into      Qualifies
+=================================  ===============  ========  ============================================
+``u_register_access.u_req_sync``   ``reg_req`` pin  clk       ``reg_we``, ``reg_addr`` and ``reg_wdata``
+                                                              into every register they reach
+``u_register_port.u_ack_sync``     acknowledge      reg_clk   the hold register into ``reg_rdata``
+``u_reset.u_core_sync``            ``rst_n``        clk
+``u_reset.u_access_sync``          ``reg_rst_n``    clk
+``u_reset.u_port_sync``            ``reg_rst_n``    reg_clk
+=================================  ===============  ========  ============================================
+
+``reg_ack`` is the output of the acknowledge synchronizer, gated by the port
+reset. While ``reg_ack`` is low, ``reg_rdata`` copies the hold register on
+every ``reg_clk`` edge. The hold register changes on the same core edge as the
+acknowledge level, and the synchronizer shows that level one ``reg_clk`` edge
+after its first stage took it, so ``reg_rdata`` loads stable data on the edge
+where ``reg_ack`` rises and holds it from there. The acknowledge level falls
+when the synchronized request is low. A master that changes its outputs just
+after a ``reg_clk`` edge sees ``reg_ack`` six edges after raising ``reg_req``
+low again, and a commanded replay's first beat leaves 24 cycles after the
+request.
+
+Note that ``reg_req`` goes straight from the pin into the core's synchronizer.
+A ``reg_clk`` register in front of it would cost up to one ``reg_clk`` period,
+11 core cycles, and the replay start would then miss the interface's
+40 cycles.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are synchronized into each domain that uses them,
+and ``scan_mode`` selects the pin instead of the synchronizer output. Every
+flip-flop has a synchronous reset or none.
+
+==================  ============================  ===============================================
+Reset               Reaches                       Effect
+==================  ============================  ===============================================
+``rst_n`` in clk    every core unit; the slices   stops captures and replays, every pass invalid,
+                    through their stations        ``out_valid`` and ``fb_ready`` 0, idle gate of
+                                                  the input stations open, weight round ended;
+                                                  the access is held off, and a ``WEIGHT`` or
+                                                  ``COUNT`` read in progress starts again after
+                                                  the reset
+``reg_rst_n`` in    core side of the handshake    acknowledge level and hold register cleared
+clk
+``reg_rst_n`` in    ``reg_ack``                   ``reg_ack`` 0
+reg_clk
+==================  ============================  ===============================================
+
+The slice pins take the synchronized core reset through the station
+register, in the same cycle as the top's own units. A core reset alone leaves
+the handshake as it is, so a request that was acknowledged before the reset
+is not repeated, and one that was not is served after it. A register port
+reset alone clears both sides of the handshake while the core carries on. As
+the core side leaves its reset a few core cycles after the pin and the port
+side one or two ``reg_clk`` edges later, a request that is high is served
+once the core side is out of reset, and ``reg_ack`` rises when the port side
+is.
+
+Resolved details
+----------------
+
+These are outcomes that the interface document leaves open, as the RTL
+implements them.
+
+* ``FB_DROP_COUNT`` is cleared by any access, read or write. A beat dropped in
+  the cycle of the access is counted after the clear.
+* An ``ERROR`` bit whose event comes in the cycle of the clearing write stays
+  set.
+* A feedback beat taken in the cycle in which a commanded replay starts is
+  discarded without being counted as dropped.
+* ``REPLAYING`` is cleared one cycle after beat 255 has moved, so a
+  ``REPLAY`` whose access falls exactly in that cycle is refused.
+
+Cells by unit
+-------------
+
+Trial synthesis with Yosys (``read_slang``, generic synthesis, flip-flops and
+logic mapped to the ASAP7 RVT typical library), with the slices as black
+boxes and the hierarchy kept:
+
+======================================  ======  ===========
+Unit                                    Cells   Flip-flops
+======================================  ======  ===========
+output buffer and advance source        5,224   3,093
+input stations                            764     566
+control stations (8)                      440     440
+registers                                 666     127
+pass sequencer                            412      86
+weight unit                               314      41
+register port, core side                  136      35
+register port, reg_clk side               131      34
+feedback receiver                          76      20
+reset synchronizers                        14       6
+wiring at the top (ties, status ORs)       13       0
+**total**                               8,190   4,448
+======================================  ======  ===========
+
+The buffer's cells include its six clock gates and about 2,100 cells of read
+multiplexer. A flat synthesis gives 8,110 cells and 4,446 flip-flops, so the
+station copies survive flattening. The figures come before scan insertion and
+buffering, and the top stays well inside its estimate of about 15,000 cells.
