@@ -168,7 +168,7 @@ module src_top_weight
             end
           end
         end
-        default: begin
+        UNIT_COMMIT: begin
           state <= UNIT_IDLE;
         end
       endcase
