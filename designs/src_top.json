@@ -76,7 +76,8 @@
       "+test=capture_replay",
       "+test=erasure",
       "+test=saturation",
-      "+test=weights"
+      "+test=weights",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -952,8 +952,110 @@ def run_weights(cases, data):
     return program
 
 
+def random_profile(rng, skew_limit):
+    profile = skewed(rng, rng.choice((0, 5, skew_limit)))
+    for _ in range(rng.randint(0, 3)):
+        t = rng.randrange(m.TRACKS)
+        profile.count[t] = rng.choice((0, rng.randint(1, 255), 256 + rng.randint(1, 20)))
+    if rng.random() < 0.3:
+        t = rng.randrange(m.TRACKS)
+        profile.pause_at[t], profile.pause_len[t] = rng.randint(1, 250), rng.randint(1, 30)
+    return profile
+
+
+def random_beats(rng):
+    tracks = list(range(m.TRACKS))
+    rng.shuffle(tracks)
+    tracks = tracks[:rng.randint(1, m.TRACKS)] + [rng.randrange(m.TRACKS)] * rng.randint(0, 2)
+    return beats_for(rng, tracks, spread=(0, 2, 5, 12, 30, 60, 100, 500))
+
+
+def run_random(cases, data):
+    program = Program(cases, "random")
+    rng = random.Random(11)
+    model = program.model
+    pool = data.base + data.other + data.spread + [data.faded, data.extremes, data.small,
+                                                   data.negative, data.positive]
+    skew_limit = 24
+    program.write(m.SKEW_LIMIT, skew_limit)
+    for p in range(m.PASSES):
+        program.capture(p, rng.choice(pool), random_profile(rng, skew_limit))
+    for action in range(40):
+        choice = rng.random()
+        program.step("random action %d" % action)
+        if choice < 0.15:
+            # capture, sometimes beside a running replay
+            p = rng.randrange(m.PASSES)
+            if rng.random() < 0.5 and model.replay_set() & ~(1 << p):
+                program.write(m.PASS_MASK, model.replay_set() & ~(1 << p))
+                program.ready(READY_HOLD, (5 << 16) | 600)
+                program.replay()
+                program.wait_beat(5)
+                program.open_capture(p)
+                program.stimulus(rng.choice(pool), random_profile(rng, skew_limit))
+                program.in_frame()
+                program.capture_wait()
+                program.capture_done()
+                program.wait_frame()
+                program.ready(READY_ALWAYS)
+            else:
+                program.capture(p, rng.choice(pool), random_profile(rng, skew_limit))
+            program.read(m.SHORT_TRACKS)
+        elif choice < 0.45:
+            # replay with random settings
+            program.write(m.PASS_MASK, rng.choice((0xF, 0xF, rng.randint(0, 15))))
+            if rng.random() < 0.4:
+                program.write(m.THRESHOLD, rng.randint(0, 12) | (rng.randint(0, 16) << 8))
+            program.ready(rng.choice((READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_BURSTS)),
+                          rng.randint(20, 90))
+            if program.replay() is not None:
+                program.wait_frame()
+            else:
+                program.read(m.ERROR)
+                program.write(m.ERROR, 0xF)
+            for _ in range(3):
+                t, p = rng.randrange(m.TRACKS), rng.randrange(m.PASSES)
+                program.read(m.COUNT_BASE + 8 * t + p)
+            program.ready(READY_ALWAYS)
+        elif choice < 0.75:
+            # feedback: a complete round, a partial one, or beats out of their window
+            beats = random_beats(rng)
+            if rng.random() < 0.25:
+                program.feedback(beats[:-1])
+            else:
+                auto = rng.random() < 0.4
+                if auto:
+                    program.write(m.CONTROL, 1)
+                replays = program.feedback(beats)
+                if replays:
+                    program.wait_frame()
+                if auto:
+                    program.write(m.CONTROL, 0)
+                program.weights_settled()
+            for _ in range(3):
+                t, p = rng.randrange(m.TRACKS), rng.randrange(m.PASSES)
+                program.read(m.WEIGHT_BASE + 8 * t + p)
+            program.read(m.FB_DROP_COUNT)
+        elif choice < 0.85:
+            table = [rng.choice((0, 2, 4, 6, 8, 8, 8, 11, 15)) for _ in range(16)]
+            program.write(m.WEIGHT_TABLE0, sum(v << (4 * k) for k, v in enumerate(table[:8])))
+            program.write(m.WEIGHT_TABLE1, sum(v << (4 * k) for k, v in enumerate(table[8:])))
+        elif choice < 0.95:
+            program.read_status()
+            program.read(m.ERROR)
+            program.read(m.REPLAY_COUNT)
+        else:
+            program.core_reset(rng.randint(4, 12), with_access=rng.random() < 0.5)
+            program.write(m.SKEW_LIMIT, skew_limit)
+            for p in range(rng.randint(1, m.PASSES)):
+                program.capture(p, rng.choice(pool), random_profile(rng, skew_limit))
+    program.read_status()
+    program.end()
+    return program
+
+
 RUNS = (run_workload, run_ready, run_skew, run_feedback, run_reset_replay, run_handshake,
-        run_capture_replay, run_erasure, run_saturation, run_weights)
+        run_capture_replay, run_erasure, run_saturation, run_weights, run_random)
 
 
 def hex_lines(words, digits):
