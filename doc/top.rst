@@ -139,9 +139,10 @@ Replay latency
 The top adds two register stages after the slice output register: the buffer
 entry and the port register. The requirement counts from the edge that
 launches the store read address to the output port, at most 28 cycles, and
-the slice's stages are given in the slice's own stage table. A trial
-simulation with the slice RTL measured the following, counting edges from
-the first ``clk`` edge at which ``reg_req`` of a ``REPLAY`` command is high:
+the slice's 16 stages are in Slice microarchitecture, section Replay
+pipeline. A trial simulation with the slice RTL gave the following, counting
+edges from the first ``clk`` edge at which ``reg_req`` of a ``REPLAY``
+command is high:
 
 =====  ========================================================
 Edge   Event
@@ -275,8 +276,9 @@ COMMIT   ``wt_commit``, ``WEIGHTS_BUSY`` cleared
 =======  ====================================================================
 
 The answer is sampled four cycles after ``st_sel`` leaves the weight unit:
-one for the station, two for the slice (``st_data`` two cycles after
-``st_sel`` at the pins) and one for the return station. A beat takes five
+one for the station, two for the slice (Slice microarchitecture, section
+Readout) and one for the return station. A slice that answered later than
+two cycles after ``st_sel`` at its pins would need a longer wait. A beat takes five
 cycles a pass, 20 for four passes. The pass check is made in the cycle in
 which the write is loaded into the weight unit's register, against the
 registered mask of passes opened since the replay started.
