@@ -198,7 +198,7 @@ Feedback and weights
 --------------------
 
 A feedback beat moves when ``fb_valid`` and ``fb_ready`` are both 1 at a
-``clk`` edge. ``fb_ready`` is 0 during a core reset and may be 0 for a few
+``clk`` edge. ``fb_ready`` is 0 during a core reset and may be 0 for up to 24
 cycles while the weight unit works on a beat. Otherwise ``fb_ready`` is 1:
 beats that are not expected are accepted and dropped, so the link never
 hangs.
@@ -295,7 +295,8 @@ Address  Name               Type  Reset      Fields
 0x004    STATUS             RO    0          see below
 0x005    ERROR              W1C   0          see below
 0x006    FB_DROP_COUNT      RC    0          [15:0] dropped feedback beats,
-                                             saturating; any write clears it
+                                             saturating; any read or write
+                                             clears it after the access
 0x007    SHORT_TRACKS       RO    0          [31:0] short tracks of the last
                                              completed capture
 0x008    SKEW_LIMIT         RW    64         [11:0] cycles, at least 8
@@ -348,7 +349,14 @@ Bit    Field            Set when
 [3]    FB_DROPPED       a feedback beat was dropped
 =====  ===============  ====================================================
 
-A refused or invalid command changes nothing else.
+A refused or invalid command changes nothing else. An error event in the
+same cycle as the write that clears its bit leaves the bit set. A beat dropped
+in the cycle of an access to ``FB_DROP_COUNT`` is counted after the clear.
+
+``STATUS.REPLAYING`` falls one cycle after beat 255 has moved, so a
+``REPLAY`` command executed in exactly that cycle is refused. A feedback beat
+taken in the cycle in which a commanded replay starts is discarded and not
+counted as dropped.
 
 Where requests meet
 -------------------

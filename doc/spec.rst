@@ -66,7 +66,7 @@ Port            Dir   Width    Meaning
 ``wt_revert``   in    1        one-cycle pulse, pending weights return to active
 ``st_sel``      in    6        ``{kind, track[1:0], pass[2:0]}``; kind 0 selects
                                the latched count, kind 1 the active weight
-``st_data``     out   10       the selected value, one cycle after ``st_sel``
+``st_data``     out   10       the selected value, two cycles after ``st_sel``
 ``st_full``     out   1        a track of the slice has delivered 256 beats in
                                the open capture
 ``st_busy``     out   1        a capture is open or its store writes are not done
