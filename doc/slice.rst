@@ -342,17 +342,17 @@ Unit               Cells   Flip-flops   Area (um2)
 =================  ======  ===========  ===========
 control            119     46           23.9
 input register     73      68           25.2
-capture            739     144          110.7
+capture            746     144          111.5
 store              394     271          109.7
-detector           1,047   200          166.7
+detector           1,053   200          166.9
 locator            185     80           39.6
-combiner           5,935   1,406        1,046.3
+combiner           5,926   1,406        1,045.5
 counters           1,468   320          242.2
 weights            781     204          128.2
 readout            349     16           37.5
 output register    69      66           24.3
 clock gates        5                    1.3
-total              11,166  2,821        1,955.6
+total              11,170  2,821        1,955.9
 =================  ======  ===========  ===========
 
 The macros add 3,668 um2 (four store and four deskew macros). The combiner's
@@ -362,7 +362,7 @@ flip-flops are mostly the products (320), the pair sums (176), the sums
 A timing estimate of that netlist in OpenROAD, after ``repair_design`` and
 ``repair_timing`` without placement, with ideal clocks, wire-load estimates,
 25 ps uncertainty and a 5% late derate, meets 888.8 ps. The deepest stages are the products (about 15 cells
-deep, 143 ps of slack), the window sums (170 ps) and the sum (223 ps). The
+deep, 141 ps of slack), the window sums (170 ps) and the sum (223 ps). The
 running counts and the capture counters show less slack, but only because a
 few high-fanout nets were left unbuffered without placement. This estimate
 rests on typical-only SRAM views and no parasitics, and placement has not been

@@ -1,8 +1,8 @@
 // Weighted combiner and LLR delay line.
 // The sum of weight x LLR over the passes of the replay is formed in four
-// stages (products, pair sums, sum, shift and clamp) and then waits for its erasure
-// flag in a delay line, where it is only 7 bits a position. The signs of the
-// pass LLRs travel with the sum to mark the passes that disagree with it.
+// stages (products, pair sums, sum, shift and clamp) and then waits for its
+// erasure flag in a delay line, where it is only 7 bits a position. The signs
+// of the pass LLRs travel with the sum to mark the passes that disagree.
 module src_slice_combine
   import src_pkg::*;
 #(
@@ -86,8 +86,12 @@ module src_slice_combine
         for (int i = 0; i < PAIRS; i++) begin
           logic signed [PAIR_BITS-1:0] first_term;
           logic signed [PAIR_BITS-1:0] second_term;
-          first_term = (2 * i < PASSES) ? PAIR_BITS'(product[t][q][(2 * i < PASSES) ? 2 * i : 0]) : '0;
-          second_term = (2 * i + 1 < PASSES) ? PAIR_BITS'(product[t][q][(2 * i + 1 < PASSES) ? 2 * i + 1 : 0]) : '0;
+          first_term = (2 * i < PASSES)
+                     ? PAIR_BITS'(product[t][q][(2 * i < PASSES) ? 2 * i : 0])
+                     : '0;
+          second_term = (2 * i + 1 < PASSES)
+                      ? PAIR_BITS'(product[t][q][(2 * i + 1 < PASSES) ? 2 * i + 1 : 0])
+                      : '0;
           pair[t][q][i] <= first_term + second_term;
         end
       end
@@ -100,7 +104,11 @@ module src_slice_combine
   always_ff @(posedge pipe_clk) begin
     for (int t = 0; t < SLICE_TRACKS; t++) begin
       for (int q = 0; q < 2; q++) begin
-        sum[t][q] <= (SUM_BITS'(pair[t][q][0]) + SUM_BITS'(pair[t][q][1])) + (SUM_BITS'(pair[t][q][2]) + SUM_BITS'(pair[t][q][3]));
+        logic signed [SUM_BITS-1:0] low_half;
+        logic signed [SUM_BITS-1:0] high_half;
+        low_half = SUM_BITS'(pair[t][q][0]) + SUM_BITS'(pair[t][q][1]);
+        high_half = SUM_BITS'(pair[t][q][2]) + SUM_BITS'(pair[t][q][3]);
+        sum[t][q] <= low_half + high_half;
       end
     end
     positive_sum <= positive_pair;
@@ -126,7 +134,8 @@ module src_slice_combine
           llr_line[0][t][q] <= shifted[OUT_LLR_BITS-1:0];
         end
         for (int p = 0; p < PASSES; p++) begin
-          differ[t][q][p] <= (positive_sum[t][q][p] && sum_negative) || (negative_sum[t][q][p] && sum_positive);
+          differ[t][q][p] <= (positive_sum[t][q][p] && sum_negative)
+                             || (negative_sum[t][q][p] && sum_positive);
         end
       end
     end

@@ -1,11 +1,8 @@
 // Disagreement and collapse detector with window counts and thresholds.
 // Each position is marked when the passes of the replay disagree in sign or
-// all have amplitude class 0. A line of nine beats gives the 16-position
-// window n-8..n+7 around both positions of the centre beat, and a region is
-// flagged when either count reaches its threshold. Beats outside the segment
-// enter the line as zeros. A region can then be flagged just outside the
-// segment, but only where the nearest position inside it, whose window holds
-// every one of those marks, is flagged too, so no erasure changes.
+// all have amplitude class 0. A line of nine beats holds the 16-position
+// windows n-8..n+7 of both positions of its centre beat, and a region is
+// flagged when either count reaches its threshold.
 module src_slice_detect
   import src_pkg::*;
 (
@@ -36,40 +33,18 @@ module src_slice_detect
   logic [SLICE_TRACKS-1:0][1:0] disagree_extra;
   logic [SLICE_TRACKS-1:0][1:0] collapse_extra;
 
-  // balanced sum of seven position pairs and one position
-  function automatic logic [3:0] window_sum(
-    input logic [1:0] a,
-    input logic [1:0] b,
-    input logic [1:0] c,
-    input logic [1:0] d,
-    input logic [1:0] e,
-    input logic [1:0] f,
-    input logic [1:0] g,
-    input logic       h
-  );
-    logic [1:0] pair_a;
-    logic [1:0] pair_b;
-    logic [1:0] pair_c;
-    logic [1:0] pair_d;
-    logic [1:0] pair_e;
-    logic [1:0] pair_f;
-    logic [1:0] pair_g;
-    logic [2:0] quad_ab;
-    logic [2:0] quad_cd;
-    logic [2:0] quad_ef;
-    logic [2:0] quad_gh;
-    pair_a = 2'(a[0]) + 2'(a[1]);
-    pair_b = 2'(b[0]) + 2'(b[1]);
-    pair_c = 2'(c[0]) + 2'(c[1]);
-    pair_d = 2'(d[0]) + 2'(d[1]);
-    pair_e = 2'(e[0]) + 2'(e[1]);
-    pair_f = 2'(f[0]) + 2'(f[1]);
-    pair_g = 2'(g[0]) + 2'(g[1]);
-    quad_ab = 3'(pair_a) + 3'(pair_b);
-    quad_cd = 3'(pair_c) + 3'(pair_d);
-    quad_ef = 3'(pair_e) + 3'(pair_f);
-    quad_gh = 3'(pair_g) + 3'(h);
-    window_sum = (4'(quad_ab) + 4'(quad_cd)) + (4'(quad_ef) + 4'(quad_gh));
+  // balanced count of 15 marks
+  function automatic logic [3:0] count_marks(input logic [14:0] marks);
+    logic [1:0] pair [7];
+    logic [2:0] quad [4];
+    for (int i = 0; i < 7; i++) begin
+      pair[i] = 2'(marks[2*i]) + 2'(marks[2*i+1]);
+    end
+    quad[0] = 3'(pair[0]) + 3'(pair[1]);
+    quad[1] = 3'(pair[2]) + 3'(pair[3]);
+    quad[2] = 3'(pair[4]) + 3'(pair[5]);
+    quad[3] = 3'(pair[6]) + 3'(marks[14]);
+    count_marks = (4'(quad[0]) + 4'(quad[1])) + (4'(quad[2]) + 4'(quad[3]));
   endfunction
 
   // per-position marks
@@ -120,14 +95,24 @@ module src_slice_detect
   // by comparing against the threshold less one.
   always_ff @(posedge pipe_clk) begin
     for (int t = 0; t < SLICE_TRACKS; t++) begin
-      disagree_shared[t] <= window_sum(disagree_line[1][t], disagree_line[2][t], disagree_line[3][t], disagree_line[4][t], disagree_line[5][t], disagree_line[6][t], disagree_line[7][t], disagree_line[8][t][1]);
-      collapse_shared[t] <= window_sum(collapse_line[1][t], collapse_line[2][t], collapse_line[3][t], collapse_line[4][t], collapse_line[5][t], collapse_line[6][t], collapse_line[7][t], collapse_line[8][t][1]);
-      disagree_extra[t] <= {disagree_line[0][t][0], disagree_line[8][t][0]};
-      collapse_extra[t] <= {collapse_line[0][t][0], collapse_line[8][t][0]};
+      logic [14:0] disagree_marks;
+      logic [14:0] collapse_marks;
+      for (int k = 1; k < DEPTH - 1; k++) begin
+        disagree_marks[2*k-2+:2] = disagree_line[k][t];
+        collapse_marks[2*k-2+:2] = collapse_line[k][t];
+      end
+      disagree_marks[14] = disagree_line[DEPTH-1][t][1];
+      collapse_marks[14] = collapse_line[DEPTH-1][t][1];
+      disagree_shared[t] <= count_marks(disagree_marks);
+      collapse_shared[t] <= count_marks(collapse_marks);
+      disagree_extra[t] <= {disagree_line[0][t][0], disagree_line[DEPTH-1][t][0]};
+      collapse_extra[t] <= {collapse_line[0][t][0], collapse_line[DEPTH-1][t][0]};
     end
   end
 
-  // thresholds, 0 disables
+  // Thresholds, 0 disables. Beats outside the segment enter the line as
+  // zeros, so a region just outside it is only flagged where the nearest
+  // position inside is flagged too, and regions need no masking.
   always_ff @(posedge pipe_clk) begin
     if (reset) begin
       region <= '0;
@@ -136,9 +121,13 @@ module src_slice_detect
         for (int q = 0; q < 2; q++) begin
           logic disagree_reached;
           logic collapse_reached;
-          disagree_reached = {1'b0, disagree_shared[t]} >= (disagree_extra[t][q] ? disagree_threshold_less : disagree_threshold);
-          collapse_reached = {1'b0, collapse_shared[t]} >= (collapse_extra[t][q] ? collapse_threshold_less : collapse_threshold);
-          region[t][q] <= ((disagree_threshold != 5'd0) && disagree_reached) || ((collapse_threshold != 5'd0) && collapse_reached);
+          logic [4:0] disagree_limit;
+          logic [4:0] collapse_limit;
+          disagree_limit = disagree_extra[t][q] ? disagree_threshold_less : disagree_threshold;
+          collapse_limit = collapse_extra[t][q] ? collapse_threshold_less : collapse_threshold;
+          disagree_reached = (disagree_threshold != 5'd0) && ({1'b0, disagree_shared[t]} >= disagree_limit);
+          collapse_reached = (collapse_threshold != 5'd0) && ({1'b0, collapse_shared[t]} >= collapse_limit);
+          region[t][q] <= disagree_reached || collapse_reached;
         end
       end
     end

@@ -2,8 +2,7 @@
 // A flagged region erases the 16 positions n-7..n+8 around it, so the flag of
 // a beat waits for the regions of the four beats after it. The widened flags
 // of the edge tracks go to the neighbor slices from a register, and the
-// neighbors' flags come back into a register on the same gated clock. A
-// position is erased when its own track or an adjacent one is flagged.
+// neighbors' flags come back into a register on the same gated clock.
 module src_slice_locate
   import src_pkg::*;
 (
@@ -27,6 +26,7 @@ module src_slice_locate
   logic [SLICE_TRACKS-1:0][1:0] flag_local;
   logic [1:0]                   flag_below;
   logic [1:0]                   flag_above;
+  logic [SLICE_TRACKS+1:0][1:0] flag_around;
 
   // Region line. With the newest region (beat b+4) at the input, index k
   // holds beat b+3-k, so beat b-4 is the oldest entry.
@@ -76,14 +76,12 @@ module src_slice_locate
     end
   end
 
-  // spread to adjacent tracks
+  // spread to adjacent tracks, index 0 being the track below the slice
+  assign flag_around = {flag_above, flag_local, flag_below};
+
   always_comb begin
     for (int t = 0; t < SLICE_TRACKS; t++) begin
-      logic [1:0] below;
-      logic [1:0] above;
-      below = (t == 0) ? flag_below : flag_local[(t == 0) ? 0 : t - 1];
-      above = (t == SLICE_TRACKS - 1) ? flag_above : flag_local[(t == SLICE_TRACKS - 1) ? t : t + 1];
-      erase[t] = flag_local[t] | below | above;
+      erase[t] = flag_around[t] | flag_around[t+1] | flag_around[t+2];
     end
   end
 
