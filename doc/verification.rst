@@ -1,0 +1,239 @@
+Verification of the retry combiner
+==================================
+
+The block is verified at its ports by one self-checking testbench,
+``src_tb``, against a transaction-level reference model. Both are written
+from the interface document (Interface of the retry combiner) alone. The
+bench drives and observes only the ports of ``src_top`` and never looks
+inside it, so the same bench also serves the slice: sign-off runs it with
+``src_slice`` standing in its eight places (``dut.u_slice0`` to
+``dut.u_slice7``).
+
+Reference model
+---------------
+
+``model/src_model.py`` holds what the ports and registers make visible: the
+contents of each pass, the open capture, the running replay, the active and
+pending weights, the latched counts and every register. It works at the level
+of transactions, taken in the order in which a scenario issues them, and has
+no notion of cycles except where the interface document states a cycle rule.
+Those are the skew limit and the idle limit of a capture, which the model
+applies to the arrival cycle of every beat as the scenario defines it.
+
+A replay is computed whole when it starts, because its passes, weights and
+thresholds are fixed at that moment (Interface of the retry combiner,
+section Replays). The function ``combine`` returns the 256 output words and
+the counts ``C[t][p]`` that the replay latches when it completes.
+
+A capture is fed by a stimulus: one segment of data and a profile that gives,
+per track, the first cycle, the number of beats and one pause. Beat ``i`` of
+track ``t`` reaches the pins in cycle ``start + i``, plus the pause length
+from the pause beat on. Beats past 256 carry filler data that must never be
+stored.
+
+Scenarios and expected results
+------------------------------
+
+``model/gen_cases.py`` builds every run as a program, steps the model through
+it, and writes the program and the model's answers into ``tests/cases``.
+The files are generated and must not be edited. ``make cases`` rewrites them,
+and ``make cases-check`` regenerates them into a scratch folder and fails if
+they differ from the committed ones.
+
+====================  =====================================================
+File                  Contents
+====================  =====================================================
+``segments.hex``      detector data, 256 words of 512 bits per segment
+``profiles.hex``      arrival profiles, two words per track
+``frames.hex``        expected replays, 256 words of 512 bits per replay
+``NAME.hex``          the program of run ``NAME``, 32-bit words
+``README``            counts, and the steps of every run
+====================  =====================================================
+
+Segments and frames are shared between runs, and a frame that two replays
+produce alike is stored once, so the folder stays below 3 MB. A program word
+carries an opcode in its top byte. The instructions are register writes,
+reads with an expected value and a mask, polls, capture stimuli and their
+completion, expected frames, waits for a frame or for one beat of it,
+``out_ready`` modes, feedback beats, core and register-port resets, a core
+reset placed in one phase of a register handshake, delays and the latency
+measurement.
+
+Testbench
+---------
+
+``tb/src_tb.sv`` reads the run's program (``+test=NAME``) and interprets it.
+``clk`` runs at the period given by ``+period_ns`` (0.8888 ns by default) and
+``reg_clk`` at 10 ns, starting at ``+reg_phase_ns`` (3.217 ns by default) so
+that the two clocks never share an edge. Inputs change 0.1 ns after a ``clk``
+edge and 0.2 ns after a ``reg_clk`` edge.
+
+The register master follows the four-phase handshake of the interface
+document. It raises ``reg_req`` with address and data, waits for ``reg_ack``,
+takes ``reg_rdata`` on that edge, then lowers ``reg_req`` and scrambles
+address, data and ``reg_we`` at once, so that a block which samples them late
+reads garbage. The detector driver runs in the background, so that captures
+overlap replays. Tracks without a beat in a cycle carry random data. The
+feedback driver holds each beat until ``fb_ready`` takes it.
+
+These checks run throughout:
+
+===============================  ============================================
+Check                            Rule
+===============================  ============================================
+stream data                      every beat that moves, all 512 bits and
+                                 ``out_last``, against the expected frame
+unexpected beat                  a beat with no replay expected fails, which
+                                 covers beats of a replay cut by a reset
+stall                            while ``out_valid`` is 1 and ``out_ready``
+                                 0, valid, data and last hold
+throughput                       a replay with ``out_ready`` held at 1 takes
+                                 exactly 256 cycles
+latency                          at most 40 cycles from the first ``clk``
+                                 edge with ``reg_req`` high to the edge on
+                                 which beat 0 moves
+core reset                       ``out_valid`` and ``fb_ready`` are 0 from
+                                 the fourth ``clk`` edge of a core reset on
+register-port reset              ``reg_ack`` is 0 from the fourth ``reg_clk``
+                                 edge of the reset on
+acknowledge                      ``reg_ack`` never rises without a request,
+                                 and ``reg_rdata`` holds while it is high
+registers                        every read against the model, under a mask
+capture completion               ``STATUS.CAPTURING`` is 0 in any read that
+                                 starts 300 cycles after the close
+watchdog                         a run ends with BENCH FAIL after 4,000,000
+                                 cycles, and each wait has its own limit
+===============================  ============================================
+
+During a core reset the bench offers feedback beats and random detector
+beats, which the block must ignore. ``FIGURE replay_cycles`` is the longest
+replay among those that ran with ``out_ready`` held at 1 in the workload run.
+
+Runs
+----
+
+The eleven runs take about 240,000 ``clk`` cycles and under 8 s of simulation
+together.
+
+==================  =========================================================  ==============
+Run                 What it covers                                             Findings
+==================  =========================================================  ==============
+``workload``        four captures, a commanded replay, five automatic          R9
+                    replays after feedback, two commanded replays back to
+                    back, ``out_ready`` at 1, latency, ``FIGURE``
+``ready``           ``out_ready`` random, toggling every cycle, low for 50     R1, R9
+                    cycles at beat 100, long random holds, low before the
+                    first beat
+``skew``            skew up to the limit (a beat at ``c0 + SKEW_LIMIT``        R3
+                    taken, one a cycle later dropped), a dead track, a track
+                    one beat short, extra beats, idle gaps one cycle under
+                    and exactly at the limit, every track stopping early,
+                    a reread after an idle close, ``CLOSE``, beats with no
+                    capture open, limit minimums
+``feedback``        feedback during the next replay, a partial round ended     R4
+                    by a replay, a full round, a replay commanded right after
+                    the last beat, a repeated track, an automatic replay,
+                    feedback split by a core reset, ``FB_DROP_COUNT`` and
+                    ``ERROR.FB_DROPPED``
+``reset_replay``    core reset at beat 100 and a full replay after it, core    R5
+                    reset during a decoder stall with beats frozen inside,
+                    core reset in the middle of a capture with an access at
+                    its end
+``handshake``       reset values, field widths, read-only and unlisted         R2
+                    addresses, a core reset in each of the four handshake
+                    phases with a write that must happen exactly once, a
+                    register-port reset during a replay with a write in
+                    flight, accesses in the first cycle after each reset
+``capture_replay``  capture into a pass that the replay reads (refused),       R12
+                    capture beside a replay, refused and invalid commands, a
+                    replay that leaves an open capture's pass out, an
+                    automatic replay during a capture
+``erasure``         spreading across all seven slice boundaries and at         R9, R11
+                    tracks 0 and 31, flagged windows at both segment ends, a
+                    replay after one that ends in a collapse, five threshold
+                    settings, a faded pass
+``saturation``      LLRs of +31 and -32, small sums that round, weights of     R10, R13
+                    0 and 15 through the table, a second capture that
+                    overwrites negative values with positive ones
+``weights``         weights learned on one segment are reset to 8 for a new    \-
+                    capture, also for a capture opened during the feedback
+                    wait
+``random``          forty random actions: captures with random skew, short      R1, R3, R4
+                    and dead tracks, replays with random masks, thresholds
+                    and ``out_ready``, full and partial feedback rounds,
+                    table writes and core resets
+==================  =========================================================  ==============
+
+Findings R6, R7 and R8 are floorplan and routing runs, and R14 is the first
+synthesis, so no bench run answers them.
+
+The cases that the plan names are placed as follows:
+
+1. Weights learned on one segment are not applied to a newly captured pass:
+   run ``weights``, steps 2 and 3.
+2. A faded pass (LLR 0, class 0 in one pass only) raises no disagreement or
+   collapse: run ``erasure``, step 4.
+3. A core reset during a decoder stall delivers no old beat after it: run
+   ``reset_replay``, step 3.
+4. A capture in which every track stops early closes by the idle limit with
+   every track short, and a later reread is not joined to it: run ``skew``,
+   steps 3 and 4.
+5. An automatic replay, and a replay commanded just after the last feedback
+   beat, use the weights of that feedback: runs ``feedback`` (steps 4 and 6),
+   ``workload`` and ``capture_replay`` (step 6).
+
+Readings of the interface
+-------------------------
+
+Where the interface document leaves room, the bench and model take the
+readings below.
+
+* A beat is sent only after the acknowledge of the ``CAPTURE`` command, and
+  never between a ``CLOSE`` request and its acknowledge, since beats there may
+  or may not be captured.
+* The idle limit closes a capture after exactly ``IDLE_LIMIT`` cycles without
+  a beat. A gap of ``IDLE_LIMIT - 1`` idle cycles keeps it open, and the beat
+  after a gap of ``IDLE_LIMIT`` is dropped.
+* ``STATUS.PASS_VALID`` of the pass being captured is not checked while the
+  capture runs, and ``STATUS.CAPTURING`` is not checked between the close and
+  the completion. ``WEIGHTS_BUSY`` and ``REPLAY_PENDING`` are not checked in
+  plain reads, only waited for.
+* The first feedback beat of a round is sent 4 cycles after beat 255 moves.
+  Beats sent during a replay are finished before its beat 255.
+* The reset pins pass two-stage synchronizers, so the port checks during a
+  reset start from its fourth edge. A beat that moves in the first three
+  cycles of a core reset still belongs to the cut replay and is compared.
+* A register request raised at the same instant as ``rst_n`` falls counts as
+  made during the reset, and must be done once after it. In phase 2 the
+  master keeps ``reg_req`` high for three ``reg_clk`` edges after a short
+  core reset ends, which a slow master may do. The first access after a
+  reset starts at the ``reg_clk`` edge at which the reset pin rises.
+* A write that a register-port reset abandons rewrites a register with its
+  own value, since the interface leaves open whether it is done.
+
+Results
+-------
+
+All eleven runs pass on the RTL of the current main branch, at
+``bench_replay_cycles`` = 256 and a replay latency of 24 cycles against the
+limit of 40. The feedback run first found ``FB_DROP_COUNT`` not cleared by a
+read, and the handshake run a read returned as 0 in the first ``reg_clk``
+cycle after a register-port reset; both were fixed in the RTL. Six other seeds
+of the random run also passed, and are not kept.
+
+What is not covered
+-------------------
+
+* Scan mode and the chains. ``scan_en`` and ``scan_mode`` are held at 0, and
+  the scan shift simulation is a separate script.
+* Metastability. The synchronizers are simulated as plain registers, and each
+  run has one fixed phase of ``reg_clk`` against ``clk``.
+* A write to ``SKEW_LIMIT`` or ``IDLE_LIMIT`` while a capture is open.
+* The saturation of ``FB_DROP_COUNT`` at 65,535 and the wrap of
+  ``REPLAY_COUNT``, which need too many beats or replays.
+* A replay commanded while the weights are applied with ``CONTROL.AUTO`` set,
+  and a replay commanded in the very cycle in which the weights apply. Both
+  depend on cycles that the bench cannot place from the ports.
+* Completion of a capture is checked through ``STATUS`` reads, about 70
+  ``clk`` cycles apart, so the 300-cycle bound is checked to that step.
+* ``PASSES`` other than 4.
