@@ -11,6 +11,7 @@ module src_tb;
   localparam int CAPTURE_BOUND = 300;
   localparam int WAIT_LIMIT = 200000;
   localparam int REG_WAIT_LIMIT = 400;
+  localparam int FB_READY_LOW_LIMIT = 24;
 
   // program opcodes, as written by model/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -628,6 +629,7 @@ module src_tb;
       do begin
         @(posedge clk);
         waited++;
+        if (waited == FB_READY_LOW_LIMIT + 1) fail("fb_ready low for more than 24 cycles");
         if (waited > 1000) abort("fb_ready stuck at 0");
       end while (fb_ready !== 1'b1);
       #0.1;
