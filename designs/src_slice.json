@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [

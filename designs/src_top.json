@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

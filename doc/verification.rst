@@ -112,8 +112,8 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs take about 240,000 ``clk`` cycles and under 8 s of simulation
-together.
+The eleven runs check 78 replays in about 175,000 ``clk`` cycles, which take
+about 4 s of simulation together.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings

@@ -113,7 +113,7 @@ module src_tb;
   longint  cycle = 0;
   bit      checking = 1'b0;
 
-  // clocks: reg_clk starts at an odd phase, since the two are asynchronous
+  // clocks, with reg_clk at an odd phase so that no edge meets a clk edge
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
