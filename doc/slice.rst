@@ -342,28 +342,32 @@ Unit               Cells   Flip-flops   Area (um2)
 =================  ======  ===========  ===========
 control            119     46           23.9
 input register     73      68           25.2
-capture            746     144          111.5
+capture            739     144          109.7
 store              394     271          109.7
-detector           1,053   200          166.9
+detector           1,044   200          166.5
 locator            185     80           39.6
-combiner           5,926   1,406        1,045.5
-counters           1,468   320          242.2
-weights            781     204          128.2
-readout            349     16           37.5
+combiner           5,940   1,406        1,046.1
+counters           1,447   320          241.6
+weights            781     204          128.5
+readout            350     16           38.3
 output register    69      66           24.3
 clock gates        5                    1.3
-total              11,170  2,821        1,955.9
+total              11,148  2,821        1,954.9
 =================  ======  ===========  ===========
 
 The macros add 3,668 um2 (four store and four deskew macros). The combiner's
 flip-flops are mostly the products (320), the pair sums (176), the sums
-(104), the sign bits (192) and the LLR delay line (504).
+(104), the sign bits (192) and the LLR delay line (504). The total is for
+``PASSES`` = 4, and the slice also elaborates with 3 and 5 passes.
 
 A timing estimate of that netlist in OpenROAD, after ``repair_design`` and
 ``repair_timing`` without placement, with ideal clocks, wire-load estimates,
-25 ps uncertainty and a 5% late derate, meets 888.8 ps. The deepest stages are the products (about 15 cells
-deep, 141 ps of slack), the window sums (170 ps) and the sum (223 ps). The
-running counts and the capture counters show less slack, but only because a
-few high-fanout nets were left unbuffered without placement. This estimate
-rests on typical-only SRAM views and no parasitics, and placement has not been
-run.
+25 ps uncertainty and a 5% late derate, meets 888.8 ps. The deepest stages
+are the products (about 15 cells deep, 145 ps of slack), the running counts
+(138 ps), the window sums (170 ps) and the sum (223 ps). The capture counters
+show less (13 ps), but only because their reset and open term stays on one
+unbuffered cell without placement. This estimate rests on typical-only SRAM
+views and no parasitics, and placement has not been run.
+
+The RTL also elaborates in Icarus, and a short four-state run (reset, a
+capture, a replay with a toggling advance) leaves no control output unknown.

@@ -30,125 +30,138 @@ module src_slice_combine
 );
 
   localparam int PRODUCT_BITS = WEIGHT_BITS + LLR_BITS;
-  localparam int SUM_BITS = PRODUCT_BITS + 3;
   localparam int PAIR_BITS = PRODUCT_BITS + 1;
-  localparam int PAIRS = 4;
+  localparam int PAIRS = (PASSES + 1) / 2;
+  localparam int SUM_BITS = PRODUCT_BITS + 3;
   localparam int SHIFT = 3;
   localparam logic signed [SUM_BITS-SHIFT-1:0] LIMIT = 63;
 
-  typedef logic [SLICE_TRACKS-1:0][1:0][PASSES-1:0] pass_bits_t;
   typedef logic [SLICE_TRACKS-1:0][1:0][OUT_LLR_BITS-1:0] llr_beat_t;
 
-  logic signed [PRODUCT_BITS-1:0] product [SLICE_TRACKS][2][PASSES];
-  logic signed [PAIR_BITS-1:0]    pair [SLICE_TRACKS][2][PAIRS];
-  logic signed [SUM_BITS-1:0]     sum [SLICE_TRACKS][2];
-  pass_bits_t                     positive_product;
-  pass_bits_t                     negative_product;
-  pass_bits_t                     positive_pair;
-  pass_bits_t                     negative_pair;
-  pass_bits_t                     positive_sum;
-  pass_bits_t                     negative_sum;
-  logic                           product_valid;
-  logic                           product_first;
-  logic                           product_last;
-  logic                           pair_valid;
-  logic                           pair_first;
-  logic                           pair_last;
-  logic                           sum_valid;
-  logic                           sum_first;
-  logic                           sum_last;
+  llr_beat_t llr_head;
+  llr_beat_t llr_line [DELAY-1];
+  logic      product_valid;
+  logic      product_first;
+  logic      product_last;
+  logic      pair_valid;
+  logic      pair_first;
+  logic      pair_last;
+  logic      sum_valid;
+  logic      sum_first;
+  logic      sum_last;
+  logic      valid_line [DELAY];
+  logic      last_line [DELAY];
 
-  llr_beat_t                      llr_line [DELAY];
-  logic                           valid_line [DELAY];
-  logic                           last_line [DELAY];
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_track
+    for (genvar q = 0; q < 2; q++) begin : g_position
+      logic [PASSES*PRODUCT_BITS-1:0]   products;
+      logic [PASSES-1:0]                positive_product;
+      logic [PASSES-1:0]                negative_product;
+      logic [PAIRS*PAIR_BITS-1:0]       pairs;
+      logic [PASSES-1:0]                positive_pair;
+      logic [PASSES-1:0]                negative_pair;
+      logic signed [SUM_BITS-1:0]       total;
+      logic signed [SUM_BITS-1:0]       sum;
+      logic [PASSES-1:0]                positive_sum;
+      logic [PASSES-1:0]                negative_sum;
+      logic signed [SUM_BITS-SHIFT-1:0] shifted;
+      logic                             sum_negative;
+      logic                             sum_positive;
+      logic [OUT_LLR_BITS-1:0]          clamped;
+      logic [PASSES-1:0]                disagreeing;
 
-  // products; a pass outside the replay has weight 0 and no sign
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int q = 0; q < 2; q++) begin
-        for (int p = 0; p < PASSES; p++) begin
-          logic signed [LLR_BITS-1:0]  value;
-          logic signed [WEIGHT_BITS:0] factor;
-          value = read_data[p][16*t+8*q+:LLR_BITS];
-          factor = $signed({1'b0, weight[t][p]});
-          product[t][q][p] <= PRODUCT_BITS'(factor * value);
-          positive_product[t][q][p] <= replay_mask[p] && !value[LLR_BITS-1] && (value != '0);
-          negative_product[t][q][p] <= replay_mask[p] && value[LLR_BITS-1];
+      // products; a pass outside the replay has weight 0 and no sign
+      for (genvar p = 0; p < PASSES; p++) begin : g_pass
+        logic signed [LLR_BITS-1:0]     value;
+        logic signed [WEIGHT_BITS:0]    factor;
+        logic signed [PRODUCT_BITS-1:0] product;
+        logic                           positive;
+        logic                           negative;
+
+        assign value = read_data[p][16*t+8*q+:LLR_BITS];
+        assign factor = signed'({1'b0, weight[t][p]});
+
+        always_ff @(posedge pipe_clk) begin
+          product <= PRODUCT_BITS'(factor * value);
+          positive <= replay_mask[p] && !value[LLR_BITS-1] && (value != '0);
+          negative <= replay_mask[p] && value[LLR_BITS-1];
         end
-      end
-    end
-  end
 
-  // pair sums
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int q = 0; q < 2; q++) begin
+        assign products[PRODUCT_BITS*p+:PRODUCT_BITS] = product;
+        assign positive_product[p] = positive;
+        assign negative_product[p] = negative;
+      end
+
+      // pair sums
+      for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+        logic signed [PAIR_BITS-1:0] first_term;
+        logic signed [PAIR_BITS-1:0] second_term;
+        logic signed [PAIR_BITS-1:0] pair;
+
+        assign first_term = PAIR_BITS'(signed'(products[PRODUCT_BITS*2*i+:PRODUCT_BITS]));
+        if (2 * i + 1 < PASSES) begin : g_second
+          assign second_term = PAIR_BITS'(signed'(products[PRODUCT_BITS*(2*i+1)+:PRODUCT_BITS]));
+        end else begin : g_single
+          assign second_term = '0;
+        end
+
+        always_ff @(posedge pipe_clk) begin
+          pair <= first_term + second_term;
+        end
+
+        assign pairs[PAIR_BITS*i+:PAIR_BITS] = pair;
+      end
+
+      always_ff @(posedge pipe_clk) begin
+        positive_pair <= positive_product;
+        negative_pair <= negative_product;
+      end
+
+      // sum of the pairs
+      always_comb begin
+        total = '0;
         for (int i = 0; i < PAIRS; i++) begin
-          logic signed [PAIR_BITS-1:0] first_term;
-          logic signed [PAIR_BITS-1:0] second_term;
-          first_term = (2 * i < PASSES)
-                     ? PAIR_BITS'(product[t][q][(2 * i < PASSES) ? 2 * i : 0])
-                     : '0;
-          second_term = (2 * i + 1 < PASSES)
-                      ? PAIR_BITS'(product[t][q][(2 * i + 1 < PASSES) ? 2 * i + 1 : 0])
-                      : '0;
-          pair[t][q][i] <= first_term + second_term;
+          total = total + SUM_BITS'(signed'(pairs[PAIR_BITS*i+:PAIR_BITS]));
         end
       end
-    end
-    positive_pair <= positive_product;
-    negative_pair <= negative_product;
-  end
 
-  // sum of the pairs
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int q = 0; q < 2; q++) begin
-        logic signed [SUM_BITS-1:0] low_half;
-        logic signed [SUM_BITS-1:0] high_half;
-        low_half = SUM_BITS'(pair[t][q][0]) + SUM_BITS'(pair[t][q][1]);
-        high_half = SUM_BITS'(pair[t][q][2]) + SUM_BITS'(pair[t][q][3]);
-        sum[t][q] <= low_half + high_half;
+      always_ff @(posedge pipe_clk) begin
+        sum <= total;
+        positive_sum <= positive_pair;
+        negative_sum <= negative_pair;
       end
-    end
-    positive_sum <= positive_pair;
-    negative_sum <= negative_pair;
-  end
 
-  // Shift, clamp and compare signs. The sign of the full sum is used, so a
-  // small sum that shifts to 0 still has a sign.
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int q = 0; q < 2; q++) begin
-        logic signed [SUM_BITS-SHIFT-1:0] shifted;
-        logic                             sum_negative;
-        logic                             sum_positive;
-        shifted = sum[t][q][SUM_BITS-1:SHIFT];
-        sum_negative = sum[t][q][SUM_BITS-1];
-        sum_positive = !sum_negative && (sum[t][q] != '0);
+      // Shift, clamp and compare signs. The sign of the full sum is used, so
+      // a small sum that shifts to 0 still has a sign.
+      assign shifted = sum[SUM_BITS-1:SHIFT];
+      assign sum_negative = sum[SUM_BITS-1];
+      assign sum_positive = !sum_negative && (sum != '0);
+
+      always_ff @(posedge pipe_clk) begin
         if (shifted > LIMIT) begin
-          llr_line[0][t][q] <= OUT_LLR_BITS'(LIMIT);
+          clamped <= OUT_LLR_BITS'(LIMIT);
         end else if (shifted < -LIMIT) begin
-          llr_line[0][t][q] <= OUT_LLR_BITS'(-LIMIT);
+          clamped <= OUT_LLR_BITS'(-LIMIT);
         end else begin
-          llr_line[0][t][q] <= shifted[OUT_LLR_BITS-1:0];
+          clamped <= shifted[OUT_LLR_BITS-1:0];
         end
-        for (int p = 0; p < PASSES; p++) begin
-          differ[t][q][p] <= (positive_sum[t][q][p] && sum_negative)
-                             || (negative_sum[t][q][p] && sum_positive);
-        end
+        disagreeing <= (positive_sum & {PASSES{sum_negative}}) | (negative_sum & {PASSES{sum_positive}});
       end
+
+      assign llr_head[t][q] = clamped;
+      assign differ[t][q] = disagreeing;
     end
   end
 
   // LLR delay line
   always_ff @(posedge pipe_clk) begin
-    for (int k = 1; k < DELAY; k++) begin
+    llr_line[0] <= llr_head;
+    for (int k = 1; k < DELAY - 1; k++) begin
       llr_line[k] <= llr_line[k-1];
     end
   end
 
-  assign llr = llr_line[DELAY-1];
+  assign llr = llr_line[DELAY-2];
 
   // beat tags
   always_ff @(posedge pipe_clk) begin

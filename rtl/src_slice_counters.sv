@@ -13,27 +13,30 @@ module src_slice_counters
   output logic [SLICE_TRACKS-1:0][PASSES-1:0][COUNT_BITS-1:0] count
 );
 
-  logic [SLICE_TRACKS-1:0][PASSES-1:0][COUNT_BITS-1:0] running;
-
   // The first beat of a replay restarts the count, so no clear is needed
   // between replays. The last beat writes its total straight into the
   // latched count.
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int p = 0; p < PASSES; p++) begin
-        logic [COUNT_BITS-1:0] total;
-        total = differ_first ? '0 : running[t][p];
-        total = total + COUNT_BITS'(differ[t][0][p]) + COUNT_BITS'(differ[t][1][p]);
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_track
+    for (genvar p = 0; p < PASSES; p++) begin : g_pass
+      logic [COUNT_BITS-1:0] running;
+      logic [COUNT_BITS-1:0] total;
+      logic [COUNT_BITS-1:0] latched;
+
+      assign total = (differ_first ? '0 : running) + COUNT_BITS'(differ[t][0][p]) + COUNT_BITS'(differ[t][1][p]);
+
+      always_ff @(posedge pipe_clk) begin
         if (reset) begin
-          running[t][p] <= '0;
-          count[t][p] <= '0;
+          running <= '0;
+          latched <= '0;
         end else if (differ_valid) begin
-          running[t][p] <= total;
+          running <= total;
           if (differ_last) begin
-            count[t][p] <= total;
+            latched <= total;
           end
         end
       end
+
+      assign count[t][p] = latched;
     end
   end
 

@@ -23,15 +23,10 @@ module src_slice_detect
 
   localparam int DEPTH = 9;
 
-  logic [SLICE_TRACKS-1:0][1:0] disagree_next;
-  logic [SLICE_TRACKS-1:0][1:0] collapse_next;
-  logic [SLICE_TRACKS-1:0][1:0] disagree_line [DEPTH];
-  logic [SLICE_TRACKS-1:0][1:0] collapse_line [DEPTH];
-
-  logic [SLICE_TRACKS-1:0][3:0] disagree_shared;
-  logic [SLICE_TRACKS-1:0][3:0] collapse_shared;
-  logic [SLICE_TRACKS-1:0][1:0] disagree_extra;
-  logic [SLICE_TRACKS-1:0][1:0] collapse_extra;
+  logic [2*SLICE_TRACKS-1:0] disagree_next;
+  logic [2*SLICE_TRACKS-1:0] collapse_next;
+  logic [2*SLICE_TRACKS-1:0] disagree_line [DEPTH];
+  logic [2*SLICE_TRACKS-1:0] collapse_line [DEPTH];
 
   // balanced count of 15 marks
   function automatic logic [3:0] count_marks(input logic [14:0] marks);
@@ -47,28 +42,23 @@ module src_slice_detect
     count_marks = (4'(quad[0]) + 4'(quad[1])) + (4'(quad[2]) + 4'(quad[3]));
   endfunction
 
-  // per-position marks
-  always_comb begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int q = 0; q < 2; q++) begin
-        logic any_positive;
-        logic any_negative;
-        logic all_collapsed;
-        any_positive = 1'b0;
-        any_negative = 1'b0;
-        all_collapsed = 1'b1;
-        for (int p = 0; p < PASSES; p++) begin
-          logic [7:0] symbol;
-          symbol = read_data[p][16*t+8*q+:8];
-          if (replay_mask[p]) begin
-            any_positive = any_positive | (!symbol[5] && (|symbol[4:0]));
-            any_negative = any_negative | symbol[5];
-            all_collapsed = all_collapsed & (symbol[7:6] == 2'd0);
-          end
-        end
-        disagree_next[t][q] = read_valid && any_positive && any_negative;
-        collapse_next[t][q] = read_valid && all_collapsed;
+  // per-position marks, position 2b+q of track t at bit 2t+q
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_mark
+    for (genvar q = 0; q < 2; q++) begin : g_position
+      logic [PASSES-1:0] positive;
+      logic [PASSES-1:0] negative;
+      logic [PASSES-1:0] collapsed;
+
+      for (genvar p = 0; p < PASSES; p++) begin : g_pass
+        logic [7:0] symbol;
+        assign symbol = read_data[p][16*t+8*q+:8];
+        assign positive[p] = replay_mask[p] && !symbol[5] && (|symbol[4:0]);
+        assign negative[p] = replay_mask[p] && symbol[5];
+        assign collapsed[p] = !replay_mask[p] || (symbol[7:6] == 2'd0);
       end
+
+      assign disagree_next[2*t+q] = read_valid && (|positive) && (|negative);
+      assign collapse_next[2*t+q] = read_valid && (&collapsed);
     end
   end
 
@@ -89,47 +79,56 @@ module src_slice_detect
     end
   end
 
-  // Window counts of the centre beat. Both positions share beats b-3 to b+3
-  // and the odd half of b-4. The even position adds the even half of b-4 and
-  // the odd position the even half of b+4, which the threshold stage applies
-  // by comparing against the threshold less one.
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      logic [14:0] disagree_marks;
-      logic [14:0] collapse_marks;
-      for (int k = 1; k < DEPTH - 1; k++) begin
-        disagree_marks[2*k-2+:2] = disagree_line[k][t];
-        collapse_marks[2*k-2+:2] = collapse_line[k][t];
-      end
-      disagree_marks[14] = disagree_line[DEPTH-1][t][1];
-      collapse_marks[14] = collapse_line[DEPTH-1][t][1];
-      disagree_shared[t] <= count_marks(disagree_marks);
-      collapse_shared[t] <= count_marks(collapse_marks);
-      disagree_extra[t] <= {disagree_line[0][t][0], disagree_line[DEPTH-1][t][0]};
-      collapse_extra[t] <= {collapse_line[0][t][0], collapse_line[DEPTH-1][t][0]};
-    end
-  end
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_window
+    logic [14:0] disagree_marks;
+    logic [14:0] collapse_marks;
+    logic [3:0]  disagree_shared;
+    logic [3:0]  collapse_shared;
+    logic [1:0]  disagree_extra;
+    logic [1:0]  collapse_extra;
 
-  // Thresholds, 0 disables. Beats outside the segment enter the line as
-  // zeros, so a region just outside it is only flagged where the nearest
-  // position inside is flagged too, and regions need no masking.
-  always_ff @(posedge pipe_clk) begin
-    if (reset) begin
-      region <= '0;
-    end else begin
-      for (int t = 0; t < SLICE_TRACKS; t++) begin
-        for (int q = 0; q < 2; q++) begin
-          logic disagree_reached;
-          logic collapse_reached;
-          logic [4:0] disagree_limit;
-          logic [4:0] collapse_limit;
-          disagree_limit = disagree_extra[t][q] ? disagree_threshold_less : disagree_threshold;
-          collapse_limit = collapse_extra[t][q] ? collapse_threshold_less : collapse_threshold;
-          disagree_reached = (disagree_threshold != 5'd0) && ({1'b0, disagree_shared[t]} >= disagree_limit);
-          collapse_reached = (collapse_threshold != 5'd0) && ({1'b0, collapse_shared[t]} >= collapse_limit);
-          region[t][q] <= disagree_reached || collapse_reached;
+    // Window counts of the centre beat. Both positions share beats b-3 to
+    // b+3 and the odd half of b-4. The even position adds the even half of
+    // b-4 and the odd position the even half of b+4, which the threshold
+    // stage applies by comparing against the threshold less one.
+    for (genvar k = 1; k < DEPTH - 1; k++) begin : g_beat
+      assign disagree_marks[2*k-2+:2] = disagree_line[k][2*t+:2];
+      assign collapse_marks[2*k-2+:2] = collapse_line[k][2*t+:2];
+    end
+    assign disagree_marks[14] = disagree_line[DEPTH-1][2*t+1];
+    assign collapse_marks[14] = collapse_line[DEPTH-1][2*t+1];
+
+    always_ff @(posedge pipe_clk) begin
+      disagree_shared <= count_marks(disagree_marks);
+      collapse_shared <= count_marks(collapse_marks);
+      disagree_extra <= {disagree_line[0][2*t], disagree_line[DEPTH-1][2*t]};
+      collapse_extra <= {collapse_line[0][2*t], collapse_line[DEPTH-1][2*t]};
+    end
+
+    // Thresholds, 0 disables. Beats outside the segment enter the line as
+    // zeros, so a region just outside it is only flagged where the nearest
+    // position inside is flagged too, and regions need no masking.
+    for (genvar q = 0; q < 2; q++) begin : g_position
+      logic [4:0] disagree_limit;
+      logic [4:0] collapse_limit;
+      logic       disagree_reached;
+      logic       collapse_reached;
+      logic       flagged;
+
+      assign disagree_limit = disagree_extra[q] ? disagree_threshold_less : disagree_threshold;
+      assign collapse_limit = collapse_extra[q] ? collapse_threshold_less : collapse_threshold;
+      assign disagree_reached = (disagree_threshold != 5'd0) && ({1'b0, disagree_shared} >= disagree_limit);
+      assign collapse_reached = (collapse_threshold != 5'd0) && ({1'b0, collapse_shared} >= collapse_limit);
+
+      always_ff @(posedge pipe_clk) begin
+        if (reset) begin
+          flagged <= 1'b0;
+        end else begin
+          flagged <= disagree_reached || collapse_reached;
         end
       end
+
+      assign region[t][q] = flagged;
     end
   end
 

@@ -44,20 +44,24 @@ module src_slice_locate
   end
 
   // widened flag of beat b
-  always_ff @(posedge pipe_clk) begin
-    if (reset) begin
-      flag <= '0;
-    end else begin
-      for (int t = 0; t < SLICE_TRACKS; t++) begin
-        logic middle;
-        middle = region[t][0];
-        for (int k = 0; k < DEPTH - 1; k++) begin
-          middle = middle | (|region_line[k][t]);
-        end
-        flag[t][0] <= middle | region_line[DEPTH-1][t][1];
-        flag[t][1] <= middle | region[t][1];
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_widen
+    logic [2*DEPTH-3:0] shared;
+    logic [1:0]         widened;
+
+    for (genvar k = 0; k < DEPTH - 1; k++) begin : g_beat
+      assign shared[2*k+:2] = region_line[k][t];
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      if (reset) begin
+        widened <= '0;
+      end else begin
+        widened[0] <= (|shared) | region[t][0] | region_line[DEPTH-1][t][1];
+        widened[1] <= (|shared) | region[t][0] | region[t][1];
       end
     end
+
+    assign flag[t] = widened;
   end
 
   assign nb_lo_out = flag[0];

@@ -17,12 +17,16 @@ module src_slice_output
   output logic [16*SLICE_TRACKS-1:0]                     out_data
 );
 
-  always_ff @(posedge pipe_clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int q = 0; q < 2; q++) begin
-        out_data[16*t+8*q+:8] <= {erase[t][q], llr[t][q]};
-      end
+  logic [16*SLICE_TRACKS-1:0] symbols;
+
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_track
+    for (genvar q = 0; q < 2; q++) begin : g_position
+      assign symbols[16*t+8*q+:8] = {erase[t][q], llr[t][q]};
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    out_data <= symbols;
   end
 
   always_ff @(posedge pipe_clk) begin

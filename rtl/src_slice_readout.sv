@@ -10,10 +10,10 @@ module src_slice_readout
   output logic [COUNT_BITS-1:0]                                st_data
 );
 
-  logic [5:0] select;
-  logic       kind;
-  logic [1:0] track;
-  logic [2:0] pass;
+  localparam int ENTRIES = 64;
+
+  logic [5:0]            select;
+  logic [COUNT_BITS-1:0] entry [ENTRIES];
 
   // The select is registered like every other input, so the value shows two
   // cycles after the select.
@@ -21,17 +21,26 @@ module src_slice_readout
     select <= st_sel;
   end
 
-  assign kind = select[5];
-  assign track = select[4:3];
-  assign pass = select[2:0];
+  // table in st_sel order, 0 for passes that do not exist
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    localparam int KIND = i / 32;
+    localparam int TRACK = (i / 8) % 4;
+    localparam int PASS = i % 8;
+
+    if (PASS >= PASSES) begin : g_none
+      assign entry[i] = '0;
+    end else if (KIND == 0) begin : g_count
+      assign entry[i] = count[TRACK][PASS];
+    end else begin : g_weight
+      assign entry[i] = COUNT_BITS'(weight[TRACK][PASS]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (reset || pass >= 3'(PASSES)) begin
+    if (reset) begin
       st_data <= '0;
-    end else if (kind) begin
-      st_data <= COUNT_BITS'(weight[track][pass]);
     end else begin
-      st_data <= count[track][pass];
+      st_data <= entry[select];
     end
   end
 

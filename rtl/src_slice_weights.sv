@@ -19,12 +19,11 @@ module src_slice_weights
   output logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] effective
 );
 
-  logic                                               write;
-  logic [4:0]                                         select;
-  logic [WEIGHT_BITS-1:0]                             data;
-  logic                                               commit;
-  logic                                               revert;
-  logic [SLICE_TRACKS-1:0][PASSES-1:0][WEIGHT_BITS-1:0] pending;
+  logic                   write;
+  logic [4:0]             select;
+  logic [WEIGHT_BITS-1:0] data;
+  logic                   commit;
+  logic                   revert;
 
   // input register
   always_ff @(posedge clk) begin
@@ -44,36 +43,38 @@ module src_slice_weights
     data <= wt_data;
   end
 
-  // A capture into a pass sets its weights to unity in both sets and wins
-  // over a write in the same cycle. A write wins over a revert for its own
-  // entry.
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int p = 0; p < PASSES; p++) begin
+  for (genvar t = 0; t < SLICE_TRACKS; t++) begin : g_track
+    for (genvar p = 0; p < PASSES; p++) begin : g_pass
+      logic [WEIGHT_BITS-1:0] active_weight;
+      logic [WEIGHT_BITS-1:0] pending_weight;
+      logic [WEIGHT_BITS-1:0] replay_weight;
+
+      // A capture into the pass sets both weights to unity and wins over a
+      // write in the same cycle. A write wins over a revert.
+      always_ff @(posedge clk) begin
         if (reset || (capture_open && capture_pass == 3'(p))) begin
-          active[t][p] <= WEIGHT_UNITY;
-          pending[t][p] <= WEIGHT_UNITY;
+          active_weight <= WEIGHT_UNITY;
+          pending_weight <= WEIGHT_UNITY;
         end else begin
           if (commit) begin
-            active[t][p] <= pending[t][p];
+            active_weight <= pending_weight;
           end
           if (write && select == {2'(t), 3'(p)}) begin
-            pending[t][p] <= data;
+            pending_weight <= data;
           end else if (revert) begin
-            pending[t][p] <= active[t][p];
+            pending_weight <= active_weight;
           end
         end
       end
-    end
-  end
 
-  // Weights of the replay, 0 for passes outside it. Registered so that the
-  // multipliers start from a flip-flop.
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < SLICE_TRACKS; t++) begin
-      for (int p = 0; p < PASSES; p++) begin
-        effective[t][p] <= replay_mask[p] ? active[t][p] : '0;
+      // Weight of the replay, 0 outside it. Registered so that the
+      // multipliers start from a flip-flop.
+      always_ff @(posedge clk) begin
+        replay_weight <= replay_mask[p] ? active_weight : '0;
       end
+
+      assign active[t][p] = active_weight;
+      assign effective[t][p] = replay_weight;
     end
   end
 
