@@ -41,9 +41,13 @@ set_output_delay {*}$core -max 610 $decoder
 set_output_delay {*}$core -min 0 $decoder
 
 # control, settings and weights from the top's control stations
-set controls [get_ports {rst_n ctl_* cfg_* wt_* st_sel[*]}]
+set controls [get_ports {rst_n ctl_* cfg_* wt_*}]
 set_input_delay {*}$core -max 610 $controls
 set_input_delay {*}$core -min 20 $controls
+
+# status select, which steers a read mux ahead of its register in one cycle
+set_input_delay {*}$core -max 500 [get_ports {st_sel[*]}]
+set_input_delay {*}$core -min 20 [get_ports {st_sel[*]}]
 
 # counts and status to the top's control stations
 set status [get_ports {st_data[*] st_full st_busy st_short[*]}]

@@ -9,7 +9,7 @@ slice_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 # kit views
 $(KIT)/lib/%.lib:
 	@mkdir -p $(@D)
-	source=$$(ls $(PLATFORM_DIR)/lib/NLDM/$*_nldm_2*.lib*) && \
+	source=$$(ls $(PLATFORM_DIR)/lib/NLDM/$*_nldm_2*.lib* | head -1) && \
 	  if [[ $$source == *.gz ]]; then gunzip -c $$source; else cat $$source; fi > $@.part && mv $@.part $@
 
 # Each stage has a key file with the hashes of its inputs and settings. The key
@@ -56,3 +56,20 @@ $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/place.key
 
 .PHONY: slice-place
 slice-place: $(SLICE_DIR)/placed.odb ## slice global and detailed placement, with placed timing at SS
+
+# Timing views and LEF for the top, one openroad session a corner: with several
+# corners loaded, every view gets the slow clock-to-output. They come from the
+# placed database until the slice is routed.
+SLICE_VIEW_SOURCE ?= placed
+SLICE_CORNERS := SS TT FF
+$(SLICE_DIR)/abstract.key: stage-keys $(foreach corner,$(SLICE_CORNERS),$(call kit_libs,$(corner))) | $(SLICE_DIR)/$(SLICE_VIEW_SOURCE).odb
+	$(call stage_key,$(SLICE_DIR)/$(SLICE_VIEW_SOURCE).odb $(SLICE_SETUP) flow/lib/abstract.tcl flow/lib/kit.tcl constraints/$(SLICE).func.sdc,$(FLOW_ENV))
+
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract.key
+	for corner in $(SLICE_CORNERS); do \
+	  CORNER=$$corner BLOCK=$(SLICE) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(FLOW_ENV) \
+	    $(OPENROAD) -log $(SLICE_DIR)/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef ## slice LEF and Liberty views at SS, TT and FF for the top

@@ -86,16 +86,18 @@ foreach name [lsort [dict keys $modules]] {
     set unit [regsub "^$top\\." $unit {}]
   }
   set flops 0
+  set cells 0
   set area [dict get $counts area]
   dict for {type count} [dict get $counts num_cells_by_type] {
+    if {[dict exists $modules "\\$type"]} {
+      set area [expr {$area - $count * [dict get $modules "\\$type" area]}]
+      continue
+    }
+    incr cells $count
     if {[string match *DFF* $type]} {
       incr flops $count
     }
-    if {[dict exists $modules "\\$type"]} {
-      set area [expr {$area - $count * [dict get $modules "\\$type" area]}]
-    }
   }
-  set cells [expr {[dict get $counts num_cells] - [dict get $counts num_submodules]}]
   puts $handle [format "%s,%s,%d,%d,%.1f" $top $unit $cells $flops $area]
   incr total_cells $cells
   incr total_flops $flops

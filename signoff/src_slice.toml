@@ -68,8 +68,31 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "st_*"
-input_ns = [0.020, 0.610]
+name = "st_sel*"
+input_ns = [0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_data*"
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_full"
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_busy"
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_short*"
 output_ns = [0.0, 0.610]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -7,8 +7,19 @@ source flow/lib/report.tcl
 read_db $build_dir/floorplan.odb
 set_dont_use $dont_use
 read_sdc $sdc_func
+# Scan controls are held by case analysis in each mode, which hides their nets
+# from repair. They are freed here, so that scan_en gets its buffer tree and
+# shift paths are timed too.
+foreach port $scan_controls {
+  unset_case_analysis [get_ports $port]
+}
 source $rc_script
 set_routing_layers -signal $min_layer-$max_layer
+
+# The clock gates come from the RTL. Every ICG is on the list of cells not to
+# use, so repair can't resize them, and marking them dont_touch would stop the
+# buffering of scan_en, which drives their test pins.
+set clock_gates [lsort [lmap gate [get_cells -filter "ref_name =~ ICG*" *] {get_full_name $gate}]]
 
 # global placement, timing driven
 global_placement -timing_driven -routability_driven -density $place_density \
@@ -29,6 +40,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_supplies
+if {[lsort [lmap gate [get_cells -filter "ref_name =~ ICG*" *] {get_full_name $gate}]] ne $clock_gates} {
+  error "check: the clock gates changed during placement"
+}
+puts "check: [llength $clock_gates] clock gates kept"
 
 estimate_parasitics -placement
 report_stage placed 1

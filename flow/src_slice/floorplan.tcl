@@ -165,13 +165,6 @@ define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -halo [lrepeat 4 
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
-# The clock gates are instantiated by the RTL, and the platform's list of cells
-# not to use holds every ICG, so they must not be resized or removed. This
-# comes after global_connect, which skips cells marked so.
-set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-set_dont_touch $clock_gates
-puts "floorplan: [llength $clock_gates] clock gates kept"
-
 # checks and reports
 check_macros [expr {$macro_halo + 0.5}]
 check_supplies

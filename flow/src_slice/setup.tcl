@@ -3,13 +3,14 @@ set design src_slice
 set build_dir build/src_slice
 set sdc_func constraints/src_slice.func.sdc
 set sdc_shift constraints/src_slice.shift.sdc
+set scan_controls {scan_en scan_mode}
 source flow/lib/kit.tcl
 
 # outline
 # Sizes are derived in the floorplan document. The die is a multiple of
 # 0.432 um across (8 sites, 9 M5 tracks) and 2.16 um high (8 rows, 45 M4
 # tracks), so that R180 copies at the top keep their pins on its tracks.
-set die_width 120.096
+set die_width 111.888
 set die_height 105.84
 set core_margin_x 0.864
 set core_margin_y 1.08
