@@ -39,8 +39,9 @@ output register     ``src_slice_output``       ``out_valid``, ``out_last``, ``ou
 
 The macros sit behind ``src_store_ram`` (``fakeram_256x64``) and
 ``src_deskew_ram`` (``fakeregfile_64x64``, read and write clock both on
-``clk``). Every input is registered once before it is used, and every output
-comes from a register.
+``clk``). Every input is registered once before it is used, except
+``scan_en``, which goes straight to the test pins of the clock gates. Every
+output comes from a register.
 
 Data layout
 -----------
@@ -71,7 +72,9 @@ which is amplitude class 0 and LLR 0. Each deskew word is read four times,
 once per lane, so the slice needs no 256-bit holding register.
 
 For example, with track 2 starting 30 cycles after the others, the writer
-waits at word 0 for 30 cycles and then follows track 2 two cycles behind. If
+waits at word 0 for 30 cycles and then follows track 2. Each store word is
+written at the end of the fourth cycle after the last of its beats is at the
+slice pins. If
 track 2 never delivers, the writer waits at word 0 until the close and then
 writes all 256 words in 256 cycles with track 2 as erasures.
 
