@@ -58,19 +58,26 @@ set_output_delay {*}$port_clock -max 5000 [get_ports {scan_out[17]}]
 set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[17]}]
 
 # resets
-# Both resets are asynchronous at the pins and enter through reset
-# synchronizers, so each gets a bound of one core period to the first stage
-# and no hold check.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# Both resets are asynchronous at the pins. With scan off each reaches only the
+# first stage of its synchronizers, so it is bounded by one core period from a
+# zero input delay and has no hold check.
+set resets [get_ports {rst_n reg_rst_n}]
+set_input_delay {*}$core 0 $resets
+set_max_delay 888.8 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
 
-# register port crossings
-# The request and the acknowledge cross between clk and reg_clk through
-# two-stage synchronizers, and address, write data and read data are held by
-# the handshake while the other side samples them. One core period bounds
-# every crossing, so the held bits settle before the synchronized request
-# enables them. Hold is not checked because the clocks are asynchronous.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# register port into the core
+# reg_req reaches only its synchronizer, and the handshake holds reg_we,
+# reg_addr and reg_wdata while the core reads them at the pins. The request
+# needs two core edges through the synchronizer before the access can use
+# them, so the bound is the 5 ns port budget from the reg_clk edge plus two
+# core periods on chip. Hold is not checked across the asynchronous clocks.
+set_max_delay 6777.6 -ignore_clock_latency -from $register_in -to [get_clocks clk]
+set_false_path -hold -from $register_in -to [get_clocks clk]
+
+# acknowledge back to the register port
+# The acknowledge level crosses through its synchronizer, and the read data
+# register holds while reg_clk takes it, two edges after it settled. One core
+# period bounds both, and hold is not checked across the clocks.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -40,9 +40,9 @@ set_output_delay {*}$port_clock -max 5000 $port_out
 set_output_delay {*}$port_clock -min 0 $port_out
 
 # register port crossings
-# The tester drives both clocks, but the chains never cross between them and
-# the synchronizers' functional inputs are deselected during shift. One shift
-# period bounds what remains, and hold is not checked across the clocks.
+# The chains never cross between the clocks, and the synchronizers' functional
+# inputs are not selected during shift. One shift period bounds what remains,
+# and hold is not checked across the asynchronous clocks.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]

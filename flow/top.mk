@@ -1,1 +1,148 @@
 # top targets
+TOP := src_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_JSON ?= designs/$(TOP).json
+TOP_SETUP := flow/$(TOP)/setup.tcl
+TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_FLOW_LIB := flow/lib/kit.tcl flow/lib/check.tcl flow/lib/report.tcl
+top_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+
+# slice views
+# The slice flow's abstract once it exists, else a placeholder of the slice's
+# planned size, with its pins where the slice floorplan puts them.
+SLICE_ABSTRACT := $(BUILD)/src_slice/abstract
+SLICE_PLACEHOLDER := $(TOP_DIR)/slice_placeholder
+SLICE_VIEWS ?= $(if $(wildcard $(SLICE_ABSTRACT)/src_slice.lef),$(SLICE_ABSTRACT),$(SLICE_PLACEHOLDER))
+slice_size = $(shell sed -n 's/^set die_$(1) //p' flow/src_slice/setup.tcl)
+
+$(SLICE_PLACEHOLDER)/placeholder.key: stage-keys
+	$(call stage_key,flow/$(TOP)/slice_placeholder.py flow/src_slice/setup.tcl $(SLICE_JSON) $(slice_rtl),)
+
+PLACEHOLDER_LIBS := $(KIT)/lib/asap7sc7p5t_SEQ_RVT_SS.lib $(MACRO_LIBS)
+$(SLICE_PLACEHOLDER)/src_slice.lef: $(SLICE_PLACEHOLDER)/placeholder.key $(PLACEHOLDER_LIBS)
+	$(PYTHON) flow/$(TOP)/slice_placeholder.py --design $(SLICE_JSON) --libs $(PLACEHOLDER_LIBS) \
+	  --width $(call slice_size,width) --height $(call slice_size,height) --out $(@D)
+
+# The slice's own views are only read here, never remade, so the top's
+# stages don't start the slice flow.
+SLICE_VIEWS_PLACEHOLDER := $(filter $(SLICE_PLACEHOLDER)/src_slice.lef,$(SLICE_VIEWS)/src_slice.lef)
+TOP_ENV = $(FLOW_ENV) SLICE_VIEWS=$(SLICE_VIEWS)
+
+# synthesis
+# The slices are black boxes here, timed by their views.
+TOP_SYNTH_ENV := SYNTH_DIR=$(TOP_DIR) DESIGN_JSON=$(TOP_JSON) HARD_BLOCKS=src_slice
+$(TOP_DIR)/synth.key: stage-keys $(call kit_libs,SS)
+	$(call stage_key,$(TOP_JSON) $(top_rtl) flow/synth.tcl $(call kit_libs,SS) $(MACRO_LIBS),$(SYNTH_ENV) $(TOP_SYNTH_ENV))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
+	$(SYNTH_ENV) $(TOP_SYNTH_ENV) $(YOSYS) -l $(TOP_DIR)/synth.log -c flow/synth.tcl
+	cp $(TOP_DIR)/cells.csv runs/cells_$(TOP).csv
+
+.PHONY: top-synth
+top-synth: $(TOP_DIR)/synth.v ## top netlist with the slices as black boxes, cell counts in runs/
+
+# floorplan
+$(TOP_DIR)/floorplan.key: stage-keys | $(TOP_DIR)/synth.v $(SLICE_VIEWS_PLACEHOLDER)
+	$(call stage_key,$(TOP_DIR)/synth.v $(SLICE_VIEWS)/src_slice.lef $(SLICE_VIEWS)/src_slice_SS.lib $(TOP_SETUP) flow/$(TOP)/floorplan.tcl flow/$(TOP)/power.tcl flow/lib/scan.tcl flow/lib/pins.tcl $(TOP_FLOW_LIB) $(TOP_SDC),$(TOP_ENV))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/floorplan.log flow/$(TOP)/floorplan.tcl
+
+.PHONY: top-floorplan
+top-floorplan: $(TOP_DIR)/floorplan.odb ## top floorplan: slice array, pins, keep-outs, taps and power grid
+
+# placement
+$(TOP_DIR)/place.key: stage-keys | $(TOP_DIR)/floorplan.odb
+	$(call stage_key,$(TOP_DIR)/floorplan.odb $(TOP_SETUP) flow/lib/place.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.key
+	BLOCK=$(TOP) $(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/place.log flow/lib/place.tcl
+
+.PHONY: top-place
+top-place: $(TOP_DIR)/placed.odb ## top global and detailed placement, with placed timing at SS
+
+# global route
+$(TOP_DIR)/groute.key: stage-keys | $(TOP_DIR)/placed.odb
+	$(call stage_key,$(TOP_DIR)/placed.odb $(TOP_SETUP) flow/$(TOP)/groute.tcl flow/$(TOP)/congestion_map.py $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+
+# The congestion heat map is filled only in a session with the GUI, so this
+# stage runs it offscreen.
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.key
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) \
+	  -log $(TOP_DIR)/groute.log flow/$(TOP)/groute.tcl
+	$(PYTHON) flow/$(TOP)/congestion_map.py $(TOP_DIR)/groute_heatmap.csv $(TOP_DIR)/groute_macros.txt \
+	  $(TOP_DIR)/congestion.png
+
+.PHONY: top-groute
+top-groute: $(TOP_DIR)/groute.odb ## top global route with its congestion map
+
+# floorplan and scan targets on both levels' placed databases
+CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+.PHONY: check-floorplan
+check-floorplan: $(TOP_DIR)/placed.odb ## floorplan and scan targets, on both levels' placed databases
+	CHECK_DB=$(SLICE_DIR)/placed.odb CHECK_DESIGN=$(SLICE) $(CHECK_FLOORPLAN)
+	CHECK_DB=$(TOP_DIR)/placed.odb CHECK_DESIGN=$(TOP) $(CHECK_FLOORPLAN)
+
+# The check must fail on a floorplan with a turned slice, a pin on the wrong
+# edge and logic in a channel, and name each fault.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(TOP_DIR)/placed.odb ## the floorplan check catches a bad top floorplan
+	@if CHECK_EDIT=tests/cases/floorplan_bad_top.tcl CHECK_DB=$(TOP_DIR)/placed.odb CHECK_DESIGN=$(TOP) \
+	    $(CHECK_FLOORPLAN) > $(TOP_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	@for fault in "FAIL every pin on its edge" "FAIL 8 slices in their rows" "FAIL channels hold only buffers"; do \
+	  grep -q "$$fault" $(TOP_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: missed '$$fault'"; exit 1; }; done
+	@echo "check-floorplan-bad: all three faults caught"
+
+# continuous integration
+# Each step leaves STEP.ok on success and its log beside it. The top's flow
+# runs beside the slice's, on the placeholder slice, with its own threads.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := lock slice-bench top-bench slice-flow top-flow slice-early top-early floorplan floorplan-bad
+ci_log = $(CI_DIR)/$(1).log
+
+.PHONY: ci
+ci: ## the CI steps, counted; fails if any step fails
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	-@$(MAKE) --no-print-directory -k -j 4 $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).ok)
+	@failed=0; for step in $(CI_STEPS); do \
+	  if [ -f $(CI_DIR)/$$step.ok ]; then echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED, last lines of $(CI_DIR)/$$step.log:"; \
+	    tail -n 15 $(CI_DIR)/$$step.log 2>/dev/null | sed 's/^/  /'; fi; done; \
+	  echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+$(CI_DIR)/lock.ok:
+	signoff lock > $(call ci_log,lock) 2>&1
+	touch $@
+
+$(CI_DIR)/slice-bench.ok:
+	signoff run signoff/$(SLICE).toml --only lock,design,bench --out $(CI_DIR)/$(SLICE)_bench > $(call ci_log,slice-bench) 2>&1
+	touch $@
+
+$(CI_DIR)/top-bench.ok:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/$(TOP)_bench > $(call ci_log,top-bench) 2>&1
+	touch $@
+
+$(CI_DIR)/slice-flow.ok:
+	$(MAKE) --no-print-directory ci-slice-flow > $(call ci_log,slice-flow) 2>&1
+	touch $@
+
+$(CI_DIR)/top-flow.ok:
+	$(MAKE) --no-print-directory top-place THREADS=4 > $(call ci_log,top-flow) 2>&1
+	touch $@
+
+$(CI_DIR)/slice-early.ok: $(CI_DIR)/slice-flow.ok
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/placed.odb > $(call ci_log,slice-early) 2>&1
+	touch $@
+
+$(CI_DIR)/top-early.ok: $(CI_DIR)/top-flow.ok
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v > $(call ci_log,top-early) 2>&1
+	touch $@
+
+$(CI_DIR)/floorplan.ok: $(CI_DIR)/slice-flow.ok $(CI_DIR)/top-flow.ok
+	$(MAKE) --no-print-directory check-floorplan > $(call ci_log,floorplan) 2>&1
+	touch $@
+
+$(CI_DIR)/floorplan-bad.ok: $(CI_DIR)/top-flow.ok
+	$(MAKE) --no-print-directory check-floorplan-bad > $(call ci_log,floorplan-bad) 2>&1
+	touch $@

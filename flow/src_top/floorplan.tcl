@@ -1,0 +1,137 @@
+# src_top floorplan: outline, slice array, pins, keep-outs, taps and power grid
+source flow/src_top/setup.tcl
+source flow/lib/pins.tcl
+source flow/lib/check.tcl
+source flow/lib/report.tcl
+
+foreach lef $kit_lefs {
+  read_lef $lef
+}
+read_verilog $build_dir/synth.v
+link_design $design
+set_dont_use $dont_use
+source flow/lib/scan.tcl
+
+read_sdc $sdc_func
+top_layer_rc
+check_constrained
+
+# outline
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+set slice_master [[ord::get_db] findMaster src_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set die_width [expr {ceil(($west_margin + 4 * $slice_width + 3 * $column_channel + $east_margin) / $slice_grid_x) * $slice_grid_x}]
+set die_height [expr {ceil(($south_strip + 2 * $slice_height + $middle_channel + $north_strip) / $slice_grid_y) * $slice_grid_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+# slices, found by master and numbered by their names
+set slices {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "src_slice"} {
+    continue
+  }
+  if {![regexp {(\d+)\D*$} [$inst getName] -> index]} {
+    error "floorplan: no slice number in [$inst getName]"
+  }
+  dict set slices $index [$inst getName]
+}
+if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+  error "floorplan: expected slices 0 to 7, found [dict keys $slices]"
+}
+
+# The north row holds slices 0 to 3 from west to east in R0, the south row
+# slices 7 to 4 in R180, so slices 3 and 4 meet at the east end and every
+# pair of neighbors is adjacent. R180 turns a south slice's bus edge to the
+# south strip and its neighbor pins to the other side.
+set south_row_y [snap $south_strip $slice_grid_y]
+set north_row_y [snap [expr {$south_strip + $slice_height + $middle_channel}] $slice_grid_y]
+set column_x {}
+foreach column {0 1 2 3} {
+  lappend column_x [snap [expr {$west_margin + $column * ($slice_width + $column_channel)}] $slice_grid_x]
+}
+foreach column {0 1 2 3} {
+  set x [lindex $column_x $column]
+  place_macro -macro_name [dict get $slices $column] -location [list $x $north_row_y] -orientation R0
+  place_macro -macro_name [dict get $slices [expr {7 - $column}]] -location [list $x $south_row_y] -orientation R180
+}
+
+# taps, with rows held a halo away from the slices
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $slice_halo \
+  -halo_width_y $slice_halo
+
+# channels
+# The column channels and the middle channel are kept for the clock tree and
+# its buffers. Soft blockages still let global placement and legalization put
+# logic there beside the slices' inner pins, so they are hard until the clock
+# tree stage opens them to buffers.
+set block [ord::get_db_block]
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+foreach column {1 2 3} {
+  set x0 [expr {[lindex $column_x [expr {$column - 1}]] + $slice_width}]
+  set x1 [lindex $column_x $column]
+  foreach y0 [list $south_row_y $north_row_y] {
+    odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um [expr {$y0 + $slice_height}]]
+  }
+}
+set array_x1 [expr {[lindex $column_x 3] + $slice_width}]
+set middle_y0 [expr {$south_row_y + $slice_height}]
+odb::dbBlockage_create $block [um [lindex $column_x 0]] [um $middle_y0] [um $array_x1] [um $north_row_y]
+
+# pins
+# Detectors enter on the west edge and the decoder stream leaves on the east
+# edge, tracks 0 to 15 on the north half and 16 to 31 on the south half, with
+# track 0 at the top and track 31 at the bottom. The stream's control and the
+# feedback link sit on the east edge beside the middle channel.
+set middle_y [expr {($middle_y0 + $north_row_y) / 2.0}]
+set band [expr {$middle_channel / 2.0 + 6.0}]
+set edge_end [expr {$die_height - 2.0}]
+set detectors {}
+set stream {}
+for {set track 31} {$track >= 0} {incr track -1} {
+  set detector_bits [list "det_valid\[$track\]"]
+  set stream_bits {}
+  for {set bit [expr {16 * $track + 15}]} {$bit >= 16 * $track} {incr bit -1} {
+    lappend detector_bits "det_data\[$bit\]"
+    lappend stream_bits "out_data\[$bit\]"
+  }
+  set half [expr {$track < 16 ? "north" : "south"}]
+  dict lappend detectors $half {*}$detector_bits
+  dict lappend stream $half {*}$stream_bits
+}
+place_edge_pins [dict get $detectors south] west 2.0 [expr {$middle_y - $band}] $pin_layer_horizontal
+place_edge_pins [dict get $detectors north] west [expr {$middle_y + $band}] $edge_end $pin_layer_horizontal
+place_edge_pins [dict get $stream south] east 2.0 [expr {$middle_y - $band}] $pin_layer_horizontal
+place_edge_pins [dict get $stream north] east [expr {$middle_y + $band}] $edge_end $pin_layer_horizontal
+place_edge_pins [port_names out_last out_valid out_ready fb_ready fb_valid fb_data*] east \
+  [expr {$middle_y - $band + 1.0}] [expr {$middle_y + $band - 1.0}] $pin_layer_horizontal
+
+# The clock enters at the middle of the south edge, under the central column
+# channel where its trunk rises. The register port sits west of it and scan
+# east of it, each beside its own logic in the south strip.
+set south_middle [expr {$die_width / 2.0}]
+place_edge_pins clk south [expr {$south_middle - 0.5}] [expr {$south_middle + 0.5}] $pin_layer_vertical
+place_edge_pins [port_names rst_n reg_rst_n reg_clk reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*] south \
+  [expr {$south_middle - 80.0}] [expr {$south_middle - 2.0}] $pin_layer_vertical
+place_edge_pins [port_names scan_en scan_mode scan_in* scan_out*] south \
+  [expr {$south_middle + 2.0}] [expr {$south_middle + 40.0}] $pin_layer_vertical
+
+# power grid
+source flow/src_top/power.tcl
+
+# checks and reports
+check_macros [expr {$slice_halo + 0.5}]
+check_supplies
+report_stage floorplan
+write_db $build_dir/floorplan.odb

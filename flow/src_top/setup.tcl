@@ -1,0 +1,46 @@
+# src_top settings, by stage
+set design src_top
+set build_dir build/src_top
+set sdc_func constraints/src_top.func.sdc
+set sdc_shift constraints/src_top.shift.sdc
+source flow/lib/kit.tcl
+
+# slice views
+set slice_views $::env(SLICE_VIEWS)
+lappend kit_lefs $slice_views/src_slice.lef
+read_liberty $slice_views/src_slice_$corner.lib
+
+# outline
+# Margins and channels are derived in the top floorplan document. Slices sit
+# on a grid of 0.432 um across (8 sites, 9 M5 tracks) and 2.16 um up (8 rows,
+# 45 M4 tracks), so that their pins stay on the top's tracks in R0 and R180.
+set west_margin 20.0
+set east_margin 30.0
+set north_strip 20.0
+set south_strip 35.0
+set column_channel 8.0
+set middle_channel 10.0
+set core_margin 1.08
+set slice_grid_x 0.432
+set slice_grid_y 2.16
+set slice_halo 1.08
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# routing and placement
+set min_layer M2
+set max_layer M7
+set place_density 0.60
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis.
+proc top_layer_rc {} {
+  source $::rc_script
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Only scan_en is freed during placement. scan_mode stays at 0, because it
+# would open the reset bypasses and time the raw resets into every register.
+set scan_controls {scan_en}

@@ -1,0 +1,31 @@
+level,unit,cells,flops,area_um2
+src_top,u_output.g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_entry[4].u_gate,1,0,0.3
+src_top,u_output.u_port_gate,1,0,0.3
+src_top,u_register_access.u_req_sync,4,2,0.7
+src_top,u_register_port.u_ack_sync,4,2,0.7
+src_top,u_reset.u_access_sync,4,2,0.7
+src_top,u_reset.u_core_sync,4,2,0.7
+src_top,u_reset.u_port_sync,4,2,0.7
+src_top,src_top,14,0,0.6
+src_top,u_feedback,88,20,11.5
+src_top,u_input,1446,566,221.7
+src_top,u_output,8780,3093,1368.5
+src_top,u_register_access,177,33,23.9
+src_top,u_register_port,137,32,18.1
+src_top,u_registers,953,127,111.5
+src_top,u_reset,6,0,0.5
+src_top,u_sequencer,580,86,69.8
+src_top,u_station0,110,55,20.0
+src_top,u_station1,110,55,20.0
+src_top,u_station2,110,55,20.0
+src_top,u_station3,110,55,20.0
+src_top,u_station4,110,55,20.0
+src_top,u_station5,110,55,20.0
+src_top,u_station6,110,55,20.0
+src_top,u_station7,110,55,20.0
+src_top,u_weight,484,41,55.8
+src_top,total,13571,4448,2047.4
