@@ -347,6 +347,9 @@ class Data:
         for p in range(3):
             collapse(rng, spread[p], 22, 488, 511)
             collapse(rng, spread[p], 23, 496, 511)
+        # the last pair of positions disagrees on every track, so the counts see it
+        for t in range(m.TRACKS):
+            invert(spread[2], t, 510, 511)
         self.spread = [Segment(s) for s in spread]
 
         # a faded pass: LLR 0 and class 0 where the others read well
@@ -569,7 +572,9 @@ def run_feedback(cases, data):
     program.replay()
     program.wait_frame()
     program.read_status()
-    program.feedback(beats_for(rng)[:10])
+    program.feedback([(t << 10) | 300 for t in range(m.TRACKS)])
+    program.delay(40)
+    all_weights(program, passes=(0, 3), tracks=range(2, 32, 4))
     program.step("replay ends the wait, feedback during it is dropped")
     program.replay()
     program.wait_beat(2)
@@ -590,6 +595,8 @@ def run_feedback(cases, data):
     program.read_status()
     all_weights(program)
     all_counts(program)
+    all_weights(program, passes=range(m.PASSES, 8), tracks=range(1, 32, 4))
+    all_counts(program, passes=range(m.PASSES, 8), tracks=range(2, 32, 4))
     program.replay()
     program.wait_frame()
 
@@ -619,9 +626,9 @@ def run_feedback(cases, data):
 
     program.step("feedback split by a core reset")
     beats = beats_for(rng)
-    program.feedback(beats[:16])
+    program.feedback(beats[:15])
     program.core_reset()
-    program.feedback(beats[16:])
+    program.feedback(beats[15:])
     program.read(m.FB_DROP_COUNT)
     program.read(m.ERROR)
     program.read_status()
