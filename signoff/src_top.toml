@@ -36,6 +36,26 @@ stage = "layout"
 reason = "chains are stitched by location after global placement; the RTL ties scan_out low"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register port's four-phase request, an outside pin in the reg_clk domain, taken into clk by u_register_access.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "held by the master until reg_ack rises; the core reads them only while the synchronized request is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_access.ack_level"]
+reason = "the core's acknowledge level, taken into reg_clk by u_register_port.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.ack_rdata"]
+reason = "read data held while the acknowledge is up; reg_rdata loads it on the edge that the synchronized acknowledge selects"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]

@@ -14,7 +14,21 @@ source flow/lib/scan.tcl
 
 read_sdc $sdc_func
 top_layer_rc
-check_constrained
+
+# Until the slices' chains are stitched, their views have no arc to scan_out,
+# so the top's scan_out[0] to [15] have no path yet. Every other endpoint must
+# be constrained then.
+if {[llength [get_timing_edges -from [get_pins u_slice0/clk] -to [get_pins {u_slice0/scan_out[0]}]]]} {
+  check_constrained
+} else {
+  set clean [check_setup -verbose -no_input_delay -no_output_delay -no_clock -generated_clocks -loops]
+  set report [sta::with_output_to_variable check_setup -verbose -unconstrained_endpoints]
+  set unconstrained [lsearch -all -inline -not -regexp [lrange [split [string trim $report] "\n"] 1 end] {^\s*scan_out\[([0-9]|1[0-5])\]$}]
+  if {!$clean || [llength $unconstrained]} {
+    error "check: check_setup found [llength $unconstrained] unconstrained endpoints, ports without delays, unclocked registers or loops"
+  }
+  puts "check: every endpoint is constrained but the slices' unstitched scan outputs"
+}
 
 # outline
 proc snap {value pitch} {
@@ -131,7 +145,8 @@ place_edge_pins [port_names scan_en scan_mode scan_in* scan_out*] south \
 source flow/src_top/power.tcl
 
 # checks and reports
+# Supplies are checked once, after placement, since check_power_grid takes
+# minutes on the top's grid.
 check_macros [expr {$slice_halo + 0.5}]
-check_supplies
 report_stage floorplan
 write_db $build_dir/floorplan.odb

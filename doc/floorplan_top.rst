@@ -1,0 +1,122 @@
+Top floorplan
+=============
+
+The top ``src_top`` is a wide outline of about 2:1 that holds the eight
+hardened slices in two rows of four, with the top's own logic in strips and
+margins around them. Data enters on the west edge, flows east through the
+strips beside the slice rows, and leaves on the east edge. The clock, the
+register port and scan enter on the south edge.
+
+.. image:: floorplan_top.png
+   :width: 100%
+
+Slice array
+-----------
+
+The north row holds slices 0 to 3 from west to east in orientation R0. The
+south row holds slices 7 to 4 from west to east in R180. Slices 3 and 4 meet at
+the east end, so every pair of neighbors (k, k+1) is adjacent, either across a
+column channel or, for 3 and 4, across the middle channel. The floorplan script
+finds the slices by their master and numbers them by the digits of their
+instance names, so it needs no list of names.
+
+A slice has its bus pins (``det_*``, ``out_*``) on its outer edge, which R180
+turns to the south for the south row. Both rows therefore take their buses from
+the strip beside them, and the 512-bit buses never enter a channel. The clock,
+``ctl_*``, ``cfg_*``, ``wt_*``, ``st_*`` and scan pins sit on the inner edge,
+facing the middle channel. The neighbor pins sit on the side edges beside the
+inner corners at the same heights on both sides, so slice k's ``nb_hi_out``
+faces slice k+1's ``nb_lo_in`` across one channel in both rows.
+
+Outline
+-------
+
+The outline follows from the slice's size and the margins below. The slice size
+is read from the slice's LEF view, so the outline moves with it.
+
+==================  ========  ==============================================
+Region              Planned   Holds
+==================  ========  ==============================================
+west margin         20 um     detector pins and input stations
+east margin         30 um     output buffer, advance source, feedback
+                              receiver, decoder pins
+north strip         20 um     the north row's input fan-out and output
+                              gathering
+south strip         35 um     the south row's buses, register port,
+                              registers, sequencer, weight unit, clock root,
+                              south pins
+column channels     8 um      wires, buffers and the clock tree
+middle channel      10 um     control wires to the inner pins, clock H-tree
+==================  ========  ==============================================
+
+Slices are placed on a grid of 0.432 um across (8 sites, 9 M5 tracks, 12 M3
+tracks) and 2.16 um up (8 rows, 45 M4 tracks). The slice's own die is a
+multiple of the same grid, so an R180 copy keeps its pins on the top's tracks
+and rows stay whole around it. Each position is rounded to the grid, so margins
+and channels move by up to half a grid step from the planned values.
+
+For the slice of 111.888 x 105.84 um the derivation is:
+
+* width: 20 + 4 x 111.888 + 3 x 8 + 30 = 521.552 um, rounded up to 521.856 um
+  (1208 grid steps);
+* height: 35 + 2 x 105.84 + 10 + 20 = 276.68 um, rounded up to 278.64 um
+  (129 grid steps);
+* aspect ratio 1.87.
+
+The placed positions then give these sizes:
+
+==================  ===========================================
+Region              Placed
+==================  ===========================================
+west margin         19.872 um
+column channels     8.208, 7.776 and 8.208 um
+east margin         30.240 um
+south strip         34.56 um
+middle channel      10.80 um
+north strip         21.60 um
+==================  ===========================================
+
+The core is inset 1.08 um from the die on every side, so the outer rails lie
+whole inside it.
+
+Keep-outs
+---------
+
+Rows stop 1.08 um short of every slice. The three column channels in each row
+and the middle channel carry hard placement blockages during placement, so the
+top's logic stays in the strips and margins and the channels are left to the
+clock tree. Soft blockages were tried first, and global placement and
+legalization still put 345 gates into the channels beside the slices' inner
+pins. The clock tree stage opens the channels to its buffers.
+
+Pins
+----
+
+================================  =======  =====================================
+Ports                             Edge     Place
+================================  =======  =====================================
+``det_valid``, ``det_data``       west     tracks 0 to 15 on the north half
+                                           (track 0 at the top), 16 to 31 on
+                                           the south half
+``out_data``                      east     the same split as the detectors
+``out_valid``, ``out_last``,      east     beside the middle channel
+``out_ready``, ``fb_*``
+``clk``                           south    at the middle, under the central
+                                           column channel
+``rst_n``, ``reg_*``              south    west of the clock
+``scan_*``                        south    east of the clock
+================================  =======  =====================================
+
+Pins are spread evenly over their stretch of edge, each on a track, with M4
+on the west and east edges and M5 on the south edge.
+
+Power grid
+----------
+
+Standard-cell rows have M1 and M2 rails. M7 straps (0.544 um every 21.6 um)
+join the rails through stacked vias and run over the slices, where they land on
+the slices' M6 straps. M8 straps (1.6 um every 21.6 um) and M9 straps (1.6 um
+every 43.2 um) carry the supply over the whole block, and the M9 straps are
+the top's supply pins. The vias from M6 to M7 and from M8 to M9 use wider cut
+pitches than pdngen's default, which break the V6 and V8 spacing rules. The top
+routes signals on M2 to M7 and keeps M8 and M9 for the grid.

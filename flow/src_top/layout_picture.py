@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+"""Picture of a placed DEF, drawn by KLayout: python3 layout_picture.py DEF PNG LEF..."""
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+WIDTH = 1400
+
+def_path, png, *lefs = sys.argv[1:]
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.macro_resolution_mode = 1
+# cells and signal pins only: the power grid would cover the picture
+options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_pin_names = False
+options.lefdef_config.produce_obstructions = False
+
+view = lay.LayoutView()
+view.load_layout(def_path, options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.max_hier()
+box = view.cellview(0).layout().top_cell().dbbox()
+view.zoom_box(box)
+height = round(WIDTH * box.height() / box.width())
+view.save_image(png, WIDTH, height)
+print(f"layout_picture: {WIDTH} x {height} pixels in {png}")
