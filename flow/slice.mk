@@ -41,8 +41,16 @@ SLICE_FLOW_LIB := flow/lib/kit.tcl flow/lib/check.tcl flow/lib/report.tcl
 $(SLICE_DIR)/floorplan.key: stage-keys | $(SLICE_DIR)/synth.v
 	$(call stage_key,$(SLICE_DIR)/synth.v $(SLICE_SETUP) flow/$(SLICE)/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl $(SLICE_FLOW_LIB) $(SLICE_SDC),$(FLOW_ENV))
 
+# A constraint that names nothing is only a warning in openroad, so the log is
+# searched for one, and the stage's database is removed when it is found.
+UNMATCHED := WARNING STA-[0-9]+\] .*(not found|no valid objects)
+define unmatched_constraints
+	@if grep -E '$(UNMATCHED)' $(1); then echo "$(1): a constraint matches nothing"; rm -f $@; exit 1; fi
+endef
+
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.key
 	$(FLOW_ENV) $(OPENROAD) -log $(SLICE_DIR)/floorplan.log flow/$(SLICE)/floorplan.tcl
+	$(call unmatched_constraints,$(SLICE_DIR)/floorplan.log)
 
 .PHONY: slice-floorplan
 slice-floorplan: $(SLICE_DIR)/floorplan.odb ## slice floorplan with macros, pins, taps and power grid
@@ -53,6 +61,7 @@ $(SLICE_DIR)/place.key: stage-keys | $(SLICE_DIR)/floorplan.odb
 
 $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/place.key
 	BLOCK=$(SLICE) $(FLOW_ENV) $(OPENROAD) -log $(SLICE_DIR)/place.log flow/lib/place.tcl
+	$(call unmatched_constraints,$(SLICE_DIR)/place.log)
 
 .PHONY: slice-place
 slice-place: $(SLICE_DIR)/placed.odb ## slice global and detailed placement, with placed timing at SS
@@ -73,3 +82,10 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract.key
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_DIR)/abstract/$(SLICE).lef ## slice LEF and Liberty views at SS, TT and FF for the top
+
+# CI: the slice through placement, stopped by its checks (unconstrained
+# endpoints, constraints that match nothing, illegal macros, unconnected
+# supplies), then sign-off's early checks on the placed database
+.PHONY: ci-slice-flow
+ci-slice-flow: $(SLICE_DIR)/placed.odb ## CI: slice flow through placement with its checks, and signoff --early
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/placed.odb --out $(SLICE_DIR)/early

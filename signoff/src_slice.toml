@@ -28,6 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops at the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
 
+# The clock pin is driven by a leaf buffer of the top's tree.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Port budgets, derived from the top's floorplan in the slice floorplan
 # document. Every path across the slice's edge runs from a register to a
 # register through the top's wiring.
