@@ -112,8 +112,8 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 78 replays in about 175,000 ``clk`` cycles, which take
-about 4 s of simulation together.
+The eleven runs check 78 replays in about 181,000 ``clk`` cycles, which take
+about 5 s of simulation together.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -220,6 +220,27 @@ limit of 40. The feedback run first found ``FB_DROP_COUNT`` not cleared by a
 read, and the handshake run a read returned as 0 in the first ``reg_clk``
 cycle after a register-port reset; both were fixed in the RTL. Six other seeds
 of the random run also passed, and are not kept.
+
+Sign-off's coverage and mutant checks were run on the same RTL.
+
+=====================  ===========================  ==========
+Check                  Result                       Bar
+=====================  ===========================  ==========
+line coverage          708 of 708 (100%)            90%
+branch coverage        249 of 255 (97.6%)           90%
+mutants, all modules   26 of 30 caught              26 of 30
+mutants, control       17 of 20 caught              14 of 20
+=====================  ===========================  ==========
+
+The branches left are the scan bypass of the reset synchronizers and two
+saturation limits of idle and skew counters. The surviving mutants change
+nothing that we could make visible at the ports: a store macro enabled in every
+cycle reads the same word again while the pipeline is frozen, the look-ahead
+lines of the detector keep old contents that the position-valid bit already
+keeps out of the counts, and a threshold latched in every cycle of a replay
+sees the same setting, since the settings reach the slices only between
+replays. One slice's ``st_busy`` left out of the capture completion did not
+show in any run.
 
 What is not covered
 -------------------
