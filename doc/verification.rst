@@ -101,7 +101,7 @@ acknowledge                      ``reg_ack`` never rises without a request,
 registers                        every read against the model, under a mask
 capture completion               ``STATUS.CAPTURING`` is 0 in any read that
                                  starts 300 cycles after the close
-watchdog                         a run ends with BENCH FAIL after 4,000,000
+watchdog                         a run ends with BENCH FAIL after 1,000,000
                                  cycles, and each wait has its own limit
 ===============================  ============================================
 

@@ -9,7 +9,7 @@ module src_tb;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_ERRORS = 40;
   localparam int CAPTURE_BOUND = 300;
-  localparam int WAIT_LIMIT = 200000;
+  localparam int WAIT_LIMIT = 50000;
   localparam int REG_WAIT_LIMIT = 400;
   localparam int FB_READY_LOW_LIMIT = 24;
 
@@ -832,7 +832,7 @@ module src_tb;
     longint limit;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cycles=%d", limit)) limit = 4000000;
+    if (!$value$plusargs("cycles=%d", limit)) limit = 1000000;
     $readmemh("tests/cases/segments.hex", segments);
     $readmemh("tests/cases/frames.hex", frames);
     $readmemh("tests/cases/profiles.hex", profiles);
