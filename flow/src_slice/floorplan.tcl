@@ -35,8 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set stores [lsort -dictionary $stores]
 set deskews [lsort -dictionary $deskews]
-if {[llength $stores] < 4 || [llength $deskews] != 4} {
-  error "floorplan: expected four deskew and at least four store macros, found [llength $deskews] and [llength $stores]"
+if {[llength $stores] < 3 || [llength $stores] > 5 || [llength $deskews] != 4} {
+  error "floorplan: expected four deskew and three to five store macros, found [llength $deskews] and [llength $stores]"
 }
 
 # Every macro pin is on the left edge of the kit's LEF, so an unmirrored
@@ -52,15 +52,21 @@ set deskew_height 28.0
 set upper_store_y [snap [expr {$core_y1 - $store_height}] 0.048]
 set lower_store_y [snap [expr {$upper_store_y - $macro_halo - $store_height}] 0.048]
 set east_store_x [expr {$core_x1 - $store_width}]
-place_macro -macro_name [lindex $stores 0] -location [list $core_margin_x $upper_store_y] -orientation MY
-place_macro -macro_name [lindex $stores 1] -location [list $core_margin_x $lower_store_y] -orientation MY
-place_macro -macro_name [lindex $stores 2] -location [list $east_store_x $upper_store_y] -orientation R0
-place_macro -macro_name [lindex $stores 3] -location [list $east_store_x $lower_store_y] -orientation R0
 
-# A fifth store stands at the inner edge, pins up towards the datapath.
-if {[llength $stores] == 5} {
-  set fifth_x [snap [expr {($die_width - $store_height) / 2}] 0.054]
-  place_macro -macro_name [lindex $stores 4] -location [list $fifth_x $core_margin_y] -orientation R270
+# store places, one a pass
+# Passes 0 to 3 stand at the side edges, west first. With three passes the
+# east lower place stays free. A fifth store lies at the inner edge in R270,
+# pins up towards the datapath, centred under the clock pin.
+set inner_store_x [snap [expr {($die_width - $store_height) / 2}] 0.054]
+set store_places [list \
+  [list $core_margin_x $upper_store_y MY] \
+  [list $core_margin_x $lower_store_y MY] \
+  [list $east_store_x $upper_store_y R0] \
+  [list $east_store_x $lower_store_y R0] \
+  [list $inner_store_x $core_margin_y R270]]
+foreach store $stores place [lrange $store_places 0 [expr {[llength $stores] - 1}]] {
+  lassign $place x y orientation
+  place_macro -macro_name $store -location [list $x $y] -orientation $orientation
 }
 
 # Deskew pairs stand back to back below the bus band, with equal channels
@@ -95,15 +101,24 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set halo [expr {round($macro_halo * $dbu)}]
   set depth [expr {round($pin_keepout * $dbu)}]
-  if {[$inst getOrient] eq "MY"} {
-    set x0 [expr {[$box xMax] + $halo}]
-    set x1 [expr {$x0 + $depth}]
-  } else {
-    set x1 [expr {[$box xMin] - $halo}]
-    set x0 [expr {$x1 - $depth}]
+  switch [$inst getOrient] {
+    MY {
+      set x0 [expr {[$box xMax] + $halo}]
+      set keepout [list $x0 [$box yMin] [expr {$x0 + $depth}] [$box yMax]]
+    }
+    R0 {
+      set x1 [expr {[$box xMin] - $halo}]
+      set keepout [list [expr {$x1 - $depth}] [$box yMin] $x1 [$box yMax]]
+    }
+    R270 {
+      set y0 [expr {[$box yMax] + $halo}]
+      set keepout [list [$box xMin] $y0 [$box xMax] [expr {$y0 + $depth}]]
+    }
+    default {
+      error "floorplan: no pin keep-out for [$inst getName] in [$inst getOrient]"
+    }
   }
-  set keepout [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
-  $keepout setSoft
+  [odb::dbBlockage_create $block {*}$keepout] setSoft
 }
 
 # pins
@@ -161,8 +176,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A store turned to R270 has its M4 bars upright, beside the M5 straps
+# rather than under them, so they are joined to the M6 straps above instead.
+define_pdn_grid -name turned_macros -macro -cells $::env(MACRO_NAMES) -orient {R270} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid turned_macros -layers {M4 M6}
 pdngen
 
 # checks and reports
