@@ -1,7 +1,7 @@
 package src_pkg;
 
   // sizing
-  localparam int PASSES = 4;
+  localparam int PASSES = 5;
   localparam int SLICES = 8;
   localparam int SLICE_TRACKS = 4;
   localparam int TRACKS = SLICES * SLICE_TRACKS;

@@ -10,7 +10,7 @@ source flow/lib/kit.tcl
 # Sizes are derived in the floorplan document. The die is a multiple of
 # 0.432 um across (8 sites, 9 M5 tracks) and 2.16 um high (8 rows, 45 M4
 # tracks), so that R180 copies at the top keep their pins on its tracks.
-set die_width 111.888
+set die_width 133.056
 set die_height 105.84
 set core_margin_x 0.864
 set core_margin_y 1.08
