@@ -82,12 +82,17 @@ whole inside it.
 Keep-outs
 ---------
 
-Rows stop 1.08 um short of every slice. The three column channels in each row
-and the middle channel carry hard placement blockages during placement, so the
-top's logic stays in the strips and margins and the channels are left to the
-clock tree. Soft blockages were tried first, and global placement and
-legalization still put 345 gates into the channels beside the slices' inner
-pins. The clock tree stage opens the channels to its buffers.
+Rows stop 1.08 um short of the slice array on the west and east, and 1.08 um
+short of it in the strips, so the channels between the slices have no rows
+during placement. The top's logic then stays in the strips and margins, and
+the channels are left to wires and, from the clock tree stage on, to the clock
+buffers and the buffers of later repair, in rows that stage adds.
+
+Placement blockages were tried first. Soft ones over the channels still let
+global placement and legalization put 345 gates beside the slices' inner pins.
+With hard ones, global placement still left cells in the middle channel, which
+is 10.8 um tall between two slice rows, and the legalizer could not move them
+the 100 um or more to the nearest free row.
 
 Pins
 ----

@@ -76,6 +76,15 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.key
 .PHONY: top-groute
 top-groute: $(TOP_DIR)/groute.odb ## top global route with its congestion map
 
+# pictures for the documents, drawn by the Python that has the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_VIEWS)/src_slice.lef
+.PHONY: top-pictures
+top-pictures: $(TOP_DIR)/groute.odb ## placed layout and congestion map of the top, into doc/
+	$(KLAYOUT_PYTHON) flow/$(TOP)/layout_picture.py $(TOP_DIR)/placed.def doc/floorplan_top.png $(TOP_LEFS)
+	cp $(TOP_DIR)/congestion.png doc/congestion_top.png
+
 # floorplan and scan targets on both levels' placed databases
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 .PHONY: check-floorplan

@@ -118,8 +118,10 @@ judge [expr {![llength $intruders]}] "no cell inside a macro halo of $halo um[ex
 
 # channels of the top hold only buffers and inverters
 if {$design eq "src_top"} {
-  set channels [$block getBlockages]
-  judge [expr {[llength $channels] == 7}] "[llength $channels] channel blockages, 7 planned"
+  set array_x0 [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]]
+  set array_y0 [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+  set array_x1 [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
+  set array_y1 [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
   set logic {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -129,14 +131,11 @@ if {$design eq "src_top"} {
     set cell [$inst getBBox]
     set cx [expr {([$cell xMin] + [$cell xMax]) / 2}]
     set cy [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    foreach blockage $channels {
-      set box [$blockage getBBox]
-      if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
-        lappend logic "[$inst getName] ($master)"
-      }
+    if {$cx > $array_x0 && $cx < $array_x1 && $cy > $array_y0 && $cy < $array_y1} {
+      lappend logic "[$inst getName] ($master)"
     }
   }
-  judge [expr {![llength $logic]}] "channels hold only buffers[expr {[llength $logic] ? ": [llength $logic] others, such as [lrange $logic 0 2]" : ""}]"
+  judge [expr {![llength $logic]}] "channels hold only buffers[expr {[llength $logic] ? ": [llength $logic] other cells, such as [lrange $logic 0 2]" : ""}]"
 }
 
 # pin sides

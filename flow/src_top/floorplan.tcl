@@ -76,39 +76,59 @@ foreach column {0 1 2 3} {
   place_macro -macro_name [dict get $slices [expr {7 - $column}]] -location [list $x $south_row_y] -orientation R180
 }
 
-# taps, with rows held a halo away from the slices
+# channels
+# The column channels and the middle channel are kept for wires and the clock
+# tree. Placement blockages there were not enough: soft ones let global
+# placement and legalization put 345 gates beside the slices' inner pins, and
+# with hard ones the legalizer could not move the cells that global placement
+# left in the middle channel. So rows stop at the slice array, and the clock
+# tree stage adds rows in the channels for its buffers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set array_x0 [expr {round(([lindex $column_x 0] - $slice_halo) * $dbu)}]
+set array_x1 [expr {round(([lindex $column_x 3] + $slice_width + $slice_halo) * $dbu)}]
+set array_y0 [expr {round(($south_row_y - $slice_halo) * $dbu)}]
+set array_y1 [expr {round(($north_row_y + $slice_height + $slice_halo) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $array_y0 || [$box yMin] >= $array_y1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($array_x0 - $x0) / $site_width}]
+  set east_x [expr {$x0 + (($array_x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($x1 - $east_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  }
+  incr cut
+}
+puts "floorplan: $cut rows stop at the slice array"
+
+# taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $slice_halo \
   -halo_width_y $slice_halo
 
-# channels
-# The column channels and the middle channel are kept for the clock tree and
-# its buffers. Soft blockages still let global placement and legalization put
-# logic there beside the slices' inner pins, so they are hard until the clock
-# tree stage opens them to buffers.
-set block [ord::get_db_block]
-proc um {value} {
-  return [ord::microns_to_dbu $value]
-}
-foreach column {1 2 3} {
-  set x0 [expr {[lindex $column_x [expr {$column - 1}]] + $slice_width}]
-  set x1 [lindex $column_x $column]
-  foreach y0 [list $south_row_y $north_row_y] {
-    odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um [expr {$y0 + $slice_height}]]
-  }
-}
-set array_x1 [expr {[lindex $column_x 3] + $slice_width}]
-set middle_y0 [expr {$south_row_y + $slice_height}]
-odb::dbBlockage_create $block [um [lindex $column_x 0]] [um $middle_y0] [um $array_x1] [um $north_row_y]
-
 # pins
 # Detectors enter on the west edge and the decoder stream leaves on the east
 # edge, tracks 0 to 15 on the north half and 16 to 31 on the south half, with
 # track 0 at the top and track 31 at the bottom. The stream's control and the
 # feedback link sit on the east edge beside the middle channel.
-set middle_y [expr {($middle_y0 + $north_row_y) / 2.0}]
+set middle_y [expr {($south_row_y + $slice_height + $north_row_y) / 2.0}]
 set band [expr {$middle_channel / 2.0 + 6.0}]
 set edge_end [expr {$die_height - 2.0}]
 set detectors {}
@@ -144,9 +164,9 @@ place_edge_pins [port_names scan_en scan_mode scan_in* scan_out*] south \
 # power grid
 source flow/src_top/power.tcl
 
-# checks and reports
+# reports
 # Supplies are checked once, after placement, since check_power_grid takes
-# minutes on the top's grid.
-check_macros [expr {$slice_halo + 0.5}]
+# minutes on the top's grid. check_macros is not used: it wants rows in front
+# of the pin edge it finds, and the slices' side pins face the rowless channels.
 report_stage floorplan
 write_db $build_dir/floorplan.odb

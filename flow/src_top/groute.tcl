@@ -3,6 +3,7 @@ source flow/src_top/setup.tcl
 source flow/lib/report.tcl
 
 read_db $build_dir/placed.odb
+write_def $build_dir/placed.def
 read_sdc $sdc_func
 source $rc_script
 
