@@ -1,15 +1,17 @@
 Slice floorplan
 ===============
 
-The slice ``src_slice`` is a hardened block of 111.888 x 105.84 um that the
+The slice ``src_slice`` is a hardened block of 133.056 x 105.84 um that the
 top places eight times, four in R0 in the north row and four in R180 in the
 south row. Seen in R0, its bus edge is north, where the detector data come in
 and the decoder data leave, and its inner edge is south, facing the top's
-middle channel, where the clock, the controls and scan come in. The four store
-macros stand two at each side edge, the four deskew macros stand in two
-back-to-back pairs below the bus band, and the datapath fills the middle. The
-floorplan is built by ``flow/src_slice/floorplan.tcl`` from the synthesized
-netlist, which it finds by query, so it needs no list of instance names.
+middle channel, where the clock, the controls and scan come in. The slice
+holds five passes (``PASSES`` = 5), one store macro each. Four stores stand
+two at each side edge and the fifth lies at the inner edge. The four deskew
+macros stand in two back-to-back pairs below the bus band, and the datapath
+fills the middle. The floorplan is built by ``flow/src_slice/floorplan.tcl``
+from the synthesized netlist, which it finds by query, so it needs no list of
+instance names.
 
 Size
 ----
@@ -17,32 +19,37 @@ Size
 Utilization is counted as the flow and sign-off count it: standard cells,
 taps and macros over the core area. The slice starts at 54%.
 
-The first synthesis of the complete slice RTL gave these areas, with every
+Synthesis of the slice RTL with five passes gives these areas, with every
 flip-flop already swapped for its scan twin (the swap adds about 0.07 um2 a
 flip-flop):
 
 ============================  ===========
 Item                          Area (um2)
 ============================  ===========
-standard cells (16,679)       2,365.8
-taps and end caps             45.9
-store macros (4)              2,809.0
+standard cells (20,371)       2,840.3
+taps and end caps             50.8
+store macros (5)              3,511.2
 deskew macros (4)             936.3
-total                         6,157.0
+total                         7,338.6
 ============================  ===========
 
-At 54% the core needs 6,157 / 0.54 = 11,402 um2. The height is set by the side
+At 54% the core needs 7,339 / 0.54 = 13,590 um2. The height is set by the side
 edges. Two stores stacked with a 2.16 um gap take 86.16 um, and the band below
-them holds the neighbor pins, their registers and the control logic at the
-inner edge, so we keep 103.68 um of core height (384 rows). The core width is
-then 11,402 / 103.68 = 110.0 um.
+them holds the fifth store, the neighbor pins, their registers and the
+control logic at the inner edge, so we keep 103.68 um of core height
+(384 rows). The core width is then 13,590 / 103.68 = 131.1 um.
 
 The die is the core plus 0.864 um at each side and 1.08 um at top and bottom.
 We round its width up to a multiple of 0.432 um (8 sites, 9 M5 tracks) and its
 height to a multiple of 2.16 um (8 rows, 45 M4 tracks). Both R0 and R180 copies
 then keep their pins on the top's tracks and their rows on its sites. That
-gives a die of 111.888 x 105.84 um, a core of 110.16 x 103.68 um
-(11,421 um2) and a start utilization of 53.9%.
+gives a die of 133.056 x 105.84 um, a core of 131.328 x 103.68 um
+(13,616 um2) and a start utilization of 53.9%.
+
+Only the width follows the pass count. The same steps give a die 92.016 um
+wide for three passes and 111.888 um for four, and the floorplan script places
+any of the three counts. The pass count trial record has the figures of all
+three.
 
 Macros
 ------
@@ -51,32 +58,41 @@ Every pin of both macros lies on the left edge of the kit's LEF, on M4. An
 unmirrored macro therefore faces west, so the stores at the west edge and the
 west half of each deskew pair are mirrored (MY) to face the datapath. A second
 column of macros at a side edge would face the back of the first, which is why
-only the stores stand there. With ``PASSES`` = 5 the fifth store stands at the
-inner edge in R270, pins up.
+only the stores stand there. Passes 0 and 1 take the west edge, upper and
+lower, and passes 2 and 3 the east edge. The fifth store lies at the inner
+edge in R270, which turns its pin edge up towards the datapath, and it is
+centred under the clock pin. With three passes the east lower place stays
+empty and the datapath spreads into it.
 
 =====================  ===================  =======  ====================
 Macro                  Master               Orient   Lower left (um)
 =====================  ===================  =======  ====================
 store, pass 0          fakeram_256x64       MY       (0.864, 62.736)
 store, pass 1          fakeram_256x64       MY       (0.864, 18.576)
-store, pass 2          fakeram_256x64       R0       (94.304, 62.736)
-store, pass 3          fakeram_256x64       R0       (94.304, 18.576)
-deskew, track 0        fakeregfile_64x64    R0       (31.968, 68.640)
-deskew, track 1        fakeregfile_64x64    MY       (40.328, 68.640)
-deskew, track 2        fakeregfile_64x64    R0       (63.126, 68.640)
-deskew, track 3        fakeregfile_64x64    MY       (71.486, 68.640)
+store, pass 2          fakeram_256x64       R0       (115.472, 62.736)
+store, pass 3          fakeram_256x64       R0       (115.472, 18.576)
+store, pass 4          fakeram_256x64       R270     (45.522, 1.080)
+deskew, track 0        fakeregfile_64x64    R0       (39.042, 68.640)
+deskew, track 1        fakeregfile_64x64    MY       (47.402, 68.640)
+deskew, track 2        fakeregfile_64x64    R0       (77.220, 68.640)
+deskew, track 3        fakeregfile_64x64    MY       (85.580, 68.640)
 =====================  ===================  =======  ====================
 
-The stores are flush with the core's north, west and east edges, since rows
-cut short beside a macro get no tap. Their y positions are multiples of
-0.048 um so that the M4 pins sit on M4 tracks. The deskew pairs split the
-76.72 um between the store columns into three equal channels of about
-14.4 um, and their tops stay 8.1 um below the core's north edge, which leaves
-a band for the input and output registers under the bus pins.
+The side stores are flush with the core's north, west and east edges, since
+rows cut short beside a macro get no tap. Their y positions are multiples of
+0.048 um so that the M4 pins sit on M4 tracks. The fifth store is flush with
+the core's south edge, and its x position is a multiple of the 0.054 um site.
+It takes 42 um of the inner edge and 16.72 um of height, which leaves about
+24 um of the inner band free on each side of it for the control registers
+beside the pins. The deskew pairs split the 97.888 um between the store
+columns into three equal channels of about 21.5 um, and their tops stay 8.1 um
+below the core's north edge, which leaves a band for the input and output
+registers under the bus pins.
 
 Rows are cut 2.16 um around every macro. In front of every pin edge a soft
 placement blockage 3 um deep keeps the global placer out, so that the hold
-buffers of the clock tree stage find room there. A store has 74 inputs, and
+buffers of the clock tree stage find room there. Over the fifth store the
+blockage lies above its pin edge. A store has 74 inputs, and
 about five BUFx2 (0.073 um2) an input is 27 um2, a fifth of its 126 um2 strip.
 A deskew macro has 142 inputs, which need about 52 um2 of its 84 um2 strip,
 and the channel behind the strip takes the rest.
@@ -106,6 +122,11 @@ the datapath that serves the track, with ``out_valid`` and ``out_last`` between
 tracks 1 and 2. The neighbor pins are at equal heights on both sides, so slice
 k's ``nb_hi_out`` faces slice k+1's ``nb_lo_in`` across the column channel.
 
+About half of the south pins, the clock among them, lie below the fifth
+store. The store blocks M1 to M4 only, so their wires run north over it on M5,
+and the port buffers and registers are placed above it or beside it. The
+longest such wire is about 23 um.
+
 Power grid
 ----------
 
@@ -120,7 +141,10 @@ M6       0.288 um straps, 5.4 um     horizontal straps, the slice's VDD
 =======  ==========================  ======================================
 
 The macros' supply pins are M4 bars across their full width, and the M5
-straps that pass over a macro are joined to them by a macro grid. The
+straps that pass over a macro are joined to them by a macro grid. In the
+turned fifth store the bars run north to south, beside the M5 straps rather
+than under them, so a second macro grid joins them to the M6 straps with
+stacked vias. The
 floorplan script checks that every supply pin of every instance is on its net
 and that each net's grid is connected. The top joins the slice from M7 onto
 the M6 pins.
@@ -139,11 +163,11 @@ SS, and 55 ps for a register's clock to output. The longest wires follow from
 the top's floorplan:
 
 * detector data from the input stations in the west margin to slice 3 or 4,
-  about 520 um along the strips, which is about 370 ps;
+  about 600 um along the strips, which is about 415 ps;
 * decoder data from slice 0 or 7 to the output buffer in the east margin,
-  about 520 um, also about 370 ps;
+  about 600 um, also about 415 ps;
 * controls, settings and weights from the control stations in the south
-  strip to the north row's inner edge, about 400 um, which is about 300 ps;
+  strip to the north row's inner edge, about 430 um, which is about 315 ps;
 * neighbor flags across one channel of 8 or 10 um, with at most one OR gate,
   under 50 ps.
 
@@ -153,22 +177,22 @@ of its register in the same cycle, so it gets 364 ps inside. A neighbor flag
 crosses two slices, so the cycle is split three ways: 384 ps in each slice,
 96 ps in the top.
 
-==================================  =====  ===========  ===========
-Ports                               Dir    Max (ps)     Min (ps)
-==================================  =====  ===========  ===========
-``det_valid``, ``det_data``         in     610          20
-``out_valid``, ``out_last``,        out    610          0
+==================================  =====  ============  ===========
+Ports                               Dir    Max (ps)      Min (ps)
+==================================  =====  ============  ===========
+``det_valid``, ``det_data``         in     610           20
+``out_valid``, ``out_last``,        out    610           0
 ``out_data``
-``ctl_*``, ``cfg_*``, ``wt_*``,     in     610          20
+``ctl_*``, ``cfg_*``, ``wt_*``,     in     610           20
 ``rst_n``
-``st_sel``                          in     500          20
-``st_data``, ``st_full``,           out    610          0
+``st_sel``                          in     500           20
+``st_data``, ``st_full``,           out    610           0
 ``st_busy``, ``st_short``
-``nb_lo_in``, ``nb_hi_in``          in     480          20
-``nb_lo_out``, ``nb_hi_out``        out    480          -20
-``scan_in``, ``scan_out``           both   610 (func),  20 and 0
+``nb_lo_in``, ``nb_hi_in``          in     480           20
+``nb_lo_out``, ``nb_hi_out``        out    480           -20
+``scan_in``, ``scan_out``           both   610 (func),   20 and 0
                                            5000 (shift)
-==================================  =====  ===========  ===========
+==================================  =====  ============  ===========
 
 The minimum input delay of 20 ps is the earliest a top register can change a
 slice input at the fast corner. A neighbor output must hold 20 ps past the
@@ -185,20 +209,20 @@ clock pin would be counted into every arc of a view.
 Flow
 ----
 
-=======================  ==========================================  ==================================
-Target                   Does                                        Writes
-=======================  ==========================================  ==================================
-``make slice-synth``     Yosys from the design description, cell     ``synth.v``, ``cells.csv``,
-                         counts by unit                              ``runs/cells_src_slice.csv``
-``make slice-floorplan`` scan swap, outline, macros, pins, taps,     ``floorplan.odb``
-                         grid and their checks
-``make slice-place``     timing-driven global placement,             ``global.odb``, ``placed.odb``,
-                         ``repair_design``, detailed placement,      ``placed_paths.rpt``
-                         placed timing at SS
-``make slice-abstract``  LEF and Liberty views at SS, TT and FF      ``abstract/``
-``make ci-slice-flow``   the slice through placement, then           ``early/``
-                         ``signoff run --early``
-=======================  ==========================================  ==================================
+========================  ==========================================  ==================================
+Target                    Does                                        Writes
+========================  ==========================================  ==================================
+``make slice-synth``      Yosys from the design description, cell     ``synth.v``, ``cells.csv``,
+                          counts by unit                              ``runs/cells_src_slice.csv``
+``make slice-floorplan``  scan swap, outline, macros, pins, taps,     ``floorplan.odb``
+                          grid and their checks
+``make slice-place``      timing-driven global placement,             ``global.odb``, ``placed.odb``,
+                          ``repair_design``, detailed placement,      ``placed_paths.rpt``
+                          placed timing at SS
+``make slice-abstract``   LEF and Liberty views at SS, TT and FF      ``abstract/``
+``make ci-slice-flow``    the slice through placement, then           ``early/``
+                          ``signoff run --early``
+========================  ==========================================  ==================================
 
 All of it is under ``build/src_slice``. Each stage has a key file with the
 hashes of its inputs and settings, and reruns only when that content changes.

@@ -2,3 +2,6 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 slice-1,2026-12-21,c0e1ba8,placed,-4.0,-6.0,27.4,,,2331.4,53.6,16209
 slice-2,2026-12-21,343e276,placed,80.8,0.0,31.7,,,2365.0,53.9,16280
 slice-3,2026-12-21,f53e3ca,placed,57.0,0.0,27.3,,,2368.5,53.9,16365
+slice-4,2026-12-21,9ef5e56,placed,75.7,0.0,31.7,,,1969.7,54.0,13374
+slice-5,2026-12-21,9ef5e56,placed,46.6,0.0,31.8,,,2844.0,53.9,19953
+slice-6,2026-12-21,44fb03b,placed,46.6,0.0,31.8,,,2844.0,53.9,19953
