@@ -16,16 +16,16 @@ src_top,u_input,1446,566,221.7
 src_top,u_output,8780,3093,1368.5
 src_top,u_register_access,177,33,23.9
 src_top,u_register_port,137,32,18.1
-src_top,u_registers,953,127,111.5
+src_top,u_registers,964,128,113.8
 src_top,u_reset,6,0,0.5
-src_top,u_sequencer,580,86,69.8
-src_top,u_station0,110,55,20.0
-src_top,u_station1,110,55,20.0
-src_top,u_station2,110,55,20.0
-src_top,u_station3,110,55,20.0
-src_top,u_station4,110,55,20.0
-src_top,u_station5,110,55,20.0
-src_top,u_station6,110,55,20.0
-src_top,u_station7,110,55,20.0
-src_top,u_weight,484,41,55.8
-src_top,total,13571,4448,2047.4
+src_top,u_sequencer,586,89,70.5
+src_top,u_station0,112,56,20.4
+src_top,u_station1,112,56,20.4
+src_top,u_station2,112,56,20.4
+src_top,u_station3,112,56,20.4
+src_top,u_station4,112,56,20.4
+src_top,u_station5,112,56,20.4
+src_top,u_station6,112,56,20.4
+src_top,u_station7,112,56,20.4
+src_top,u_weight,495,41,53.6
+src_top,total,13615,4460,2051.1

@@ -5,3 +5,6 @@ slice-3,2026-12-21,f53e3ca,placed,57.0,0.0,27.3,,,2368.5,53.9,16365
 slice-4,2026-12-21,9ef5e56,placed,75.7,0.0,31.7,,,1969.7,54.0,13374
 slice-5,2026-12-21,9ef5e56,placed,46.6,0.0,31.8,,,2844.0,53.9,19953
 slice-6,2026-12-21,44fb03b,placed,46.6,0.0,31.8,,,2844.0,53.9,19953
+top-1,2026-12-21,f3867ea,placed,-432.3,-20208.6,12.4,,,2826.6,68.1,16747
+top-2,2026-12-21,500643e,global placement,-936.9,-44755.2,-6.9,,,,,
+top-3,2026-12-21,ac8fce1,global route,-648.2,-64068.6,13.1,0,,2876.2,69.3,17508

@@ -16,6 +16,8 @@ options.lefdef_config.produce_special_routing = False
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_pin_names = False
 options.lefdef_config.produce_obstructions = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_regions = False
 
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
