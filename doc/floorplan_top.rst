@@ -55,13 +55,16 @@ multiple of the same grid, so an R180 copy keeps its pins on the top's tracks
 and rows stay whole around it. Each position is rounded to the grid, so margins
 and channels move by up to half a grid step from the planned values.
 
-For the slice of 111.888 x 105.84 um the derivation is:
+For the slice of five passes, 133.056 x 105.84 um, the derivation is:
 
-* width: 20 + 4 x 111.888 + 3 x 8 + 30 = 521.552 um, rounded up to 521.856 um
-  (1208 grid steps);
+* width: 20 + 4 x 133.056 + 3 x 8 + 30 = 606.224 um, rounded up to 606.528 um
+  (1404 grid steps);
 * height: 35 + 2 x 105.84 + 10 + 20 = 276.68 um, rounded up to 278.64 um
   (129 grid steps);
-* aspect ratio 1.87.
+* aspect ratio 2.18.
+
+With four passes the slice was 111.888 um wide, and the same sums gave
+521.856 x 278.64 um, an aspect ratio of 1.87.
 
 The placed positions then give these sizes:
 
@@ -125,3 +128,30 @@ every 43.2 um) carry the supply over the whole block, and the M9 straps are
 the top's supply pins. The vias from M6 to M7 and from M8 to M9 use wider cut
 pitches than pdngen's default, which break the V6 and V8 spacing rules. The top
 routes signals on M2 to M7 and keeps M8 and M9 for the grid.
+
+Checks
+------
+
+``make check-floorplan`` holds both levels' placed databases to the plan:
+the start utilization, no cell within a slice's or macro's halo, only buffers
+between the slices, every pin on its edge (and each track on its half), the
+slices' rows and orientations, the scan ports and, once they are stitched, two
+chains a level, and the routing and supply layers (M7 and M9 at the top, M6 in
+the slice). ``make check-floorplan-bad`` runs the same check on the top with a
+turned slice, a detector pin on the south edge and a gate in a channel, and
+passes only if all three are reported.
+
+Results
+-------
+
+Global route on the slice's placed views finished without overflow. The map
+below shows each gcell's routing usage over all layers, from blue (empty) to
+red (full). The slices are grey, since they block every layer below M7, and the
+thin vertical lines are the M7 power straps. The busiest gcells lie along the
+slices' bus edges in the north and south strips.
+
+.. image:: congestion_top.png
+   :width: 100%
+
+Placed timing does not yet meet the period. The failing paths and the runs are
+recorded in the run records.
