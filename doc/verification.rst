@@ -20,6 +20,11 @@ no notion of cycles except where the interface document states a cycle rule.
 Those are the skew limit and the idle limit of a capture, which the model
 applies to the arrival cycle of every beat as the scenario defines it.
 
+The model reads ``PASSES`` from the package ``src_pkg`` of the RTL, so the
+register widths, the reset value of ``PASS_MASK``, ``ID[7:0]`` and the number
+of stores follow the value that the RTL is built with. The generator accepts
+3 to 5, the range of the specification.
+
 A replay is computed whole when it starts, because its passes, weights and
 thresholds are fixed at that moment (Interface of the retry combiner,
 section Replays). The function ``combine`` returns the 256 output words and
@@ -38,7 +43,14 @@ Scenarios and expected results
 it, and writes the program and the model's answers into ``tests/cases``.
 The files are generated and must not be edited. ``make cases`` rewrites them,
 and ``make cases-check`` regenerates them into a scratch folder and fails if
-they differ from the committed ones.
+they differ from the committed ones. A change of ``PASSES`` in ``src_pkg``
+therefore needs ``make cases`` in the same commit.
+
+The runs are written for any ``PASSES`` from 3 to 5. Captures, masks and
+refused pass numbers are given relative to ``PASSES`` (the last pass, the pass
+just past the last, every pass), and a fifth read of the base segment is drawn
+after all other data, so the data of the other segments does not change with
+``PASSES``.
 
 ====================  =====================================================
 File                  Contents
@@ -56,8 +68,9 @@ carries an opcode in its top byte. The instructions are register writes,
 reads with an expected value and a mask, polls, capture stimuli and their
 completion, expected frames, waits for a frame or for one beat of it,
 ``out_ready`` modes, feedback beats, core and register-port resets, a core
-reset placed in one phase of a register handshake, delays and the latency
-measurement.
+reset placed in one phase of a register handshake, a register write raced
+against a feedback beat, delays and the latency measurement. Every program
+begins with the ``PASSES`` that it was generated for.
 
 Testbench
 ---------
@@ -105,6 +118,23 @@ watchdog                         a run ends with BENCH FAIL after 1,000,000
                                  cycles, and each wait has its own limit
 ===============================  ============================================
 
+The bench takes ``PASSES`` from ``src_pkg`` and stops at the first word of a
+program written for another value, with a message to run ``make cases``.
+``ID[7:0]`` is checked against the same value in the reset-value reads of the
+handshake run.
+
+A race places a register write against one feedback beat to the ``clk``
+cycle. The write's ``reg_req`` rises 0.2 ns after the fourth ``reg_clk`` edge
+from the start of the race, so the bench knows in advance which ``clk`` edge
+first samples it. The beat is offered so that it is taken ``lead`` edges
+before that edge (after it for a negative lead), while ``fb_ready`` is 1. The
+bench records both edges and fails when either differs from the plan. Since
+the request passes a synchronizer, a command placed with a lead of 0 or more
+always reaches the core after the beat. For example, a sweep of the lead from
+-3 to 30 moves a command across every cycle from just before a beat to past
+the commit of its weights, one cycle a step, without knowing the depth of the
+synchronizer or the weight unit.
+
 During a core reset the bench offers feedback beats and random detector
 beats, which the block must ignore. ``FIGURE replay_cycles`` is the longest
 replay among those that ran with ``out_ready`` held at 1 in the workload run.
@@ -112,8 +142,9 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 78 replays in about 181,000 ``clk`` cycles, which take
-about 5 s of simulation together.
+The eleven runs check 231 replays in about 253,000 ``clk`` cycles at
+``PASSES`` = 4, which take about 4 s of simulation together. The races add
+about 60,000 cycles to the feedback, capture_replay and weights runs.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -134,7 +165,8 @@ Run                 What it covers                                             F
                     by a replay, a full round, a replay commanded right after
                     the last beat, a repeated track, an automatic replay,
                     feedback split by a core reset, ``FB_DROP_COUNT`` and
-                    ``ERROR.FB_DROPPED``
+                    ``ERROR.FB_DROPPED``, a whole round for one replay that
+                    arrives during the next
 ``reset_replay``    core reset at beat 100 and a full replay after it, core    R5
                     reset during a decoder stall with beats frozen inside,
                     core reset in the middle of a capture with an access at
@@ -147,7 +179,9 @@ Run                 What it covers                                             F
 ``capture_replay``  capture into a pass that the replay reads (refused),       R12
                     capture beside a replay, refused and invalid commands, a
                     replay that leaves an open capture's pass out, an
-                    automatic replay during a capture
+                    automatic replay during a capture, a capture into a
+                    pass of the replay raced across the weight writes of
+                    a beat
 ``erasure``         spreading across all seven slice boundaries and at         R9, R11
                     tracks 0 and 31, flagged windows at both segment ends, a
                     replay after one that ends in a collapse, five threshold
@@ -157,7 +191,9 @@ Run                 What it covers                                             F
                     overwrites negative values with positive ones
 ``weights``         weights learned on one segment are reset to 8 for a new    \-
                     capture, also for a capture opened during the feedback
-                    wait
+                    wait, a replay raced from the last beat to past the
+                    commit with ``AUTO`` 0 and 1, a replay raced across the
+                    work on a beat
 ``random``          forty random actions: captures with random skew, short      R1, R3, R4
                     and dead tracks, replays with random masks, thresholds
                     and ``out_ready``, full and partial feedback rounds,
@@ -181,6 +217,68 @@ The cases that the plan names are placed as follows:
 5. An automatic replay, and a replay commanded just after the last feedback
    beat, use the weights of that feedback: runs ``feedback`` (steps 4 and 6),
    ``workload`` and ``capture_replay`` (step 6).
+
+Cases of the protocol models
+----------------------------
+
+The protocol models document (Protocol models, section Counterexamples and
+bench cases) names seven bench cases. All of them can be placed from the
+ports, and each is a step of an existing run.
+
+================================  =====================  =======================================
+Case                              Run and step           How it is placed
+================================  =====================  =======================================
+``fb_round_spans_next_replay``    ``feedback`` 9         Replay A reads passes 0 and 1, and B,
+                                                         commanded at once, reads pass 1 only,
+                                                         so the counts differ. A's round of 32
+                                                         beats is sent from B's beat 2 and is
+                                                         dropped whole (``FB_DROP_COUNT`` 32).
+                                                         B's round names tracks 0 to 15, and
+                                                         tracks 16 to 31 keep their weights.
+``capture_during_weight_write``   ``capture_replay`` 7   A ``CAPTURE`` of the last pass raced
+                                                         against a one-beat round, leads -3 to
+                                                         30. ``WEIGHT`` of that pass reads 8,
+                                                         then the capture is closed and the
+                                                         pass replayed.
+``replay_during_weight_write``    ``weights`` 5          A ``REPLAY`` raced against a beat
+                                                         without ``last`` for track 9, leads -3
+                                                         to 24. The beat's weight (13) occurs
+                                                         nowhere else. The round after the
+                                                         replay commits and starts an automatic
+                                                         replay, whose frame shows any weight
+                                                         of track 9 that survived the cut.
+``replay_commanded_at_commit``    ``weights`` 4          A ``REPLAY`` raced against a one-beat
+                                                         round, leads 0 to 30, with ``AUTO`` 0
+                                                         and then 1. Each round changes the
+                                                         weights of track 29, so every frame
+                                                         shows whether the new weights were
+                                                         used. ``REPLAY_COUNT`` and the
+                                                         unexpected-beat check show that
+                                                         exactly one replay started each time.
+``commit_after_last_write``       ``weights`` 4          The same rounds. The beat with
+                                                         ``last`` is the only beat and updates
+                                                         every pass, so the frame checks the
+                                                         last pass's weight in the next replay.
+``core_reset_each_handshake``     ``handshake`` 3        A core reset in each of the four
+                                                         phases, with a ``COMMAND`` write and a
+                                                         ``CONTROL`` write.
+``capture_into_replayed_pass``    ``capture_replay`` 1   Refused, and the replay's frame
+                                                         matches.
+================================  =====================  =======================================
+
+The races need a lead of 0 or more wherever the outcome depends on the order
+at the core. A ``REPLAY`` that reaches the core before a beat with ``last``
+ends the wait instead, and the replay then uses the old weights, so
+``replay_commanded_at_commit`` starts at a lead of 0. The first cycles after
+the beat, before the synchronized request can act, are therefore not reached
+there. For the other two races both orders give the same weights and frames.
+Only the drop count and ``ERROR`` can differ, and both are cleared by writes
+before they are read.
+
+With ``AUTO`` = 1, a ``REPLAY`` that reaches the core after the commit finds
+the automatic replay running and is refused, while one held before the
+commit is not. The bench cannot tell the two apart from the ports, so
+``ERROR.REPLAY_REFUSED`` is cleared before it is read.
 
 Readings of the interface
 -------------------------
@@ -214,12 +312,41 @@ readings below.
 Results
 -------
 
-All eleven runs pass on the RTL of the current main branch, at
-``bench_replay_cycles`` = 256 and a replay latency of 24 cycles against the
-limit of 40. The feedback run first found ``FB_DROP_COUNT`` not cleared by a
-read, and the handshake run a read returned as 0 in the first ``reg_clk``
-cycle after a register-port reset; both were fixed in the RTL. Six other seeds
-of the random run also passed, and are not kept.
+The bench was run at every ``PASSES`` of the range, each time with the
+cases regenerated and only ``src_pkg`` changed.
+
+=========  ===============  =============================================
+PASSES     Runs that pass   Runs that fail
+=========  ===============  =============================================
+3          10 of 11         ``weights``, the replay cut below
+4          10 of 11         ``weights``, the replay cut below
+5          4 of 11          ``workload``, ``ready``, ``feedback``,
+                            ``capture_replay``, ``saturation``,
+                            ``weights`` and ``random`` on ``fb_ready``,
+                            and ``weights`` on the replay cut
+=========  ===============  =============================================
+
+Two faults of the RTL are open. Both are in the weight unit.
+
+* At ``PASSES`` = 5, ``fb_ready`` stays low for about 27 cycles for every
+  feedback beat, against the 24 cycles that the interface allows (Interface
+  of the retry combiner, section Feedback and weights). The unit spends 5
+  cycles on each pass of a beat. With the bench's limit raised to 30 in a
+  scratch copy, every other check passes at 5 apart from the fault below.
+* A beat taken one ``clk`` cycle before a commanded replay starts is still
+  worked on after the replay has discarded the pending weights. Its weight
+  writes land in the pending set and become active at the next commit,
+  although the track got no beat in that round. In step 5 of the weights run
+  (lead -2 at ``PASSES`` = 4) the frame after the next round shows track 9
+  with weight 13 on every pass, for example position 0 as ``bf`` instead of
+  ``a9``. The other 27 leads of the sweep pass.
+
+Otherwise the runs pass at ``bench_replay_cycles`` = 256 and a replay latency
+of 24 cycles against the limit of 40. Earlier, the feedback run found
+``FB_DROP_COUNT`` not cleared by a read, and the handshake run a read returned
+as 0 in the first ``reg_clk`` cycle after a register-port reset; both were
+fixed in the RTL. Six other seeds of the random run also passed, and are not
+kept.
 
 Sign-off's coverage and mutant checks were run on the same RTL.
 
@@ -252,9 +379,10 @@ What is not covered
 * A write to ``SKEW_LIMIT`` or ``IDLE_LIMIT`` while a capture is open.
 * The saturation of ``FB_DROP_COUNT`` at 65,535 and the wrap of
   ``REPLAY_COUNT``, which need too many beats or replays.
-* A replay commanded while the weights are applied with ``CONTROL.AUTO`` set,
-  and a replay commanded in the very cycle in which the weights apply. Both
-  depend on cycles that the bench cannot place from the ports.
+* A ``REPLAY`` that reaches the core in the first cycles after a beat with
+  ``last``, before the synchronized request can act (see Cases of the
+  protocol models).
 * Completion of a capture is checked through ``STATUS`` reads, about 70
   ``clk`` cycles apart, so the 300-cycle bound is checked to that step.
-* ``PASSES`` other than 4.
+* Mutants at ``PASSES`` = 5, since the runs must pass before mutants are
+  judged. They were measured at 4.

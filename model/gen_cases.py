@@ -36,6 +36,8 @@ OP_FIGURE = 0x12
 OP_RESET_WRITE = 0x13
 OP_STEP = 0x14
 OP_IN_FRAME = 0x15
+OP_PASSES = 0x16
+OP_RACE = 0x17
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -52,6 +54,15 @@ INFLIGHT_WRITE = 1 << 22
 NO_CLOSE = 0xFFFFFFFF
 STATUS_LOOSE = m.ST_WEIGHTS_BUSY | m.ST_REPLAY_PENDING
 LATENCY_LIMIT = 40
+
+# Races of a command against a feedback beat. No table entry is 8, so a
+# weight that lands where unity is expected shows. A beat's work takes up to
+# 24 cycles, so the leads reach a few cycles past the commit.
+RACE_TABLE0 = 0x33335555
+RACE_TABLE1 = 0xDDDDBBBB
+RACE_LEADS = range(-3, 31)
+RACE_TRACK = 29
+LAST = 1 << 15
 
 
 class Cases:
@@ -96,7 +107,7 @@ class Program:
         self.model = SrcModel()
         self.words = []
         self.steps = []
-        self.cut_next = False
+        self.op(OP_PASSES, m.PASSES)
 
     def op(self, code, operand=0, *extra):
         assert 0 <= operand < (1 << 24)
@@ -213,6 +224,18 @@ class Program:
         self.op(OP_FEEDBACK, len(words), *words)
         return replays
 
+    def race(self, lead, addr, data, beat):
+        """A register write against one feedback beat.
+
+        The beat is taken lead cycles before the first clk edge at which
+        reg_req is high, and the model takes the beat first.
+        """
+        assert -128 <= lead < 128
+        replays = [self.model.feedback(beat), self.model.write(addr, data)]
+        for replay in replays:
+            self.expect(replay)
+        self.op(OP_RACE, lead & 0xFF, addr, data, beat)
+
     # resets
     def core_reset(self, cycles=8, with_access=False):
         self.op(OP_CORE_RESET, cycles | (RELEASE_WITH_ACCESS if with_access else 0))
@@ -306,8 +329,8 @@ class Data:
         rng = random.Random(0x5352)
 
         # base reads: four passes of one segment with noise and defects
-        bits = codeword(rng)
-        base = [read_pass(rng, bits) for _ in range(4)]
+        bits_base = codeword(rng)
+        base = [read_pass(rng, bits_base) for _ in range(4)]
         burst(rng, base[1], 5, 200, 230)
         invert(base[2], 6, 210, 236)
         burst(rng, base[3], 15, 60, 90)
@@ -376,6 +399,16 @@ class Data:
         self.positive = Segment([[m.symbol(rng.randint(1, 3), rng.randint(1, 31))
                                   for _ in range(m.POSITIONS)] for _ in range(m.TRACKS)])
 
+        # A fifth read of the base segment, drawn last so that the data of the
+        # other segments stays the same whatever PASSES is.
+        fifth = read_pass(rng, bits_base)
+        collapse(rng, fifth, 20, 300, 330)
+        for t in (25, 26, 27):
+            for n in range(400, 440):
+                if rng.random() < 0.5:
+                    fifth[t][n] ^= 0x20 | 0x1F
+        self.base.append(Segment(fifth))
+
 
 def beats_for(rng, tracks=range(m.TRACKS), spread=(0, 3, 9, 20, 70, 200)):
     """One round of feedback, one beat a track, the last beat with last set."""
@@ -400,8 +433,8 @@ def all_counts(program, passes=range(m.PASSES), tracks=range(m.TRACKS)):
             program.read(m.COUNT_BASE + 8 * t + p)
 
 
-def capture_base(program, data, rng, passes=range(4)):
-    for p in passes:
+def capture_base(program, data, rng, passes=None):
+    for p in range(m.PASSES) if passes is None else passes:
         program.capture(p, data.base[p], skewed(rng, 12))
 
 
@@ -524,14 +557,14 @@ def run_skew(cases, data):
 
     program.step("an idle gap one cycle short of the limit")
     profile = Profile(pause_at=[128] * m.TRACKS, pause_len=[39] * m.TRACKS)
-    program.capture(2, data.base[2], profile)
+    program.capture(m.PASSES - 2, data.base[2], profile)
     program.read(m.SHORT_TRACKS)
 
     program.step("an idle gap exactly at the limit")
     profile = Profile(pause_at=[200] * m.TRACKS, pause_len=[40] * m.TRACKS)
-    program.capture(3, data.base[3], profile)
+    program.capture(m.PASSES - 1, data.base[3], profile)
     program.read(m.SHORT_TRACKS)
-    program.write(m.PASS_MASK, 0xC)
+    program.write(m.PASS_MASK, 3 << (m.PASSES - 2))
     program.replay()
     program.wait_frame()
 
@@ -548,7 +581,7 @@ def run_skew(cases, data):
     program.close()
     program.read(m.ERROR)
     program.write(m.ERROR, 0xF)
-    program.write(m.PASS_MASK, 0xF)
+    program.write(m.PASS_MASK, m.ALL_PASSES)
     program.replay()
     program.wait_frame()
 
@@ -574,7 +607,7 @@ def run_feedback(cases, data):
     program.read_status()
     program.feedback([(t << 10) | 300 for t in range(m.TRACKS)])
     program.delay(40)
-    all_weights(program, passes=(0, 3), tracks=range(2, 32, 4))
+    all_weights(program, passes=(0, m.PASSES - 1), tracks=range(2, 32, 4))
     program.step("replay ends the wait, feedback during it is dropped")
     program.replay()
     program.wait_beat(2)
@@ -639,6 +672,25 @@ def run_feedback(cases, data):
     program.replay()
     program.wait_frame()
     program.read(m.FB_DROP_COUNT)
+
+    # Replay B uses other passes than A, so A's counts differ from B's, and
+    # B's round leaves out the tracks that only A's round names.
+    program.step("a round for one replay arrives during the next")
+    program.replay()
+    program.wait_frame()
+    program.write(m.PASS_MASK, 0x2)
+    program.replay()
+    program.wait_beat(2)
+    program.feedback(beats_for(rng, spread=(9, 20, 70, 200)))
+    program.in_frame()
+    program.wait_frame()
+    program.read(m.FB_DROP_COUNT)
+    program.feedback(beats_for(rng, tracks=range(16)))
+    program.weights_settled()
+    all_weights(program, passes=(0, 1), tracks=(0, 15, 16, 31))
+    program.write(m.PASS_MASK, m.ALL_PASSES)
+    program.replay()
+    program.wait_frame()
     program.end()
     return program
 
@@ -683,7 +735,7 @@ def run_reset_replay(cases, data):
     program.capture_wait()
     program.read_status()
     program.read(m.SHORT_TRACKS)
-    program.capture(3, data.base[3], skewed(rng, 5))
+    program.capture(m.PASSES - 1, data.base[3], skewed(rng, 5))
     program.replay()
     program.wait_frame()
     program.end()
@@ -758,7 +810,7 @@ def run_handshake(cases, data):
 def run_capture_replay(cases, data):
     program = Program(cases, "capture_replay")
     rng = random.Random(7)
-    capture_base(program, data, rng, passes=(0, 1, 2))
+    capture_base(program, data, rng, passes=range(m.PASSES - 1))
     program.step("capture into a pass that the replay reads")
     program.ready(READY_HOLD, (5 << 16) | 1200)
     program.replay()
@@ -771,8 +823,8 @@ def run_capture_replay(cases, data):
     program.read(m.ERROR)
     program.write(m.ERROR, m.REPLAY_REFUSED)
     program.step("capture into a pass outside the replay runs in parallel")
-    program.open_capture(3)
-    program.stimulus(data.base[3], skewed(rng, 8))
+    program.open_capture(m.PASSES - 1)
+    program.stimulus(data.base[m.PASSES - 1], skewed(rng, 8))
     program.read_status()
     program.in_frame()
     program.capture_wait()
@@ -782,7 +834,10 @@ def run_capture_replay(cases, data):
     program.read_status()
 
     program.step("refused and invalid commands")
-    program.open_capture(5)
+    program.open_capture(m.PASSES)
+    program.read(m.ERROR)
+    program.write(m.ERROR, 0xF)
+    program.open_capture(7)
     program.read(m.ERROR)
     program.write(m.ERROR, 0xF)
     program.command(m.CAPTURE | m.REPLAY)
@@ -796,7 +851,7 @@ def run_capture_replay(cases, data):
     program.read(m.ERROR)
     program.write(m.ERROR, 0xF)
     program.read_status()
-    program.write(m.PASS_MASK, 0xF)
+    program.write(m.PASS_MASK, m.ALL_PASSES)
 
     program.step("replay while a capture is open leaves its pass out")
     program.open_capture(0)
@@ -829,6 +884,19 @@ def run_capture_replay(cases, data):
     program.replay(latency=True)
     program.wait_frame()
     program.latency_check()
+
+    program.step("a capture into a pass of the replay, swept across the weight writes of a beat")
+    program.write(m.WEIGHT_TABLE0, RACE_TABLE0)
+    program.write(m.WEIGHT_TABLE1, RACE_TABLE1)
+    last = m.PASSES - 1
+    for lead in RACE_LEADS:
+        program.race(lead, m.COMMAND, m.CAPTURE | last << 4, LAST | RACE_TRACK << 10 | 200)
+        program.read(m.WEIGHT_BASE + 8 * RACE_TRACK + last)
+        program.close()
+        program.capture_done()
+        program.replay()
+        program.wait_frame()
+    all_weights(program, tracks=(RACE_TRACK,))
     program.end()
     return program
 
@@ -855,11 +923,11 @@ def run_erasure(cases, data):
         program.wait_frame()
     program.write(m.THRESHOLD, 0x0806)
     program.step("a faded pass raises nothing")
-    program.capture(3, data.faded, skewed(rng, 6))
-    program.write(m.PASS_MASK, 0xF)
+    program.capture(m.PASSES - 1, data.faded, skewed(rng, 6))
+    program.write(m.PASS_MASK, m.ALL_PASSES)
     program.replay()
     program.wait_frame()
-    program.write(m.PASS_MASK, 0x9)
+    program.write(m.PASS_MASK, 1 | 1 << (m.PASSES - 1))
     program.replay()
     program.wait_frame()
     all_counts(program, tracks=(0, 2, 9, 10, 11, 18, 22, 29, 31))
@@ -871,10 +939,14 @@ def run_saturation(cases, data):
     program = Program(cases, "saturation")
     rng = random.Random(9)
     program.step("extreme and small values")
-    program.capture(0, data.plus, skewed(rng, 4))
-    program.capture(1, data.extremes, skewed(rng, 4))
-    program.capture(2, data.small, skewed(rng, 4))
-    program.capture(3, data.minus, skewed(rng, 4))
+    reads = [data.plus, data.extremes, data.small, data.minus, data.negative]
+    if m.PASSES == 3:
+        reads.remove(data.extremes)
+    reads = reads[:m.PASSES]
+    for p, segment in enumerate(reads):
+        program.capture(p, segment, skewed(rng, 4))
+    inner = m.ALL_PASSES & ~1 & ~(1 << (m.PASSES - 1))
+    plus_minus = 1 | 1 << reads.index(data.minus)
     program.replay()
     program.wait_frame()
     all_counts(program, tracks=(0, 13, 31))
@@ -890,20 +962,20 @@ def run_saturation(cases, data):
     all_weights(program)
     program.replay()
     program.wait_frame()
-    program.write(m.PASS_MASK, 0x6)
+    program.write(m.PASS_MASK, inner)
     program.replay()
     program.wait_frame()
     program.step("all weights 15")
     program.write(m.WEIGHT_TABLE0, 0xFFFFFFFF)
     program.write(m.WEIGHT_TABLE1, 0xFFFFFFFF)
-    program.write(m.PASS_MASK, 0xF)
+    program.write(m.PASS_MASK, m.ALL_PASSES)
     program.replay()
     program.wait_frame()
     program.feedback(beats_for(rng))
     program.weights_settled()
     program.replay()
     program.wait_frame()
-    program.write(m.PASS_MASK, 0x9)
+    program.write(m.PASS_MASK, plus_minus)
     program.replay()
     program.wait_frame()
     program.step("all weights 0")
@@ -955,6 +1027,39 @@ def run_weights(cases, data):
     program.capture_done()
     program.replay()
     program.wait_frame()
+
+    # The round is one beat with last, and its flip class alternates, so
+    # every replay must show the weights of the round just before it, the
+    # last pass's included.
+    program.step("a replay commanded from the last beat to past the commit")
+    program.write(m.WEIGHT_TABLE0, RACE_TABLE0)
+    program.write(m.WEIGHT_TABLE1, RACE_TABLE1)
+    for auto in (0, 1):
+        program.write(m.CONTROL, auto)
+        for lead in RACE_LEADS:
+            if lead < 0:
+                continue
+            flips = 200 if lead % 2 else 0
+            program.race(lead, m.COMMAND, m.REPLAY, LAST | RACE_TRACK << 10 | flips)
+            program.wait_frame()
+    program.write(m.ERROR, m.REPLAY_REFUSED)
+    program.read(m.ERROR)
+    program.read(m.REPLAY_COUNT)
+    all_weights(program, tracks=(RACE_TRACK,))
+
+    # A beat for a track whose weights are never 13 is cut by the replay, so
+    # a weight of 13 shows in the next frame if any write of it survives.
+    program.step("a replay commanded while a beat is worked on")
+    cut_track = 9
+    for lead in RACE_LEADS[:28]:
+        program.race(lead, m.COMMAND, m.REPLAY, cut_track << 10 | 500)
+        program.wait_frame()
+        program.feedback([LAST | RACE_TRACK << 10])
+        program.wait_frame()
+    program.write(m.CONTROL, 0)
+    program.write(m.ERROR, 0xF)
+    program.write(m.FB_DROP_COUNT, 0)
+    all_weights(program, tracks=(cut_track,))
     program.end()
     return program
 
@@ -981,7 +1086,7 @@ def run_random(cases, data):
     program = Program(cases, "random")
     rng = random.Random(11)
     model = program.model
-    pool = data.base + data.other + data.spread + [data.faded, data.extremes, data.small,
+    pool = data.base[:4] + data.other + data.spread + [data.faded, data.extremes, data.small,
                                                    data.negative, data.positive]
     skew_limit = 24
     program.write(m.SKEW_LIMIT, skew_limit)
@@ -1010,7 +1115,8 @@ def run_random(cases, data):
             program.read(m.SHORT_TRACKS)
         elif choice < 0.45:
             # replay with random settings
-            program.write(m.PASS_MASK, rng.choice((0xF, 0xF, rng.randint(0, 15))))
+            program.write(m.PASS_MASK, rng.choice((m.ALL_PASSES, m.ALL_PASSES,
+                                                   rng.randint(0, m.ALL_PASSES))))
             if rng.random() < 0.4:
                 program.write(m.THRESHOLD, rng.randint(0, 12) | (rng.randint(0, 16) << 8))
             program.ready(rng.choice((READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_BURSTS)),

@@ -1,6 +1,31 @@
 """Transaction-level reference model of src_top as seen at its ports."""
 
-PASSES = 4
+import os
+import re
+
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "src_pkg.sv")
+
+
+class ModelError(Exception):
+    """A scenario asked for something whose outcome the interface leaves open."""
+
+
+def package_passes(path=PACKAGE):
+    """PASSES as the package src_pkg sets it."""
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+PASSES\s*=\s*(\d+)\s*;", handle.read())
+    if found is None:
+        raise ModelError("no PASSES in %s" % path)
+    passes = int(found.group(1))
+    if not 3 <= passes <= 5:
+        raise ModelError("PASSES = %d is outside 3 to 5" % passes)
+    return passes
+
+
+PASSES = package_passes()
+ALL_PASSES = (1 << PASSES) - 1
+ID_VALUE = (0x5352 << 16) | (0x01 << 8) | PASSES
+
 TRACKS = 32
 BEATS = 256
 POSITIONS = 2 * BEATS
@@ -42,9 +67,6 @@ ST_FB_WAIT = 1 << 13
 ST_WEIGHTS_BUSY = 1 << 14
 ST_REPLAY_PENDING = 1 << 15
 
-ID_VALUE = (0x5352 << 16) | (0x01 << 8) | PASSES
-ALL_PASSES = (1 << PASSES) - 1
-
 RESET_VALUES = {
     CONTROL: 0,
     PASS_MASK: ALL_PASSES,
@@ -78,9 +100,6 @@ def size_class(value):
 def symbol(amp, llr):
     return ((amp & 3) << 6) | (llr & 0x3F)
 
-
-class ModelError(Exception):
-    """A scenario asked for something whose outcome the interface leaves open."""
 
 
 class Segment:

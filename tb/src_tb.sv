@@ -12,6 +12,8 @@ module src_tb;
   localparam int WAIT_LIMIT = 50000;
   localparam int REG_WAIT_LIMIT = 400;
   localparam int FB_READY_LOW_LIMIT = 24;
+  localparam realtime REG_PERIOD_NS = 10.0;
+  localparam int RACE_EDGES = 4;
 
   // program opcodes, as written by model/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -36,6 +38,8 @@ module src_tb;
   localparam logic [7:0] OP_RESET_WRITE = 8'h13;
   localparam logic [7:0] OP_STEP = 8'h14;
   localparam logic [7:0] OP_IN_FRAME = 8'h15;
+  localparam logic [7:0] OP_PASSES = 8'h16;
+  localparam logic [7:0] OP_RACE = 8'h17;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -111,6 +115,8 @@ module src_tb;
   int      step = 0;
   int      pc = 0;
   longint  cycle = 0;
+  realtime clk_edge_ns = 0.0;
+  realtime clk_period_seen_ns = 0.0;
   bit      checking = 1'b0;
 
   // clocks, with reg_clk at an odd phase so that no edge meets a clk edge
@@ -196,8 +202,20 @@ module src_tb;
     end
   endtask
 
+  // placement of a race between a register write and a feedback beat
+  bit      race_armed = 1'b0;
+  longint  race_request_edge = 0;
+  longint  race_beat_edge = 0;
+
   always @(posedge clk) begin
     cycle++;
+    clk_period_seen_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+
+    if (race_armed) begin
+      if (reg_req && race_request_edge == 0) race_request_edge = cycle;
+      if (fb_valid && fb_ready === 1'b1 && race_beat_edge == 0) race_beat_edge = cycle;
+    end
 
     if (!rst_n) begin
       rst_low++;
@@ -638,6 +656,52 @@ module src_tb;
     end
   endtask
 
+  // The write's request rises at the RACE_EDGES-th reg_clk edge from now, so
+  // the clk edge that first samples it is known in advance and the beat can
+  // be placed before it as well as after it.
+  task automatic race(input int lead, input logic [9:0] addr, input logic [31:0] wdata,
+                      input logic [15:0] beat);
+    realtime request_ns;
+    longint  request_edge;
+    longint  beat_edge;
+
+    @(posedge reg_clk);
+    #0.2;
+    request_ns = $realtime + RACE_EDGES * REG_PERIOD_NS;
+    request_edge = cycle + longint'($floor((request_ns - clk_edge_ns) / clk_period_seen_ns)) + 1;
+    beat_edge = request_edge - lead;
+    if (beat_edge <= cycle + 1) abort($sformatf("race lead %0d is too long", lead));
+    race_request_edge = 0;
+    race_beat_edge = 0;
+    race_armed = 1'b1;
+
+    fork
+      begin
+        repeat (RACE_EDGES - 1) @(posedge reg_clk);
+        reg_write(addr, wdata);
+      end
+      begin
+        do begin
+          @(posedge clk);
+          #0.1;
+        end while (cycle < beat_edge - 1);
+        fb_valid = 1'b1;
+        fb_data = beat;
+        @(posedge clk);
+        #0.1;
+        fb_valid = 1'b0;
+        fb_data = 16'($urandom);
+      end
+    join
+    race_armed = 1'b0;
+
+    $display("race lead %0d: beat taken at cycle %0d", lead, race_beat_edge);
+    if (race_beat_edge != beat_edge || race_request_edge != request_edge) begin
+      fail($sformatf("race lead %0d: beat taken at edge %0d and request seen at %0d, planned %0d and %0d",
+                     lead, race_beat_edge, race_request_edge, beat_edge, request_edge));
+    end
+  endtask
+
   // capture completion, polled through STATUS
   task automatic capture_done(input int reads);
     logic [31:0] status;
@@ -701,6 +765,17 @@ module src_tb;
         OP_STEP: begin
           step = int'(operand);
           pc += 1;
+        end
+        OP_PASSES: begin
+          if (int'(operand) != src_pkg::PASSES) begin
+            abort($sformatf("the cases are for PASSES = %0d and src_pkg has %0d; run make cases",
+                            operand, src_pkg::PASSES));
+          end
+          pc += 1;
+        end
+        OP_RACE: begin
+          race(int'($signed(operand[7:0])), word_at(pc + 1)[9:0], word_at(pc + 2), word_at(pc + 3)[15:0]);
+          pc += 4;
         end
         OP_WRITE: begin
           reg_write(operand[9:0], word_at(pc + 1));
