@@ -126,11 +126,11 @@ no ready at all. We do not let the replay pipeline drain into a large buffer,
 because a credit scheme over the whole pipeline would need about 20 x 512
 flip-flops at the top. Instead every slice freezes. One advance enable,
 ``ctl_adv``, drives the clock gates of the replay pipeline, the read address
-and the store macros in every slice. It is registered once at its source in
-the east margin and once in each slice, so all slices freeze on the same
-edge. The output buffer in the east margin only has to absorb the beats that
-are already in flight around the advance loop when it drops the advance. Its
-depth is derived in the top's section below.
+and the store macros in every slice. It is registered at its source in the
+east margin, again in each slice's control station and once in each slice, so
+all slices freeze on the same edge. The output buffer in the east margin only
+has to absorb the beats that are already in flight around the advance loop
+when it drops the advance. Its depth is derived in the top's section below.
 
 The capture side never stalls. A capture writes the store at one word a
 cycle, which is the rate at which the tracks deliver beats, so the deskew

@@ -2,15 +2,20 @@ Top of the retry combiner
 =========================
 
 The top ``src_top`` holds the eight slices and everything they share. Detector
-beats enter at the west edge, are registered once in the input stations and
-fan out to the slices. Each slice sends its 64 output bits east, where a
-five-entry buffer and the port register drive the decoder stream. The control
+beats enter at the west edge, pass two register stages in the input stations
+and fan out to the slices. Each slice sends its 64 output bits east, where a
+six-entry buffer and the port register drive the decoder stream. The control
 of the block sits in the south strip: the register port, the configuration
 and status registers, the pass sequencer and the weight unit. Every slice has
-its own control station, one register stage on every control, setting, weight
-and status wire between the shared units and the slice pins. The only control
-that bypasses the stations is the advance enable, which is registered once at
-its source in the east margin.
+its own control station, with two register stages on every control, setting,
+weight and status wire between the shared units and the slice pins. The
+advance enable is registered at its source in the east margin and once more
+in each station, beside its slice.
+
+Most of these stages exist because a wire across the die does not fit in one
+cycle. The stations and the slices' inner pins lie up to about 500 um from
+the units that drive them, and the only place for buffers on the way is the
+channels between the slices.
 
 The behaviour at the block's ports is specified in Interface of the retry
 combiner, and the timing at the slice pins in Retry combiner specification,
@@ -23,9 +28,9 @@ Units
 =============================  ============================  ============  ==========================================
 Unit                           Module                        Place         Function
 =============================  ============================  ============  ==========================================
-input stations                 ``src_top_input``             west margin   all 544 detector bits registered, idle
-                                                                           limit
-output buffer, advance source  ``src_top_output``            east margin   five entries of 513 bits, port register,
+input stations                 ``src_top_input``             west margin   all 544 detector bits registered twice,
+                                                                           idle limit
+output buffer, advance source  ``src_top_output``            east margin   six entries of 513 bits, port register,
                                                                            ``ctl_adv``
 feedback receiver              ``src_top_feedback``          east margin   ``fb_ready``, one beat held for the weight
                                                                            unit, dropped beats
@@ -36,8 +41,9 @@ registers                      ``src_top_registers``         south strip   setti
 pass sequencer                 ``src_top_sequencer``         south strip   captures, replays, pass states
 weight unit                    ``src_top_weight``            south strip   feedback rounds, weight writes, commits,
                                                                            ``WEIGHT`` and ``COUNT`` reads
-control stations (8)           ``src_top_station``           south strip   ``ctl_*``, ``cfg_*``, ``wt_*``, ``st_*``
-                                                                           and ``rst_n`` of one slice
+control stations (8)           ``src_top_station``           strips,       ``ctl_*``, ``cfg_*``, ``wt_*``, ``st_*``
+                                                             beside the    and ``rst_n`` of one slice
+                                                             slice
 reset synchronizers            ``src_top_reset``             south strip   three synchronizers, scan bypass
 =============================  ============================  ============  ==========================================
 
@@ -55,25 +61,27 @@ Control stations
 ----------------
 
 All station registers are plain flip-flops without reset. Their sources are
-reset, and a reset lasts at least four cycles, so the stations are clean one
-cycle after the reset starts. The eight copies carry ``(* keep *)`` on their
+reset, and a reset lasts at least four cycles, so the stations are clean two
+cycles after the reset starts. The eight copies carry ``(* keep *)`` on their
 outward registers, because synthesis would otherwise merge the copies of
-every broadcast signal into one flip-flop. The table counts from the cycle in
+every broadcast signal into one flip-flop. Every outward and inward signal
+takes two stages, so that the wire from a shared unit to the slice pins is
+split in two, and the advance takes one. The table counts from the cycle in
 which the source register shows a value.
 
 ==========================================  =====================================  ======
 Signal                                      Path                                   Cycles
 ==========================================  =====================================  ======
-``ctl_replay``, ``ctl_capture``,            sequencer register, station            1
+``ctl_replay``, ``ctl_capture``,            sequencer register, two stations       2
 ``ctl_close``, ``ctl_mask``, ``ctl_pass``
-``cfg_disagree``, ``cfg_collapse``          ``THRESHOLD`` register, station        1
-``wt_we``, ``wt_sel``, ``wt_data``,         weight unit register, station          1
+``cfg_disagree``, ``cfg_collapse``          ``THRESHOLD`` register, two stations   2
+``wt_we``, ``wt_sel``, ``wt_data``,         weight unit register, two stations     2
 ``wt_commit``, ``wt_revert``
-``st_sel``                                  weight unit register, station          1
-``st_data``, ``st_full``, ``st_busy``,      slice pin, station                     1
+``st_sel``                                  weight unit register, two stations     2
+``st_data``, ``st_full``, ``st_busy``,      slice pin, two stations                2
 ``st_short``
-slice ``rst_n``                             synchronizer output, station           1
-``ctl_adv``                                 advance register, wire                 0
+slice ``rst_n``                             synchronizer output, two stations      2
+``ctl_adv``                                 advance register, station              1
 ==========================================  =====================================  ======
 
 Because ``ctl_capture`` and ``wt_we`` take the same path, a weight write that
@@ -84,53 +92,60 @@ Advance loop and output buffer
 ------------------------------
 
 The decoder may stall at any beat, and the slices freeze instead of draining.
-The advance register in the east margin drives ``ctl_adv`` of all eight
-slices. Its input in cycle ``c`` moves a beat into the buffer four edges
-later:
+The advance register in the east margin drives the advance register of every
+station, which drives its slice's ``ctl_adv``. The second stage is there
+because the wire from the east margin to slices 0 and 7 is more than 500 um,
+longer than one cycle can carry with the 610 ps that the slice leaves to the top. An
+advance decided in cycle ``c`` moves a beat into the buffer five edges later:
 
 ======  ===============================================================
 Cycle   Event
 ======  ===============================================================
 c       advance decided, loaded into the advance register at the end
-c+1     ``ctl_adv`` at the slice pins
-c+2     the slice's own advance register is 1, the pipeline moves at the
+c+1     loaded into the stations' advance registers at the end
+c+2     ``ctl_adv`` at the slice pins
+c+3     the slice's own advance register is 1, the pipeline moves at the
         end of the cycle
-c+3     the beat on the slice's ``out_valid``, written into the buffer at
+c+4     the beat on the slice's ``out_valid``, written into the buffer at
         the end of the cycle
-c+4     the beat in a buffer entry, loaded into the port register at the
+c+5     the beat in a buffer entry, loaded into the port register at the
         end of the cycle if the port is free
-c+5     the beat on ``out_valid`` at the port
+c+6     the beat on ``out_valid`` at the port
 ======  ===============================================================
 
-When the advance is decided in cycle ``c``, the advances of cycles ``c-3``,
-``c-2`` and ``c-1`` have not reached the buffer yet, and the one being decided
-will also produce a beat. That makes four beats in flight around the loop. A
-beat written at the end of one cycle can leave the buffer at the end of the
-next at the earliest, so while the stream runs at full rate one entry is
-always occupied. The buffer therefore needs the beats in flight plus one,
-five entries, with the port register as a sixth stage. The advance is given
+When the advance is decided in cycle ``c``, the advances of cycles ``c-4``
+to ``c-1`` have not reached the buffer yet, and the one being decided will
+also produce a beat. That makes five beats in flight around the loop. A beat
+written at the end of one cycle can leave the buffer at the end of the next
+at the earliest, so while the stream runs at full rate one entry is always
+occupied. The buffer therefore needs the beats in flight plus one, six
+entries, with the port register as a seventh stage. The advance is given
 only when
 
-    occupancy + in flight + 1 <= 5
+    occupancy + in flight + 1 <= 6
 
-where the beats in flight are the three advance registers (the source and two
-delay stages that mirror the loop). The sum of occupancy and beats in flight
-never exceeds five, so no beat is lost. With ``out_ready`` held at 1 the
-occupancy stays at 1 and the condition holds in every cycle, so the 256 beats
-of a replay leave on 256 consecutive cycles. The decision uses registers only,
-so ``out_ready`` (445 ps input budget) reaches just the port load, the read
-pointer and the occupancy count.
+where the beats in flight are the four advance registers (the source and
+three delay stages that mirror the loop). The sum of occupancy and beats in
+flight never exceeds six, so no beat is lost. With ``out_ready`` held at 1
+the occupancy stays at 1 and the condition holds in every cycle, so the 256
+beats of a replay leave on 256 consecutive cycles. For example, if
+``out_ready`` falls while the stream runs, the occupancy climbs from 1 to 6
+over the next five cycles as the beats in flight land, the advance stays 0,
+and nothing moves until ``out_ready`` rises again. The decision uses
+registers only, so ``out_ready`` (445 ps input budget) reaches just the port
+load, the read pointer and the occupancy count.
 
 The advance register is 0 while no replay runs. It loads its first 1 two
-edges after the sequencer's ``ctl_replay`` register, so ``ctl_adv`` is still 0
-in the cycle in which ``ctl_replay`` is at the slice pins. It stops once beat 255 has been written
-into the buffer, and the at most four advances still in flight move the slice
-pipelines without producing beats. A replay is complete when beat 255 moves at
-the port, which ``last_moved`` reports one cycle later.
+edges after the sequencer's ``ctl_replay`` register, so ``ctl_adv`` reaches
+the slice pins one cycle after ``ctl_replay`` and is still 0 in the cycle in
+which ``ctl_replay`` is there. It stops once beat 255 has been written into
+the buffer, and the at most five advances still in flight move the slice
+pipelines without producing beats. A replay is complete when beat 255 moves
+at the port, which ``last_moved`` reports one cycle later.
 
-The five entries and the port register sit on gated clocks (``src_clock_gate``,
+The six entries and the port register sit on gated clocks (``src_clock_gate``,
 test enable on ``scan_en``), because the kit has no enable flip-flop and a
-hold multiplexer on 3,078 bits would nearly double the buffer. The port gate
+hold multiplexer on 3,591 bits would nearly double the buffer. The port gate
 also opens during reset, so that ``out_last`` is cleared.
 
 Replay latency
@@ -140,9 +155,10 @@ The top adds two register stages after the slice output register: the buffer
 entry and the port register. The requirement counts from the edge that
 launches the store read address to the output port, at most 28 cycles, and
 the slice's 16 stages are in Slice microarchitecture, section Replay
-pipeline. A trial simulation with the slice RTL gave the following, counting
-edges from the first ``clk`` edge at which ``reg_req`` of a ``REPLAY``
-command is high:
+pipeline. The station stages on ``ctl_replay`` and ``ctl_adv`` come before
+the read address, so they add to the first beat's delay only. Counting edges
+from the first ``clk`` edge at which ``reg_req`` of a ``REPLAY`` command is
+high:
 
 =====  ========================================================
 Edge   Event
@@ -150,27 +166,30 @@ Edge   Event
 0      ``reg_req`` enters the first synchronizer stage
 1      the synchronizer shows the request, the access is valid
 2      the sequencer loads ``ctl_replay`` and the replay mask
-3      the stations load ``ctl_replay``
-4      the advance register loads 1
-5      the slice launches read address 0
-21     the slice output register loads beat 0
-22     beat 0 enters the buffer
-23     beat 0 enters the port register
-24     beat 0 moves at the port
+3      the stations' first stage loads ``ctl_replay``
+4      the stations' second stage loads ``ctl_replay``, the advance
+       register loads 1
+5      the stations' advance registers load 1
+6      the slice launches read address 0
+22     the slice output register loads beat 0
+23     beat 0 enters the buffer
+24     beat 0 enters the port register
+25     beat 0 moves at the port
 =====  ========================================================
 
 The read address to the port takes 18 cycles, against 28, and the command to
-the first beat 24 cycles, against the 40 that the interface document
+the first beat 25 cycles, against the 40 that the interface document
 (section Decoder stream) allows.
 
 Captures
 --------
 
 A capture opens when the sequencer accepts ``CAPTURE``. ``ctl_capture`` is at
-the slice pins one cycle after the sequencer's register, and the slices take
-beats from the next cycle on, which are the beats at the top's pins from the
-cycle after the sequencer's register. The command's ``reg_ack`` rises more
-than two ``reg_clk`` edges later, so every beat after it is captured.
+the slice pins two cycles after the sequencer's register, and the slices take
+beats from the next cycle on. The detector beats also take two stages, so
+these are the beats at the top's pins from the cycle after the sequencer's
+register. The command's ``reg_ack`` rises more than two ``reg_clk`` edges
+later, so every beat after it is captured.
 
 Skew limit
     The slices report a full track on ``st_full`` exactly three cycles after
@@ -181,40 +200,45 @@ Skew limit
     Cycle       Event
     ==========  ======================================================
     c0          256th beat of the first full track at the top's pins
-    c0+1        the beat at the slice pins
-    c0+4        ``st_full`` at the slice pins
-    c0+5        ``st_full`` in the return station, ORed over the slices
+    c0+2        the beat at the slice pins
+    c0+5        ``st_full`` at the slice pins
+    c0+7        ``st_full`` out of the return stations, ORed over the
+                slices
     c0+L        ``ctl_close`` in the sequencer register
-    c0+L+1      ``ctl_close`` at the slice pins, the last cycle taken
+    c0+L+2      ``ctl_close`` at the slice pins, the last cycle taken
     ==========  ======================================================
 
     The sequencer counts the cycles since it first saw ``st_full`` and loads
-    ``ctl_close`` when the count reaches ``SKEW_LIMIT`` - 6. Beats at the
-    pins up to cycle ``c0 + SKEW_LIMIT`` are captured, because the slices
-    still take the beat in the cycle of ``ctl_close``. The loop needs
-    ``SKEW_LIMIT`` of at least 6, so the register's minimum of 8 leaves two
-    cycles. For 15 cycles after a capture opens, ``st_full`` is ignored,
-    because the slices clear the flag of the last capture only once the new
-    ``ctl_capture`` has reached them.
+    ``ctl_close`` when the count reaches ``SKEW_LIMIT`` - 8. The last beat
+    taken at the slice pins in cycle ``c0+L+2`` was at the top's pins in
+    cycle ``c0+L``, so beats at the pins up to cycle ``c0 + SKEW_LIMIT`` are
+    captured. The loop needs ``SKEW_LIMIT`` of at least 8, which is exactly
+    the register's minimum, so with the smallest setting the close leaves in
+    the first cycle in which ``st_full`` shows. For 15 cycles after a capture
+    opens, ``st_full`` is ignored, because the slices clear the flag of the
+    last capture only once the new ``ctl_capture`` has reached them.
 
 Idle limit
-    A ``ctl_close`` from the sequencer would reach the slices two cycles too
-    late to drop the first beat after the idle run, so the limit is decided
-    at the input stations. Station cycle ``s`` holds the pins of cycle
-    ``s-1``. A counter holds the length of the idle run, and a flag set one
-    cycle ahead says that it has reached ``IDLE_LIMIT`` - 1. In the cycle in
-    which the flag is set and no station holds a valid beat, the valids on
-    their way into the stations are forced to 0, and stay so until the next
+    A ``ctl_close`` from the sequencer would reach the slices too late to
+    drop the first beat after the idle run, so the limit is decided at the
+    input stations. The first stage registers the pins, and the OR of its 32
+    valids is registered once at the root of the reduction, so the idle
+    logic in cycle ``s`` knows the pins up to cycle ``s-2``. It gates the
+    valids on their way from the first stage, which holds the pins of cycle
+    ``s-1``, into the second. A counter holds the length of the idle run,
+    and a flag set one cycle ahead says that it has reached ``IDLE_LIMIT`` -
+    1. In the cycle in which the flag is set and the registered OR is 0, the
+    valids into the second stage are forced to 0, and stay so until the next
     capture opens. With ``IDLE_LIMIT`` of 8 and the last beat at pin cycle
     ``f``, pins ``f+1`` to ``f+8`` are idle, and a beat at ``f+9`` is dropped
-    at the stations in that same cycle. The sequencer then sends
+    between the two stages in cycle ``f+10``. The sequencer then sends
     ``ctl_close``, so the slices write their erasures. The counter starts
-    with the first beat of the capture and is armed two cycles after the
-    capture opens, when the stations begin to hold beats that the slices
+    with the first beat of the capture and is armed three cycles after the
+    capture opens, when the second stage begins to hold beats that the slices
     take.
 
 ``CLOSE`` command
-    ``ctl_close`` is at the slice pins two cycles after the access, long
+    ``ctl_close`` is at the slice pins three cycles after the access, long
     before ``reg_ack`` rises.
 
 After a close the sequencer waits at least four cycles and then for
@@ -268,24 +292,30 @@ State    Work
 =======  ====================================================================
 IDLE     a register read goes to READ, a held beat of the round to BEAT, and
          a held beat that no longer belongs to a round is discarded
-READ     ``st_sel`` set, the answer sampled four cycles later
-BEAT     for each pass in turn: ``st_sel`` set to the count of the beat's
-         track, the answer sampled four cycles later, and a weight written if
-         the pass was in the replay and has not been opened for capture
+READ     ``st_sel`` set, the answer sampled six cycles later
+BEAT     ``st_sel`` steps through the counts of the beat's track, one pass a
+         cycle; each answer is sampled six cycles after its ``st_sel``, and
+         a weight is written if the pass was in the replay and has not been
+         opened for capture
 COMMIT   ``wt_commit``, ``WEIGHTS_BUSY`` cleared
 =======  ====================================================================
 
-The answer is sampled four cycles after ``st_sel`` leaves the weight unit:
-one for the station, two for the slice (Slice microarchitecture, section
-Readout) and one for the return station. A slice that answered later than
-two cycles after ``st_sel`` at its pins would need a longer wait. A beat takes five
-cycles a pass, 20 for four passes. The pass check is made in the cycle in
-which the write is loaded into the weight unit's register, against the
-registered mask of passes opened since the replay started.
+The answer is sampled six cycles after ``st_sel`` leaves the weight unit:
+two for the stations, two for the slice (Slice microarchitecture, section
+Readout) and two for the return stations. A slice that answered later than
+two cycles after ``st_sel`` at its pins would need a longer wait. The reads
+of the passes overlap, so a beat takes six cycles plus one a pass, 11 for
+five passes. ``fb_ready`` is then low for 13 cycles a beat, or up to 21 when
+a register read goes first, against the interface's 24. The pass check is
+made in the cycle in which the write is loaded into the weight unit's
+register, against the registered mask of passes opened since the replay
+started.
 
 A replay start during the wait stops the beat in progress, suppresses any
 write in that cycle and sends ``wt_revert`` one cycle later, so the revert
-follows the last write at the slice pins. The receiver holds one taken beat,
+follows the last write at the slice pins. A beat that is held in the cycle of
+the replay start is not begun, because its writes would land after the
+revert and survive into the next commit; it is discarded in the next cycle. The receiver holds one taken beat,
 with ``fb_ready`` low until the weight unit is done with it. Beats that come
 outside the wait are taken with ``fb_ready`` high, dropped and counted at
 once.
@@ -320,7 +350,7 @@ after its first stage took it, so ``reg_rdata`` loads stable data on the edge
 where ``reg_ack`` rises and holds it from there. The acknowledge level falls
 when the synchronized request is low. A master that changes its outputs just
 after a ``reg_clk`` edge sees ``reg_ack`` six edges after raising ``reg_req``
-low again, and a commanded replay's first beat leaves 24 cycles after the
+low again, and a commanded replay's first beat leaves 25 cycles after the
 request.
 
 Note that ``reg_req`` goes straight from the pin into the core's synchronizer.
@@ -350,8 +380,9 @@ clk
 reg_clk
 ==================  ============================  ===============================================
 
-The slice pins take the synchronized core reset through the station
-register, in the same cycle as the top's own units. A core reset alone leaves
+The slice pins take the synchronized core reset through the two station
+stages, so the slices enter and leave reset two cycles after the top's own
+units. A core reset alone leaves
 the handshake as it is, so a request that was acknowledged before the reset
 is not repeated, and one that was not is served after it. A register port
 reset alone clears both sides of the handshake while the core carries on. As

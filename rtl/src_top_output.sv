@@ -1,10 +1,10 @@
 // Output buffer and advance source.
-// Beats from the slices land in a five-entry buffer, and the port register
-// drives out_* from its head. The advance to the slices is registered here
-// and again in each slice, so a beat reaches the buffer three cycles after
-// the advance that moves it out. The advance drops as soon as the free
-// entries fall to the beats still in flight, so no beat is ever lost, and at
-// full rate the stream never pauses.
+// Beats from the slices land in a six-entry buffer, and the port register
+// drives out_* from its head. The advance to the slices is registered here,
+// in each slice's station and again in each slice, so a beat reaches the
+// buffer four cycles after the advance that moves it out. The advance drops
+// as soon as the free entries fall to the beats still in flight, so no beat
+// is ever lost, and at full rate the stream never pauses.
 module src_top_output
   import src_pkg::*;
 (
@@ -26,12 +26,13 @@ module src_top_output
   output logic                    last_moved
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
   localparam int WIDTH = 16 * TRACKS + 1;
 
   logic             run;
   logic             advance_delay1;
   logic             advance_delay2;
+  logic             advance_delay3;
   logic [2:0]       in_flight;
   logic [2:0]       occupancy;
   logic [2:0]       write_index;
@@ -44,7 +45,7 @@ module src_top_output
   logic             port_clock;
 
   // advance source
-  assign in_flight = 3'(ctl_adv) + 3'(advance_delay1) + 3'(advance_delay2);
+  assign in_flight = 3'(ctl_adv) + 3'(advance_delay1) + 3'(advance_delay2) + 3'(advance_delay3);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -52,6 +53,7 @@ module src_top_output
       ctl_adv <= 1'b0;
       advance_delay1 <= 1'b0;
       advance_delay2 <= 1'b0;
+      advance_delay3 <= 1'b0;
     end else begin
       if (replay_start) begin
         run <= 1'b1;
@@ -61,6 +63,7 @@ module src_top_output
       ctl_adv <= run & (occupancy + in_flight < 3'(DEPTH));
       advance_delay1 <= ctl_adv;
       advance_delay2 <= advance_delay1;
+      advance_delay3 <= advance_delay2;
     end
   end
 

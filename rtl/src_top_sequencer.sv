@@ -60,9 +60,11 @@ module src_top_sequencer
   localparam logic [3:0] OPEN_BLANK = 4'd15;
   localparam logic [3:0] CLOSE_BLANK = 4'd4;
 
-  // The first st_full reaches the sequencer 5 cycles after the 256th beat was
-  // at the pins, and ctl_close needs 2 more to reach the slices.
-  localparam logic [11:0] SKEW_LOOP = 12'd6;
+  // The first st_full reaches the sequencer 7 cycles after the 256th beat was
+  // at the pins, and ctl_close needs 3 more to reach the slices, where the
+  // beats are 2 cycles behind the pins. The loop takes all of the smallest
+  // SKEW_LIMIT (8), so the close leaves in the first cycle that st_full shows.
+  localparam logic [11:0] SKEW_LOOP = 12'd8;
 
   capture_state_t capture_state;
   logic [3:0]     blank;

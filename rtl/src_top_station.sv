@@ -1,12 +1,13 @@
-// Control station of one slice: one register stage each way on the control,
-// settings, weight and status buses, placed near the slice that it serves
+// Control station of one slice: two register stages each way on the control,
+// settings, weight and status buses, and one on the advance enable
 module src_top_station
   import src_pkg::*;
 (
   input  logic                    clk,
   input  logic                    core_rst_n,
 
-  // from the sequencer, registers and weight unit
+  // from the sequencer, registers, weight unit and advance source
+  input  logic                    ctl_adv,
   input  logic                    ctl_replay,
   input  logic [PASSES-1:0]       ctl_mask,
   input  logic                    ctl_capture,
@@ -27,6 +28,7 @@ module src_top_station
 
   // slice pins
   output logic                    slice_rst_n,
+  output logic                    slice_ctl_adv,
   output logic                    slice_ctl_replay,
   output logic [PASSES-1:0]       slice_ctl_mask,
   output logic                    slice_ctl_capture,
@@ -49,25 +51,45 @@ module src_top_station
   localparam int OUTWARD_BITS = 35 + PASSES;
   localparam int INWARD_BITS = 2 + SLICE_TRACKS + COUNT_BITS;
 
-  logic [OUTWARD_BITS-1:0] outward;
-  logic [INWARD_BITS-1:0]  inward;
+  logic [OUTWARD_BITS-1:0] outward_far;
+  logic [OUTWARD_BITS-1:0] outward_near;
+  logic [INWARD_BITS-1:0]  inward_near;
+  logic [INWARD_BITS-1:0]  inward_far;
+  logic                    advance;
 
   // The keep stops synthesis from merging the eight copies into one. The
   // sources are reset, so the stations need no reset of their own.
   (* keep *)
   always_ff @(posedge clk) begin
-    outward <= {core_rst_n, ctl_replay, ctl_mask, ctl_capture, ctl_close, ctl_pass,
-                cfg_disagree, cfg_collapse, wt_we, wt_sel, wt_data, wt_commit,
-                wt_revert, st_sel};
+    outward_far <= {core_rst_n, ctl_replay, ctl_mask, ctl_capture, ctl_close, ctl_pass,
+                    cfg_disagree, cfg_collapse, wt_we, wt_sel, wt_data, wt_commit,
+                    wt_revert, st_sel};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    outward_near <= outward_far;
+  end
+
+  // The advance takes one stage only, beside the slice, because every stage
+  // on it costs an entry of the output buffer.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    advance <= ctl_adv;
   end
 
   always_ff @(posedge clk) begin
-    inward <= {slice_st_full, slice_st_busy, slice_st_short, slice_st_data};
+    inward_near <= {slice_st_full, slice_st_busy, slice_st_short, slice_st_data};
   end
 
+  always_ff @(posedge clk) begin
+    inward_far <= inward_near;
+  end
+
+  assign slice_ctl_adv = advance;
   assign {slice_rst_n, slice_ctl_replay, slice_ctl_mask, slice_ctl_capture, slice_ctl_close,
           slice_ctl_pass, slice_cfg_disagree, slice_cfg_collapse, slice_wt_we, slice_wt_sel,
-          slice_wt_data, slice_wt_commit, slice_wt_revert, slice_st_sel} = outward;
-  assign {st_full, st_busy, st_short, st_data} = inward;
+          slice_wt_data, slice_wt_commit, slice_wt_revert, slice_st_sel} = outward_near;
+  assign {st_full, st_busy, st_short, st_data} = inward_far;
 
 endmodule

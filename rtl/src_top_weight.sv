@@ -2,8 +2,10 @@
 // For each feedback beat taken while the block waits, it reads the latched
 // count of the beat's track for every pass of the completed replay, looks the
 // new weight up in WEIGHT_TABLE and writes it into the slice's pending set.
-// After the beat with last set it commits the pending weights in every slice.
-// Between beats it serves register reads of WEIGHT and COUNT over st_sel.
+// The reads of the passes leave on consecutive cycles and their answers come
+// back in the same order. After the beat with last set it commits the pending
+// weights in every slice. Between beats it serves register reads of WEIGHT
+// and COUNT over st_sel.
 module src_top_weight
   import src_pkg::*;
 (
@@ -50,12 +52,12 @@ module src_top_weight
     UNIT_COMMIT
   } unit_state_t;
 
-  // st_sel is registered here and in the station, the slice answers within
-  // two cycles, and st_data is registered in the station on its way back.
-  localparam logic [2:0] READ_WAIT = 3'd4;
+  // st_sel is registered here and twice in the station, the slice answers
+  // within two cycles, and st_data takes two station stages on its way back.
+  localparam logic [3:0] READ_WAIT = 4'd6;
 
   unit_state_t        state;
-  logic [2:0]         wait_count;
+  logic [3:0]         wait_count;
   logic [2:0]         slice_index;
   logic [2:0]         pass_index;
   logic               beat_pending;
@@ -87,7 +89,7 @@ module src_top_weight
   assign beat_pending = beat_full & ~beat_done;
   assign abort = replay_start & fb_wait;
   assign round_active = fb_wait | weights_busy;
-  assign sample = (wait_count == READ_WAIT);
+  assign sample = (state == UNIT_BEAT) ? (wait_count >= READ_WAIT) : (wait_count == READ_WAIT);
 
   // table lookup
   assign count_value = st_data[slice_index*COUNT_BITS +: COUNT_BITS];
@@ -131,7 +133,9 @@ module src_top_weight
       beat_done <= 1'b0;
     end else begin
       beat_done <= 1'b0;
-      wait_count <= wait_count + 3'd1;
+      if (wait_count != 4'hF) begin
+        wait_count <= wait_count + 4'd1;
+      end
       case (state)
         UNIT_IDLE: begin
           if (beat_pending && !round_active) begin
@@ -141,7 +145,7 @@ module src_top_weight
             state <= UNIT_READ;
             slice_index <= read_track[4:2];
             wait_count <= '0;
-          end else if (beat_pending && round_active) begin
+          end else if (beat_pending && round_active && !abort) begin
             state <= UNIT_BEAT;
             slice_index <= beat_data[14:12];
             pass_index <= '0;
@@ -157,7 +161,6 @@ module src_top_weight
           if (abort) begin
             state <= UNIT_IDLE;
           end else if (sample) begin
-            wait_count <= '0;
             pass_index <= pass_index + 3'd1;
             if (last_pass && beat_data[15]) begin
               state <= UNIT_COMMIT;
@@ -179,10 +182,10 @@ module src_top_weight
   always_ff @(posedge clk) begin
     if (state == UNIT_IDLE && read_valid) begin
       st_sel <= {read_weight, read_track[1:0], read_pass};
-    end else if (state == UNIT_IDLE && beat_pending && round_active) begin
+    end else if (state == UNIT_IDLE && beat_pending && round_active && !abort) begin
       st_sel <= {1'b0, beat_data[11:10], 3'd0};
-    end else if (state == UNIT_BEAT && sample) begin
-      st_sel[2:0] <= pass_index + 3'd1;
+    end else if (state == UNIT_BEAT) begin
+      st_sel[2:0] <= st_sel[2:0] + 3'd1;
     end
   end
 
