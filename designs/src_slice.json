@@ -56,7 +56,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready",
+      "+test=skew",
+      "+test=feedback",
+      "+test=reset_replay",
+      "+test=capture_replay",
+      "+test=erasure",
+      "+test=saturation",
+      "+test=weights",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,7 +7,8 @@ from the interface document (Interface of the retry combiner) alone. The
 bench drives and observes only the ports of ``src_top`` and never looks
 inside it, so the same bench also serves the slice: sign-off runs it with
 ``src_slice`` standing in its eight places (``dut.u_slice0`` to
-``dut.u_slice7``).
+``dut.u_slice7``). The slice's configuration runs every run except
+``handshake``, which exercises only the top's register port.
 
 Reference model
 ---------------
@@ -142,7 +143,7 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 231 replays in about 253,000 ``clk`` cycles at
+The eleven runs check 240 replays in about 266,000 ``clk`` cycles at
 ``PASSES`` = 4, which take about 4 s of simulation together. The races add
 about 60,000 cycles to the feedback, capture_replay and weights runs.
 
@@ -160,7 +161,9 @@ Run                 What it covers                                             F
                     one beat short, extra beats, idle gaps one cycle under
                     and exactly at the limit, every track stopping early,
                     a reread after an idle close, ``CLOSE``, beats with no
-                    capture open, limit minimums
+                    capture open, limit minimums, each slice in turn the
+                    last to finish a capture, with the next capture opened
+                    at once
 ``feedback``        feedback during the next replay, a partial round ended     R4
                     by a replay, a full round, a replay commanded right after
                     the last beat, a repeated track, an automatic replay,
@@ -170,7 +173,8 @@ Run                 What it covers                                             F
 ``reset_replay``    core reset at beat 100 and a full replay after it, core    R5
                     reset during a decoder stall with beats frozen inside,
                     core reset in the middle of a capture with an access at
-                    its end
+                    its end, a core reset of four cycles while the detector
+                    lines hold marks, then a replay at thresholds of 1
 ``handshake``       reset values, field widths, read-only and unlisted         R2
                     addresses, a core reset in each of the four handshake
                     phases with a write that must happen exactly once, a
@@ -184,8 +188,10 @@ Run                 What it covers                                             F
                     a beat
 ``erasure``         spreading across all seven slice boundaries and at         R9, R11
                     tracks 0 and 31, flagged windows at both segment ends, a
-                    replay after one that ends in a collapse, five threshold
-                    settings, a faded pass
+                    collapse in every slice, ``THRESHOLD`` and
+                    ``PASS_MASK`` written during a replay, a replay after
+                    one that ends in a collapse, five threshold settings, a
+                    faded pass
 ``saturation``      LLRs of +31 and -32, small sums that round, weights of     R10, R13
                     0 and 15 through the table, a second capture that
                     overwrites negative values with positive ones

@@ -373,6 +373,12 @@ class Data:
         # the last pair of positions disagrees on every track, so the counts see it
         for t in range(m.TRACKS):
             invert(spread[2], t, 510, 511)
+        # a collapse in every slice, drawn apart so the other data stays as it was
+        place = random.Random(0x5354)
+        for k in range(8):
+            first = 120 + 40 * k
+            for p in range(3):
+                collapse(place, spread[p], 4 * k + 2, first, first + 11)
         self.spread = [Segment(s) for s in spread]
 
         # a faded pass: LLR 0 and class 0 where the others read well
@@ -408,6 +414,10 @@ class Data:
                 if rng.random() < 0.5:
                     fifth[t][n] ^= 0x20 | 0x1F
         self.base.append(Segment(fifth))
+
+        # every position disagrees and has collapsed, for the detector lines
+        self.dead_plus = Segment(uniform(m.symbol(0, 20)))
+        self.dead_minus = Segment(uniform(m.symbol(0, -20)))
 
 
 def beats_for(rng, tracks=range(m.TRACKS), spread=(0, 3, 9, 20, 70, 200)):
@@ -593,6 +603,24 @@ def run_skew(cases, data):
     program.read(m.SHORT_TRACKS)
     program.replay()
     program.wait_frame()
+
+    # A slice with a dead track writes its erasures for up to 256 cycles
+    # after the close, after every other slice. Each slice in turn is made
+    # that last one, and the next capture opens at the first STATUS read that
+    # shows completion, so a completion that missed the slice would leave old
+    # words in the pass.
+    program.step("each slice in turn is the last to finish a capture")
+    program.write(m.PASS_MASK, 0x1)
+    for k in range(8):
+        profile = Profile(start=[t % 5 for t in range(m.TRACKS)])
+        profile.count[4 * k + 1] = 0
+        program.capture(0, data.base[2 * (k % 2)], profile)
+        program.open_capture(1)
+        program.close()
+        program.capture_done()
+        program.replay()
+        program.wait_frame()
+    program.read(m.SHORT_TRACKS)
     program.end()
     return program
 
@@ -736,6 +764,25 @@ def run_reset_replay(cases, data):
     program.read_status()
     program.read(m.SHORT_TRACKS)
     program.capture(m.PASSES - 1, data.base[3], skewed(rng, 5))
+    program.replay()
+    program.wait_frame()
+
+    # The reset is the shortest allowed, so few zeros pass through the lines
+    # while it lasts, and the next replay has no marks of its own. At
+    # thresholds of 1 any mark left from the cut replay raises a flag.
+    program.step("a core reset with marks in the detector lines")
+    program.capture(0, data.dead_plus, skewed(rng, 5))
+    program.capture(1, data.dead_minus, skewed(rng, 5))
+    program.write(m.PASS_MASK, 0x3)
+    program.ready(READY_HOLD, (100 << 16) | 2000)
+    program.replay(cut=True)
+    program.wait_beat(100)
+    program.delay(40)
+    program.core_reset(4)
+    program.ready(READY_ALWAYS)
+    program.capture(0, data.plus, skewed(rng, 5))
+    program.capture(1, data.positive, skewed(rng, 5))
+    program.write(m.THRESHOLD, 0x0101)
     program.replay()
     program.wait_frame()
     program.end()
@@ -911,8 +958,14 @@ def run_erasure(cases, data):
     program.replay(latency=True)
     program.wait_frame()
     program.latency_check()
-    program.step("a replay after one that ends in a collapse")
+    program.step("settings written during a replay, and a replay after one that ends in a collapse")
+    program.replay()
+    program.wait_beat(5)
+    program.write(m.THRESHOLD, 0x0000)
     program.write(m.PASS_MASK, 0x3)
+    program.in_frame()
+    program.wait_frame()
+    program.write(m.THRESHOLD, 0x0806)
     program.replay()
     program.wait_frame()
     program.step("thresholds")
