@@ -3,6 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 8
+.DEFAULT_GOAL := help
 
 # ASAP7 kit, run-time copies of its views under $(KIT)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -11,6 +12,11 @@ KIT := $(BUILD)/kit
 VTS := L R SL
 LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
 kit_libs = $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(KIT)/lib/asap7sc7p5t_$(group)_$(vt)VT_$(1).lib))
+
+# Parallel stages share these copies, so make them first in a run of its own.
+.PHONY: kit-libs
+kit-libs: $(foreach corner,SS TT FF,$(call kit_libs,$(corner)))
+
 MACRO_NAMES := fakeram_256x64 fakeregfile_64x64
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -53,10 +53,12 @@ top-floorplan: $(TOP_DIR)/floorplan.odb ## top floorplan: slice array, pins, kee
 
 # placement
 $(TOP_DIR)/place.key: stage-keys | $(TOP_DIR)/floorplan.odb
-	$(call stage_key,$(TOP_DIR)/floorplan.odb $(TOP_SETUP) flow/lib/place.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+	$(call stage_key,$(TOP_DIR)/floorplan.odb $(TOP_SETUP) flow/$(TOP)/place.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
 
+# The top has its own placement script, with setup repair, which the slice's
+# shared one leaves out.
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.key
-	BLOCK=$(TOP) $(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/place.log flow/lib/place.tcl
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/place.log flow/$(TOP)/place.tcl
 
 .PHONY: top-place
 top-place: $(TOP_DIR)/placed.odb ## top global and detailed placement, with placed timing at SS
@@ -113,6 +115,8 @@ ci_log = $(CI_DIR)/$(1).log
 .PHONY: ci
 ci: ## the CI steps, counted; fails if any step fails
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory kit-libs > $(CI_DIR)/kit.log 2>&1 || \
+	  { tail -n 15 $(CI_DIR)/kit.log; echo "0 passed, 1 failed"; exit 1; }
 	-@$(MAKE) --no-print-directory -k -j 4 $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).ok)
 	@failed=0; for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DIR)/$$step.ok ]; then echo "ci: $$step passed"; \
