@@ -247,12 +247,13 @@ Case                              Run and step           How it is placed
                                                          then the capture is closed and the
                                                          pass replayed.
 ``replay_during_weight_write``    ``weights`` 5          A ``REPLAY`` raced against a beat
-                                                         without ``last`` for track 9, leads -3
-                                                         to 24. The beat's weight (13) occurs
-                                                         nowhere else. The round after the
-                                                         replay commits and starts an automatic
+                                                         without ``last``, leads -3 to 24. The
+                                                         beat's track moves through every slice
+                                                         and its weight (13) occurs nowhere
+                                                         else. The round after the replay
+                                                         commits and starts an automatic
                                                          replay, whose frame shows any weight
-                                                         of track 9 that survived the cut.
+                                                         of the cut track that survived.
 ``replay_commanded_at_commit``    ``weights`` 4          A ``REPLAY`` raced against a one-beat
                                                          round, leads 0 to 30, with ``AUTO`` 0
                                                          and then 1. Each round changes the
@@ -343,9 +344,10 @@ Two faults of the RTL are open. Both are in the weight unit.
   worked on after the replay has discarded the pending weights. Its weight
   writes land in the pending set and become active at the next commit,
   although the track got no beat in that round. In step 5 of the weights run
-  (lead -2 at ``PASSES`` = 4) the frame after the next round shows track 9
-  with weight 13 on every pass, for example position 0 as ``bf`` instead of
-  ``a9``. The other 27 leads of the sweep pass.
+  (lead -2 at ``PASSES`` = 4, track 26) the frame after the next round shows
+  the cut track with weight 13 on every pass, for example position 0 as
+  ``bf`` instead of ``aa``. The other 27 leads of the sweep pass, and with
+  lead -2 left out the weights run passes at 3, 4 and 5.
 
 Otherwise the runs pass at ``bench_replay_cycles`` = 256 and a replay latency
 of 24 cycles against the limit of 40. Earlier, the feedback run found

@@ -1002,7 +1002,7 @@ def run_saturation(cases, data):
     plus_minus = 1 | 1 << reads.index(data.minus)
     program.replay()
     program.wait_frame()
-    all_counts(program, tracks=(0, 13, 31))
+    all_counts(program, tracks=list(range(4)) + list(range(6, 32, 4)) + [31])
     program.step("weights of 0 and 15")
     program.write(m.WEIGHT_TABLE0, 0xF0F0FFFF)
     program.write(m.WEIGHT_TABLE1, 0x0000F0FF)
@@ -1101,10 +1101,11 @@ def run_weights(cases, data):
     all_weights(program, tracks=(RACE_TRACK,))
 
     # A beat for a track whose weights are never 13 is cut by the replay, so
-    # a weight of 13 shows in the next frame if any write of it survives.
+    # a weight of 13 shows in the next frame if any write of it survives. The
+    # cut track moves through every slice.
     program.step("a replay commanded while a beat is worked on")
-    cut_track = 9
     for lead in RACE_LEADS[:28]:
+        cut_track = (4 * lead + 2) % m.TRACKS
         program.race(lead, m.COMMAND, m.REPLAY, cut_track << 10 | 500)
         program.wait_frame()
         program.feedback([LAST | RACE_TRACK << 10])
@@ -1112,7 +1113,7 @@ def run_weights(cases, data):
     program.write(m.CONTROL, 0)
     program.write(m.ERROR, 0xF)
     program.write(m.FB_DROP_COUNT, 0)
-    all_weights(program, tracks=(cut_track,))
+    all_weights(program, tracks=(2, 26))
     program.end()
     return program
 
