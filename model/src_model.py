@@ -101,7 +101,6 @@ def symbol(amp, llr):
     return ((amp & 3) << 6) | (llr & 0x3F)
 
 
-
 class Segment:
     """One read of a segment: symbols[t][n], 32 tracks of 512 positions."""
 
