@@ -64,9 +64,14 @@ All station registers are plain flip-flops without reset. Their sources are
 reset, and a reset lasts at least four cycles, so the stations are clean two
 cycles after the reset starts. The eight copies carry ``(* keep *)`` on their
 outward registers, because synthesis would otherwise merge the copies of
-every broadcast signal into one flip-flop. Every outward and inward signal
-takes two stages, so that the wire from a shared unit to the slice pins is
-split in two, and the advance takes one. The table counts from the cycle in
+every broadcast signal into one flip-flop. Every outward signal takes two
+stages, so that the wire from a shared unit to the slice pins is split in
+two, and the advance takes one. The status returns through one station
+stage beside the slice and a return register in the unit that uses it: the
+OR of ``st_full``, the AND of the inverted ``st_busy`` and ``st_short`` in
+the sequencer, and ``st_data`` of the chosen slice in the weight unit. The
+OR, the AND and the choice thus sit before the return register, and the wire
+across the die does not meet the skew and table logic in the same cycle. The table counts from the cycle in
 which the source register shows a value.
 
 ==========================================  =====================================  ======
@@ -78,7 +83,7 @@ Signal                                      Path                                
 ``wt_we``, ``wt_sel``, ``wt_data``,         weight unit register, two stations     2
 ``wt_commit``, ``wt_revert``
 ``st_sel``                                  weight unit register, two stations     2
-``st_data``, ``st_full``, ``st_busy``,      slice pin, two stations                2
+``st_data``, ``st_full``, ``st_busy``,      slice pin, station, return register    2
 ``st_short``
 slice ``rst_n``                             synchronizer output, two stations      2
 ``ctl_adv``                                 advance register, station              1
@@ -202,8 +207,8 @@ Skew limit
     c0          256th beat of the first full track at the top's pins
     c0+2        the beat at the slice pins
     c0+5        ``st_full`` at the slice pins
-    c0+7        ``st_full`` out of the return stations, ORed over the
-                slices
+    c0+7        ``st_full``, ORed over the slices, in the sequencer's
+                return register
     c0+L        ``ctl_close`` in the sequencer register
     c0+L+2      ``ctl_close`` at the slice pins, the last cycle taken
     ==========  ======================================================
@@ -302,7 +307,7 @@ COMMIT   ``wt_commit``, ``WEIGHTS_BUSY`` cleared
 
 The answer is sampled six cycles after ``st_sel`` leaves the weight unit:
 two for the stations, two for the slice (Slice microarchitecture, section
-Readout) and two for the return stations. A slice that answered later than
+Readout), one for the station and one for the return register. A slice that answered later than
 two cycles after ``st_sel`` at its pins would need a longer wait. The reads
 of the passes overlap, so a beat takes six cycles plus one a pass, 11 for
 five passes. ``fb_ready`` is then low for 13 cycles a beat, or up to 21 when

@@ -88,6 +88,19 @@ module src_top_sequencer
   logic              replay_try;
   logic [PASSES-1:0] start_mask;
   logic              replay_start;
+  logic              slices_full;
+  logic              slices_idle;
+  logic [31:0]       slices_short;
+
+  // Return stage of the slices' status. The stations register it once beside
+  // the slices, and the OR and AND over the slices come before this second
+  // register, so that the wire across the die does not meet the skew logic
+  // in the same cycle.
+  always_ff @(posedge clk) begin
+    slices_full <= any_full;
+    slices_idle <= all_idle;
+    slices_short <= st_short;
+  end
 
   // command decode
   assign command_count = 2'(cmd_data[0]) + 2'(cmd_data[1]) + 2'(cmd_data[2]);
@@ -107,9 +120,9 @@ module src_top_sequencer
                         & ~(replaying & |(replay_mask & capture_onehot));
   assign capture_refused = capture_command & ~capture_accept;
 
-  assign skew_hit = any_full & (blank == 4'd0) & (skew_count >= skew_limit - SKEW_LOOP);
+  assign skew_hit = slices_full & (blank == 4'd0) & (skew_count >= skew_limit - SKEW_LOOP);
   assign close_accept = (capture_state == CAPTURE_OPEN) & (close_command | idle_close | skew_hit);
-  assign capture_complete = (capture_state == CAPTURE_DONE) & (blank == 4'd0) & all_idle;
+  assign capture_complete = (capture_state == CAPTURE_DONE) & (blank == 4'd0) & slices_idle;
 
   assign command_invalid = (cmd_valid & (command_count > 2'd1))
                          | (close_command & (capture_state != CAPTURE_OPEN));
@@ -136,7 +149,7 @@ module src_top_sequencer
       if (blank != 4'd0) begin
         blank <= blank - 4'd1;
       end
-      if (capture_state == CAPTURE_OPEN && any_full && blank == 4'd0) begin
+      if (capture_state == CAPTURE_OPEN && slices_full && blank == 4'd0) begin
         if (skew_count != 12'hFFF) begin
           skew_count <= skew_count + 12'd1;
         end
@@ -152,7 +165,7 @@ module src_top_sequencer
         blank <= CLOSE_BLANK;
       end else if (capture_complete) begin
         capture_state <= CAPTURE_IDLE;
-        short_tracks <= st_short;
+        short_tracks <= slices_short;
       end
     end
   end

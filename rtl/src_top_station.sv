@@ -1,5 +1,5 @@
-// Control station of one slice: two register stages each way on the control,
-// settings, weight and status buses, and one on the advance enable
+// Control station of one slice: two register stages on the control, settings
+// and weight buses, one on the advance enable and one on the status return
 module src_top_station
   import src_pkg::*;
 (
@@ -53,8 +53,7 @@ module src_top_station
 
   logic [OUTWARD_BITS-1:0] outward_far;
   logic [OUTWARD_BITS-1:0] outward_near;
-  logic [INWARD_BITS-1:0]  inward_near;
-  logic [INWARD_BITS-1:0]  inward_far;
+  logic [INWARD_BITS-1:0]  inward;
   logic                    advance;
 
   // The keep stops synthesis from merging the eight copies into one. The
@@ -78,18 +77,16 @@ module src_top_station
     advance <= ctl_adv;
   end
 
+  // The second stage of the return follows the OR, AND and choice over the
+  // slices, in the sequencer and the weight unit.
   always_ff @(posedge clk) begin
-    inward_near <= {slice_st_full, slice_st_busy, slice_st_short, slice_st_data};
-  end
-
-  always_ff @(posedge clk) begin
-    inward_far <= inward_near;
+    inward <= {slice_st_full, slice_st_busy, slice_st_short, slice_st_data};
   end
 
   assign slice_ctl_adv = advance;
   assign {slice_rst_n, slice_ctl_replay, slice_ctl_mask, slice_ctl_capture, slice_ctl_close,
           slice_ctl_pass, slice_cfg_disagree, slice_cfg_collapse, slice_wt_we, slice_wt_sel,
           slice_wt_data, slice_wt_commit, slice_wt_revert, slice_st_sel} = outward_near;
-  assign {st_full, st_busy, st_short, st_data} = inward_far;
+  assign {st_full, st_busy, st_short, st_data} = inward;
 
 endmodule

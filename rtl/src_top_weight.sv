@@ -53,7 +53,8 @@ module src_top_weight
   } unit_state_t;
 
   // st_sel is registered here and twice in the station, the slice answers
-  // within two cycles, and st_data takes two station stages on its way back.
+  // within two cycles, and st_data is registered in the station and again
+  // here, after the choice of the slice.
   localparam logic [3:0] READ_WAIT = 4'd6;
 
   unit_state_t        state;
@@ -65,6 +66,7 @@ module src_top_weight
   logic               round_active;
   logic               sample;
   logic [COUNT_BITS-1:0] count_value;
+  logic [COUNT_BITS-1:0] slice_count;
   logic [1:0]         flip_class;
   logic [1:0]         count_class;
   logic [3:0]         table_index;
@@ -92,7 +94,7 @@ module src_top_weight
   assign sample = (state == UNIT_BEAT) ? (wait_count >= READ_WAIT) : (wait_count == READ_WAIT);
 
   // table lookup
-  assign count_value = st_data[slice_index*COUNT_BITS +: COUNT_BITS];
+  assign slice_count = st_data[slice_index*COUNT_BITS +: COUNT_BITS];
   assign flip_class = count_class_of(beat_data[9:0]);
   assign count_class = count_class_of(count_value);
   assign table_index = {flip_class, count_class};
@@ -121,6 +123,11 @@ module src_top_weight
         weights_busy <= 1'b0;
       end
     end
+  end
+
+  // return stage of the chosen slice's answer
+  always_ff @(posedge clk) begin
+    count_value <= slice_count;
   end
 
   // state machine
