@@ -77,19 +77,26 @@ foreach column {0 1 2 3} {
 }
 
 # channels
-# The column channels and the middle channel are kept for wires and the clock
-# tree. Placement blockages there were not enough: soft ones let global
-# placement and legalization put 345 gates beside the slices' inner pins, and
-# with hard ones the legalizer could not move the cells that global placement
-# left in the middle channel. So rows stop at the slice array, and the clock
-# tree stage adds rows in the channels for its buffers.
+# The column channels and the middle channel are kept for wires, the clock
+# tree and repair buffers. Placement blockages were not enough: soft ones let
+# global placement and legalization put 345 gates beside the slices' inner
+# pins, and with hard ones the legalizer could not move the cells that global
+# placement left in the middle channel. So every row is cut at the slices, and
+# the pieces between them are named *_channel. They get taps and supply rails
+# here, and the placement stage takes them away while it places the logic.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set halo_dbu [expr {round($slice_halo * $dbu)}]
 set array_x0 [expr {round(([lindex $column_x 0] - $slice_halo) * $dbu)}]
 set array_x1 [expr {round(([lindex $column_x 3] + $slice_width + $slice_halo) * $dbu)}]
 set array_y0 [expr {round(($south_row_y - $slice_halo) * $dbu)}]
 set array_y1 [expr {round(($north_row_y + $slice_height + $slice_halo) * $dbu)}]
+set slice_boxes {}
+foreach name [dict values $slices] {
+  lappend slice_boxes [[$block findInst $name] getBBox]
+}
 set cut 0
+set channel_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $array_y0 || [$box yMin] >= $array_y1} {
@@ -102,19 +109,47 @@ foreach row [$block getRows] {
   set x0 [$box xMin]
   set x1 [$box xMax]
   set y [$box yMin]
+  set row_y1 [$box yMax]
   odb::dbRow_destroy $row
-  set west_sites [expr {($array_x0 - $x0) / $site_width}]
-  set east_x [expr {$x0 + (($array_x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
-  set east_sites [expr {($x1 - $east_x) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+
+  # Spans of the row that the slices and their halos leave free, split at
+  # the array's west and east ends.
+  set blocked [list [list $array_x0 $array_x0] [list $array_x1 $array_x1]]
+  foreach slice $slice_boxes {
+    if {[$slice yMax] + $halo_dbu > $y && [$slice yMin] - $halo_dbu < $row_y1} {
+      lappend blocked [list [expr {[$slice xMin] - $halo_dbu}] [expr {[$slice xMax] + $halo_dbu}]]
+    }
   }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  set spans {}
+  set from $x0
+  foreach span [lsort -integer -index 0 $blocked] {
+    lappend spans [list $from [lindex $span 0]]
+    set from [expr {max($from, [lindex $span 1])}]
+  }
+  lappend spans [list $from $x1]
+
+  set piece 0
+  foreach span $spans {
+    lassign $span span_x0 span_x1
+    set start [expr {$x0 + (($span_x0 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($span_x1 - $start) / $site_width}]
+    if {$sites <= 0} {
+      continue
+    }
+    if {$start < $array_x0} {
+      set piece_name ${name}_west
+    } elseif {$start >= $array_x1} {
+      set piece_name ${name}_east
+    } else {
+      set piece_name ${name}_channel$piece
+      incr piece
+      incr channel_rows
+    }
+    odb::dbRow_create $block $piece_name $site $start $y $orient HORIZONTAL $sites $site_width
   }
   incr cut
 }
-puts "floorplan: $cut rows stop at the slice array"
+puts "floorplan: $cut rows cut at the slices, $channel_rows row pieces in the channels"
 
 # taps
 tapcell -distance 25 \

@@ -34,6 +34,10 @@ set min_layer M2
 set max_layer M7
 set place_density 0.60
 
+# setup repair at placement
+set setup_repair_margin 0
+set setup_repair_passes 10
+
 # The platform gives M8 and M9 no resistance, which stops grid analysis.
 proc top_layer_rc {} {
   source $::rc_script

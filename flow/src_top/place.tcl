@@ -1,0 +1,99 @@
+# src_top placement: station regions, global placement, repair, legalization
+source flow/src_top/setup.tcl
+source flow/lib/check.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/floorplan.odb
+set_dont_use $dont_use
+read_sdc $sdc_func
+# Scan controls are held by case analysis in each mode, which hides their nets
+# from repair. They are freed here, so that scan_en gets its buffer tree.
+foreach port $scan_controls {
+  unset_case_analysis [get_ports $port]
+}
+source $rc_script
+set_routing_layers -signal $min_layer-$max_layer
+
+# Every ICG is on the list of cells not to use, so repair can't resize them,
+# and dont_touch would stop the buffering of scan_en at their test pins.
+set clock_gates [lsort [lmap gate [get_cells -filter "ref_name =~ ICG*" *] {get_full_name $gate}]]
+
+# The channel rows are taken away while the logic is placed and legalized,
+# so that it stays in the strips and margins. They come back for the buffers
+# of repair, which need them on the long wires to the slices' inner pins.
+set block [ord::get_db_block]
+set channel_rows {}
+foreach row [$block getRows] {
+  if {[string match *_channel* [$row getName]]} {
+    set origin [$row getOrigin]
+    lappend channel_rows [list [$row getName] [$row getSite] {*}$origin [$row getOrient] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+puts "place: [llength $channel_rows] channel rows held back"
+
+# global placement, timing driven
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+write_db $build_dir/global.odb
+estimate_parasitics -placement
+report_stage global 1
+
+# The first input stage belongs beside the detector pins, since the pins
+# leave it only 480 ps. Timing-driven placement pulls some of its registers
+# towards the slices, so every one is put back at the height of its pin
+# before legalization.
+set input_edge [expr {round(($core_margin + 2.0) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {u_input.pin_*} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  foreach bterm [$net getBTerms] {
+    set pin_box [$bterm getBBox]
+    $inst setLocation $input_edge [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    incr moved
+  }
+}
+puts "place: $moved input registers beside their pins"
+detailed_placement
+
+foreach row $channel_rows {
+  lassign $row name site x y orient sites spacing
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
+# slew, capacitance and fanout
+# Ports get buffers beside their pins, so that the budgets at the edge hold
+# whatever the placer did inside.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# setup repair
+# The long one-cycle wires of the top (stations to the slices, the advance
+# tree) need buffers sized for timing, which repair_design does not give.
+repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
+global_connect
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+if {[lsort [lmap gate [get_cells -filter "ref_name =~ ICG*" *] {get_full_name $gate}]] ne $clock_gates} {
+  error "check: the clock gates changed during placement"
+}
+puts "check: [llength $clock_gates] clock gates kept"
+
+estimate_parasitics -placement
+report_stage placed 1
+write_db $build_dir/placed.odb
+
+# placed timing
+report_checks -path_delay max -group_path_count 20 -format summary > $build_dir/placed_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $build_dir/placed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/placed_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/placed_electrical.rpt
