@@ -259,6 +259,11 @@ foreach name $scan_in {
   if {$net eq "NULL"} {
     continue
   }
+  # a port buffer may stand between the pin and the chain
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       incr heads

@@ -1,0 +1,52 @@
+# src_slice routing: global and detailed, antennas, fill, final database
+source flow/src_slice/setup.tcl
+source flow/lib/check.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/cts.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $rc_script
+
+# global route
+# The router keeps a quarter of every layer free for detailed routing, as the
+# platform does. Clock nets stay on M4 and up, where the tree was estimated.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute 1
+write_db $build_dir/groute.odb
+
+# antennas
+# The kit's technology LEF has no antenna rules, so this finds nothing on
+# ASAP7. It stays in the flow so that a rule added there is repaired.
+check_antennas -report_file $build_dir/antenna.rpt
+
+# detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+puts "route: $markers violations left by the router"
+
+# fill
+# Plain fillers only: decap cells placed after routing can break the spacing
+# to the M1 wires beside them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# routed timing at SS
+# Extraction drops the router's patches, so it comes after the database is
+# written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage final 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths_SS.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths_SS.rpt
