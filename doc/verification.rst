@@ -246,14 +246,15 @@ Case                              Run and step           How it is placed
                                                          30. ``WEIGHT`` of that pass reads 8,
                                                          then the capture is closed and the
                                                          pass replayed.
-``replay_during_weight_write``    ``weights`` 5          A ``REPLAY`` raced against a beat
-                                                         without ``last``, leads -3 to 24. The
-                                                         beat's track moves through every slice
-                                                         and its weight (13) occurs nowhere
-                                                         else. The round after the replay
-                                                         commits and starts an automatic
-                                                         replay, whose frame shows any weight
-                                                         of the cut track that survived.
+``replay_during_weight_write``    ``weights`` 5          Beats for the four tracks of a slice,
+                                                         then a ``REPLAY`` raced against one
+                                                         more beat without ``last``, leads -3
+                                                         to 24. The slice moves on with every
+                                                         lead, and the beats' weight (13)
+                                                         occurs nowhere else. The round after
+                                                         the replay commits and starts an
+                                                         automatic replay, whose frame shows
+                                                         any of these weights that survived.
 ``replay_commanded_at_commit``    ``weights`` 4          A ``REPLAY`` raced against a one-beat
                                                          round, leads 0 to 30, with ``AUTO`` 0
                                                          and then 1. Each round changes the
@@ -344,9 +345,9 @@ Two faults of the RTL are open. Both are in the weight unit.
   worked on after the replay has discarded the pending weights. Its weight
   writes land in the pending set and become active at the next commit,
   although the track got no beat in that round. In step 5 of the weights run
-  (lead -2 at ``PASSES`` = 4, track 26) the frame after the next round shows
+  (lead -2 at ``PASSES`` = 4, track 4) the frame after the next round shows
   the cut track with weight 13 on every pass, for example position 0 as
-  ``bf`` instead of ``aa``. The other 27 leads of the sweep pass, and with
+  ``bf`` instead of ``98``. The other 27 leads of the sweep pass, and with
   lead -2 left out the weights run passes at 3, 4 and 5.
 
 Otherwise the runs pass at ``bench_replay_cycles`` = 256 and a replay latency

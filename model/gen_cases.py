@@ -1100,12 +1100,16 @@ def run_weights(cases, data):
     program.read(m.REPLAY_COUNT)
     all_weights(program, tracks=(RACE_TRACK,))
 
-    # A beat for a track whose weights are never 13 is cut by the replay, so
-    # a weight of 13 shows in the next frame if any write of it survives. The
-    # cut track moves through every slice.
+    # Beats for the four tracks of one slice, and then the raced beat for one
+    # of them, set pending weights of 13, which occur nowhere else. The replay
+    # must discard all of them, so a 13 that survives shows in the frame after
+    # the next round. The slice and the track move on with every lead.
     program.step("a replay commanded while a beat is worked on")
-    for lead in RACE_LEADS[:28]:
-        cut_track = (4 * lead + 2) % m.TRACKS
+    for index, lead in enumerate(RACE_LEADS[:28]):
+        slice_tracks = range(4 * (index % 8), 4 * (index % 8) + 4)
+        program.feedback([t << 10 | 500 for t in slice_tracks])
+        program.delay(30)
+        cut_track = slice_tracks[index // 8]
         program.race(lead, m.COMMAND, m.REPLAY, cut_track << 10 | 500)
         program.wait_frame()
         program.feedback([LAST | RACE_TRACK << 10])
@@ -1113,7 +1117,7 @@ def run_weights(cases, data):
     program.write(m.CONTROL, 0)
     program.write(m.ERROR, 0xF)
     program.write(m.FB_DROP_COUNT, 0)
-    all_weights(program, tracks=(2, 26))
+    all_weights(program, tracks=(0, 31))
     program.end()
     return program
 
