@@ -143,9 +143,9 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 240 replays in about 266,000 ``clk`` cycles at
+The eleven runs check 245 replays in about 276,000 ``clk`` cycles at
 ``PASSES`` = 4, which take about 4 s of simulation together. The races add
-about 60,000 cycles to the feedback, capture_replay and weights runs.
+about 60,000 cycles to the capture_replay and weights runs.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -191,7 +191,7 @@ Run                 What it covers                                             F
                     collapse in every slice, ``THRESHOLD`` and
                     ``PASS_MASK`` written during a replay, a replay after
                     one that ends in a collapse, five threshold settings, a
-                    faded pass
+                    faded pass, each pass alone at a collapse threshold of 1
 ``saturation``      LLRs of +31 and -32, small sums that round, weights of     R10, R13
                     0 and 15 through the table, a second capture that
                     overwrites negative values with positive ones

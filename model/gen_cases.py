@@ -984,6 +984,16 @@ def run_erasure(cases, data):
     program.replay()
     program.wait_frame()
     all_counts(program, tracks=(0, 2, 9, 10, 11, 18, 22, 29, 31))
+
+    # Alone, a pass flags every position of amplitude class 0 at this
+    # threshold, so each amplitude bit of every stored symbol is seen.
+    program.step("each pass alone at a collapse threshold of 1")
+    program.write(m.THRESHOLD, 0x0100)
+    for p in range(m.PASSES):
+        if (program.model.pass_valid >> p) & 1:
+            program.write(m.PASS_MASK, 1 << p)
+            program.replay()
+            program.wait_frame()
     program.end()
     return program
 
