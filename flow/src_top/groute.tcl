@@ -13,7 +13,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # Overflow stops the stage, since global_route fails when congestion remains.
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+# The top's one-cycle wires across the die are its critical nets, and M2 and
+# M3 have about four times the resistance of M6 and M7, so the worst 10% of
+# nets get their layers by resistance.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/groute_congestion.rpt \
+  -critical_nets_percentage 10 -resistance_aware -verbose
 
 estimate_parasitics -global_routing
 report_stage groute 1

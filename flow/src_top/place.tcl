@@ -33,31 +33,68 @@ foreach row [$block getRows] {
 }
 puts "place: [llength $channel_rows] channel rows held back"
 
+# registers beside their pins
+# The first input stage and the feedback receiver take pins that leave them
+# about 480 and 400 ps. Timing-driven placement pulls some of these registers
+# towards the slices, so they are fixed beside their pins for global
+# placement and released for legalization.
+set dbu [$block getDbUnitsPerMicron]
+set pin_inset [expr {round(($core_margin + 2.0) * $dbu)}]
+set die_box [$block getDieArea]
+set feedback_box [[$block findBTerm fb_valid] getBBox]
+set feedback_x [expr {[$die_box xMax] - $pin_inset}]
+set feedback_y [expr {([$feedback_box yMin] + [$feedback_box yMax]) / 2}]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_input.pin_*} $name]} {
+    # A valid register takes its pin through the reset gate.
+    set net [[$inst findITerm D] getNet]
+    set bterms [$net getBTerms]
+    if {![llength $bterms]} {
+      foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend bterms {*}[[$iterm getNet] getBTerms]
+        }
+      }
+    }
+    set pin_box [[lindex $bterms 0] getBBox]
+    $inst setLocation $pin_inset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  } elseif {[string match {u_feedback.*} $name] && [[$inst getMaster] isSequential]} {
+    $inst setLocation $feedback_x $feedback_y
+  } else {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "place: [llength $held] registers held beside their pins"
+
 # global placement, timing driven
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 write_db $build_dir/global.odb
 estimate_parasitics -placement
 report_stage global 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
-# The first input stage belongs beside the detector pins, since the pins
-# leave it only 480 ps. Timing-driven placement pulls some of its registers
-# towards the slices, so every one is put back at the height of its pin
-# before legalization.
-set input_edge [expr {round(($core_margin + 2.0) * [$block getDbUnitsPerMicron])}]
+# The first stage of each station belongs beside the shared unit that feeds
+# it, so that the second stage takes the long wire to the slice. Each is
+# moved to its driver before legalization.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match {u_input.pin_*} [$inst getName]]} {
+  if {![string match {u_station*.outward_far*} [$inst getName]]} {
     continue
   }
-  set net [[$inst findITerm D] getNet]
-  foreach bterm [$net getBTerms] {
-    set pin_box [$bterm getBBox]
-    $inst setLocation $input_edge [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    $inst setLocation {*}[[$driver getInst] getLocation]
     incr moved
   }
 }
-puts "place: $moved input registers beside their pins"
+puts "place: $moved station registers beside their sources"
 detailed_placement
 
 foreach row $channel_rows {
