@@ -41,9 +41,8 @@ registers                      ``src_top_registers``         south strip   setti
 pass sequencer                 ``src_top_sequencer``         south strip   captures, replays, pass states
 weight unit                    ``src_top_weight``            south strip   feedback rounds, weight writes, commits,
                                                                            ``WEIGHT`` and ``COUNT`` reads
-control stations (8)           ``src_top_station``           strips,       ``ctl_*``, ``cfg_*``, ``wt_*``, ``st_*``
-                                                             beside the    and ``rst_n`` of one slice
-                                                             slice
+control stations (8)           ``src_top_station``           south strip,  ``ctl_*``, ``cfg_*``, ``wt_*``, ``st_*``
+                                                             margins       and ``rst_n`` of one slice
 reset synchronizers            ``src_top_reset``             south strip   three synchronizers, scan bypass
 =============================  ============================  ============  ==========================================
 
@@ -64,30 +63,37 @@ All station registers are plain flip-flops without reset. Their sources are
 reset, and a reset lasts at least four cycles, so the stations are clean two
 cycles after the reset starts. The eight copies carry ``(* keep *)`` on their
 outward registers, because synthesis would otherwise merge the copies of
-every broadcast signal into one flip-flop. Every outward signal takes two
-stages, so that the wire from a shared unit to the slice pins is split in
-two, and the advance takes one. The status returns through one station
-stage beside the slice and a return register in the unit that uses it: the
-OR of ``st_full``, the AND of the inverted ``st_busy`` and ``st_short`` in
-the sequencer, and ``st_data`` of the chosen slice in the weight unit. The
-OR, the AND and the choice thus sit before the return register, and the wire
-across the die does not meet the skew and table logic in the same cycle. The table counts from the cycle in
-which the source register shows a value.
+every broadcast signal into one flip-flop.
 
-==========================================  =====================================  ======
-Signal                                      Path                                   Cycles
-==========================================  =====================================  ======
-``ctl_replay``, ``ctl_capture``,            sequencer register, two stations       2
+Every outward signal takes two stages, so that the wire from a shared unit
+to the slice pins is split in two, and the advance takes one. The placement
+stage puts the first stage beside the unit that feeds it, in the south
+strip, and leaves the second to the placer, which puts it in the margin or
+strip nearest to the slice's inner pins.
+
+The status returns through one station stage beside the slice and a return
+register in the unit that uses it. The sequencer registers the OR of
+``st_full``, the AND of the inverted ``st_busy`` and all of ``st_short``,
+and the weight unit registers ``st_data`` of the slice it has chosen. The
+OR, the AND and the choice thus come before the return register, and the
+wire across the die does not meet the skew and table logic in the same
+cycle. The table counts from the cycle in which the source register shows a
+value.
+
+==========================================  ============================================  ======
+Signal                                      Path                                          Cycles
+==========================================  ============================================  ======
+``ctl_replay``, ``ctl_capture``,            sequencer register, two station stages        2
 ``ctl_close``, ``ctl_mask``, ``ctl_pass``
-``cfg_disagree``, ``cfg_collapse``          ``THRESHOLD`` register, two stations   2
-``wt_we``, ``wt_sel``, ``wt_data``,         weight unit register, two stations     2
+``cfg_disagree``, ``cfg_collapse``          ``THRESHOLD`` register, two station stages    2
+``wt_we``, ``wt_sel``, ``wt_data``,         weight unit register, two station stages      2
 ``wt_commit``, ``wt_revert``
-``st_sel``                                  weight unit register, two stations     2
-``st_data``, ``st_full``, ``st_busy``,      slice pin, station, return register    2
+``st_sel``                                  weight unit register, two station stages      2
+``st_data``, ``st_full``, ``st_busy``,      slice pin, station stage, return register     2
 ``st_short``
-slice ``rst_n``                             synchronizer output, two stations      2
-``ctl_adv``                                 advance register, station              1
-==========================================  =====================================  ======
+slice ``rst_n``                             synchronizer output, two station stages       2
+``ctl_adv``                                 advance register, station stage               1
+==========================================  ============================================  ======
 
 Because ``ctl_capture`` and ``wt_we`` take the same path, a weight write that
 passed the weight unit's pass check one cycle before a capture opens arrives
@@ -414,28 +420,31 @@ implements them.
 Cells by unit
 -------------
 
-Trial synthesis with Yosys (``read_slang``, generic synthesis, flip-flops and
-logic mapped to the ASAP7 RVT typical library), with the slices as black
-boxes and the hierarchy kept:
+The flow's synthesis (Yosys with ``read_slang``, mapped to the ASAP7 SS
+libraries, slices as black boxes), as written to the cell table in runs/ by
+``make top-synth``:
 
 ======================================  ======  ===========
 Unit                                    Cells   Flip-flops
 ======================================  ======  ===========
-output buffer and advance source        5,224   3,093
-input stations                            764     566
-control stations (8)                      440     440
-registers                                 666     127
-pass sequencer                            412      86
-weight unit                               314      41
-register port, core side                  136      35
-register port, reg_clk side               131      34
-feedback receiver                          76      20
-reset synchronizers                        14       6
-wiring at the top (ties, status ORs)       13       0
-**total**                               8,190   4,448
+output buffer and advance source        10,424  3,607
+input stations                           2,541  1,112
+control stations (8)                     1,552    776
+registers                                  977    128
+pass sequencer                             626    123
+weight unit                                478     52
+register port, core side                   181     35
+register port, reg_clk side                141     34
+feedback receiver                           88     20
+reset synchronizers                         18      6
+wiring at the top (ties, status ORs)        14      0
+**total**                               17,040  5,893
 ======================================  ======  ===========
 
-The buffer's cells include its six clock gates and about 2,100 cells of read
-multiplexer. A flat synthesis gives 8,110 cells and 4,446 flip-flops, so the
-station copies survive flattening. The figures come before scan insertion and
-buffering, and the top stays well inside its estimate of about 15,000 cells.
+The buffer's cells include its seven clock gates and the read multiplexer of
+six entries into the port register, which is most of its logic. The second
+input stage, the second station stage and the sixth buffer entry added about
+1,400 flip-flops to the top. Placement adds buffers and the repair of the
+long wires, about 4,500 cells, so the placed top has about 21,600 cells,
+above the estimate of about 15,000 cells in the requirements. The area is still small against
+the strips and margins (3,657 um2 of cells).

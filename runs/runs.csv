@@ -8,3 +8,8 @@ slice-6,2026-12-21,44fb03b,placed,46.6,0.0,31.8,,,2844.0,53.9,19953
 top-1,2026-12-21,f3867ea,placed,-432.3,-20208.6,12.4,,,2826.6,68.1,16747
 top-2,2026-12-21,500643e,global placement,-936.9,-44755.2,-6.9,,,,,
 top-3,2026-12-21,ac8fce1,global route,-648.2,-64068.6,13.1,0,,2876.2,69.3,17508
+top-4,2026-12-21,7e47686,global route,-699.3,-60200.3,13.1,0,,2875.4,69.3,17477
+top-5,2026-12-21,7e47686,global route,-269.4,-22502.1,13.3,0,,3216.9,69.6,19105
+top-6,2026-12-21,78a7495,global route,-469.9,-7895.1,12.6,0,,3678.4,69.8,21508
+top-7,2026-12-21,c70a52b,global route,-255.1,-6149.1,13.3,0,,3620.3,69.8,21236
+top-8,2026-12-21,187a00d,global route,0.8,0.0,13.5,0,,3656.8,69.8,21590
