@@ -61,7 +61,11 @@ The RTL changes, with their cycle counts in Top of the retry combiner:
   weight, so that the wire from the south strip to a slice is split in two.
   The skew limit loop now takes all of the smallest ``SKEW_LIMIT`` (8).
 * Advance: one register in each station, and the output buffer grows from
-  five to six entries (beats in flight around the loop plus one).
+  five to six entries (beats in flight around the loop plus one). Buffering
+  alone would not have done: in top-7 the wire from the advance source to
+  the station registers of slices 0 and 7, about 540 um with a whole cycle
+  and no slice budget, was still at -175 ps at global route before the
+  layer assignment below.
 * Weight unit: the reads of the passes overlap, so a feedback beat takes 11
   cycles instead of 25, and ``fb_ready`` is low for 13 cycles a beat against
   the interface's 24. The bench had failed that bound at five passes before
