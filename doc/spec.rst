@@ -141,10 +141,87 @@ Replay latency
 
 The requirements fix the latency from the store read address to the top's
 output port at 28 cycles at most, because the decoder's iteration schedule
-assumes it. The slice's share is in the slice section and the top's share
-(the wire to the output buffer and the buffer register at the port) in the
-top section. The bench measures the bound at the ports, as the interface
-document describes.
+assumes it. The plan gave 21 cycles to the stages below and kept 7 for
+registers that placement might ask for. As built, the slice takes 16 and the
+top 2, so 10 cycles remain.
+
+====================================================  =======  ========
+Stage                                                 Plan     As built
+====================================================  =======  ========
+address at the macro, read, read-data register        2        2
+window look-ahead (16 positions, centred)             4        4
+window counts and threshold                           2        2
+locator: widening, neighbor hop, spreading            7        7
+combiner, aligned to the flags                        3        in parallel
+slice output register                                 1        1
+top: wire to the output buffer, register at the port  2        2
+total                                                 21       18
+====================================================  =======  ========
+
+The combiner runs beside the detector, and its 7-bit results wait for the
+flags in a delay line, so it adds no cycle of its own. The stage tables are
+in the slice and top sections. The bench checks the bound at the ports, from
+the register request to the first beat (40 cycles, of which the synchronizer
+and the sequencer take the difference).
+
+Units
+-----
+
+The slice's units, its pipeline and its capture path are described in the
+slice section (doc/slice.rst), and the top's units, the advance loop with the
+derivation of the output buffer depth, the capture-closing timing and the
+register-port crossing in the top section (doc/top.rst). The protocol
+between register commands, sequencer, store, weight unit and feedback was
+model-checked; its decisions are in the protocol section (doc/protocol.rst).
+
+Floorplan
+---------
+
+The outline is wide, about 2:1, with the detectors on the west edge, the
+decoder on the east edge and the clock, register port and scan on the south
+edge. The slices stand in two rows of four, the north row in R0 and the south
+row in R180, so that every pair of neighbors is adjacent and both rows take
+their buses from the strip beside them. Slice sizes, macro placement and pins
+are derived in the slice floorplan section (doc/floorplan.rst) and the top's
+outline, strips and channels in the top floorplan section
+(doc/floorplan_top.rst).
+
+With five passes a slice is 133.056 x 105.84 um at 54% start utilization,
+counted as the tools count it (standard cells, taps and macros over the
+core). The block is then about 606.5 x 278.6 um.
+
+Clocking
+--------
+
+The core clock enters at the middle of the south edge. The top's tree runs a
+trunk up the central vertical channel to the middle channel and splits there
+as an H-tree to the eight slice clock pins, which all face that channel. The
+top's own registers hang on branches from the same root and are balanced to
+the slices' registers. Inside a slice, each store macro's clock pin sits
+behind its own clock gate and is balanced with the registers that drive and
+take its data, rather than on a separate macro tree.
+
+=================================  ======  ======
+Clock figure                       Plan    Limit
+=================================  ======  ======
+insertion to any flop or SRAM pin  450 ps  595 ps
+of which inside a slice            220 ps
+skew through the hierarchy         60 ps   100 ps
+=================================  ======  ======
+
+The slice's clock budget, from its clock pin to its registers and to its SRAM
+clock pins at SS and FF, is a hand-off item and is kept with the slice's port
+budgets in the integration notes (doc/integration.rst).
+
+Power
+-----
+
+Each slice has a grid on M1, M2, M5 and M6 with its supply pins on M6 straps.
+The top adds M7 landing pads and M8 and M9 straps, and is fed from a bump
+pattern on M9. The static drop limit of 3% a rail is shared between the
+levels, because their drops add: 2.25% for the top and 0.75% for the slice.
+The drop analysis counts 1.5 mW for each store macro and 0.8 mW for each
+deskew macro, so a slice's macros draw 10.7 mW and the block's 85.6 mW.
 
 Resets
 ------
