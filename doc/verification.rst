@@ -112,6 +112,8 @@ register-port reset              ``reg_ack`` is 0 from the fourth ``reg_clk``
                                  edge of the reset on
 acknowledge                      ``reg_ack`` never rises without a request,
                                  and ``reg_rdata`` holds while it is high
+feedback ready                   ``fb_ready`` is low for at most 24 cycles
+                                 while a beat is offered
 registers                        every read against the model, under a mask
 capture completion               ``STATUS.CAPTURING`` is 0 in any read that
                                  starts 300 cycles after the close
@@ -144,8 +146,9 @@ Runs
 ----
 
 The eleven runs check 245 replays in about 276,000 ``clk`` cycles at
-``PASSES`` = 4, which take about 4 s of simulation together. The races add
-about 60,000 cycles to the capture_replay and weights runs.
+``PASSES`` = 4, which take 6.0 s of simulation together in sign-off's bench
+check (4.4 s before the races). The races add about 60,000 cycles to the
+capture_replay and weights runs.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -357,26 +360,76 @@ as 0 in the first ``reg_clk`` cycle after a register-port reset; both were
 fixed in the RTL. Six other seeds of the random run also passed, and are not
 kept.
 
-Sign-off's coverage and mutant checks were run on the same RTL.
+Mutants
+-------
 
-=====================  ===========================  ==========
-Check                  Result                       Bar
-=====================  ===========================  ==========
-line coverage          708 of 708 (100%)            90%
-branch coverage        249 of 255 (97.6%)           90%
-mutants, all modules   26 of 30 caught              26 of 30
-mutants, control       17 of 20 caught              14 of 20
-=====================  ===========================  ==========
+Sign-off's mutant check needs every run to pass with no mutant on, so it
+cannot judge the bench at ``PASSES`` = 5 or with the replay cut in the
+weights run. The figures below were taken at ``PASSES`` = 4 in a scratch copy,
+with lead -2 left out of that sweep, for the draw that the configuration gives
+and for ``--seed 2``.
 
-The branches left are the scan bypass of the reset synchronizers and two
-saturation limits of idle and skew counters. The surviving mutants change
-nothing that we could make visible at the ports: a store macro enabled in every
-cycle reads the same word again while the pipeline is frozen, the look-ahead
-lines of the detector keep old contents that the position-valid bit already
-keeps out of the counts, and a threshold latched in every cycle of a replay
-sees the same setting, since the settings reach the slices only between
-replays. One slice's ``st_busy`` left out of the capture completion did not
-show in any run.
+=============================  ===========  ===========  ===========  ===========
+Draw                           Top, all     Top,         Slice, all   Slice,
+                                            control                   control
+=============================  ===========  ===========  ===========  ===========
+bar                            26 of 30     14 of 20     26 of 30     14 of 20
+default, before the tests     26           17           24           11
+default                        27           19           29           17
+seed 2                         29           16           29           15
+=============================  ===========  ===========  ===========  ===========
+
+The first row is the bench with the races but without the tests below, and
+its slice figures rest on the workload run alone, which was then the slice's
+only run. Each survivor of the first draw that the ports can show was
+answered as follows.
+
+* A slice's ``st_busy`` left out of the capture completion. A slice with a
+  dead track writes its erasures for up to 256 cycles after the close. Run
+  ``skew`` makes each slice in turn that last one and opens the next capture
+  at the first ``STATUS`` read that shows completion.
+* ``THRESHOLD`` latched in every cycle but the replay's first. Run
+  ``erasure`` writes ``THRESHOLD`` and ``PASS_MASK`` during a replay.
+* A collapse line cleared in every cycle. Only slice 5 saw a collapse, and
+  the spreading data now has one in every slice.
+* A revert lost on one track. The replay race in run ``weights`` cuts a round
+  that holds beats for all four tracks of a slice, in every slice.
+* A count's bit 8 and an amplitude bit of one stored pass. Run
+  ``saturation`` reads counts of every slice, and run ``erasure`` replays
+  each pass alone at a collapse threshold of 1.
+
+These survive, and we found no way to show them at the ports:
+
+* The store macro's enable or clock gate held on. While the pipeline is
+  frozen the macro reads the same word again, and a pass outside the replay
+  is never used.
+* A lost reset of the detector's and locator's lines, of their flag
+  registers and of the combiner's valid. Every replay pushes zero beats
+  through these lines before the first window is read, so their contents at a
+  reset never reach the ports. Run ``reset_replay`` resets the core for four
+  cycles while the lines are full of marks, and replays at thresholds of 1.
+* The readout's pass bit 2 stuck at 0. At ``PASSES`` = 4 the register port
+  answers ``WEIGHT`` and ``COUNT`` of passes 4 to 7 without asking the slice.
+  At 5 the weight reads of pass 4 would show it.
+* The capture's pass latched in every cycle but the opening one. The top
+  changes ``ctl_pass`` only together with ``ctl_capture``, so the pass is the
+  same one cycle later.
+* The valid bit of the combiner's disagreement flags held at 1. Counting
+  starts at the first position and the counts latch at the last, so flags
+  outside the segment are never counted.
+* The register-port reset held off in the core's synchronizer. Whether a
+  write in flight at that reset is done is left open by the interface, so the
+  bench cannot tell.
+* The capture's blanking cut from 15 cycles to 7, and the skew limit's full
+  and blanking term held at 1. The blanking has that much margin, and the
+  skew count grows only while the term holds.
+
+In the same scratch copy line coverage is 629 of 629 and branch coverage 240
+of 246 (97.6%), against bars of 90%. The branches left are the scan bypass of
+the reset synchronizers, two saturation limits of idle and skew counters, and
+a capture accepted in the cycle in which a replay starts. The bench cannot
+place that cycle from the ports with an outcome that the model knows, since
+the capture is refused if it comes one cycle later.
 
 What is not covered
 -------------------
