@@ -89,16 +89,19 @@ top-pictures: $(TOP_DIR)/groute.odb ## placed layout and congestion map of the t
 
 # floorplan and scan targets on both levels' placed databases
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+# CI stops the top at its floorplan, so it checks that database instead.
+TOP_CHECK_STAGE ?= placed
+TOP_CHECK_DB = $(TOP_DIR)/$(TOP_CHECK_STAGE).odb
 .PHONY: check-floorplan
-check-floorplan: $(TOP_DIR)/placed.odb ## floorplan and scan targets, on both levels' placed databases
+check-floorplan: $(TOP_CHECK_DB) ## floorplan and scan targets, on both levels' placed databases
 	CHECK_DB=$(SLICE_DIR)/placed.odb CHECK_DESIGN=$(SLICE) $(CHECK_FLOORPLAN)
-	CHECK_DB=$(TOP_DIR)/placed.odb CHECK_DESIGN=$(TOP) $(CHECK_FLOORPLAN)
+	CHECK_DB=$(TOP_CHECK_DB) CHECK_DESIGN=$(TOP) $(CHECK_FLOORPLAN)
 
 # The check must fail on a floorplan with a turned slice, a pin on the wrong
 # edge and logic in a channel, and name each fault.
 .PHONY: check-floorplan-bad
-check-floorplan-bad: $(TOP_DIR)/placed.odb ## the floorplan check catches a bad top floorplan
-	@if CHECK_EDIT=tests/cases/floorplan_bad_top.tcl CHECK_DB=$(TOP_DIR)/placed.odb CHECK_DESIGN=$(TOP) \
+check-floorplan-bad: $(TOP_CHECK_DB) ## the floorplan check catches a bad top floorplan
+	@if CHECK_EDIT=tests/cases/floorplan_bad_top.tcl CHECK_DB=$(TOP_CHECK_DB) CHECK_DESIGN=$(TOP) \
 	    $(CHECK_FLOORPLAN) > $(TOP_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	@for fault in "FAIL every pin on its edge" "FAIL 8 slices in their rows" "FAIL channels hold only buffers"; do \
@@ -106,8 +109,9 @@ check-floorplan-bad: $(TOP_DIR)/placed.odb ## the floorplan check catches a bad 
 	@echo "check-floorplan-bad: all three faults caught"
 
 # continuous integration
-# Each step leaves STEP.ok on success and its log beside it. The top's flow
-# runs beside the slice's, on the placeholder slice, with its own threads.
+# Each step leaves STEP.ok on success and its log beside it. CI takes the
+# slice through placement and the top through its floorplan, on the
+# placeholder slice, since the top's placement needs the slice's views.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := lock slice-bench top-bench slice-flow top-flow slice-early top-early floorplan floorplan-bad
 ci_log = $(CI_DIR)/$(1).log
@@ -141,7 +145,7 @@ $(CI_DIR)/slice-flow.ok:
 	touch $@
 
 $(CI_DIR)/top-flow.ok:
-	$(MAKE) --no-print-directory top-place THREADS=4 > $(call ci_log,top-flow) 2>&1
+	$(MAKE) --no-print-directory top-floorplan > $(call ci_log,top-flow) 2>&1
 	touch $@
 
 $(CI_DIR)/slice-early.ok: $(CI_DIR)/slice-flow.ok
@@ -153,9 +157,9 @@ $(CI_DIR)/top-early.ok: $(CI_DIR)/top-flow.ok
 	touch $@
 
 $(CI_DIR)/floorplan.ok: $(CI_DIR)/slice-flow.ok $(CI_DIR)/top-flow.ok
-	$(MAKE) --no-print-directory check-floorplan > $(call ci_log,floorplan) 2>&1
+	$(MAKE) --no-print-directory check-floorplan TOP_CHECK_STAGE=floorplan > $(call ci_log,floorplan) 2>&1
 	touch $@
 
 $(CI_DIR)/floorplan-bad.ok: $(CI_DIR)/top-flow.ok
-	$(MAKE) --no-print-directory check-floorplan-bad > $(call ci_log,floorplan-bad) 2>&1
+	$(MAKE) --no-print-directory check-floorplan-bad TOP_CHECK_STAGE=floorplan > $(call ci_log,floorplan-bad) 2>&1
 	touch $@
