@@ -1,0 +1,101 @@
+# Geyserite-SRC
+
+Geyserite-SRC is the soft-decision retry combiner and erasure locator of a
+32-track tape drive read channel, in ASAP7 at 1.125 GHz (888.8 ps). When a
+segment fails to decode, firmware rereads it and the block keeps up to five
+passes of soft values. It deskews the tracks, flags defect regions where the
+passes disagree or the amplitude collapses, and sends the LDPC decoder one
+combined 7-bit LLR and one erasure flag per bit. The decoder returns per-track
+counts of flipped bits, and the block reweights the passes and replays them
+without moving tape.
+
+The block is eight copies of the hardened slice `src_slice` (four tracks, five
+store and four deskew SRAMs each) in the top `src_top`, which holds the
+register port, the pass sequencer, the weight unit and the bus stations.
+
+![Placed top: eight slices in two rows, the top's units in the strips and margins](doc/floorplan_top.png)
+
+## Targets and results
+
+Figures come from commit `07a4bc6` and the runs named in the last
+column (rows of `runs/runs.csv`, bench runs of `designs/src_top.json`).
+Timing before the clock tree uses ideal clocks and the SRAMs' typical-only
+views with a 10% derate, so those figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
+| store read address to output port | at most 28 cycles | 18 | doc/spec.rst, Replay latency |
+| register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
+| slice placed WNS at SS | at least -44 ps | +46.6 ps | slice-6 |
+| top placed WNS at SS | at least -44 ps | -29.6 ps | top-8 |
+| top global route WNS at SS, overflow | 0 overflow | +0.8 ps, 0 | top-8 |
+| slice start utilization | 54% | 53.9% | slice-6 |
+| block cells as placed | about 175,000 | about 181,000 (8 x 19,953 + 21,590) | slice-6, top-8 |
+| SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
+| outline | about 2:1 | 606.5 x 278.6 um, 2.18 | top-8 |
+| SLVT share of slice cells | at most 35% | 24% | slice-3 |
+| bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
+| coverage (from RTL freeze) | 90% lines and branches | 100% lines, 97.6% branches | doc/verification.rst |
+| mutants | 26 of 30, 14 of 20 control | see doc/verification.rst | `signoff run --only mutants` |
+| protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
+
+## Status
+
+Closed:
+
+- Specification, interface, review table, protocol models and their findings
+  (doc/).
+- Reference model, RTL of both levels and the self-checking bench, passing
+  every run. `PASSES` = 5, chosen from placed cell counts.
+- Constraints for the functional and shift modes at both levels, and the flow
+  through synthesis, floorplan, power grid and placement at both levels and
+  global route at the top, with placed timing within 5% of the period.
+
+Open (each miss stands in `signoff/pending` with its figure):
+
+- Clock trees, routing, GDS and the hand-off views, then the whole sign-off
+  run at both levels, and flat timing of the assembled block.
+- The block has 72 SRAMs, against the 64 of the requirements' estimate,
+  because five passes bring the placed cell count nearest 175,000; three to
+  five passes are accepted.
+- RTL freeze is not declared.
+- The design is not signed off: only a `signoff` run that ends in SIGNOFF PASS
+  at every level signs it off.
+
+## Building and testing
+
+The project needs the machine's `signoff` command (the sign-off: its verdict
+is the only one that counts), OpenROAD, Yosys with `read_slang`, Verilator,
+Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `make model` also
+needs `rumur` (a Debian package, installed by the target). `build/` holds
+every result and can be a link to a cache folder.
+
+The test command is `bash .ci/run`, which installs what it uses and runs
+`make ci`: the lock, the bench at both levels, the slice's flow through
+placement with its checks, the top through its floorplan, `signoff run
+--early` at both levels and the floorplan check with its bad case.
+
+| Command | What it does |
+|---|---|
+| `make help` | lists the targets |
+| `make bench` | the top's bench through sign-off |
+| `make cases`, `make cases-check` | regenerate or compare the bench's cases |
+| `make model`, `make model-wrong` | run the protocol models, and show that each fails on a wrong rule |
+| `make slice-place`, `make top-place`, `make top-groute` | the flow stages |
+| `make check-floorplan` | the floorplan and scan targets on both levels |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the bench and the SRAM simulation models |
+| `model/` | the reference model, the case generator, the Murphi models |
+| `tests/cases/` | generated bench cases and the floorplan check's bad case |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl flow library and the setup, floorplan, clock and ECO files of each level |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations, limits and pending items |
+| `doc/` | specification, interface, floorplans, verification plan, review table |
+| `runs/` | the run table and a record of each run that decided something |
+| `scripts/` | the project's own checks |
