@@ -7,7 +7,7 @@ south row. Seen in R0, its bus edge is north, where the detector data come in
 and the decoder data leave, and its inner edge is south, facing the top's
 middle channel, where the clock, the controls and scan come in. The slice
 holds five passes (``PASSES`` = 5), one store macro each. Four stores stand
-two at each side edge and the fifth lies at the inner edge. The four deskew
+two at each side edge and the fifth stands at the inner edge. The four deskew
 macros stand in two back-to-back pairs below the bus band, and the datapath
 fills the middle. The floorplan is built by ``flow/src_slice/floorplan.tcl``
 from the synthesized netlist, which it finds by query, so it needs no list of
@@ -35,8 +35,8 @@ total                         7,338.6
 
 At 54% the core needs 7,339 / 0.54 = 13,590 um2. The height is set by the side
 edges. Two stores stacked with a 2.16 um gap take 86.16 um, and the band below
-them holds the fifth store, the neighbor pins, their registers and the
-control logic at the inner edge, so we keep 103.68 um of core height
+them holds the neighbor pins, their registers and the control logic at the
+inner edge, so we keep 103.68 um of core height
 (384 rows). The core width is then 13,590 / 103.68 = 131.1 um.
 
 The die is the core plus 0.864 um at each side and 1.08 um at top and bottom.
@@ -59,10 +59,17 @@ unmirrored macro therefore faces west, so the stores at the west edge and the
 west half of each deskew pair are mirrored (MY) to face the datapath. A second
 column of macros at a side edge would face the back of the first, which is why
 only the stores stand there. Passes 0 and 1 take the west edge, upper and
-lower, and passes 2 and 3 the east edge. The fifth store lies at the inner
-edge in R270, which turns its pin edge up towards the datapath, and it is
-centred under the clock pin. With three passes the east lower place stays
-empty and the datapath spreads into it.
+lower, and passes 2 and 3 the east edge. The fifth store stands upright at
+the inner edge in R0, centred under the clock pin, with its pins facing west
+into the datapath. With three passes the east lower place stays empty and the
+datapath spreads into it.
+
+The fifth store was first laid along the inner edge in R270, which turned its
+pin edge up towards the datapath. The router then found no access to
+``rd_out[0]`` (``DRT-0073``), in every turned orientation. That pin is
+0.048 um from the macro's corner, so a V4 via on it would stand 0.037 um from
+the corner of the macro's M4 obstruction, where M4 wants 0.04 um. Unturned,
+the pin is reached by a plain M4 wire from the side, as at the other stores.
 
 =====================  ===================  =======  ====================
 Macro                  Master               Orient   Lower left (um)
@@ -71,7 +78,7 @@ store, pass 0          fakeram_256x64       MY       (0.864, 62.736)
 store, pass 1          fakeram_256x64       MY       (0.864, 18.576)
 store, pass 2          fakeram_256x64       R0       (115.472, 62.736)
 store, pass 3          fakeram_256x64       R0       (115.472, 18.576)
-store, pass 4          fakeram_256x64       R270     (45.522, 1.080)
+store, pass 4          fakeram_256x64       R0       (58.158, 1.104)
 deskew, track 0        fakeregfile_64x64    R0       (39.042, 68.640)
 deskew, track 1        fakeregfile_64x64    MY       (47.402, 68.640)
 deskew, track 2        fakeregfile_64x64    R0       (77.220, 68.640)
@@ -80,19 +87,17 @@ deskew, track 3        fakeregfile_64x64    MY       (85.580, 68.640)
 
 The side stores are flush with the core's north, west and east edges, since
 rows cut short beside a macro get no tap. Their y positions are multiples of
-0.048 um so that the M4 pins sit on M4 tracks. The fifth store is flush with
-the core's south edge, and its x position is a multiple of the 0.054 um site.
-It takes 42 um of the inner edge and 16.72 um of height, which leaves about
-24 um of the inner band free on each side of it for the control registers
-beside the pins. The deskew pairs split the 97.888 um between the store
+0.048 um so that the M4 pins sit on M4 tracks, which puts the fifth store
+0.024 um above the core's south edge. It takes 16.72 um of the inner edge and
+42 um of height, and leaves about 36 um of the middle free on each side of it
+for the control registers beside the pins and the datapath. The deskew pairs split the 97.888 um between the store
 columns into three equal channels of about 21.5 um, and their tops stay 8.1 um
 below the core's north edge, which leaves a band for the input and output
 registers under the bus pins.
 
 Rows are cut 2.16 um around every macro. In front of every pin edge a soft
 placement blockage 3 um deep keeps the global placer out, so that the hold
-buffers of the clock tree stage find room there. Over the fifth store the
-blockage lies above its pin edge. A store has 74 inputs, and
+buffers of the clock tree stage find room there. A store has 74 inputs, and
 about five BUFx2 (0.073 um2) an input is 27 um2, a fifth of its 126 um2 strip.
 A deskew macro has 142 inputs, which need about 52 um2 of its 84 um2 strip,
 and the channel behind the strip takes the rest.
@@ -122,10 +127,9 @@ the datapath that serves the track, with ``out_valid`` and ``out_last`` between
 tracks 1 and 2. The neighbor pins are at equal heights on both sides, so slice
 k's ``nb_hi_out`` faces slice k+1's ``nb_lo_in`` across the column channel.
 
-About half of the south pins, the clock among them, lie below the fifth
-store. The store blocks M1 to M4 only, so their wires run north over it on M5,
-and the port buffers and registers are placed above it or beside it. The
-longest such wire is about 23 um.
+The clock pin and a few control pins lie below the fifth store. The store
+blocks M1 to M4 only, so their wires run north over it on M5, and the port
+buffers and registers are placed beside it.
 
 Power grid
 ----------
@@ -141,10 +145,7 @@ M6       0.288 um straps, 5.4 um     horizontal straps, the slice's VDD
 =======  ==========================  ======================================
 
 The macros' supply pins are M4 bars across their full width, and the M5
-straps that pass over a macro are joined to them by a macro grid. In the
-turned fifth store the bars run north to south, beside the M5 straps rather
-than under them, so a second macro grid joins them to the M6 straps with
-stacked vias. The
+straps that pass over a macro are joined to them by a macro grid. The
 floorplan script checks that every supply pin of every instance is on its net
 and that each net's grid is connected. The top joins the slice from M7 onto
 the M6 pins.

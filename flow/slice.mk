@@ -146,6 +146,13 @@ slice-abstract: slice-views
 .PHONY: slice-final
 slice-final: slice-route slice-gds slice-views ## slice from its placed database to GDS and hand-off views
 
+# layout picture for the documents, drawn by the Python that has the klayout
+# module
+SLICE_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: slice-picture
+slice-picture: $(SLICE_DIR)/final.def ## routed layout of the slice, into doc/
+	$(SLICE_PICTURE_PYTHON) flow/$(SLICE)/layout_picture.py $(SLICE_DIR)/final.def doc/layout_slice.png $(SLICE_CELL_LEFS)
+
 # CI: the slice through placement and scan stitching, stopped by its checks
 # (unconstrained endpoints, constraints that match nothing, illegal macros,
 # unconnected supplies), the floorplan and scan targets on the stitched

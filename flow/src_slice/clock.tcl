@@ -162,6 +162,9 @@ write_db $build_dir/cts.odb
 report_clock_skew -setup > $build_dir/cts_skew.rpt
 report_clock_skew -hold >> $build_dir/cts_skew.rpt
 foreach corner {slow fast} {
+  report_clock_latency -scenes $corner >> $build_dir/cts_skew.rpt
+}
+foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $build_dir/cts_paths_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 >> $build_dir/cts_paths_$corner.rpt
 }

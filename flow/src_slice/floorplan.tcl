@@ -55,15 +55,18 @@ set east_store_x [expr {$core_x1 - $store_width}]
 
 # store places, one a pass
 # Passes 0 to 3 stand at the side edges, west first. With three passes the
-# east lower place stays free. A fifth store lies at the inner edge in R270,
-# pins up towards the datapath, centred under the clock pin.
-set inner_store_x [snap [expr {($die_width - $store_height) / 2}] 0.054]
+# east lower place stays free. A fifth store stands upright at the inner edge
+# in R0, pins west, centred under the clock pin. Turned to lie along the edge
+# (R270), its pin rd_out[0] had no access for the router (DRT-0073), because
+# a V4 via on it is 0.037 um from the macro's corner, where M4 wants 0.04.
+set inner_store_x [snap [expr {($die_width - $store_width) / 2}] 0.054]
+set inner_store_y [expr {ceil($core_margin_y / 0.048 - 1e-9) * 0.048}]
 set store_places [list \
   [list $core_margin_x $upper_store_y MY] \
   [list $core_margin_x $lower_store_y MY] \
   [list $east_store_x $upper_store_y R0] \
   [list $east_store_x $lower_store_y R0] \
-  [list $inner_store_x $core_margin_y R270]]
+  [list $inner_store_x $inner_store_y R0]]
 foreach store $stores place [lrange $store_places 0 [expr {[llength $stores] - 1}]] {
   lassign $place x y orientation
   place_macro -macro_name $store -location [list $x $y] -orientation $orientation
@@ -109,10 +112,6 @@ foreach inst [$block getInsts] {
     R0 {
       set x1 [expr {[$box xMin] - $halo}]
       set keepout [list [expr {$x1 - $depth}] [$box yMin] $x1 [$box yMax]]
-    }
-    R270 {
-      set y0 [expr {[$box yMax] + $halo}]
-      set keepout [list [$box xMin] $y0 [$box xMax] [expr {$y0 + $depth}]]
     }
     default {
       error "floorplan: no pin keep-out for [$inst getName] in [$inst getOrient]"
@@ -179,10 +178,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# A store turned to R270 has its M4 bars upright, beside the M5 straps
-# rather than under them, so they are joined to the M6 straps above instead.
-define_pdn_grid -name turned_macros -macro -cells $::env(MACRO_NAMES) -orient {R270} -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid turned_macros -layers {M4 M6}
 pdngen
 
 # checks and reports

@@ -25,8 +25,7 @@ write_db $build_dir/groute.odb
 check_antennas -report_file $build_dir/antenna.rpt
 
 # detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "route: $markers violations left by the router"
 
