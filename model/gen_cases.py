@@ -1002,7 +1002,8 @@ def run_saturation(cases, data):
     program = Program(cases, "saturation")
     rng = random.Random(9)
     program.step("extreme and small values")
-    reads = [data.plus, data.extremes, data.small, data.minus, data.negative]
+    # The sum stays mostly positive, so the minus pass's counts pass 256.
+    reads = [data.plus, data.extremes, data.small, data.minus, data.positive]
     if m.PASSES == 3:
         reads.remove(data.extremes)
     reads = reads[:m.PASSES]
