@@ -1024,8 +1024,16 @@ def run_saturation(cases, data):
     program.feedback(beats)
     program.weights_settled()
     all_weights(program)
+
+    # Counts read while the replay is held at beat 20 are still those of the
+    # replay before.
+    program.ready(READY_HOLD, (20 << 16) | 4500)
     program.replay()
+    program.wait_beat(20)
+    all_counts(program, tracks=list(range(4)) + list(range(5, 32, 4)))
+    program.in_frame()
     program.wait_frame()
+    program.ready(READY_ALWAYS)
     program.write(m.PASS_MASK, inner)
     program.replay()
     program.wait_frame()
