@@ -45,3 +45,4 @@ include flow/slice.mk
 include flow/top.mk
 include tb/bench.mk
 include model/model.mk
+include flow/checks.mk
