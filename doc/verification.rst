@@ -145,9 +145,9 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 245 replays in about 276,000 ``clk`` cycles at
-``PASSES`` = 4, which take 6.0 s of simulation together in sign-off's bench
-check (4.4 s before the races). The races add about 60,000 cycles to the
+The eleven runs check 244 replays in about 291,000 ``clk`` cycles at
+``PASSES`` = 5, which take 6.8 s of simulation together in sign-off's bench
+check (4.4 s before the races). The slice's ten runs take 6.5 s. The races add about 60,000 cycles to the
 capture_replay and weights runs.
 
 ==================  =========================================================  ==============
@@ -323,66 +323,54 @@ readings below.
 Results
 -------
 
-The bench was run at every ``PASSES`` of the range, each time with the
-cases regenerated and only ``src_pkg`` changed.
+All eleven runs pass on the RTL of the current main branch at every
+``PASSES`` of the range. ``PASSES`` = 5 is the value in ``src_pkg``, and 3
+and 4 were run in a scratch copy with only ``src_pkg`` changed and the cases
+regenerated. At 5 the runs pass at both levels, at
+``bench_replay_cycles`` = 256 and a replay latency of 25 cycles against the
+limit of 40.
 
-=========  ===============  =============================================
-PASSES     Runs that pass   Runs that fail
-=========  ===============  =============================================
-3          10 of 11         ``weights``, the replay cut below
-4          10 of 11         ``weights``, the replay cut below
-5          4 of 11          ``workload``, ``ready``, ``feedback``,
-                            ``capture_replay``, ``saturation``,
-                            ``weights`` and ``random`` on ``fb_ready``,
-                            and ``weights`` on the replay cut
-=========  ===============  =============================================
+The new runs found two faults of the weight unit, which have since been
+fixed in the RTL.
 
-Two faults of the RTL are open. Both are in the weight unit.
+* At ``PASSES`` = 5, ``fb_ready`` stayed low for 27 cycles for every feedback
+  beat, against the 24 cycles that the interface allows (Interface of the
+  retry combiner, section Feedback and weights), because the unit spent 5
+  cycles on each pass of a beat. Seven runs failed on it.
+* A beat taken one ``clk`` cycle before a commanded replay starts was still
+  worked on after the replay had discarded the pending weights. Its writes
+  landed in the pending set and became active at the next commit, although
+  the track got no beat in that round. In step 5 of the weights run (lead -2,
+  track 4) the frame after the next round showed the cut track with weight
+  13 on every pass, for example position 0 as ``bf`` instead of ``98``. This
+  failed at every ``PASSES``.
 
-* At ``PASSES`` = 5, ``fb_ready`` stays low for about 27 cycles for every
-  feedback beat, against the 24 cycles that the interface allows (Interface
-  of the retry combiner, section Feedback and weights). The unit spends 5
-  cycles on each pass of a beat. With the bench's limit raised to 30 in a
-  scratch copy, every other check passes at 5 apart from the fault below.
-* A beat taken one ``clk`` cycle before a commanded replay starts is still
-  worked on after the replay has discarded the pending weights. Its weight
-  writes land in the pending set and become active at the next commit,
-  although the track got no beat in that round. In step 5 of the weights run
-  (lead -2 at ``PASSES`` = 4, track 4) the frame after the next round shows
-  the cut track with weight 13 on every pass, for example position 0 as
-  ``bf`` instead of ``98``. The other 27 leads of the sweep pass, and with
-  lead -2 left out the weights run passes at 3, 4 and 5.
-
-Otherwise the runs pass at ``bench_replay_cycles`` = 256 and a replay latency
-of 24 cycles against the limit of 40. Earlier, the feedback run found
-``FB_DROP_COUNT`` not cleared by a read, and the handshake run a read returned
-as 0 in the first ``reg_clk`` cycle after a register-port reset; both were
-fixed in the RTL. Six other seeds of the random run also passed, and are not
-kept.
+Earlier, the feedback run found ``FB_DROP_COUNT`` not cleared by a read, and
+the handshake run a read returned as 0 in the first ``reg_clk`` cycle after a
+register-port reset. Six other seeds of the random run also passed, and are
+not kept.
 
 Mutants
 -------
 
-Sign-off's mutant check needs every run to pass with no mutant on, so it
-cannot judge the bench at ``PASSES`` = 5 or with the replay cut in the
-weights run. The figures below were taken at ``PASSES`` = 4 in a scratch copy,
-with lead -2 left out of that sweep, for the draw that the configuration gives
-and for ``--seed 2``.
+Sign-off's mutant check was run on the current RTL at ``PASSES`` = 5, for the
+draw that the configuration gives and for ``--seed 2``. The first row was
+taken at ``PASSES`` = 4 with the races in place but without the tests below,
+when the slice's configuration ran the workload alone.
 
 =============================  ===========  ===========  ===========  ===========
 Draw                           Top, all     Top,         Slice, all   Slice,
                                             control                   control
 =============================  ===========  ===========  ===========  ===========
 bar                            26 of 30     14 of 20     26 of 30     14 of 20
-default, before the tests     26           17           24           11
-default                        27           19           29           17
+default, before the tests      26           17           24           11
+default                        29           19           29           17
 seed 2                         29           16           29           15
 =============================  ===========  ===========  ===========  ===========
 
-The first row is the bench with the races but without the tests below, and
-its slice figures rest on the workload run alone, which was then the slice's
-only run. Each survivor of the first draw that the ports can show was
-answered as follows.
+The top's figures were taken before the last two additions to the
+saturation run, which can only catch more. Each survivor that the ports can
+show was answered with a test:
 
 * A slice's ``st_busy`` left out of the capture completion. A slice with a
   dead track writes its erasures for up to 256 cycles after the close. Run
@@ -394,9 +382,11 @@ answered as follows.
   the spreading data now has one in every slice.
 * A revert lost on one track. The replay race in run ``weights`` cuts a round
   that holds beats for all four tracks of a slice, in every slice.
-* A count's bit 8 and an amplitude bit of one stored pass. Run
-  ``saturation`` reads counts of every slice, and run ``erasure`` replays
-  each pass alone at a collapse threshold of 1.
+* A count's bit 8, a count latched in every cycle but the last, and an
+  amplitude bit of one stored pass. Run ``saturation`` reads counts of every
+  slice, keeps most counts above 256 at ``PASSES`` = 5, and reads counts while
+  a replay is held, and run ``erasure`` replays each pass alone at a collapse
+  threshold of 1.
 
 These survive, and we found no way to show them at the ports:
 
@@ -408,24 +398,20 @@ These survive, and we found no way to show them at the ports:
   through these lines before the first window is read, so their contents at a
   reset never reach the ports. Run ``reset_replay`` resets the core for four
   cycles while the lines are full of marks, and replays at thresholds of 1.
-* The readout's pass bit 2 stuck at 0. At ``PASSES`` = 4 the register port
-  answers ``WEIGHT`` and ``COUNT`` of passes 4 to 7 without asking the slice.
-  At 5 the weight reads of pass 4 would show it.
+* The valid bit of the disagreement flags held at 1, at the combiner or at a
+  counter. Counting starts at the first position and the counts latch at the
+  last, so flags outside the segment are never counted.
 * The capture's pass latched in every cycle but the opening one. The top
   changes ``ctl_pass`` only together with ``ctl_capture``, so the pass is the
   same one cycle later.
-* The valid bit of the combiner's disagreement flags held at 1. Counting
-  starts at the first position and the counts latch at the last, so flags
-  outside the segment are never counted.
 * The register-port reset held off in the core's synchronizer. Whether a
   write in flight at that reset is done is left open by the interface, so the
   bench cannot tell.
-* The capture's blanking cut from 15 cycles to 7, and the skew limit's full
-  and blanking term held at 1. The blanking has that much margin, and the
-  skew count grows only while the term holds.
+* The capture's blanking cut from 15 cycles to 7. The blanking has that much
+  margin.
 
-In the same scratch copy line coverage is 629 of 629 and branch coverage 240
-of 246 (97.6%), against bars of 90%. The branches left are the scan bypass of
+At ``PASSES`` = 4 on the RTL before the two fixes, line coverage was 629 of
+629 and branch coverage 240 of 246 (97.6%), against bars of 90%. The branches left are the scan bypass of
 the reset synchronizers, two saturation limits of idle and skew counters, and
 a capture accepted in the cycle in which a replay starts. The bench cannot
 place that cycle from the ports with an outcome that the model knows, since
@@ -446,5 +432,4 @@ What is not covered
   protocol models).
 * Completion of a capture is checked through ``STATUS`` reads, about 70
   ``clk`` cycles apart, so the 300-cycle bound is checked to that step.
-* Mutants at ``PASSES`` = 5, since the runs must pass before mutants are
-  judged. They were measured at 4.
+* Mutants and coverage at ``PASSES`` = 3 and 4 on the current RTL.
