@@ -64,7 +64,7 @@ File                  Contents
 ====================  =====================================================
 
 Segments and frames are shared between runs, and a frame that two replays
-produce alike is stored once, so the folder stays below 3 MB. A program word
+produce alike is stored once, so the folder stays near 3 MB. A program word
 carries an opcode in its top byte. The instructions are register writes,
 reads with an expected value and a mask, polls, capture stimuli and their
 completion, expected frames, waits for a frame or for one beat of it,
