@@ -81,8 +81,9 @@ First review
      - serious
      - Settings, weights and counts move between replays on narrow buses of
        at most 16 data bits a slice each way.
-     - global route of the top without overflow, with the congestion map
-     - see runs
+     - global route of the top without overflow (run top-8), with the
+       congestion map
+     - passes
    * - R8
      - The planned 54% utilization was standard cells over the core less
        macros, which the tools read as 67 to 72%.
