@@ -133,11 +133,11 @@ $(CI_DIR)/lock.ok:
 	touch $@
 
 $(CI_DIR)/slice-bench.ok:
-	signoff run signoff/$(SLICE).toml --only lock,design,bench --out $(CI_DIR)/$(SLICE)_bench > $(call ci_log,slice-bench) 2>&1
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(SLICE)_bench > $(call ci_log,slice-bench) 2>&1
 	touch $@
 
 $(CI_DIR)/top-bench.ok:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/$(TOP)_bench > $(call ci_log,top-bench) 2>&1
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(TOP)_bench > $(call ci_log,top-bench) 2>&1
 	touch $@
 
 $(CI_DIR)/slice-flow.ok:
