@@ -36,8 +36,8 @@ views with a 10% derate, so those figures are estimates.
 | outline | about 2:1 | 606.5 x 278.6 um, 2.18 | top-8 |
 | SLVT share of slice cells | at most 35% | 24% | slice-3 |
 | bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
-| coverage (from RTL freeze) | 90% lines and branches | 100% lines, 97.6% branches | doc/verification.rst |
-| mutants | 26 of 30, 14 of 20 control | see doc/verification.rst | `signoff run --only mutants` |
+| coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage`, in CI |
+| mutants | 26 of 30, 14 of 20 control | top 29 and 19, slice 29 and 17 | `signoff run --only mutants`, in CI |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
 
 ## Status
@@ -72,7 +72,7 @@ needs `rumur` (a Debian package, installed by the target). `build/` holds
 every result and can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci`: the lock, the bench at both levels, the slice's flow through
+`make ci`: the lock, the bench with coverage and mutants at both levels, the slice's flow through
 placement with its checks, the top through its floorplan, `signoff run
 --early` at both levels and the floorplan check with its bad case.
 
