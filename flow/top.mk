@@ -53,7 +53,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb ## top floorplan: slice array, pins, kee
 
 # placement
 $(TOP_DIR)/place.key: stage-keys | $(TOP_DIR)/floorplan.odb
-	$(call stage_key,$(TOP_DIR)/floorplan.odb $(TOP_SETUP) flow/$(TOP)/place.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+	$(call stage_key,$(TOP_DIR)/floorplan.odb $(SLICE_VIEWS)/src_slice_SS.lib $(TOP_SETUP) flow/$(TOP)/place.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
 
 # The top has its own placement script, with setup repair, which the slice's
 # shared one leaves out.
@@ -62,6 +62,84 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.key
 
 .PHONY: top-place
 top-place: $(TOP_DIR)/placed.odb ## top global and detailed placement, with placed timing at SS
+
+# The back-end stages run beside the slice's, with threads of their own.
+TOP_THREADS ?= 6
+TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# scan chains
+$(TOP_DIR)/scan.key: stage-keys | $(TOP_DIR)/placed.odb
+	$(call stage_key,$(TOP_DIR)/placed.odb $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/scan_lib.tcl $(TOP_FLOW_LIB),$(TOP_ENV))
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.key
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/scan.log flow/$(TOP)/scan.tcl
+
+.PHONY: top-scan
+top-scan: $(TOP_DIR)/scan.odb ## top scan chains, one on clk and one on reg_clk, stitched by location
+
+# clock tree and timing repair
+# The slice's clock budget comes with its routed views, and the top's
+# registers are balanced to it. Views of a placed slice have ideal clocks
+# inside, so the top is then balanced to the slice clock pins.
+SLICE_BUDGET := $(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),$(wildcard $(SLICE_DIR)/clock_budget_SS.txt))
+TOP_CTS_ENV = $(TOP_ENV) SLICE_BUDGET=$(SLICE_BUDGET)
+$(TOP_DIR)/cts.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/scan.odb
+	$(call stage_key,$(TOP_DIR)/scan.odb $(SLICE_VIEWS)/src_slice_FF.lib $(SLICE_BUDGET) $(TOP_SETUP) flow/$(TOP)/clock.tcl flow/$(TOP)/clock_lib.tcl flow/$(TOP)/scan_lib.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_CTS_ENV))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
+	$(TOP_CTS_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/cts.log flow/$(TOP)/clock.tcl
+	$(call unmatched_constraints,$(TOP_DIR)/cts.log)
+
+.PHONY: top-cts
+top-cts: $(TOP_DIR)/cts.odb ## top clock tree: registers' tree, trunk and H-tree to the slices, balanced; setup and hold repair
+
+# routing, fill and the final database
+$(TOP_DIR)/route.key: stage-keys | $(TOP_DIR)/cts.odb
+	$(call stage_key,$(TOP_DIR)/cts.odb $(TOP_SETUP) flow/$(TOP)/route.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.key
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/route.log flow/$(TOP)/route.tcl
+	$(call unmatched_constraints,$(TOP_DIR)/route.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+.PHONY: top-route
+top-route: $(TOP_DIR)/final.odb ## top global and detailed routing to M7, fill, final database and SPEF
+
+# GDS: the routed DEF with the kit's cells and the slice's own GDS. Until
+# the slice is routed it has a LEF only, and its cell stays empty.
+SLICE_GDS := $(wildcard $(SLICE_DIR)/final.gds)
+TOP_GDS_EMPTY := fake.*$(if $(SLICE_GDS),,|src_slice)
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_VIEWS)/src_slice.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_CELL_LEFS) $(SLICE_VIEWS)/src_slice.lef --reference-dir $(TOP_DIR)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(SLICE_GDS)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(SLICE_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: top-gds
+top-gds: $(TOP_DIR)/final.gds ## top GDS, with the slice's GDS merged once it exists
+
+# Hand-off views and routed timing, one openroad session a corner
+TOP_CORNERS := SS TT FF
+$(TOP_DIR)/views.key: stage-keys $(foreach corner,$(TOP_CORNERS),$(call kit_libs,$(corner))) | $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+	$(call stage_key,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/src_slice_$(corner).lib) $(TOP_SETUP) flow/$(TOP)/views.tcl flow/$(TOP)/clock_lib.tcl flow/lib/kit.tcl constraints/$(TOP).func.sdc,$(TOP_ENV))
+
+$(TOP_DIR)/handoff/$(TOP).lef: $(TOP_DIR)/views.key
+	for corner in $(TOP_CORNERS); do \
+	  CORNER=$$corner $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/views_$$corner.log flow/$(TOP)/views.tcl || exit 1; \
+	done
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/handoff/
+
+.PHONY: top-views
+top-views: $(TOP_DIR)/handoff/$(TOP).lef ## top hand-off views: GDS, LEF, netlist, SPEF a corner, SDC; routed timing a corner
+
+.PHONY: top-final
+top-final: top-route top-gds top-views ## top from its placed database to GDS and hand-off views
 
 # global route
 $(TOP_DIR)/groute.key: stage-keys | $(TOP_DIR)/placed.odb

@@ -1,0 +1,56 @@
+# src_top routing: global and detailed, antennas, fill, final database
+source flow/src_top/setup.tcl
+source flow/lib/check.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/cts.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $sdc_func
+top_layer_rc
+
+# global route
+# Signals and the clock use M2 to M7 (the clock M4 and up, where the tree was
+# estimated), and M8 and M9 carry only the grid. The worst 10% of nets get
+# their layers by resistance, as at the global route after placement.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion.rpt \
+  -critical_nets_percentage 10 -resistance_aware -verbose
+estimate_parasitics -global_routing
+report_stage groute_after_tree 1
+
+# antennas
+# The kit's technology LEF has no antenna rules, so both find nothing on
+# ASAP7. They stay so that a rule added there is repaired.
+repair_antennas
+check_antennas -report_file $build_dir/antenna.rpt
+
+# detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+puts "route: $markers violations left by the router"
+
+# fill
+# Plain fillers only: decap cells placed after routing can break the spacing
+# to the M1 wires beside them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# routed timing at SS
+# Extraction drops the router's patches, so it comes after the database is
+# written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage final 1
+set handle [open $build_dir/final.metrics a]
+puts $handle "router_violations $markers"
+close $handle
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths.rpt

@@ -1,0 +1,150 @@
+# src_top scan chains, stitched by location on the placed database
+source flow/src_top/setup.tcl
+source flow/lib/check.tcl
+source flow/src_top/scan_lib.tcl
+
+read_db $build_dir/placed.odb
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# The slices' own chains pass through the top as wires on scan_in and
+# scan_out 0 to 15. The top's flops make chain 16 on clk and chain 17 on
+# reg_clk, found by the net on their clock pin.
+set top_chain 16
+set port_chain 17
+set reg_clock_net [[$block findBTerm reg_clk] getNet]
+
+# A flop that takes an input port on D, through port buffers at most, may
+# start a chain but never end one, so that no chain ends on a register that
+# samples the outside. A synchronizer's first stage never ends one either.
+proc from_port {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc may_end_chain {flop} {
+  return [expr {![from_port $flop] && ![string match *meta* [$flop getName]]}]
+}
+
+# position along the die edge
+# The top's flops lie in a ring of margins and strips around the slice array.
+# Each flop is given to its nearest die edge, and the ring is walked
+# anticlockwise from the south-west corner in stripes across it, up one
+# stripe and down the next.
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {flops bterm} {
+  lassign [pin_centre $bterm] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# flops by chain
+set chains [dict create $top_chain {} $port_chain {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set chain [expr {[[$inst findITerm CLK] getNet] eq $reg_clock_net ? $port_chain : $top_chain}]
+  dict lappend chains $chain $inst
+}
+
+set scan_stripe 5.4
+set stripe [expr {round($scan_stripe * $dbu)}]
+set perimeter [expr {2 * ([$die xMax] + [$die yMax])}]
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set total 0
+dict for {chain members} $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  # The walk starts at the scan input pin, so that both ends of the chain
+  # lie beside the scan pins.
+  set start [lindex [ring_position {*}[pin_centre $scan_in]] 0]
+  set walk {}
+  foreach flop $members {
+    set box [$flop getBBox]
+    lassign [ring_position [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] along depth
+    set along [expr {($along - $start + $perimeter) % $perimeter}]
+    set column [expr {$along / $stripe}]
+    lappend walk [list $column [expr {$column % 2 ? -$depth : $depth}] $flop]
+  }
+  set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $walk]] {lindex $entry 2}]
+
+  # The ends are timed in functional mode against the port budgets, so the
+  # flops nearest the scan pins are moved to the ends.
+  set first [nearest $flops $scan_in]
+  set flops [linsert [lsearch -all -inline -exact -not $flops $first] 0 $first]
+  set candidates [lmap flop [lrange $flops 1 end] {expr {[may_end_chain $flop] ? $flop : [continue]}}]
+  set last [nearest $candidates $scan_out]
+  set flops [linsert [lsearch -all -inline -exact -not $flops $last] end $last]
+
+  # scan_in, through a buffer beside its pin, to the first SI
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  set head [odb::dbNet_create $block "scan_head\[$chain\]"]
+  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer\[$chain\]"]
+  $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect [$scan_in getNet]
+  [$in_buffer findITerm Y] connect $head
+  stitch $chain $flops
+  set previous [[[lindex $flops end] findITerm QN] getNet]
+
+  # Last QN, through a buffer, to scan_out. The RTL ties both top scan
+  # outputs to the tie cell that also holds the edge slices' neighbor inputs,
+  # so only the port leaves that net.
+  set out_net [odb::dbNet_create $block "scan_tail\[$chain\]"]
+  $scan_out connect $out_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer\[$chain\]"]
+  $out_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
+  $out_buffer setPlacementStatus PLACED
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  puts "scan: chain $chain has [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  incr total [llength $flops]
+}
+puts "scan: $total flops on the top's 2 chains"
+
+# A QN that fed its own SI before stitching and now feeds none is left as is,
+# but an SI without a driver stops the stage.
+set open {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    lappend open [$inst getName]
+  }
+}
+if {[llength $open]} {
+  error "scan: [llength $open] scan inputs left open, such as [lrange $open 0 4]"
+}
+
+# legalize the port buffers
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $build_dir/scan.odb
