@@ -75,6 +75,29 @@ if {[file exists $slice_spef]} {
   }
 }
 
+# Every driver inside must carry parasitics. A port without a wire of its
+# own, such as a scan control that only reaches pins, may have none.
+if {![llength $missing]} {
+  set annotation [file rootname $::env(FLAT_REPORT)].annotation
+  sta::redirect_file_begin $annotation
+  report_parasitic_annotation -report_unannotated
+  sta::redirect_file_end
+  set handle [open $annotation]
+  set unannotated {}
+  set kind ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name ne "" && ($kind eq "partially unannotated" || [string first / $name] >= 0)} {
+      lappend unannotated $name
+    }
+  }
+  close $handle
+  judge [expr {$kind ne "" && ![llength $unannotated]}] "$label: every driver inside the block annotated[expr {[llength $unannotated] ? ", [llength $unannotated] not, such as [lrange $unannotated 0 2]" : ""}]"
+}
+
 # constraints of the mode, with the slice's macro derate, which the top's
 # SDC has no reason to carry
 set ::clock_tree_built 1
