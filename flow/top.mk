@@ -165,6 +165,10 @@ top-pictures: $(TOP_DIR)/groute.odb ## placed layout and congestion map of the t
 	$(KLAYOUT_PYTHON) flow/$(TOP)/layout_picture.py $(TOP_DIR)/placed.def doc/floorplan_top.png $(TOP_LEFS)
 	cp $(TOP_DIR)/congestion.png doc/congestion_top.png
 
+.PHONY: top-routed-picture
+top-routed-picture: $(TOP_DIR)/final.def ## routed layout of the top, into doc/
+	$(KLAYOUT_PYTHON) flow/$(TOP)/routed_picture.py $(TOP_DIR)/final.def doc/layout_top.png $(TOP_LEFS)
+
 # floorplan and scan targets on both levels' placed databases
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 # CI stops the top at its floorplan, so it checks that database instead.
