@@ -90,7 +90,7 @@ judge [expr {$slvt_share <= 35.0}] [format "SLVT %d of %d cells, %.1f%%, limit 3
   [expr {100.0 * [dict get $slice slvt] / [dict get $slice cells]}] [expr {100.0 * [dict get $top slvt] / [dict get $top cells]}]]
 
 # size, reported only
-note [format "%d placed cells (8 x %d + %d), about 175,000 planned" [dict get $block cells] [dict get $slice cells] [dict get $top cells]]
+note [format "%d placed cells with the clock trees and hold buffers (8 x %d + %d), about 175,000 planned" [dict get $block cells] [dict get $slice cells] [dict get $top cells]]
 note "[dict get $block srams] SRAMs (8 x [dict get $slice srams]), 64 in the estimate for four passes; five passes are accepted, at one store macro each"
 
 # channels between the slices: the gap to the next slice in each row, and
