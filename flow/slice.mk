@@ -118,10 +118,10 @@ $(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(SLICE) -rd in_def=$(SLICE_DIR)/final.def \
-	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" -rd out_file=$(SLICE_DIR)/final_part.gds \
 	  -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/gds.log 2>&1 || { tail $(SLICE_DIR)/gds.log; exit 1; }
-	mv $@.part $@
+	mv $(SLICE_DIR)/final_part.gds $@
 
 .PHONY: slice-gds
 slice-gds: $(SLICE_DIR)/final.gds ## slice GDS
@@ -137,7 +137,8 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/views.key
 	for corner in $(SLICE_CORNERS); do \
 	  CORNER=$$corner $(FLOW_ENV) $(SLICE_OPENROAD) -log $(SLICE_DIR)/views_$$corner.log flow/$(SLICE)/views.tcl || exit 1; \
 	done
-	cp $(SLICE_DIR)/abstract/$(SLICE).lef $(SLICE_DIR)/final.gds $(SLICE_DIR)/handoff/
+	cp $(SLICE_DIR)/abstract/$(SLICE).lef $(SLICE_DIR)/handoff/
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/handoff/$(SLICE).gds
 
 .PHONY: slice-views slice-abstract
 slice-views: $(SLICE_DIR)/abstract/$(SLICE).lef ## slice hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC

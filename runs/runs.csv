@@ -13,3 +13,8 @@ top-5,2026-12-21,7e47686,global route,-269.4,-22502.1,13.3,0,,3216.9,69.6,19105
 top-6,2026-12-21,78a7495,global route,-469.9,-7895.1,12.6,0,,3678.4,69.8,21508
 top-7,2026-12-21,c70a52b,global route,-255.1,-6149.1,13.3,0,,3620.3,69.8,21236
 top-8,2026-12-21,187a00d,global route,0.8,0.0,13.5,0,,3656.8,69.8,21590
+slice-7,2026-12-21,bfb8e4a,clock tree (hold repair stopped: RSZ-0060),20.8,0.0,-215.0,,,2937.3,54.6,20441
+slice-8,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),21.0,0.0,29.0,0,,3084.9,55.7,22456
+slice-9,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),25.8,0.0,29.5,0,,3079.7,55.7,22390
+slice-10,2026-12-21,3d1335e,routed (fill stopped: DPL-0050),16.2,0.0,31.4,0,0,3101.6,55.9,22679
+slice-11,2026-12-21,3d1335e,GDS and views; sign-off FAIL (ir),28.0,0.0,8.0,0,0,3101.6,55.9,22679

@@ -22,11 +22,16 @@ model = ["tb/macro/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macro/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode bypasses reset synchronizers and clock muxes, and the slice has neither; the port stays so that every slice takes the top's scan interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops become scan flip-flops at the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+reason = "flip-flops become scan flip-flops at the floorplan and two chains are stitched by location after placement, each through a buffer at its scan pins; the RTL leaves scan_in unread and ties scan_out low"
 
 # The clock pin is driven by a leaf buffer of the top's tree.
 [[timing.port]]
@@ -107,6 +112,22 @@ load_ff = 5
 name = "nb_*"
 input_ns = [0.020, 0.480]
 output_ns = [-0.020, 0.480]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# In functional mode the scan ports are held to the general budgets, and in
+# shift mode to half the shift period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.610]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

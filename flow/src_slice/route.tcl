@@ -28,11 +28,19 @@ check_antennas -report_file $build_dir/antenna.rpt
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "route: $markers violations left by the router"
+write_db $build_dir/route.odb
+
+report_stage route
 
 # fill
 # Plain fillers only: decap cells placed after routing can break the spacing
 # to the M1 wires beside them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Rows hold cells of all three Vt implants, and each takes fillers of its own.
+set fillers {}
+foreach vt $::env(VTS) {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
@@ -41,11 +49,8 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# routed timing at SS
+# parasitics for the views
 # Extraction drops the router's patches, so it comes after the database is
 # written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-report_stage final 1
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths_SS.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths_SS.rpt

@@ -86,8 +86,8 @@ foreach chain {0 1} {
   # scan_in, through a buffer beside its pin, to the first SI
   set in_net [$scan_in getNet]
   set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-  set head [odb::dbNet_create $block "scan_head\[$chain\]"]
-  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer\[$chain\]"]
+  set head [odb::dbNet_create $block "scan_head_$chain"]
+  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
   $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
   $in_buffer setPlacementStatus PLACED
   [$in_buffer findITerm A] connect $in_net
@@ -103,10 +103,10 @@ foreach chain {0 1} {
 
   # last QN, through a buffer, to scan_out; the RTL's tie on scan_out goes
   set old_net [$scan_out getNet]
-  set out_net [odb::dbNet_create $block "scan_tail\[$chain\]"]
+  set out_net [odb::dbNet_create $block "scan_tail_$chain"]
   $scan_out connect $out_net
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer\[$chain\]"]
+  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   $out_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
   $out_buffer setPlacementStatus PLACED
   [$out_buffer findITerm A] connect $previous

@@ -1,0 +1,134 @@
+Slice integration notes
+=======================
+
+The slice ``src_slice`` reaches the top as a hardened block. The top places
+it eight times and times it by its Liberty views, so what the top may assume
+about the slice's clock, ports and scan chains is written here. Every figure
+comes from the routed slice with parasitics extracted by OpenROAD from the
+final database. The store and deskew macros have typical-only timing views,
+so figures that pass through a macro are estimates.
+
+Views
+-----
+
+``make slice-final`` routes the slice and writes its views, each Liberty file
+in an openroad session of its own. The top reads the LEF and Liberty from
+``build/src_slice/abstract``. ``build/src_slice/handoff`` holds all of them:
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``src_slice.gds``           layout, with the kit's cells merged and the store
+                            and deskew macros left as empty cells
+``src_slice.lef``           abstract for the top, pins on M4 and M5, supply
+                            pins on the M6 straps
+``src_slice_SS.lib``,       timing at SS, TT and FF, written from the
+``src_slice_TT.lib``,       functional SDC without its drivers
+``src_slice_FF.lib``
+``src_slice.v``             netlist with the tree, hold buffers, scan chains
+                            and fill
+``src_slice_SS.spef``,      parasitics, one file a corner (ASAP7 has one set
+``src_slice_FF.spef``, ...  of extraction rules, so they are equal)
+``src_slice.sdc``           the functional constraints as the routed slice
+                            was timed, with propagated clocks
+==========================  ==================================================
+
+The Liberty views are written without a driver on ``clk``. A driver there
+would be counted into every arc of the view (about 25 ps), and the top would
+then see hold at the slice's pins as better than it is.
+
+Clock budget
+------------
+
+The clock enters at ``clk`` in the middle of the south edge. Inside the slice
+a tree of LVT buffers, estimated and routed on M4 to M6, reaches the
+flip-flops in four or five levels. The pipeline flip-flops sit behind the
+pipeline clock gate. Each store macro sits behind its own clock gate, placed
+beside its clock pin, and each deskew macro behind a buffer of its own. Both
+are fed from the tree two levels above the leaves, so that the macro pins
+arrive with the flip-flops that drive and take their data rather than on a
+separate macro tree.
+
+The budget counts from the slice's clock pin, with an ideal edge there, to
+every clock pin inside. Minimum arrivals carry the early derate (0.95) and
+maximum arrivals the late one (1.05), 0.90 and 1.10 inside the macros.
+
+==================  =====  ==========  ==========  ==========  ==========
+Clock pins          Pins   SS min      SS max      FF min      FF max
+                           (ps)        (ps)        (ps)        (ps)
+==================  =====  ==========  ==========  ==========  ==========
+flip-flops          3,240  200         273         122         171
+store macros        5      248         287         147         174
+deskew macros       8      241         279         147         173
+==================  =====  ==========  ==========  ==========  ==========
+
+The mean arrival at the flip-flops is 228 ps at SS and 140 ps at FF. Without
+the derates the flip-flops arrive between 211 and 260 ps at SS and between
+129 and 163 ps at FF, and every clock pin of the slice, macros included,
+within 62 ps at SS and 37 ps at FF. The macro pins arrive about 35 ps after
+the flip-flops' mean at SS and 20 ps after it at FF, which their hold
+buffers cover. The figures stand in ``build/src_slice/clock_budget_SS.txt``
+(and TT, FF), which the views stage writes, for flat timing to hold the
+slice to.
+
+The top's tree must bring ``clk`` to every slice so that the whole insertion
+stays within the specification's limit of 595 ps at SS. With the slice's
+largest arrival of 287 ps, the top may spend up to 308 ps to a
+slice clock pin. The port budgets below count from the mean arrival at the
+slice's flip-flops, which is 228 ps at SS and 140 ps at FF, so a
+top register whose clock arrives with the slice's flip-flops sees the
+budgets as written.
+
+Port budgets
+------------
+
+The port budgets are derived in the slice floorplan document (section Port
+budgets) and stand in the slice's sign-off configuration. They are repeated
+here as the top must meet them, in ps from the mean clock arrival at the
+slice's flip-flops:
+
+==================================  =====  ============  ===========
+Ports                               Dir    Max (ps)      Min (ps)
+==================================  =====  ============  ===========
+``det_valid``, ``det_data``         in     610           20
+``out_valid``, ``out_last``,        out    610           0
+``out_data``
+``ctl_*``, ``cfg_*``, ``wt_*``,     in     610           20
+``rst_n``
+``st_sel``                          in     500           20
+``st_data``, ``st_full``,           out    610           0
+``st_busy``, ``st_short``
+``nb_lo_in``, ``nb_hi_in``          in     480           20
+``nb_lo_out``, ``nb_hi_out``        out    480           -20
+``scan_in``, ``scan_out``           both   5000 (shift)  20 and 0
+==================================  =====  ============  ===========
+
+Every input is budgeted as driven by ``BUFx4_ASAP7_75t_R`` and every output
+as loaded with 5 fF.
+
+Scan chains
+-----------
+
+Every flip-flop is an ``SDFH`` scan flip-flop, with ``SE`` on ``scan_en`` and
+the clock gates' test pins on ``scan_en`` too, so the whole slice shifts on
+``clk`` with every gate open. The two chains are stitched by location after
+placement, chain 0 through the west half of the slice and chain 1 through the
+east half:
+
+=====  ===========  ============  ========
+Chain  Input        Output        Flops
+=====  ===========  ============  ========
+0      scan_in[0]   scan_out[0]   1,584
+1      scan_in[1]   scan_out[1]   1,656
+=====  ===========  ============  ========
+
+``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes the
+previous flop's ``QN``, so every stage inverts. A pattern bit shifted in at
+``scan_in`` is held true in every odd flop of the chain (counting the first
+as flop 1) and inverted in every even one. Both chains hold an even number
+of flops, so a bit leaves at ``scan_out`` with the value it had at
+``scan_in``. A pattern generator must load and compare through this
+inversion. The flop nearest to each scan pin is placed at the end of its
+chain, and no chain ends on a register that samples an input port. In shift
+mode the clock is 10 ns and the scan ports take half of it, as the shift-mode
+constraints give.
