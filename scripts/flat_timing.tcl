@@ -143,7 +143,6 @@ foreach pin $sinks {
 foreach clock [lsort [dict keys $arrivals]] {
   set pins [dict get $arrivals $clock]
   set late [lsort -real -index 1 $pins]
-  set early [lsort -real -index 2 $pins]
   lassign [lindex $late end] latest_pin latest
   lassign [lindex $late 0] earliest_pin earliest
   set skew [expr {$latest - $earliest}]
@@ -154,6 +153,19 @@ foreach clock [lsort [dict keys $arrivals]] {
   } else {
     note $text
     note [format "%s: %s skew %.1f ps" $label $clock $skew]
+  }
+  set flops {}
+  set srams {}
+  foreach entry $late {
+    if {[string match */CLK [lindex $entry 0]]} {
+      lappend flops [lindex $entry 1]
+    } else {
+      lappend srams [lindex $entry 1]
+    }
+  }
+  if {[llength $flops] && [llength $srams]} {
+    note [format "%s: %s skew over the flops alone %.1f ps, SRAM clock pins from %.1f to %.1f ps" $label $clock \
+      [expr {[lindex $flops end] - [lindex $flops 0]}] [lindex $srams 0] [lindex $srams end]]
   }
 }
 note [format "%s: worst launch to capture skew %.1f ps for setup, %.1f ps for hold" $label \
