@@ -220,9 +220,18 @@ Target                    Does                                        Writes
 ``make slice-place``      timing-driven global placement,             ``global.odb``, ``placed.odb``,
                           ``repair_design``, detailed placement,      ``placed_paths.rpt``
                           placed timing at SS
-``make slice-abstract``   LEF and Liberty views at SS, TT and FF      ``abstract/``
-``make ci-slice-flow``    the slice through placement, then           ``early/``
-                          ``signoff run --early``
+``make slice-scan``       two scan chains stitched by location        ``scan.odb``
+``make slice-cts``        clock tree, macro clock pins on the         ``tree.odb``, ``cts.odb``
+                          register tree, setup and hold repair
+                          with SS and FF loaded
+``make slice-route``      global and detailed routing, fill,          ``route.odb``, ``final.odb``,
+                          extraction                                  ``final.def``, ``final.spef``
+``make slice-gds``        GDS with the kit's cells merged             ``final.gds``
+``make slice-views``      LEF, Liberty at SS, TT and FF, netlist,     ``abstract/``, ``handoff/``,
+                          SPEF, SDC, clock budget, routed timing      ``clock_budget_*.txt``
+``make slice-final``      the last three, from the tree database
+``make ci-slice-flow``    the slice through scan, the floorplan       ``early/``
+                          check on it, then ``signoff run --early``
 ========================  ==========================================  ==================================
 
 All of it is under ``build/src_slice``. Each stage has a key file with the

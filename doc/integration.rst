@@ -51,7 +51,7 @@ separate macro tree.
 
 The budget counts from the slice's clock pin, with an ideal edge there, to
 every clock pin inside. Minimum arrivals carry the early derate (0.95) and
-maximum arrivals the late one (1.05), 0.90 and 1.10 inside the macros.
+maximum arrivals the late one (1.05).
 
 ==================  =====  ==========  ==========  ==========  ==========
 Clock pins          Pins   SS min      SS max      FF min      FF max
@@ -62,7 +62,8 @@ store macros        5      248         287         147         174
 deskew macros       8      241         279         147         173
 ==================  =====  ==========  ==========  ==========  ==========
 
-The mean arrival at the flip-flops is 228 ps at SS and 140 ps at FF. Without
+The mean arrival at the flip-flops is 228 ps at SS, against the 220 ps that
+the plan gave the slice, and 140 ps at FF. Without
 the derates the flip-flops arrive between 211 and 260 ps at SS and between
 129 and 163 ps at FF, and every clock pin of the slice, macros included,
 within 62 ps at SS and 37 ps at FF. The macro pins arrive about 35 ps after
@@ -73,11 +74,10 @@ slice to.
 
 The top's tree must bring ``clk`` to every slice so that the whole insertion
 stays within the specification's limit of 595 ps at SS. With the slice's
-largest arrival of 287 ps, the top may spend up to 308 ps to a
-slice clock pin. The port budgets below count from the mean arrival at the
-slice's flip-flops, which is 228 ps at SS and 140 ps at FF, so a
-top register whose clock arrives with the slice's flip-flops sees the
-budgets as written.
+largest arrival of 287 ps, the top may spend up to 308 ps to a slice clock
+pin. The port budgets below count from the mean arrival at the slice's
+flip-flops, so a top register whose clock arrives with them sees the budgets
+as written.
 
 Port budgets
 ------------
@@ -87,21 +87,22 @@ budgets) and stand in the slice's sign-off configuration. They are repeated
 here as the top must meet them, in ps from the mean clock arrival at the
 slice's flip-flops:
 
-==================================  =====  ============  ===========
-Ports                               Dir    Max (ps)      Min (ps)
-==================================  =====  ============  ===========
-``det_valid``, ``det_data``         in     610           20
-``out_valid``, ``out_last``,        out    610           0
+==================================  =====  ==================  ===========
+Ports                               Dir    Max (ps)            Min (ps)
+==================================  =====  ==================  ===========
+``det_valid``, ``det_data``         in     610                 20
+``out_valid``, ``out_last``,        out    610                 0
 ``out_data``
-``ctl_*``, ``cfg_*``, ``wt_*``,     in     610           20
+``ctl_*``, ``cfg_*``, ``wt_*``,     in     610                 20
 ``rst_n``
-``st_sel``                          in     500           20
-``st_data``, ``st_full``,           out    610           0
+``st_sel``                          in     500                 20
+``st_data``, ``st_full``,           out    610                 0
 ``st_busy``, ``st_short``
-``nb_lo_in``, ``nb_hi_in``          in     480           20
-``nb_lo_out``, ``nb_hi_out``        out    480           -20
-``scan_in``, ``scan_out``           both   5000 (shift)  20 and 0
-==================================  =====  ============  ===========
+``nb_lo_in``, ``nb_hi_in``          in     480                 20
+``nb_lo_out``, ``nb_hi_out``        out    480                 -20
+``scan_in``                         in     610, shift 5000     20
+``scan_out``                        out    610, shift 5000     0
+==================================  =====  ==================  ===========
 
 Every input is budgeted as driven by ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF.

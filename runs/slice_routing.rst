@@ -89,7 +89,8 @@ insertion at SS, 38 ps of skew, 27 ps of port skew and 14 ps of clock slew
 at TT, all within the clocks check. The router left no marker, and the DRC
 deck found none beyond the stock ones (9,559, a kind that stock blocks
 break too).
-LVS, antennas, the grid check, gate simulation and equivalence passed.
+LVS, the grid check, gate simulation and equivalence passed. The antenna
+check has nothing to judge, since the kit has no antenna rules.
 
 The whole run first failed on three more items:
 
@@ -112,6 +113,10 @@ The whole run first failed on three more items:
   enters its M4 bars through few vias. This stays in the pending list. The
   next step is a macro grid with M5 straps of its own at a finer pitch over
   the deskew macros, which means a new floorplan and a new run.
+
+With the first two mended, the whole run (with ``--record``) ended::
+
+    SIGNOFF OPEN src_slice (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Not checked here: flat timing with the top, which needs the top's routed
 database, and the scan shift simulation, which the project's own scripts
