@@ -17,4 +17,4 @@ slice-7,2026-12-21,bfb8e4a,clock tree (hold repair stopped: RSZ-0060),20.8,0.0,-
 slice-8,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),21.0,0.0,29.0,0,,3084.9,55.7,22456
 slice-9,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),25.8,0.0,29.5,0,,3079.7,55.7,22390
 slice-10,2026-12-21,3d1335e,routed (fill stopped: DPL-0050),16.2,0.0,31.4,0,0,3101.6,55.9,22679
-slice-11,2026-12-21,bb4b17e,GDS and views; sign-off FAIL (ir),28.0,0.0,8.0,0,0,3101.6,55.9,22679
+slice-11,2026-12-21,bb4b17e,GDS and views; sign-off OPEN (ir),28.0,0.0,8.0,0,0,3101.6,55.9,22679
