@@ -129,7 +129,19 @@ for chain in range(chains):
     if found is None:
         inverted = [length for length in range(1, bound[chain] + 1)
                     if all(seen[t] == str(applied[t - length + 1] ^ (1 - length % 2)) for t in range(length - 1, length - 1 + window))]
+        # A pattern whose known bits are right but whose 1s or 0s come out
+        # unknown points at a second driver on the chain's path.
+        blurred = None
+        for length in range(1, bound[chain] + 1):
+            tail = [(seen[t], str(applied[t - length + 1] ^ (length % 2))) for t in range(length - 1, length - 1 + window)]
+            unknown = {want for got, want in tail if got not in "01"}
+            if len(unknown) == 1 and all(got == want for got, want in tail if got in "01") and \
+                    sum(got in "01" for got, _ in tail) >= window // 4:
+                blurred = (length, unknown.pop())
+                break
         reason = f"comes out inverted after {inverted[0]} shifts" if inverted else "never comes out"
+        if blurred:
+            reason = f"comes out after {blurred[0]} shifts, but every {blurred[1]} in it is unknown"
         judge(False, f"chain {chain}: the pattern {reason} (at most {bound[chain]} flops)")
         continue
     shift = found - 1
