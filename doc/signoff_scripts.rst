@@ -1,0 +1,269 @@
+Own sign-off scripts
+====================
+
+The ``signoff`` command judges most of the block, but it does not simulate a
+scan shift, look for unknowns after reset, time the two levels flat or
+measure some of the specification's physical targets. Four short scripts of
+our own cover those, and the design is signed off only when they pass
+together with a ``SIGNOFF PASS`` at both levels.
+
+Each script prints one line per judged item (``ok`` or ``FAIL``), ``note``
+lines for figures that are reported but not judged, and a closing
+``N passed, M failed``. It exits non-zero on any failure, and a script that
+cannot run (a missing file, tool or report, a line it cannot parse, a
+simulation that stops early) fails as well. Each one has a bad input in
+``tests/cases`` and a make target that shows the failure is caught.
+
+==================================  ==========================================
+Command                             What it does
+==================================  ==========================================
+``make own-checks``                 the four scripts on the final databases
+``make own-checks-bad``             each script on its bad input, expected to
+                                    fail with the right message
+``make check-reset-x``,             one script, and its bad case
+``make check-reset-x-bad``, ...
+``make signoff``                    both levels from their sources to GDS and
+                                    views, ``signoff run`` on the slice and
+                                    then the top, then ``make own-checks``
+==================================  ==========================================
+
+The scripts read ``build/src_slice/final.odb`` and ``build/src_top/final.odb``
+and the netlists written from them. While the final databases are being
+built, ``OWN_STAGE=cts`` (or ``scan``) points every script at an earlier
+stage of both levels. Neither ``make signoff`` nor ``make own-checks`` runs in
+CI, since they take hours.
+
+``make signoff`` runs ``make slice-final`` and ``make top-final`` in separate
+make runs, because the top chooses between the slice's views and its
+placeholder when make starts. ``signoff run`` then runs on the slice before
+the top, because the top's ``levels`` check reads the slice's run. Every step
+runs even after a failure, and the target fails if any step failed.
+
+Reset simulation
+----------------
+
+``scripts/reset_x.py`` simulates the RTL of the whole block in Icarus
+(``iverilog -g2012``), with the SRAM models of ``tb/macro`` and the kit's
+model of the clock gate cell. Its own testbench, ``scripts/reset_x_tb.sv``,
+starts with ``rst_n`` and ``reg_rst_n`` unknown and every other input idle
+(``out_ready`` low), asserts both resets for six ``reg_clk`` periods and
+releases them. From the fifth period of reset, once every synchronizer has
+passed it, to 40 core cycles and three register clocks after the release, it
+samples on every edge of either clock. The judged items are:
+
+========================================  =====================================
+Item                                      Signals
+========================================  =====================================
+top control outputs, one line each        ``out_valid``, ``out_last``,
+                                          ``fb_ready``, ``reg_ack``,
+                                          ``scan_out``
+slice control pins, one line a slice      ``ctl_*``, ``st_full``, ``st_busy``,
+                                          ``out_valid`` of ``u_slice0`` to
+                                          ``u_slice7``
+========================================  =====================================
+
+A signal that is X or Z at any sample fails, with the time of its first
+unknown sample. The bad case, ``tests/cases/reset_x_bad.patch``, removes the
+reset of ``out_valid`` in the output buffer and is applied to a copy of the
+RTL under ``build/own_checks``. With ``out_ready`` low, ``out_valid`` then
+stays unknown, and ``make check-reset-x-bad`` requires that the script fails
+on it and names it.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` shifts a random pattern through every chain of the
+gate-level netlists in Icarus, with ``scan_mode`` and ``scan_en`` at 1 and
+both clocks at 10 ns. It runs twice: on the slice alone (2 chains) and on the
+top with the slice netlist in its eight places (18 chains, 0 to 15 through
+the slices, 16 on ``clk`` and 17 on ``reg_clk``). The cell models are the
+kit's RVT Verilog models, copied at run time for the LVT and SLVT names and
+stripped of their timing checks. The clock tree is zero-delay in those
+models, so we give every flop output 10 ps, or a flop clocked a few buffers
+later would take its neighbor's new value.
+
+The script finds, for each chain, the number of shifts after which the
+pattern appears at ``scan_out`` and compares the next bits with what went in.
+Every ``SDFH`` flop passes ``QN`` to the next ``SI``, so a chain of ``n``
+flops returns the pattern inverted when ``n`` is odd, and the script expects
+exactly that polarity. The judged items are each chain (pattern out after its
+length, every later bit right) and the total: the chains of a level must
+hold every scan flop of its netlist exactly once (3,240 a slice).
+
+The bad case, ``tests/cases/scan_cut_link.tcl``, cuts chain 0 of the slice at
+its 100th flop by tying that flop's ``SI`` to its own ``QN``, in the netlist
+written from the slice database. ``make check-scan-shift-bad`` requires the
+failure of chain 0.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the assembled block in OpenSTA (``sta``): the
+top's netlist, the slice's netlist linked into all eight places, the top's
+SPEF, and the slice's SPEF read once for each instance with ``-path``. One
+session runs for each mode and corner (functional and shift at SS and FF),
+with the top's SDC of the mode, propagated clocks and the slice's 10% macro
+derate, which the top's SDC does not carry. Each session takes about two
+minutes, and ``make check-flat-timing`` runs three at a time.
+
+=====================================  ========================================
+Item                                   Limit
+=====================================  ========================================
+setup and hold WNS, with TNS, in       at least 0
+each mode and corner
+``clk`` and ``reg_clk`` insertion at   at most 595 ps, to the latest of every
+SS (functional mode)                   flop and SRAM clock pin
+skew at SS, latest minus earliest      at most 100 ps
+late arrival over the same pins
+slice clock budget, in each of the     within 25 ps of the budget's minimum
+eight placements, at SS and FF         and maximum for flops, store and deskew
+                                       clock pins
+=====================================  ========================================
+
+The budget is the one written by the slice's view stage
+(``build/src_slice/clock_budget_SS.txt`` and ``_FF.txt``), which the slice
+integration notes (section Clock budget) publish. Flat arrivals are counted
+from the top's buffer that drives each slice's ``clk`` pin. At FF the
+insertion and skew are reported as notes. A missing SPEF fails its item, and
+the session then goes on with ideal wires so that the other figures can still
+be read.
+
+The bad case, ``tests/cases/clock_budget_bad.txt``, is a budget of 5 to 20 ps,
+as for a slice without a tree. ``make check-flat-timing-bad`` requires that
+the budget item fails in all eight placements.
+
+Physical targets
+----------------
+
+``scripts/physical_targets.tcl`` reads both final databases in one
+``openroad`` session. Cell figures count standard cells (the CORE masters,
+so taps, fill and macros are left out) eight times for the slice plus once
+for the top. Hold buffers are the cells that ``repair_timing`` names
+``hold<N>``.
+
+==========================================  ==================================
+Item                                        Limit
+==========================================  ==================================
+slice placements in the top                 8
+hold buffer area over cell area             at most 10%
+SLVT cells over all cells                   at most 35%
+placed cells                                reported against about 175,000
+SRAMs                                       reported against 64
+each channel between neighboring slices,    at most 12 um
+and the middle channel between the rows
+neighbor nets in the top (28)               buffers, inverters and at most
+                                            one OR gate between the pins
+slice neighbor pins                         outputs driven by a register
+                                            through buffers, inputs into a
+                                            register through one gate at most
+==========================================  ==================================
+
+The SRAM count is 72 with five passes, against 64 in the estimate for four.
+The requirements accept three to five passes at one store macro each, so the
+figure is a report line and not a pass. The receiving register of a neighbor
+flag has a synchronous reset, so one gate stands between the pin and its
+``D``. The outline and the floorplan targets are judged by
+``scripts/check_floorplan.tcl`` and are not repeated here.
+
+The bad case, ``tests/cases/physical_bad_top.tcl``, moves ``u_slice1`` 6 um
+east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
+``make check-physical-bad`` requires both faults to be named.
+
+Last results
+------------
+
+The top's final database did not exist yet when the scripts were last run.
+The runs below took the slice's routed database (``final.odb`` and
+``final.spef`` of the slice's last routing) and the top's clock tree database
+(``cts.odb``), so the top has no parasitics and its wires are ideal in flat
+timing. Figures that depend on the top's wires are estimates until the same
+runs are repeated with ``make own-checks`` on both final databases.
+
+==================  =========================  =================================
+Script              Result                     Bad case
+==================  =========================  =================================
+reset simulation    13 passed, 0 failed        caught: ``out_valid`` unknown at
+                                               46.620 ns
+scan shift, slice   3 passed, 0 failed         caught: chain 0 never comes out
+scan shift, top     18 passed, 2 failed        (the slice's bad case covers it)
+flat timing         see below                  caught: the budget fails in all
+                                               eight placements
+physical targets    12 passed, 0 failed        caught: channel of 14.21 um and
+                                               the AND gate
+==================  =========================  =================================
+
+Scan shift
+~~~~~~~~~~
+
+Both slice chains pass on the routed slice (1,584 and 1,656 flops, 3,240 in
+all). At the top, run on the clock tree databases of both levels, chains 0 to
+15 pass in every slice and chain 17 (36 flops on ``reg_clk``) passes.
+Chain 16 fails:
+
+.. code-block:: text
+
+   scan_shift: FAIL chain 16: the pattern comes out after 5855 shifts, but every 1 in it is unknown (at most 5891 flops)
+   scan_shift: FAIL chains 16 and 17 hold 36 flops, the top 5891
+
+Every flop of the chain holds the right value (a probe of all 5,855 ``QN``
+at the end of a run of the top alone showed no unknown), so the fault is
+after the last flop. In the top's netlist the RTL's tie cell still drives a net named
+``scan_out[16]``, which also holds ``nb_lo_in`` of ``u_slice0`` and
+``nb_hi_in`` of ``u_slice7``, while the port is driven by
+``assign scan_out[16] = scan_tail[16]``:
+
+.. code-block:: text
+
+   TIELOx1_ASAP7_75t_L _14293_ (.L(scan_out[16]));
+   assign scan_out[16] = scan_tail[16];
+
+In the database the two nets are apart, but in Verilog the net name is the
+port, so the port is driven low by the tie and by the chain at once, and
+every 1 becomes unknown. Any netlist that ``write_verilog`` writes from the
+database carries this short. The scan stage of the top must give
+the tie's net a name of its own.
+
+Flat timing
+~~~~~~~~~~~
+
+Functional mode, slice routed with parasitics, top at its clock tree stage
+with ideal wires:
+
+==============================  ============  ============  ==========
+Figure                          SS            FF            Limit
+==============================  ============  ============  ==========
+setup WNS                       -13.4 ps      +188.5 ps     0
+hold WNS (TNS)                  -1.4 ps       -27.6 ps      0
+                                (-3.0 ps)     (-7,946 ps)
+``clk`` insertion, latest pin   424.6 ps      255.1 ps      595 ps
+``clk`` skew, all pins          153.4 ps      94.1 ps       100 ps
+``reg_clk`` insertion, skew     52.8, 1.4 ps  30.7, 0.8 ps
+slice budget, worst of eight    3.2 ps        4.2 ps        25 ps
+==============================  ============  ============  ==========
+
+The worst hold paths at both corners run from the top's input stations
+into the slices' input registers (``u_input.station_data[337]`` to
+``u_slice5/u_input.beat_data[17]``, -1.0 ps at SS and -27.3 ps at FF), which
+only flat timing sees. The worst setup path at SS runs from ``out_ready`` to
+``u_output.occupancy[1]``. Both will move once the top is routed.
+
+In shift mode, setup fails on a path from ``reg_rst_n`` to ``reg_ack``
+(-216.0 ps at SS, -129.7 ps at FF). With ``scan_mode`` at 1 the reset bypasses
+its synchronizer and reaches the port through logic, and the 5 ns input and
+output budgets leave no room for it. Hold in shift mode is -1.0 ps at SS and
+-27.6 ps at FF, on the same station to slice paths.
+
+The skew at SS runs from the top's first detector stage
+(``u_input.any_valid``) to a store macro clock pin of ``u_slice7``. Over the
+flops alone it is 139.3 ps at SS and 91.6 ps at FF, and the SRAM clock pins
+arrive from 412.8 to 424.6 ps at SS, so the top's own registers are early
+against the slices rather than the macros late against their flops. The eight budget figures are equal because
+the top's wires are ideal. The parasitics item fails in every run, since the
+top has no SPEF yet.
+
+Not run yet
+~~~~~~~~~~~
+
+Every script on the top's final database, and with it flat timing with the
+top's parasitics, the insertion and skew at the routed top, and the budget
+check in the eight placements with real wires at the slice pins.
