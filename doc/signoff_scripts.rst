@@ -88,7 +88,9 @@ Every ``SDFH`` flop passes ``QN`` to the next ``SI``, so a chain of ``n``
 flops returns the pattern inverted when ``n`` is odd, and the script expects
 exactly that polarity. The judged items are each chain (pattern out after its
 length, every later bit right) and the total: the chains of a level must
-hold every scan flop of its netlist exactly once (3,240 a slice).
+hold every scan flop of its netlist exactly once (3,240 a slice). The
+slice's run takes about two minutes and the top's about an hour, since every
+shift toggles the whole datapath.
 
 The bad case, ``tests/cases/scan_cut_link.tcl``, cuts chain 0 of the slice at
 its 100th flop by tying that flop's ``SI`` to its own ``QN``, in the netlist
