@@ -198,7 +198,7 @@ foreach hop $hops {
   }
 }
 set bad [lsort -unique $bad]
-judge [expr {![llength $bad]}] "[llength $hops] neighbor nets in the top through buffers and at most one OR gate (at most [expr {$most}] cells)[expr {[llength $bad] ? ": [lrange $bad 0 3]" : ""}]"
+judge [expr {![llength $bad]}] "[llength $hops] neighbor nets in the top through buffers and at most one OR gate (the longest through $most cells)[expr {[llength $bad] ? ": [lrange $bad 0 3]" : ""}]"
 
 # In the slice, each nb_*_out pin is driven by a register through buffers
 # only, and each nb_*_in pin reaches registers through buffers and the one
