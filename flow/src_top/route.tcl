@@ -30,11 +30,17 @@ check_antennas -report_file $build_dir/antenna.rpt
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "route: $markers violations left by the router"
+write_db $build_dir/routed.odb
 
 # fill
 # Plain fillers only: decap cells placed after routing can break the spacing
-# to the M1 wires beside them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# to the M1 wires beside them. Each Vt has its own implant layer, so a gap
+# beside an LVT or SLVT cell needs a filler of that Vt.
+set fillers {}
+foreach vt $::env(VTS) {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
