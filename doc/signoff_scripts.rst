@@ -207,12 +207,13 @@ Chain 16 fails:
    scan_shift: FAIL chain 16: the pattern comes out after 5855 shifts, but every 1 in it is unknown (at most 5891 flops)
    scan_shift: FAIL chains 16 and 17 hold 36 flops, the top 5891
 
-Every flop of the chain holds the right value (a probe of all 5,855 ``QN``
-at the end of a run of the top alone showed no unknown), so the fault is
-after the last flop. In the top's netlist the RTL's tie cell still drives a net named
-``scan_out[16]``, which also holds ``nb_lo_in`` of ``u_slice0`` and
-``nb_hi_in`` of ``u_slice7``, while the port is driven by
-``assign scan_out[16] = scan_tail[16]``:
+A second run, on the routed slice and the top's later clock tree database,
+gave the same 18 passes and 2 failures. Every flop of the chain holds the
+right value (a probe of all 5,855 ``QN`` at the end of a run of the top alone
+showed no unknown), so the fault is after the last flop. In the top's netlist
+the RTL's tie cell still drives a net named ``scan_out[16]``, which also holds
+``nb_lo_in`` of ``u_slice0`` and ``nb_hi_in`` of ``u_slice7``, while the port
+is driven by ``assign scan_out[16] = scan_tail[16]``:
 
 .. code-block:: text
 
