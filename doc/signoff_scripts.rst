@@ -36,8 +36,10 @@ CI, since they take hours.
 ``make signoff`` runs ``make slice-final`` and ``make top-final`` in separate
 make runs, because the top chooses between the slice's views and its
 placeholder when make starts. ``signoff run`` then runs on the slice before
-the top, because the top's ``levels`` check reads the slice's run. Every step
-runs even after a failure, and the target fails if any step failed.
+the top, because the top's ``levels`` check reads the slice's run. A failed
+build stops the target. Once both levels are built, the two ``signoff`` runs
+and the scripts all run even after a failure, and the target fails if any of
+them failed.
 
 Reset simulation
 ----------------
