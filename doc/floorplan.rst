@@ -134,21 +134,46 @@ buffers and registers are placed beside it.
 Power grid
 ----------
 
-=======  ==========================  ======================================
-Layer    Shape                       Role
-=======  ==========================  ======================================
-M1, M2   0.018 um rails on the rows  standard-cell supply
-M5       0.12 um straps, 5.4 um      vertical straps, also over the macros,
-         pitch                       joined to the macros' M4 supply bars
-M6       0.288 um straps, 5.4 um     horizontal straps, the slice's VDD
-         pitch                       and VSS pins
-=======  ==========================  ======================================
+=======  ==============================  ==================================
+Layer    Shape                           Role
+=======  ==============================  ==================================
+M1, M2   0.018 um rails on the rows      standard-cell supply
+M5       0.12 um straps, 2.7 um a net    vertical straps in the core, also
+                                         over the stores, joined to their
+                                         M4 supply bars
+M5       0.12 um straps, three pairs a   the deskew macros' own straps,
+         macro at 1.632 um               joined to their M4 bars and to M6
+M6       0.288 um straps, 5.4 um a net   horizontal straps, the slice's
+                                         VDD and VSS pins
+=======  ==============================  ==================================
 
-The macros' supply pins are M4 bars across their full width, and the M5
-straps that pass over a macro are joined to them by a macro grid. The
-floorplan script checks that every supply pin of every instance is on its net
-and that each net's grid is connected. The top joins the slice from M7 onto
-the M6 pins.
+The macros' supply pins are M4 bars across their full width, which M5 straps
+reach through V4 vias. The floorplan script checks that every supply pin of
+every instance is on its net and that each net's grid is connected. The top
+joins the slice from M7 onto the M6 pins.
+
+The slice's share of the drop limit is 0.75% of 0.7 V, which is 5.25 mV a
+net. Sign-off counts 43 mW for the slice, 28 mW of it in the four deskew
+macros: 6.2 mW each from the fakeregfile Liberty, because both of its clocks
+run every cycle, plus the 0.8 mW of the specification. That is 10 mA a macro
+on each net, spread over its 18 bars of that net. A bar is 0.096 um high, about
+5 ohm/um on M4, and a two-cut V4 via is about 6 ohm, so the drop is set by how
+many vias feed each bar and how far the current then runs along it. Sign-off
+takes a macro's current at the middle of its bars. With the core straps alone
+(5.4 um a net) a deskew macro met one or two straps of a net, and the one that
+met track 2 lay 0.96 um from the middle, which dropped 10.5 mV. Each deskew
+macro therefore has a grid of its own with three pairs of straps, the middle
+pair over the middle of the bars, and the pairs start 2.3 um in from the pin
+edge to leave pin access alone. The core straps stop at the deskew macros'
+halos. A store draws 2.2 mW over more bars and drops under 1 mV on the core
+straps.
+
+Rows stop 2.16 um short of every macro, and the macro clock buffers and the
+hold buffers in front of the pins sit at those row ends. A row end is fed
+along its M1 and M2 rails, about 28 ohm/um together, from the nearest strap
+outside the halo. At 5.4 um a net that strap could be 3.5 um away, which gave
+6.6 mV at the clock buffer of track 2's macro. At 2.7 um a net no row end is
+further than 2.7 um from a strap of each net.
 
 Port budgets
 ------------

@@ -163,6 +163,8 @@ place_edge_pins [port_names nb_hi_out* nb_hi_in*] east $neighbor_from $neighbor_
 # power grid
 # M1 and M2 rails, M5 and M6 straps, and the supply pins on the M6 straps.
 # The macros' supply pins are M4 bars, which the M5 straps over them reach.
+# M5 runs at 2.7 um a net, so that a row cut short by a macro's halo still
+# meets a strap of each net near its end, where the macro clock buffers sit.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -170,13 +172,20 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+# Each deskew macro draws 7 mW through bars only 0.096 um high, so it gets
+# three pairs of M5 straps of its own, the middle pair over the centre of
+# its bars and all of them 2.3 um clear of its pin edge.
+define_pdn_grid -name deskew -macro -cells fakeregfile_64x64 -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid deskew -layer M5 -width 0.12 -spacing 0.072 -pitch 1.632 -offset 2.392
+add_pdn_connect -grid deskew -layers {M4 M5}
+add_pdn_connect -grid deskew -layers {M5 M6}
+define_pdn_grid -name stores -macro -cells fakeram_256x64 -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid stores -layers {M4 M5}
 
 pdngen
 
