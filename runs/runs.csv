@@ -18,3 +18,4 @@ slice-8,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),21.0,
 slice-9,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),25.8,0.0,29.5,0,,3079.7,55.7,22390
 slice-10,2026-12-21,3d1335e,routed (fill stopped: DPL-0050),16.2,0.0,31.4,0,0,3101.6,55.9,22679
 slice-11,2026-12-21,bb4b17e,GDS and views; sign-off OPEN (ir),28.0,0.0,8.0,0,0,3101.6,55.9,22679
+slice-12,2026-12-21,7efad3e,GDS and views; sign-off PASS,45.0,0.0,9.2,0,0,3093.5,55.8,22570
