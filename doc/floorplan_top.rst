@@ -85,17 +85,56 @@ whole inside it.
 Keep-outs
 ---------
 
-Rows stop 1.08 um short of the slice array on the west and east, and 1.08 um
-short of it in the strips, so the channels between the slices have no rows
-during placement. The top's logic then stays in the strips and margins, and
-the channels are left to wires and, from the clock tree stage on, to the clock
-buffers and the buffers of later repair, in rows that stage adds.
+Rows stop 1.08 um short of every slice, so each slice keeps a halo of one
+grid step. The rows between the slices are cut at the halos and kept under
+names ending in ``_channel``, so that they get taps and supply rails like the
+others. The placement stage removes them while it places and first
+legalizes the logic, so that the top's logic stays in the strips and
+margins, and puts them back for the buffers of repair. From then on the
+channels hold only buffers: repair buffers on the long wires to the slices'
+inner pins, the trunk and H-tree of the clock tree, the risers that feed the
+strips' register trees, and hold buffers.
 
 Placement blockages were tried first. Soft ones over the channels still let
-global placement and legalization put 345 gates beside the slices' inner pins.
-With hard ones, global placement still left cells in the middle channel, which
-is 10.8 um tall between two slice rows, and the legalizer could not move them
-the 100 um or more to the nearest free row.
+global placement and legalization put 345 gates beside the slices' inner
+pins. With hard ones, global placement still left cells in the middle
+channel, which is 10.8 um tall between two slice rows, and the legalizer
+could not move them the 100 um or more to the nearest free row.
+
+Clock tree
+----------
+
+The clock tree follows the channels. The clock pin sits in the middle of the
+south edge, under the central column channel, and the trunk rises in that
+channel to the middle of the middle channel:
+
+=====================  ===============================  =====================
+Buffer                 Place (um)                       Drives
+=====================  ===============================  =====================
+``clock_root``         beside the pin, (303.1, 2.3)     the trunk
+``clock_trunk``        central channel, (298.1, 73.0)   the centre
+``clock_centre``       middle channel, (298.1, 145.9)   both arms
+``clock_arm_*``        middle channel, x 227.6, 368.8   the pair buffers
+``clock_pair_*``       middle channel, x 157.0, 439.1   two columns, two
+                                                        strip risers, one
+                                                        margin feed
+``clock_column0..3``   middle channel, under each       the two slice clock
+                       column's clock pins              pins of the column
+=====================  ===============================  =====================
+
+Every buffer of the trunk and H-tree is a BUFx16f, so each stage has about
+70 um of wire. The slice clock pins of a column face each other across the
+middle channel, 11 um apart, so one buffer between them reaches both.
+
+The top's own registers are cut into twelve regions, each strip in four
+(under each column) and each margin in two. A riser in each of the two outer
+column channels carries the clock from a pair buffer to a node in each strip,
+and a feed along the middle channel carries it to a node in each margin.
+Each node feeds the taps of the regions on both sides of it, one tap for the
+region's free registers and one for its clock gates, and the tree builder
+makes the local tree of each region. The clock stage delays each tap until
+its registers arrive with the slices' registers. The clock tree and its
+figures are described in the integration notes, section Top clock tree.
 
 Pins
 ----

@@ -19,3 +19,8 @@ slice-9,2026-12-21,bfb8e4a,global route (detailed route stopped: DRT-0073),25.8,
 slice-10,2026-12-21,3d1335e,routed (fill stopped: DPL-0050),16.2,0.0,31.4,0,0,3101.6,55.9,22679
 slice-11,2026-12-21,bb4b17e,GDS and views; sign-off OPEN (ir),28.0,0.0,8.0,0,0,3101.6,55.9,22679
 slice-12,2026-12-21,7efad3e,GDS and views; sign-off PASS,45.0,0.0,9.2,0,0,3093.5,55.8,22570
+top-9,2026-12-21,92a48de,clock tree,-543.9,-18293.0,-586.2,,,3847.1,69.9,22554
+top-10,2026-12-21,92a48de,clock tree,-134.0,-1316.5,-74.1,,,4558.7,70.4,32066
+top-11,2026-12-21,92a48de,clock tree,-134.0,-1321.4,-74.1,,,4214.1,70.1,27336
+top-12,2026-12-21,92a48de,clock tree,-139.9,-1389.4,-11.1,,,4284.4,70.2,27305
+top-13,2026-12-21,92a48de,clock tree,-131.5,-1564.2,14.4,,,4229.7,70.2,26694
