@@ -107,14 +107,16 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 top-route: $(TOP_DIR)/final.odb ## top global and detailed routing to M7, fill, final database and SPEF
 
 # GDS: the routed DEF with the kit's cells and the slice's own GDS. Until
-# the slice is routed it has a LEF only, and its cell stays empty.
+# the slice is routed it has a LEF only, and its cell stays empty. The
+# slice's LEF and GDS are only read here: as prerequisites they would start
+# the slice's flow, whose rules make them.
 SLICE_GDS := $(wildcard $(SLICE_DIR)/final.gds)
 TOP_GDS_EMPTY := fake.*$(if $(SLICE_GDS),,|src_slice)
-$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_VIEWS)/src_slice.lef
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP_DIR)/final.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(SLICE_CELL_LEFS) $(SLICE_VIEWS)/src_slice.lef --reference-dir $(TOP_DIR)
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(SLICE_GDS)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def \
 	  -rd in_files="$(SLICE_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@.part \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
