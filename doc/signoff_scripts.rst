@@ -176,12 +176,12 @@ east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
 Last results
 ------------
 
-The top's final database did not exist yet when the scripts were last run.
-The runs below took the slice's routed database (``final.odb`` and
-``final.spef`` of the slice's last routing) and the top's clock tree database
-(``cts.odb``), so the top has no parasitics and its wires are ideal in flat
-timing. Figures that depend on the top's wires are estimates until the same
-runs are repeated with ``make own-checks`` on both final databases.
+The physical targets and flat timing were last run on both final databases
+(the slice routed with its SPEF, the top routed with its SPEF), with
+``make check-flat-timing`` and ``make check-physical``. The scan shift of the
+top takes an hour, so it was run on the clock tree databases of the top
+before the top was routed. The top's final database keeps the fault that it
+found (below).
 
 ==================  =========================  =================================
 Script              Result                     Bad case
@@ -190,7 +190,7 @@ reset simulation    13 passed, 0 failed        caught: ``out_valid`` unknown at
                                                46.620 ns
 scan shift, slice   3 passed, 0 failed         caught: chain 0 never comes out
 scan shift, top     18 passed, 2 failed        (the slice's bad case covers it)
-flat timing         see below                  caught: the budget fails in all
+flat timing         29 passed, 11 failed       caught: the budget fails in all
                                                eight placements
 physical targets    12 passed, 0 failed        caught: channel of 14.21 um and
                                                the AND gate
@@ -231,44 +231,46 @@ the tie's net a name of its own.
 Flat timing
 ~~~~~~~~~~~
 
-Functional mode, slice routed with parasitics, top at its clock tree stage
-with ideal wires:
+Both levels routed, with their parasitics:
 
 ==============================  ============  ============  ==========
 Figure                          SS            FF            Limit
 ==============================  ============  ============  ==========
-setup WNS                       -13.4 ps      +188.5 ps     0
-hold WNS (TNS)                  -1.4 ps       -27.6 ps      0
-                                (-3.0 ps)     (-7,946 ps)
-``clk`` insertion, latest pin   424.6 ps      255.1 ps      595 ps
-``clk`` skew, all pins          153.4 ps      94.1 ps       100 ps
-``reg_clk`` insertion, skew     52.8, 1.4 ps  30.7, 0.8 ps
-slice budget, worst of eight    3.2 ps        4.2 ps        25 ps
+functional setup WNS (TNS)      -213.6 ps     +92.9 ps      0
+                                (-4,812 ps)
+functional hold WNS             +25.3 ps      -1.3 ps       0
+shift setup WNS                 -253.6 ps     -148.9 ps     0
+shift hold WNS                  -13.1 ps      -12.3 ps      0
+``clk`` insertion, latest pin   528.8 ps      329.1 ps      595 ps
+``clk`` skew, all pins          111.9 ps      66.4 ps       100 ps
+``clk`` skew, flops alone       97.8 ps       63.9 ps
+``reg_clk`` insertion, skew     73.8, 1.6 ps  43.5, 1.4 ps
+slice budget, worst of eight    11.9 ps       7.7 ps        25 ps
 ==============================  ============  ============  ==========
 
-The worst hold paths at both corners run from the top's input stations
-into the slices' input registers (``u_input.station_data[337]`` to
-``u_slice5/u_input.beat_data[17]``, -1.0 ps at SS and -27.3 ps at FF), which
-only flat timing sees. The worst setup path at SS runs from ``out_ready`` to
-``u_output.occupancy[1]``. Both will move once the top is routed.
+The worst setup paths at SS run from ``u_slice0/u_output.out_valid`` to the
+enables of the clock gates of the top's output buffer entries
+(``u_output.g_entry[3].u_gate``), a path across the slice's edge that the
+top's own timing reads from the slice's Liberty view. The functional hold
+miss at FF is ``u_station5.st_short[2]`` to ``u_sequencer.slices_short[22]``.
+In shift mode, setup fails from ``reg_rst_n`` to ``reg_ack``: with
+``scan_mode`` at 1 the reset bypasses its synchronizer and reaches the port
+through logic, and the 5 ns input and output budgets leave no room for it.
+Shift hold fails from ``rst_n`` to ``u_reset.u_core_sync.meta``.
 
-In shift mode, setup fails on a path from ``reg_rst_n`` to ``reg_ack``
-(-216.0 ps at SS, -129.7 ps at FF). With ``scan_mode`` at 1 the reset bypasses
-its synchronizer and reaches the port through logic, and the 5 ns input and
-output budgets leave no room for it. Hold in shift mode is -1.0 ps at SS and
--27.6 ps at FF, on the same station to slice paths.
+The skew at SS runs from the top's input station (``u_input.station_data``)
+to a store macro clock pin of ``u_slice6``. The SRAM clock pins arrive from
+503.3 to 528.8 ps at SS, so the slices' macros stand late against the top's
+earliest registers. The slice's clock budget holds in all eight placements,
+within 11.9 ps at SS and 7.7 ps at FF.
 
-The skew at SS runs from the top's first detector stage
-(``u_input.any_valid``) to a store macro clock pin of ``u_slice7``. Over the
-flops alone it is 139.3 ps at SS and 91.6 ps at FF, and the SRAM clock pins
-arrive from 412.8 to 424.6 ps at SS, so the top's own registers are early
-against the slices rather than the macros late against their flops. The eight budget figures are equal because
-the top's wires are ideal. The parasitics item fails in every run, since the
-top has no SPEF yet.
+The annotation item fails in every session: 12 drivers lack parasitics or
+have them in part. Two of them are the chain 16 short seen by the scan
+shift (``_14293_/L`` and ``scan_out_buffer[16]/Y`` share one Verilog net but
+two SPEF nets), and ``place9369/Y`` has none.
 
 Not run yet
 ~~~~~~~~~~~
 
-Every script on the top's final database, and with it flat timing with the
-top's parasitics, the insertion and skew at the routed top, and the budget
-check in the eight placements with real wires at the slice pins.
+The scan shift of the top on its final database, and the whole of
+``make own-checks`` and ``make signoff`` in one run.
