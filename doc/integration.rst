@@ -79,6 +79,51 @@ pin. The port budgets below count from the mean arrival at the slice's
 flip-flops, so a top register whose clock arrives with them sees the budgets
 as written.
 
+Top clock tree
+--------------
+
+The top brings ``clk`` from its pin in the middle of the south edge to the
+eight slice clock pins through a trunk and an H-tree of BUFx16f, every stage
+about 70 um of wire: a root beside the pin, a trunk buffer halfway up the
+central column channel, a centre in the middle channel, an arm buffer on
+each side, a pair buffer in the middle of each two columns and a column
+buffer between the two slice clock pins of each column, which face each
+other across the middle channel. All eight slice pins are six buffers from
+the clock pin, and their arrivals differ by 5 ps.
+
+The top's own flip-flops are cut into twelve regions (each strip in four,
+each margin in two), fed from the two pair buffers through risers in the
+outer column channels and feeds along the middle channel. Each region has
+one tap for its free flip-flops and one for its clock gates, and the tree
+builder makes a local tree below each tap. Every tap is then delayed by a
+chain of BUFx4 until its flip-flops' mean arrival meets that of the
+slices' flip-flops, the slice pin plus the slice's own mean insertion of
+228 ps at SS. The output buffer's gates are cloned, one copy a region.
+``reg_clk`` has its own tree of 36 flip-flops from its pin.
+
+The figures below are from the routed top with its extracted parasitics,
+the slices' rows adding the slice's clock budget to the arrival at their pin.
+
+==========================  ======  ======  ======  ======  ======
+Clock pins                  Pins    SS min  SS max  FF min  FF max
+                                    (ps)    (ps)    (ps)    (ps)
+==========================  ======  ======  ======  ======  ======
+slice clock pins                 8     192     234     123     152
+slices' flip-flops          25,920     392     507     246     323
+slices' SRAM pins              104     433     521     270     326
+top flip-flops on clk        5,855     363     478     229     299
+top flip-flops on reg_clk       36      61      74      36      44
+==========================  ======  ======  ======  ======  ======
+
+Minimum arrivals carry the early derate and maximum arrivals the late one,
+as in the slice's budget. The latest clock pin of the block is a store macro
+in a slice, at 521 ps at SS against the specification's limit of 595 ps. The
+mean arrival at the top's flip-flops is 422 ps at SS and that at the slices'
+flip-flops 441 ps (213 ps to the pin and 228 ps inside), so a top register
+that talks to a slice sees the slice's port budgets within 19 ps. The spread
+between the derated extremes (363 to 521 ps) overstates the skew through the
+hierarchy, which flat timing has yet to measure without the derates.
+
 Port budgets
 ------------
 

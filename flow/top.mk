@@ -109,7 +109,8 @@ top-route: $(TOP_DIR)/final.odb ## top global and detailed routing to M7, fill, 
 # GDS: the routed DEF with the kit's cells and the slice's own GDS. Until
 # the slice is routed it has a LEF only, and its cell stays empty. The
 # slice's LEF and GDS are only read here: as prerequisites they would start
-# the slice's flow, whose rules make them.
+# the slice's flow, whose rules make them. KLayout picks the format from
+# the file's extension, so the part file ends in .gds.
 SLICE_GDS := $(wildcard $(SLICE_DIR)/final.gds)
 TOP_GDS_EMPTY := fake.*$(if $(SLICE_GDS),,|src_slice)
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP_DIR)/final.def
@@ -118,10 +119,10 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP_DIR)/final.def
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files="$(SLICE_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(SLICE_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$(TOP_DIR)/final_part.gds \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; exit 1; }
-	mv $@.part $@
+	mv $(TOP_DIR)/final_part.gds $@
 
 .PHONY: top-gds
 top-gds: $(TOP_DIR)/final.gds ## top GDS, with the slice's GDS merged once it exists

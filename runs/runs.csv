@@ -24,3 +24,4 @@ top-10,2026-12-21,92a48de,clock tree,-134.0,-1316.5,-74.1,,,4558.7,70.4,32066
 top-11,2026-12-21,92a48de,clock tree,-134.0,-1321.4,-74.1,,,4214.1,70.1,27336
 top-12,2026-12-21,92a48de,clock tree,-139.9,-1389.4,-11.1,,,4284.4,70.2,27305
 top-13,2026-12-21,92a48de,clock tree,-131.5,-1564.2,14.4,,,4229.7,70.2,26694
+top-14,2026-12-21,1b2f979,GDS and views,-205.2,-3736.6,-1.3,0,0,4242.1,70.2,26819

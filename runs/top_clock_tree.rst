@@ -152,4 +152,48 @@ The routed database was lost with it, since it was written after the fill.
 The stage now writes it as soon as the router ends, and fills with every
 Vt's fillers.
 
-{{ROUTED}}
+The second try wrote the final database, GDS (with the slice's own GDS
+merged) and the views. Routed timing with the extracted parasitics, one
+openroad session a corner:
+
+==========================  =========  =========  =========
+Figure                      SS         TT         FF
+==========================  =========  =========  =========
+setup WNS (ps)              -205.2                +118.0
+setup TNS (ps)              -3,736.6              0
+hold WNS (ps)               +16.1      +6.3       -1.3
+router markers              0
+overflow at global route    0
+cells without fill          26,819
+==========================  =========  =========  =========
+
+Setup at SS fails on the enables of the output buffer's entry gates, which
+come from slice 0's ``out_valid``::
+
+    u_slice0  u_output.g_entry[3].u_gate.u_icg_east_south/ENA  -205.2
+    u_slice0  u_output.g_entry[3].u_gate.u_icg_south_2/ENA     -196.9
+    u_slice0  u_output.g_entry[2].u_gate.u_icg_south_2/ENA     -187.2
+
+Slice 0 sits in the north-west corner, and the copies of the entry gates
+that clock the south row's entries stand in the south strip at the east end,
+so the enable crosses the die in one cycle, against a gate clocked about
+100 ps before its registers. Before the gates were cloned the enable went
+to one gate in the north strip, and the gate's tree crossed the die instead.
+Either way the path needs a register stage, or the south row's entries
+enabled from a south slice's ``out_valid`` (the slices run in lockstep), in
+the RTL. The scan outputs of the slices in functional mode failed by up to
+131 ps at the clock stage, with the slice's 389 ps from clock to
+``scan_out`` and about 300 um to the scan pins against a half-period budget.
+
+What failed or is not checked
+-----------------------------
+
+* Setup at SS after routing (-205 ps) on the entry gate enables above, and
+  one hold endpoint at FF (-1.3 ps).
+* The slice flow was started by mistake from the top's GDS stage, whose
+  rule listed the slice's GDS as a prerequisite. It rewrote the slice's
+  floorplan database and keys before it was stopped in placement. The
+  slice's routed database, GDS and views were not touched. The top's rules
+  now only read the slice's files.
+* Flat timing of the routed top with the routed slices has not been run, so
+  the skew through the hierarchy without the derates is not measured.
