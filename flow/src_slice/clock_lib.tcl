@@ -1,4 +1,4 @@
-# Clock tree helpers of the slice
+# Clock tree procedures of the slice
 
 # Nets of the tree below the clock port that drive flops, found through
 # buffers and inverters only, so that no gated net is among them

@@ -1,4 +1,4 @@
-# Clock tree helpers of the top
+# Clock tree procedures of the top
 
 # A buffer of the trunk or H-tree at x, y (um), fed from a net; returns its
 # output net

@@ -1,4 +1,4 @@
-# Scan chain helpers of the top
+# Scan chain procedures of the top
 
 # Position of a point (dbu) along the ring of margins and strips: the
 # distance along the die edge nearest to it, anticlockwise from the
