@@ -17,28 +17,44 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ## Targets and results
 
-Figures come from commit `07a4bc6` and the runs named in the last
-column (rows of `runs/runs.csv`, bench runs of `designs/src_top.json`).
-Timing before the clock tree uses ideal clocks and the SRAMs' typical-only
-views with a 10% derate, so those figures are estimates.
+Figures come from the runs named in the last column: rows of
+`runs/runs.csv` (each names its commit), the bench runs of
+`designs/src_top.json`, and the own scripts of `doc/signoff_scripts.rst`.
+The README matches commit `a64919d`. Every path through a store or
+deskew macro rests on their typical-only timing views with a 10% derate, so
+those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | doc/spec.rst, Replay latency |
 | register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
-| slice placed WNS at SS | at least -44 ps | +46.6 ps | slice-6 |
-| top placed WNS at SS | at least -44 ps | -29.6 ps | top-8 |
-| top global route WNS at SS, overflow | 0 overflow | +0.8 ps, 0 | top-8 |
-| slice start utilization | 54% | 53.9% | slice-6 |
-| block cells as placed | about 175,000 | about 181,000 (8 x 19,953 + 21,590) | slice-6, top-8 |
-| SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
-| outline | about 2:1 | 606.5 x 278.6 um, 2.18 | top-8 |
-| SLVT share of slice cells | at most 35% | 24% | slice-3 |
 | bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
 | coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage`, in CI |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 19, slice 29 and 17 | `signoff run --only mutants`, in CI |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
+| slice placed WNS at SS | at least -44 ps | +46.6 ps | slice-6 |
+| top placed WNS at SS | at least -44 ps | -29.6 ps | top-8 |
+| top global route, overflow | none | none, WNS +0.8 ps | top-8 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-12 |
+| slice routed setup SS, hold FF | met | +45.0 ps, +9.2 ps | slice-12 |
+| slice static IR drop | 0.75% of the 3% | 0.52% VDD, 0.49% VSS | slice-12 |
+| top routed setup SS, hold FF | met | -205.2 ps, -1.3 ps (flow timing) | top-14 |
+| flat setup and hold, SS and FF, both modes | met | setup -213.6 ps SS, hold -1.3 ps FF | `make own-checks` |
+| insertion delay, assembled block | at most 595 ps | 528.8 ps at SS | `make own-checks` |
+| clock skew through the hierarchy | at most 100 ps | 111.9 ps (97.8 ps over flops alone) | `make own-checks` |
+| slice clock budget against flat timing | within 25 ps | within 11.9 ps in all eight placements | `make own-checks` |
+| hold buffers | at most 10% of cell area | 5.5% | `make own-checks` |
+| SLVT share | at most 35% of cells | 18.1% | `make own-checks` |
+| slice start utilization | 54% | 53.9% | slice-6 |
+| channels between slices | at most 12 um | 7.8 to 10.8 um | `make own-checks` |
+| outline | about 2:1 | 606.5 x 278.6 um, 2.18 | top-8 |
+| block cells as placed | about 175,000 | about 181,000 (8 x 19,953 + 21,590), 208,250 with trees and hold buffers | slice-6, top-8, top-14 |
+| SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
+| scan chains | 18, shifting | 17 shift; the top's chain 16 fails | `make own-checks` |
+
+Routed layouts: [slice](doc/layout_slice.png), [top](doc/layout_top.png),
+and the top's [congestion map](doc/congestion_top.png) at global route.
 
 ## Status
 
@@ -47,21 +63,32 @@ Closed:
 - Specification, interface, review table, protocol models and their findings
   (doc/).
 - Reference model, RTL of both levels and the self-checking bench, passing
-  every run. `PASSES` = 5, chosen from placed cell counts.
-- Constraints for the functional and shift modes at both levels, and the flow
-  through synthesis, floorplan, power grid and placement at both levels and
-  global route at the top, with placed timing within 5% of the period.
+  every run at `PASSES` 3, 4 and 5; `PASSES` = 5, chosen from placed cell
+  counts. Coverage and mutants pass and run in CI.
+- Constraints for the functional and shift modes at both levels, the flow
+  through placement with timing within 5% of the period at both levels, and
+  global route of the top without overflow.
+- The slice through scan, clock tree, routing, GDS and views, with a whole
+  sign-off run that ends in SIGNOFF PASS (slice-12).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Clock trees, routing, GDS and the hand-off views, then the whole sign-off
-  run at both levels, and flat timing of the assembled block.
+- The top is routed to GDS (top-14) but misses setup by 205 ps at SS on the
+  output buffer's entry clock-gate enables from the slices, and hold by
+  1.3 ps at FF; its whole sign-off run is not complete.
+- Flat timing of the assembled block fails setup and hold, and the shift
+  mode's reset-to-acknowledge path; flat skew is 111.9 ps against 100 ps.
+- The top's scan chain 16 is joined to a tie-low in any netlist written from
+  its database.
+- The top was routed on the views of slice-11, before the slice's power grid
+  fix of slice-12; `make signoff` rebuilds both in order but has not run end
+  to end.
 - The block has 72 SRAMs, against the 64 of the requirements' estimate,
   because five passes bring the placed cell count nearest 175,000; three to
   five passes are accepted.
 - RTL freeze is not declared.
 - The design is not signed off: only a `signoff` run that ends in SIGNOFF PASS
-  at every level signs it off.
+  at every level, with the own scripts passing, signs it off.
 
 ## Building and testing
 
@@ -84,6 +111,9 @@ placement with its checks, the top through its floorplan, `signoff run
 | `make model`, `make model-wrong` | run the protocol models, and show that each fails on a wrong rule |
 | `make slice-place`, `make top-place`, `make top-groute` | the flow stages |
 | `make check-floorplan` | the floorplan and scan targets on both levels |
+| `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
+| `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (hours) |
 
 ## Layout of the repository
 
