@@ -142,12 +142,23 @@ module src_top
   logic [1:0] nb_edge_lo;
   logic [1:0] nb_edge_hi;
 
-  // The slices run in lockstep, so slice 0 alone marks the beats. The flags
-  // of tracks 0 and 31 have no neighbor to go to.
+  // The slices run in lockstep. Each bank of the output buffer takes its own
+  // slice's out_valid, and slice 3, the nearest to the stream pins, gives the
+  // last flag. The flags of tracks 0 and 31 have no neighbor to go to.
+  localparam int CONTROL = 3;
+
   logic unused_outputs;
 
-  assign unused_outputs = &{1'b0, slice_out_valid[SLICES-1:1], slice_out_last[SLICES-1:1],
+  assign unused_outputs = &{1'b0, slice_out_last[SLICES-1:CONTROL+1], slice_out_last[CONTROL-1:0],
                             nb_edge_lo, nb_edge_hi, scan_in[2*SLICES+1:2*SLICES]};
+
+  // Lockstep: every slice marks the same beats, and the same last beat.
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (slice_out_valid == '0 || slice_out_valid == '1);
+      assert (!slice_out_valid[CONTROL] || slice_out_last == '0 || slice_out_last == '1);
+    end
+  end
 
   // top scan chains are stitched after synthesis
   assign scan_out[2*SLICES+1:2*SLICES] = 2'b00;
@@ -316,14 +327,16 @@ module src_top
     .wt_revert    (wt_revert)
   );
 
-  src_top_output u_output (
+  src_top_output #(
+    .CONTROL      (CONTROL)
+  ) u_output (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
     .replay_start (ctl_replay),
     .ctl_adv      (ctl_adv),
-    .slice_valid  (slice_out_valid[0]),
-    .slice_last   (slice_out_last[0]),
+    .slice_valid  (slice_out_valid),
+    .slice_last   (slice_out_last[CONTROL]),
     .slice_data   (slice_out_data),
     .out_valid    (out_valid),
     .out_ready    (out_ready),

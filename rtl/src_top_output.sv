@@ -5,9 +5,16 @@
 // buffer four cycles after the advance that moves it out. The advance drops
 // as soon as the free entries fall to the beats still in flight, so no beat
 // is ever lost, and at full rate the stream never pauses.
+//
+// The buffer is kept in one bank a slice, each written on that slice's own
+// out_valid with a write index of its own, so that no enable crosses the die.
+// The slices run in lockstep, which the assertion in src_top checks. One
+// slice, CONTROL, also gives the last flag and drives the buffer's occupancy.
 module src_top_output
   import src_pkg::*;
-(
+#(
+  parameter int CONTROL = 3
+) (
   input  logic                    clk,
   input  logic                    core_rst_n,
   input  logic                    scan_en,
@@ -15,7 +22,7 @@ module src_top_output
   input  logic                    replay_start,
   output logic                    ctl_adv,
 
-  input  logic                    slice_valid,
+  input  logic [SLICES-1:0]       slice_valid,
   input  logic                    slice_last,
   input  logic [16*TRACKS-1:0]    slice_data,
 
@@ -27,7 +34,7 @@ module src_top_output
 );
 
   localparam int DEPTH = 6;
-  localparam int WIDTH = 16 * TRACKS + 1;
+  localparam int BANK_WIDTH = 16 * SLICE_TRACKS;
 
   logic             run;
   logic             advance_delay1;
@@ -35,14 +42,13 @@ module src_top_output
   logic             advance_delay3;
   logic [2:0]       in_flight;
   logic [2:0]       occupancy;
-  logic [2:0]       write_index;
   logic [2:0]       read_index;
+  logic             beat_in;
   logic             load;
-  logic [DEPTH-1:0] entry_enable;
-  logic [DEPTH-1:0] entry_clock;
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic             port_enable;
-  logic             port_clock;
+  logic [DEPTH-1:0] last_flag;
+  logic [16*TRACKS-1:0] head_data;
+
+  assign beat_in = slice_valid[CONTROL];
 
   // advance source
   assign in_flight = 3'(ctl_adv) + 3'(advance_delay1) + 3'(advance_delay2) + 3'(advance_delay3);
@@ -57,7 +63,7 @@ module src_top_output
     end else begin
       if (replay_start) begin
         run <= 1'b1;
-      end else if (slice_valid && slice_last) begin
+      end else if (beat_in && slice_last) begin
         run <= 1'b0;
       end
       ctl_adv <= run & (occupancy + in_flight < 3'(DEPTH));
@@ -67,74 +73,91 @@ module src_top_output
     end
   end
 
-  // buffer pointers
+  // read side
   assign load = (occupancy != 3'd0) & (~out_valid | out_ready);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       occupancy <= '0;
-      write_index <= '0;
       read_index <= '0;
     end else begin
-      occupancy <= occupancy + 3'(slice_valid) - 3'(load);
-      if (slice_valid) begin
-        write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
-      end
+      occupancy <= occupancy + 3'(beat_in) - 3'(load);
       if (load) begin
         read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
       end
     end
   end
 
-  // Entries and the port register sit on gated clocks, because the kit has no
-  // enable flip-flop and 3,000 hold muxes would double the buffer.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_enable[i] = slice_valid & (write_index == 3'(i));
+  // Banks. Entries sit on gated clocks, because the kit has no enable
+  // flip-flop and 3,000 hold muxes would double the buffer.
+  for (genvar s = 0; s < SLICES; s++) begin : g_bank
+    logic             valid;
+    logic [2:0]       write_index;
+    logic [DEPTH-1:0] entry_enable;
+    logic [DEPTH-1:0] entry_clock;
+    logic [BANK_WIDTH-1:0] entry [DEPTH];
 
-    src_clock_gate u_gate (
-      .clk     (clk),
-      .en      (entry_enable[i]),
-      .test_en (scan_en),
-      .gclk    (entry_clock[i])
-    );
+    assign valid = slice_valid[s];
 
-    logic [WIDTH-1:0] word;
-
-    always_ff @(posedge entry_clock[i]) begin
-      word <= {slice_last, slice_data};
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        write_index <= '0;
+      end else if (valid) begin
+        write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
+      end
     end
 
-    assign entry[i] = word;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      assign entry_enable[i] = valid & (write_index == 3'(i));
+
+      src_clock_gate u_gate (
+        .clk     (clk),
+        .en      (entry_enable[i]),
+        .test_en (scan_en),
+        .gclk    (entry_clock[i])
+      );
+
+      logic [BANK_WIDTH-1:0] word;
+
+      always_ff @(posedge entry_clock[i]) begin
+        word <= slice_data[BANK_WIDTH*s +: BANK_WIDTH];
+      end
+
+      assign entry[i] = word;
+
+      if (s == CONTROL) begin : g_last
+        logic last;
+
+        always_ff @(posedge entry_clock[i]) begin
+          last <= slice_last;
+        end
+
+        assign last_flag[i] = last;
+      end
+    end
+
+    assign head_data[BANK_WIDTH*s +: BANK_WIDTH] = entry[read_index];
   end
 
-  // Port register. Its gate also opens during reset, to clear out_last.
-  assign port_enable = load | ~core_rst_n;
-
-  src_clock_gate u_port_gate (
-    .clk     (clk),
-    .en      (port_enable),
-    .test_en (scan_en),
-    .gclk    (port_clock)
-  );
-
-  always_ff @(posedge port_clock) begin
-    out_data <= entry[read_index][16*TRACKS-1:0];
-  end
-
-  always_ff @(posedge port_clock) begin
-    if (!core_rst_n) begin
-      out_last <= 1'b0;
-    end else begin
-      out_last <= entry[read_index][16*TRACKS];
+  // Port register. Its enable comes from out_ready late in the cycle, so it
+  // holds by a mux on the free-running clock rather than behind a clock gate,
+  // whose clock pin is reached earlier than the registers it clocks.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= head_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
+      out_last <= 1'b0;
       last_moved <= 1'b0;
     end else begin
       out_valid <= load | (out_valid & ~out_ready);
+      if (load) begin
+        out_last <= last_flag[read_index];
+      end
       last_moved <= out_valid & out_ready & out_last;
     end
   end

@@ -1,11 +1,52 @@
 level,unit,cells,flops,area_um2
-src_top,u_output.g_entry[0].u_gate,1,0,0.3
-src_top,u_output.g_entry[1].u_gate,1,0,0.3
-src_top,u_output.g_entry[2].u_gate,1,0,0.3
-src_top,u_output.g_entry[3].u_gate,1,0,0.3
-src_top,u_output.g_entry[4].u_gate,1,0,0.3
-src_top,u_output.g_entry[5].u_gate,1,0,0.3
-src_top,u_output.u_port_gate,1,0,0.3
+src_top,u_output.g_bank[0].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[0].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[0].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[0].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[0].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[0].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[1].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[1].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[1].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[1].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[1].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[1].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[2].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[2].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[2].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[2].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[2].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[2].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[3].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[3].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[3].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[3].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[3].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[3].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[4].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[4].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[4].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[4].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[4].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[4].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[5].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[5].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[5].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[5].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[5].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[5].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[6].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[6].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[6].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[6].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[6].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[6].g_entry[5].u_gate,1,0,0.3
+src_top,u_output.g_bank[7].g_entry[0].u_gate,1,0,0.3
+src_top,u_output.g_bank[7].g_entry[1].u_gate,1,0,0.3
+src_top,u_output.g_bank[7].g_entry[2].u_gate,1,0,0.3
+src_top,u_output.g_bank[7].g_entry[3].u_gate,1,0,0.3
+src_top,u_output.g_bank[7].g_entry[4].u_gate,1,0,0.3
+src_top,u_output.g_bank[7].g_entry[5].u_gate,1,0,0.3
 src_top,u_register_access.u_req_sync,4,2,0.7
 src_top,u_register_port.u_ack_sync,4,2,0.7
 src_top,u_reset.u_access_sync,4,2,0.7
@@ -13,13 +54,13 @@ src_top,u_reset.u_core_sync,4,2,0.7
 src_top,u_reset.u_port_sync,4,2,0.7
 src_top,src_top,14,0,0.6
 src_top,u_feedback,88,20,11.5
-src_top,u_input,2541,1112,407.0
-src_top,u_output,10417,3607,1590.9
+src_top,u_input,2546,1112,408.3
+src_top,u_output,10153,3628,1662.7
 src_top,u_register_access,177,33,23.9
 src_top,u_register_port,137,32,18.1
-src_top,u_registers,977,128,114.7
+src_top,u_registers,972,128,113.5
 src_top,u_reset,6,0,0.5
-src_top,u_sequencer,626,123,80.0
+src_top,u_sequencer,650,123,83.0
 src_top,u_station0,194,97,35.4
 src_top,u_station1,194,97,35.4
 src_top,u_station2,194,97,35.4
@@ -29,4 +70,4 @@ src_top,u_station5,194,97,35.4
 src_top,u_station6,194,97,35.4
 src_top,u_station7,194,97,35.4
 src_top,u_weight,478,52,54.8
-src_top,total,17040,5893,2590.2
+src_top,total,16841,5914,2675.9
