@@ -397,3 +397,9 @@ flip-flop shifts. Chain ``2k`` and ``2k+1`` are in slice ``k`` (clock
 ``clk``), chain 16 is the top's ``clk`` chain and chain 17 the top's
 ``reg_clk`` chain. In the RTL the scan outputs are tied to 0; the chains are
 stitched after synthesis.
+
+During shift (``scan_mode`` = 1, ``scan_en`` = 1) both ``rst_n`` and
+``reg_rst_n`` are held high. With the synchronizers bypassed a low reset
+would clear every flip-flop on its chain, so the shift-mode constraints hold
+both at 1, and the scan shift check of the final netlists shifts with both
+high.
