@@ -117,9 +117,15 @@ dict for {chain members} $chains {
 
   # Last QN, through a buffer, to scan_out. The RTL ties both top scan
   # outputs to the tie cell that also holds the edge slices' neighbor inputs,
-  # so only the port leaves that net.
+  # so only the port leaves that net. The tie net still carries the port's
+  # name, which a netlist written from the database would join to the port
+  # again, so it is renamed.
+  set tie_net [$scan_out getNet]
   set out_net [odb::dbNet_create $block "scan_tail\[$chain\]"]
   $scan_out connect $out_net
+  if {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out getName]} {
+    $tie_net rename "scan_tie_low\[$chain\]"
+  }
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
   set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer\[$chain\]"]
   $out_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
