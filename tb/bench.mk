@@ -23,3 +23,21 @@ cases-check: ## fail if the generated files in tests/cases differ from what the 
 
 bench: ## run the top's testbench through sign-off
 	signoff run signoff/src_top.toml --only design,bench --out $(BENCH_OUT)/so
+
+# The lockstep assertion in src_top, seen to fail: a copy of the RTL whose
+# slice 5 out_valid reaches the top one cycle late must fail the bench on it.
+LOCKSTEP_BAD := $(BENCH_OUT)/lockstep_bad
+.PHONY: bench-lockstep-bad
+bench-lockstep-bad: ## the bench fails on the lockstep assertion when one slice's out_valid is a cycle late
+	rm -rf $(LOCKSTEP_BAD) && mkdir -p $(LOCKSTEP_BAD)/copy
+	cp -r rtl $(LOCKSTEP_BAD)/copy/
+	patch -p1 -s -d $(LOCKSTEP_BAD)/copy < tests/cases/lockstep_bad.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/src_top.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(LOCKSTEP_BAD)/copy $(LOCKSTEP_BAD)/src_top.json
+	sed 's|^design = .*|design = "$(LOCKSTEP_BAD)/src_top.json"|' signoff/src_top.toml > $(LOCKSTEP_BAD)/src_top.toml
+	@if signoff run $(LOCKSTEP_BAD)/src_top.toml --only bench --out $(LOCKSTEP_BAD)/so > $(LOCKSTEP_BAD)/run.log 2>&1; \
+	  then echo "bench-lockstep-bad: the late out_valid passed"; exit 1; fi
+	@grep -q "Assertion failed in src_tb.dut" $(LOCKSTEP_BAD)/run.log || \
+	  { tail $(LOCKSTEP_BAD)/run.log; echo "bench-lockstep-bad: no lockstep assertion failed"; exit 1; }
+	@echo "bench-lockstep-bad: the late out_valid caught by the lockstep assertion"
