@@ -154,10 +154,22 @@ the buffer, and the at most five advances still in flight move the slice
 pipelines without producing beats. A replay is complete when beat 255 moves
 at the port, which ``last_moved`` reports one cycle later.
 
-The six entries and the port register sit on gated clocks (``src_clock_gate``,
-test enable on ``scan_en``), because the kit has no enable flip-flop and a
-hold multiplexer on 3,591 bits would nearly double the buffer. The port gate
-also opens during reset, so that ``out_last`` is cleared.
+The buffer is kept in eight banks, one a slice, each with its own write
+index and written on its own slice's ``out_valid``, so that no write enable
+crosses the die; slice 3, the nearest to the stream pins, gives the last flag
+and the occupancy count. The slices run in lockstep, and an assertion in
+``src_top`` checks that every slice marks the same beats
+(``make bench-lockstep-bad`` shows it failing when slice 5's ``out_valid`` is
+one cycle late). The six entries of each bank sit on gated clocks
+(``src_clock_gate``, test enable on ``scan_en``), because the kit has no
+enable flip-flop and a hold multiplexer on 3,078 bits would nearly double the
+buffer. The port register holds by a multiplexer on the free-running clock:
+its load comes from ``out_ready`` late in the cycle, and a clock gate's clock
+pin is reached about 160 ps before the registers behind it.
+
+With one set of entries written on slice 0's ``out_valid``, the routed top-14
+missed setup by 205 ps on that enable, which ran across the die to every
+entry gate, and by 53 ps on ``out_ready`` into the port register's gate.
 
 Replay latency
 --------------
@@ -427,22 +439,23 @@ libraries, slices as black boxes), as written to the cell table in runs/ by
 ======================================  ======  ===========
 Unit                                    Cells   Flip-flops
 ======================================  ======  ===========
-output buffer and advance source        10,424  3,607
-input stations                           2,541  1,112
+output buffer and advance source        10,201  3,628
+input stations                           2,546  1,112
 control stations (8)                     1,552    776
-registers                                  977    128
-pass sequencer                             626    123
+registers                                  972    128
+pass sequencer                             650    123
 weight unit                                478     52
 register port, core side                   181     35
 register port, reg_clk side                141     34
 feedback receiver                           88     20
 reset synchronizers                         18      6
 wiring at the top (ties, status ORs)        14      0
-**total**                               17,040  5,893
+**total**                               16,841  5,914
 ======================================  ======  ===========
 
-The buffer's cells include its seven clock gates and the read multiplexer of
-six entries into the port register, which is most of its logic. The second
+The buffer's cells include its 48 clock gates, the port register's hold
+multiplexers and the read multiplexer of six entries into the port register,
+which is most of its logic. The second
 input stage, the second station stage and the sixth buffer entry added about
 1,400 flip-flops to the top. Placement adds buffers and the repair of the
 long wires, about 4,500 cells, so the placed top has about 21,600 cells,

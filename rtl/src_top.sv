@@ -152,9 +152,12 @@ module src_top
   assign unused_outputs = &{1'b0, slice_out_last[SLICES-1:CONTROL+1], slice_out_last[CONTROL-1:0],
                             nb_edge_lo, nb_edge_hi, scan_in[2*SLICES+1:2*SLICES]};
 
-  // Lockstep: every slice marks the same beats, and the same last beat.
+  // Lockstep: every slice marks the same beats, and the same last beat. It
+  // is judged only while rst_n is high and the core is out of reset, since
+  // the slices' registers are reset only from the core reset, some edges
+  // after rst_n falls.
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (rst_n && core_rst_n) begin
       assert (slice_out_valid == '0 || slice_out_valid == '1);
       assert (!slice_out_valid[CONTROL] || slice_out_last == '0 || slice_out_last == '1);
     end
