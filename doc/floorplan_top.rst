@@ -151,8 +151,20 @@ Ports                             Edge     Place
 ``clk``                           south    at the middle, under the central
                                            column channel
 ``rst_n``, ``reg_*``              south    west of the clock
-``scan_*``                        south    east of the clock
+``scan_en``, ``scan_mode``,       south    east of the clock
+chains 16 and 17
+a slice's chains                  south    under the vertical channel or
+                                           margin nearest to the slice's scan
+                                           pins
 ================================  =======  =====================================
+
+A slice's chains leave its inner edge into the middle channel and reach the
+south edge only down a column channel or a margin, so their pins sit under
+the nearest one: slices 0 and 6 under the channel west of the centre, 1 and 5
+under the central channel, 2 and 4 under the channel east of it, 7 under the
+west margin and 3 under the east margin. With all chains at the middle the
+longest chain wire was about 420 um, and the functional-mode scan outputs,
+held to half the period, missed by up to 143 ps at placement.
 
 Pins are spread evenly over their stretch of edge, each on a track, with M4
 on the west and east edges and M5 on the south edge.

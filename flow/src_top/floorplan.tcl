@@ -187,14 +187,61 @@ place_edge_pins [port_names out_last out_valid out_ready fb_ready fb_valid fb_da
   [expr {$middle_y - $band + 1.0}] [expr {$middle_y + $band - 1.0}] $pin_layer_horizontal
 
 # The clock enters at the middle of the south edge, under the central column
-# channel where its trunk rises. The register port sits west of it and scan
-# east of it, each beside its own logic in the south strip.
+# channel where its trunk rises. The register port sits west of it and the
+# scan controls and the top's own chains east of it, each beside its own logic
+# in the south strip.
 set south_middle [expr {$die_width / 2.0}]
 place_edge_pins clk south [expr {$south_middle - 0.5}] [expr {$south_middle + 0.5}] $pin_layer_vertical
 place_edge_pins [port_names rst_n reg_rst_n reg_clk reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*] south \
   [expr {$south_middle - 80.0}] [expr {$south_middle - 2.0}] $pin_layer_vertical
-place_edge_pins [port_names scan_en scan_mode scan_in* scan_out*] south \
-  [expr {$south_middle + 2.0}] [expr {$south_middle + 40.0}] $pin_layer_vertical
+set top_chains [list [expr {2 * [dict size $slices]}] [expr {2 * [dict size $slices] + 1}]]
+set top_scan_pins [port_names scan_en scan_mode]
+foreach chain $top_chains {
+  lappend top_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins $top_scan_pins south [expr {$south_middle + 2.0}] [expr {$south_middle + 12.0}] $pin_layer_vertical
+
+# A slice's chains leave its inner edge into the middle channel and can only
+# reach the south edge down a column channel or a margin. Their pins sit on
+# the south edge under the vertical channel nearest to the slice's scan pins,
+# which took the longest chain wire from about 420 um to under 300 um. The
+# central channel's pins sit east of the top's own.
+set vertical_x [list [expr {$west_margin / 2.0}]]
+foreach column {0 1 2} {
+  lappend vertical_x [expr {[lindex $column_x $column] + $slice_width + $column_channel / 2.0}]
+}
+lappend vertical_x [expr {$die_width - $east_margin / 2.0}]
+set by_channel {}
+dict for {index name} $slices {
+  set inst [$block findInst $name]
+  set pins_x {}
+  foreach pin {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
+    set box [[$inst findITerm $pin] getBBox]
+    lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  set mean [tcl::mathop::/ [tcl::mathop::+ {*}$pins_x] 4.0]
+  set nearest 0
+  foreach x $vertical_x channel [lsearch -all $vertical_x *] {
+    if {abs($x - $mean) < abs([lindex $vertical_x $nearest] - $mean)} {
+      set nearest $channel
+    }
+  }
+  foreach chain [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+    dict lappend by_channel $nearest "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+set pin_pitch 1.5
+dict for {channel names} $by_channel {
+  set x [lindex $vertical_x $channel]
+  set span [expr {[llength $names] * $pin_pitch}]
+  if {$channel == 2} {
+    set from [expr {$south_middle + 14.0}]
+  } else {
+    set from [expr {min(max($x - $span / 2.0, 2.0), $die_width - 2.0 - $span)}]
+  }
+  place_edge_pins $names south $from [expr {$from + $span}] $pin_layer_vertical
+  puts "floorplan: [llength $names] slice scan pins under the vertical channel at x [format %.1f $x] um"
+}
 
 # power grid
 source flow/src_top/power.tcl

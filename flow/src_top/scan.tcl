@@ -106,8 +106,8 @@ dict for {chain members} $chains {
 
   # scan_in, through a buffer beside its pin, to the first SI
   set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-  set head [odb::dbNet_create $block "scan_head\[$chain\]"]
-  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer\[$chain\]"]
+  set head [odb::dbNet_create $block "scan_head_$chain"]
+  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
   $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
   $in_buffer setPlacementStatus PLACED
   [$in_buffer findITerm A] connect [$scan_in getNet]
@@ -121,13 +121,13 @@ dict for {chain members} $chains {
   # name, which a netlist written from the database would join to the port
   # again, so it is renamed.
   set tie_net [$scan_out getNet]
-  set out_net [odb::dbNet_create $block "scan_tail\[$chain\]"]
+  set out_net [odb::dbNet_create $block "scan_tail_$chain"]
   $scan_out connect $out_net
   if {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out getName]} {
-    $tie_net rename "scan_tie_low\[$chain\]"
+    $tie_net rename "scan_tie_low_$chain"
   }
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer\[$chain\]"]
+  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   $out_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
   $out_buffer setPlacementStatus PLACED
   [$out_buffer findITerm A] connect $previous

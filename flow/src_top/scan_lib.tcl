@@ -21,7 +21,7 @@ proc ring_position {x y} {
 # The flops of one chain in order, from the scan input's net
 proc chain_flops {chain} {
   set block [ord::get_db_block]
-  set net [$block findNet "scan_head\[$chain\]"]
+  set net [$block findNet "scan_head_$chain"]
   set flops {}
   while {1} {
     set next ""
@@ -40,7 +40,7 @@ proc chain_flops {chain} {
 
 # Connects each SI to the QN before it, the first to the chain's head net
 proc stitch {chain flops} {
-  set previous [[ord::get_db_block] findNet "scan_head\[$chain\]"]
+  set previous [[ord::get_db_block] findNet "scan_head_$chain"]
   foreach flop $flops {
     set si [$flop findITerm SI]
     $si disconnect
