@@ -24,6 +24,7 @@
     "rtl/src_top_registers.sv",
     "rtl/src_top_station.sv",
     "rtl/src_top_input.sv",
+    "rtl/src_top_ready_select.sv",
     "rtl/src_top_output.sv",
     "rtl/src_top_feedback.sv",
     "rtl/src_top_sequencer.sv",

@@ -165,7 +165,12 @@ one cycle late). The six entries of each bank sit on gated clocks
 enable flip-flop and a hold multiplexer on 3,078 bits would nearly double the
 buffer. The port register holds by a multiplexer on the free-running clock:
 its load comes from ``out_ready`` late in the cycle, and a clock gate's clock
-pin is reached about 160 ps before the registers behind it.
+pin is reached about 160 ps before the registers behind it. Both of its next
+values, one for a free port and one for a stalled port, are formed from
+registers, and ``out_ready`` only selects between them in
+``src_top_ready_select``, a module of its own so that synthesis keeps the
+select as the last level. With the load logic after ``out_ready``, top-16 had
+``out_ready`` at -100.6 ps at the clock stage.
 
 With one set of entries written on slice 0's ``out_valid``, the routed top-14
 missed setup by 205 ps on that enable, which ran across the die to every
@@ -439,23 +444,24 @@ libraries, slices as black boxes), as written to the cell table in runs/ by
 ======================================  ======  ===========
 Unit                                    Cells   Flip-flops
 ======================================  ======  ===========
-output buffer and advance source        10,201  3,628
+output buffer and advance source        13,049  3,628
 input stations                           2,546  1,112
 control stations (8)                     1,552    776
 registers                                  972    128
-pass sequencer                             650    123
+pass sequencer                             631    123
 weight unit                                478     52
 register port, core side                   181     35
 register port, reg_clk side                141     34
 feedback receiver                           88     20
 reset synchronizers                         18      6
 wiring at the top (ties, status ORs)        14      0
-**total**                               16,841  5,914
+**total**                               19,670  5,914
 ======================================  ======  ===========
 
-The buffer's cells include its 48 clock gates, the port register's hold
-multiplexers and the read multiplexer of six entries into the port register,
-which is most of its logic. The second
+The buffer's cells include its 48 clock gates, the read multiplexer of six
+entries and the two next values of the port register with their select by
+``out_ready`` (1,138 cells in ``src_top_ready_select``), which are most of its
+logic. The second
 input stage, the second station stage and the sixth buffer entry added about
 1,400 flip-flops to the top. Placement adds buffers and the repair of the
 long wires, about 4,500 cells, so the placed top has about 21,600 cells,

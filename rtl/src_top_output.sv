@@ -139,13 +139,30 @@ module src_top_output
     assign head_data[BANK_WIDTH*s +: BANK_WIDTH] = entry[read_index];
   end
 
-  // Port register. Its enable comes from out_ready late in the cycle, so it
-  // holds by a mux on the free-running clock rather than behind a clock gate,
-  // whose clock pin is reached earlier than the registers it clocks.
+  // Port register. Its load comes from out_ready late in the cycle, so it
+  // holds by a multiplexer on the free-running clock rather than behind a
+  // clock gate, whose clock pin is reached earlier than the registers it
+  // clocks. Both next values are formed from registers, and out_ready only
+  // selects between them: with the port free the head moves in if there is
+  // one, and with the port stalled it moves in only if out_valid is low.
+  logic [16*TRACKS-1:0] next_ready;
+  logic [16*TRACKS-1:0] next_stalled;
+  logic [16*TRACKS-1:0] port_next;
+
+  assign next_ready = (occupancy != 3'd0) ? head_data : out_data;
+  assign next_stalled = (occupancy != 3'd0 && !out_valid) ? head_data : out_data;
+
+  src_top_ready_select #(
+    .WIDTH        (16 * TRACKS)
+  ) u_ready_select (
+    .ready        (out_ready),
+    .when_ready   (next_ready),
+    .when_stalled (next_stalled),
+    .selected     (port_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= head_data;
-    end
+    out_data <= port_next;
   end
 
   always_ff @(posedge clk) begin
