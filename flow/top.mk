@@ -84,7 +84,7 @@ top-scan: $(TOP_DIR)/scan.odb ## top scan chains, one on clk and one on reg_clk,
 SLICE_BUDGET := $(if $(filter $(SLICE_ABSTRACT),$(SLICE_VIEWS)),$(wildcard $(SLICE_DIR)/clock_budget_SS.txt))
 TOP_CTS_ENV = $(TOP_ENV) SLICE_BUDGET=$(SLICE_BUDGET)
 $(TOP_DIR)/cts.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/scan.odb
-	$(call stage_key,$(TOP_DIR)/scan.odb $(SLICE_VIEWS)/src_slice_FF.lib $(SLICE_BUDGET) $(TOP_SETUP) flow/$(TOP)/clock.tcl flow/$(TOP)/clock_lib.tcl flow/$(TOP)/scan_lib.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_CTS_ENV))
+	$(call stage_key,$(TOP_DIR)/scan.odb $(SLICE_VIEWS)/src_slice_FF.lib $(SLICE_BUDGET) $(TOP_SETUP) flow/$(TOP)/clock.tcl flow/$(TOP)/clock_lib.tcl flow/$(TOP)/scan_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_CTS_ENV))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
 	$(TOP_CTS_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/cts.log flow/$(TOP)/clock.tcl
@@ -97,14 +97,26 @@ top-cts: $(TOP_DIR)/cts.odb ## top clock tree: registers' tree, trunk and H-tree
 $(TOP_DIR)/route.key: stage-keys | $(TOP_DIR)/cts.odb
 	$(call stage_key,$(TOP_DIR)/cts.odb $(TOP_SETUP) flow/$(TOP)/route.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.key
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/route.log flow/$(TOP)/route.tcl
 	$(call unmatched_constraints,$(TOP_DIR)/route.log)
 
+$(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
+
+# ECO round on the routed database: hold and setup repair at both corners
+# with extracted parasitics, and routing of what changed only
+$(TOP_DIR)/eco.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/route.odb
+	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.key
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/$(TOP)/eco.tcl
+	$(call unmatched_constraints,$(TOP_DIR)/eco.log)
+
 $(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
-.PHONY: top-route
-top-route: $(TOP_DIR)/final.odb ## top global and detailed routing to M7, fill, final database and SPEF
+.PHONY: top-route top-eco
+top-route: $(TOP_DIR)/route.odb ## top global and detailed routing to M7, fill, routed database and SPEF
+top-eco: $(TOP_DIR)/final.odb ## top ECO round on the routed database: hold and setup repair, final database and SPEF
 
 # GDS: the routed DEF with the kit's cells and the slice's own GDS. Until
 # the slice is routed it has a LEF only, and its cell stays empty. The
@@ -142,7 +154,7 @@ $(TOP_DIR)/handoff/$(TOP).lef: $(TOP_DIR)/views.key
 top-views: $(TOP_DIR)/handoff/$(TOP).lef ## top hand-off views: GDS, LEF, netlist, SPEF a corner, SDC; routed timing a corner
 
 .PHONY: top-final
-top-final: top-route top-gds top-views ## top from its placed database to GDS and hand-off views
+top-final: top-eco top-gds top-views ## top from its placed database to GDS and hand-off views
 
 # global route
 $(TOP_DIR)/groute.key: stage-keys | $(TOP_DIR)/placed.odb

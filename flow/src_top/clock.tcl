@@ -1,24 +1,7 @@
 # src_top clock tree and timing repair, with the slow and fast corners loaded
 
-# Repair needs both corners in one session. setup.tcl reads the SS views
-# without a corner, which a session with corners refuses, so here they are
-# read for the slow corner.
-define_corners slow fast
-rename read_liberty read_liberty_plain
-proc read_liberty {args} {
-  read_liberty_plain -corner slow {*}$args
-}
-source flow/src_top/setup.tcl
-rename read_liberty {}
-rename read_liberty_plain read_liberty
-foreach vt $::env(VTS) {
-  foreach lib [lsort [glob $::env(KIT)/lib/asap7sc7p5t_*_${vt}VT_FF.lib]] {
-    read_liberty -corner fast $lib
-  }
-}
-foreach macro $::env(MACRO_NAMES) {
-  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
-}
+set setup_script flow/src_top/setup.tcl
+source flow/lib/two_corners.tcl
 read_liberty -corner fast $slice_views/src_slice_FF.lib
 source flow/lib/check.tcl
 source flow/lib/report.tcl

@@ -1,6 +1,148 @@
-# src_top ECO round: follows routing, not written yet
+# src_top ECO round on the routed database, with the slow and fast corners
 #
-# It will read the routed database and signoff's parasitics for each corner,
-# repair setup and hold with incremental global routing, legalize only new and
-# resized cells, and reroute the nets whose pins changed.
-error "eco: the top's ECO stage is not written yet"
+# Reads the routed and filled database and its extracted parasitics at both
+# corners, repairs what routing left of hold at FF and setup at SS, and
+# routes only what changed. Unchanged cells are locked while the new and
+# resized ones are legalized, and only nets whose pins changed or moved lose
+# their wires. With nothing to repair the database passes through unchanged.
+
+set setup_script flow/src_top/setup.tcl
+source flow/lib/two_corners.tcl
+read_liberty -corner fast $slice_views/src_slice_FF.lib
+source flow/lib/check.tcl
+source flow/lib/report.tcl
+source flow/src_top/clock_lib.tcl
+
+read_db $build_dir/route.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $sdc_func
+top_layer_rc
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+
+set block [ord::get_db_block]
+set setup_margin 0
+set hold_margin 5
+proc slacks {} {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+lassign [slacks] setup_before hold_before
+puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
+# Each net's pins and each cell's master and place, to find what changed.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set markers 0
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+  remove_fillers
+  set pins_before [net_pins]
+  set places_before [cell_places]
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  # Setup is repaired by sizing and Vt swaps only: rebuffering needs the
+  # global routes of the nets that it splits, which a routed database read
+  # back does not have (RSZ-0074 on top-16).
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+
+  # Only new and resized cells move.
+  set locked {}
+  dict for {name place} $places_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $place 0]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of the nets whose pins changed or whose cells moved
+  set places_after [cell_places]
+  set moved {}
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name]}]
+    if {!$changed} {
+      set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+      set changed [expr {$pins ne [dict get $pins_before $name]}]
+    }
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted $changed
+  }
+  puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "eco: $markers violations left by the router"
+
+  set fillers {}
+  foreach vt $::env(VTS) {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supplies
+} else {
+  puts "eco: nothing to repair"
+}
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# routed timing at SS, with parasitics extracted again
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+lassign [slacks] setup_after hold_after
+puts [format "eco: setup WNS %.1f ps (was %.1f), hold WNS %.1f ps (was %.1f)" \
+  $setup_after $setup_before $hold_after $hold_before]
+report_stage final 1
+set handle [open $build_dir/final.metrics a]
+puts $handle "router_violations $markers"
+puts $handle [format "eco_setup_before_ps %.1f" $setup_before]
+puts $handle [format "eco_hold_before_ps %.1f" $hold_before]
+close $handle
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths.rpt

@@ -1,4 +1,4 @@
-# src_top routing: global and detailed, antennas, fill, final database
+# src_top routing: global and detailed, antennas and fill; the ECO stage follows
 source flow/src_top/setup.tcl
 source flow/lib/check.tcl
 source flow/lib/report.tcl
@@ -19,6 +19,18 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/route
   -critical_nets_percentage 10 -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_stage groute_after_tree 1
+
+# setup repair on the global routes
+# Long nets read worse on their routed layers than on the placement estimate
+# (top-14 lost 74 ps from the clock stage to routing). Setup is repaired here
+# at SS with incremental global routing; hold at both corners is left to the
+# ECO stage, which reads the extracted parasitics.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage groute_repaired 1
 
 # antennas
 # The kit's technology LEF has no antenna rules, so both find nothing on
@@ -45,18 +57,16 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/route.odb
 
-# routed timing at SS
+# routed timing at SS, which the ECO stage starts from
 # Extraction drops the router's patches, so it comes after the database is
 # written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-report_stage final 1
-set handle [open $build_dir/final.metrics a]
+write_spef $build_dir/route.spef
+report_stage route 1
+set handle [open $build_dir/route.metrics a]
 puts $handle "router_violations $markers"
 close $handle
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/route_paths.rpt
