@@ -25,3 +25,8 @@ top-11,2026-12-21,92a48de,clock tree,-134.0,-1321.4,-74.1,,,4214.1,70.1,27336
 top-12,2026-12-21,92a48de,clock tree,-139.9,-1389.4,-11.1,,,4284.4,70.2,27305
 top-13,2026-12-21,92a48de,clock tree,-131.5,-1564.2,14.4,,,4229.7,70.2,26694
 top-14,2026-12-21,1b2f979,GDS and views,-205.2,-3736.6,-1.3,0,0,4242.1,70.2,26819
+top-15,2026-12-21,3e82faf,global route,-169.7,-3392.1,13.5,0,,3763.7,69.9,21382
+slice-13,2026-12-21,36ac93a,GDS and views; sign-off PASS,45.2,0.0,9.2,0,0,3093.5,55.8,22570
+top-16,2026-12-21,af26e13,routed; ECO stopped (RSZ-0074),-122.5,,5.2,0,0,4223.3,70.2,25778
+top-17,2026-12-21,3bf3a73,GDS and views,-12.2,-34.5,5.2,0,0,4665.8,70.4,29937
+top-18,2026-12-21,3bf3a73 with per-bank read pointers,placed (stopped),-119.6,-2349.6,12.7,,,,,21751

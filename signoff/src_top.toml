@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by location after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["fb_data[0]", "fb_data[1]"]
+reason = "the weight unit classes a track's flipped-bit count at 4, 16 and 64, so the count's two low bits never change the class, and synthesis drops them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
@@ -60,9 +65,3 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each taken through its own reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets still during shift"
