@@ -176,21 +176,19 @@ east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
 Last results
 ------------
 
-The physical targets and flat timing were last run on both final databases
-(the slice routed with its SPEF, the top routed with its SPEF), with
-``make check-flat-timing`` and ``make check-physical``. The scan shift of the
-top takes an hour, so it was run on the clock tree databases of the top
-before the top was routed. The top's final database keeps the fault that it
-found (below).
+The scripts were last run on the final databases of slice-13 and top-17 (each
+level routed, with its SPEF): ``make check-reset-x`` and
+``make check-scan-shift`` in one ``make own-checks`` run, then
+``make check-flat-timing`` and ``make check-physical`` on their own. The scan
+shift of the whole block takes about an hour in Icarus.
 
 ==================  =========================  =================================
 Script              Result                     Bad case
 ==================  =========================  =================================
-reset simulation    13 passed, 0 failed        caught: ``out_valid`` unknown at
-                                               46.620 ns
+reset simulation    13 passed, 0 failed        caught: ``out_valid`` unknown
 scan shift, slice   3 passed, 0 failed         caught: chain 0 never comes out
-scan shift, top     18 passed, 2 failed        (the slice's bad case covers it)
-flat timing         29 passed, 11 failed       caught: the budget fails in all
+scan shift, top     20 passed, 0 failed        (the slice's bad case)
+flat timing         38 passed, 2 failed        caught: the budget fails in all
                                                eight placements
 physical targets    12 passed, 0 failed        caught: channel of 14.21 um and
                                                the AND gate
@@ -199,78 +197,48 @@ physical targets    12 passed, 0 failed        caught: channel of 14.21 um and
 Scan shift
 ~~~~~~~~~~
 
-Both slice chains pass on the routed slice (1,584 and 1,656 flops, 3,240 in
-all). At the top, run on the clock tree databases of both levels, chains 0 to
-15 pass in every slice and chain 17 (36 flops on ``reg_clk``) passes.
-Chain 16 fails:
-
-.. code-block:: text
-
-   scan_shift: FAIL chain 16: the pattern comes out after 5855 shifts, but every 1 in it is unknown (at most 5891 flops)
-   scan_shift: FAIL chains 16 and 17 hold 36 flops, the top 5891
-
-A second run, on the routed slice and the top's later clock tree database,
-gave the same 18 passes and 2 failures. Every flop of the chain holds the
-right value (a probe of all 5,855 ``QN`` at the end of a run of the top alone
-showed no unknown), so the fault is after the last flop. In the top's netlist
-the RTL's tie cell still drives a net named ``scan_out[16]``, which also holds
-``nb_lo_in`` of ``u_slice0`` and ``nb_hi_in`` of ``u_slice7``, while the port
-is driven by ``assign scan_out[16] = scan_tail[16]``:
-
-.. code-block:: text
-
-   TIELOx1_ASAP7_75t_L _14293_ (.L(scan_out[16]));
-   assign scan_out[16] = scan_tail[16];
-
-In the database the two nets are apart, but in Verilog the net name is the
-port, so the port is driven low by the tie and by the chain at once, and
-every 1 becomes unknown. Any netlist that ``write_verilog`` writes from the
-database carries this short. The scan stage of the top must give
-the tie's net a name of its own.
+All 18 chains shift on the final netlists: 1,579 and 1,661 flops in each
+slice, 5,876 on the top's ``clk`` chain and 36 on its ``reg_clk`` chain.
+On top-14 the top's ``clk`` chain failed, because the RTL's tie cell still
+drove a net named ``scan_out[16]``, which a netlist written from the database
+joins to the port; the top's scan stage now renames that net.
 
 Flat timing
 ~~~~~~~~~~~
 
-Both levels routed, with their parasitics:
+Both levels routed, with their parasitics (slice-13, top-17):
 
 ==============================  ============  ============  ==========
 Figure                          SS            FF            Limit
 ==============================  ============  ============  ==========
-functional setup WNS (TNS)      -213.6 ps     +92.9 ps      0
-                                (-4,812 ps)
-functional hold WNS             +25.3 ps      -1.3 ps       0
-shift setup WNS                 -253.6 ps     -148.9 ps     0
-shift hold WNS                  -13.1 ps      -12.3 ps      0
-``clk`` insertion, latest pin   528.8 ps      329.1 ps      595 ps
-``clk`` skew, all pins          111.9 ps      66.4 ps       100 ps
-``clk`` skew, flops alone       97.8 ps       63.9 ps
-``reg_clk`` insertion, skew     73.8, 1.6 ps  43.5, 1.4 ps
-slice budget, worst of eight    11.9 ps       7.7 ps        25 ps
+functional setup WNS (TNS)      -40.5 ps      +119.4 ps     0
+                                (-126.9 ps)
+functional hold WNS             +32.7 ps      +5.2 ps       0
+shift setup WNS                 +4,245 ps     +4,588 ps     0
+shift hold WNS                  +33.2 ps      +5.2 ps       0
+``clk`` insertion, latest pin   529.2 ps      327.5 ps      595 ps
+``clk`` skew, all pins          142.1 ps      82.2 ps       100 ps
+``clk`` skew, flops alone       128.4 ps      81.3 ps
+``reg_clk`` insertion, skew     76.3, 3.3 ps  44.4, 2.8 ps
+slice budget, worst of eight    12.5 ps       8.0 ps        25 ps
 ==============================  ============  ============  ==========
 
-The worst setup paths at SS run from ``u_slice0/u_output.out_valid`` to the
-enables of the clock gates of the top's output buffer entries
-(``u_output.g_entry[3].u_gate``), a path across the slice's edge that the
-top's own timing reads from the slice's Liberty view. The functional hold
-miss at FF is ``u_station5.st_short[2]`` to ``u_sequencer.slices_short[22]``.
-In shift mode, setup fails from ``reg_rst_n`` to ``reg_ack``: with
-``scan_mode`` at 1 the reset bypasses its synchronizer and reaches the port
-through logic, and the 5 ns input and output budgets leave no room for it.
-Shift hold fails from ``rst_n`` to ``u_reset.u_core_sync.meta``.
+The worst setup path at SS runs from ``u_station2.slice_ctl_mask[1]`` to the
+mask register in ``u_slice2``: an INVx3 at the top drives the slice's pin
+with a slow slew (228 ps), and the slice's first hold buffer behind the pin
+then takes 175 ps. The top's own timing, which reads the slice from its
+Liberty view, had -12.2 ps on another path. The skew at SS runs from the
+output buffer's gated entry registers (``u_output.g_bank[4].entry[63]``) to
+a store macro clock pin of ``u_slice7``; the SRAM clock pins arrive from
+497.2 to 529.2 ps. Every driver inside the block is annotated now that the
+scan nets' names match their SPEF.
 
-The skew at SS runs from the top's input station (``u_input.station_data``)
-to a store macro clock pin of ``u_slice6``. The SRAM clock pins arrive from
-503.3 to 528.8 ps at SS, so the slices' macros stand late against the top's
-earliest registers. The slice's clock budget holds in all eight placements,
-within 11.9 ps at SS and 7.7 ps at FF.
-
-The annotation item fails in every session: 12 drivers lack parasitics or
-have them in part. Two of them are the chain 16 short seen by the scan
-shift (``_14293_/L`` and ``scan_out_buffer[16]/Y`` share one Verilog net but
-two SPEF nets), and ``place9369/Y`` has none.
+On top-14 flat timing also failed in shift mode (``reg_rst_n`` to
+``reg_ack`` through the reset bypass, -253.6 ps); the shift mode now holds
+both resets high, as the interface's scan section says.
 
 Not run yet
 ~~~~~~~~~~~
 
-The scan shift of the top on its final database, and the whole of
-``make own-checks`` and ``make signoff`` in one run.
+``make own-checks`` and ``make signoff`` each in one uninterrupted run on
+this commit's databases.
