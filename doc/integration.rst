@@ -57,24 +57,21 @@ maximum arrivals the late one (1.05).
 Clock pins          Pins   SS min      SS max      FF min      FF max
                            (ps)        (ps)        (ps)        (ps)
 ==================  =====  ==========  ==========  ==========  ==========
-flip-flops          3,240  200         273         122         171
-store macros        5      248         287         147         174
-deskew macros       8      241         279         147         173
+flip-flops          3,240  199         267         122         168
+store macros        5      242         280         143         169
+deskew macros       8      236         272         143         168
 ==================  =====  ==========  ==========  ==========  ==========
 
-The mean arrival at the flip-flops is 228 ps at SS, against the 220 ps that
-the plan gave the slice, and 140 ps at FF. Without
-the derates the flip-flops arrive between 211 and 260 ps at SS and between
-129 and 163 ps at FF, and every clock pin of the slice, macros included,
-within 62 ps at SS and 37 ps at FF. The macro pins arrive about 35 ps after
-the flip-flops' mean at SS and 20 ps after it at FF, which their hold
-buffers cover. The figures stand in ``build/src_slice/clock_budget_SS.txt``
-(and TT, FF), which the views stage writes, for flat timing to hold the
-slice to.
+These are the figures of slice-13. The mean arrival at the flip-flops is
+229 ps at SS, against the 220 ps that the plan gave the slice, and 141 ps at
+FF. The macro pins' mean arrivals are 25 to 32 ps after the flip-flops' at
+SS and about 15 ps after at FF, which their hold buffers cover. The figures
+stand in ``build/src_slice/clock_budget_SS.txt`` (and TT, FF), which the
+views stage writes, for flat timing to hold the slice to.
 
 The top's tree must bring ``clk`` to every slice so that the whole insertion
 stays within the specification's limit of 595 ps at SS. With the slice's
-largest arrival of 287 ps, the top may spend up to 308 ps to a slice clock
+largest arrival of 280 ps, the top may spend up to 315 ps to a slice clock
 pin. The port budgets below count from the mean arrival at the slice's
 flip-flops, so a top register whose clock arrives with them sees the budgets
 as written.
@@ -98,31 +95,33 @@ one tap for its free flip-flops and one for its clock gates, and the tree
 builder makes a local tree below each tap. Every tap is then delayed by a
 chain of BUFx4 until its flip-flops' mean arrival meets that of the
 slices' flip-flops, the slice pin plus the slice's own mean insertion of
-228 ps at SS. The output buffer's gates are cloned, one copy a region.
+229 ps at SS. The output buffer's gates are cloned, one copy a region.
 ``reg_clk`` has its own tree of 36 flip-flops from its pin.
 
-The figures below are from the routed top with its extracted parasitics,
+The figures below are from the routed top-17 with its extracted parasitics,
 the slices' rows adding the slice's clock budget to the arrival at their pin.
 
 ==========================  ======  ======  ======  ======  ======
 Clock pins                  Pins    SS min  SS max  FF min  FF max
                                     (ps)    (ps)    (ps)    (ps)
 ==========================  ======  ======  ======  ======  ======
-slice clock pins                 8     192     234     123     152
-slices' flip-flops          25,920     392     507     246     323
-slices' SRAM pins              104     433     521     270     326
-top flip-flops on clk        5,855     363     478     229     299
-top flip-flops on reg_clk       36      61      74      36      44
+slice clock pins                 8     192     241     123     155
+slices' flip-flops          25,920     391     507     245     323
+slices' SRAM pins              104     428     521     266     324
+top flip-flops on clk        5,876     333     488     211     309
+top flip-flops on reg_clk       36      62      76      36      44
 ==========================  ======  ======  ======  ======  ======
 
 Minimum arrivals carry the early derate and maximum arrivals the late one,
 as in the slice's budget. The latest clock pin of the block is a store macro
 in a slice, at 521 ps at SS against the specification's limit of 595 ps. The
-mean arrival at the top's flip-flops is 422 ps at SS and that at the slices'
-flip-flops 441 ps (213 ps to the pin and 228 ps inside), so a top register
-that talks to a slice sees the slice's port budgets within 19 ps. The spread
-between the derated extremes (363 to 521 ps) overstates the skew through the
-hierarchy, which flat timing has yet to measure without the derates.
+mean arrival at the top's flip-flops is 426 ps at SS and that at the slices'
+flip-flops 445 ps (216 ps to the pin and 229 ps inside), so a top register
+that talks to a slice sees the slice's port budgets within 19 ps. Flat
+timing of the assembled block (``make check-flat-timing``) reads an
+insertion of at most 529.2 ps and a skew of 142.1 ps at SS, against the
+limit of 100 ps: the earliest pins are the output buffer's gated entry
+registers, the latest the slices' SRAM clock pins.
 
 Port budgets
 ------------

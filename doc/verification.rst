@@ -350,10 +350,26 @@ the handshake run a read returned as 0 in the first ``reg_clk`` cycle after a
 register-port reset. Six other seeds of the random run also passed, and are
 not kept.
 
+Lockstep assertion
+------------------
+
+The output buffer writes each slice's beats on that slice's own
+``out_valid``, which is right only while the slices run in lockstep. An
+assertion in ``src_top`` checks, while ``rst_n`` is high and the core is out
+of reset, that every slice marks the same beats and the same last beat. It
+held in all 11 bench runs and in gate-level simulation from random starts.
+``make bench-lockstep-bad``, also in CI, patches a copy of the RTL so that
+slice 5's ``out_valid`` reaches the top one cycle late, and passes only if
+the bench fails on the assertion. In its first form the assertion waited for
+the core reset alone, and the slice's gate-level runs from random starts
+failed on it before the core reset had reached the slices.
+
 Mutants
 -------
 
-Sign-off's mutant check was run on the current RTL at ``PASSES`` = 5, for the
+In the whole sign-off run of the top on the RTL of commit 8d6ee47 the
+mutants caught were 30 of 30, and 19 of 20 in control logic. Earlier,
+sign-off's mutant check was run on the RTL of the time at ``PASSES`` = 5, for the
 draw that the configuration gives and for ``--seed 2``. The first row was
 taken at ``PASSES`` = 4 with the races in place but without the tests below,
 when the slice's configuration ran the workload alone.
