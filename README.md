@@ -104,9 +104,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   removed) and pending rows of checks that now pass were left over. Both
   entries and the rows were corrected afterwards (runs/top_second_pass.rst).
   A second whole run with the corrected configuration and `--record` was
-  started; in it structure and crossings passed, slack and electrical held
-  only their pending misses, and every other check that had ended passed
-  when this README was written, before DRC, IR drop and routing had ended.
+  started on the same layout; in it structure, crossings, DRC and every other
+  check that had ended passed, and slack and electrical held only their
+  pending misses, when this README was written, before IR drop, routing,
+  levels and record had ended.
   The top's rows of `runs/signoff.csv` are the first run's figures, copied
   from its report, since that run was made without `--record`.
 - Flat timing of the assembled block misses functional setup at SS by
