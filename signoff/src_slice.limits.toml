@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 54% start utilization (cells, taps and macros over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 14200

@@ -65,3 +65,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_replay_cycles"
 max = 256
+
+# outline at RTL freeze: eight slices at 54% start utilization, channels of
+# at most 12 um, and the strips and margins of the floorplan, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 172000
