@@ -1,6 +1,11 @@
 # src_top settings, by stage
 set design src_top
+# A trial runs a stage in a folder of its own (TOP_BUILD_DIR) on copies of
+# the databases before it.
 set build_dir build/src_top
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+  set build_dir $::env(TOP_BUILD_DIR)
+}
 set sdc_func constraints/src_top.func.sdc
 set sdc_shift constraints/src_top.shift.sdc
 source flow/lib/kit.tcl
