@@ -46,3 +46,4 @@ include flow/top.mk
 include tb/bench.mk
 include model/model.mk
 include flow/checks.mk
+include flow/handoff.mk

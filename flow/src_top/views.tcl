@@ -8,8 +8,25 @@ set handoff $build_dir/handoff
 file mkdir $handoff
 
 set ::clock_tree_built 1
-read_sdc $sdc_func
 top_layer_rc
+
+# Liberty
+# It is written from a copy of the SDC without its drivers, because a driver
+# on the clock pin would be counted into every arc of the view and into the
+# insertion. The constraints and parasitics are then read again in full for
+# the reports.
+set handle [open $sdc_func]
+set lines [lmap line [split [read $handle] "\n"] {expr {[string match set_driving_cell* [string trim $line]] ? [continue] : $line}}]
+close $handle
+set driverless $build_dir/views_${corner}_without_drivers.sdc
+set handle [open $driverless w]
+puts $handle [join $lines "\n"]
+close $handle
+read_sdc $driverless
+read_spef $build_dir/final.spef
+write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+
+read_sdc $sdc_func
 read_spef $build_dir/final.spef
 
 # netlist, LEF and constraints, once
