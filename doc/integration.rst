@@ -1,179 +1,396 @@
-Slice integration notes
-=======================
+Integration notes
+=================
 
-The slice ``src_slice`` reaches the top as a hardened block. The top places
-it eight times and times it by its Liberty views, so what the top may assume
-about the slice's clock, ports and scan chains is written here. Every figure
-comes from the routed slice with parasitics extracted by OpenROAD from the
-final database. The store and deskew macros have typical-only timing views,
-so figures that pass through a macro are estimates.
+The retry combiner ``src_top`` reaches the chip as one hardened block of
+606.528 x 278.64 um. It holds eight hardened slices ``src_slice`` in two rows
+of four and the top's own logic in the strips and margins around them. The
+detector bus enters on the west edge, the decoder stream and the feedback
+link sit on the east edge, and the clocks, resets, register port and scan
+pins are on the south edge. Supply comes in on M9.
 
-Views
------
+These notes give what the chip needs to place, clock, time and test the
+block, and what the top in turn assumes about its slices. The figures come
+from slice-13 and top-17, both built in the tree of commit ``3bf3a73``, and
+each table names its run. They will be refreshed from the signed-off layout,
+which ``make flat-reports`` and ``make handoff`` rebuild from whatever
+layouts are in ``build/``. The top's power grid and clock tree are being
+redesigned while these notes are written, so the supply and clock figures
+will move more than the others.
 
-``make slice-final`` routes the slice and writes its views, each Liberty file
-in an openroad session of its own. The top reads the LEF and Liberty from
-``build/src_slice/abstract``. ``build/src_slice/handoff`` holds all of them:
-
-==========================  ==================================================
-File                        Content
-==========================  ==================================================
-``src_slice.gds``           layout, with the kit's cells merged and the store
-                            and deskew macros left as empty cells
-``src_slice.lef``           abstract for the top, pins on M4 and M5, supply
-                            pins on the M6 straps
-``src_slice_SS.lib``,       timing at SS, TT and FF, written from the
-``src_slice_TT.lib``,       functional SDC without its drivers
-``src_slice_FF.lib``
-``src_slice.v``             netlist with the tree, hold buffers, scan chains
-                            and fill
-``src_slice_SS.spef``,      parasitics, one file a corner (ASAP7 has one set
-``src_slice_FF.spef``, ...  of extraction rules, so they are equal)
-``src_slice.sdc``           the functional constraints as the routed slice
-                            was timed, with propagated clocks
-==========================  ==================================================
-
-The Liberty views are written without a driver on ``clk``. A driver there
-would be counted into every arc of the view (about 25 ps), and the top would
-then see hold at the slice's pins as better than it is.
-
-Clock budget
-------------
-
-The clock enters at ``clk`` in the middle of the south edge. Inside the slice
-a tree of LVT buffers, estimated and routed on M4 to M6, reaches the
-flip-flops in four or five levels. The pipeline flip-flops sit behind the
-pipeline clock gate. Each store macro sits behind its own clock gate, placed
-beside its clock pin, and each deskew macro behind a buffer of its own. Both
-are fed from the tree two levels above the leaves, so that the macro pins
-arrive with the flip-flops that drive and take their data rather than on a
-separate macro tree.
-
-The budget counts from the slice's clock pin, with an ideal edge there, to
-every clock pin inside. Minimum arrivals carry the early derate (0.95) and
-maximum arrivals the late one (1.05).
-
-==================  =====  ==========  ==========  ==========  ==========
-Clock pins          Pins   SS min      SS max      FF min      FF max
-                           (ps)        (ps)        (ps)        (ps)
-==================  =====  ==========  ==========  ==========  ==========
-flip-flops          3,240  199         267         122         168
-store macros        5      242         280         143         169
-deskew macros       8      236         272         143         168
-==================  =====  ==========  ==========  ==========  ==========
-
-These are the figures of slice-13. The mean arrival at the flip-flops is
-229 ps at SS, against the 220 ps that the plan gave the slice, and 141 ps at
-FF. The macro pins' mean arrivals are 25 to 32 ps after the flip-flops' at
-SS and about 15 ps after at FF, which their hold buffers cover. The figures
-stand in ``build/src_slice/clock_budget_SS.txt`` (and TT, FF), which the
-views stage writes, for flat timing to hold the slice to.
-
-The top's tree must bring ``clk`` to every slice so that the whole insertion
-stays within the specification's limit of 595 ps at SS. With the slice's
-largest arrival of 280 ps, the top may spend up to 315 ps to a slice clock
-pin. The port budgets below count from the mean arrival at the slice's
-flip-flops, so a top register whose clock arrives with them sees the budgets
-as written.
-
-Top clock tree
+Hand-off views
 --------------
 
-The top brings ``clk`` from its pin in the middle of the south edge to the
-eight slice clock pins through a trunk and an H-tree of BUFx16f, every stage
-about 70 um of wire: a root beside the pin, a trunk buffer halfway up the
-central column channel, a centre in the middle channel, an arm buffer on
-each side, a pair buffer in the middle of each two columns and a column
-buffer between the two slice clock pins of each column, which face each
-other across the middle channel. All eight slice pins are six buffers from
-the clock pin, and their arrivals differ by 5 ps.
+``make handoff`` copies the views of both levels into ``build/handoff``,
+one folder a level, and writes ``MANIFEST.tsv`` beside them. The manifest
+names each file with its level, kind, corner, mode, the run that made it
+(from ``runs/runs.csv``), that run's commit, the file it was copied from and
+its SHA-256. The target only reads the layouts: it depends on the views
+stages of both levels, which find their keys unchanged once the main run has
+finished.
 
-The top's own flip-flops are cut into twelve regions (each strip in four,
-each margin in two), fed from the two pair buffers through risers in the
-outer column channels and feeds along the middle channel. Each region has
-one tap for its free flip-flops and one for its clock gates, and the tree
-builder makes a local tree below each tap. Every tap is then delayed by a
-chain of BUFx4 until its flip-flops' mean arrival meets that of the
-slices' flip-flops, the slice pin plus the slice's own mean insertion of
-229 ps at SS. The output buffer's gates are cloned, one copy a region.
-``reg_clk`` has its own tree of 36 flip-flops from its pin.
+==========================  =================================================
+File (in each level)        Content
+==========================  =================================================
+``LEVEL.gds``               layout; the top's merges the slice's, and the
+                            SRAM cells are left empty (LEF only in the kit)
+``LEVEL.lef``               abstract with signal pins and supply pins
+``LEVEL_SS.lib``,           timing model at each corner, written from the
+``LEVEL_TT.lib``,           functional SDC without its driving cell, one
+``LEVEL_FF.lib``            OpenROAD session a corner
+``LEVEL.v``                 final netlist with trees, hold buffers, scan
+                            chains and fill
+``LEVEL.spef``              parasitics; ASAP7 has one set of extraction
+                            rules, so one file serves every corner
+``LEVEL.func.sdc``,         the constraints of each mode as the level was
+``LEVEL.shift.sdc``         signed off, taken from git at the run's commit
+==========================  =================================================
 
-The figures below are from the routed top-17 with its extracted parasitics,
-the slices' rows adding the slice's clock budget to the arrival at their pin.
+Both levels' Liberty files are written without a driver on the inputs. A
+driver on ``clk`` would be counted into every arc of the view (about 25 ps)
+and into the clock insertion, so hold at the block's pins would look better
+than it is. The slice's views stage sets ``::views_without_drivers``, which
+its SDC tests before ``set_driving_cell``. The top's SDC has no such test,
+so its views stage writes a copy of the functional SDC without the
+``set_driving_cell`` line and reads that copy for the Liberty. Before top-17
+the top's views held no Liberty file at all.
 
-==========================  ======  ======  ======  ======  ======
-Clock pins                  Pins    SS min  SS max  FF min  FF max
-                                    (ps)    (ps)    (ps)    (ps)
-==========================  ======  ======  ======  ======  ======
-slice clock pins                 8     192     241     123     155
-slices' flip-flops          25,920     391     507     245     323
-slices' SRAM pins              104     428     521     266     324
-top flip-flops on clk        5,876     333     488     211     309
-top flip-flops on reg_clk       36      62      76      36      44
-==========================  ======  ======  ======  ======  ======
+The SDC files source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``,
+which sets every port budget against the layout's mean clock arrival, so a
+chip flow must provide that procedure or read the budgets below as numbers.
 
-Minimum arrivals carry the early derate and maximum arrivals the late one,
-as in the slice's budget. The latest clock pin of the block is a store macro
-in a slice, at 521 ps at SS against the specification's limit of 595 ps. The
-mean arrival at the top's flip-flops is 426 ps at SS and that at the slices'
-flip-flops 445 ps (216 ps to the pin and 229 ps inside), so a top register
-that talks to a slice sees the slice's port budgets within 19 ps. Flat
-timing of the assembled block (``make check-flat-timing``) reads an
-insertion of at most 529.2 ps and a skew of 142.1 ps at SS, against the
-limit of 100 ps: the earliest pins are the output buffer's gated entry
-registers, the latest the slices' SRAM clock pins.
+make handoff also checks the top's LEF against the top floorplan document
+(section Pins): every port has a pin on its planned edge and layer, tracks 0
+to 15 sit on the north half of the west and east edges, the register port
+and resets lie west of ``clk`` and the scan controls east of it, and both
+supply pins are on M9 only. ``make check-handoff-lef-bad`` runs the same
+check on a LEF with a pin moved, a pin removed and VDD on M8, and passes
+only if all three are caught.
 
-Port budgets
-------------
+Pins
+----
 
-The port budgets are derived in the slice floorplan document (section Port
-budgets) and stand in the slice's sign-off configuration. They are repeated
-here as the top must meet them, in ps from the mean clock arrival at the
-slice's flip-flops:
+==================================  =====  =====  =============================
+Ports                               Edge   Layer  Place
+==================================  =====  =====  =============================
+``det_valid``, ``det_data``         west   M4     tracks 0 to 15 on the north
+                                                  half (track 0 at the top),
+                                                  16 to 31 on the south half
+``out_data``                        east   M4     the same split as the
+                                                  detectors
+``out_valid``, ``out_last``,        east   M4     beside the middle channel
+``out_ready``, ``fb_*``
+``clk``                             south  M5     x = 303.2 um, under the
+                                                  central column channel
+``rst_n``, ``reg_*``                south  M5     west of ``clk``
+``scan_en``, ``scan_mode``,         south  M5     east of ``clk``
+chains 16 and 17
+chains 0 to 15                      south  M5     under the vertical channel
+                                                  nearest to the slice
+==================================  =====  =====  =============================
 
-==================================  =====  ==================  ===========
-Ports                               Dir    Max (ps)            Min (ps)
-==================================  =====  ==================  ===========
-``det_valid``, ``det_data``         in     610                 20
-``out_valid``, ``out_last``,        out    610                 0
-``out_data``
-``ctl_*``, ``cfg_*``, ``wt_*``,     in     610                 20
-``rst_n``
-``st_sel``                          in     500                 20
-``st_data``, ``st_full``,           out    610                 0
-``st_busy``, ``st_short``
-``nb_lo_in``, ``nb_hi_in``          in     480                 20
-``nb_lo_out``, ``nb_hi_out``        out    480                 -20
-``scan_in``                         in     610, shift 5000     20
-``scan_out``                        out    610, shift 5000     0
-==================================  =====  ==================  ===========
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 5 fF. The ports themselves are described in the interface
+document.
 
-Every input is budgeted as driven by ``BUFx4_ASAP7_75t_R`` and every output
-as loaded with 5 fF.
+Clocks
+------
+
+==========  ==========  ====================================================
+Clock       Period      Reaches
+==========  ==========  ====================================================
+``clk``     888.8 ps    the eight slices and the top's core registers;
+            (1.125 GHz) 10 ns in shift mode
+``reg_clk`` 10 ns       the register port's 36 flip-flops and scan chain 17
+==========  ==========  ====================================================
+
+The two clocks are asynchronous. Only the register port crosses between
+them, through the synchronizers of the top document (section Register port).
+
+``clk`` enters at the middle of the south edge. A trunk and an H-tree of
+BUFx16f bring it up the central column channel to the middle channel and out
+to the eight slice clock pins, all six buffers from the pin. The top's own
+registers are fed from the two pair buffers of the H-tree through twelve
+regional taps, each delayed until its registers arrive with the slices'
+registers. ``reg_clk`` has a small tree of its own.
+
+The chip's tree should treat each clock pin as a sink with the block's mean
+insertion to the registers behind its ports. Every port budget of the block
+counts from that mean, so a chip register clocked at the block's pin time
+plus this latency sees the budgets as written:
+
+==========  ======  ======  ======  ============================
+Clock       SS      TT      FF      Registers
+==========  ======  ======  ======  ============================
+``clk``     426 ps  324 ps  267 ps  5,876 top flip-flops
+``reg_clk`` 69 ps   50 ps   40 ps   36 register port flip-flops
+==========  ======  ======  ======  ============================
+
+These are the means of early and late arrival from the top's views stage
+(top-17). The top's Liberty files also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on both clock pins, but in top-17 the minimum
+is larger than the maximum (341 against 218 ps at SS on ``clk``), so these
+arcs must not be used for balancing.
+
+Block clock budget for the chip
+-------------------------------
+
+The specification gives the block an insertion of at most 595 ps from the
+clock pin to any flip-flop or SRAM clock pin at SS and a skew of at most
+100 ps through the hierarchy. Flat timing of the assembled block
+(``make flat-reports``, slice-13 in each of the eight places and top-17, both
+with their extracted parasitics) measures, in functional mode:
+
+=======================  ========  ========  ========  ========
+Figure                   SS        FF        Limit     Sinks
+=======================  ========  ========  ========  ========
+``clk`` insertion        332.7 to  210.7 to  595 ps    31,900
+                         529.2 ps  327.5 ps
+``clk`` skew             142.1 ps  82.2 ps   100 ps
+``clk`` skew, flops      128.4 ps  81.3 ps             31,796
+alone
+SRAM clock pins          433.5 to  268.5 to            104
+                         529.2 ps  327.5 ps
+``reg_clk`` insertion    62.2 to   35.8 to             36
+                         76.3 ps   44.4 ps
+``reg_clk`` skew         3.3 ps    2.8 ps
+=======================  ========  ========  ========  ========
+
+Insertion runs from the earliest early arrival to the latest late arrival,
+with the early derate (0.95) and the late one (1.05), and the SRAM pins with
+0.90 and 1.10. Skew is the spread of the late arrivals. The latest pins are
+the slices' store macros. The earliest are the output buffer's gated entry
+registers, so the skew at SS misses the limit by 42 ps in top-17. The clock
+tree redesign is meant to close this.
+
+In shift mode flat timing reaches only 7,174 of the 31,900 ``clk`` sinks,
+with an insertion of 374.2 to 521.1 ps at SS and 236.6 to 326.6 ps at FF.
+Every register behind a clock gate has no arrival there, so the shift
+figures are not yet a budget for the chip's test clock. The cause is open.
+
+Port timing at the block's pins
+-------------------------------
+
+The block needs the following at its pins, in ps from the mean clock
+arrival above, as ``constraints/src_top.func.sdc`` and the top's sign-off
+limits give them. An input figure is the latest (max) or earliest (min)
+arrival that the chip may deliver; an output figure is the time the chip
+keeps for itself after the pin (max) or the hold it may ask for (min).
+
+==================================  =====  =========  =====  =====  ============
+Ports                               Dir    Clock      Max    Min    Note
+==================================  =====  =========  =====  =====  ============
+``det_valid``, ``det_data``         in     clk        355    0
+``out_ready``, ``fb_valid``,        in     clk        445    0
+``fb_data``
+``out_valid``, ``out_last``,        out    clk        400    0
+``out_data``, ``fb_ready``
+``reg_req``, ``reg_we``,            in     reg_clk    5,000  0      see below
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``          out    reg_clk    5,000  0
+``rst_n``, ``reg_rst_n``            in     clk        0      none   asynchronous
+``scan_in[0..16]``,                 in,    clk        444.4  0      idle in
+``scan_out[0..16]``                 out                             functional
+                                                                    mode
+``scan_in[17]``, ``scan_out[17]``   in,    reg_clk    5,000  0
+                                    out
+all inputs and outputs, shift mode  both   either     5,000  0
+==================================  =====  =========  =====  =====  ============
+
+Each reset is asserted asynchronously and reaches only the first stage of
+its synchronizers, which the SDC bounds by one core period from the pin with
+no hold check. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are bounded by
+6,777.6 ps to the core registers (the 5 ns port budget plus two core
+periods), because the core reads them only after ``reg_req`` has passed its
+two-stage synchronizer. The chip must therefore launch them from the same
+``reg_clk`` edge as ``reg_req`` or earlier.
+
+Resets
+------
+
+Each reset can be asserted alone. Both are active low, asserted
+asynchronously and released through two-stage synchronizers, and each must
+be held for at least four cycles of its own clock while that clock runs.
+
+=================  =========================================================
+Reset alone        Effect
+=================  =========================================================
+``rst_n``          stops captures and replays, marks every pass empty, holds
+                   ``out_valid`` and ``fb_ready`` at 0, ignores the
+                   detectors, ends a feedback round and returns every core
+                   register and weight to its reset value. The slices leave
+                   reset two cycles after the top's units. A register
+                   request made before or during the reset is served once
+                   after it.
+``reg_rst_n``      abandons the handshake in flight and holds ``reg_ack``
+                   at 0. An access already performed by the core stays done.
+                   Captures, replays, feedback and the registers carry on.
+=================  =========================================================
+
+Shift mode holds both resets high. With ``scan_mode`` at 1 the synchronizers
+are bypassed, so a low reset would clear the chains.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``reg_clk`` domain. The
+master sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req``
+and holds all four until ``reg_ack`` rises. The request crosses into ``clk``
+through a two-stage synchronizer, the core performs the access once, and
+the acknowledge level returns to ``reg_clk`` through a second synchronizer.
+``reg_rdata`` is loaded on the ``reg_clk`` edge at which ``reg_ack`` rises
+and holds until ``reg_ack`` falls. The master then lowers ``reg_req``, the
+block lowers ``reg_ack``, and the next request may start once ``reg_ack`` is
+seen low.
+
+=====================================================  ========================
+Step                                                   Time
+=====================================================  ========================
+``reg_req`` high to ``reg_ack`` high to ``reg_req``    about 6 ``reg_clk``
+low to ``reg_ack`` low                                 cycles, as the interface
+                                                       document gives
+``reg_req`` high to the first beat of a commanded      25 ``clk`` cycles in the
+replay                                                 bench, 40 at most
+=====================================================  ========================
+
+``WEIGHT`` and ``COUNT`` reads wait for the weight unit, so they can take
+longer.
 
 Scan chains
 -----------
 
-Every flip-flop is an ``SDFH`` scan flip-flop, with ``SE`` on ``scan_en`` and
-the clock gates' test pins on ``scan_en`` too, so the whole slice shifts on
-``clk`` with every gate open. The two chains are stitched by location after
-placement, chain 0 through the west half of the slice and chain 1 through the
-east half:
+Every flip-flop of the block is an ``SDFH`` scan flip-flop with ``SE`` on
+``scan_en``, and every clock gate's test enable is on ``scan_en`` too, so
+the whole block shifts with every gate open. A pattern is loaded with
+``scan_mode`` and ``scan_en`` at 1, both resets at 1 and both clocks at
+10 ns, and captured with ``scan_en`` at 0.
 
-=====  ===========  ============  ========
-Chain  Input        Output        Flops
-=====  ===========  ============  ========
-0      scan_in[0]   scan_out[0]   1,584
-1      scan_in[1]   scan_out[1]   1,656
-=====  ===========  ============  ========
+=============  ============  =========  ==========  ========================
+Chains         Level         Clock      Flops       Out at ``scan_out``
+=============  ============  =========  ==========  ========================
+``2k``         slice ``k``   clk        1,579       inverted
+``2k+1``       slice ``k``   clk        1,661       inverted
+16             top           clk        5,876       as loaded
+17             top           reg_clk    36          as loaded
+=============  ============  =========  ==========  ========================
 
-``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes the
-previous flop's ``QN``, so every stage inverts. A pattern bit shifted in at
-``scan_in`` is held true in every odd flop of the chain (counting the first
-as flop 1) and inverted in every even one. Both chains hold an even number
-of flops, so a bit leaves at ``scan_out`` with the value it had at
-``scan_in``. A pattern generator must load and compare through this
-inversion. The flop nearest to each scan pin is placed at the end of its
-chain, and no chain ends on a register that samples an input port. In shift
-mode the clock is 10 ns and the scan ports take half of it, as the shift-mode
-constraints give.
+The lengths come from the scan shift check on the final netlists of slice-13
+and top-17. The longest chain, 16, needs 5,876 shifts, 58.8 us a pattern at
+10 ns.
+
+``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes
+the previous flop's ``QN``, so every stage inverts. Counting the first flop
+of a chain as flop 1, a bit ``b`` shifted in at ``scan_in`` is held as ``b``
+in every odd flop and as ``not b`` in every even one, and a chain of ``n``
+flops returns it at ``scan_out`` inverted when ``n`` is odd. A pattern
+generator must therefore load flop ``i`` of a chain through the bit
+``v xor ((i - 1) mod 2)`` for a wanted state ``v``, and after capture expect
+the state of flop ``i`` at ``scan_out`` as ``v xor ((n - i + 1) mod 2)``.
+Both slice chains have odd lengths, so a slice chain returns every bit
+inverted, while the top's two chains return them as loaded. The scan DEF of
+the top is not handed off; the chain order can be read from the netlist.
+
+Supply
+------
+
+The LEF of top-17 gives two supply pins, ``VDD`` and ``VSS``, each as 14
+vertical M9 straps 1.6 um wide at a pitch of 43.2 um over the full height
+of the die, the two nets interleaved. The M9 straps are being replaced by an
+array of M9 pads over the die, so the chip should take the pin geometry
+from the final LEF.
+
+The static IR-drop limit of 3% of the supply a rail is shared between the
+levels, because their drops add: the top may spend 2.25% and each slice
+0.75%. slice-13 spends 0.52% on VDD and 0.49% on VSS. top-17 spends 10.39%
+and 10.64%, far over its share, which is the reason for the grid redesign.
+
+Partition clock budget
+----------------------
+
+The top is built against the slice's clock budget, the insertion from the
+slice's clock pin to its flip-flops, store macros and deskew macros, which
+the slice's views stage writes as ``clock_budget_SS.txt`` and
+``clock_budget_FF.txt``. Flat timing reads the same insertion in each of the
+eight placements, from the top's buffer that drives the slice's clock pin:
+
+============  ======  ====================  ====================  ==========
+Clock pins    Pins    SS budget /           FF budget /           Slice-13
+              a       flat (ps)             flat (ps)             file
+              slice
+============  ======  ====================  ====================  ==========
+flip-flops    3,240   199.1-266.6 /         121.8-167.7 /
+                      208.7-279.0           127.3-175.7
+store macros  5       242.2-280.4 /         143.4-168.7 /
+                      252.4-292.8           149.9-176.6
+deskew        8       236.0-272.3 /         142.8-167.8 /
+macros                246.2-284.8           149.3-175.7
+============  ======  ====================  ====================  ==========
+
+The flat figures span all eight slices (top-17). Every placement lands 10 to
+12.5 ps later than the budget at SS and 6 to 8 ps at FF, inside the 25 ps
+that flat timing allows. The difference is the slice's clock pin: the budget
+starts from an ideal edge there, and in the block the top's column buffer
+drives the pin through its wire and the slice's own pin load.
+
+Port budgets
+------------
+
+The slice's port budgets are derived in the slice floorplan document
+(section Port budgets) and stand in ``constraints/src_slice.func.sdc``. They
+count from the mean clock arrival at the slice's flip-flops. Flat timing
+compares them with what the top delivers, read at the slice's port buffers
+beside each pin: for an input the data arrival after the slice's mean late
+(max) or early (min) clock, and for an output the output delay that the
+top's required time leaves, against the early (setup) or late (hold) mean
+clock with the slice's uncertainties. A max figure is met at or below its
+budget and a min figure at or above it. Worst of all eight slices, top-17:
+
+================  ====  ===========  =============  =============
+Pins              Dir   Budget max,  SS max, min    FF max, min
+                        min (ps)     (ps)           (ps)
+================  ====  ===========  =============  =============
+``det_valid``,    in    610, 20      462.5, 51.6    321.4, 23.7
+``det_data``
+``out_valid``,    out   610, 0       656.9, 52.1    406.1, 32.5
+``out_last``,
+``out_data``
+``rst_n``,        in    610, 20      680.4, 32.5    484.6, 17.3
+``ctl_*``,
+``cfg_*``,
+``wt_*``
+``st_sel``        in    500, 20      621.5, 58.1    459.7, 29.7
+``st_data``,      out   610, 0       590.4, 51.5    482.0, 33.2
+``st_full``,
+``st_busy``,
+``st_short``
+``nb_*_in``       in    480, 20      208.6, 124.7   104.2, 59.9
+``nb_*_out``      out   480, -20     84.4, 47.1     46.0, 24.5
+``scan_in``       in    610, 20      638.2, 62.2    597.8, 38.0
+``scan_out``      out   610, 0       588.1, 174.2   556.2, 112.5
+================  ====  ===========  =============  =============
+
+At SS the top misses four budgets: ``out_valid`` of slice 7 by 46.9 ps,
+``ctl_mask[1]`` of slice 2 by 70.4 ps, ``st_sel`` of slice 1 by 121.5 ps and
+``scan_in`` of slice 5 by 28.2 ps. At FF ``wt_commit`` of slice 0 arrives
+2.7 ps earlier than its hold budget. A budget miss is not a flat violation
+by itself, since the slice path behind the pin may have slack to spare: the
+flat setup WNS at SS is -40.5 ps (9 endpoints), on the ``ctl_mask[1]`` path,
+and flat hold is met at both corners. The neighbor pins at the two ends of the
+chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
+``nb_hi_out`` of slice 7) and seven decoder output pins have no timed path
+in flat timing and are left out of the table.
+
+What is an estimate
+-------------------
+
+The store macro ``fakeram_256x64`` and the deskew macro
+``fakeregfile_64x64`` have only a typical NLDM view, which every corner
+uses with a 10% derate (0.90 early, 1.10 late). Every figure that passes
+through one of them is therefore an estimate: the slice's Liberty files and
+clock budget, the top's Liberty files (which rest on the slice's), the SRAM
+rows of the clock tables and every flat path that starts or ends at an
+SRAM. ``make handoff`` marks each Liberty copy as an estimate in a comment
+at its head.
+
+The IR-drop figures count 1.5 mW for each store macro and 0.8 mW for each
+deskew macro, which are assumptions of the specification, not
+characterized values.

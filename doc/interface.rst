@@ -278,6 +278,31 @@ Register port reset (``reg_rst_n`` low)
 
 An access in the first cycle after either reset ends is handled normally.
 
+The testbench (the ``+test=`` runs of the top's design file) drives each
+reset alone, in the middle of traffic and with an access in the first cycle
+after it ends. Steps are numbered as in the generated cases list:
+
+===================================================  ==========================
+Case                                                 Bench run, step
+===================================================  ==========================
+core reset during a replay                           ``reset_replay`` 1, 3;
+                                                     ``handshake`` 6
+core reset in the middle of a capture                ``reset_replay`` 4
+core reset with marks in the detector lines          ``reset_replay`` 5
+core reset in a feedback round                       ``feedback`` 7
+core reset with a request in each handshake phase    ``handshake`` 3
+access in the first cycle after a core reset         ``handshake`` 2 (its end),
+                                                     6; ``reset_replay`` 4
+register-port reset during a replay                  ``handshake`` 4
+register-port reset with a write in flight           ``handshake`` 5
+access in the first cycle after a register-port      ``handshake`` 4, 5
+reset
+core reset at random points of random traffic        ``random``
+===================================================  ==========================
+
+In every core reset of the bench, ``det_valid`` and ``fb_valid`` carry random
+values while the reset is low. No bench run asserts both resets together.
+
 Registers
 ---------
 
@@ -361,32 +386,94 @@ counted as dropped.
 Where requests meet
 -------------------
 
+The places where two requests can meet on one pass, register or link are
+listed here with its outcome, and with the bench run and step that drives
+it. Where the order is left free, either outcome is correct, and a testbench
+must accept both.
+
 Capture into a pass that a replay reads
-    Refused with ``ERROR.CAPTURE_REFUSED``; the replay is unaffected. A
-    capture into a pass that the running replay does not read goes ahead
-    in parallel.
+    Refused with ``ERROR.CAPTURE_REFUSED``, and the replay is unaffected
+    (``capture_replay`` 1).
+
+Capture into a pass outside the running replay
+    Goes ahead in parallel (``capture_replay`` 3).
+
+Capture while another capture is open or completing
+    Refused with ``ERROR.CAPTURE_REFUSED`` (``capture_replay`` 5).
 
 Replay while a capture is open or completing
-    The replay leaves the pass being captured out, and uses the other valid
-    passes selected by ``PASS_MASK``. This holds for automatic replays too.
+    The replay leaves the pass being captured out and uses the other valid
+    passes selected by ``PASS_MASK``, automatic replays too
+    (``capture_replay`` 5, 6).
+
+Replay commanded while a replay runs
+    Refused with ``ERROR.REPLAY_REFUSED`` (``capture_replay`` 2). A replay
+    commanded while another is pending is refused in the same way; no bench
+    run drives that case.
+
+Replay commanded in the cycle in which ``STATUS.REPLAYING`` falls
+    Refused (see Registers). No bench step aims at this cycle.
+
+Replay commanded against a feedback round
+    While beats are awaited, the replay ends the wait, discards the pending
+    weights and starts at once. While the new weights are being applied, it
+    is held until they apply. In the cycle in which they apply, it starts at
+    once with them (``feedback`` 2 and 4, ``weights`` 5). ``weights`` 4
+    sweeps the command from the last beat to past the commit.
+
+Commanded and automatic replay together
+    With ``CONTROL.AUTO`` = 1 and a commanded replay pending, exactly one
+    replay starts once the weights apply, and nothing is refused
+    (``weights`` 4).
+
+Feedback beat in the cycle in which a commanded replay starts
+    Discarded and not counted as dropped. ``weights`` 5 moves the beat from
+    27 cycles before the request to 3 cycles after it, but no step is known
+    to hit exactly the cycle in which the replay starts.
+
+Feedback outside its window
+    Dropped and counted, and the weights are unchanged. This includes beats
+    for an earlier replay that arrive during the next one, and beats after a
+    core reset ends until the next replay completes (``feedback`` 2, 7, 9).
+
+Capture opened while feedback is awaited or its weights are written
+    The capture resets its pass's weights to 8 in both the active and the
+    pending set, and the pass gets no new weight from the round
+    (``weights`` 3). ``capture_replay`` 7 sweeps the capture across the
+    cycles in which a beat writes that pass's weights.
+
+Settings written during a replay or a capture
+    ``PASS_MASK`` and ``THRESHOLD`` apply from the next replay to start
+    (``erasure`` 2). ``SKEW_LIMIT`` and ``IDLE_LIMIT`` apply at once. No
+    bench step writes a limit while a capture is open.
+
+``WEIGHT_TABLE`` written while a feedback beat is handled
+    The order is free: the beat may use the table before or after the
+    write. No bench step aims a write at a beat being handled.
+
+Register read while the core updates the register
+    A read of ``STATUS``, ``REPLAY_COUNT``, ``SHORT_TRACKS`` or ``COUNT`` in
+    the cycle in which the core changes it returns the old or the new value,
+    and the order is free.
+
+Error event in the cycle of the write that clears its bit
+    The bit stays set. No bench step aims at this cycle.
+
+Feedback beat dropped in the cycle of an access to ``FB_DROP_COUNT``
+    The beat is counted after the clear. No bench step aims at this cycle.
+
+Detector beats against ``CAPTURE`` and ``CLOSE``
+    Beats that reach the pins after ``reg_ack`` has risen for the command
+    are captured (``CAPTURE``) or dropped (``CLOSE``). Beats before it may or
+    may not be, so the order is free there (``skew`` 7, 8).
 
 Register access during a reset
     See Reset behaviour: held during a core reset and done after it,
-    abandoned by a register-port reset.
-
-Feedback outside its window
-    Dropped and counted; weights are unchanged. This includes beats for an
-    earlier replay that arrive during the next one, and beats after a core
-    reset ends until the next replay completes.
-
-Settings and weights changed between replays
-    ``PASS_MASK`` and ``THRESHOLD`` apply from the next replay to start.
-    Weights from feedback apply together from the next replay once all are
-    computed. A capture resets its pass's weights to 8 when it opens, in both
-    the active set and the pending set.
+    abandoned by a register-port reset (``handshake`` 3 to 5).
 
 Commands in one write
-    Refused with ``ERROR.COMMAND_INVALID``.
+    Refused with ``ERROR.COMMAND_INVALID``, as is ``CLOSE`` with no open
+    capture (``capture_replay`` 4).
 
 Scan
 ----
