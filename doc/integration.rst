@@ -51,8 +51,10 @@ and into the clock insertion, so hold at the block's pins would look better
 than it is. The slice's views stage sets ``::views_without_drivers``, which
 its SDC tests before ``set_driving_cell``. The top's SDC has no such test,
 so its views stage writes a copy of the functional SDC without the
-``set_driving_cell`` line and reads that copy for the Liberty. Before top-17
-the top's views held no Liberty file at all.
+``set_driving_cell`` line and reads that copy for the Liberty. The views
+stage that made top-17 wrote no Liberty file for the top. Its Liberty files
+in the hand-off were written by the present stage on a copy of top-17's
+database.
 
 The SDC files source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``,
 which sets every port budget against the layout's mean clock arrival, so a
@@ -95,13 +97,13 @@ document.
 Clocks
 ------
 
-==========  ==========  ====================================================
-Clock       Period      Reaches
-==========  ==========  ====================================================
-``clk``     888.8 ps    the eight slices and the top's core registers;
-            (1.125 GHz) 10 ns in shift mode
-``reg_clk`` 10 ns       the register port's 36 flip-flops and scan chain 17
-==========  ==========  ====================================================
+===========  ===========  ===================================================
+Clock        Period       Reaches
+===========  ===========  ===================================================
+``clk``      888.8 ps     the eight slices and the top's core registers;
+             (1.125 GHz)  10 ns in shift mode
+``reg_clk``  10 ns        the register port's 36 flip-flops and scan chain 17
+===========  ===========  ===================================================
 
 The two clocks are asynchronous. Only the register port crosses between
 them, through the synchronizers of the top document (section Register port).
@@ -118,12 +120,12 @@ insertion to the registers behind its ports. Every port budget of the block
 counts from that mean, so a chip register clocked at the block's pin time
 plus this latency sees the budgets as written:
 
-==========  ======  ======  ======  ============================
-Clock       SS      TT      FF      Registers
-==========  ======  ======  ======  ============================
-``clk``     426 ps  324 ps  267 ps  5,876 top flip-flops
-``reg_clk`` 69 ps   50 ps   40 ps   36 register port flip-flops
-==========  ======  ======  ======  ============================
+===========  ======  ======  ======  ============================
+Clock        SS      TT      FF      Registers
+===========  ======  ======  ======  ============================
+``clk``      426 ps  324 ps  267 ps  5,876 top flip-flops
+``reg_clk``  69 ps   50 ps   40 ps   36 register port flip-flops
+===========  ======  ======  ======  ============================
 
 These are the means of early and late arrival from the top's views stage
 (top-17). The top's Liberty files also carry ``min_clock_tree_path`` and
@@ -312,22 +314,21 @@ the slice's views stage writes as ``clock_budget_SS.txt`` and
 ``clock_budget_FF.txt``. Flat timing reads the same insertion in each of the
 eight placements, from the top's buffer that drives the slice's clock pin:
 
-============  ======  ====================  ====================  ==========
-Clock pins    Pins    SS budget /           FF budget /           Slice-13
-              a       flat (ps)             flat (ps)             file
-              slice
-============  ======  ====================  ====================  ==========
-flip-flops    3,240   199.1-266.6 /         121.8-167.7 /
-                      208.7-279.0           127.3-175.7
-store macros  5       242.2-280.4 /         143.4-168.7 /
-                      252.4-292.8           149.9-176.6
-deskew        8       236.0-272.3 /         142.8-167.8 /
-macros                246.2-284.8           149.3-175.7
-============  ======  ====================  ====================  ==========
+==============  ======  ====================  ====================
+Clock pins      Pins    SS budget /           FF budget /
+                        flat (ps)             flat (ps)
+==============  ======  ====================  ====================
+flip-flops      3,240   199.1-266.6 /         121.8-167.7 /
+                        208.7-279.0           127.3-175.7
+store macros    5       242.2-280.4 /         143.4-168.7 /
+                        252.4-292.8           149.9-176.6
+deskew macros   8       236.0-272.3 /         142.8-167.8 /
+                        246.2-284.8           149.3-175.7
+==============  ======  ====================  ====================
 
-The flat figures span all eight slices (top-17). Every placement lands 10 to
-12.5 ps later than the budget at SS and 6 to 8 ps at FF, inside the 25 ps
-that flat timing allows. The difference is the slice's clock pin: the budget
+The budget is slice-13's, and the flat figures span all eight slices in
+top-17. Every placement lands 9.6 to 12.5 ps later than the budget at SS and
+5.6 to 8.0 ps at FF, inside the 25 ps that flat timing allows. The difference is the slice's clock pin: the budget
 starts from an ideal edge there, and in the block the top's column buffer
 drives the pin through its wire and the slice's own pin load.
 

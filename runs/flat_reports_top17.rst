@@ -29,7 +29,8 @@ hold WNS                        +32.7 ps      +5.2 ps       0
                                 529.2 ps      327.5 ps
 ``clk`` skew (flops alone)      142.1 ps      82.2 ps       100 ps
                                 (128.4 ps)    (81.3 ps)
-``reg_clk`` insertion, skew     62.2 to 76.3, 35.8 to 44.4,
+``reg_clk`` insertion, skew     62.2 to       35.8 to
+                                76.3 ps,      44.4 ps,
                                 3.3 ps        2.8 ps
 slice clock budget, worst       12.5 ps       8.0 ps        25 ps
 ==============================  ============  ============  ===========
