@@ -297,11 +297,10 @@ register-port reset during a replay                  ``handshake`` 4
 register-port reset with a write in flight           ``handshake`` 5
 access in the first cycle after a register-port      ``handshake`` 4, 5
 reset
-core reset at random points of random traffic        ``random``
 ===================================================  ==========================
 
-In every core reset of the bench, ``det_valid`` and ``fb_valid`` carry random
-values while the reset is low. No bench run asserts both resets together.
+During most core resets of the bench, ``det_valid`` and ``fb_valid`` carry
+random values. No bench run asserts both resets together.
 
 Registers
 ---------
@@ -309,33 +308,33 @@ Registers
 Addresses are word addresses. Reads of unlisted addresses return 0, and
 writes to them or to read-only fields are ignored. Fields not listed read 0.
 
-=======  =================  ====  =========  =====================================
-Address  Name               Type  Reset      Fields
-=======  =================  ====  =========  =====================================
-0x000    ID                 RO    see text   [31:16] 0x5352, [15:8] 0x01, [7:0] PASSES
-0x001    CONTROL            RW    0          [0] AUTO
-0x002    COMMAND            WO    \-         [0] CAPTURE, [1] REPLAY, [2] CLOSE,
-                                             [6:4] CAPTURE_PASS
-0x003    PASS_MASK          RW    all ones   [PASSES-1:0] passes used by a replay
-0x004    STATUS             RO    0          see below
-0x005    ERROR              W1C   0          see below
-0x006    FB_DROP_COUNT      RC    0          [15:0] dropped feedback beats,
-                                             saturating; any read or write
-                                             clears it after the access
-0x007    SHORT_TRACKS       RO    0          [31:0] short tracks of the last
-                                             completed capture
-0x008    SKEW_LIMIT         RW    64         [11:0] cycles, at least 8
-0x009    IDLE_LIMIT         RW    1024       [15:0] cycles, at least 8
-0x00A    THRESHOLD          RW    0x0806     [4:0] DISAGREE_THRESHOLD,
-                                             [12:8] COLLAPSE_THRESHOLD
-0x00B    WEIGHT_TABLE0      RW    0x46788888 entries 0 to 7, entry k in [4k+3:4k]
-0x00C    WEIGHT_TABLE1      RW    0x02582468 entries 8 to 15, entry 8+k in [4k+3:4k]
-0x00D    REPLAY_COUNT       RO    0          [15:0] completed replays, wrapping
-0x100    WEIGHT             RO    8          0x100 + 8t + p: active weight of
-                                             track t, pass p, in [3:0]
-0x200    COUNT              RO    0          0x200 + 8t + p: latched count
-                                             C[t][p], in [9:0]
-=======  =================  ====  =========  =====================================
+=======  =================  ====  ==========  =====================================
+Address  Name               Type  Reset       Fields
+=======  =================  ====  ==========  =====================================
+0x000    ID                 RO    see text    [31:16] 0x5352, [15:8] 0x01, [7:0] PASSES
+0x001    CONTROL            RW    0           [0] AUTO
+0x002    COMMAND            WO    \-          [0] CAPTURE, [1] REPLAY, [2] CLOSE,
+                                              [6:4] CAPTURE_PASS
+0x003    PASS_MASK          RW    all ones    [PASSES-1:0] passes used by a replay
+0x004    STATUS             RO    0           see below
+0x005    ERROR              W1C   0           see below
+0x006    FB_DROP_COUNT      RC    0           [15:0] dropped feedback beats,
+                                              saturating; any read or write
+                                              clears it after the access
+0x007    SHORT_TRACKS       RO    0           [31:0] short tracks of the last
+                                              completed capture
+0x008    SKEW_LIMIT         RW    64          [11:0] cycles, at least 8
+0x009    IDLE_LIMIT         RW    1024        [15:0] cycles, at least 8
+0x00A    THRESHOLD          RW    0x0806      [4:0] DISAGREE_THRESHOLD,
+                                              [12:8] COLLAPSE_THRESHOLD
+0x00B    WEIGHT_TABLE0      RW    0x46788888  entries 0 to 7, entry k in [4k+3:4k]
+0x00C    WEIGHT_TABLE1      RW    0x02582468  entries 8 to 15, entry 8+k in [4k+3:4k]
+0x00D    REPLAY_COUNT       RO    0           [15:0] completed replays, wrapping
+0x100    WEIGHT             RO    8           0x100 + 8t + p: active weight of
+                                              track t, pass p, in [3:0]
+0x200    COUNT              RO    0           0x200 + 8t + p: latched count
+                                              C[t][p], in [9:0]
+=======  =================  ====  ==========  =====================================
 
 ``WEIGHT`` and ``COUNT`` exist for ``t`` 0 to 31 and ``p`` below ``PASSES``.
 
@@ -387,7 +386,7 @@ Where requests meet
 -------------------
 
 The places where two requests can meet on one pass, register or link are
-listed here with its outcome, and with the bench run and step that drives
+listed here, each with its outcome and the bench run and step that drives
 it. Where the order is left free, either outcome is correct, and a testbench
 must accept both.
 
