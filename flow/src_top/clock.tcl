@@ -182,6 +182,7 @@ foreach iterm $register_sinks {
 }
 set gate_sinks {}
 set gated_nets {}
+set gate_copies {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set by_region {}
@@ -215,6 +216,7 @@ foreach gate $gates {
     centre_on $copy $sinks
     dict lappend gate_sinks $region [$copy findITerm CLK]
     lappend gated_nets $net
+    lappend gate_copies $copy
   }
 }
 puts "clock: [llength $gates] clock gates in [llength $gated_nets] copies"
@@ -233,9 +235,18 @@ dict for {region feed} $feeds {
       $iterm connect $tap_net
     }
     lappend tap_nets $tap_net
-    dict set groups ${region}_$kind [[[ord::get_db_block] findInst clock_tap_${region}_$kind] findITerm A]
+    if {$kind eq "free"} {
+      dict set groups ${region}_free [[[ord::get_db_block] findInst clock_tap_${region}_free] findITerm A]
+    }
     puts "clock: region $region, [llength $sinks] $kind sinks"
   }
+}
+
+# Each copy of a clock gate is balanced on its own, ahead of its clock pin,
+# because the copies' trees differ in depth. A copy with a single register
+# gets no tree at all and drove it 65 ps before the rest in top-17.
+foreach copy $gate_copies {
+  dict set groups [$copy getName] [$copy findITerm CLK]
 }
 
 # register trees
@@ -262,46 +273,87 @@ foreach port $scan_controls {
 estimate_parasitics -placement
 
 # balance
-# The slices' registers are clocked the slice's own insertion after their
-# clock pin. That figure is the mean from the slice's clock budget when its
-# routed views are used, and 0 with views written from a placed slice,
-# whose registers are timed at its clock pin. Whichever side arrives early,
-# the register tree or the trunk, gets a chain of buffers behind the root.
+# The slices' registers and SRAMs are clocked between the slice's earliest
+# flop and its latest store after their clock pin, from the slice's clock
+# budget. Every top group's registers, from their earliest to their latest,
+# must land in a window that keeps the whole block within the
+# specification's skew of 100 ps. The window's lower edge stands 60 ps above
+# the least that the limit allows, since top-17 routed its register groups up
+# to 28 ps earlier against the slice pins than this stage estimated, flat
+# timing put the slice's stores 12 ps beyond its budget, and the routed slice
+# pins spread 20 ps. Without a budget the slices' registers are timed at
+# their pin, and the window is centred there.
+set skew_limit 100.0
 set slice_insertion 0.0
+set window_low -20.0
+set window_high 20.0
 if {[info exists ::env(SLICE_BUDGET)] && $::env(SLICE_BUDGET) ne ""} {
-  set slice_insertion [budget_mean $::env(SLICE_BUDGET) flops]
+  set slice_insertion [dict get [budget_row $::env(SLICE_BUDGET) flops] mean]
+  set slice_first [dict get [budget_row $::env(SLICE_BUDGET) flops] min]
+  set slice_last [tcl::mathfunc::max {*}[lmap group {flops stores deskews} {
+    dict get [budget_row $::env(SLICE_BUDGET) $group] max
+  }]]
+  set window_low [expr {$slice_last - $skew_limit + 60.0}]
+  set window_high $slice_last
 }
-# A BUFx4 in a chain adds about 28 ps at the slow corner. The slices are
-# delayed, by strong buffers ahead of each column's pins, only in the first
-# round and only when a register group is more than 40 ps later than them,
-# since every ps there also lands on the slice's SRAM pins, the latest pins
-# of the block. Later rounds bring the register groups up to the slices.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+puts [format "clock: window for the top's registers %.1f to %.1f ps after the slice pins" $window_low $window_high]
+
+# A group is moved by a chain of BUFx4 (about 28 ps a stage at the slow
+# corner) and BUFx4f (about 21 ps), which centres its earliest and latest
+# registers in the window. The slices are delayed, by strong buffers ahead
+# of each column's pins, only in the first round and only when a group ends
+# a whole stage beyond the window, since every ps there also lands on the
+# slice's SRAM pins, the latest pins of the block.
+set coarse_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set fine_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set slice_pins [lmap inst $slices {get_pins [$inst getName]/clk}]
 set step 28.0
-for {set round 0} {$round < 3} {incr round} {
-  set slice_arrival [lindex [arrival $slice_pins] 2]
-  set target [expr {$slice_arrival + $slice_insertion}]
-  set late {}
-  dict for {group input} $groups {
-    dict set late $group [lindex [arrival [group_clock_pins $input]] 2]
+set group_pins {}
+dict for {group input} $groups {
+  set pins [group_clock_pins $input]
+  if {[llength $pins]} {
+    dict set group_pins $group $pins
+  } else {
+    puts "clock: group $group has no registers, left as built"
   }
-  set latest [tcl::mathfunc::max {*}[dict values $late]]
-  puts [format "clock: round %d, slice pins %.1f ps + %.1f ps inside, registers %s ps" $round $slice_arrival \
-    $slice_insertion [join [lmap {group value} $late {format "%s %.1f" $group $value}] ", "]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set slice_arrival [lindex [arrival $slice_pins] 2]
+  set low [expr {$slice_arrival + $window_low}]
+  set high [expr {$slice_arrival + $window_high}]
+  set centre [expr {($low + $high) / 2.0}]
+  set spans {}
+  dict for {group pins} $group_pins {
+    dict set spans $group [lrange [arrival $pins] 0 1]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap {group span} $spans {lindex $span 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap {group span} $spans {lindex $span 1}]]
+  set outside [lmap {group span} $spans {
+    expr {[lindex $span 0] < $low || [lindex $span 1] > $high ? $group : [continue]}
+  }]
+  puts [format "clock: round %d, slice pins %.1f ps, window %.1f to %.1f ps, registers %.1f to %.1f ps, %d of %d groups outside" \
+    $round $slice_arrival $low $high $earliest $latest [llength $outside] [dict size $spans]]
+  dict for {group span} $spans {
+    puts [format "clock: round %d, group %s %.1f to %.1f ps" $round $group {*}$span]
+  }
   set changed 0
-  if {$round == 0 && $latest > $target + 40.0} {
-    set count [expr {round(($latest - $target) / $step)}]
+  if {$round == 0 && $latest > $high + $step} {
+    set count [expr {round(($latest - $high) / $step)}]
     foreach column {0 1 2 3} {
       set loads [lmap inst [dict get $columns [lindex $column_keys $column]] {$inst findITerm clk}]
-      delay_chain $loads $tree_master $count clock_slice_delay_$column
+      delay_chain $loads [lrepeat $count $tree_master] clock_slice_delay_$column
     }
     set changed 1
   } else {
-    dict for {group value} $late {
-      set count [expr {round(($target - $value) / $step)}]
-      if {$count > 0} {
-        delay_chain [list [dict get $groups $group]] $delay_master $count clock_delay${round}_$group
+    dict for {group span} $spans {
+      lassign $span first last
+      set delay [expr {$centre - ($first + $last) / 2.0}]
+      if {$first + $delay < $low} {
+        set delay [expr {$low - $first}]
+      }
+      set masters [chain_masters $delay $coarse_master $fine_master $step 21.0]
+      if {$delay >= 10.0 && [llength $masters]} {
+        delay_chain [list [dict get $groups $group]] $masters clock_delay${round}_[string map {\\ {} [ _ ] _ . _} $group]
         set changed 1
       }
     }
@@ -311,6 +363,19 @@ for {set round 0} {$round < 3} {incr round} {
   }
   legalize_tree
   estimate_parasitics -placement
+}
+
+# Flat skew as estimated here, from the top's registers and the slice pins
+# with the slice's budget added
+if {[info exists slice_last]} {
+  set spans [lmap {group pins} $group_pins {lrange [arrival $pins] 0 1}]
+  set earliest [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]
+  lassign [arrival $slice_pins] pin_first pin_last
+  set block_first [expr {min($earliest, $pin_first + $slice_first)}]
+  set block_last [expr {max($latest, $pin_last + $slice_last)}]
+  puts [format "clock: estimated flat skew %.1f ps, from %.1f to %.1f ps, limit %.1f ps" \
+    [expr {$block_last - $block_first}] $block_first $block_last $skew_limit]
 }
 
 # scan chain by clock leaf

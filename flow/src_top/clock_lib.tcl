@@ -29,16 +29,17 @@ proc legalize_tree {} {
   }
 }
 
-# Count buffers in series ahead of input pins that share a net, placed at
-# the net's driver
-proc delay_chain {iterms master count name} {
+# Buffers in series ahead of input pins that share a net, placed at the
+# net's driver, one master a stage
+proc delay_chain {iterms masters name} {
   set block [ord::get_db_block]
   set net [[lindex $iterms 0] getNet]
   set location [[[$net getFirstOutput] getInst] getLocation]
   foreach iterm $iterms {
     $iterm disconnect
   }
-  for {set index 0} {$index < $count} {incr index} {
+  set index 0
+  foreach master $masters {
     set inst [odb::dbInst_create $block $master ${name}_$index]
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_${index}_net]
@@ -47,11 +48,31 @@ proc delay_chain {iterms master count name} {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     lappend ::tree_buffers $inst
+    incr index
   }
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts "clock: $count buffers ahead of [llength $iterms] pins, such as [[[lindex $iterms 0] getInst] getName]"
+  puts "clock: [llength $masters] buffers ahead of [llength $iterms] pins, such as [[[lindex $iterms 0] getInst] getName]"
+}
+
+# The stages of a delay chain for a delay in ps. Every stage is a coarse or a
+# fine buffer, which in a chain add about coarse_ps and fine_ps at the slow
+# corner, so a chain of n stages covers n * fine_ps to n * coarse_ps in steps
+# of their difference.
+proc chain_masters {delay coarse fine coarse_ps fine_ps} {
+  set best {}
+  set best_error [expr {abs($delay)}]
+  for {set stages 1} {$stages <= 8} {incr stages} {
+    for {set coarse_count 0} {$coarse_count <= $stages} {incr coarse_count} {
+      set error [expr {abs($delay - $coarse_count * $coarse_ps - ($stages - $coarse_count) * $fine_ps)}]
+      if {$error < $best_error - 0.5} {
+        set best [concat [lrepeat $coarse_count $coarse] [lrepeat [expr {$stages - $coarse_count}] $fine]]
+        set best_error $error
+      }
+    }
+  }
+  return $best
 }
 
 # Moves a clock gate to the middle of the registers that it clocks
@@ -119,14 +140,14 @@ proc arrival {pins {side late}} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}]]
 }
 
-# The mean of one group in a clock budget (group pins min_ps max_ps mean_ps)
-proc budget_mean {path group} {
+# One group of a clock budget (group pins min_ps max_ps mean_ps), as a dict
+proc budget_row {path group} {
   set handle [open $path]
   set lines [split [read $handle] "\n"]
   close $handle
   foreach line $lines {
     if {[lindex $line 0] eq $group} {
-      return [lindex $line 4]
+      return [dict create pins [lindex $line 1] min [lindex $line 2] max [lindex $line 3] mean [lindex $line 4]]
     }
   }
   error "clock: no $group in $path"
