@@ -172,13 +172,191 @@ on the west and east edges and M5 on the south edge.
 Power grid
 ----------
 
-Standard-cell rows have M1 and M2 rails. M7 straps (0.544 um every 21.6 um)
-join the rails through stacked vias and run over the slices, where they land on
-the slices' M6 straps. M8 straps (1.6 um every 21.6 um) and M9 straps (1.6 um
-every 43.2 um) carry the supply over the whole block, and the M9 straps are
-the top's supply pins. The vias from M6 to M7 and from M8 to M9 use wider cut
-pitches than pdngen's default, which break the V6 and V8 spacing rules. The top
-routes signals on M2 to M7 and keeps M8 and M9 for the grid.
+The top is fed from a grid of bumps over the whole die, and its grid is sized
+from the current that each region draws. The specification allows the top a
+static drop of 2.25% of the 0.7 V supply on each rail (15.75 mV), on top of
+the slice's own 0.75%.
+
+Currents
+~~~~~~~~
+
+The figures below are from the sign-off power report of top-17 (workload at
+the typical corner, 356.0 mW in all). The currents are those of one net.
+
+==================  ==========  ============  ==============================
+Region              Power (mW)  Current (mA)  Note
+==================  ==========  ============  ==============================
+each slice          43.04       61.5          3.07 mA on each of its 20 M6
+                                              straps a net
+south strip         3.78        5.40          0.20 W/mm2
+north strip         2.49        3.56          0.21 W/mm2
+west margin         2.71        3.87          0.49 W/mm2, the input stations
+east margin         2.36        3.37          0.28 W/mm2
+middle channel      0.27        0.38          clock H-tree
+column channels     0.11        0.16
+output buffer       1.18        1.68          0.69 mW of it in the east margin
+whole top           356.0       508.6         14.1 mA a bump
+==================  ==========  ============  ==============================
+
+The slices draw 97% of the current. Sign-off joins a slice's current to the
+middle of each of its M6 supply straps, so each slice looks like a single
+node on a vertical line through its middle, and everything between that line
+and the bumps is in series with all 61.5 mA.
+
+Bumps
+~~~~~
+
+The bumps form a grid of 12 columns and 6 rows, 47.088 um apart across (a
+third of the slice column pitch) and 46.44 um apart up (a sixth of the die
+height). One column stands over each slice's middle. VDD and VSS alternate
+like a chessboard, so each net has 36 bumps, about 66 um from its nearest
+neighbors. Each bump is a 16 um square, and its pin is the part of its own
+net's M9 straps under it (three or four pieces of 1.6 x 16 um). These are
+the top's only supply pins, and chip integration is expected to land its
+bumps on them.
+
+Layers
+~~~~~~
+
+=====  ========  ====================  ==========================================
+Layer  Width     Pitch a net           Where
+=====  ========  ====================  ==========================================
+M1,    0.018 um  0.54 um                every row, joined by via arrays
+M2
+M5     0.12 um   2.7 um                strips, margins and channels, joined to
+                                       the rails by stacked vias
+M6     0.288 um  5.4 um                strips, margins and channels, in the
+                                       same tracks as the slice's M6 straps
+M7     0.544 um  21.6 um               strips, margins and channels
+M7     0.544 um  4 straps each 21.6    over the slices, 0.48 and 1.44 um either
+                 um                    side of the slice's middle and every
+                                       21.6 um along it
+M8     0.8 um    2.7 um                whole die
+M9     1.6 um    4.709 um              whole die, ten pairs a bump column
+=====  ========  ====================  ==========================================
+
+The cut arrays have these sizes and resistances (8.2 ohm a V6 or V7 cut, 6.3
+ohm a V8 cut, as in the extraction rules). The counts are those of VDD in
+the grid trial on the clock-stage database of top-17.
+
+=====================  ===========  ===========  =======
+Via                    Cuts         Resistance   Count
+=====================  ===========  ===========  =======
+M2 to M5 stack         3, 2 and 2   20.2 ohm     34,688
+M5 to M6               2            5.9 ohm      3,648
+M6 to M7               28 (4 x 7)   0.29 ohm     2,624
+M7 to M8               70 (10 x 7)  0.12 ohm     5,504
+M8 to M9               98 (7 x 14)  0.064 ohm    12,954
+=====================  ===========  ===========  =======
+
+The V6 and V8 arrays keep the wider cut pitches (0.078 and 0.114 um) that the
+deck's spacing rules need above M5.
+
+Slice entry
+~~~~~~~~~~~
+
+From a slice's middle, the current runs along its M6 straps (1.32 ohm/um at
+0.288 um and 0.38 ohm a square) to the nearest M7 straps of its net. In top-17
+the nearest M7 strap was 4.04 um away on one side and 17.6 um on the other.
+With the V6 array, one M6 strap then came to about 4.5 ohm, and twenty in
+parallel to 0.23 ohm, or 14 mV at 61.5 mA before the current even reached
+M7. The slices read 26.6 to 35.5 mV in top-17's sign-off.
+
+Each slice now gets four M7 straps around its middle, VDD and VSS alternating
+0.96 um apart, so each net has one strap 0.48 um and one 1.44 um from the
+middle. M8 lies every 2.7 um a net, placed so that each net's M8 straps sit
+midway between that net's M6 rows in the north and south slices (0.74 um of
+M7 for VDD, 0.23 um for VSS). For VDD, one M6 strap row then gives:
+
+==========================  ==========  ==========
+Element                     Near strap  Far strap
+==========================  ==========  ==========
+M6, 0.48 or 1.44 um         0.63 ohm    1.90 ohm
+V6, 28 cuts                 0.29 ohm    0.29 ohm
+M7 to the M8 strap          0.54 ohm    0.54 ohm
+V7, 70 cuts                 0.12 ohm    0.12 ohm
+sum                         1.58 ohm    2.85 ohm
+==========================  ==========  ==========
+
+The two in parallel give 1.02 ohm, and the twenty rows 0.051 ohm, so the entry
+costs 3.1 mV on VDD and 2.5 mV on VSS. The rest of a slice's drop is in M8 and
+M9 between the entry and the bumps, which the estimate below puts at about
+3 mV.
+
+Strips and margins
+~~~~~~~~~~~~~~~~~~
+
+The top's own cells draw 0.2 to 0.5 W/mm2, so their drop is set by distance
+along the thin rails rather than by current. The M1 and M2 rails together
+have 28 ohm/um. M5 straps every 2.7 um a net, as in the slice, leave no cell
+more than 1.35 um of rail from a stack. An M5 strap then carries the current
+of 2.7 x 5.4 um of cells (under 10 uA at 0.5 W/mm2) to the next M6 strap, and
+an M6 strap that of 5.4 x 21.6 um (under 60 uA) to the next M7 strap, 10.8 um
+at most. Each of these steps stays under 1 mV.
+
+In the middle channel's band, the west, channel and east row pieces abut, and
+pdngen leaves the margin pieces without an M1 to M2 via. Their M1 rails were
+fed along M1 from the channel, which gave top-17 its worst drop at the east
+edge (72.7 mV) and 24.7 mV at the west edge. The power script adds one of
+pdngen's own rail vias to every rail piece left without one.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The script ``flow/src_top/ir_estimate.tcl`` sets the instance powers of
+top-17's power report and the extraction rules' resistances on a database,
+feeds the net at its M9 pins and runs OpenROAD's static drop analysis. It is a
+design aid and not a sign-off check. On top-17's own final database it gave
+the sign-off figures (10.39% and 10.64%) exactly. The grid trial rebuilt the
+grid of a copy of top-17's final database with the new power script and
+estimated again:
+
+==================  ===============  ===============  ==============  ==============
+Worst drop (mV)     top-17 VDD       top-17 VSS       new grid VDD    new grid VSS
+==================  ===============  ===============  ==============  ==============
+slices              26.6 to 35.5     21.9 to 34.6     5.4 to 6.4      5.0 to 5.9
+east margin         72.7             74.5             6.4             6.4
+west margin         24.7             22.9             4.3             4.6
+north strip         15.2             14.7             3.5             3.7
+south strip         12.4             14.3             3.0             2.8
+middle channel      16.7             18.4             3.8             4.0
+column channels     2.7              1.9              1.2             1.1
+worst, % of 0.7 V   10.39            10.64            0.91            0.92
+==================  ===============  ===============  ==============  ==============
+
+The maps show the VDD drop of top-17 at sign-off and of the estimate for the
+new grid, from dark blue (none) through green to red at the 15.75 mV limit,
+with magenta above it. A slice is drawn in the colour of its own node.
+
+.. image:: ir_top_before.png
+   :width: 100%
+
+.. image:: ir_top_after.png
+   :width: 100%
+
+Routing resources
+~~~~~~~~~~~~~~~~~
+
+The grid trial also rebuilt the grid of a copy of the clock-stage database and
+ran the first global route of the routing stage on it, next to the same run
+with the old grid. The table gives the resources that global routing keeps
+after the grid and the layer adjustment, and the use.
+
+=====  ==================  ==================  ============  ============
+Layer  Resources, old      Resources, new      Use, old      Use, new
+=====  ==================  ==================  ============  ============
+M2     1,523,487           1,523,487           22.27%        23.29%
+M3     1,911,539           1,845,176 (-3.5%)   13.36%        13.57%
+M4     1,505,121           1,443,934 (-4.1%)   22.52%        20.93%
+M5     1,423,521           1,334,719 (-6.2%)   4.14%         4.66%
+M6     1,023,996           916,843 (-10.5%)    18.19%        22.60%
+M7     953,333             956,938 (+0.4%)     3.03%         3.57%
+=====  ==================  ==================  ============  ============
+
+M5 and M6 lose what their straps cover in the strips and margins, and M3 and
+M4 the landing pads of the stacked vias. M7 keeps about what it had, because
+the old grid's stacked vias from M2 to M7 are gone. Global routing ended
+without overflow on every layer, with 751,397 um of wire against 748,914 um.
 
 Checks
 ------
