@@ -30,3 +30,5 @@ slice-13,2026-12-21,36ac93a,GDS and views; sign-off PASS,45.2,0.0,9.2,0,0,3093.5
 top-16,2026-12-21,af26e13,routed; ECO stopped (RSZ-0074),-122.5,,5.2,0,0,4223.3,70.2,25778
 top-17,2026-12-21,3bf3a73,GDS and views,-12.2,-34.5,5.2,0,0,4665.8,70.4,29937
 top-18,2026-12-21,3bf3a73 with per-bank read pointers,placed (stopped),-119.6,-2349.6,12.7,,,,,21751
+grid trial 2 on top-17 (old grid),2026-12-21,3bf3a73,global route after the tree (trial),-33.4,-1487.5,37.7,0,,4665.6,70.4,29936
+grid trial 2 on top-17 (new grid),2026-12-21,399e5e5,global route after the tree (trial),-46.6,-1469.4,37.5,0,,4665.6,70.4,29936
