@@ -12,16 +12,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # sixth of the die height apart, and the two nets alternate like a chessboard.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc slice_middle {name} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set slice_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "src_slice"} {
+    set box [$inst getBBox]
+    lappend slice_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set slice_middles [lsort -real $slice_middles]
+set second_column ""
+foreach middle $slice_middles {
+  if {$middle > [lindex $slice_middles 0] + 10.0} {
+    set second_column $middle
+    break
+  }
+}
+if {$second_column eq ""} {
+  error "power: no second slice column"
 }
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set bump_pitch_x [expr {([slice_middle u_slice1] - [slice_middle u_slice0]) / 3.0}]
+set bump_pitch_x [expr {($second_column - [lindex $slice_middles 0]) / 3.0}]
 set bump_pitch_y [expr {$die_height / 6.0}]
-set bump_x0 [expr {fmod([slice_middle u_slice0], $bump_pitch_x)}]
+set bump_x0 [expr {fmod([lindex $slice_middles 0], $bump_pitch_x)}]
 set bump_size 16.0
 
 # core grid
@@ -54,7 +68,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Sign-off joins a slice's current to the middles of its M6 straps, so each
 # slice gets four M7 straps around its middle, 0.48 and 1.44 um from it, and
 # the same group every 21.6 um along it.
-set slice_width [expr {[[[$block findInst u_slice0] getMaster] getWidth] / double($dbu)}]
+set slice_width [expr {[[[ord::get_db] findMaster src_slice] getWidth] / double($dbu)}]
 set slice_middle_local [expr {$slice_width / 2.0}]
 define_pdn_grid -name slices -macro -cells src_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 foreach {net shift} {VSS -1.44 VDD -0.48 VSS 0.48 VDD 1.44} {
@@ -137,7 +151,7 @@ set half [expr {round($bump_size / 2.0 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set port [$block findBTerm $net_name]
-  if {$port eq ""} {
+  if {$port eq "NULL"} {
     set port [odb::dbBTerm_create $net $net_name]
   }
   $port setSigType [$net getSigType]
