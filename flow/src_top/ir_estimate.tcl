@@ -16,7 +16,7 @@ read_db $::env(IR_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set net [$block findNet $net_name]
-if {$net eq ""} {
+if {$net eq "NULL"} {
   error "ir_estimate: no net $net_name"
 }
 
