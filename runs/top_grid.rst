@@ -85,6 +85,14 @@ VSS. The global route figures come from the clock-stage database with the old
 grid and with the new one, run with the same scripts. The old grid's run gave
 top-17's own figures exactly.
 
+The floorplan stage itself was then run with the new power script in a trial
+folder, from top-17's synthesized netlist, and the floorplan check passed on
+its database (10 passed, supply pins on M9). The power script's first
+committed version stopped that stage, because a fresh floorplan has no VDD
+and VSS ports yet. The next commit creates them. The estimate script stops
+on an unknown net or a missing power report, and the map script on a file
+that is not a voltage file, as tried once each.
+
 The estimate ran with one thread a net, about 4.5 minutes and 5.6 GB each,
 and the drop maps in the floorplan document were drawn from its voltage
 files::
