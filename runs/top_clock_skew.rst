@@ -146,9 +146,9 @@ slices alone span 461.9 ps (earliest flip-flop) to 529.2 ps (latest store),
 67 ps including the 20 ps between the routed slice pins. What limits the
 top is only the latest store: every top register must come within 100 ps of
 it. In top-17 the earliest free group (west_north, 429.6 ps) met that by
-only 0.4 ps, and the two single-register gate copies missed it by 42 ps. Had the top been
-left as it was, the slice's latest store would have had to come 42 ps
-earlier, at 238 ps after the pin in its budget instead of 280.4 ps (251
+only 0.4 ps, and the two single-register gate copies missed it by 42 ps.
+Had the top been left as it was, the slice's latest store would have had to
+come 42 ps earlier, at 238 ps after the pin in its budget instead of 280.4 ps (251
 instead of 292.8 ps in flat timing), with the flip-flops unchanged.
 
 What was not run or failed
