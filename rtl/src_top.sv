@@ -163,6 +163,14 @@ module src_top
     end
   end
 
+  // read pointer copies one-hot and equal
+  always_ff @(posedge clk) begin
+    if (rst_n && core_rst_n) begin
+      assert ($onehot(u_output.g_row[0].read_select));
+      assert (u_output.g_row[0].read_select == u_output.g_row[1].read_select);
+    end
+  end
+
   // top scan chains are stitched after synthesis
   assign scan_out[2*SLICES+1:2*SLICES] = 2'b00;
 

@@ -10,6 +10,10 @@
 // out_valid with a write index of its own, so that no enable crosses the die.
 // The slices run in lockstep, which the assertion in src_top checks. One
 // slice, CONTROL, also gives the last flag and drives the buffer's occupancy.
+// The read pointer is one-hot and kept twice, once for the north row's banks
+// and once for the south row's. Both copies load together and always hold the
+// same entry (asserted in src_top), and each drives only its own half of the
+// port register, so it can be placed beside that half.
 module src_top_output
   import src_pkg::*;
 #(
@@ -35,6 +39,8 @@ module src_top_output
 
   localparam int DEPTH = 6;
   localparam int BANK_WIDTH = 16 * SLICE_TRACKS;
+  localparam int ROWS = 2;
+  localparam int ROW_SLICES = SLICES / ROWS;
 
   logic             run;
   logic             advance_delay1;
@@ -42,7 +48,6 @@ module src_top_output
   logic             advance_delay3;
   logic [2:0]       in_flight;
   logic [2:0]       occupancy;
-  logic [2:0]       read_index;
   logic             beat_in;
   logic             load;
   logic [DEPTH-1:0] last_flag;
@@ -79,11 +84,20 @@ module src_top_output
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       occupancy <= '0;
-      read_index <= '0;
     end else begin
       occupancy <= occupancy + 3'(beat_in) - 3'(load);
-      if (load) begin
-        read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+    end
+  end
+
+  // read pointer, one copy a row (0 north, 1 south)
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [DEPTH-1:0] read_select;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        read_select <= DEPTH'(1);
+      end else if (load) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
@@ -136,7 +150,17 @@ module src_top_output
       end
     end
 
-    assign head_data[BANK_WIDTH*s +: BANK_WIDTH] = entry[read_index];
+    // read multiplexer on the row's pointer copy
+    logic [BANK_WIDTH-1:0] head;
+
+    always_comb begin
+      head = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head |= entry[i] & {BANK_WIDTH{g_row[s / ROW_SLICES].read_select[i]}};
+      end
+    end
+
+    assign head_data[BANK_WIDTH*s +: BANK_WIDTH] = head;
   end
 
   // Port register. Its load comes from out_ready late in the cycle, so it
@@ -173,7 +197,7 @@ module src_top_output
     end else begin
       out_valid <= load | (out_valid & ~out_ready);
       if (load) begin
-        out_last <= last_flag[read_index];
+        out_last <= |(last_flag & g_row[CONTROL / ROW_SLICES].read_select);
       end
       last_moved <= out_valid & out_ready & out_last;
     end
