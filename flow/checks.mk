@@ -69,7 +69,7 @@ check-flat-timing: kit-libs ## flat setup, hold, insertion, skew and the slice's
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # A budget file whose figures are 60 ps below the slice's own
-check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses
+check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, and clock gates stopped in shift mode
 	@mkdir -p $(OWN_DIR)/flat
 	@if $(call flat_env,func_SS) FLAT_BUDGET=tests/cases/clock_budget_bad.txt FLAT_REPORT=$(OWN_DIR)/flat/bad.rpt \
 	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad.log 2>&1; then \
@@ -77,6 +77,12 @@ check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist
 	@test $$(grep -c "flat_timing: FAIL func SS: u_slice[0-7] clock budget" $(OWN_DIR)/flat/bad.log) -eq 8 || \
 	  { grep '^flat_timing' $(OWN_DIR)/flat/bad.log; echo "check-flat-timing-bad: not every slice's budget failed"; exit 1; }
 	@echo "check-flat-timing-bad: the wrong budget caught in all eight placements"
+	@if $(call flat_env,shift_SS) FLAT_EDIT=tests/cases/flat_shift_gates_closed.tcl FLAT_REPORT=$(OWN_DIR)/flat/bad_gates.rpt \
+	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad_gates.log 2>&1; then \
+	  echo "check-flat-timing-bad: shift mode with its clock gates stopped passed"; exit 1; fi
+	@grep -q "flat_timing: FAIL shift SS: every flop and SRAM clock pin clocked" $(OWN_DIR)/flat/bad_gates.log || \
+	  { grep '^flat_timing' $(OWN_DIR)/flat/bad_gates.log; echo "check-flat-timing-bad: unclocked registers not reported"; exit 1; }
+	@echo "check-flat-timing-bad: registers behind stopped clock gates caught"
 
 # physical targets
 .PHONY: check-physical check-physical-bad
@@ -113,7 +119,7 @@ signoff: ## every level to GDS, signoff run on the slice then the top, and the o
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory top-final
 	@failed=0; \
-	  signoff run signoff/$(SLICE).toml || failed=$$((failed + 1)); \
-	  signoff run signoff/$(TOP).toml || failed=$$((failed + 1)); \
+	  signoff run signoff/$(SLICE).toml --record || failed=$$((failed + 1)); \
+	  signoff run signoff/$(TOP).toml --record || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	  echo "signoff: $$failed of 3 steps failed"; [ $$failed -eq 0 ]

@@ -101,10 +101,38 @@ if {![llength $missing]} {
 set ::clock_tree_built 1
 read_sdc constraints/src_top.$mode.sdc
 set_propagated_clock [all_clocks]
+# Shift holds scan_en at 1, and OpenSTA passes no clock edge through a clock
+# gate whose SE pin is held at 1, which left every gated register and 40 of
+# the SRAM clock pins unclocked in this mode. So scan_en stays free here: the
+# gated registers are clocked, and both their scan and functional paths are
+# timed at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+if {[info exists ::env(FLAT_EDIT)]} {
+  source $::env(FLAT_EDIT)
+}
 if {$mode eq "func"} {
   set macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
   set_timing_derate -early -cell_delay 0.90 $macros
   set_timing_derate -late -cell_delay 1.10 $macros
+}
+
+# Flop and SRAM clock pins that no clock edge reaches. Behind a stopped gate
+# the pin still lists its clock, but its arrival is -INF.
+proc unclocked_sinks {} {
+  set names {}
+  foreach pin [get_pins -hierarchical {*/CLK */clk */wclk */rclk}] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(SDF|DFF)} $master] && $master ni {fakeram_256x64 fakeregfile_64x64}} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  return $names
 }
 
 # Clock arrivals at every flop and SRAM clock pin, late and early:

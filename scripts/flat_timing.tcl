@@ -6,6 +6,10 @@
 set check_name flat_timing
 source [file join [file dirname [info script]] flat_load.tcl]
 
+# clocked sinks
+set unclocked [unclocked_sinks]
+judge [expr {![llength $unclocked]}] "$label: every flop and SRAM clock pin clocked[expr {[llength $unclocked] ? ", [llength $unclocked] not, such as [lrange $unclocked 0 1]" : ""}]"
+
 # setup and hold
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
