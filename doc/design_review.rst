@@ -203,3 +203,170 @@ The Murphi models of the capture, replay and feedback protocol and of the
 weight unit's pipeline found four rules that the interface had left open.
 They are described in the protocol document and are now part of the interface
 and the specification.
+
+Review of the one-hot read pointer
+----------------------------------
+
+Commit b6d9005 replaced the output buffer's binary read pointer by a one-hot
+pointer kept twice: ``g_row[0].read_select`` selects in the north row's banks
+(slices 0 to 3) and gives ``out_last``, and ``g_row[1].read_select`` selects
+in the south row's banks (slices 4 to 7). Both copies are loaded by the same
+``load``, and each bank's read multiplexer is an AND-OR of its six entries
+with its row's copy. The change was reviewed by working the cases below
+through the RTL cycle by cycle against the interface (sections Decoder stream,
+Reset behaviour and Scan) and the specification (sections Flow control,
+Replay latency, and Advance loop and output buffer).
+
+Both copies leave a core reset at entry 0 and move on by one entry at each
+load, so in every cycle each copy is the one-hot code of the old pointer and
+the ports see the same cycles as before. To see which cases the bench
+actually reaches, we bound a monitor into a review build of the bench, which
+is not kept in the project. In all eleven runs it found both copies one-hot
+and equal, every bank's write index equal to slice 3's, and the entry that the
+copies select equal to slice 3's write index less the occupancy, modulo 6.
+
+A stall at full rate, from step 3 of the ready run, with ``out_ready`` low
+from cycle t to t+49 (the read entry is the one that both copies select):
+
+=======  ===========  =======  =========  =========  =====  =====
+Cycle    out_ready    beat in  occupancy  in flight  read   write
+=======  ===========  =======  =========  =========  =====  =====
+t        0            1        1          4          2      3
+t+1      0            1        2          4          2      4
+t+2      0            1        3          3          2      5
+t+3      0            1        4          2          2      0
+t+4      0            1        5          1          2      1
+t+5      0            0        6          0          2      2
+t+50     1            0        6          0          2      2
+t+51     1            0        5          0          3      2
+t+52     1            0        4          1          4      2
+t+53     1            0        3          2          5      2
+t+54     1            0        2          3          0      2
+t+55     1            1        1          4          1      2
+t+56     1            1        1          4          2      3
+=======  ===========  =======  =========  =========  =====  =====
+
+The occupancy and the beats in flight never add up to more than six, and the
+advance stays low while the buffer is full. When ``out_ready`` rises, the
+buffer drains to one entry just as the first new beat arrives, so the stream
+does not pause.
+
+Every replay writes 256 beats, four more than a multiple of six, and a core
+reset returns the write indexes to entry 0. Replays after a reset therefore
+start at entries 0, 4 and 2 in turn, and their beat 255 sits in entries 3, 1
+and 5. Entries 0, 2 and 4 never hold a last beat, so no test at the ports can
+reach their terms of the ``out_last`` select. This was the same with the
+binary pointer.
+
+After a scan load the twelve flip-flops can hold any value. A copy of all
+zeros puts 0 on its half of ``out_data``, and in the north copy it also keeps
+``out_last`` at 0, so a replay never completes. Two set bits OR two entries
+together, and unequal copies give the two halves of a beat from different
+entries. The rotation keeps any such pattern. The binary pointer passed from
+6 or 7 back to 0 within two loads, but the copies never recover without a
+core reset, which sets both to entry 0 at its first edge. Every other control
+register of the block is arbitrary after a scan load as well, so functional
+use needs a core reset after scan test in any case. In the review build, runs
+that started from random register contents (for example north ``011110`` and
+south ``110000``) and from all ones passed after the bench's first reset.
+Unequal copies, or a north copy of all zeros, written in while the block was
+idle and not followed by a reset, failed the ready run at the next replay's
+beat 0, on the assertion or, with the assertion removed, on the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R20
+     - No fault found. A stall at full rate (the table above): the pointer
+       holds, the write index comes round to it as the sixth entry fills,
+       and the advance stays low while the buffer is full.
+     - none
+     - none needed
+     - ``ready`` step 3; the buffer is full in ``ready``,
+       ``capture_replay``, ``saturation``, ``reset_replay`` and ``random``
+     - passes
+   * - R21
+     - No fault found. ``out_ready`` rising in the cycle in which a beat
+       arrives keeps the occupancy, and the pointer and the write index both
+       move. Rising as the last entry leaves, it moves the pointer onto the
+       write index, and the next beat is written under it one cycle before
+       it can be loaded.
+     - none
+     - none needed
+     - ``ready`` (103 rises with a beat arriving, 2 as the buffer empties),
+       ``random`` (235 and 13), ``handshake``
+     - passes
+   * - R22
+     - No fault found. A full buffer with ``out_ready`` toggling every
+       cycle: each high cycle loads one entry, the advance refills the
+       buffer to six, and the stream moves at half rate without a loss.
+     - none
+     - none needed
+     - ``ready`` step 2 and ``random`` (18 and 123 toggles with the buffer
+       full)
+     - passes
+   * - R23
+     - No fault found. A core reset in mid-stream sets both copies, every
+       write index, the occupancy and ``out_valid`` at the first edge of the
+       synchronized reset. Beats that the slices still deliver before their
+       own reset, which comes two cycles later, land in entry 0 and are
+       dropped, because the occupancy is held at 0. The first beat after the reset is written to entry 0 and read
+       from it. ``reg_rst_n`` does not reach the buffer.
+     - none
+     - none needed
+     - ``reset_replay`` steps 1 to 3 (pointer at entries 3, 0 and 4, the last
+       two with the buffer full), ``handshake`` steps 4 and 6
+     - passes
+   * - R24
+     - No fault found. Beat 255 sits only in entries 1, 3 and 5, so the
+       ``out_last`` terms of entries 0, 2 and 4 are never exercised with a
+       last flag.
+     - none
+     - none, the terms cannot be reached from the ports
+     - ``workload``, ``ready`` and ``weights`` load the last beat from each
+       of entries 1, 3 and 5
+     - passes
+   * - R25
+     - After a scan load the copies can be unequal or not one-hot, and only
+       a core reset corrects them. Neither the interface nor the integration
+       notes say that a core reset must follow scan test.
+     - minor
+     - The interface (section Scan) and the integration notes (section Scan
+       chains) should require ``rst_n`` low for at least four ``clk`` cycles,
+       with ``scan_mode`` and ``scan_en`` at 0, before functional use. The
+       RTL needs no change.
+     - sign-off's gate-level runs from random starts and from all ones
+     - open
+   * - R26
+     - The new assertion has not been seen to fail.
+     - minor
+     - A bench target like ``make bench-lockstep-bad`` that applies
+       tests/cases/read_select_bad.patch (the south copy leaves reset at
+       entry 1) and passes only if the bench fails on the assertion.
+     - by hand, every run fails on the assertion, and with the assertion
+       removed ``ready`` fails at beat 0 on track 16; the target does not
+       exist yet
+     - open
+   * - R27
+     - The specification's top section (Advance loop and output buffer,
+       Cells by unit) still describes a multiplexer on a binary pointer and
+       gives the counts from before the change (19,670 cells and 5,914
+       flip-flops in all), while the cell table of ``make top-synth`` now
+       gives 16,914 and 5,923. The verification plan describes only the
+       lockstep assertion.
+     - minor
+     - Describe the two copies, their assertion and the new counts there.
+     - none
+     - open
+
+The timing of the change was not checked, since no layout run was made for
+this review, nor whether placement puts each copy beside its half of the port
+register. The gate-level runs were not made, because the final netlist
+predates the change, and the scan chains were not simulated.
