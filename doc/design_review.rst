@@ -6,7 +6,8 @@ part in it and worked concrete cases through it. The plan was then fixed.
 Each finding below has the test or run that covers it. A test is named by its
 bench run (``+test=NAME``, described in the verification plan). Status
 "passes" means that the run was made on the current main branch and passed;
-"open" means that the test or run does not exist yet or has not passed.
+"open" means that the test or run does not exist yet or has not passed, and
+"done" marks a finding that needed only a change to the documents.
 
 First review
 ------------
@@ -339,10 +340,11 @@ beat 0, on the assertion or, with the assertion removed, on the data.
        notes say that a core reset must follow scan test.
      - minor
      - The interface (section Scan) and the integration notes (section Scan
-       chains) should require ``rst_n`` low for at least four ``clk`` cycles,
-       with ``scan_mode`` and ``scan_en`` at 0, before functional use. The
-       RTL needs no change.
-     - sign-off's gate-level runs from random starts and from all ones
+       chains) now require ``rst_n`` low for at least four ``clk`` cycles,
+       and ``reg_rst_n`` for four ``reg_clk`` cycles, with ``scan_mode`` and
+       ``scan_en`` at 0, before functional use. The RTL needs no change.
+     - sign-off's gate-level runs from random starts and from all ones, on
+       the next layout's netlist
      - open
    * - R26
      - The new assertion has not been seen to fail.
@@ -350,10 +352,10 @@ beat 0, on the assertion or, with the assertion removed, on the data.
      - A bench target like ``make bench-lockstep-bad`` that applies
        tests/cases/read_select_bad.patch (the south copy leaves reset at
        entry 1) and passes only if the bench fails on the assertion.
-     - by hand, every run fails on the assertion, and with the assertion
-       removed ``ready`` fails at beat 0 on track 16; the target does not
-       exist yet
-     - open
+     - ``make bench-read-select-bad``, in CI: every run fails on the
+       equality assertion's own line; with the assertion removed ``ready``
+       fails at beat 0 on track 16 (by hand)
+     - passes
    * - R27
      - The specification's top section (Advance loop and output buffer,
        Cells by unit) still describes a multiplexer on a binary pointer and
@@ -362,9 +364,11 @@ beat 0, on the assertion or, with the assertion removed, on the data.
        gives 16,914 and 5,923. The verification plan describes only the
        lockstep assertion.
      - minor
-     - Describe the two copies, their assertion and the new counts there.
+     - The top section (Advance loop and output buffer, Cells by unit) and
+       the verification plan (Assertions) describe the two copies, their
+       assertions and the new counts.
      - none
-     - open
+     - done
 
 The timing of the change was not checked, since no layout run was made for
 this review, nor whether placement puts each copy beside its half of the port

@@ -291,6 +291,12 @@ Both slice chains have odd lengths, so a slice chain returns every bit
 inverted, while the top's two chains return them as loaded. The scan DEF of
 the top is not handed off; the chain order can be read from the netlist.
 
+After scan test, a functional start needs both resets asserted with
+``scan_mode`` and ``scan_en`` at 0: ``rst_n`` for at least four ``clk``
+cycles and ``reg_rst_n`` for four ``reg_clk`` cycles. Until then the control
+registers, among them the output buffer's two read pointer copies, hold the
+last pattern's values.
+
 Supply
 ------
 

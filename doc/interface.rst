@@ -489,3 +489,10 @@ During shift (``scan_mode`` = 1, ``scan_en`` = 1) both ``rst_n`` and
 would clear every flip-flop on its chain, so the shift-mode constraints hold
 both at 1, and the scan shift check of the final netlists shifts with both
 high.
+
+After scan test every register holds whatever the last pattern left in it,
+including the output buffer's two read pointer copies, which only a core
+reset brings back to one equal, one-hot entry. Before functional use,
+``rst_n`` must therefore be held low for at least four ``clk`` cycles with
+``scan_mode`` and ``scan_en`` at 0, and ``reg_rst_n`` likewise for four
+``reg_clk`` cycles.

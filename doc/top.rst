@@ -144,7 +144,14 @@ beats of a replay leave on 256 consecutive cycles. For example, if
 over the next five cycles as the beats in flight land, the advance stays 0,
 and nothing moves until ``out_ready`` rises again. The decision uses
 registers only, so ``out_ready`` (445 ps input budget) reaches just the port
-load, the read pointer and the occupancy count.
+load, the read pointer copies and the occupancy count.
+
+The read pointer is one-hot and kept twice, one copy for the north row's
+banks (slices 0 to 3, tracks 0 to 15) and one for the south row's, each
+beside its half of the port register. Both copies rotate on the same load
+and always hold the same entry, which assertions in ``src_top`` check. A
+single binary pointer drove the read multiplexer of all eight banks across
+both strips, and top-17 missed setup at SS by 12.2 ps on it.
 
 The advance register is 0 while no replay runs. It loads its first 1 two
 edges after the sequencer's ``ctl_replay`` register, so ``ctl_adv`` reaches
@@ -444,18 +451,18 @@ libraries, slices as black boxes), as written to the cell table in runs/ by
 ======================================  ======  ===========
 Unit                                    Cells   Flip-flops
 ======================================  ======  ===========
-output buffer and advance source        13,049  3,628
-input stations                           2,546  1,112
+output buffer and advance source        10,304  3,637
+input stations                           2,515  1,112
 control stations (8)                     1,552    776
 registers                                  972    128
-pass sequencer                             631    123
+pass sequencer                             651    123
 weight unit                                478     52
 register port, core side                   181     35
 register port, reg_clk side                141     34
 feedback receiver                           88     20
 reset synchronizers                         18      6
 wiring at the top (ties, status ORs)        14      0
-**total**                               19,670  5,914
+**total**                               16,914  5,923
 ======================================  ======  ===========
 
 The buffer's cells include its 48 clock gates, the read multiplexer of six

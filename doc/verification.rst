@@ -350,8 +350,8 @@ the handshake run a read returned as 0 in the first ``reg_clk`` cycle after a
 register-port reset. Six other seeds of the random run also passed, and are
 not kept.
 
-Lockstep assertion
-------------------
+Assertions
+----------
 
 The output buffer writes each slice's beats on that slice's own
 ``out_valid``, which is right only while the slices run in lockstep. An
@@ -363,6 +363,14 @@ slice 5's ``out_valid`` reaches the top one cycle late, and passes only if
 the bench fails on the assertion. In its first form the assertion waited for
 the core reset alone, and the slice's gate-level runs from random starts
 failed on it before the core reset had reached the slices.
+
+The read pointer of the output buffer is kept once for each row of slices.
+Two more assertions check, under the same guard, that the north copy is
+one-hot and that both copies are equal. They held in all 11 bench runs.
+``make bench-read-select-bad``, also in CI, lets the south copy leave reset
+at entry 1 and passes only if the bench fails on the equality assertion.
+Each bad-case target finds its assertion by its text in the patched copy,
+so a failure on another line does not count.
 
 Mutants
 -------

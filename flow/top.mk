@@ -210,7 +210,7 @@ check-floorplan-bad: $(TOP_CHECK_DB) ## the floorplan check catches a bad top fl
 # slice through placement and the top through its floorplan, on the
 # placeholder slice, since the top's placement needs the slice's views.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock slice-bench top-bench lockstep-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad
+CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad
 ci_log = $(CI_DIR)/$(1).log
 
 .PHONY: ci
@@ -237,8 +237,8 @@ $(CI_DIR)/top-bench.ok:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(TOP)_bench > $(call ci_log,top-bench) 2>&1
 	touch $@
 
-$(CI_DIR)/lockstep-bad.ok:
-	$(MAKE) --no-print-directory bench-lockstep-bad > $(call ci_log,lockstep-bad) 2>&1
+$(CI_DIR)/lockstep-bad.ok $(CI_DIR)/read-select-bad.ok: $(CI_DIR)/%-bad.ok:
+	$(MAKE) --no-print-directory bench-$*-bad > $(call ci_log,$*-bad) 2>&1
 	touch $@
 
 $(CI_DIR)/slice-flow.ok:

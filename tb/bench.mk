@@ -24,20 +24,26 @@ cases-check: ## fail if the generated files in tests/cases differ from what the 
 bench: ## run the top's testbench through sign-off
 	signoff run signoff/src_top.toml --only design,bench --out $(BENCH_OUT)/so
 
-# The lockstep assertion in src_top, seen to fail: a copy of the RTL whose
-# slice 5 out_valid reaches the top one cycle late must fail the bench on it.
-LOCKSTEP_BAD := $(BENCH_OUT)/lockstep_bad
-.PHONY: bench-lockstep-bad
-bench-lockstep-bad: ## the bench fails on the lockstep assertion when one slice's out_valid is a cycle late
-	rm -rf $(LOCKSTEP_BAD) && mkdir -p $(LOCKSTEP_BAD)/copy
-	cp -r rtl $(LOCKSTEP_BAD)/copy/
-	patch -p1 -s -d $(LOCKSTEP_BAD)/copy < tests/cases/lockstep_bad.patch
+# The assertions in src_top, each seen to fail on a patched copy of the RTL:
+# lockstep, with slice 5's out_valid reaching the top a cycle late, and
+# read-select, with the south row's read pointer copy leaving reset at entry
+# 1. The bench must fail on the assertion's own line.
+bad_patch = tests/cases/$(subst -,_,$(1))_bad.patch
+BENCH_BAD_ASSERTION_lockstep := assert (slice_out_valid == '\''0
+BENCH_BAD_ASSERTION_read-select := assert (u_output.g_row[0].read_select ==
+.PHONY: bench-lockstep-bad bench-read-select-bad
+bench-lockstep-bad bench-read-select-bad: bench-%-bad:
+	rm -rf $(BENCH_OUT)/$*_bad && mkdir -p $(BENCH_OUT)/$*_bad/copy
+	cp -r rtl $(BENCH_OUT)/$*_bad/copy/
+	patch -p1 -s -d $(BENCH_OUT)/$*_bad/copy < $(call bad_patch,$*)
 	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/src_top.json")); \
 	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
-	  $(LOCKSTEP_BAD)/copy $(LOCKSTEP_BAD)/src_top.json
-	sed 's|^design = .*|design = "$(LOCKSTEP_BAD)/src_top.json"|' signoff/src_top.toml > $(LOCKSTEP_BAD)/src_top.toml
-	@if signoff run $(LOCKSTEP_BAD)/src_top.toml --only bench --out $(LOCKSTEP_BAD)/so > $(LOCKSTEP_BAD)/run.log 2>&1; \
-	  then echo "bench-lockstep-bad: the late out_valid passed"; exit 1; fi
-	@grep -q "Assertion failed in src_tb.dut" $(LOCKSTEP_BAD)/run.log || \
-	  { tail $(LOCKSTEP_BAD)/run.log; echo "bench-lockstep-bad: no lockstep assertion failed"; exit 1; }
-	@echo "bench-lockstep-bad: the late out_valid caught by the lockstep assertion"
+	  $(BENCH_OUT)/$*_bad/copy $(BENCH_OUT)/$*_bad/src_top.json
+	sed 's|^design = .*|design = "$(BENCH_OUT)/$*_bad/src_top.json"|' signoff/src_top.toml > $(BENCH_OUT)/$*_bad/src_top.toml
+	@line=$$(grep -n -F '$(BENCH_BAD_ASSERTION_$*)' $(BENCH_OUT)/$*_bad/copy/rtl/src_top.sv | cut -d: -f1); \
+	  [ -n "$$line" ] || { echo "bench-$*-bad: assertion not found in the patched src_top.sv"; exit 1; }; \
+	  if signoff run $(BENCH_OUT)/$*_bad/src_top.toml --only bench --out $(BENCH_OUT)/$*_bad/so > $(BENCH_OUT)/$*_bad/run.log 2>&1; \
+	  then echo "bench-$*-bad: the patched RTL passed"; exit 1; fi; \
+	  grep -q "src_top.sv:$$line: Assertion failed in src_tb.dut" -r $(BENCH_OUT)/$*_bad/run.log $(BENCH_OUT)/$*_bad/so || \
+	  { tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the assertion at line $$line of the patched src_top.sv did not fail"; exit 1; }; \
+	  echo "bench-$*-bad: caught by the assertion at line $$line of the patched src_top.sv"
