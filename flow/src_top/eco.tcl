@@ -1,10 +1,11 @@
 # src_top ECO round on the routed database, with the slow and fast corners
 #
 # Reads the routed and filled database and its extracted parasitics at both
-# corners, repairs what routing left of hold at FF and setup at SS, and
-# routes only what changed. Unchanged cells are locked while the new and
-# resized ones are legalized, and only nets whose pins changed or moved lose
-# their wires. With nothing to repair the database passes through unchanged.
+# corners, repairs what routing left of slew and capacitance, hold at FF and
+# setup at SS, and routes only what changed. Unchanged cells are locked while
+# the new and resized ones are legalized, and only nets whose pins changed or
+# moved lose their wires. With nothing to repair the database passes through
+# unchanged.
 
 set setup_script flow/src_top/setup.tcl
 source flow/lib/two_corners.tcl
@@ -29,8 +30,32 @@ set hold_margin 5
 proc slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+# Pins over the slew, capacitance and fanout limits, counted from the
+# report, since sta::max_fanout_violation_count crashes where no fanout limit
+# is set.
+proc electrical {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set limit ""
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> limit]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line]} {
+      if {$limit eq ""} {
+        error "eco: $report has a violation outside any section: $line"
+      }
+      dict incr counts $limit
+    }
+  }
+  close $handle
+  return [dict values $counts]
+}
 lassign [slacks] setup_before hold_before
+set electrical_before [electrical $build_dir/eco_electrical_before.rpt]
 puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+puts "eco: routed pins over the slew, capacitance and fanout limits: $electrical_before"
 
 # Each net's pins and each cell's master and place, to find what changed.
 proc net_pins {} {
@@ -50,12 +75,24 @@ proc cell_places {} {
 }
 
 set markers 0
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin
+    || [tcl::mathop::+ {*}$electrical_before]} {
   remove_fillers
   set pins_before [net_pins]
   set places_before [cell_places]
 
+  # slew and capacitance
+  # The resizer finds the nets over the limits on the extracted parasitics
+  # but buffers them on the placement estimate, hence the margins and the
+  # larger buffers. The new nets have no parasitics until they are routed
+  # (EST-0027), so the timing repairs below see them as ideal wires. An
+  # estimate made before the extracted parasitics were read stopped
+  # repair_design (EST-0104).
   global_route -start_incremental
+  set_dont_use $wire_repair_dont_use
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  unset_dont_use $wire_repair_dont_use
+
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
   # Setup is repaired by sizing and Vt swaps only: rebuffering needs the
   # global routes of the nets that it splits, which a routed database read
@@ -109,7 +146,23 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   }
   puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # The router can stop on a pin with no access point (DRT-1231) of a net
+  # that the ECO did not touch. That net then loses its wires too, and the
+  # router starts again, twice at most.
+  set attempts 0
+  while {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    incr attempts
+    if {$attempts > 2 || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]
+        || [set inst [$block findInst $inst_name]] eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: no access point on $inst_name/$pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set markers [detailed_route_num_drvs]
   puts "eco: $markers violations left by the router"
 
@@ -136,13 +189,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
 lassign [slacks] setup_after hold_after
+set electrical_after [electrical $build_dir/eco_electrical.rpt]
 puts [format "eco: setup WNS %.1f ps (was %.1f), hold WNS %.1f ps (was %.1f)" \
   $setup_after $setup_before $hold_after $hold_before]
+puts "eco: pins over the slew, capacitance and fanout limits: $electrical_after (were $electrical_before)"
 report_stage final 1
 set handle [open $build_dir/final.metrics a]
 puts $handle "router_violations $markers"
 puts $handle [format "eco_setup_before_ps %.1f" $setup_before]
 puts $handle [format "eco_hold_before_ps %.1f" $hold_before]
+foreach limit {slew capacitance fanout} before $electrical_before after $electrical_after {
+  puts $handle "eco_${limit}_violators_before $before"
+  puts $handle "${limit}_violators $after"
+}
 close $handle
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths.rpt

@@ -23,14 +23,20 @@ report_stage groute_after_tree 1
 # setup repair on the global routes
 # Long nets read worse on their routed layers than on the placement estimate
 # (top-14 lost 74 ps from the clock stage to routing). Setup is repaired here
-# at SS with incremental global routing; hold at both corners is left to the
-# ECO stage, which reads the extracted parasitics.
+# at SS with incremental global routing; hold at both corners and the slew
+# that routing adds are left to the ECO stage, which reads the extracted
+# parasitics. Note that repair_design does not serve here. On the global
+# routes it stopped the router on one of its new nets (GRT-0183, heap
+# underflow), and on the placement estimate it took setup on the global
+# routes from -33.4 to -267.7 ps in a route trial on the clock-stage
+# database after top-17.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage groute_repaired 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/groute_repaired_electrical.rpt
 
 # antennas
 # The kit's technology LEF has no antenna rules, so both find nothing on

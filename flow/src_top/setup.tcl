@@ -43,6 +43,22 @@ set place_density 0.60
 set setup_repair_margin 0
 set setup_repair_passes 10
 
+# electrical repair
+# Margins in percent of Liberty's limits (320 ps of slew). Routed nets that
+# go round the slices carry 1.3 to 1.7 times the capacitance of their
+# placement estimate (top-17, median and 90th percentile over the nets over
+# the slew limit), and both placement and the ECO repair on that estimate,
+# so each keeps 30% back. The ECO finds its nets on the extracted parasitics
+# but buffers them on the estimate too.
+set place_max_wire_length 100
+set place_slew_margin 30
+set place_cap_margin 30
+set eco_slew_margin 30
+set eco_cap_margin 30
+# On that estimate the resizer drove whole routed wires from a BUFx2 (ECO
+# trial on top-17), so the ECO repairs without the two smallest buffers.
+set wire_repair_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+
 # The platform gives M8 and M9 no resistance, which stops grid analysis.
 proc top_layer_rc {} {
   source $::rc_script
