@@ -11,11 +11,11 @@ per-track counts of flipped bits, and the block reweights the passes and
 replays them without moving tape.
 
 What is seen at the ports and registers, with the exact function, is given
-in the interface document (doc/interface.rst). This document describes how
+in the interface document. This document describes how
 the block is built: the partitioning into eight slices and a top, the
 interfaces between them, the pipelines, and the physical plan.
 
-``PASSES`` is set in the package ``src_pkg``. It is 4, within the accepted
+``PASSES`` is set in the package ``src_pkg``. It is 5, within the accepted
 range of 3 to 5, and one store macro is used per pass.
 
 Partitioning
@@ -36,47 +36,47 @@ inside the slice before it is used, and every output comes from a register,
 so a path between a slice and the top is one register to one register across
 the top's wiring.
 
-==============  ====  =======  ==================================================
-Port            Dir   Width    Meaning
-==============  ====  =======  ==================================================
-``clk``         in    1        core clock
-``rst_n``       in    1        synchronous core reset, active low, from the top's
-                               synchronizer
-``scan_en``     in    1        scan shift enable
-``scan_mode``   in    1        scan mode
-``scan_in``     in    2        chain inputs
-``scan_out``    out   2        chain outputs, 0 in the RTL
-``det_valid``   in    4        track valids from the top's input stations
-``det_data``    in    64       track data, same layout as at the top
-``out_valid``   out   1        beat valid
-``out_last``    out   1        beat 255 of a replay
-``out_data``    out   64       output symbols, same layout as at the top
-``ctl_adv``     in    1        advance enable of the replay pipeline
-``ctl_replay``  in    1        one-cycle pulse, starts a replay
-``ctl_mask``    in    PASSES   passes of the replay, valid with ``ctl_replay``
-``ctl_capture`` in    1        one-cycle pulse, opens a capture into ``ctl_pass``
-``ctl_close``   in    1        one-cycle pulse, closes the open capture
-``ctl_pass``    in    3        pass of the capture, valid with ``ctl_capture``
-``cfg_disagree`` in   5        disagreement threshold, latched at ``ctl_replay``
-``cfg_collapse`` in   5        collapse threshold, latched at ``ctl_replay``
-``wt_we``       in    1        writes one pending weight
-``wt_sel``      in    5        ``{track[1:0], pass[2:0]}`` of the write
-``wt_data``     in    4        the weight
-``wt_commit``   in    1        one-cycle pulse, pending weights become active
-``wt_revert``   in    1        one-cycle pulse, pending weights return to active
-``st_sel``      in    6        ``{kind, track[1:0], pass[2:0]}``; kind 0 selects
-                               the latched count, kind 1 the active weight
-``st_data``     out   10       the selected value, two cycles after ``st_sel``
-``st_full``     out   1        a track of the slice has delivered 256 beats in
-                               the open capture
-``st_busy``     out   1        a capture is open or its store writes are not done
-``st_short``    out   4        per track, fewer than 256 beats in the last
-                               completed capture; valid while ``st_busy`` is 0
-``nb_lo_in``    in    2        widened flags of the neighbor's track below
-``nb_lo_out``   out   2        widened flags of local track 0
-``nb_hi_in``    in    2        widened flags of the neighbor's track above
-``nb_hi_out``   out   2        widened flags of local track 3
-==============  ====  =======  ==================================================
+================  ====  =======  ==================================================
+Port              Dir   Width    Meaning
+================  ====  =======  ==================================================
+``clk``           in    1        core clock
+``rst_n``         in    1        synchronous core reset, active low, from the top's
+                                 synchronizer
+``scan_en``       in    1        scan shift enable
+``scan_mode``     in    1        scan mode
+``scan_in``       in    2        chain inputs
+``scan_out``      out   2        chain outputs, 0 in the RTL
+``det_valid``     in    4        track valids from the top's input stations
+``det_data``      in    64       track data, same layout as at the top
+``out_valid``     out   1        beat valid
+``out_last``      out   1        beat 255 of a replay
+``out_data``      out   64       output symbols, same layout as at the top
+``ctl_adv``       in    1        advance enable of the replay pipeline
+``ctl_replay``    in    1        one-cycle pulse, starts a replay
+``ctl_mask``      in    PASSES   passes of the replay, valid with ``ctl_replay``
+``ctl_capture``   in    1        one-cycle pulse, opens a capture into ``ctl_pass``
+``ctl_close``     in    1        one-cycle pulse, closes the open capture
+``ctl_pass``      in    3        pass of the capture, valid with ``ctl_capture``
+``cfg_disagree``  in    5        disagreement threshold, latched at ``ctl_replay``
+``cfg_collapse``  in    5        collapse threshold, latched at ``ctl_replay``
+``wt_we``         in    1        writes one pending weight
+``wt_sel``        in    5        ``{track[1:0], pass[2:0]}`` of the write
+``wt_data``       in    4        the weight
+``wt_commit``     in    1        one-cycle pulse, pending weights become active
+``wt_revert``     in    1        one-cycle pulse, pending weights return to active
+``st_sel``        in    6        ``{kind, track[1:0], pass[2:0]}``; kind 0 selects
+                                 the latched count, kind 1 the active weight
+``st_data``       out   10       the selected value, two cycles after ``st_sel``
+``st_full``       out   1        a track of the slice has delivered 256 beats in
+                                 the open capture
+``st_busy``       out   1        a capture is open or its store writes are not done
+``st_short``      out   4        per track, fewer than 256 beats in the last
+                                 completed capture; valid while ``st_busy`` is 0
+``nb_lo_in``      in    2        widened flags of the neighbor's track below
+``nb_lo_out``     out   2        widened flags of local track 0
+``nb_hi_in``      in    2        widened flags of the neighbor's track above
+``nb_hi_out``     out   2        widened flags of local track 3
+================  ====  =======  ==================================================
 
 Bit ``p`` of each ``nb_*`` pair is position ``2b+p`` of the beat. Slice
 ``k``'s ``nb_hi_out`` drives slice ``k+1``'s ``nb_lo_in`` and the reverse.
@@ -168,11 +168,11 @@ Units
 -----
 
 The slice's units, its pipeline and its capture path are described in the
-slice section (doc/slice.rst), and the top's units, the advance loop with the
+slice section, and the top's units, the advance loop with the
 derivation of the output buffer depth, the capture-closing timing and the
-register-port crossing in the top section (doc/top.rst). The protocol
+register-port crossing in the top section. The protocol
 between register commands, sequencer, store, weight unit and feedback was
-model-checked; its decisions are in the protocol section (doc/protocol.rst).
+model-checked; its decisions are in the protocol section.
 
 Floorplan
 ---------
@@ -182,13 +182,46 @@ decoder on the east edge and the clock, register port and scan on the south
 edge. The slices stand in two rows of four, the north row in R0 and the south
 row in R180, so that every pair of neighbors is adjacent and both rows take
 their buses from the strip beside them. Slice sizes, macro placement and pins
-are derived in the slice floorplan section (doc/floorplan.rst) and the top's
-outline, strips and channels in the top floorplan section
-(doc/floorplan_top.rst).
+are derived in the slice floorplan section and the top's outline, strips
+and channels in the top floorplan section.
 
 With five passes a slice is 133.056 x 105.84 um at 54% start utilization,
 counted as the tools count it (standard cells, taps and macros over the
 core). The block is then about 606.5 x 278.6 um.
+
+Size
+----
+
+The requirements estimate the top at about 15,000 cells. As placed it has
+21,336 cells (top-19, taps not counted), and 25,986 with the clock tree and
+hold buffers. Synthesis gives 16,914, and placement adds buffers:
+
+==================================  ======  ==============================
+Part                                Cells   Why
+==================================  ======  ==============================
+output buffer and advance source    10,304  48 entries of 64 bits in eight
+                                            banks, the 512-bit port
+                                            register, its read multiplexer
+                                            and ready select (3,637 flops)
+input stations                       2,515  two register stages of the
+                                            detector bus on its way to the
+                                            slices (1,112 flops)
+control stations (8)                 1,552  two stages of every slice's
+                                            control and status pins
+registers, sequencer, weight unit    2,101  as planned
+register port, feedback, resets        442  as planned
+buffers added by placement          +4,422  port buffers (1,170) and
+                                            repair of the long wires to
+                                            and from the slices, less the
+                                            synthesis buffers it removed
+**placed**                          21,336
+==================================  ======  ==============================
+
+The estimate left out the second input and station stages and the sixth
+buffer entry, which the slice pin timing and the advance loop need (top
+section), and most of the buffering of 512-bit buses that cross the die.
+The cells are small against the strips and margins, so the outline does not
+grow.
 
 Clocking
 --------
@@ -211,7 +244,7 @@ skew through the hierarchy         60 ps   100 ps
 
 The slice's clock budget, from its clock pin to its registers and to its SRAM
 clock pins at SS and FF, is a hand-off item and is kept with the slice's port
-budgets in the integration notes (doc/integration.rst).
+budgets in the integration notes.
 
 Power
 -----
