@@ -125,12 +125,44 @@ cells                            29,936           29,920
 cell area (um2)                  4,665.6          4,668.1
 ===============================  ===============  ===============
 
-The top-17 estimate uses the same formula on its clock stage. Adding each
-group's change at the clock stage to its routed top-17 arrival puts the
-top's flip-flops at 451.8 to 506.6 ps after routing, inside the slices'
-461.9 to 529.2 ps, for a flat skew of about 77 ps if the slices route as in
-top-17. The latest pin stays a slice's store, so the insertion does not
-grow (529.2 ps in top-17).
+The top-17 estimate uses the same formula on its clock stage.
+
+The trial was then routed in its folder with the committed routing script
+(detailed routing 50 minutes on three threads, no marker left), and flat
+timing (``scripts/flat_timing.tcl``, func at SS) ran on its routed netlist
+and ``route.spef`` with slice-13's netlist and parasitics::
+
+    flat_timing: ok   func SS: clk insertion at most 529.7 ps over 31900 pins (u_slice7/u_store.g_pass[3].u_ram.u_macro/clk), limit 595 ps
+    flat_timing: ok   func SS: clk skew 81.3 ps, from u_output.g_bank[3].entry[57]$_DFF_P_/CLK
+                      to u_slice7/u_store.g_pass[3].u_ram.u_macro/clk, limit 100 ps
+    flat_timing: note func SS: clk skew over the flops alone 67.5 ps, SRAM clock pins from 497.1 to 529.7 ps
+    flat_timing: ok   func SS: u_slice7 clock budget within 25 ps, off by 12.5 ps
+
+Every slice placement stayed within 12.1 to 12.5 ps of its budget. The late
+arrivals at SS, from the same netlists and parasitics (the slice pins from
+an openroad session on the top's database and SPEF):
+
+===========================  =================  =================
+Clock pins                   top-17 final (ps)  trial routed (ps)
+===========================  =================  =================
+slice clock pins             220.4 to 240.8     220.3 to 241.3
+top flip-flops on clk        387.0 to 488.1     448.4 to 509.3
+slices' flip-flops           461.9 to 515.4     461.8 to 515.9
+slices' SRAM clock pins      497.2 to 529.2     497.1 to 529.7
+flat skew                    142.1              81.3
+flat setup WNS               -40.5              -25.9
+flat hold WNS                +32.7              +20.0
+===========================  =================  =================
+
+Top-17's column is after its ECO and the trial's before any ECO, so setup
+and hold are not like for like. The routing stage's own report (top alone
+with the slice's views, extracted parasitics) read setup +21.9 ps and hold
++34.7 ps, against +7.1 and +37.8 ps in top-17's ``route.metrics``. The top's
+flip-flops ended within 4 ps of what the clock stage's changes, added to
+top-17's routed arrivals, had predicted (451.8 to 506.6 ps). The earliest pin is now a register
+behind bank 3's entry gate at 448.4 ps, 18.7 ps inside the limit, and the
+earliest free registers are west_north's at 452.4 ps. The latest pin is still a slice's store, so the insertion
+grew by only 0.5 ps.
 
 The top's registers are now clocked about 30 ps after the slices' mean
 flop (260 against 229 ps after the pin), where top-17 had them at that
@@ -154,9 +186,9 @@ instead of 292.8 ps in flat timing), with the flip-flops unchanged.
 What was not run or failed
 --------------------------
 
-* The fix is judged at the clock stage only. Routing, the ECO and flat
-  timing of the trial were not run in time for this record, so the flat
-  skew of 77 to 87 ps above is an estimate.
+* The trial was routed and timed flat before any ECO, in func mode at SS
+  only. Shift mode, FF and the ECO stage were not run on it, and hold
+  at FF after routing is not known.
 * A first routing try of the trial stopped in global routing with
   ``[ERROR GRT-0183] Net net17418: heap underflow during 3D maze routing``.
   It ran the working tree's routing script with a ``repair_design`` under
