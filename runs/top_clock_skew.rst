@@ -150,12 +150,14 @@ top flip-flops on clk        387.0 to 488.1     448.4 to 509.3
 slices' flip-flops           461.9 to 515.4     461.8 to 515.9
 slices' SRAM clock pins      497.2 to 529.2     497.1 to 529.7
 flat skew                    142.1              81.3
-flat setup WNS               -40.5              -25.9
-flat hold WNS                +32.7              +20.0
 ===========================  =================  =================
 
-Top-17's column is after its ECO and the trial's before any ECO, so setup
-and hold are not like for like. The routing stage's own report (top alone
+Top-17's column is after its ECO and the trial's before any ECO. Flat timing
+of top-17's routed database before its ECO (``route.odb`` and
+``route.spef``) read the same skew and insertion, so the ECO did not move
+the clock. At that same stage flat setup WNS was -40.5 ps and hold +18.2 ps
+in top-17, against -25.9 ps and +20.0 ps in the trial. The routing stage's
+own report (top alone
 with the slice's views, extracted parasitics) read setup +21.9 ps and hold
 +34.7 ps, against +7.1 and +37.8 ps in top-17's ``route.metrics``. The top's
 flip-flops ended within 4 ps of what the clock stage's changes, added to
