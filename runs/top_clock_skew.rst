@@ -157,14 +157,14 @@ of top-17's routed database before its ECO (``route.odb`` and
 ``route.spef``) read the same skew and insertion, so the ECO did not move
 the clock. At that same stage flat setup WNS was -40.5 ps and hold +18.2 ps
 in top-17, against -25.9 ps and +20.0 ps in the trial. The routing stage's
-own report (top alone
-with the slice's views, extracted parasitics) read setup +21.9 ps and hold
-+34.7 ps, against +7.1 and +37.8 ps in top-17's ``route.metrics``. The top's
-flip-flops ended within 4 ps of what the clock stage's changes, added to
-top-17's routed arrivals, had predicted (451.8 to 506.6 ps). The earliest pin is now a register
-behind bank 3's entry gate at 448.4 ps, 18.7 ps inside the limit, and the
-earliest free registers are west_north's at 452.4 ps. The latest pin is still a slice's store, so the insertion
-grew by only 0.5 ps.
+own report (top alone with the slice's views, extracted parasitics) read
+setup +21.9 ps and hold +34.7 ps, against +7.1 and +37.8 ps in top-17's
+``route.metrics``. The top's flip-flops ended within 4 ps of what the clock
+stage's changes, added to top-17's routed arrivals, had predicted (451.8 to
+506.6 ps). The earliest pin is now a register behind bank 3's entry gate at
+448.4 ps, 18.7 ps inside the limit, and the earliest free registers are
+west_north's at 452.4 ps. The latest pin is still a slice's store, so the
+insertion grew by only 0.5 ps.
 
 The top's registers are now clocked about 30 ps after the slices' mean
 flop (260 against 229 ps after the pin), where top-17 had them at that
@@ -177,12 +177,12 @@ The slice's share
 
 The top fits without a change to the slice. In top-17's flat timing the
 slices alone span 461.9 ps (earliest flip-flop) to 529.2 ps (latest store),
-67 ps including the 20 ps between the routed slice pins. What limits the
-top is only the latest store: every top register must come within 100 ps of
-it. In top-17 the earliest free group (west_north, 429.6 ps) met that by
-only 0.4 ps, and the two single-register gate copies missed it by 42 ps.
-Had the top been left as it was, the slice's latest store would have had to
-come 42 ps earlier, at 238 ps after the pin in its budget instead of 280.4 ps (251
+67 ps including the 20 ps between the routed slice pins. What limits the top
+is only the latest store: every top register must come within 100 ps of it.
+In top-17 the earliest free group (west_north, 429.6 ps) met that by only
+0.4 ps, and the two single-register gate copies missed it by 42 ps. Had the
+top been left as it was, the slice's latest store would have had to come 42
+ps earlier, at 238 ps after the pin in its budget instead of 280.4 ps (251
 instead of 292.8 ps in flat timing), with the flip-flops unchanged.
 
 What was not run or failed
@@ -197,6 +197,9 @@ What was not run or failed
   incremental global routing that was not committed yet. The net is not in
   the clock stage's database (a net made by that repair).
 * The window's 60 ps margin rests on top-17's routing alone.
+* Two groups (the east regions' free registers) ended 2.1 and 3.6 ps above
+  the window at the clock stage, because chains only add delay and three
+  stages overshot. After routing they stayed below the slices' stores.
 * Groups are balanced as a whole. A group wider than the window (none is
   wider than 31 ps against 40 ps) would need delays on its leaves.
 * Hold and setup at the clock stage are with placement parasitics. The
