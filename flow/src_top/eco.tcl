@@ -83,11 +83,10 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin
 
   # slew and capacitance
   # The resizer finds the nets over the limits on the extracted parasitics
-  # but buffers them on the placement estimate, hence the margins and the
-  # larger buffers. The new nets have no parasitics until they are routed
-  # (EST-0027), so the timing repairs below see them as ideal wires. An
-  # estimate made before the extracted parasitics were read stopped
-  # repair_design (EST-0104).
+  # but buffers them on the placement estimate, hence the larger buffers.
+  # The new nets have no parasitics until they are routed (EST-0027), so the
+  # timing repairs below see them as ideal wires. An estimate made before
+  # the extracted parasitics were read stopped repair_design (EST-0104).
   global_route -start_incremental
   set_dont_use $wire_repair_dont_use
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -47,16 +47,19 @@ set setup_repair_passes 10
 # Margins in percent of Liberty's limits (320 ps of slew). Routed nets that
 # go round the slices carry 1.3 to 1.7 times the capacitance of their
 # placement estimate (top-17, median and 90th percentile over the nets over
-# the slew limit), and both placement and the ECO repair on that estimate,
-# so each keeps 30% back. The ECO finds its nets on the extracted parasitics
-# but buffers them on the estimate too.
+# the slew limit), so placement keeps 30% back.
 set place_max_wire_length 100
 set place_slew_margin 30
 set place_cap_margin 30
-set eco_slew_margin 30
-set eco_cap_margin 30
-# On that estimate the resizer drove whole routed wires from a BUFx2 (ECO
-# trial on top-17), so the ECO repairs without the two smallest buffers.
+# The ECO finds its nets on the extracted parasitics and touches only those
+# over the limits. With 30% margins it rebuffered 617 nets, among them wires
+# of the read pointer that were within the limit, and setup fell from -24.3
+# to -77.8 ps (ECO trial 2 on top-17).
+set eco_slew_margin 0
+set eco_cap_margin 0
+# The ECO buffers on the placement estimate, where the resizer drove whole
+# routed wires from a BUFx2 (ECO trial 1 on top-17), so it repairs without
+# the two smallest buffers.
 set wire_repair_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
 
 # The platform gives M8 and M9 no resistance, which stops grid analysis.
