@@ -1,0 +1,232 @@
+Top, electrical repair: slew after routing
+==========================================
+
+The whole sign-off run of top-17 failed the electrical check on slew alone::
+
+    fail slew/func/SS: 201 pins over; worst u_station2.st_data[0]$_DFF_P_/D 0.5365 ns (at most 0.32)
+    fail slew/func/TT: 57 pins over; worst wire11737/A 0.4886 ns (at most 0.32)
+    fail slew/func/FF: 45 pins over; worst wire11737/A 0.4875 ns (at most 0.32)
+
+The shift mode read the same. Capacitance passed at every corner (worst
+``_27168_/Y``, 12.89 fF against 23.04 fF), and neither Liberty nor the SDC
+sets a fanout limit. The flow's own views of top-17 count the same pins
+(``final_electrical_SS.rpt``, 201), so the flow sees what sign-off sees.
+
+Where the pins are
+------------------
+
+The 201 pins at SS sit on 195 nets, read from top-17's final database and
+SPEF at SS. Nearly all are long one-cycle wires between the stations, the
+slices and the shared units (the advance to the stations, for one), or
+segments of such a wire between two repair buffers:
+
+==========================================  ====  =====================
+Net                                         Nets  Half-perimeter (um)
+==========================================  ====  =====================
+segment between two repair buffers          60    108 to 207
+slice output (``st_data``, ``st_busy``,     37    107 to 177
+``st_short``) to the station's register
+top cell to a slice input, INVx1            34    76 to 118
+top cell to a slice input, BUFx2            29    207 to 239
+top cell to a slice input, INVx2            24    151 to 250
+register output                             6     84 to 186
+other (INVx3, BUFx16f)                      5     108 to 260
+==========================================  ====  =====================
+
+The slice's outputs come from its view with a weak driver (137 ps of
+transition at 23 fF, 270 ps at 46 fF at SS), and no repair can size it. The
+others are small drivers left on wires that the placement estimate read as
+short. Routed, these nets carry 1.34 times the capacitance of the estimate
+from their half-perimeter at the median and 1.74 times at the 90th
+percentile (SPEF of top-17 over the same nets), because their routes go round
+the slices. The flow repaired slew only at the clock stage (2 pins left
+there on the estimate), and placement's setup repair had taken out 251
+buffers after its repair_design, which left 97 pins over at placement.
+
+Fix
+---
+
+* Placement buffers wires at 100 um rather than the resizer's 151 um, with
+  30% slew and capacitance margins. The second repair_design after setup
+  repair was tried and dropped (below).
+* The ECO stage repairs slew and capacitance with ``repair_design`` on the
+  routed database, finding the nets on the extracted parasitics (no margin,
+  BUFx2 and BUFx3 kept out), legalizes the new cells with the others
+  locked and routes the changed nets again, as for its timing edits. It
+  counts the pins over each limit before and after, and a net whose pin
+  loses its access point in the router (DRT-1231) is routed again, twice at
+  most.
+* The route stage writes the pins over the limits after its repair on the
+  global routes. It does not repair them (below).
+
+The margins stand in the top's settings (electrical repair).
+
+Trials
+------
+
+Placement, on a copy of top-17's floorplan, one thread:
+
+==================================  =========  ==========  ===========  =====
+Run                                 WNS (ps)   TNS (ps)    Slew pins    Cells
+==================================  =========  ==========  ===========  =====
+top-17 (repair_design as stock)     -36.9      -438.7      97           24,377
+100 um, 30% margins                 -29.9      -167.9      10           27,193
+same, repair_design again after     -66.0      -6,772.8    4            27,297
+setup repair
+==================================  =========  ==========  ===========  =====
+
+The 100 um repair put in 3,709 buffers (top-17: 811) and setup repair took
+411 out again, but ended at +0.2 ps before legalization. A second
+repair_design then rebuffered 97 long wires and cost 36 ps, so it was taken
+out. Of the 10 pins left, four are on ``scan_mode``, which is held by case
+analysis and gets no port buffer, as on top-17.
+
+Route stage, on a copy of the clock-stage database (rebuilt after top-17;
+global route at -33.4 ps), run up to the detailed route:
+
+* repair_design on the global routes, inside the incremental routing,
+  stopped the router on one of its new nets::
+
+      [ERROR GRT-0183] Net net17680: heap underflow during 3D maze routing.
+
+  The same happened with the repair ahead of the incremental routing.
+* on the placement estimate, ahead of the incremental routing, the
+  legalizer crashed (signal 11 in ``grt::GlobalRouter::addDirtyNet``).
+* on the placement estimate, inside the incremental routing: 358 pins
+  found and 360 buffers put in, but setup on the global routes read
+  -257.1 ps (from -33.4) when setup repair started, and -94.3 ps after it,
+  with 110 pins still over the limit on the global routes. Without BUFx2
+  and BUFx3 it put in 343 buffers and setup read -267.7 ps; that run was
+  stopped there.
+
+So the route stage keeps only its setup repair.
+
+ECO stage, on a copy of top-17's routed database and SPEF, three threads:
+
+==========================  ==========  ========  ==============  =======  ======
+ECO run                     Setup WNS   Hold WNS  Slew pins       Cells    Nets
+                            SS (ps)     FF (ps)   SS / TT / FF    changed  routed
+==========================  ==========  ========  ==============  =======  ======
+top-17 (no electrical       -12.2       +5.2      201 / 57 / 45   10       20
+repair)
+trial 1: 30% margins        -136.8      +4.8      52 / 41 / 39    656      1,241
+trial 2: 30% margins,       -77.8       +3.3      39 / 35 / 34    670      1,261
+no BUFx2 or BUFx3
+==========================  ==========  ========  ==============  =======  ======
+
+Capacitance had no pin over the limit in any run, and there is no fanout
+limit. The slew counts are one corner per OpenROAD session on the trial's
+final database and SPEF. Trial 2's slacks are from the same sessions and
+trial 1's from the ECO stage itself, with both corners loaded. Both trials
+routed without markers, in 45 to 55 minutes on three threads.
+
+With a 30% margin the resizer found 617 pins in both trials, three times the
+pins over the limit, and gave most of those nets one buffer (495 in 492
+nets in trial 2), sized on the placement estimate. Routed, the new buffer
+drives most of the detoured wire, and the stage after it takes the slow
+slew. From the worst path of each trial::
+
+    trial 1   53.1 1072.8 v wire17737/Y (BUFx2_ASAP7_75t_L)
+             265.9 1338.8 v wire11672/Y (BUFx16f_ASAP7_75t_R)
+    trial 2   32.3 1060.4 v wire17730/Y (BUFx4f_ASAP7_75t_L)
+             204.0 1264.4 v rebuffer12432/Y (BUFx12f_ASAP7_75t_SL)
+
+The ECO's setup repair could not see this, because the new nets have no
+parasitics until they are routed (EST-0027). An estimate made ahead of the
+extracted parasitics stopped repair_design (EST-0104). Trial 2's worst path
+is the read pointer to ``u_output.out_data[0]``, through a wire that was
+within the limit before the ECO. The slice outputs got worse too
+(``u_station2.st_data[5]`` 734 ps in trial 1). So the committed ECO stage
+keeps BUFx2 and BUFx3 out and repairs with no margin, so that only the pins
+over the limit are touched. That setting has not been run in a trial.
+
+What was not run
+----------------
+
+* The placement change was judged at placement only. Scan, the clock stage
+  and routing after it were not run on it; the main run will show them.
+* The route stage's report after the repair was run on the clock-stage
+  database rebuilt after top-17, not on top-17's.
+* The committed ECO setting (no margin) has not been run in a trial; both
+  ECO trials ran with 30% margins. Its effect on setup and the slew pins it
+  leaves will first show in the main run.
+* The DRT-1231 retry in the ECO stage never fired in a trial, so that path
+  is untested.
+* No sign-off run was made on a trial result; the counts here are the flow's
+  own, one corner per OpenROAD session as the views stage reads them.
+
+Flat setup miss into slice 2
+----------------------------
+
+Flat timing of top-17 (``scripts/flat_timing.tcl`` as the make target runs
+it, with the report in the trial folder) missed setup at SS by 40.5 ps on
+``u_station2.slice_ctl_mask[1]`` into ``u_slice2/u_control.mask_in[1]``.
+Read with slews, and again on ECO trial 2's netlist and SPEF:
+
+==============================  ===================  ===================
+Stage                           top-17               ECO trial 2
+                                delay (slew) ps      delay (slew) ps
+==============================  ===================  ===================
+station register CLK to QN      110.3                109.6
+``wire12211`` + wire            44.5 + 106.8 (323)   44.5 + 94.1 (284)
+``wire12210``, ``wire12209``    78.5 + 35.1          74.3 + 33.7
++ wire                          + 105.1 (315)        + 84.8 (255)
+``_28006_`` + wire to the       INVx3, 122.8 + 88.6  INVx4, 103.6 + 91.0
+slice pin                       (372)                (348)
+``hold4336`` (slice)            86.3                 83.5
+``hold2552``, ``input2132``,    76.4                 76.0
+``hold2553`` (slice)
+slack                           -40.5                +19.8
+==============================  ===================  ===================
+
+The data reaches the slice pin 56 ps sooner once the top's drivers and
+slews are repaired, the slack gains 60 ps, and this miss is gone. The slice's three hold buffers on ``ctl_mask``
+cost 142 ps at SS here, 86 ps of it in the first one, which takes the
+348 to 372 ps slew of the pin. The scan path into slice 5 (``scan_in[11]``,
+-34.4 ps) has the same shape: 244 ps in the first hold buffer behind a long
+wire. Trial 2 as a whole still missed at -77.8 ps, on the read pointer wire
+that its ECO set back.
+
+The hold buffers are there because the slice's inputs are budgeted at 20 ps
+after the mean clock arrival at its flip-flops (integration document, Port
+budgets). Whether the budget can be raised depends on what the top delivers.
+The earliest arrival at each slice input at FF was read on top-17's final
+database and SPEF (the top with the slice's FF view, not flat), against the
+slice clock pin's late arrival plus slice-13's mean insertion at FF
+(140.8 ps). The slice's own hold slack is from slice-13 alone at FF under
+its own constraints:
+
+================================  =================  ===================
+Inputs                            Top delivers (ps)  Slice's hold slack
+                                                     at 20 ps (ps)
+================================  =================  ===================
+``wt_commit``, ``wt_data``,       -11.8 to -3.7      20.5 to 29.3
+``wt_revert``, ``wt_sel``,
+``wt_we``
+``det_data``, ``det_valid``       -4.2, -2.5         24.4, 21.2
+``cfg_collapse``,                 -4.1, -4.4         29.1, 20.2
+``cfg_disagree``
+``ctl_mask``, ``ctl_pass``,       -2.2 to +4.2       22.2 to 26.1
+``ctl_capture``, ``ctl_close``,
+``ctl_replay``
+``st_sel``, ``scan_in``,          +1.3 to +12.2      19.0 to 25.1
+``rst_n``, ``ctl_adv``
+``nb_lo_in``, ``nb_hi_in``        +41.8, +41.3       19.2, 18.9
+================================  =================  ===================
+
+The top delivers its data up to 32 ps before the 20 ps budget, and the flat
+hold slack at FF (+5.2 ps on top-17) lives on the 19 to 29 ps that the
+slice's hold repair left above its budget. Taken against the mean of the
+clock pin's early and late arrivals the figures move up by about 10 ps,
+which does not change that. We recommend that the slice's minimum input
+budget stays at 20 ps: raising it would take hold buffers out of the slice
+that the top's early data needs. Only the neighbour inputs arrive later
+(+41 ps), and they have no hold buffers. The setup cost of the hold buffers
+is best cut at the top, by keeping the slew at the slice pins well under the
+limit, which the ECO trial shows is worth about 60 ps on this path. The
+slice's files were not changed.
+
+Three flat sessions were run: top-17 at SS and FF, and ECO trial 2 at SS.
+The working copy of ``scripts/flat_timing.tcl`` was being reorganized at the
+time, and the trial 2 session ran the newer one (one check more, every clock
+pin clocked).
