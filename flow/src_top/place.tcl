@@ -104,22 +104,18 @@ foreach row $channel_rows {
 
 # slew, capacitance and fanout
 # Ports get buffers beside their pins, so that the budgets at the edge hold
-# whatever the placer did inside. Wires are buffered at 100 um rather than
-# the resizer's own 151 um, for the long ones from the stations to the slices
-# and from the output banks to the port register, whose routes go round the
-# slices.
+# whatever the placer did inside. Long wires are buffered at the resizer's
+# own length. Buffering at 100 um with 30% margins placed the one-hot read
+# pointer's RTL at -89.9 ps against -3.1 ps: the advance to the stations was
+# left with one 340 um wire stage of 377 ps after setup repair (top-19
+# placement trials). The slew that routing adds is repaired in the ECO stage.
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length $place_max_wire_length -slew_margin $place_slew_margin \
-  -cap_margin $place_cap_margin
+repair_design
 
 # setup repair
 # The long one-cycle wires of the top (stations to the slices, the advance
 # tree) need buffers sized for timing, which repair_design does not give.
-# Setup repair takes out some of the buffers that repair_design put in (411
-# in a placement trial on top-17's floorplan). The slew that this leaves is
-# repaired at the clock stage, because a second repair_design here cost the
-# trial 36 ps of placed setup (-66.0 against -29.9 ps).
 repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
 global_connect
 

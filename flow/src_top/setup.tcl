@@ -44,14 +44,7 @@ set setup_repair_margin 0
 set setup_repair_passes 10
 
 # electrical repair
-# Margins in percent of Liberty's limits (320 ps of slew). Routed nets that
-# go round the slices carry 1.3 to 1.7 times the capacitance of their
-# placement estimate (top-17, median and 90th percentile over the nets over
-# the slew limit), so placement keeps 30% back.
-set place_max_wire_length 100
-set place_slew_margin 30
-set place_cap_margin 30
-# The ECO finds its nets on the extracted parasitics and touches only those
+# Margins in percent of Liberty's limits (320 ps of slew). The ECO finds its nets on the extracted parasitics and touches only those
 # over the limits. With 30% margins it rebuffered 617 nets, among them wires
 # of the read pointer that were within the limit, and setup fell from -24.3
 # to -77.8 ps (ECO trial 2 on top-17).
