@@ -36,6 +36,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage groute_repaired 1
+
+# The incremental routing put the nets it touched back without the layer
+# assignment by resistance: in top-19 the core reset's buffer tree then
+# crossed a column channel with 320 ps of wire delay, and setup went from
+# -13.0 ps before the repair to -306.5 ps after it (-198.5 ps extracted).
+# So the whole block is routed globally once more, as at first.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion_final.rpt \
+  -critical_nets_percentage 10 -resistance_aware -verbose
+estimate_parasitics -global_routing
+report_stage groute_final 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/groute_repaired_electrical.rpt
 
 # antennas
