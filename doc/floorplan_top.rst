@@ -132,8 +132,10 @@ column channels carries the clock from a pair buffer to a node in each strip,
 and a feed along the middle channel carries it to a node in each margin.
 Each node feeds the taps of the regions on both sides of it, one tap for the
 region's free registers and one for its clock gates, and the tree builder
-makes the local tree of each region. The clock stage delays each tap until
-its registers arrive with the slices' registers. The clock tree and its
+makes the local tree of each region. The clock stage then delays each
+region's free registers at their tap and each clock gate copy ahead of its
+clock pin, until every group lies in a window after the slice clock pins
+that keeps the block's skew within its limit. The clock tree and its
 figures are described in the integration notes, section Top clock tree.
 
 Pins

@@ -112,8 +112,13 @@ them, through the synchronizers of the top document (section Register port).
 BUFx16f bring it up the central column channel to the middle channel and out
 to the eight slice clock pins, all six buffers from the pin. The top's own
 registers are fed from the two pair buffers of the H-tree through twelve
-regional taps, each delayed until its registers arrive with the slices'
-registers. ``reg_clk`` has a small tree of its own.
+regional taps. Each region's free registers and each copy of an output
+buffer clock gate form a group, and every group is delayed by its own chain
+of buffers until its earliest and latest registers lie between 240 and
+280 ps after the slice clock pins. The slice's latest sink, a store macro,
+is at 280 ps after its pin, so the whole block stays within the skew limit
+of 100 ps with about 60 ps to spare for what routing changes. ``reg_clk``
+has a small tree of its own.
 
 The chip's tree should treat each clock pin as a sink with the block's mean
 insertion to the registers behind its ports. Every port budget of the block

@@ -32,3 +32,10 @@ top-17,2026-12-21,3bf3a73,GDS and views,-12.2,-34.5,5.2,0,0,4665.8,70.4,29937
 top-18,2026-12-21,3bf3a73 with per-bank read pointers,placed (stopped),-119.6,-2349.6,12.7,,,,,21751
 grid trial 2 on top-17 (old grid),2026-12-21,3bf3a73,global route after the tree (trial),-33.4,-1487.5,37.7,0,,4665.6,70.4,29936
 grid trial 2 on top-17 (new grid),2026-12-21,399e5e5,global route after the tree (trial),-46.6,-1469.4,37.5,0,,4665.6,70.4,29936
+ECO trial 1 on top-17,2026-12-21,ea7b2e8 (30% margins),ECO (trial),-136.8,-518.5,4.8,,0,,,
+ECO trial 2 on top-17,2026-12-21,ea7b2e8 (30% margins without BUFx2 and BUFx3),ECO (trial),-77.8,-189.9,3.3,,0,,,
+clock trial 1 on top-17,2026-12-21,4982e1d,clock tree (trial),-49.3,-3449.0,9.6,,,4668.1,,29920
+top-19 placement with 100 um wires,2026-12-21,ea7b2e8,placed (dropped),-89.9,-259.6,12.7,,,4211.3,70.1,24254
+top-19,2026-12-21,ca714f8,placed,-3.1,-6.0,12.7,,,3729.6,69.9,21336
+top-19,2026-12-21,ca714f8,clock tree,11.4,0.0,12.7,,,4228.3,70.2,25986
+top-19 route attempt 1,2026-12-21,ca714f8,routed (extracted SS; dropped),-198.5,-2362.6,,0,0,4228.3,70.2,25986
