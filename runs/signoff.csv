@@ -5,13 +5,13 @@ src_slice,core_area_um2,13616.1
 src_slice,die_area_um2,14082.6
 src_slice,excepted_endpoints,0
 src_slice,exceptions,4
-src_slice,hold_slack_ns,0.009199
+src_slice,hold_slack_ns,0.009229
 src_slice,period_ns,0.8888
-src_slice,power_mw,43.0407
-src_slice,setup_slack_ns,0.044991
+src_slice,power_mw,43.0398
+src_slice,setup_slack_ns,0.045223
 src_slice,synth_cells,20371
 src_slice,timed_endpoints,15024
-src_slice,wire_length_um,121179
+src_slice,wire_length_um,121185
 src_top,bench_replay_cycles,256
 src_top,cell_area_um2,4666.2
 src_top,core_area_um2,167096
