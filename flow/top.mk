@@ -103,20 +103,32 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 
 $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 
-# ECO round on the routed database: hold and setup repair at both corners
-# with extracted parasitics, and routing of what changed only
-$(TOP_DIR)/eco.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/route.odb
-	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc,$(TOP_ENV))
+# ECO on the routed database, in two rounds: slew, capacitance, hold and
+# setup repair at both corners with extracted parasitics, and routing of what
+# changed only. The second round repairs again on the first round's routed
+# buffers.
+ECO_DEPENDS = $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc
+$(TOP_DIR)/eco1.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/route.odb
+	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=1)
+
+$(TOP_DIR)/eco1.odb: $(TOP_DIR)/eco1.key
+	ECO_ROUND=1 $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/eco1.log flow/$(TOP)/eco.tcl
+	$(call unmatched_constraints,$(TOP_DIR)/eco1.log)
+
+$(TOP_DIR)/eco1.spef: $(TOP_DIR)/eco1.odb
+
+$(TOP_DIR)/eco.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/eco1.odb
+	$(call stage_key,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=2)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.key
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/$(TOP)/eco.tcl
+	ECO_ROUND=2 $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/$(TOP)/eco.tcl
 	$(call unmatched_constraints,$(TOP_DIR)/eco.log)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
 .PHONY: top-route top-eco
 top-route: $(TOP_DIR)/route.odb ## top global and detailed routing to M7, fill, routed database and SPEF
-top-eco: $(TOP_DIR)/final.odb ## top ECO round on the routed database: hold and setup repair, final database and SPEF
+top-eco: $(TOP_DIR)/final.odb ## top ECO on the routed database in two rounds: slew, hold and setup repair, final database and SPEF
 
 # GDS: the routed DEF with the kit's cells and the slice's own GDS. Until
 # the slice is routed it has a LEF only, and its cell stays empty. The

@@ -14,14 +14,24 @@ source flow/lib/check.tcl
 source flow/lib/report.tcl
 source flow/src_top/clock_lib.tcl
 
-read_db $build_dir/route.odb
+# The stage runs twice (ECO_ROUND 1 and 2). The first round reads the routed
+# database and writes eco1, the second reads eco1 and writes final. The
+# first round's new buffers are timed as ideal wires until they are routed,
+# so the second round repairs again on their extracted parasitics: on top-19
+# the first round took setup from -50.3 to -2.0 ps and the slew misses from
+# 260 to 97.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [expr {$eco_round == 1 ? "route" : "eco[expr {$eco_round - 1}]"}]
+set eco_output [expr {$eco_round == 2 ? "final" : "eco$eco_round"}]
+
+read_db $build_dir/$eco_input.odb
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc $sdc_func
 top_layer_rc
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
 
 set block [ord::get_db_block]
@@ -53,7 +63,7 @@ proc electrical {report} {
   return [dict values $counts]
 }
 lassign [slacks] setup_before hold_before
-set electrical_before [electrical $build_dir/eco_electrical_before.rpt]
+set electrical_before [electrical $build_dir/${eco_output}_electrical_before.rpt]
 puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 puts "eco: routed pins over the slew, capacitance and fanout limits: $electrical_before"
 
@@ -150,7 +160,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin
   # that the ECO did not touch. That net then loses its wires too, and the
   # router starts again, twice at most.
   set attempts 0
-  while {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     incr attempts
     if {$attempts > 2 || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]
         || [set inst [$block findInst $inst_name]] eq "NULL"} {
@@ -177,23 +187,23 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin
   puts "eco: nothing to repair"
 }
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
+write_verilog $build_dir/$eco_output.v
 
 # routed timing at SS, with parasitics extracted again
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/$eco_output.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/$eco_output.spef
 }
 lassign [slacks] setup_after hold_after
-set electrical_after [electrical $build_dir/eco_electrical.rpt]
+set electrical_after [electrical $build_dir/${eco_output}_electrical.rpt]
 puts [format "eco: setup WNS %.1f ps (was %.1f), hold WNS %.1f ps (was %.1f)" \
   $setup_after $setup_before $hold_after $hold_before]
 puts "eco: pins over the slew, capacitance and fanout limits: $electrical_after (were $electrical_before)"
-report_stage final 1
-set handle [open $build_dir/final.metrics a]
+report_stage $eco_output 1
+set handle [open $build_dir/$eco_output.metrics a]
 puts $handle "router_violations $markers"
 puts $handle [format "eco_setup_before_ps %.1f" $setup_before]
 puts $handle [format "eco_hold_before_ps %.1f" $hold_before]
@@ -202,5 +212,5 @@ foreach limit {slew capacitance fanout} before $electrical_before after $electri
   puts $handle "${limit}_violators $after"
 }
 close $handle
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/final_paths.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/${eco_output}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/${eco_output}_paths.rpt
