@@ -39,3 +39,6 @@ top-19 placement with 100 um wires,2026-12-21,ea7b2e8,placed (dropped),-89.9,-25
 top-19,2026-12-21,ca714f8,placed,-3.1,-6.0,12.7,,,3729.6,69.9,21336
 top-19,2026-12-21,ca714f8,clock tree,11.4,0.0,12.7,,,4228.3,70.2,25986
 top-19 route attempt 1,2026-12-21,ca714f8,routed (extracted SS; dropped),-198.5,-2362.6,,0,0,4228.3,70.2,25986
+top-19,2026-12-21,fc27653,routed,-50.3,-163.3,6.6,0,0,4228.3,70.2,25986
+top-19,2026-12-21,1a81443,ECO round 1,-2.0,-2.0,6.6,0,0,,,
+top-19,2026-12-21,1a81443,GDS and views (ECO round 2),10.2,0.0,6.6,0,0,,,
