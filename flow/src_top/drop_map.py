@@ -6,8 +6,12 @@ Generates doc/ir_top_before.png (sign-off run of top-17) and doc/ir_top_after.pn
 """
 import argparse
 import csv
-import struct
-import zlib
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "lib"))
+from pictures import write_png  # noqa: E402
+
 
 # drop as a fraction of the limit, and its colour; above the limit is magenta
 SCALE = [(0.0, (20, 30, 90)), (0.25, (30, 120, 200)), (0.5, (60, 190, 90)), (0.75, (240, 200, 40)), (1.0, (220, 40, 30))]
@@ -25,17 +29,6 @@ def colour(fraction):
     return SCALE[-1][1]
 
 
-def write_png(path, pixels):
-    height = len(pixels)
-    width = len(pixels[0])
-    raw = b"".join(b"\x00" + bytes(c for rgb in row for c in rgb) for row in pixels)
-
-    def chunk(tag, data):
-        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 def main():

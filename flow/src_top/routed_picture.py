@@ -6,6 +6,11 @@ from collections import Counter, defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "lib"))
+from pictures import macro_sizes  # noqa: E402
+
 
 WIDTH = 1800
 OVERSAMPLING = 3
@@ -50,18 +55,6 @@ ORIENTS = {"N": db.DTrans.R0, "W": db.DTrans.R90, "S": db.DTrans.R180, "E": db.D
 FANOUT_LIMIT = 32
 
 
-def macro_sizes(lefs):
-    sizes = {}
-    for path in lefs:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def points(words):
