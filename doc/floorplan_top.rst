@@ -326,9 +326,15 @@ column channels     2.7              1.9              1.2             1.1
 worst, % of 0.7 V   10.39            10.64            0.91            0.92
 ==================  ===============  ===============  ==============  ==============
 
-The maps show the VDD drop of top-17 at sign-off and of the estimate for the
-new grid, from dark blue (none) through green to red at the 15.75 mV limit,
-with magenta above it. A slice is drawn in the colour of its own node.
+Routed top-19 with the new grid read at sign-off 7.59 mV on VDD (1.085%) and
+7.49 mV on VSS (1.071%), against the estimate's 6.4 mV, both at the row ends
+of the east margin beside the middle channel (605.4, 142.8 um), which are
+fed through the rail vias that the power script adds. With the slice's
+0.52% the two levels spend 1.6% of the 3% a rail.
+
+The maps show the VDD drop of top-17 and of top-19 at sign-off, from dark
+blue (none) through green to red at the 15.75 mV limit, with magenta above
+it. A slice is drawn in the colour of its own node.
 
 .. image:: ir_top_before.png
    :width: 100%

@@ -128,12 +128,13 @@ plus this latency sees the budgets as written:
 ===========  ======  ======  ======  ============================
 Clock        SS      TT      FF      Registers
 ===========  ======  ======  ======  ============================
-``clk``      426 ps  324 ps  267 ps  5,876 top flip-flops
-``reg_clk``  69 ps   50 ps   40 ps   36 register port flip-flops
+``clk``      448 ps  339 ps  278 ps  5,885 top flip-flops
+``reg_clk``  68 ps   49 ps   39 ps   36 register port flip-flops
 ===========  ======  ======  ======  ============================
 
 These are the means of early and late arrival from the top's views stage
-(top-17). The top's Liberty files also carry ``min_clock_tree_path`` and
+(top-19). The top's registers now sit about 30 ps after the slices' mean
+flip-flop, inside the window that keeps the block's skew within its limit. The top's Liberty files also carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on both clock pins, but in top-17 the minimum
 is larger than the maximum (341 against 218 ps at SS on ``clk``), so these
 arcs must not be used for balancing.
@@ -305,16 +306,25 @@ last pattern's values.
 Supply
 ------
 
-The LEF of top-17 gives two supply pins, ``VDD`` and ``VSS``, each as 14
-vertical M9 straps 1.6 um wide at a pitch of 43.2 um over the full height
-of the die, the two nets interleaved. The M9 straps are being replaced by an
-array of M9 pads over the die, so the chip should take the pin geometry
-from the final LEF.
+The top has two supply pins, ``VDD`` and ``VSS``, on M9. Each is a set of
+bump sites: a grid of 12 columns by 6 rows at 47.088 x 46.44 um, one column
+over the middle of each slice, the two nets alternating like a chessboard,
+36 sites a net. Each site is a 16 um square, and its pin is the part of its
+own net's M9 straps under it (144 shapes a net in the LEF of top-19). The
+chip is expected to land one bump on every site. The grid below them is
+derived in the top floorplan document (section Power grid).
 
 The static IR-drop limit of 3% of the supply a rail is shared between the
 levels, because their drops add: the top may spend 2.25% and each slice
-0.75%. slice-13 spends 0.52% on VDD and 0.49% on VSS. top-17 spends 10.39%
-and 10.64%, far over its share, which is the reason for the grid redesign.
+0.75%. Sign-off reads each level fed at its own pins:
+
+=========  ==========  ==========  =========
+Level      VDD         VSS         Run
+=========  ==========  ==========  =========
+slice      0.52%       0.49%       slice-13
+top        1.085%      1.071%      top-19
+sum        1.61%       1.56%
+=========  ==========  ==========  =========
 
 Partition clock budget
 ----------------------

@@ -134,7 +134,9 @@ be read.
 
 The bad case, ``tests/cases/clock_budget_bad.txt``, is a budget of 5 to 20 ps,
 as for a slice without a tree. ``make check-flat-timing-bad`` requires that
-the budget item fails in all eight placements.
+the budget item fails in all eight placements. It also runs the shift mode
+with ``tests/cases/flat_shift_gates_closed.tcl``, which holds ``scan_en`` at
+1 again, and requires the clocked-sink item to fail.
 
 Physical targets
 ----------------
@@ -176,11 +178,11 @@ east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
 Last results
 ------------
 
-The scripts were last run on the final databases of slice-13 and top-17 (each
-level routed, with its SPEF): ``make check-reset-x`` and
-``make check-scan-shift`` in one ``make own-checks`` run, then
-``make check-flat-timing`` and ``make check-physical`` on their own. The scan
-shift of the whole block takes about an hour in Icarus.
+The scripts were last run in one ``make own-checks`` run on the final
+databases of slice-13 and top-19 (each level routed, with its SPEF). The
+scan shift of the whole block takes about an hour in Icarus. The bad cases
+were run on slice-13 and top-17 (``make own-checks-bad``), and the new
+clocked-sink check's bad case on the same databases.
 
 ==================  =========================  =================================
 Script              Result                     Bad case
@@ -188,8 +190,10 @@ Script              Result                     Bad case
 reset simulation    13 passed, 0 failed        caught: ``out_valid`` unknown
 scan shift, slice   3 passed, 0 failed         caught: chain 0 never comes out
 scan shift, top     20 passed, 0 failed        (the slice's bad case)
-flat timing         38 passed, 2 failed        caught: the budget fails in all
-                                               eight placements
+flat timing         43 passed, 1 failed        caught: the budget fails in all
+                                               eight placements, and 24,726
+                                               sinks unclocked with ``scan_en``
+                                               held in shift mode
 physical targets    12 passed, 0 failed        caught: channel of 14.21 um and
                                                the AND gate
 ==================  =========================  =================================
@@ -198,7 +202,7 @@ Scan shift
 ~~~~~~~~~~
 
 All 18 chains shift on the final netlists: 1,579 and 1,661 flops in each
-slice, 5,876 on the top's ``clk`` chain and 36 on its ``reg_clk`` chain.
+slice, 5,885 on the top's ``clk`` chain and 36 on its ``reg_clk`` chain.
 On top-14 the top's ``clk`` chain failed, because the RTL's tie cell still
 drove a net named ``scan_out[16]``, which a netlist written from the database
 joins to the port; the top's scan stage now renames that net.
@@ -206,32 +210,34 @@ joins to the port; the top's scan stage now renames that net.
 Flat timing
 ~~~~~~~~~~~
 
-Both levels routed, with their parasitics (slice-13, top-17):
+Both levels routed, with their parasitics (slice-13, top-19), and the
+top-17 figures for comparison:
 
-==============================  ============  ============  ==========
-Figure                          SS            FF            Limit
-==============================  ============  ============  ==========
-functional setup WNS (TNS)      -40.5 ps      +119.4 ps     0
-                                (-126.9 ps)
-functional hold WNS             +32.7 ps      +5.2 ps       0
-shift setup WNS                 +4,245 ps     +4,588 ps     0
-shift hold WNS                  +33.2 ps      +5.2 ps       0
-``clk`` insertion, latest pin   529.2 ps      327.5 ps      595 ps
-``clk`` skew, all pins          142.1 ps      82.2 ps       100 ps
-``clk`` skew, flops alone       128.4 ps      81.3 ps
-``reg_clk`` insertion, skew     76.3, 3.3 ps  44.4, 2.8 ps
-slice budget, worst of eight    12.5 ps       8.0 ps        25 ps
-==============================  ============  ============  ==========
+==============================  ============  ============  ==========  ==========
+Figure                          SS            FF            Limit       top-17 SS
+==============================  ============  ============  ==========  ==========
+functional setup WNS (TNS)      -65.9 ps      +96.1 ps      0           -40.5 ps
+                                (-65.9 ps)
+functional hold WNS             +29.3 ps      +6.6 ps       0           +32.7 ps
+shift setup WNS                 +4,202 ps     +4,561 ps     0           +4,245 ps
+shift hold WNS                  +29.3 ps      +6.6 ps       0           +33.2 ps
+``clk`` insertion, latest pin   532.1 ps      330.0 ps      595 ps      529.2 ps
+``clk`` skew, all pins          70.3 ps       43.2 ps       100 ps      142.1 ps
+``clk`` skew, flops alone       56.5 ps       42.2 ps                   128.4 ps
+``reg_clk`` insertion, skew     74.2, 1.8 ps  43.0, 1.5 ps
+slice budget, worst of eight    12.5 ps       8.0 ps        25 ps       12.5 ps
+==============================  ============  ============  ==========  ==========
 
-The worst setup path at SS runs from ``u_station2.slice_ctl_mask[1]`` to the
-mask register in ``u_slice2``: an INVx3 at the top drives the slice's pin
-with a slow slew (228 ps), and the slice's first hold buffer behind the pin
-then takes 175 ps. The top's own timing, which reads the slice from its
-Liberty view, had -12.2 ps on another path. The skew at SS runs from the
-output buffer's gated entry registers (``u_output.g_bank[4].entry[63]``) to
-a store macro clock pin of ``u_slice7``; the SRAM clock pins arrive from
-497.2 to 529.2 ps. Every driver inside the block is annotated now that the
-scan nets' names match their SPEF.
+The one setup miss at SS runs from the ``scan_in[11]`` port through its
+port buffer, a BUFx2 that drives a long wire to ``u_slice5``'s scan input.
+The slice's first input hold buffer then takes 269 ps on the slow slew. The
+top's own timing reads the slice from its Liberty view, where the pin has no
+slew limit and the path meets its budget, so nothing at the top repaired it.
+The skew at SS runs from a top register of the input stations to a store
+macro clock pin of ``u_slice6``. In shift mode ``scan_en`` is left free, so
+that the registers behind clock gates are clocked (with it held at 1 they
+had no arrival at all), and every flop and SRAM clock pin is checked for an
+arrival in both modes.
 
 On top-14 flat timing also failed in shift mode (``reg_rst_n`` to
 ``reg_ack`` through the reset bypass, -253.6 ps); the shift mode now holds
@@ -240,5 +246,4 @@ both resets high, as the interface's scan section says.
 Not run yet
 ~~~~~~~~~~~
 
-``make own-checks`` and ``make signoff`` each in one uninterrupted run on
-this commit's databases.
+``make signoff`` in one uninterrupted run from a clean checkout.

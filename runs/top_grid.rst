@@ -101,8 +101,11 @@ files::
       openroad -no_init -no_splash -threads 1 -exit flow/src_top/ir_estimate.tcl
     python3 flow/src_top/drop_map.py build/signoff_top_run1/ir/VDD.voltage.csv doc/ir_top_before.png \
       --net VDD --die 606.528 278.64 --macros build/src_top/groute_macros.txt
-    python3 flow/src_top/drop_map.py <folder>/VDD.voltage.csv doc/ir_top_after.png \
+    python3 flow/src_top/drop_map.py build/signoff/src_top/ir/VDD.voltage.csv doc/ir_top_after.png \
       --net VDD --die 606.528 278.64 --macros build/src_top/groute_macros.txt
+
+The second map is now drawn from the sign-off run of top-19 (1.085% on VDD,
+1.071% on VSS), in place of the estimate's voltage file.
 
 The estimate is a design aid. The grid has not been through detailed routing
 or sign-off, so these were not checked:
