@@ -59,4 +59,11 @@ Functional setup at SS misses on the ``scan_in[11]`` path above. Shift mode
 now clocks every register (``scan_en`` left free), with setup +4,202 ps at
 SS and +4,561 ps at FF and hold +29.3 and +6.6 ps. Seven decoder pins and
 four neighbor inputs are reported untimed by the port budget table, which
-was not looked into. ``make handoff`` was not run on top-19.
+was not looked into.
+
+``make handoff HANDOFF_VIEWS= HANDOFF_SLICE_RUN=slice-13 HANDOFF_TOP_RUN=top-19``
+then wrote the hand-off folder from the same layouts: 18 files with their
+manifest, and the LEF pin check passed (10 of 10, each supply pin with 144
+shapes on M9). ``HANDOFF_VIEWS=`` skips the views targets, whose stage keys
+in the top's folder belong to an earlier placement (the run record of
+top-19).
