@@ -10,12 +10,10 @@ pins are on the south edge. Supply comes in on M9.
 
 These notes give what the chip needs to place, clock, time and test the
 block, and what the top in turn assumes about its slices. The figures come
-from slice-13 and top-17, both built in the tree of commit ``3bf3a73``, and
-each table names its run. They will be refreshed from the signed-off layout,
-which ``make flat-reports`` and ``make handoff`` rebuild from whatever
-layouts are in ``build/``. The top's power grid and clock tree are being
-redesigned while these notes are written, so the supply and clock figures
-will move more than the others.
+from slice-13 (built in the tree of commit ``3bf3a73``) and top-19 (commit
+``1a81443``), and each table names its run. They will be refreshed from the
+signed-off layout, which ``make flat-reports`` and ``make handoff`` rebuild
+from whatever layouts are in ``build/``.
 
 Hand-off views
 --------------
@@ -134,10 +132,13 @@ Clock        SS      TT      FF      Registers
 
 These are the means of early and late arrival from the top's views stage
 (top-19). The top's registers now sit about 30 ps after the slices' mean
-flip-flop, inside the window that keeps the block's skew within its limit. The top's Liberty files also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on both clock pins, but in top-17 the minimum
-is larger than the maximum (341 against 218 ps at SS on ``clk``), so these
-arcs must not be used for balancing.
+flip-flop, inside the window that keeps the block's skew within its limit.
+
+The top's Liberty files also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on both clock pins, but their minimum can be
+larger than their maximum (in top-19 at SS on ``clk``, 431.6 against
+233.0 ps for the falling edge), so these arcs must not be used for
+balancing. The cause was not looked into.
 
 Block clock budget for the chip
 -------------------------------
@@ -145,35 +146,34 @@ Block clock budget for the chip
 The specification gives the block an insertion of at most 595 ps from the
 clock pin to any flip-flop or SRAM clock pin at SS and a skew of at most
 100 ps through the hierarchy. Flat timing of the assembled block
-(``make flat-reports``, slice-13 in each of the eight places and top-17, both
+(``make flat-reports``, slice-13 in each of the eight places and top-19, both
 with their extracted parasitics) measures, in functional mode:
 
 =======================  ========  ========  ========  ========
 Figure                   SS        FF        Limit     Sinks
 =======================  ========  ========  ========  ========
-``clk`` insertion        332.7 to  210.7 to  595 ps    31,900
-                         529.2 ps  327.5 ps
-``clk`` skew             142.1 ps  82.2 ps   100 ps
-``clk`` skew, flops      128.4 ps  81.3 ps             31,796
+``clk`` insertion        397.0 to  248.9 to  595 ps    31,909
+                         532.1 ps  330.0 ps
+``clk`` skew             70.3 ps   43.2 ps   100 ps
+``clk`` skew, flops      56.5 ps   42.2 ps             31,805
 alone
-SRAM clock pins          433.5 to  268.5 to            104
-                         529.2 ps  327.5 ps
-``reg_clk`` insertion    62.2 to   35.8 to             36
-                         76.3 ps   44.4 ps
-``reg_clk`` skew         3.3 ps    2.8 ps
+SRAM clock pins          502.9 to  310.8 to            104
+(late)                   532.1 ps  330.0 ps
+``reg_clk`` insertion    61.6 to   35.6 to             36
+                         74.2 ps   43.0 ps
+``reg_clk`` skew         1.8 ps    1.5 ps
 =======================  ========  ========  ========  ========
 
 Insertion runs from the earliest early arrival to the latest late arrival,
 with the early derate (0.95) and the late one (1.05), and the SRAM pins with
 0.90 and 1.10. Skew is the spread of the late arrivals. The latest pins are
-the slices' store macros. The earliest are the output buffer's gated entry
-registers, so the skew at SS misses the limit by 42 ps in top-17. The clock
-tree redesign is meant to close this.
+the slices' store macros, and the earliest a top register of the input
+stations. In top-17 the earliest were two output buffer registers behind
+gate copies without a tree of their own, and the skew was 142.1 ps.
 
-In shift mode flat timing reaches only 7,174 of the 31,900 ``clk`` sinks,
-with an insertion of 374.2 to 521.1 ps at SS and 236.6 to 326.6 ps at FF.
-Every register behind a clock gate has no arrival there, so the shift
-figures are not yet a budget for the chip's test clock. The cause is open.
+In shift mode ``scan_en`` is left free in flat timing, so that every
+register behind a clock gate is clocked. Holding it at 1, as the shift
+constraints do, stops OpenSTA's clock at every gate.
 
 Port timing at the block's pins
 -------------------------------
@@ -277,13 +277,14 @@ Chains         Level         Clock      Flops       Out at ``scan_out``
 =============  ============  =========  ==========  ========================
 ``2k``         slice ``k``   clk        1,579       inverted
 ``2k+1``       slice ``k``   clk        1,661       inverted
-16             top           clk        5,876       as loaded
+16             top           clk        5,885       inverted
 17             top           reg_clk    36          as loaded
 =============  ============  =========  ==========  ========================
 
 The lengths come from the scan shift check on the final netlists of slice-13
-and top-17. The longest chain, 16, needs 5,876 shifts, 58.8 us a pattern at
-10 ns.
+and top-19. The longest chain, 16, needs 5,885 shifts, 58.9 us a pattern at
+10 ns. Its length follows the top's flip-flop count, so it can change with
+any layout run, and with it whether the chain inverts.
 
 ``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes
 the previous flop's ``QN``, so every stage inverts. Counting the first flop
@@ -293,8 +294,8 @@ flops returns it at ``scan_out`` inverted when ``n`` is odd. A pattern
 generator must therefore load flop ``i`` of a chain through the bit
 ``v xor ((i - 1) mod 2)`` for a wanted state ``v``, and after capture expect
 the state of flop ``i`` at ``scan_out`` as ``v xor ((n - i + 1) mod 2)``.
-Both slice chains have odd lengths, so a slice chain returns every bit
-inverted, while the top's two chains return them as loaded. The scan DEF of
+Both slice chains and the top's chain 16 have odd lengths, so they return
+every bit inverted, while chain 17 returns them as loaded. The scan DEF of
 the top is not handed off; the chain order can be read from the netlist.
 
 After scan test, a functional start needs both resets asserted with
@@ -340,16 +341,16 @@ Clock pins      Pins    SS budget /           FF budget /
                         flat (ps)             flat (ps)
 ==============  ======  ====================  ====================
 flip-flops      3,240   199.1-266.6 /         121.8-167.7 /
-                        208.7-279.0           127.3-175.7
+                        208.9-279.1           127.4-175.7
 store macros    5       242.2-280.4 /         143.4-168.7 /
-                        252.4-292.8           149.9-176.6
+                        252.6-292.8           150.0-176.6
 deskew macros   8       236.0-272.3 /         142.8-167.8 /
-                        246.2-284.8           149.3-175.7
+                        246.4-284.8           149.4-175.7
 ==============  ======  ====================  ====================
 
 The budget is slice-13's, and the flat figures span all eight slices in
-top-17. Every placement lands 9.6 to 12.5 ps later than the budget at SS and
-5.6 to 8.0 ps at FF, inside the 25 ps that flat timing allows. The difference is the slice's clock pin: the budget
+top-19. Every placement lands 12.3 to 12.5 ps later than the budget at SS and
+7.9 to 8.0 ps at FF, inside the 25 ps that flat timing allows. The difference is the slice's clock pin: the budget
 starts from an ideal edge there, and in the block the top's column buffer
 drives the pin through its wire and the slice's own pin load.
 
@@ -364,39 +365,39 @@ beside each pin: for an input the data arrival after the slice's mean late
 (max) or early (min) clock, and for an output the output delay that the
 top's required time leaves, against the early (setup) or late (hold) mean
 clock with the slice's uncertainties. A max figure is met at or below its
-budget and a min figure at or above it. Worst of all eight slices, top-17:
+budget and a min figure at or above it. Worst of all eight slices, top-19:
 
 ================  ====  ===========  =============  =============
 Pins              Dir   Budget max,  SS max, min    FF max, min
                         min (ps)     (ps)           (ps)
 ================  ====  ===========  =============  =============
-``det_valid``,    in    610, 20      462.5, 51.6    321.4, 23.7
+``det_valid``,    in    610, 20      550.4, 59.2    405.4, 27.0
 ``det_data``
-``out_valid``,    out   610, 0       656.9, 52.1    406.1, 32.5
+``out_valid``,    out   610, 0       624.1, 4.3     404.6, 0.9
 ``out_last``,
 ``out_data``
-``rst_n``,        in    610, 20      680.4, 32.5    484.6, 17.3
+``rst_n``,        in    610, 20      571.2, 61.0    390.2, 31.9
 ``ctl_*``,
 ``cfg_*``,
 ``wt_*``
-``st_sel``        in    500, 20      621.5, 58.1    459.7, 29.7
-``st_data``,      out   610, 0       590.4, 51.5    482.0, 33.2
+``st_sel``        in    500, 20      260.1, 68.3    161.5, 37.3
+``st_data``,      out   610, 0       478.6, 15.6    370.9, 10.1
 ``st_full``,
 ``st_busy``,
 ``st_short``
-``nb_*_in``       in    480, 20      208.6, 124.7   104.2, 59.9
-``nb_*_out``      out   480, -20     84.4, 47.1     46.0, 24.5
-``scan_in``       in    610, 20      638.2, 62.2    597.8, 38.0
-``scan_out``      out   610, 0       588.1, 174.2   556.2, 112.5
+``nb_*_in``       in    480, 20      206.4, 126.9   105.0, 59.2
+``nb_*_out``      out   480, -20     81.9, 49.8     46.5, 24.2
+``scan_in``       in    610, 20      661.6, 79.7    617.1, 54.9
+``scan_out``      out   610, 0       604.3, 179.6   566.7, 113.6
 ================  ====  ===========  =============  =============
 
-At SS the top misses four budgets: ``out_valid`` of slice 7 by 46.9 ps,
-``ctl_mask[1]`` of slice 2 by 70.4 ps, ``st_sel`` of slice 1 by 121.5 ps and
-``scan_in`` of slice 5 by 28.2 ps. At FF ``wt_commit`` of slice 0 arrives
-2.7 ps earlier than its hold budget. A budget miss is not a flat violation
-by itself, since the slice path behind the pin may have slack to spare: the
-flat setup WNS at SS is -40.5 ps (9 endpoints), on the ``ctl_mask[1]`` path,
-and flat hold is met at both corners. The neighbor pins at the two ends of the
+At SS the top misses two budgets: ``out_valid`` of slice 7 by 14.1 ps and
+``scan_in`` of slice 5 by 51.6 ps, which is also 7.1 ps over at FF. A budget
+miss is not a flat violation by itself, since the slice path behind the pin
+may have slack to spare. The ``scan_in`` miss is one: flat setup at SS is
+-65.9 ps on that one endpoint, where the slow slew at the pin makes the
+slice's first input hold buffer take 269 ps. Flat hold is met at both
+corners. The neighbor pins at the two ends of the
 chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
 ``nb_hi_out`` of slice 7) and seven decoder output pins have no timed path
 in flat timing and are left out of the table.
