@@ -42,3 +42,4 @@ top-19 route attempt 1,2026-12-21,ca714f8,routed (extracted SS; dropped),-198.5,
 top-19,2026-12-21,fc27653,routed,-50.3,-163.3,6.6,0,0,4228.3,70.2,25986
 top-19,2026-12-21,1a81443,ECO round 1,-2.0,-2.0,6.6,0,0,,,
 top-19,2026-12-21,1a81443,GDS and views (ECO round 2),10.2,0.0,6.6,0,0,,,
+ECO trial 3 on top-19,2026-12-21,1a81443 with buffers beside slice output pins,ECO (trial),-26.7,,7.7,,0,,,

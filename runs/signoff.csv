@@ -13,16 +13,16 @@ src_slice,synth_cells,20371
 src_slice,timed_endpoints,15024
 src_slice,wire_length_um,121185
 src_top,bench_replay_cycles,256
-src_top,cell_area_um2,4666.2
+src_top,cell_area_um2,4242.3
 src_top,core_area_um2,167096
 src_top,die_area_um2,169003
 src_top,excepted_endpoints,1048
 src_top,exceptions,16
-src_top,hold_slack_ns,0.005232
+src_top,hold_slack_ns,0.006634
 src_top,max_delays_ns,17.6664
 src_top,period_ns,0.8888
-src_top,power_mw,356.029
-src_top,setup_slack_ns,-0.012174
-src_top,synth_cells,19654
-src_top,timed_endpoints,26747
-src_top,wire_length_um,699301
+src_top,power_mw,355.623
+src_top,setup_slack_ns,0.010196
+src_top,synth_cells,16898
+src_top,timed_endpoints,26771
+src_top,wire_length_um,675123

@@ -103,6 +103,45 @@ the slice drives with a cell sized for the 5 fF of its budget (worst
 ``u_station1.st_busy`` D at 616 ps); and the test enables of the output
 buffer's clock gates (``SE``). Capacitance and fanout pass.
 
+A third attempt on top-19's final database put a BUFx6f 2.5 um beside every
+slice output pin whose loads lie more than 40 um away (517 pins, the data
+buses included) and made the two port buffers into slice pins BUFx12f, in a
+trial copy of the ECO stage. It routed without markers but ended worse:
+100 pins over the slew limit and setup -26.7 ps. The wires beyond the new
+buffers stay slow (``u_station2.st_data`` still over), so the status nets
+need repeaters along their routes or upper layers, not a stronger start.
+The trial was not kept.
+
+Sign-off
+--------
+
+The first whole ``signoff run`` of top-19 ended in SIGNOFF FAIL only because
+the pending rows of slack and drop no longer had anything to hold. With the
+rows removed, the second run, with ``--record``, read::
+
+    SIGNOFF OPEN src_top (not signed off): 28 passed; open: electrical; not applicable:
+      frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============
+Figure                      top-17          top-19
+==========================  ==============  ==============
+setup slack, SS             -12.2 ps        +10.2 ps
+hold slack, FF              +5.2 ps         +6.6 ps
+static drop, VDD / VSS      10.39 / 10.64%  1.085 / 1.071%
+slew pins over, SS          201             87
+DRC, LVS                    pass            pass
+synthesized cells           19,654          16,898
+placed cells (sign-off)     29,937          26,096
+cell area                   4,666.2 um2     4,242.3 um2
+power at the workload       356.0 mW        355.6 mW
+wire length                 699,301 um      675,123 um
+==========================  ==============  ==============
+
+Flat timing of the assembled block (``make own-checks`` in one run) read a
+clock skew of 70.3 ps against 142.1 ps, insertion 532.1 ps, and functional
+setup -65.9 ps at SS on one endpoint, the ``scan_in[11]`` path into slice 5
+(the own scripts document, section Last results).
+
 What failed or was not run
 --------------------------
 

@@ -13,117 +13,110 @@ The block is eight copies of the hardened slice `src_slice` (four tracks, five
 store and four deskew SRAMs each) in the top `src_top`, which holds the
 register port, the pass sequencer, the weight unit and the bus stations.
 
-![Placed top: eight slices in two rows, the top's units in the strips and margins](doc/floorplan_top.png)
+![Routed top (top-19): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column: rows of
-`runs/runs.csv` (each names its commit), the bench runs of
-`designs/src_top.json`, the `signoff` runs of slice-13 and top-17, and the
-own scripts of `doc/signoff_scripts.rst`. The figures come from the build of
-commit `3bf3a73` (slice-13 and top-17); the RTL is that of commit `8d6ee47`,
-and later commits change only the sign-off configuration, a bad-case patch,
-the records and the documents. Every path through a store or deskew macro
-rests on their typical-only timing views with a 10% derate, so those figures
-are estimates.
+The figures come from the build of commit `1a81443`: slice-13 (unchanged
+since commit `3bf3a73`) and top-19, whose stages were run one by one with
+the flow's scripts (runs/top19.rst). The RTL is that of commit `b6d9005`.
+Each row names its run: rows of `runs/runs.csv`, the bench runs of
+`designs/src_top.json`, the `signoff` runs, and the own scripts of the
+sign-off scripts document. Every path through a store or deskew macro rests
+on their typical-only timing views with a 10% derate, so those figures are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
-| store read address to output port | at most 28 cycles | 18 | doc/spec.rst, Replay latency |
+| store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
 | register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
-| bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
-| coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage`, in CI |
-| mutants | 26 of 30, 14 of 20 control | pass at both levels | `signoff run --only mutants`, in CI |
+| bench | every run passes | 11 of 11 | `signoff run`, top-19 |
+| coverage | 90% lines and branches | lines 100%, branches 97.7% (top) | `signoff run`, in CI |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, in CI |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| slice placed WNS at SS | at least -44 ps | +46.6 ps | slice-6 |
-| top placed WNS at SS | at least -44 ps | -36.9 ps | top-17 |
-| top global route, overflow | none | none, WNS +7.1 ps after repair | top-17 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-13 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded | slice-13 |
 | slice routed setup SS, hold FF | met | +45.2 ps, +9.2 ps | slice-13 |
 | slice static IR drop | 0.75% of the 3% | 0.52% VDD, 0.49% VSS | slice-13 |
-| top sign-off | SIGNOFF PASS | not signed off: setup, IR drop and slew miss | top-17 |
-| top routed setup SS, hold FF | met | -12.2 ps (3 endpoints), +5.2 ps | top-17 |
-| top static IR drop | 2.25% | 10.39% VDD, 10.64% VSS | top-17 |
-| top max slew | 0.32 ns | 201 pins over at SS, worst 0.537 ns | top-17 |
-| flat setup and hold, SS and FF, both modes | met | functional setup -40.5 ps at SS; hold and shift mode met | `make check-flat-timing` |
-| insertion delay, assembled block | at most 595 ps | 529.2 ps at SS | `make check-flat-timing` |
-| clock skew through the hierarchy | at most 100 ps | 142.1 ps (128.4 ps over flops alone) | `make check-flat-timing` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, recorded: 28 checks pass, electrical open | top-19 |
+| top placed WNS at SS | at least -44 ps | -3.1 ps | top-19 |
+| top routed setup SS, hold FF | met | +10.2 ps, +6.6 ps | top-19 |
+| top static IR drop | 2.25% | 1.085% VDD, 1.071% VSS | top-19 |
+| top max slew | 0.32 ns | 87 pins over at SS, worst 0.616 ns | top-19 |
+| flat setup and hold, SS and FF, both modes | met | functional setup -65.9 ps at SS on one endpoint (`scan_in[11]` into slice 5); hold +29.3 ps SS, +6.6 ps FF; shift mode met | `make check-flat-timing` |
+| insertion delay, assembled block | at most 595 ps | 532.1 ps at SS | `make check-flat-timing` |
+| clock skew through the hierarchy | at most 100 ps | 70.3 ps at SS | `make check-flat-timing` |
 | slice clock budget against flat timing | within 25 ps | within 12.5 ps in all eight placements | `make check-flat-timing` |
-| hold buffers | at most 10% of cell area | 5.35% | `make check-physical` |
-| SLVT share | at most 35% of cells | 19.5% | `make check-physical` |
+| hold buffers | at most 10% of cell area | 5.22% (slice 5.03%, top 6.32%) | `make check-physical` |
+| SLVT share | at most 35% of cells | 18.4% | `make check-physical` |
 | channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical` |
 | scan chains | 18, shifting | 18 of 18 shift on the final netlists | `make check-scan-shift` |
 | control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x` |
 | slice start utilization | 54% | 53.9% | slice-6 |
-| outline | about 2:1 | 606.5 x 278.6 um, 2.18 | top-8 |
-| block cells | about 175,000 | about 183,900 placed (8 x 19,943 + 24,377), 210,500 with trees and hold buffers (8 x 22,570 + 29,940) | slice-13, top-17 |
+| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-19 and slice-13 |
+| block cells | about 175,000 | 180,880 placed (8 x 19,943 + 21,336), 206,655 (8 x 22,570 + 26,095) with trees and hold buffers | slice-13, top-19 |
 | SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
 
-Routed layouts: [slice](doc/layout_slice.png), [top](doc/layout_top.png)
-(top-17), and the top's [congestion map](doc/congestion_top.png) at global
-route.
+Routed layouts: [slice](doc/layout_slice.png) and [top](doc/layout_top.png)
+(top-19), the top's static drop on VDD [before](doc/ir_top_before.png)
+(top-17) and [after](doc/ir_top_after.png) the new grid (top-19), and the
+top's [congestion map](doc/congestion_top.png) at global route.
 
 ## Status
 
-RTL freeze is declared at commit `8d6ee47`. From here an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit message.
+RTL freeze was declared at commit `8d6ee47`. Since then the RTL changed once,
+in commit `b6d9005`, for the top's setup miss that sign-off reported on
+top-17 (the output buffer's read pointer, now two one-hot copies). The change
+was reviewed by working cases through it (design review, R20 to R27).
 
 Closed:
 
-- Specification, interface, review table, protocol models and their findings
-  (doc/).
+- Specification, interface, review table, protocol models and their findings.
 - Reference model, RTL of both levels and the self-checking bench, passing
-  every run at `PASSES` 3, 4 and 5; `PASSES` = 5, chosen from placed cell
-  counts. Coverage and mutants pass and run in CI, and so does the bad case
-  of the lockstep assertion (`make bench-lockstep-bad`).
+  every run. Coverage and mutants pass and run in CI, and so do the bad
+  cases of the lockstep and read pointer assertions.
 - Constraints for the functional and shift modes at both levels.
-- Both levels through scan, clock trees, routing, GDS and hand-off views
-  (slice-13, top-17), the top with repair on its global routes and an ECO
-  stage on the routed database (`make top-eco`).
-- The slice's whole sign-off run ends in SIGNOFF PASS (slice-13).
-- The own scripts, run by make, each seen to fail on its bad case
-  (`make own-checks-bad`, on the databases of slice-13 and top-17).
-- The top's whole sign-off run was made (top-17): every check ran, and
-  lock, design, bench, coverage, mutants, size, equivalence, RTL, gate-level
-  simulation, macros, grid, placement, power, routing, DRC, LVS, corners,
-  parasitics, clocks, SDC, constraints, exceptions and levels pass.
+- The slice: its whole sign-off run with `--record` ends in SIGNOFF PASS
+  (slice-13).
+- The top's setup at SS (+10.2 ps), its static IR drop (1.085%, with a grid
+  derived from the current in the top floorplan document), and the flat
+  clock skew (70.3 ps, with every register group of the top balanced into a
+  window after the slice clock pins). Each has its run record in runs/.
+- The top's whole sign-off run on top-19 with `--record` ends in SIGNOFF
+  OPEN: 28 checks pass (among them setup and hold at every corner in both
+  modes, static drop, DRC with only the stock rules' markers, LVS, levels
+  and equivalence), and only the electrical check stays open on its pending
+  row. Its figures are in `runs/signoff.csv`.
+- The own scripts, each seen to fail on its bad case, including a new check
+  that every flop and SRAM clock pin is clocked in flat timing (shift mode
+  had left the registers behind clock gates untimed).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top setup at SS misses by 12.2 ps on three endpoints: the read pointer's
-  fan-out through the six-entry read multiplexer into the port register.
-- Top static IR drop is 10.4% against 2.25%, worst in the east margin
-  beside the middle channel.
-- Top max slew is exceeded at 201 pins at SS: the flow repairs slew at the
-  clock stage only.
-- The top's whole sign-off run ended in SIGNOFF FAIL: besides the three
-  misses above, two entries of its configuration were wrong (an unread input
-  not yet allowed, and a shift-mode reset crossing that the held resets
-  removed) and pending rows of checks that now pass were left over. Both
-  entries and the rows were corrected afterwards (runs/top_second_pass.rst).
-  A second whole run with the corrected configuration and `--record` was
-  started on the same layout; in it structure, crossings, DRC and every other
-  check that had ended passed, and slack and electrical held only their
-  pending misses, when this README was written, before IR drop, routing,
-  levels and record had ended.
-  The top's rows of `runs/signoff.csv` are the first run's figures, copied
-  from its report, since that run was made without `--record`.
-- Flat timing of the assembled block misses functional setup at SS by
-  40.5 ps, on a station's control bit into slice 2 through a slow slew, and
-  flat clock skew is 142.1 ps against 100 ps: the output buffer's gated entry
-  registers arrive early against the slices' SRAM clock pins. The own
-  scripts were run one target at a time on slice-13 and top-17 (the reset
-  and scan checks in one `make own-checks`, stopped after them, and the flat
-  timing and physical checks on their own).
+- Top max slew: 87 pins at SS, 50 at TT and 46 at FF. Most are the slices'
+  status outputs (`st_*`), which the slice drives with a cell sized for its
+  budget's 5 fF load, into wires of tens of um at the top, and the inputs of
+  the ECO's own wire buffers near them. The next step is a stronger output
+  drive in the slice (its output load budget) and a buffer beside each slice
+  pin at the top. The ECO now repairs slew in two rounds (201 to 87 pins).
+- Flat functional setup at SS misses by 65.9 ps on one endpoint: `scan_in[11]`
+  reaches slice 5 through a BUFx2 port buffer and a long wire, and the slow
+  slew at the slice pin makes the slice's own input hold buffers take 269 ps.
+  The top sees no slew limit at a slice pin, so nothing repaired it. A slew
+  limit at the slice pins in the top's constraints is the next step.
+- The top's stages for top-19 were run one by one, with the stage scripts
+  committed as the run went on (runs/top19.rst), and `make signoff` has not
+  run from a clean checkout in one go. `make own-checks` ran in one uninterrupted run on slice-13 and top-19:
+  three of its four scripts pass, and flat timing fails on the setup miss
+  above (43 passed, 1 failed).
+- `make flat-reports` and `make handoff` were run on slice-13 and top-19
+  (runs/flat_reports_top19.rst), the latter with its views targets skipped,
+  since top-19's views were made by hand. The hand-off's figures in the
+  integration notes are partly still those of top-17.
 - The block has 72 SRAMs, against the 64 of the requirements' estimate,
   because five passes bring the placed cell count nearest 175,000; three to
-  five passes are accepted. The top's own cells are about 29,900 as routed,
-  against the plan's 15,000.
-- `make signoff` has not run from a clean checkout in one go: its steps
-  (both levels to GDS and views, `signoff run` on each, the own scripts)
-  were run one by one in the build of commit `3bf3a73`.
+  five passes are accepted. The top has 21,336 cells as placed, against the
+  requirements' estimate of 15,000 (specification, section Size).
 - The design is not signed off: only a `signoff` run that ends in SIGNOFF PASS
   at every level, with the own scripts passing, signs it off.
 
