@@ -96,9 +96,12 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Top max slew: 87 pins at SS, 50 at TT and 46 at FF. Most are the slices'
   status outputs (`st_*`), which the slice drives with a cell sized for its
   budget's 5 fF load, into wires of tens of um at the top, and the inputs of
-  the ECO's own wire buffers near them. The next step is a stronger output
-  drive in the slice (its output load budget) and a buffer beside each slice
-  pin at the top. The ECO now repairs slew in two rounds (201 to 87 pins).
+  the ECO's own wire buffers near them. The ECO now repairs slew in two
+  rounds (201 to 87 pins). Two more attempts failed and are recorded: ECO
+  repair with 30% margins cost setup (-77.8 ps), and a buffer beside each
+  slice output pin left 100 pins, because the wires beyond it stay slow. The
+  next step is to route the slice status nets on upper layers or with
+  repeaters along their routes, and a stronger output drive in the slice.
 - Flat functional setup at SS misses by 65.9 ps on one endpoint: `scan_in[11]`
   reaches slice 5 through a BUFx2 port buffer and a long wire, and the slow
   slew at the slice pin makes the slice's own input hold buffers take 269 ps.
@@ -106,9 +109,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   limit at the slice pins in the top's constraints is the next step.
 - The top's stages for top-19 were run one by one, with the stage scripts
   committed as the run went on (runs/top19.rst), and `make signoff` has not
-  run from a clean checkout in one go. `make own-checks` ran in one uninterrupted run on slice-13 and top-19:
-  three of its four scripts pass, and flat timing fails on the setup miss
-  above (43 passed, 1 failed).
+  run from a clean checkout in one go. `make own-checks` ran in one
+  uninterrupted run on slice-13 and top-19: three of its four scripts pass,
+  and flat timing fails on the setup miss above (43 passed, 1 failed).
 - `make flat-reports` and `make handoff` were run on slice-13 and top-19
   (runs/flat_reports_top19.rst), the latter with its views targets skipped,
   since top-19's views were made by hand. The hand-off's figures in the
@@ -130,7 +133,7 @@ every result and can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
-bad case of the lockstep assertion, the slice's flow through placement with
+bad cases of the lockstep and read pointer assertions, the slice's flow through placement with
 its checks, the top through its floorplan, `signoff run
 --early` at both levels and the floorplan check with its bad case.
 
@@ -143,10 +146,12 @@ its checks, the top through its floorplan, `signoff run
 | `make slice-place`, `make top-place`, `make top-groute` | the flow stages |
 | `make check-floorplan` | the floorplan and scan targets on both levels |
 | `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
-| `make top-eco` | the top's ECO round on its routed database |
-| `make bench-lockstep-bad` | the bench fails on the lockstep assertion when one slice's `out_valid` is late |
+| `make top-eco` | the top's ECO on its routed database, in two rounds |
+| `make bench-lockstep-bad`, `make bench-read-select-bad` | the bench fails on each assertion of `src_top` on a patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (hours) |
+| `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest |
+| `make top-routed-picture` | the routed top picture in doc/ |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the own scripts (hours) |
 
 ## Layout of the repository
 
@@ -155,7 +160,7 @@ its checks, the top through its floorplan, `signoff run
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the bench and the SRAM simulation models |
 | `model/` | the reference model, the case generator, the Murphi models |
-| `tests/cases/` | generated bench cases and the floorplan check's bad case |
+| `tests/cases/` | generated bench cases and the bad cases of the checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the setup, floorplan, clock and ECO files of each level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, limits and pending items |
