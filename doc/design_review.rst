@@ -344,8 +344,8 @@ beat 0, on the assertion or, with the assertion removed, on the data.
        and ``reg_rst_n`` for four ``reg_clk`` cycles, with ``scan_mode`` and
        ``scan_en`` at 0, before functional use. The RTL needs no change.
      - sign-off's gate-level runs from random starts and from all ones, on
-       the next layout's netlist
-     - open
+       top-19's netlist (22 of 22 passed)
+     - passes
    * - R26
      - The new assertion has not been seen to fail.
      - minor
