@@ -470,7 +470,8 @@ entries and the two next values of the port register with their select by
 ``out_ready`` (1,138 cells in ``src_top_ready_select``), which are most of its
 logic. The second
 input stage, the second station stage and the sixth buffer entry added about
-1,400 flip-flops to the top. Placement adds buffers and the repair of the
-long wires, about 4,500 cells, so the placed top has about 21,600 cells,
-above the estimate of about 15,000 cells in the requirements. The area is still small against
-the strips and margins (3,657 um2 of cells).
+1,400 flip-flops to the top. Placement adds port buffers and the repair of
+the long wires, so the placed top has 21,336 cells (top-19), above the
+estimate of about 15,000 cells in the requirements (specification, section
+Size). The area is still small against the strips and margins (3,730 um2 of
+cells placed).
