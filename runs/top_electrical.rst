@@ -230,3 +230,25 @@ Three flat sessions were run: top-17 at SS and FF, and ECO trial 2 at SS.
 The working copy of ``scripts/flat_timing.tcl`` was being reorganized at the
 time, and the trial 2 session ran the newer one (one check more, every clock
 pin clocked).
+
+Top-19
+------
+
+The committed plan ran on top-19 (run record of top-19). Placement with
+100 um wires and 30% margins cost the one-hot pointer RTL 87 ps of placed
+setup, so placement went back to the resizer's own wire length. The ECO
+then ran in two rounds at zero margin:
+
+==========  ============  ===========  ===========
+Corner      routed        ECO round 1  ECO round 2
+==========  ============  ===========  ===========
+SS          260 (both)    97           87
+TT                        54           50
+FF                        50           46
+setup, SS   -50.3 ps      -2.0 ps      +10.2 ps
+==========  ============  ===========  ===========
+
+A third attempt, a BUFx6f beside each slice output pin with far loads,
+ended at 100 pins and -26.7 ps and was dropped. Sign-off's electrical check
+on top-19 stays open at 87, 50 and 46 pins, worst ``u_station1.st_busy`` D at
+0.616 ns. Capacitance and fanout pass.
