@@ -131,7 +131,7 @@ slice-gds: $(SLICE_DIR)/final.gds ## slice GDS
 # in abstract/, and handoff/ holds every view together.
 SLICE_CORNERS := SS TT FF
 $(SLICE_DIR)/views.key: stage-keys $(foreach corner,$(SLICE_CORNERS),$(call kit_libs,$(corner))) | $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
-	$(call stage_key,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.gds $(SLICE_SETUP) flow/$(SLICE)/views.tcl flow/$(SLICE)/clock_lib.tcl flow/lib/kit.tcl constraints/$(SLICE).func.sdc,$(FLOW_ENV))
+	$(call stage_key,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.gds $(SLICE_SETUP) flow/$(SLICE)/views.tcl flow/$(SLICE)/clock_lib.tcl flow/lib/kit.tcl flow/lib/view_limits.tcl constraints/$(SLICE).func.sdc,$(FLOW_ENV))
 
 $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/views.key
 	for corner in $(SLICE_CORNERS); do \

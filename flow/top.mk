@@ -154,7 +154,7 @@ top-gds: $(TOP_DIR)/final.gds ## top GDS, with the slice's GDS merged once it ex
 # Hand-off views and routed timing, one openroad session a corner
 TOP_CORNERS := SS TT FF
 $(TOP_DIR)/views.key: stage-keys $(foreach corner,$(TOP_CORNERS),$(call kit_libs,$(corner))) | $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
-	$(call stage_key,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/src_slice_$(corner).lib) $(TOP_SETUP) flow/$(TOP)/views.tcl flow/$(TOP)/clock_lib.tcl flow/lib/kit.tcl constraints/$(TOP).func.sdc,$(TOP_ENV))
+	$(call stage_key,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/src_slice_$(corner).lib) $(TOP_SETUP) flow/$(TOP)/views.tcl flow/$(TOP)/clock_lib.tcl flow/lib/kit.tcl flow/lib/view_limits.tcl constraints/$(TOP).func.sdc,$(TOP_ENV))
 
 $(TOP_DIR)/handoff/$(TOP).lef: $(TOP_DIR)/views.key
 	for corner in $(TOP_CORNERS); do \

@@ -28,3 +28,12 @@ set pin_layer_horizontal M4
 set min_layer M2
 set max_layer M6
 set place_density 0.60
+
+# Input slew that the level above may deliver at each pin, written into the
+# timing views (flow/lib/view_limits.tcl), in ps: the kit's own limit for a
+# cell pin, since each slice input reaches a cell inside. The slice is closed
+# with a BUFx4 driving each input, whose edge is far sharper, and the view's
+# input constraints are scalar, so flat timing checks what a slower edge
+# costs inside (the first cell, a BUFx2 hold buffer, took about 0.14 ps more
+# for each ps of input slew in flat timing of top-19).
+set input_slew_limit 320

@@ -1,6 +1,7 @@
 # src_slice hand-off views of one corner (CORNER), from the routed database
 source flow/src_slice/setup.tcl
 source flow/src_slice/clock_lib.tcl
+source flow/lib/view_limits.tcl
 
 read_db $build_dir/final.odb
 set_dont_use $dont_use
@@ -16,6 +17,7 @@ read_sdc $sdc_func
 source $rc_script
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib
+limit_input_slew $build_dir/abstract/${design}_$corner.lib $input_slew_limit
 clock_budget $build_dir/clock_budget_$corner.txt "budget $corner"
 
 # netlist, LEF, parasitics and constraints, once

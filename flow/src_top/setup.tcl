@@ -62,6 +62,11 @@ proc top_layer_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Input slew that the chip may deliver at each pin, written into the timing
+# views (flow/lib/view_limits.tcl), in ps: the kit's limit for a cell pin, as
+# in the slice's views.
+set input_slew_limit 320
+
 # Only scan_en is freed during placement. scan_mode stays at 0, because it
 # would open the reset bypasses and time the raw resets into every register.
 set scan_controls {scan_en}

@@ -1,6 +1,7 @@
 # src_top hand-off views and routed timing of one corner (CORNER)
 source flow/src_top/setup.tcl
 source flow/src_top/clock_lib.tcl
+source flow/lib/view_limits.tcl
 
 read_db $build_dir/final.odb
 set_dont_use $dont_use
@@ -25,6 +26,7 @@ close $handle
 read_sdc $driverless
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+limit_input_slew $handoff/${design}_$corner.lib $input_slew_limit
 
 read_sdc $sdc_func
 read_spef $build_dir/final.spef
