@@ -110,16 +110,19 @@ own-checks-bad: check-reset-x-bad check-scan-shift-bad check-flat-timing-bad che
 
 # Whole sign-off: every level from its sources to GDS and views, the slice in
 # a make of its own first, because the top picks the slice's views when make
-# starts. Then the command at each level, the slice first since the top's
-# levels check reads its run, and the own scripts. Every step runs, and the
-# target fails if any did.
+# starts. The command then runs on the slice while the top is built, and on
+# the top once both are done, since the top's levels check reads the slice's
+# run. The own scripts come last. Every step runs, and the target fails if
+# any did.
 .PHONY: signoff
 signoff: ## every level to GDS, signoff run on the slice then the top, and the own scripts
 	$(MAKE) --no-print-directory kit-libs
 	$(MAKE) --no-print-directory slice-final
-	$(MAKE) --no-print-directory top-final
-	@failed=0; \
-	  signoff run signoff/$(SLICE).toml --record || failed=$$((failed + 1)); \
+	@failed=0; mkdir -p $(BUILD)/signoff; \
+	  signoff run signoff/$(SLICE).toml --record > $(BUILD)/signoff/$(SLICE).log 2>&1 & slice_run=$$!; \
+	  $(MAKE) --no-print-directory top-final || failed=$$((failed + 1)); \
+	  wait $$slice_run || failed=$$((failed + 1)); \
+	  tail -n 40 $(BUILD)/signoff/$(SLICE).log; \
 	  signoff run signoff/$(TOP).toml --record || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
-	  echo "signoff: $$failed of 3 steps failed"; [ $$failed -eq 0 ]
+	  echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]
