@@ -95,7 +95,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $moved station registers beside their sources"
-detailed_placement
+# The channel rows are away here, so a cell that global placement left in a
+# column channel may have no row within the legalizer's default reach (500
+# sites, 100 rows, about 27 um). The clean run of commit 2f7b87e stopped so
+# (DPL-0036 on u_station1.slice_wt_sel[2]). The reach is given in um and
+# covers the die; on that run's global placement the farthest move was then
+# 112.7 um.
+detailed_placement -max_displacement {1000 250}
 
 foreach row $channel_rows {
   lassign $row name site x y orient sites spacing
