@@ -24,6 +24,40 @@ if {$mode ne "func"} {
   finish
 }
 
+# slew inside the slices
+# Sign-off times the slice alone with a BUFx4 driving each input, and the top
+# on the slice's view; only here do the top's wires drive the cells inside a
+# slice. Every pin inside the slices stays within its Liberty limit. Pins of
+# the top are sign-off's own check and are only counted here.
+set slew_report [file rootname $::env(FLAT_REPORT)]_slew.rpt
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set handle [open $slew_report]
+set inside {}
+set outside 0
+set unparsed {}
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+    continue
+  }
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+    if {[string match u_slice* $pin]} {
+      dict set inside $pin $slew
+    } else {
+      incr outside
+    }
+    continue
+  }
+  lappend unparsed $line
+}
+close $handle
+judge [expr {![llength $unparsed]}] "$label: slew report read[expr {[llength $unparsed] ? ", [llength $unparsed] lines not understood, such as [lrange $unparsed 0 1]" : ""}]"
+set over [lsort -real -decreasing -index 1 [lmap {pin slew} $inside {list $pin $slew}]]
+judge [expr {![llength $over]}] "$label: slew within the limit at every pin inside the slices[expr {[llength $over] ? ", [llength $over] over, worst [join [lindex $over 0]] and [join [lindex $over 1]]" : ""}]"
+note "$label: $outside pins of the top over their slew limit (sign-off's electrical check)"
+
 # insertion and skew of each clock, over the hierarchy
 set arrivals [clock_sink_arrivals]
 foreach clock [lsort [dict keys $arrivals]] {
