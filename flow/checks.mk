@@ -69,7 +69,7 @@ check-flat-timing: kit-libs ## flat setup, hold, insertion, skew and the slice's
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # A budget file whose figures are 60 ps below the slice's own
-check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, and clock gates stopped in shift mode
+check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, clock gates stopped in shift mode, and a slow slew inside a slice
 	@mkdir -p $(OWN_DIR)/flat
 	@if $(call flat_env,func_SS) FLAT_BUDGET=tests/cases/clock_budget_bad.txt FLAT_REPORT=$(OWN_DIR)/flat/bad.rpt \
 	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad.log 2>&1; then \
@@ -83,6 +83,12 @@ check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist
 	@grep -q "flat_timing: FAIL shift SS: every flop and SRAM clock pin clocked" $(OWN_DIR)/flat/bad_gates.log || \
 	  { grep '^flat_timing' $(OWN_DIR)/flat/bad_gates.log; echo "check-flat-timing-bad: unclocked registers not reported"; exit 1; }
 	@echo "check-flat-timing-bad: registers behind stopped clock gates caught"
+	@if $(call flat_env,func_SS) FLAT_EDIT=tests/cases/flat_slice_pin_slew_bad.tcl FLAT_REPORT=$(OWN_DIR)/flat/bad_slew.rpt \
+	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad_slew.log 2>&1; then \
+	  echo "check-flat-timing-bad: a weak driver into slice 0 passed"; exit 1; fi
+	@grep -qE "flat_timing: FAIL func SS: slew within the limit at every pin inside the slices, [0-9]+ over \(.*u_slice0 [0-9]+" $(OWN_DIR)/flat/bad_slew.log || \
+	  { grep '^flat_timing' $(OWN_DIR)/flat/bad_slew.log; echo "check-flat-timing-bad: the slow slew inside slice 0 not reported"; exit 1; }
+	@echo "check-flat-timing-bad: a weak driver's slew inside slice 0 caught"
 
 # physical targets
 .PHONY: check-physical check-physical-bad

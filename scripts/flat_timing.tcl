@@ -55,7 +55,12 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 judge [expr {![llength $unparsed]}] "$label: slew report read[expr {[llength $unparsed] ? ", [llength $unparsed] lines not understood, such as [lrange $unparsed 0 1]" : ""}]"
 set over [lsort -real -decreasing -index 1 [lmap {pin slew} $inside {list $pin $slew}]]
-judge [expr {![llength $over]}] "$label: slew within the limit at every pin inside the slices[expr {[llength $over] ? ", [llength $over] over, worst [join [lindex $over 0]] and [join [lindex $over 1]]" : ""}]"
+set by_slice {}
+foreach row $over {
+  dict incr by_slice [lindex [split [lindex $row 0] /] 0]
+}
+set by_slice [join [lmap slice [lsort [dict keys $by_slice]] {format "%s %d" $slice [dict get $by_slice $slice]}] ", "]
+judge [expr {![llength $over]}] "$label: slew within the limit at every pin inside the slices[expr {[llength $over] ? ", [llength $over] over ($by_slice), worst [join [lindex $over 0]] and [join [lindex $over 1]]" : ""}]"
 note "$label: $outside pins of the top over their slew limit (sign-off's electrical check)"
 
 # insertion and skew of each clock, over the hierarchy
