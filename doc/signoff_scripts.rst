@@ -122,6 +122,8 @@ late arrival over the same pins
 slice clock budget, in each of the     within 25 ps of the budget's minimum
 eight placements, at SS and FF         and maximum for flops, store and deskew
                                        clock pins
+slew at every pin inside the slices,   within the pin's Liberty limit (320 ps);
+at SS and FF (functional mode)         the top's own pins are only counted
 =====================================  ========================================
 
 The budget is the one written by the slice's view stage
@@ -136,7 +138,15 @@ The bad case, ``tests/cases/clock_budget_bad.txt``, is a budget of 5 to 20 ps,
 as for a slice without a tree. ``make check-flat-timing-bad`` requires that
 the budget item fails in all eight placements. It also runs the shift mode
 with ``tests/cases/flat_shift_gates_closed.tcl``, which holds ``scan_en`` at
-1 again, and requires the clocked-sink item to fail.
+1 again, and requires the clocked-sink item to fail. A third session, with
+``tests/cases/flat_slice_pin_slew_bad.tcl``, swaps the top's driver of the
+net into slice 0's first scan input for an HB1xp67 and requires the slew item
+to fail with a pin inside ``u_slice0``.
+
+The slew item is there because sign-off times the slice alone with a BUFx4 on
+each input, and the top on the slice's timing view: only the flat session has
+the top's wires driving the cells inside a slice. It reads the tool's slew
+report, and a line that it cannot read fails the session.
 
 Physical targets
 ----------------
