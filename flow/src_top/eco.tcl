@@ -157,40 +157,22 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin
   global_route -end_incremental
 
   # The router can stop on a pin with no access point (DRT-1231) of a net
-  # that the ECO did not touch. That net then loses its wires too, and the
-  # router starts again, twice at most. The error carries only its code, and
-  # the log is not yet written when it is caught, so the router's messages
-  # are teed into a string, whose last DRT-1231 line names the pin:
-  #   [ERROR DRT-1231] Pin u_output.g_bank\[4\].entry\[284\]$_DFF_P_/SE does not have access point
-  # (the clean run of commit 687700c stopped there in its first round).
-  set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    incr attempts
-    set inst_name ""
+  # that the ECO did not touch. The error carries only its code, and the log
+  # is not yet written when it is caught, so the router's messages are teed
+  # into a string, and the stage stops naming the pin. Routing again in the
+  # same session, with that net's wires destroyed, is not done: on the clean
+  # run of commit 687700c it left 4,983 markers that 64 iterations did not
+  # move (first round, after [ERROR DRT-1231] on the SE pin of
+  # u_output.g_bank[4].entry[284]).
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    set pin ""
     foreach line [split $messages "\n"] {
-      regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
     }
-    set inst NULL
-    if {$inst_name ne ""} {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-    }
-    if {$attempts > 2 || $inst eq "NULL"} {
-      error "eco: detailed route stopped ($message), and no pin without access to route again was found"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    puts "eco: no access point on $inst_name/$pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    error "eco: detailed route stopped ($message[expr {$pin ne "" ? ", no access point on $pin" : ""}])"
   }
   set markers [detailed_route_num_drvs]
   puts "eco: $markers violations left by the router"
