@@ -4,7 +4,50 @@ source flow/lib/pins.tcl
 source flow/lib/check.tcl
 source flow/lib/report.tcl
 
+# With m7_over_slices (setup), the slice's LEF is read without its M6
+# obstruction, which the top puts back as obstructions of its own once the
+# grid is built (M6 over the slices, below). The copy is a run-time file of
+# the build.
+proc lef_without_m6_obstruction {source target} {
+  set handle [open $source]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set out {}
+  set in_obs 0
+  set skipping 0
+  set removed 0
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+      set skipping 0
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set skipping [expr {[lindex [string trim $line] 1] eq "M6"}]
+    }
+    if {$skipping} {
+      if {$word eq "RECT"} {
+        incr removed
+      }
+      continue
+    }
+    lappend out $line
+  }
+  if {!$removed} {
+    error "floorplan: $source has no M6 obstruction to take out"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  puts "floorplan: $removed M6 obstruction rectangles taken out of the slice's LEF"
+  return $target
+}
+file mkdir $build_dir
 foreach lef $kit_lefs {
+  if {$m7_over_slices && $lef eq $slice_lef} {
+    set lef [lef_without_m6_obstruction $lef $build_dir/src_slice_routing.lef]
+  }
   read_lef $lef
 }
 read_verilog $build_dir/synth.v
@@ -245,6 +288,89 @@ dict for {channel names} $by_channel {
 
 # power grid
 source flow/src_top/power.tcl
+
+# M6 over the slices
+# Where a block's LEF obstructs M6 over its whole area, the global router
+# also leaves M7 above it unused, though the slice routes only up to M6. On
+# top-19's clock tree database no global route crossed a slice on any layer,
+# and long vertical nets went round through the column channels on M3 (one
+# ran 117 um there, at 36 ohm/um, and reached 0.56 ns of slew). With the
+# LEF's M6 obstruction moved into the top, 189 M7 guides crossed the slices
+# and none on M6 (global route trial on the same database). So with
+# m7_over_slices, M6 is obstructed here over each slice, around the slice's
+# M6 supply pins, on which the grid's M6 to M7 vias stand.
+set m6 [[ord::get_db_tech] findLayer M6]
+set obstructions 0
+foreach inst [expr {$m7_over_slices ? [$block getInsts] : {}}] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "src_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 R180}} {
+    error "floorplan: [$inst getName] in $orient, only R0 and R180 are handled"
+  }
+  # the M6 pin shapes in the top's coordinates
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        if {$orient eq "R0"} {
+          lappend pins [list [expr {$x0 + [$shape xMin]}] [expr {$y0 + [$shape yMin]}] \
+            [expr {$x0 + [$shape xMax]}] [expr {$y0 + [$shape yMax]}]]
+        } else {
+          lappend pins [list [expr {$x1 - [$shape xMax]}] [expr {$y1 - [$shape yMax]}] \
+            [expr {$x1 - [$shape xMin]}] [expr {$y1 - [$shape yMin]}]]
+        }
+      }
+    }
+  }
+  # bands between the pins' edges, each obstructed where no pin covers it
+  set cuts [list $y0 $y1]
+  foreach pin $pins {
+    lappend cuts [lindex $pin 1] [lindex $pin 3]
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set covered 0
+  foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    set spans {}
+    foreach pin $pins {
+      if {[lindex $pin 1] <= $low && [lindex $pin 3] >= $high} {
+        lappend spans [list [lindex $pin 0] [lindex $pin 2]]
+      }
+    }
+    set x $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $x} {
+        odb::dbObstruction_create $block $m6 $x $low [lindex $span 0] $high
+        incr obstructions
+        incr covered [expr {([lindex $span 0] - $x) * ($high - $low)}]
+      }
+      set start [expr {max($x, [lindex $span 0])}]
+      incr covered [expr {max(0, [lindex $span 1] - $start) * ($high - $low)}]
+      set x [expr {max($x, [lindex $span 1])}]
+    }
+    if {$x < $x1} {
+      odb::dbObstruction_create $block $m6 $x $low $x1 $high
+      incr obstructions
+      incr covered [expr {($x1 - $x) * ($high - $low)}]
+    }
+  }
+  if {$covered != ($x1 - $x0) * ($y1 - $y0)} {
+    error "floorplan: M6 over [$inst getName] not fully covered by obstructions and pins"
+  }
+}
+if {$m7_over_slices} {
+  puts "floorplan: M6 obstructed over the slices in $obstructions rectangles, around their M6 supply pins"
+}
 
 # reports
 # Supplies are checked once, after placement, since check_power_grid takes

@@ -12,7 +12,14 @@ source flow/lib/kit.tcl
 
 # slice views
 set slice_views $::env(SLICE_VIEWS)
-lappend kit_lefs $slice_views/src_slice.lef
+set slice_lef $slice_views/src_slice.lef
+lappend kit_lefs $slice_lef
+# M7 over the slices: 1 moves the slice LEF's M6 obstruction into the top,
+# so that the global router uses M7 above the slices (floorplan.tcl). Tried
+# as top-21 (electrical record, attempt 4): half the slew pins after
+# routing, but three router markers at a slice's edge and setup -76.2 ps
+# against -55.9 ps routed. Off until those are solved.
+set m7_over_slices 0
 read_liberty $slice_views/src_slice_$corner.lib
 
 # outline
