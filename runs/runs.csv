@@ -43,3 +43,8 @@ top-19,2026-12-21,fc27653,routed,-50.3,-163.3,6.6,0,0,4228.3,70.2,25986
 top-19,2026-12-21,1a81443,ECO round 1,-2.0,-2.0,6.6,0,0,,,
 top-19,2026-12-21,1a81443,GDS and views (ECO round 2),10.2,0.0,6.6,0,0,,,
 ECO trial 3 on top-19,2026-12-21,1a81443 with buffers beside slice output pins,ECO (trial),-26.7,,7.7,,0,,,
+slice-14 (clean make signoff),2026-12-22,687700c,GDS and views; sign-off PASS,45.2,0.0,9.2,0,0,3093.5,,
+top-20 (clean make signoff),2026-12-22,2f7b87e,placement stopped (DPL-0036),,,,,,,,
+top-21 (clean make signoff; M7 over the slices),2026-12-22,4c05ac5,routed (extracted SS); stopped in ECO round 1,-76.2,,4.9,0,3,4299.2,70.2,26409
+top-22 (clean make signoff),2026-12-22,687700c,routed (extracted SS),-55.9,,5.7,0,0,4276.0,70.2,26304
+top-22 ECO round 1 (retry in the session),2026-12-22,cc2e2ea,ECO round 1 (4983 router markers; dropped),-14.8,,6.7,,4983,,,

@@ -252,3 +252,152 @@ A third attempt, a BUFx6f beside each slice output pin with far loads,
 ended at 100 pins and -26.7 ps and was dropped. Sign-off's electrical check
 on top-19 stays open at 87, 50 and 46 pins, worst ``u_station1.st_busy`` D at
 0.616 ns. Capacitance and fanout pass.
+
+Slew at the slice pins
+----------------------
+
+Flat timing of top-19 missed setup at SS by 65.9 ps on ``scan_in[11]`` into
+slice 5. Read with slews (func, SS)::
+
+     Cap   Slew  Delay   Time   Description
+     39.3  258.3   46.7  977.5 ^ input11059/Y (BUFx2_ASAP7_75t_L)
+          522.8  165.0 1142.5 ^ u_slice5/hold4386/A (BUFx2_ASAP7_75t_R)
+      0.6   30.5  104.2 1246.7 ^ u_slice5/hold4386/Y (BUFx2_ASAP7_75t_R)
+
+The port buffer drives 38.7 fF of top wire (the top's SPEF) straight into the
+slice, and no check at the top saw the 523 ps at the slice's first cell. The
+slice's timing view, as ``write_timing_model`` writes it, gives each input
+pin scalar setup and hold constraints (``scan_in[1]``: setup -117.5 ps, one
+value for any slew) and no ``max_transition``. So the top's repair left the
+slew at slice pins alone, the top's electrical check had no limit there, and
+sign-off's top run, which times the top on that view, passed the path at
++10.2 ps.
+
+Read on top-19's final database and SPEF with the slice's SS view (the
+top's own timing, not flat), 200 of the 952 slice input pins were over
+320 ps, 455 over 200 ps and 623 over 100 ps; the worst were the eight
+``scan_mode`` pins (1.17 to 1.43 ns, a constant net that has no port
+buffer), then ``det_data`` and ``ctl_pass`` pins of slices 5 and 2 (600 to
+737 ps). Flat, 192 pins inside the slices were over their limit at SS.
+
+Fix: every input pin of a level's timing view now carries the kit's cell-pin
+limit as ``max_transition`` (320 ps; flow/lib/view_limits.tcl, called by the
+views stage of both levels), so the top repairs the slew at slice pins as at
+any cell pin. Flat timing gained a check that no pin inside the slices is
+over its limit, since only the flat view has the top's wires driving the
+slice's cells. Its bad case swaps the top's driver into slice 0's first scan
+input for an HB1xp67 (slew at the slice's cell 199 to 559 ps on top-19).
+
+Trial on top-19's floorplan with the limited views (placement and clock tree
+only, six threads):
+
+====================  ===========  ===========  ========  ======
+Views                 placed WNS   clock tree   hold      cells
+                      (ps)         WNS (ps)     (ps)      placed
+====================  ===========  ===========  ========  ======
+top-19 (no limit)     -3.1         +11.4        +12.7     21,336
+limit 160 ps          -82.4                               21,952
+limit 320 ps          -39.7        +11.9        +13.4     21,661
+====================  ===========  ===========  ========  ======
+
+Flat timing of top-22's route stage, before its ECO (slice-14's netlist and
+SPEF in the eight places, the top's route-stage netlist and SPEF, functional
+mode at SS), with the new slew item:
+
+=======================================  ================  =================
+Item                                     top-19, final     top-22, routed,
+                                                           before the ECO
+=======================================  ================  =================
+pins inside the slices over the limit    192               50
+worst of them                            737 ps            596 ps
+``scan_in[11]`` into slice 5             -65.9 ps          +5.7 ps
+worst path into a slice                  -65.9 ps          -34.4 ps
+                                                           (``scan_in[1]``
+                                                           into slice 0)
+flat setup WNS                           -65.9 ps          -55.9 ps (a top
+                                                           path, as the
+                                                           top's own)
+=======================================  ================  =================
+
+``scan_in[1]`` still meets a long routed wire (41.3 fF from a BUFx12f, 243 ps
+to the slice's first cell), one of the 45 slice pins that the ECO's first
+reading listed; no ECO result of top-22 exists to show what its repair does.
+
+The placed misses of both trials are top paths that do not touch a slice
+(``u_weight.wt_sel[4]`` to the far stations' ``outward_far``), moved by the
+new buffers; in the 320 ps trial the clock stage's repair closed them. The
+160 ps limit put in twice the buffers and was not taken further.
+
+Routing over the slices (attempt 4)
+-----------------------------------
+
+The slew pins that top-19 kept sit on long vertical nets between the south
+strip and the middle channel. One, from the ECO's ``wire12113`` at
+(481.8, 32.9) um to ``wire12112`` at (529.7, 141.8) um, both within slice 4's
+x range, ran 117 um up the column channel at x 442 um on M3 and 84 um back
+east on M2 (top-19's DEF): 8.2 kohm and 44.8 fF in the SPEF, and 0.566 ns of
+slew at ``wire12112/A``. M7, the one vertical layer that a slice leaves
+free, carried 13.4 mm of top-19's wire, all of it in the channels and
+margins, against 141 mm on M3.
+
+The global router never crossed a slice. Guides counted by their centre over
+the slices' interiors (3 um in from the edges), global route alone on
+top-19's clock-stage database:
+
+===============================================  =========  ==============
+Trial                                            M7 guides  over a slice
+===============================================  =========  ==============
+route stage settings (10% critical nets)         1,051      none
+top's M7 straps and vias over the slices         807        none
+taken out
+read from DEF with the slice's LEF as written    30         none
+same, the LEF's M6 obstruction taken out         238        198, and 37
+                                                            guides on M6
+same, M6 obstructed by the top over each slice   199        189, none on
+                                                            M6
+===============================================  =========  ==============
+
+The last three read the DEF with run-time copies of the slice's LEF and no
+timing, hence the fewer M7 guides. Three more trials that took the
+obstructions out of the database's own slice master changed nothing,
+because that master is frozen. With all nets resistance-aware (100% critical
+nets) M7 kept 2% of the demand, and 137 slew pins stood at global route
+against 138. So where a block's LEF obstructs M6 over its
+whole area, the router also leaves the M7 above it unused; with the same
+obstruction made by the top, M7 opens and M6 stays closed. The cause inside
+the router was not looked into.
+
+The attempt: the top's floorplan reads a run-time copy of the slice's LEF
+without its M6 obstruction and obstructs M6 over each slice itself, around
+the slice's M6 supply pins on which the grid's M6 to M7 vias stand (968
+rectangles; the stage fails unless obstructions and pins cover each slice).
+Hand-off and sign-off keep the slice's LEF as written. It ran as a whole
+``make signoff`` from a clean checkout of commit ``4c05ac5`` (top-21, on a
+branch), beside the main run:
+
+=============================  ============  ============
+Stage (SS)                     top-22        top-21, M7
+                               (main)        over slices
+=============================  ============  ============
+placed WNS                     -39.7         -28.5
+clock tree WNS                 +11.9         -23.0
+global route after repair,     138           69
+slew pins
+M7 wire after routing          15.8 mm       30.3 mm
+router markers                 0             3
+routed, extracted: WNS         -55.9         -76.2
+routed, extracted: slew pins   187 (45 at    94
+                               slice pins)
+=============================  ============  ============
+
+Top-21's router left three markers, all on one net, ``net1072``, at slice 6's
+west edge: an M7 wire at x 163.0 um that runs over the slice from y 36 to
+131 um too close to a VSS shape, and a short with VSS and with the top's M6
+obstruction where the wire drops to M6 at y 131 um, 1.6 um inside the
+slice. Top-21's first ECO round was stopped by hand, with its detailed route
+at three markers, to give top-22 the cores, so its ECO result is not known.
+Routed and extracted, routing over the slices halved the slew pins (94
+against 187) but read 20 ps worse in setup. Before it can be kept, the M6
+obstruction's edge (the global router took M6 in a cell that straddles the
+slice's edge) and the setup cost need looking into. The change stays in the
+flow behind the top's ``m7_over_slices`` setting, off.

@@ -17,10 +17,12 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ## Targets and results
 
-The figures come from the build of commit `1a81443`: slice-13 (unchanged
-since commit `3bf3a73`) and top-19, whose stages were run one by one with
-the flow's scripts (runs/top19.rst). The RTL is that of commit `b6d9005`.
-Each row names its run: rows of `runs/runs.csv`, the bench runs of
+The top's figures come from top-19, the last top built to the end (build
+of commit `1a81443`, on slice-13; runs/top19.rst), and the RTL is that of
+commit `b6d9005`. `make signoff` then ran three times from a clean checkout
+(runs/top22.rst): each run signed the slice off (slice-14, SIGNOFF PASS),
+and none took the top past its first ECO round, so no newer top figures
+exist. Each row names its run: rows of `runs/runs.csv`, the bench runs of
 `designs/src_top.json`, the `signoff` runs, and the own scripts of the
 sign-off scripts document. Every path through a store or deskew macro rests
 on their typical-only timing views with a 10% derate, so those figures are
@@ -35,7 +37,7 @@ estimates.
 | coverage | 90% lines and branches | lines 100%, branches 97.7% (top) | `signoff run`, in CI |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, in CI |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded | slice-13 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded | slice-13; slice-14 from a clean checkout (commit `687700c`) |
 | slice routed setup SS, hold FF | met | +45.2 ps, +9.2 ps | slice-13 |
 | slice static IR drop | 0.75% of the 3% | 0.52% VDD, 0.49% VSS | slice-13 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, recorded: 28 checks pass, electrical open | top-19 |
@@ -43,7 +45,9 @@ estimates.
 | top routed setup SS, hold FF | met | +10.2 ps, +6.6 ps | top-19 |
 | top static IR drop | 2.25% | 1.085% VDD, 1.071% VSS | top-19 |
 | top max slew | 0.32 ns | 87 pins over at SS, worst 0.616 ns | top-19 |
-| flat setup and hold, SS and FF, both modes | met | functional setup -65.9 ps at SS on one endpoint (`scan_in[11]` into slice 5); hold +29.3 ps SS, +6.6 ps FF; shift mode met | `make check-flat-timing` |
+| flat setup and hold, SS and FF, both modes | met | functional setup -65.9 ps at SS on one endpoint (`scan_in[11]` into slice 5); hold +29.3 ps SS, +6.6 ps FF; shift mode met | `make check-flat-timing`, top-19 |
+| flat slew inside the slices | within each pin's limit | 192 pins over on top-19 (worst 737 ps); 50 on top-22 routed, before its ECO | `make check-flat-timing` (new item) |
+| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts | not completed: top-20 stopped in placement, top-22 in its first ECO round | runs/top22.rst |
 | insertion delay, assembled block | at most 595 ps | 532.1 ps at SS | `make check-flat-timing` |
 | clock skew through the hierarchy | at most 100 ps | 70.3 ps at SS | `make check-flat-timing` |
 | slice clock budget against flat timing | within 25 ps | within 12.5 ps in all eight placements | `make check-flat-timing` |
@@ -77,7 +81,8 @@ Closed:
   cases of the lockstep and read pointer assertions.
 - Constraints for the functional and shift modes at both levels.
 - The slice: its whole sign-off run with `--record` ends in SIGNOFF PASS
-  (slice-13).
+  (slice-13), and so it did for the slice that each `make signoff` run
+  built from a clean checkout (slice-14).
 - The top's setup at SS (+10.2 ps), its static IR drop (1.085%, with a grid
   derived from the current in the top floorplan document), and the flat
   clock skew (70.3 ps, with every register group of the top balanced into a
@@ -90,28 +95,37 @@ Closed:
 - The own scripts, each seen to fail on its bad case, including a new check
   that every flop and SRAM clock pin is clocked in flat timing (shift mode
   had left the registers behind clock gates untimed).
+- The timing views of both levels now carry an input slew limit (320 ps,
+  the kit's limit for a cell pin) on every input pin, which
+  `write_timing_model` leaves out. Without it the top neither repaired nor
+  timed the slew at a slice pin: on top-19, 200 of 952 slice input pins were
+  over 320 ps, unseen by any check. Flat timing now checks the slew at every
+  pin inside the slices, with its own bad case (runs/top_electrical.rst,
+  Slew at the slice pins).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top max slew: 87 pins at SS, 50 at TT and 46 at FF. Most are the slices'
-  status outputs (`st_*`), which the slice drives with a cell sized for its
-  budget's 5 fF load, into wires of tens of um at the top, and the inputs of
-  the ECO's own wire buffers near them. The ECO now repairs slew in two
-  rounds (201 to 87 pins). Two more attempts failed and are recorded: ECO
-  repair with 30% margins cost setup (-77.8 ps), and a buffer beside each
-  slice output pin left 100 pins, because the wires beyond it stay slow. The
-  next step is to route the slice status nets on upper layers or with
-  repeaters along their routes, and a stronger output drive in the slice.
-- Flat functional setup at SS misses by 65.9 ps on one endpoint: `scan_in[11]`
-  reaches slice 5 through a BUFx2 port buffer and a long wire, and the slow
-  slew at the slice pin makes the slice's own input hold buffers take 269 ps.
-  The top sees no slew limit at a slice pin, so nothing repaired it. A slew
-  limit at the slice pins in the top's constraints is the next step.
-- The top's stages for top-19 were run one by one, with the stage scripts
-  committed as the run went on (runs/top19.rst), and `make signoff` has not
-  run from a clean checkout in one go. `make own-checks` ran in one
-  uninterrupted run on slice-13 and top-19: three of its four scripts pass,
-  and flat timing fails on the setup miss above (43 passed, 1 failed).
+- Top max slew: 87 pins at SS, 50 at TT and 46 at FF on top-19. The cause
+  is now known: the global router leaves M7 over the slices unused, so long
+  vertical top nets go round the slices on M3 (one ran 117 um there). Four
+  attempts are recorded: ECO repair with 30% margins (-77.8 ps), two ECO
+  rounds at zero margin (201 to 87 pins, kept), a buffer beside each slice
+  output (100 pins), and M7 over the slices, with the slice's M6
+  obstruction moved into the top (top-21: 94 slew pins routed against 187,
+  but three router markers at a slice's edge and 20 ps worse setup; it
+  stays in the flow behind a setting, off).
+- Flat functional setup at SS: -65.9 ps on top-19 (`scan_in[11]` into slice
+  5 through a 523 ps slew). With the new slew limit that path read +5.7 ps
+  at top-22's route stage, and the worst path into a slice -34.4 ps
+  (`scan_in[1]`, a routed wire that the ECO lists for repair); no complete
+  layout shows the result yet.
+- `make signoff` from a clean checkout has not completed. Top-20 (commit
+  `2f7b87e`) stopped in the top's placement (DPL-0036, fixed in `687700c`).
+  Top-22 (`687700c`) stopped in its first ECO round on a pin without access
+  point (DRT-1231); the stage's retry had never fired before, and once made
+  to fire (`cc2e2ea`) its second routing in the same session left 4,983
+  markers. The stage now stops and names the pin (`b3f3fb3`). A retry in a
+  fresh session is the next step.
 - `make flat-reports` and `make handoff` were run on slice-13 and top-19
   (runs/flat_reports_top19.rst), the latter with its views targets skipped,
   since top-19's views were made by hand. The hand-off's figures in the
@@ -120,8 +134,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   because five passes bring the placed cell count nearest 175,000; three to
   five passes are accepted. The top has 21,336 cells as placed, against the
   requirements' estimate of 15,000 (specification, section Size).
-- The design is not signed off: only a `signoff` run that ends in SIGNOFF PASS
-  at every level, with the own scripts passing, signs it off.
+- Release 1.0 is not declared, since no `make signoff` run from a clean
+  checkout has completed. The design is not signed off: only a `signoff`
+  run that ends in SIGNOFF PASS at every level, with the own scripts
+  passing, signs it off.
 
 ## Building and testing
 
@@ -151,7 +167,7 @@ its checks, the top through its floorplan, `signoff run
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest |
 | `make top-routed-picture` | the routed top picture in doc/ |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the own scripts (hours) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each (the slice's beside the top's build), and the own scripts (hours) |
 
 ## Layout of the repository
 
