@@ -54,6 +54,17 @@ stage that made top-17 wrote no Liberty file for the top. Its Liberty files
 in the hand-off were written by the present stage on a copy of top-17's
 database.
 
+Every input pin (and bus) of both levels' Liberty carries
+``max_transition : 320`` (ps), the kit's limit for a cell pin, added by the
+views stage after ``write_timing_model``, which writes none. The inputs'
+setup and hold constraints in these views are scalars, taken at the sharp
+edge of the SDC without drivers, so they hold only for edges well inside
+that limit: each level was closed with a BUFx4 driving every input. A chip
+flow repairs to the limit like at any cell pin. On top-19, made before the
+limit, 200 of the 952 slice input pins saw more than 320 ps, and flat timing
+missed setup by 65.9 ps on one of them. Views written before commit
+``793f9d2`` (among them top-19's and slice-13's) carry no limit.
+
 The SDC files source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``,
 which sets every port budget against the layout's mean clock arrival, so a
 chip flow must provide that procedure or read the budgets below as numbers.
