@@ -111,9 +111,23 @@ ECO_DEPENDS = $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl f
 $(TOP_DIR)/eco1.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/route.odb
 	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=1)
 
+# A round whose detailed route stops on a pin without access point leaves a
+# retry file and runs again in a fresh session, twice at most (eco.tcl).
+# $(1): round, $(2): output name, $(3): log name
+define eco_round
+	rm -f $(TOP_DIR)/$(2)_retry.tcl
+	@attempt=0; while :; do \
+	  log=$(TOP_DIR)/$(3).log; [ $$attempt -eq 0 ] || log=$(TOP_DIR)/$(3)_retry$$attempt.log; \
+	  echo "ECO round $(1), attempt $$attempt, log $$log"; \
+	  if ECO_ROUND=$(1) ECO_ATTEMPT=$$attempt $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/$(TOP)/eco.tcl; then break; fi; \
+	  attempt=$$((attempt + 1)); \
+	  if [ $$attempt -gt 2 ] || [ ! -f $(TOP_DIR)/$(2)_retry.tcl ]; then exit 1; fi; \
+	done
+	$(call unmatched_constraints,$(TOP_DIR)/$(3).log)
+endef
+
 $(TOP_DIR)/eco1.odb: $(TOP_DIR)/eco1.key
-	ECO_ROUND=1 $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/eco1.log flow/$(TOP)/eco.tcl
-	$(call unmatched_constraints,$(TOP_DIR)/eco1.log)
+	$(call eco_round,1,eco1,eco1)
 
 $(TOP_DIR)/eco1.spef: $(TOP_DIR)/eco1.odb
 
@@ -121,8 +135,7 @@ $(TOP_DIR)/eco.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))
 	$(call stage_key,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=2)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.key
-	ECO_ROUND=2 $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/eco.log flow/$(TOP)/eco.tcl
-	$(call unmatched_constraints,$(TOP_DIR)/eco.log)
+	$(call eco_round,2,final,eco)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 

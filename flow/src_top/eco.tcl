@@ -24,7 +24,30 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_input [expr {$eco_round == 1 ? "route" : "eco[expr {$eco_round - 1}]"}]
 set eco_output [expr {$eco_round == 2 ? "final" : "eco$eco_round"}]
 
-read_db $build_dir/$eco_input.odb
+# The router can stop on a pin with no access point (DRT-1231) of a net that
+# the ECO did not touch. Routing again in the same session, with that net's
+# wires destroyed, left 4,983 markers that 64 iterations did not move (clean
+# run of commit 687700c, first round, on the SE pin of
+# u_output.g_bank[4].entry[284]); the same route in a fresh session from the
+# database as it stood before the route ended with none. So the stage writes
+# that database and a retry file, and stops; the make recipe runs it again
+# with ECO_ATTEMPT 1 and then 2, which read both, destroy the wires of the
+# nets named so far, and only route.
+set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+set retry_file $build_dir/${eco_output}_retry.tcl
+set unrouted_db $build_dir/${eco_output}_unrouted.odb
+set retry_nets {}
+if {$eco_attempt > 0} {
+  if {![file exists $retry_file]} {
+    error "eco: attempt $eco_attempt without $retry_file"
+  }
+  source $retry_file
+  # taken away, so that a retry file after this attempt is this attempt's
+  file delete $retry_file
+  read_db $unrouted_db
+} else {
+  read_db $build_dir/$eco_input.odb
+}
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -62,10 +85,12 @@ proc electrical {report} {
   close $handle
   return [dict values $counts]
 }
-lassign [slacks] setup_before hold_before
-set electrical_before [electrical $build_dir/${eco_output}_electrical_before.rpt]
-puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
-puts "eco: routed pins over the slew, capacitance and fanout limits: $electrical_before"
+if {$eco_attempt == 0} {
+  lassign [slacks] setup_before hold_before
+  set electrical_before [electrical $build_dir/${eco_output}_electrical_before.rpt]
+  puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+  puts "eco: routed pins over the slew, capacitance and fanout limits: $electrical_before"
+}
 
 # Each net's pins and each cell's master and place, to find what changed.
 proc net_pins {} {
@@ -84,8 +109,72 @@ proc cell_places {} {
   return $places
 }
 
+# Detailed route of what the round changed. The router's messages are teed
+# into a string, since its error carries only its code and the log is not
+# yet written when the error is caught.
+proc route_changed {} {
+  global build_dir eco_output eco_attempt retry_file unrouted_db retry_nets
+  global setup_before hold_before electrical_before
+  set block [ord::get_db_block]
+  write_db $unrouted_db
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    file delete $unrouted_db
+    return
+  }
+  set inst_name ""
+  foreach line [split $messages "\n"] {
+    regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name
+  }
+  set net NULL
+  if {$inst_name ne "" && [set inst [$block findInst $inst_name]] ne "NULL"} {
+    set net [[$inst findITerm $pin_name] getNet]
+  }
+  if {$net eq "NULL" || $eco_attempt >= 2} {
+    error "eco: detailed route stopped ($message[expr {$inst_name ne "" ? ", no access point on $inst_name/$pin_name" : ""}]), attempt $eco_attempt"
+  }
+  set handle [open $retry_file w]
+  puts $handle "# written by flow/src_top/eco.tcl: the round's figures before its route, and the nets to route again"
+  puts $handle [list set setup_before $setup_before]
+  puts $handle [list set hold_before $hold_before]
+  puts $handle [list set electrical_before $electrical_before]
+  puts $handle [list set retry_nets [concat $retry_nets [list [$net getName]]]]
+  close $handle
+  puts "eco: no access point on $inst_name/$pin_name, net [$net getName]; the route runs again in a fresh session"
+  exit 3
+}
+
+proc route_and_fill {} {
+  route_changed
+  set ::markers [detailed_route_num_drvs]
+  puts "eco: $::markers violations left by the router"
+  set fillers {}
+  foreach vt $::env(VTS) {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supplies
+}
+
 set markers 0
-if {$setup_before < $setup_margin || $hold_before < $hold_margin
+if {$eco_attempt > 0} {
+  # a fresh session: the nets named so far lose their wires, then the route
+  foreach name $retry_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $retry_file is not in $unrouted_db"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: attempt $eco_attempt, [llength $retry_nets] nets routed again: $retry_nets"
+  route_and_fill
+} elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
     || [tcl::mathop::+ {*}$electrical_before]} {
   remove_fillers
   set pins_before [net_pins]
@@ -156,35 +245,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin
   puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
   global_route -end_incremental
 
-  # The router can stop on a pin with no access point (DRT-1231) of a net
-  # that the ECO did not touch. The error carries only its code, and the log
-  # is not yet written when it is caught, so the router's messages are teed
-  # into a string, and the stage stops naming the pin. Routing again in the
-  # same session, with that net's wires destroyed, is not done: on the clean
-  # run of commit 687700c it left 4,983 markers that 64 iterations did not
-  # move (first round, after [ERROR DRT-1231] on the SE pin of
-  # u_output.g_bank[4].entry[284]).
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {$failed} {
-    set pin ""
-    foreach line [split $messages "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-    }
-    error "eco: detailed route stopped ($message[expr {$pin ne "" ? ", no access point on $pin" : ""}])"
-  }
-  set markers [detailed_route_num_drvs]
-  puts "eco: $markers violations left by the router"
-
-  set fillers {}
-  foreach vt $::env(VTS) {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  check_supplies
+  route_and_fill
 } else {
   puts "eco: nothing to repair"
 }
