@@ -101,10 +101,32 @@ The second detailed route in the same session fell from 10,345 markers to
 1,764 end-of-line keep-outs, 566 spacing, mostly on the ECO's new nets).
 While that round was routing, a kill meant for top-21's make also stopped
 this run's outer ``make signoff``; the top's own make went on and was
-stopped by hand as the second round began on the broken database. Commit ``b3f3fb3`` takes the retry out: the
-stage now stops and names the pin, so that a run fails there rather than
-going on with a broken layout. Whether routing again in a fresh session
-serves is being tried on a copy of top-22's routed database (below).
+stopped by hand as the second round began on the broken database. Commit ``b3f3fb3`` took the retry out, so that a run stops there rather
+than going on with a broken layout.
+
+A fresh session serves. On a copy of top-22's routed database and SPEF, the
+first round was run up to its detailed route, which stopped on the same pin,
+and its database as it stood before the route was written; a new OpenROAD
+session read it, destroyed ``net10890``'s wires and routed: 5,362 markers
+after the first iteration, then 89, 31 and 0. Commit ``5a97f57`` makes that
+the stage's way: on DRT-1231 the round writes its pre-route database and a
+retry file and stops, and the make recipe runs it again (``ECO_ATTEMPT`` 1
+and 2) to route only. The recipe's loop, run by hand on another copy:
+
+==============================  =========================================
+Attempt                         Result
+==============================  =========================================
+0 (the round)                   112 cells new, resized or moved, 230 nets
+                                to route; DRT-1231 on the SE pin of
+                                ``u_output.g_bank[4].entry[284]``, retry
+                                file written
+1 (fresh session)               ``net10890`` routed again; 0 markers
+round's result                  setup -14.9 ps (was -55.9), hold +6.7 ps
+                                (was +5.7), 108 slew pins (were 187)
+==============================  =========================================
+
+The recipe itself was run only with a stand-in for OpenROAD (pass on the
+second attempt, fail three times, fail without a retry file).
 
 What was not run
 ----------------

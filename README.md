@@ -124,8 +124,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   Top-22 (`687700c`) stopped in its first ECO round on a pin without access
   point (DRT-1231); the stage's retry had never fired before, and once made
   to fire (`cc2e2ea`) its second routing in the same session left 4,983
-  markers. The stage now stops and names the pin (`b3f3fb3`). A retry in a
-  fresh session is the next step.
+  markers. The same route in a fresh session ended with none, and the stage
+  now works so (`5a97f57`): on a copy of top-22's routed database its first
+  round stopped on that pin, routed clean on the second attempt, and ended
+  at -14.9 ps setup and 108 slew pins (from -55.9 ps and 187). A whole
+  `make signoff` from a clean checkout with it is the next step.
 - `make flat-reports` and `make handoff` were run on slice-13 and top-19
   (runs/flat_reports_top19.rst), the latter with its views targets skipped,
   since top-19's views were made by hand. The hand-off's figures in the
