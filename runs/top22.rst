@@ -128,6 +128,49 @@ round's result                  setup -14.9 ps (was -55.9), hold +6.7 ps
 The recipe itself was run only with a stand-in for OpenROAD (pass on the
 second attempt, fail three times, fail without a retry file).
 
+The second round then ran on that copy in the same way (one attempt, no
+retry needed). With both corners loaded, as the stage reads them:
+
+==============================  ===========  ===========  ===========
+Copy of top-22 (by hand)        routed       ECO round 1  ECO round 2
+==============================  ===========  ===========  ===========
+setup WNS, SS                   -55.9 ps     -14.9 ps     +8.1 ps
+hold WNS                        +5.7 ps      +6.7 ps      +6.7 ps
+slew pins over the limit        187          108          98
+of them at slice pins           45                        26
+router markers                  0            0            0
+==============================  ===========  ===========  ===========
+
+Top-19 ended its two rounds at +10.2 ps and 87 slew pins, none of them at
+slice pins, which its views did not let it count. These figures come from a
+copy run by hand, not from ``make signoff``; no GDS, views, sign-off run or
+own scripts were run on it, only flat timing (``scripts/flat_timing.tcl``
+with slice-14 in the eight places and the copy's final netlist and SPEF):
+
+===============================  ==============  ==============
+Item                             SS              FF
+===============================  ==============  ==============
+setup WNS, functional            +5.7 ps         +114.7 ps
+hold WNS, functional             +23.5 ps        +1.5 ps
+pins inside the slices over      26 (worst 570   21
+their slew limit                 ps,
+                                 ``u_slice0``'s
+                                 ``nb_lo_in[1]``
+                                 buffer)
+top pins over the limit (note)   72              51
+``clk`` insertion, skew          531.1 ps,       329.5 ps,
+                                 67.5 ps         43.3 ps
+slice clock budget               within 12.4 ps  in all eight
+===============================  ==============  ==============
+
+The shift mode met setup (+4,200.9 ps SS, +4,558.5 ps FF) and hold
+(+23.5 ps SS, +1.5 ps FF), every clock pin clocked.
+
+So on this copy flat setup and hold are met in the functional mode at both
+corners (top-19: -65.9 ps at SS), and the slew inside the slices falls from
+192 pins to 26. The remaining slew pins at both levels are the open
+electrical item.
+
 What was not run
 ----------------
 

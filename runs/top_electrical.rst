@@ -321,7 +321,11 @@ flat setup WNS                           -65.9 ps          -55.9 ps (a top
 
 ``scan_in[1]`` still meets a long routed wire (41.3 fF from a BUFx12f, 243 ps
 to the slice's first cell), one of the 45 slice pins that the ECO's first
-reading listed; no ECO result of top-22 exists to show what its repair does.
+reading listed. A copy of top-22 taken through both ECO rounds by hand
+(runs/top22.rst) ended with 98 slew pins in the ECO's own count, 26 of them
+at slice pins, and flat timing met setup and hold in both modes at SS and
+FF (+5.7 ps setup at SS), with 26 pins inside the slices over their limit
+at SS (top-19: 192) and 72 top pins (top-19: 88 in the same session).
 
 The placed misses of both trials are top paths that do not touch a slice
 (``u_weight.wt_sel[4]`` to the far stations' ``outward_far``), moved by the

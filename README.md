@@ -44,9 +44,9 @@ estimates.
 | top placed WNS at SS | at least -44 ps | -3.1 ps | top-19 |
 | top routed setup SS, hold FF | met | +10.2 ps, +6.6 ps | top-19 |
 | top static IR drop | 2.25% | 1.085% VDD, 1.071% VSS | top-19 |
-| top max slew | 0.32 ns | 87 pins over at SS, worst 0.616 ns | top-19 |
-| flat setup and hold, SS and FF, both modes | met | functional setup -65.9 ps at SS on one endpoint (`scan_in[11]` into slice 5); hold +29.3 ps SS, +6.6 ps FF; shift mode met | `make check-flat-timing`, top-19 |
-| flat slew inside the slices | within each pin's limit | 192 pins over on top-19 (worst 737 ps); 50 on top-22 routed, before its ECO | `make check-flat-timing` (new item) |
+| top max slew | 0.32 ns | 87 pins over at SS, worst 0.616 ns; 98 after two ECO rounds on a copy of top-22, 26 of them at slice pins, which top-19 could not count | top-19; runs/top22.rst |
+| flat setup and hold, SS and FF, both modes | met | top-19: functional setup -65.9 ps at SS on one endpoint (`scan_in[11]` into slice 5), hold +29.3 ps SS, +6.6 ps FF, shift mode met; a copy of top-22 after two ECO rounds by hand: met in both modes (setup +5.7 ps SS, hold +1.5 ps FF) | `make check-flat-timing`, top-19; runs/top22.rst |
+| flat slew inside the slices | within each pin's limit | 192 pins over on top-19 (worst 737 ps); 26 on the copy of top-22 after two ECO rounds (worst 570 ps) | `make check-flat-timing` (new item) |
 | `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts | not completed: top-20 stopped in placement, top-22 in its first ECO round | runs/top22.rst |
 | insertion delay, assembled block | at most 595 ps | 532.1 ps at SS | `make check-flat-timing` |
 | clock skew through the hierarchy | at most 100 ps | 70.3 ps at SS | `make check-flat-timing` |
@@ -114,11 +114,13 @@ Open (each miss stands in `signoff/pending` with its figure):
   obstruction moved into the top (top-21: 94 slew pins routed against 187,
   but three router markers at a slice's edge and 20 ps worse setup; it
   stays in the flow behind a setting, off).
-- Flat functional setup at SS: -65.9 ps on top-19 (`scan_in[11]` into slice
-  5 through a 523 ps slew). With the new slew limit that path read +5.7 ps
-  at top-22's route stage, and the worst path into a slice -34.4 ps
-  (`scan_in[1]`, a routed wire that the ECO lists for repair); no complete
-  layout shows the result yet.
+- Flat timing: -65.9 ps of functional setup at SS on top-19 (`scan_in[11]`
+  into slice 5 through a 523 ps slew), and 192 pins inside the slices over
+  their slew limit. With the views' new slew limit, a copy of top-22 taken
+  through both ECO rounds by hand met flat setup and hold in both modes at
+  SS and FF (+5.7 ps setup SS, +1.5 ps hold FF), and 26 pins inside the
+  slices stay over the limit (runs/top22.rst). No layout built by
+  `make signoff` shows it yet.
 - `make signoff` from a clean checkout has not completed. Top-20 (commit
   `2f7b87e`) stopped in the top's placement (DPL-0036, fixed in `687700c`).
   Top-22 (`687700c`) stopped in its first ECO round on a pin without access
