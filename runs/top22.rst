@@ -147,21 +147,23 @@ copy run by hand, not from ``make signoff``; no GDS, views, sign-off run or
 own scripts were run on it, only flat timing (``scripts/flat_timing.tcl``
 with slice-14 in the eight places and the copy's final netlist and SPEF):
 
-===============================  ==============  ==============
-Item                             SS              FF
-===============================  ==============  ==============
-setup WNS, functional            +5.7 ps         +114.7 ps
-hold WNS, functional             +23.5 ps        +1.5 ps
-pins inside the slices over      26 (worst 570   21
-their slew limit                 ps,
-                                 ``u_slice0``'s
-                                 ``nb_lo_in[1]``
-                                 buffer)
-top pins over the limit (note)   72              51
-``clk`` insertion, skew          531.1 ps,       329.5 ps,
-                                 67.5 ps         43.3 ps
-slice clock budget               within 12.4 ps  in all eight
-===============================  ==============  ==============
+================================  ================  ================
+Item                              SS                FF
+================================  ================  ================
+setup WNS, functional             +5.7 ps           +114.7 ps
+hold WNS, functional              +23.5 ps          +1.5 ps
+pins inside the slices over       26                21
+their slew limit
+worst of them                     570 ps            576 ps
+top pins over the limit (note)    72                51
+``clk`` insertion                 531.1 ps          329.5 ps
+``clk`` skew                      67.5 ps           43.3 ps
+slice clock budget                within 12.5 ps,   within 8.0 ps,
+                                  all eight         all eight
+================================  ================  ================
+
+The worst pin inside the slices is the input buffer of ``u_slice0``'s
+``nb_lo_in[1]``.
 
 The shift mode met setup (+4,200.9 ps SS, +4,558.5 ps FF) and hold
 (+23.5 ps SS, +1.5 ps FF), every clock pin clocked.
