@@ -41,8 +41,9 @@ The legalizer found no site within its default reach (500 sites, 100 rows,
 about 27 um), because the channel rows are held back during placement and a
 cell that global placement leaves in a column channel can be farther than
 that from a row. Commit ``687700c`` gives that legalization a reach of
-1000 by 250 um; on top-20's global placement the farthest move was then
-112.7 um, and nothing failed. The make target went on to the sign-off runs
+1000 by 250 um. Legalizing top-20's global placement with that reach, in a
+session of its own and without the station registers' moves that precede
+it in the stage, moved no cell farther than 112.7 um, and nothing failed. The make target went on to the sign-off runs
 and the own scripts, which failed for want of the top's database (``signoff:
 3 of 4 steps failed``).
 
@@ -98,11 +99,12 @@ passed, and the first ECO round ran again. The retry now fired::
 
 The second detailed route in the same session fell from 10,345 markers to
 4,983 in four iterations and did not move in the other 60 (1,866 shorts,
-1,764 end-of-line keep-outs, 566 spacing, mostly on the ECO's new nets).
+1,764 end-of-line keep-outs, 566 spacing among them).
 While that round was routing, a kill meant for top-21's make also stopped
 this run's outer ``make signoff``; the top's own make went on and was
-stopped by hand as the second round began on the broken database. Commit ``b3f3fb3`` took the retry out, so that a run stops there rather
-than going on with a broken layout.
+stopped by hand as the second round began on the broken database. Commit
+``b3f3fb3`` took the retry out, so that a run stops there rather than going
+on with a broken layout.
 
 A fresh session serves. On a copy of top-22's routed database and SPEF, the
 first round was run up to its detailed route, which stopped on the same pin,
@@ -168,8 +170,8 @@ The worst pin inside the slices is the input buffer of ``u_slice0``'s
 The shift mode met setup (+4,200.9 ps SS, +4,558.5 ps FF) and hold
 (+23.5 ps SS, +1.5 ps FF), every clock pin clocked.
 
-So on this copy flat setup and hold are met in the functional mode at both
-corners (top-19: -65.9 ps at SS), and the slew inside the slices falls from
+So on this copy flat setup and hold are met in both modes at both corners
+(top-19: -65.9 ps at SS), and the slew inside the slices falls from
 192 pins to 26. The remaining slew pins at both levels are the open
 electrical item.
 
@@ -177,8 +179,11 @@ What was not run
 ----------------
 
 * No clean-checkout run reached the top's ECO result, GDS, views, the top's
-  sign-off run or the own scripts. The top's figures in the README stay
-  those of top-19.
+  sign-off run or the own scripts. The top's sign-off figures in the README
+  stay those of top-19; the copy of top-22 above is quoted beside them and
+  named as such.
+* The copy's ECO ran the committed ``eco.tcl`` of commit ``5a97f57`` through
+  a shell loop equal to the make recipe, not through make.
 * Top-21 was stopped by hand in its first ECO round, with its detailed
   route at 3 markers, to give top-22 the cores; its ECO figures are not
   known.
