@@ -151,7 +151,8 @@ What was not run
   ECO trials ran with 30% margins. Its effect on setup and the slew pins it
   leaves will first show in the main run.
 * The DRT-1231 retry in the ECO stage never fired in a trial, so that path
-  is untested.
+  is untested. (It first met the case on top-22, failed, and was replaced by
+  a retry in a fresh session: record of top-20 to top-22.)
 * No sign-off run was made on a trial result; the counts here are the flow's
   own, one corner per OpenROAD session as the views stage reads them.
 
