@@ -118,8 +118,8 @@ own-checks-bad: check-reset-x-bad check-scan-shift-bad check-flat-timing-bad che
 # a make of its own first, because the top picks the slice's views when make
 # starts. The command then runs on the slice while the top is built, and on
 # the top once both are done, since the top's levels check reads the slice's
-# run. The own scripts come last. Every step runs, and the target fails if
-# any did.
+# run. The own scripts read only the built databases, so they run beside the
+# top's sign-off run. Every step runs, and the target fails if any did.
 .PHONY: signoff
 signoff: ## every level to GDS, signoff run on the slice then the top, and the own scripts
 	$(MAKE) --no-print-directory kit-libs
@@ -129,6 +129,8 @@ signoff: ## every level to GDS, signoff run on the slice then the top, and the o
 	  $(MAKE) --no-print-directory top-final || failed=$$((failed + 1)); \
 	  wait $$slice_run || failed=$$((failed + 1)); \
 	  tail -n 40 $(BUILD)/signoff/$(SLICE).log; \
+	  $(MAKE) --no-print-directory own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own_run=$$!; \
 	  signoff run signoff/$(TOP).toml --record || failed=$$((failed + 1)); \
-	  $(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	  wait $$own_run || failed=$$((failed + 1)); \
+	  cat $(BUILD)/signoff/own-checks.log; \
 	  echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]

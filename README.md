@@ -172,7 +172,7 @@ its checks, the top through its floorplan, `signoff run
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest |
 | `make top-routed-picture` | the routed top picture in doc/ |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each (the slice's beside the top's build), and the own scripts (hours) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each (the slice's beside the top's build), and the own scripts (beside the top's sign-off run) (hours) |
 
 ## Layout of the repository
 
