@@ -13,6 +13,7 @@ read_liberty -corner fast $slice_views/src_slice_FF.lib
 source flow/lib/check.tcl
 source flow/lib/report.tcl
 source flow/src_top/clock_lib.tcl
+source flow/src_top/detour.tcl
 
 # The stage runs twice (ECO_ROUND 1 and 2). The first round reads the routed
 # database and writes eco1, the second reads eco1 and writes final. The
@@ -181,13 +182,18 @@ if {$eco_attempt > 0} {
   set places_before [cell_places]
 
   # slew and capacitance
-  # The resizer finds the nets over the limits on the extracted parasitics
-  # but buffers them on the placement estimate, hence the larger buffers.
+  # The nets over the slew limit on the extracted parasitics are buffered
+  # first: a single-load net along its way round the slices, any other at a
+  # wire length that allows for detours (detour.tcl). The resizer then finds
+  # what is left over the limits and buffers it on the placement estimate,
+  # hence the larger buffers.
   # The new nets have no parasitics until they are routed (EST-0027), so the
   # timing repairs below see them as ideal wires. An estimate made before
   # the extracted parasitics were read stopped repair_design (EST-0104).
   global_route -start_incremental
   set_dont_use $wire_repair_dont_use
+  detour_buffers $build_dir/${eco_output}_electrical_before.rpt $eco_detour_length $eco_detour_buffer \
+    $eco_wire_length
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   unset_dont_use $wire_repair_dont_use
 

@@ -149,7 +149,15 @@ if {[llength $open]} {
   error "scan: [llength $open] scan inputs left open, such as [lrange $open 0 4]"
 }
 
-# legalize the port buffers
+# The RTL's one tie-low cell holds the edge slices' neighbor inputs, which
+# lie 446 um apart: top-22 routed that net 449 um, with a slew of 575 ps at
+# u_slice0/nb_lo_in[1]. Each of its loads gets a tie cell of its own beside
+# it.
+foreach port [get_lib_pins -of_objects [get_lib_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}]] {
+  repair_tie_fanout -separation 1 -verbose $port
+}
+
+# legalize the port and tie cells
 global_connect
 detailed_placement
 check_placement -verbose

@@ -57,6 +57,14 @@ set setup_repair_passes 10
 # to -77.8 ps (ECO trial 2 on top-17).
 set eco_slew_margin 0
 set eco_cap_margin 0
+# A single-load net over the slew limit is buffered along its way round the
+# slices, a buffer at most this many um of path from the last; any other net
+# over the limit is rebuffered by the resizer at a Steiner length of
+# eco_wire_length um (detour.tcl). On a copy of top-22's routed database the
+# first round with the path buffers left 38 slew pins, against 108 without.
+set eco_detour_length 80
+set eco_detour_buffer BUFx4f_ASAP7_75t_L
+set eco_wire_length 75
 # The ECO buffers on the placement estimate, where the resizer drove whole
 # routed wires from a BUFx2 (ECO trial 1 on top-17), so it repairs without
 # the two smallest buffers.
