@@ -406,3 +406,82 @@ against 187) but read 20 ps worse in setup. Before it can be kept, the M6
 obstruction's edge (the global router took M6 in a cell that straddles the
 slice's edge) and the setup cost need looking into. The change stays in the
 flow behind the top's ``m7_over_slices`` setting, off.
+
+Buffers along the way round the slices (attempts 5 and 6)
+---------------------------------------------------------
+
+Read on the copy of top-22 after both ECO rounds (runs/top22.rst), in the
+ECO's own session at SS: the 98 pins over the slew limit sit on 69 nets.
+Routed length from the router's own count (``report_wire_length``),
+half-perimeter from the pins:
+
+==============================================  ====  ====================
+Net                                             Nets  Routed length over
+                                                      half-perimeter
+==============================================  ====  ====================
+single load, from a resizer buffer (40 from     42    1.02 to 2.22 (108 to
+the ECO's ``wire*``, 2 from placement's)              183 um of
+                                                      half-perimeter)
+several loads (2 to 56), from a resizer buffer  6     1.02 to 1.55
+the edge slices' tied neighbor inputs           1     1.01 (446 um, one
+                                                      tie cell, 4 loads)
+nets with bus names, into slice pins and        20    not measured (the
+station registers                                     script's net lookup
+                                                      missed them)
+==============================================  ====  ====================
+
+The single-load nets run mostly on M2 and M3 (``net12313``: 94 um of M2,
+126 um of M3, 32 um of M4; M2 has 1.4 times the resistance of the flow's
+wire estimate). ``net12718``: 157.6 um of half-perimeter, routed 244.1 um,
+660.8 ps. The resizer split these wires by the Steiner tree; where that
+tree crosses a slice, its buffers are legalized on both sides of the slice
+and the wire between them still goes round (``wire12346`` at (485.1, 33.2)
+um in the south strip, ``wire12345`` at (529.8, 142.0) um in the middle
+channel, slice 4 between them).
+
+Both attempts ran on copies of top-22's routed database and SPEF, both ECO
+rounds with the fresh-session retry, four threads. Each round's figures are
+the ECO's own count after its route and extraction:
+
+=====================================  =========  =========  =========  =======
+ECO                                    Round      Setup WNS  Hold WNS   Slew
+                                                  SS (ps)    FF (ps)    pins
+=====================================  =========  =========  =========  =======
+as committed (``5a97f57``)             routed     -55.9      +5.7       187
+                                       1          -14.9      +6.7       108
+                                       2          +8.1       +6.7       98
+attempt 5: the nets over the limit     1          -83.6      +6.4       31
+rebuffered at 75 um of Steiner length  2          -111.0     +7.2       27
+attempt 6: single-load nets buffered   1          -29.6      +6.1       38
+along the shortest way round the
+blocks, a buffer each 80 um at most
+=====================================  =========  =========  =========  =======
+
+Attempt 5 (the resizer's own net repair, ``rsz::repair_net_cmd``, at a
+maximum wire length of 75 um) put one or two buffers on each of 157 nets.
+On the crossing nets they again landed on both sides of a slice: after
+round 2, ``wire17041`` drove 252.6 um round slice 4 (768 ps of slew, 348 ps
+of delay) on the worst setup path, from ``u_sequencer.capture_pass[1]`` to
+``u_station3.outward_far[29]``. It was dropped.
+
+Attempt 6 (flow/src_top/detour.tcl) finds for each single-load net over the
+limit the shortest rectilinear path from its driver to its load outside
+every block, on the grid of the blocks' edges 2 um out, and inserts
+``BUFx4f_ASAP7_75t_L`` along it at most 80 um of path apart (286 buffers on
+147 nets, such as ``net12718``: 236.8 um round the blocks, two buffers).
+After its first round 38 pins stayed over: the four tied neighbor inputs,
+the many-load nets that it leaves to the resizer (the scan enables of
+``u_output.g_bank[5]``'s clock gates, 34 loads, 399.7 ps; ``u_input``'s
+station registers), and a few segments between 320 and 340 ps. Its worst
+setup path (-29.6 ps, ``u_feedback.beat_full`` to ``u_weight.st_sel[2]``)
+passes two of its buffers (52.4 and 50.1 ps) and then a BUFx3 and a
+NAND2x1 that the round did not size.
+
+What went into the flow (commit ``fb058b5``): attempt 6 for single-load
+nets, attempt 5's net repair at 75 um for the many-load nets (which it
+cleared in attempt 5), and, in the scan stage, a tie cell beside each of
+the four tied slice pins (``repair_tie_fanout``; on top-22's placed
+database the four cells landed 1.4 to 2.7 um west of the slices). The
+combination ran first as a whole ``make signoff`` from a clean checkout
+(top-25, runs/top23.rst); attempt 6's second round on the copy was not
+finished, and the copy was lost with the machine that held it.
