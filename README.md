@@ -129,8 +129,12 @@ Open (each miss stands in `signoff/pending` with its figure):
   markers. The same route in a fresh session ended with none, and the stage
   now works so (`5a97f57`): on a copy of top-22's routed database its first
   round stopped on that pin, routed clean on the second attempt, and ended
-  at -14.9 ps setup and 108 slew pins (from -55.9 ps and 187). A whole
-  `make signoff` from a clean checkout with it is the next step.
+  at -14.9 ps setup and 108 slew pins (from -55.9 ps and 187).
+  Two whole runs then went to the end (top-25 at `fb058b5`, top-26 at
+  `6e8138d`; runs/top23.rst): the slice signed off in both, the top's
+  sign-off ended in SIGNOFF FAIL (top-25) and OPEN (top-26), and the scan
+  shift and flat timing scripts failed in both. Their reports are not yet
+  read. After the first ECO round top-25 had 8 slew pins, top-26 80.
 - `make flat-reports` and `make handoff` were run on slice-13 and top-19
   (runs/flat_reports_top19.rst), the latter with its views targets skipped,
   since top-19's views were made by hand. The hand-off's figures in the
