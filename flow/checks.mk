@@ -9,7 +9,11 @@ OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 
 # netlists of both levels, written from their databases
 own_netlist = $(OWN_DIR)/netlist/$(1)_$(OWN_STAGE).v
+# The folder is made here, since the shell opens the log before openroad
+# starts: in a clean build both netlists were missing without it, and the
+# scan shift and flat timing checks failed on that alone.
 $(OWN_DIR)/netlist/%_$(OWN_STAGE).v: FORCE
+	@mkdir -p $(@D)
 	NETLIST_DB=$(BUILD)/$*/$(OWN_STAGE).odb NETLIST_OUT=$@ $(OWN_OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || \
 	  { tail -n 3 $@.log; echo "$@: no netlist from $(BUILD)/$*/$(OWN_STAGE).odb"; exit 1; }
 
@@ -22,6 +26,7 @@ check-reset-x: ## no control output of the top or a slice is unknown after both 
 	$(PYTHON) scripts/reset_x.py --out $(OWN_DIR)/reset_x
 
 check-reset-x-bad: ## the reset check catches a control register without its reset
+	@mkdir -p $(OWN_DIR)
 	@if $(PYTHON) scripts/reset_x.py --patch tests/cases/reset_x_bad.patch --out $(OWN_DIR)/reset_x_bad \
 	    > $(OWN_DIR)/reset_x_bad.log 2>&1; then echo "check-reset-x-bad: the patched RTL passed"; exit 1; fi
 	@grep -q "reset_x: FAIL out_valid unknown" $(OWN_DIR)/reset_x_bad.log || \
@@ -37,6 +42,7 @@ check-scan-shift: $(call own_netlist,src_slice) $(call own_netlist,src_top) ## s
 	  --top-netlist $(call own_netlist,src_top) --out $(OWN_DIR)/scan_src_top
 
 check-scan-shift-bad: ## the scan check catches a slice netlist with one chain link cut
+	@mkdir -p $(OWN_DIR)
 	NETLIST_DB=$(SLICE_DIR)/$(OWN_STAGE).odb NETLIST_OUT=$(OWN_DIR)/netlist/src_slice_cut.v \
 	  NETLIST_EDIT=tests/cases/scan_cut_link.tcl $(OWN_OPENROAD) scripts/write_netlist.tcl > $(OWN_DIR)/scan_cut.log 2>&1
 	@if $(PYTHON) scripts/scan_shift.py --level src_slice --slice-netlist $(OWN_DIR)/netlist/src_slice_cut.v \
@@ -97,6 +103,7 @@ check-physical: ## hold buffer area, SLVT share, size, channels and the neighbor
 	$(PHYSICAL_ENV) $(OWN_OPENROAD) scripts/physical_targets.tcl
 
 check-physical-bad: ## the physical check catches a wide channel and a gate on a neighbor net
+	@mkdir -p $(OWN_DIR)
 	@if PHYSICAL_EDIT=tests/cases/physical_bad_top.tcl $(PHYSICAL_ENV) $(OWN_OPENROAD) scripts/physical_targets.tcl \
 	    > $(OWN_DIR)/physical_bad.log 2>&1; then echo "check-physical-bad: the bad top passed"; exit 1; fi
 	@for fault in "FAIL channel u_slice0 to u_slice1" "FAIL 28 neighbor nets"; do \
