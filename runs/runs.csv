@@ -48,3 +48,12 @@ top-20 (clean make signoff),2026-12-22,2f7b87e,placement stopped (DPL-0036),,,,,
 top-21 (clean make signoff; M7 over the slices),2026-12-22,4c05ac5,routed (extracted SS); stopped in ECO round 1,-76.2,,4.9,0,3,4299.2,70.2,26409
 top-22 (clean make signoff),2026-12-22,687700c,routed (extracted SS),-55.9,,5.7,0,0,4276.0,70.2,26304
 top-22 ECO round 1 (retry in the session),2026-12-22,cc2e2ea,ECO round 1 (4983 router markers; dropped),-14.8,,6.7,,4983,,,
+slice-15 (clean make signoff; top-23),2026-12-22,6e8138d,GDS and views; sign-off PASS,,,,,,,,
+top-23 (clean make signoff),2026-12-22,6e8138d,ECO round 2; lost in sign-off (machine shut down),3.1,,5.3,,,,,
+top-24 (clean make signoff),2026-12-22,fb058b5,lost in placement (machine shut down),,,,,,,,
+slice-16 (clean make signoff; top-25),2026-12-22,fb058b5,GDS and views; sign-off PASS,,,,,,,,
+top-25 (clean make signoff),2026-12-22,fb058b5,routed (extracted SS),-19.2,,-0.4,,,,,
+top-25 (clean make signoff),2026-12-22,fb058b5,ECO round 1; sign-off FAIL (reports lost),3.3,,10.9,,,,,
+slice-17 (clean make signoff; top-26),2026-12-22,6e8138d,GDS and views; sign-off PASS,,,,,,,,
+top-26 (clean make signoff),2026-12-22,6e8138d,routed (extracted SS),-31.6,,5.4,,,,,
+top-26 (clean make signoff),2026-12-22,6e8138d,ECO round 1; sign-off OPEN (reports lost),3.1,,5.3,,,,,
