@@ -57,3 +57,7 @@ top-25 (clean make signoff),2026-12-22,fb058b5,ECO round 1; sign-off FAIL (repor
 slice-17 (clean make signoff; top-26),2026-12-22,6e8138d,GDS and views; sign-off PASS,,,,,,,,
 top-26 (clean make signoff),2026-12-22,6e8138d,routed (extracted SS),-31.6,,5.4,,,,,
 top-26 (clean make signoff),2026-12-22,6e8138d,ECO round 1; sign-off OPEN (reports lost),3.1,,5.3,,,,,
+slice-18,2026-12-22,6ebb541,GDS and views; sign-off PASS (clean make signoff with top-27),45.0,0.0,9.2,0,0,3093.5,55.8,22570
+top-27,2026-12-22,6ebb541,routed (extracted SS; clean make signoff),-19.2,,-0.4,0,0,,,
+top-27,2026-12-22,6ebb541,ECO round 1,3.3,0.0,10.9,,0,,,
+top-27,2026-12-22,6ebb541,GDS and views (ECO round 2),3.3,0.0,10.9,0,0,4253.8,70.2,26134

@@ -56,7 +56,11 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design src_top
-set slices [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]]
+# The slices by their cell, since other cells may carry a slice's name
+# (the tie cells beside its pins are named after it).
+set slices [lsort [lmap cell [get_cells u_slice*] {
+  expr {[get_property $cell ref_name] eq "src_slice" ? [get_full_name $cell] : [continue]}
+}]]
 judge [expr {[llength $slices] == 8}] "$label: [llength $slices] slices linked from $slice_netlist"
 
 # parasitics, the slice's once for each placement
@@ -93,6 +97,21 @@ if {![llength $missing]} {
     }
   }
   close $handle
+  # A driver whose net has no load has no wire to annotate and times
+  # nothing; it is named, not failed.
+  set loadless {}
+  set unannotated [lmap name $unannotated {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+      lappend loadless $name
+      continue
+    }
+    set name
+  }]
+  if {[llength $loadless]} {
+    note "$label: [llength $loadless] drivers without a load, so without parasitics: [lrange $loadless 0 4]"
+  }
   judge [expr {$kind ne "" && ![llength $unannotated]}] "$label: every driver inside the block annotated[expr {[llength $unannotated] ? ", [llength $unannotated] not, such as [lrange $unannotated 0 2]" : ""}]"
 }
 
