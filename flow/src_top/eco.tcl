@@ -86,7 +86,69 @@ proc electrical {report} {
   close $handle
   return [dict values $counts]
 }
+# Register clock pins over the clock slew target. The target is read at
+# the slowest slew over the loaded corners, which is never below the
+# typical corner's, where the specification's 60 ps applies. Returns
+# {net pin slew} for each such pin.
+proc clock_slew_pins {target} {
+  set over {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match *DF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $target} {
+      lappend over [list [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+
+# A clock net with a register pin over the target gets a buffer at the
+# centre of its loads that drives them all, so that the long wire is driven
+# by the old driver into one load. On top-27 the leaf buffer of
+# clknet_3_3__leaf_clock_tap_north_1_free_net stood 70 um west of its 11
+# flops, and u_input.station_data[143] had 60.138 ps at TT in sign-off,
+# over the 60 ps limit. The new net keeps the clock type and the routing
+# rule of the old one.
+proc clock_slew_buffers {target buffer_cell} {
+  set block [ord::get_db_block]
+  set nets [lsort -unique [lmap row [clock_slew_pins $target] {lindex $row 0}]]
+  set count 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set n [llength $loads]
+    set x [ord::dbu_to_microns [expr {round($sx / $n)}]]
+    set y [ord::dbu_to_microns [expr {round($sy / $n)}]]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_slew_$count -net_name clock_slew_${count}_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    set new_net [[$inst findITerm Y] getNet]
+    $new_net setSigType CLOCK
+    if {[$db_net getNonDefaultRule] ne "NULL"} {
+      $new_net setNonDefaultRule [$db_net getNonDefaultRule]
+    }
+    puts [format "eco: clock net %s, %d loads, a %s at (%.1f, %.1f)" $name $n $buffer_cell $x $y]
+    incr count
+  }
+  return $count
+}
+
 if {$eco_attempt == 0} {
+  set clock_slew_before [clock_slew_pins $eco_clock_slew_target]
+  puts "eco: register clock pins over $eco_clock_slew_target ps of slew: [llength $clock_slew_before] [lrange $clock_slew_before 0 4]"
   lassign [slacks] setup_before hold_before
   set electrical_before [electrical $build_dir/${eco_output}_electrical_before.rpt]
   puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -176,7 +238,7 @@ if {$eco_attempt > 0} {
   puts "eco: attempt $eco_attempt, [llength $retry_nets] nets routed again: $retry_nets"
   route_and_fill
 } elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
-    || [tcl::mathop::+ {*}$electrical_before]} {
+    || [tcl::mathop::+ {*}$electrical_before] || [llength $clock_slew_before]} {
   remove_fillers
   set pins_before [net_pins]
   set places_before [cell_places]
@@ -191,6 +253,7 @@ if {$eco_attempt > 0} {
   # timing repairs below see them as ideal wires. An estimate made before
   # the extracted parasitics were read stopped repair_design (EST-0104).
   global_route -start_incremental
+  clock_slew_buffers $eco_clock_slew_target $eco_clock_buffer
   set_dont_use $wire_repair_dont_use
   detour_buffers $build_dir/${eco_output}_electrical_before.rpt $eco_detour_length $eco_detour_buffer \
     $eco_wire_length
@@ -271,11 +334,14 @@ set electrical_after [electrical $build_dir/${eco_output}_electrical.rpt]
 puts [format "eco: setup WNS %.1f ps (was %.1f), hold WNS %.1f ps (was %.1f)" \
   $setup_after $setup_before $hold_after $hold_before]
 puts "eco: pins over the slew, capacitance and fanout limits: $electrical_after (were $electrical_before)"
+set clock_slew_after [clock_slew_pins $eco_clock_slew_target]
+puts "eco: register clock pins over $eco_clock_slew_target ps of slew: [llength $clock_slew_after] [lrange $clock_slew_after 0 4]"
 report_stage $eco_output 1
 set handle [open $build_dir/$eco_output.metrics a]
 puts $handle "router_violations $markers"
 puts $handle [format "eco_setup_before_ps %.1f" $setup_before]
 puts $handle [format "eco_hold_before_ps %.1f" $hold_before]
+puts $handle "clock_slew_pins [llength $clock_slew_after]"
 foreach limit {slew capacitance fanout} before $electrical_before after $electrical_after {
   puts $handle "eco_${limit}_violators_before $before"
   puts $handle "${limit}_violators $after"

@@ -65,6 +65,10 @@ set eco_cap_margin 0
 set eco_detour_length 80
 set eco_detour_buffer BUFx4f_ASAP7_75t_L
 set eco_wire_length 75
+# Clock slew at register clock pins, in ps: the specification's 60 ps at
+# the typical corner, less 10%, read at the slowest corner loaded (eco.tcl).
+set eco_clock_slew_target 54
+set eco_clock_buffer BUFx16f_ASAP7_75t_L
 # The ECO buffers on the placement estimate, where the resizer drove whole
 # routed wires from a BUFx2 (ECO trial 1 on top-17), so it repairs without
 # the two smallest buffers.
