@@ -485,3 +485,16 @@ database the four cells landed 1.4 to 2.7 um west of the slices). The
 combination ran first as a whole ``make signoff`` from a clean checkout
 (top-25, runs/top23.rst); attempt 6's second round on the copy was not
 finished, and the copy was lost with the machine that held it.
+
+Result on whole runs (top-27 and top-28)
+----------------------------------------
+
+On top-27 (clean checkout of ``6ebb541``, the flow of ``fb058b5``) the
+routed database had 164 pins over the slew limit at SS. The first ECO round
+left 8 (``u_station5.st_data[6]`` D pin worst, 427.2 ps) and the second
+none, with no pin over the capacitance or fanout limits either
+(``final_electrical_SS.rpt``, ``_TT`` and ``_FF``: no violator). Sign-off's
+electrical check on top-27 passed all its items except the stale pending
+row (runs/top27.rst). The ``src_top:electrical`` row was removed in
+``014106a``. Top-28 ran the same flow with the clock slew buffer added to
+the ECO (runs/top27.rst).

@@ -1,0 +1,76 @@
+Clean-checkout runs of make signoff: top-27 and top-28
+======================================================
+
+Each run is ``make signoff`` in a clone of main in a cache folder, with
+``build/`` an empty link, six threads a level, on the machine that replaced
+the one of top-25 and top-26 (whose build folders went with it).
+
+=========  ===========================  ==================================================
+Run        Commit                       Notes
+=========  ===========================  ==================================================
+slice-18,  ``6ebb541``                  the commit of top-25; three later commits were
+top-27                                  pulled into the clone while the top was built
+                                        (below)
+slice-19,  ``b838abe``, then            the clock slew ECO of ``b449d3d`` pulled into the
+top-28     ``b449d3d`` from the         clone while the top was routed, before its ECO
+           top's ECO on                 stage began
+=========  ===========================  ==================================================
+
+Top-27
+------
+
+Top-27 repeated top-25 to the picosecond: 26,134 cells after the tree, setup
++13.4 ps and hold +12.6 ps there, routed -19.2 ps and -0.4 ps with 164 pins
+over the slew limit. The ECO's first round changed 308 cells and left
++3.3 ps, +10.9 ps and 8 slew pins; the second changed 15 and left no pin
+over the slew, capacitance or fanout limits (``eco.log``)::
+
+  eco: setup WNS 3.3 ps (was 3.3), hold WNS 10.9 ps (was 10.9)
+  eco: pins over the slew, capacitance and fanout limits: 0 0 0 (were 8 0 0)
+
+Slice-18 signed off: SIGNOFF PASS, 27 checks. The top's ``signoff run
+--record`` ended in SIGNOFF FAIL with 26 checks passed and two failed::
+
+  FAIL  electrical   13 of 14 items passed, 1722 s
+          fail pending/*: nothing fails under the pending row src_top:electrical: remove the row
+  FAIL  clocks       14 of 16 items passed, 2691 s
+          fail slew/func/TT: 60.138 ps (at most 60), u_input.station_data[143]$_DFF_P_/CLK; 1 of 5921 pins over
+          fail slew/shift/TT: 60.138 ps (at most 60), u_input.station_data[143]$_DFF_P_/CLK; 1 of 5921 pins over
+
+Top-25 (same commit, same layout) ended in SIGNOFF FAIL too; its report was
+lost with the old machine, and these two failures are the likely reason.
+
+What each failure came from, and the fix:
+
+- **Electrical**: the detour buffers and the second ECO round leave no pin
+  over a limit, so the pending row was stale. It was removed in
+  ``014106a``, pulled into the clone two seconds before the top's sign-off
+  run started, but the run had already read the old row.
+- **Clock slew at TT**: the leaf buffer of
+  ``clknet_3_3__leaf_clock_tap_north_1_free_net`` (a BUFx16f at x = 182.7 um)
+  stands about 70 um west of its 11 flops (x = 232 to 268 um), and the
+  worst of them reaches 60.1 ps at TT. The flow judged no clock slew at all.
+  The ECO now measures every register clock pin against 54 ps (60 ps less
+  10%) at the slowest loaded corner, and a clock net with a pin over it
+  gets a BUFx16f at the centre of its loads (``b449d3d``). On a copy of
+  top-27's routed database this net was the only one found (10 pins, worst
+  64.2 ps at SS).
+- **Own scripts**: the scan shift and flat timing checks failed in top-25
+  and top-26 because ``$(OWN_DIR)/netlist`` did not exist in a clean build:
+  the shell opens the netlist log before openroad makes the folder
+  (``d773321``). With the folder made, the scan shift check passed on
+  top-27 (20 of 20 at the top, 3 of 3 at the slice). Flat timing then
+  stopped on "12 slices linked", since the tie cells of top-25 onwards are
+  named after the slice pins they serve (``u_slice0_12980``), and failed
+  "every driver annotated" on two buffers whose nets have no load
+  (``place10753``, ``place10768``, load-free since the clock tree stage).
+  ``b838abe`` finds the slices by cell and names load-free drivers as a
+  note. With it, ``make check-flat-timing`` on top-27 passed 48 of 48.
+
+Own scripts in the run itself (commit ``084f3f1``'s scripts): reset 13 of
+13, scan shift passed, physical passed, flat timing failed as above.
+Flat timing with ``b838abe``'s scripts, run after: 48 of 48
+(runs/flat_reports_top27.rst for the figures).
+
+The two failures make top-27 unfit for release; it stays as the record of
+the layout that the flow built before the clock slew fix.
