@@ -75,7 +75,7 @@ check-flat-timing: kit-libs ## flat setup, hold, insertion, skew and the slice's
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # A budget file whose figures are 60 ps below the slice's own
-check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, clock gates stopped in shift mode, and a slow slew inside a slice
+check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, clock gates stopped in shift mode, a slow slew inside a slice and a top net without parasitics
 	@mkdir -p $(OWN_DIR)/flat
 	@if $(call flat_env,func_SS) FLAT_BUDGET=tests/cases/clock_budget_bad.txt FLAT_REPORT=$(OWN_DIR)/flat/bad.rpt \
 	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad.log 2>&1; then \
@@ -95,6 +95,13 @@ check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist
 	@grep -qE "flat_timing: FAIL func SS: slew within the limit at every pin inside the slices, [0-9]+ over \(.*u_slice0 [0-9]+" $(OWN_DIR)/flat/bad_slew.log || \
 	  { grep '^flat_timing' $(OWN_DIR)/flat/bad_slew.log; echo "check-flat-timing-bad: the slow slew inside slice 0 not reported"; exit 1; }
 	@echo "check-flat-timing-bad: a weak driver's slew inside slice 0 caught"
+	awk -f tests/cases/spef_drop_driven_net.awk $(FLAT_TOP_SPEF) > $(OWN_DIR)/flat/bad_top.spef
+	@if $(call flat_env,func_SS) FLAT_TOP_SPEF=$(OWN_DIR)/flat/bad_top.spef FLAT_REPORT=$(OWN_DIR)/flat/bad_spef.rpt \
+	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad_spef.log 2>&1; then \
+	  echo "check-flat-timing-bad: a top net without parasitics passed"; exit 1; fi
+	@grep -q "flat_timing: FAIL func SS: every driver inside the block annotated, 1 not" $(OWN_DIR)/flat/bad_spef.log || \
+	  { grep '^flat_timing' $(OWN_DIR)/flat/bad_spef.log; echo "check-flat-timing-bad: the driver without parasitics not reported"; exit 1; }
+	@echo "check-flat-timing-bad: a top net without parasitics caught"
 
 # physical targets
 .PHONY: check-physical check-physical-bad
