@@ -61,3 +61,7 @@ slice-18,2026-12-22,6ebb541,GDS and views; sign-off PASS (clean make signoff wit
 top-27,2026-12-22,6ebb541,routed (extracted SS; clean make signoff),-19.2,,-0.4,0,0,,,
 top-27,2026-12-22,6ebb541,ECO round 1,3.3,0.0,10.9,,0,,,
 top-27,2026-12-22,6ebb541,GDS and views (ECO round 2),3.3,0.0,10.9,0,0,4253.8,70.2,26134
+slice-19,2026-12-22,b838abe,GDS and views; sign-off PASS (clean make signoff with top-28),45.0,0.0,9.2,0,0,3093.5,55.8,22570
+top-28,2026-12-22,b449d3d,routed (extracted SS; clean make signoff from b838abe),-19.2,,-0.4,0,0,,,
+top-28,2026-12-22,b449d3d,ECO round 1 (one clock slew buffer),3.4,0.0,10.9,,0,,,
+top-28,2026-12-22,b449d3d,GDS and views (ECO round 2),3.4,0.0,10.9,0,0,4253.8,70.2,26134
