@@ -188,11 +188,11 @@ east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
 Last results
 ------------
 
-The scripts were last run in one ``make own-checks`` run on the final
-databases of slice-13 and top-19 (each level routed, with its SPEF). The
-scan shift of the whole block takes about an hour in Icarus. The bad cases
-were run on slice-13 and top-17 (``make own-checks-bad``), and the new
-clocked-sink check's bad case on the same databases.
+The scripts last ran inside ``make signoff`` on the release layout, slice-19
+and top-28 (each level routed, with its SPEF; the record of the clean runs
+top-27 and top-28), beside the top's sign-off run. The scan shift of the
+whole block takes about 45 minutes in Icarus. The bad cases ran on the same
+databases afterwards (``make own-checks-bad``), and each was caught.
 
 ==================  =========================  =================================
 Script              Result                     Bad case
@@ -200,13 +200,27 @@ Script              Result                     Bad case
 reset simulation    13 passed, 0 failed        caught: ``out_valid`` unknown
 scan shift, slice   3 passed, 0 failed         caught: chain 0 never comes out
 scan shift, top     20 passed, 0 failed        (the slice's bad case)
-flat timing         43 passed, 1 failed        caught: the budget fails in all
-                                               eight placements, and 24,726
-                                               sinks unclocked with ``scan_en``
-                                               held in shift mode
+flat timing         48 passed, 0 failed        caught: the budget fails in all
+                                               eight placements, registers
+                                               unclocked with ``scan_en`` held
+                                               in shift mode, slew inside
+                                               ``u_slice0`` behind weak
+                                               drivers, and a top net dropped
+                                               from the SPEF
 physical targets    12 passed, 0 failed        caught: channel of 14.21 um and
                                                the AND gate
 ==================  =========================  =================================
+
+In the clean runs top-25 and top-26 the scan shift and flat timing scripts
+failed before they read anything: ``make`` opened each netlist's log in a
+folder that no step had made yet. The recipe now makes it. On top-27 flat
+timing then counted 12 slices, since the tie cells beside the slices' tied
+pins carry the slices' names, and failed two buffers whose nets have no
+load for missing parasitics; the slices are now found by their cell, and a
+driver without a load is named in a note. The slew bad case, which weakened
+only the driver into ``u_slice0``'s first scan input, stopped failing on
+top-27, where that net is short: it now weakens every buffer and inverter
+that drives an input of ``u_slice0``.
 
 Scan shift
 ~~~~~~~~~~
@@ -220,8 +234,10 @@ joins to the port; the top's scan stage now renames that net.
 Flat timing
 ~~~~~~~~~~~
 
-Both levels routed, with their parasitics (slice-13, top-19), and the
-top-17 figures for comparison:
+The table below is of slice-13 and top-19, with top-17 for comparison; the
+release layout's figures are in the flat reports of top-28 (setup +3.4 ps
+and hold +20.1 ps at SS, hold +8.6 ps at FF, skew 70.0 ps, insertion
+531.3 ps, budget within 12.4 ps). Top-19's figures:
 
 ==============================  ============  ============  ==========  ==========
 Figure                          SS            FF            Limit       top-17 SS
@@ -253,7 +269,6 @@ On top-14 flat timing also failed in shift mode (``reg_rst_n`` to
 ``reg_ack`` through the reset bypass, -253.6 ps); the shift mode now holds
 both resets high, as the interface's scan section says.
 
-Not run yet
-~~~~~~~~~~~
-
-``make signoff`` in one uninterrupted run from a clean checkout.
+``make signoff`` ran to its end from a clean checkout with all four scripts
+passing (top-28); the top's ECO change was pulled into the clone during the
+run, as its record says.
