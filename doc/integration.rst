@@ -325,7 +325,7 @@ The top has two supply pins, ``VDD`` and ``VSS``, on M9. Each is a set of
 bump sites: a grid of 12 columns by 6 rows at 47.088 x 46.44 um, one column
 over the middle of each slice, the two nets alternating like a chessboard,
 36 sites a net. Each site is a 16 um square, and its pin is the part of its
-own net's M9 straps under it (144 shapes a net in the LEF of top-19). The
+own net's M9 straps under it (144 shapes a net in the LEF of top-28). The
 chip is expected to land one bump on every site. The grid below them is
 derived in the top floorplan document (section Power grid).
 
@@ -336,9 +336,9 @@ levels, because their drops add: the top may spend 2.25% and each slice
 =========  ==========  ==========  =========
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
-slice      0.52%       0.49%       slice-13
-top        1.085%      1.071%      top-19
-sum        1.61%       1.56%
+slice      0.516%      0.487%      slice-19
+top        1.014%      1.238%      top-28
+sum        1.53%       1.73%
 =========  ==========  ==========  =========
 
 Partition clock budget

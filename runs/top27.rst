@@ -13,7 +13,7 @@ top-27                                  pulled into the clone while the top was 
                                         (below)
 slice-19,  ``b838abe``, then            the clock slew ECO of ``b449d3d`` pulled into the
 top-28     ``b449d3d`` from the         clone while the top was routed, before its ECO
-           top's ECO on                 stage began
+           top's ECO on                 stage began; the release layout
 =========  ===========================  ==================================================
 
 Top-27
@@ -74,3 +74,62 @@ Flat timing with ``b838abe``'s scripts, run after: 48 of 48
 
 The two failures make top-27 unfit for release; it stays as the record of
 the layout that the flow built before the clock slew fix.
+
+Top-28: the release layout
+--------------------------
+
+The clone was made at ``b838abe`` (the scripts' fixes above) at 18:43 and
+``make signoff`` started at once. While the top was being routed, commit
+``b449d3d`` (the clock slew buffer in the ECO) was pulled into it, and the
+top's ECO stage, which began after, ran with it. The stages before the ECO
+ran with ``b838abe``'s files; ``b449d3d`` adds two settings to
+``flow/src_top/setup.tcl`` that only ``eco.tcl`` reads, but every top
+stage's key covers that file, so a clone of ``b449d3d`` would build those
+stages again. That was seen when ``make handoff`` in the clone began to
+rebuild the top's floorplan and placement; it was stopped, and the hand-off
+folder was assembled with ``HANDOFF_VIEWS=`` from the views that the run had
+written. The final database, GDS, SPEF and views are those of the run.
+
+Figures (logs and reports of the run):
+
+======================================  ==============  ==============
+Item                                    top-27          top-28
+======================================  ==============  ==============
+routed: setup, hold (SS, FF)            -19.2, -0.4 ps  -19.2, -0.4 ps
+ECO round 1: cells changed              308             309 (one clock
+                                                        buffer)
+ECO round 1: setup, hold, slew pins     +3.3, +10.9     +3.4, +10.9
+                                        ps, 8           ps, 8
+ECO round 2: slew pins, clock pins      0, not counted  0, 0
+over 54 ps
+final setup SS, hold FF                 +3.3, +10.9 ps  +3.4, +10.9 ps
+worst register clock slew at TT         60.138 ps       33.713 ps
+(sign-off)
+top's ``signoff run --record``          SIGNOFF FAIL    SIGNOFF PASS,
+                                                        28 checks
+own scripts in the run                  3 of 4          4 of 4
+======================================  ==============  ==============
+
+The ECO's DEF of top-28 is identical (same MD5) to the one that the ECO
+wrote by hand on a copy of top-27's routed database with ``b449d3d``.
+
+Sign-off of top-28, from the run's log::
+
+  PASS  electrical   13 of 13 items passed, 1719 s
+  PASS  clocks       16 of 16 items passed, 2510 s
+  PASS  ir           2 of 2 items passed, 2723 s
+  SIGNOFF PASS src_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  own-checks: 4 passed, 0 failed
+  signoff: 0 of 4 steps failed
+
+The lock check is not applicable in a clone outside the project's own
+folder, since the lock it compares against lies beside that folder; CI runs
+it. ``signoff run --release`` then ran on the same layouts with its own
+``--out``: slice-19 ended in SIGNOFF PASS with 28 checks, and top-28 in
+SIGNOFF PASS with 29 checks (lock,
+frozen, antenna, rebuilt and faults not applicable).
+
+Figures worth watching: setup +3.4 ps at SS, the worst slew 0.3196 ns at SS
+(``u_slice1/cfg_disagree[3]``) against 0.32 ns, static drop 1.014% on VDD
+and 1.238% on VSS (worst at ``clkbuf_leaf_26_clock_tap_west_south_free_net``
+on the west edge), and flat hold +8.6 ps at FF.

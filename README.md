@@ -13,58 +13,74 @@ The block is eight copies of the hardened slice `src_slice` (four tracks, five
 store and four deskew SRAMs each) in the top `src_top`, which holds the
 register port, the pass sequencer, the weight unit and the bus stations.
 
-![Routed top (top-19): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+![Routed top (top-28): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+
+## Release 1.0
+
+Release 1.0 is declared on top-28 and slice-19, the layout that
+`make signoff` built in a clean checkout with `build/` an empty link
+(runs/top27.rst). `signoff run --record` ended in SIGNOFF PASS at both
+levels, `signoff run --release` ended in SIGNOFF PASS at both levels, and
+the four own scripts passed on it. One thing about how that run was made
+must be read with the verdict: the clone started at commit `b838abe`, and
+the top's ECO change of `b449d3d` (a clock slew buffer, below) was pulled
+into it while the top was being routed, before its ECO stage began. So the
+top's stages up to routing ran with `b838abe`'s files. They differ from
+`b449d3d` only in two ECO settings in `flow/src_top/setup.tcl`, which no
+earlier stage reads, but a clone of `b449d3d` would rebuild those stages,
+and a `make signoff` of the release commit in one go has not been run.
+The same flow on another machine gave the same layout to the 0.1 ps
+(top-25 and top-27), and the ECO run by hand on a copy of top-27's routed
+database wrote a DEF identical to top-28's.
 
 ## Targets and results
 
-The top's figures come from top-19, the last top built to the end (build
-of commit `1a81443`, on slice-13; runs/top19.rst), and the RTL is that of
-commit `b6d9005`. `make signoff` then ran three times from a clean checkout
-(runs/top22.rst): each run signed the slice off (slice-14, SIGNOFF PASS),
-and none took the top past its first ECO round, so no newer top figures
-exist. Each row names its run: rows of `runs/runs.csv`, the bench runs of
-`designs/src_top.json`, the `signoff` runs, and the own scripts of the
-sign-off scripts document. Every path through a store or deskew macro rests
-on their typical-only timing views with a 10% derate, so those figures are
-estimates.
+Figures come from slice-19 and top-28 (runs `slice-19` and `top-28` of
+`runs/runs.csv`; sign-off figures in `runs/signoff.csv`), the flat reports of
+that layout (runs/flat_reports_top28.rst) and the own scripts that
+`make signoff` ran on it. The RTL is that of commit `b6d9005`. Every path
+through a store or deskew macro rests on their typical-only timing views
+with a 10% derate, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
 | register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
-| bench | every run passes | 11 of 11 | `signoff run`, top-19 |
-| coverage | 90% lines and branches | lines 100%, branches 97.7% (top) | `signoff run`, in CI |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, in CI |
+| bench | every run passes | 11 of 11 | `signoff run`, top-28 |
+| coverage | 90% lines and branches | lines 100%, branches 97.7% (top) | `signoff run`, top-28 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, top-28 |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded | slice-13; slice-14 from a clean checkout (commit `687700c`) |
-| slice routed setup SS, hold FF | met | +45.2 ps, +9.2 ps | slice-13 |
-| slice static IR drop | 0.75% of the 3% | 0.52% VDD, 0.49% VSS | slice-13 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, recorded: 28 checks pass, electrical open | top-19 |
-| top placed WNS at SS | at least -44 ps | -3.1 ps | top-19 |
-| top routed setup SS, hold FF | met | +10.2 ps, +6.6 ps | top-19 |
-| top static IR drop | 2.25% | 1.085% VDD, 1.071% VSS | top-19 |
-| top max slew | 0.32 ns | 87 pins over at SS, worst 0.616 ns; 98 after two ECO rounds on a copy of top-22, 26 of them at slice pins, which top-19 could not count | top-19; runs/top22.rst |
-| flat setup and hold, SS and FF, both modes | met | top-19: functional setup -65.9 ps at SS on one endpoint (`scan_in[11]` into slice 5), hold +29.3 ps SS, +6.6 ps FF, shift mode met; a copy of top-22 after two ECO rounds by hand: met in both modes (setup +5.7 ps SS, hold +1.5 ps FF) | `make check-flat-timing`, top-19; runs/top22.rst |
-| flat slew inside the slices | within each pin's limit | 192 pins over on top-19 (worst 737 ps); 26 on the copy of top-22 after two ECO rounds (worst 570 ps) | `make check-flat-timing` (new item) |
-| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts | not completed: top-20 stopped in placement, top-22 in its first ECO round | runs/top22.rst |
-| insertion delay, assembled block | at most 595 ps | 532.1 ps at SS | `make check-flat-timing` |
-| clock skew through the hierarchy | at most 100 ps | 70.3 ps at SS | `make check-flat-timing` |
-| slice clock budget against flat timing | within 25 ps | within 12.5 ps in all eight placements | `make check-flat-timing` |
-| hold buffers | at most 10% of cell area | 5.22% (slice 5.03%, top 6.32%) | `make check-physical` |
-| SLVT share | at most 35% of cells | 18.4% | `make check-physical` |
-| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical` |
-| scan chains | 18, shifting | 18 of 18 shift on the final netlists | `make check-scan-shift` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (27 checks) and with `--release` (28) | slice-19 |
+| slice routed setup SS, hold FF | met | +45.0 ps, +9.2 ps | slice-19 |
+| slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-19 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) and with `--release` (29) | top-28 |
+| top placed WNS at SS | at least -44 ps | -33.2 ps | top-28 |
+| top routed setup SS, hold FF | met | +3.4 ps, +10.9 ps (routed -19.2, -0.4 ps before the ECO) | top-28 |
+| top static IR drop | 2.25% | 1.014% VDD, 1.238% VSS (sum with the slice 1.53%, 1.72% of 3%) | top-28 |
+| top max slew, capacitance, fanout | 0.32 ns | no pin over at SS, TT or FF; worst 0.3196 ns at SS (`u_slice1/cfg_disagree[3]`) | top-28 |
+| clock slew at register pins, TT | 60 ps | 33.7 ps (top), 15.6 ps (slice) | top-28, slice-19 |
+| flat setup and hold, SS and FF, both modes | met | functional setup +3.4 ps SS, +129.0 ps FF; hold +20.1 ps SS, +8.6 ps FF; shift setup +4,199.8 ps, hold +8.6 ps FF | `make check-flat-timing`, top-28 |
+| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-28 |
+| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts | passed: 0 of 4 steps failed (with the ECO change pulled in mid-run, above) | top-28 |
+| insertion delay, assembled block | at most 595 ps | 531.3 ps at SS | `make check-flat-timing`, top-28 |
+| clock skew through the hierarchy | at most 100 ps | 70.0 ps at SS | `make check-flat-timing`, top-28 |
+| slice clock budget against flat timing | within 25 ps | within 12.4 ps at SS, 7.9 ps at FF, in all eight placements | `make check-flat-timing`, top-28 |
+| hold buffers | at most 10% of cell area | 5.17% (slice 5.03%, top 5.98%) | `make check-physical`, top-28 |
+| SLVT share | at most 35% of cells | 18.3% | `make check-physical`, top-28 |
+| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-28 |
+| scan chains | 18, shifting | 18 of 18 shift on the final netlists | `make check-scan-shift`, top-28 |
 | control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x` |
 | slice start utilization | 54% | 53.9% | slice-6 |
-| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-19 and slice-13 |
-| block cells | about 175,000 | 180,880 placed (8 x 19,943 + 21,336), 206,655 (8 x 22,570 + 26,095) with trees and hold buffers | slice-13, top-19 |
+| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-28 and slice-19 |
+| block cells | about 175,000 | 181,160 placed (8 x 19,943 + 21,616), 207,012 (8 x 22,570 + 26,452) with trees and hold buffers | slice-19, top-28 |
 | SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
 
-Routed layouts: [slice](doc/layout_slice.png) and [top](doc/layout_top.png)
-(top-19), the top's static drop on VDD [before](doc/ir_top_before.png)
-(top-17) and [after](doc/ir_top_after.png) the new grid (top-19), and the
-top's [congestion map](doc/congestion_top.png) at global route.
+Routed layouts: [slice](doc/layout_slice.png) (slice-13) and
+[top](doc/layout_top.png) (top-28), the top's static drop on VDD
+[before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
+the new grid (top-19), and the top's [congestion map](doc/congestion_top.png)
+at global route.
 
 ## Status
 
@@ -80,73 +96,48 @@ Closed:
   every run. Coverage and mutants pass and run in CI, and so do the bad
   cases of the lockstep and read pointer assertions.
 - Constraints for the functional and shift modes at both levels.
-- The slice: its whole sign-off run with `--record` ends in SIGNOFF PASS
-  (slice-13), and so it did for the slice that each `make signoff` run
-  built from a clean checkout (slice-14).
-- The top's setup at SS (+10.2 ps), its static IR drop (1.085%, with a grid
-  derived from the current in the top floorplan document), and the flat
-  clock skew (70.3 ps, with every register group of the top balanced into a
-  window after the slice clock pins). Each has its run record in runs/.
-- The top's whole sign-off run on top-19 with `--record` ends in SIGNOFF
-  OPEN: 28 checks pass (among them setup and hold at every corner in both
-  modes, static drop, DRC with only the stock rules' markers, LVS, levels
-  and equivalence), and only the electrical check stays open on its pending
-  row. Its figures are in `runs/signoff.csv`.
-- The own scripts, each seen to fail on its bad case, including a new check
-  that every flop and SRAM clock pin is clocked in flat timing (shift mode
-  had left the registers behind clock gates untimed).
-- The timing views of both levels now carry an input slew limit (320 ps,
-  the kit's limit for a cell pin) on every input pin, which
-  `write_timing_model` leaves out. Without it the top neither repaired nor
-  timed the slew at a slice pin: on top-19, 200 of 952 slice input pins were
-  over 320 ps, unseen by any check. Flat timing now checks the slew at every
-  pin inside the slices, with its own bad case (runs/top_electrical.rst,
-  Slew at the slice pins).
+- Both levels' whole sign-off runs end in SIGNOFF PASS, with `--record` and
+  with `--release`, on slice-19 and top-28. No pending row is left, so
+  `signoff/pending` is gone.
+- The top's setup, its static IR drop (a grid derived from the current in
+  the top floorplan document), the flat clock skew, and the top's
+  electrical limits: the ECO buffers each long net along its way round the
+  slices and repairs in two rounds, from 164 slew pins routed to none
+  (runs/top_electrical.rst).
+- Clock slew at the top's register pins: top-27 failed sign-off at
+  60.138 ps at TT on one flop, whose leaf clock buffer stood 70 um from its
+  flops; the ECO now buffers such a net at the centre of its loads
+  (runs/top27.rst).
+- The own scripts pass on top-28, and each is seen to fail on its bad case.
+  The flat timing bad cases were run on top-27; the slice-pin slew case had
+  stopped failing there and was made stronger, and a case for a top net
+  without parasitics was added.
+- The hand-off folder (`make handoff`, 18 files with their manifest, the
+  top's LEF pin check 10 of 10) and the flat reports, on slice-19 and
+  top-28.
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open and weak points, none of them a sign-off item:
 
-- Top max slew: 87 pins at SS, 50 at TT and 46 at FF on top-19. The cause
-  is now known: the global router leaves M7 over the slices unused, so long
-  vertical top nets go round the slices on M3 (one ran 117 um there). Four
-  attempts are recorded: ECO repair with 30% margins (-77.8 ps), two ECO
-  rounds at zero margin (201 to 87 pins, kept), a buffer beside each slice
-  output (100 pins), and M7 over the slices, with the slice's M6
-  obstruction moved into the top (top-21: 94 slew pins routed against 187,
-  but three router markers at a slice's edge and 20 ps worse setup; it
-  stays in the flow behind a setting, off).
-- Flat timing: -65.9 ps of functional setup at SS on top-19 (`scan_in[11]`
-  into slice 5 through a 523 ps slew), and 192 pins inside the slices over
-  their slew limit. With the views' new slew limit, a copy of top-22 taken
-  through both ECO rounds by hand met flat setup and hold in both modes at
-  SS and FF (+5.7 ps setup SS, +1.5 ps hold FF), and 26 pins inside the
-  slices stay over the limit (runs/top22.rst). No layout built by
-  `make signoff` shows it yet.
-- `make signoff` from a clean checkout has not completed. Top-20 (commit
-  `2f7b87e`) stopped in the top's placement (DPL-0036, fixed in `687700c`).
-  Top-22 (`687700c`) stopped in its first ECO round on a pin without access
-  point (DRT-1231); the stage's retry had never fired before, and once made
-  to fire (`cc2e2ea`) its second routing in the same session left 4,983
-  markers. The same route in a fresh session ended with none, and the stage
-  now works so (`5a97f57`): on a copy of top-22's routed database its first
-  round stopped on that pin, routed clean on the second attempt, and ended
-  at -14.9 ps setup and 108 slew pins (from -55.9 ps and 187).
-  Two whole runs then went to the end (top-25 at `fb058b5`, top-26 at
-  `6e8138d`; runs/top23.rst): the slice signed off in both, the top's
-  sign-off ended in SIGNOFF FAIL (top-25) and OPEN (top-26), and the scan
-  shift and flat timing scripts failed in both. Their reports are not yet
-  read. After the first ECO round top-25 had 8 slew pins, top-26 80.
-- `make flat-reports` and `make handoff` were run on slice-13 and top-19
-  (runs/flat_reports_top19.rst), the latter with its views targets skipped,
-  since top-19's views were made by hand. The hand-off's figures in the
-  integration notes are partly still those of top-17.
+- The release layout was not built by one `make signoff` of the release
+  commit (above).
+- Margins are thin: setup +3.4 ps at SS, the worst slew 0.3196 ns against
+  0.32 ns at SS, and fast-corner hold +8.6 ps flat.
+- Flat timing counts one top pin over its slew limit at SS, where sign-off's
+  electrical check, which times the slices from their views, counts none.
+- Two buffers of the top (`place10753`, `place10768`) drive nets without a
+  load; they have been load-free since the clock tree stage, and where they
+  come from was not traced.
+- The port budget table leaves seven decoder pins and four pins of each
+  neighbor group untimed, and the slice's max budget is missed at SS by
+  7.8 ps on `out_valid` and by 5.2 ps on `scan_in`; flat timing meets both
+  paths.
+- The stage keys name their paths, so a build folder used under another path
+  (`make BUILD=...` from another checkout) rebuilds from synthesis.
 - The block has 72 SRAMs, against the 64 of the requirements' estimate,
   because five passes bring the placed cell count nearest 175,000; three to
-  five passes are accepted. The top has 21,336 cells as placed, against the
+  five passes are accepted. The top has 21,616 cells as placed, against the
   requirements' estimate of 15,000 (specification, section Size).
-- Release 1.0 is not declared, since no `make signoff` run from a clean
-  checkout has completed. The design is not signed off: only a `signoff`
-  run that ends in SIGNOFF PASS at every level, with the own scripts
-  passing, signs it off.
+- Every figure through an SRAM is an estimate (typical-only views).
 
 ## Building and testing
 
