@@ -29,9 +29,12 @@ top's stages up to routing ran with `b838abe`'s files. They differ from
 `b449d3d` only in two ECO settings in `flow/src_top/setup.tcl`, which no
 earlier stage reads, but a clone of `b449d3d` would rebuild those stages,
 and a `make signoff` of the release commit in one go has not been run.
-The same flow on another machine gave the same layout to the 0.1 ps
+The same flow on another machine gave the same figures to the 0.1 ps
 (top-25 and top-27), and the ECO run by hand on a copy of top-27's routed
-database wrote a DEF identical to top-28's.
+database wrote a DEF identical to top-28's. The release is main as landed
+with this README; its flow is that of `b449d3d`, and later commits change
+only documents, records, the pending list, the own scripts' bad cases and their
+make recipes.
 
 ## Targets and results
 
@@ -76,7 +79,7 @@ with a 10% derate, so those figures are estimates.
 | block cells | about 175,000 | 181,160 placed (8 x 19,943 + 21,616), 207,012 (8 x 22,570 + 26,452) with trees and hold buffers | slice-19, top-28 |
 | SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
 
-Routed layouts: [slice](doc/layout_slice.png) (slice-13) and
+Routed layouts: [slice](doc/layout_slice.png) (slice-19) and
 [top](doc/layout_top.png) (top-28), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
 the new grid (top-19), and the top's [congestion map](doc/congestion_top.png)
