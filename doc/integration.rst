@@ -412,7 +412,10 @@ slack to spare, and here it has: flat setup at SS is +3.4 ps and flat hold
 is met at both corners (top-28). The neighbor pins at the two ends of the
 chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
 ``nb_hi_out`` of slice 7) and seven decoder output pins have no timed path
-in flat timing and are left out of the table.
+in flat timing and are left out of the table. The end inputs are tied and
+the end outputs have no load. The seven decoder pins are the ``out_last``
+outputs of every slice but slice 3, whose copy is the only one the top
+reads, so they have no load either (read from top-28's routed database).
 
 What is an estimate
 -------------------

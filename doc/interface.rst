@@ -105,8 +105,8 @@ delivered nothing is short with all positions stored as 0.
 A capture completes a bounded time after it closes (at most 300 cycles). The
 pass is then valid and can be replayed. Until then ``STATUS.CAPTURING`` is 1.
 A capture into pass ``p`` also resets the weights of pass ``p`` to unity (8)
-for all 32 tracks, at the moment the capture opens (see Weights). A second
-capture into a pass replaces all of its old contents.
+for all 32 tracks, at the moment the capture opens (see Feedback and
+weights). A second capture into a pass replaces all of its old contents.
 
 Replays
 -------
@@ -277,6 +277,8 @@ Register port reset (``reg_rst_n`` low)
     as a new request.
 
 An access in the first cycle after either reset ends is handled normally.
+The two resets act independently, so with both low each has its own
+effect above.
 
 The testbench (the ``+test=`` runs of the top's design file) drives each
 reset alone, in the middle of traffic and with an access in the first cycle
@@ -292,15 +294,19 @@ core reset with marks in the detector lines          ``reset_replay`` 5
 core reset in a feedback round                       ``feedback`` 7
 core reset with a request in each handshake phase    ``handshake`` 3
 access in the first cycle after a core reset         ``handshake`` 2 (its end),
-                                                     6; ``reset_replay`` 4
+                                                     3, 6; ``reset_replay`` 4
 register-port reset during a replay                  ``handshake`` 4
-register-port reset with a write in flight           ``handshake`` 5
+register-port reset with a write in flight           ``handshake`` 4, 5
 access in the first cycle after a register-port      ``handshake`` 4, 5
 reset
 ===================================================  ==========================
 
 During most core resets of the bench, ``det_valid`` and ``fb_valid`` carry
-random values. No bench run asserts both resets together.
+random values. The write in flight at a register-port reset carries the value
+that the register already holds, so the bench cannot tell whether it was
+performed. Every access made in the first cycle after a register-port reset
+is a read. Both resets are low together only at the start of each run, where
+``reg_rst_n`` is released first, and no bench run asserts them together later.
 
 Registers
 ---------
@@ -378,9 +384,10 @@ same cycle as the write that clears its bit leaves the bit set. A beat dropped
 in the cycle of an access to ``FB_DROP_COUNT`` is counted after the clear.
 
 ``STATUS.REPLAYING`` falls one cycle after beat 255 has moved, so a
-``REPLAY`` command executed in exactly that cycle is refused. A feedback beat
-taken in the cycle in which a commanded replay starts is discarded and not
-counted as dropped.
+``REPLAY`` command executed in exactly that cycle is refused, as is a
+``CAPTURE`` into one of the replay's passes. A feedback beat taken in the
+cycle in which a commanded replay starts is discarded and not counted as
+dropped.
 
 Where requests meet
 -------------------
@@ -403,22 +410,26 @@ Capture while another capture is open or completing
 Replay while a capture is open or completing
     The replay leaves the pass being captured out and uses the other valid
     passes selected by ``PASS_MASK``, automatic replays too
-    (``capture_replay`` 5, 6).
+    (``capture_replay`` 5, 6). A capture accepted in the cycle in which an
+    automatic or held replay starts is checked against the replay that ran
+    before, and the new replay leaves its pass out. No bench step aims at
+    this cycle.
 
 Replay commanded while a replay runs
     Refused with ``ERROR.REPLAY_REFUSED`` (``capture_replay`` 2). A replay
     commanded while another is pending is refused in the same way; no bench
     run drives that case.
 
-Replay commanded in the cycle in which ``STATUS.REPLAYING`` falls
-    Refused (see Registers). No bench step aims at this cycle.
+Command in the cycle in which ``STATUS.REPLAYING`` falls
+    A ``REPLAY`` is refused, and so is a ``CAPTURE`` into a pass of the
+    replay (see Registers). No bench step aims at this cycle.
 
 Replay commanded against a feedback round
     While beats are awaited, the replay ends the wait, discards the pending
-    weights and starts at once. While the new weights are being applied, it
-    is held until they apply. In the cycle in which they apply, it starts at
-    once with them (``feedback`` 2 and 4, ``weights`` 5). ``weights`` 4
-    sweeps the command from the last beat to past the commit.
+    weights and starts at once (``feedback`` 2, ``weights`` 5). While the new
+    weights are being applied, it is held until they apply (``feedback`` 4).
+    In the cycle in which they apply, it starts at once with them.
+    ``weights`` 4 sweeps the command from the last beat to past the commit.
 
 Commanded and automatic replay together
     With ``CONTROL.AUTO`` = 1 and a commanded replay pending, exactly one
@@ -427,13 +438,17 @@ Commanded and automatic replay together
 
 Feedback beat in the cycle in which a commanded replay starts
     Discarded and not counted as dropped. ``weights`` 5 moves the beat from
-    27 cycles before the request to 3 cycles after it, but no step is known
-    to hit exactly the cycle in which the replay starts.
+    24 cycles before the request to 3 cycles after it, but no step is known
+    to hit exactly the cycle in which the replay starts. The step clears
+    ``FB_DROP_COUNT`` and ``ERROR`` without reading them, so it does not
+    check the count.
 
 Feedback outside its window
     Dropped and counted, and the weights are unchanged. This includes beats
     for an earlier replay that arrive during the next one, and beats after a
     core reset ends until the next replay completes (``feedback`` 2, 7, 9).
+    A beat taken at the ``clk`` edge at which beat 255 moves is dropped, and
+    one taken at the next edge is awaited. No bench step aims at these edges.
 
 Capture opened while feedback is awaited or its weights are written
     The capture resets its pass's weights to 8 in both the active and the
@@ -446,14 +461,39 @@ Settings written during a replay or a capture
     (``erasure`` 2). ``SKEW_LIMIT`` and ``IDLE_LIMIT`` apply at once. No
     bench step writes a limit while a capture is open.
 
+Settings written as an automatic or held replay starts
+    A write to ``PASS_MASK`` or ``THRESHOLD`` in the cycle in which the
+    replay starts may or may not apply to it, and the order is free. As
+    built, a ``THRESHOLD`` write in that cycle applies and a ``PASS_MASK``
+    write does not. No bench step aims at this cycle.
+
+``CONTROL.AUTO`` written while the weights are applied
+    The value in the cycle in which the new weights apply decides whether an
+    automatic replay starts, so a write in that cycle applies from the next
+    round. No bench step aims at this cycle.
+
+``CLOSE`` against the skew or idle limit
+    The capture closes at the first of them. A ``CLOSE`` in the same cycle
+    as a limit closes it once and sets no error. A ``CLOSE`` that comes after
+    a limit has closed the capture, while it completes, is refused with
+    ``ERROR.COMMAND_INVALID``. No bench step aims a ``CLOSE`` at a limit.
+
 ``WEIGHT_TABLE`` written while a feedback beat is handled
-    The order is free: the beat may use the table before or after the
-    write. No bench step aims a write at a beat being handled.
+    The order is free for each pass of the beat. Each new weight may come
+    from the table before or after the write, so one beat can use the old
+    table for some passes and the new one for others. No bench step aims a
+    write at a beat being handled.
+
+Register read of ``WEIGHT`` or ``COUNT`` while a feedback beat is handled
+    The weight unit and the read share the weight and count stores. The read
+    is served first and the beat waits with ``fb_ready`` at 0. By a count
+    from the RTL, the wait stays within the 24 cycles given under Feedback
+    and weights. No bench step aims a read at a beat being handled.
 
 Register read while the core updates the register
-    A read of ``STATUS``, ``REPLAY_COUNT``, ``SHORT_TRACKS`` or ``COUNT`` in
-    the cycle in which the core changes it returns the old or the new value,
-    and the order is free.
+    A read of ``STATUS``, ``ERROR``, ``REPLAY_COUNT``, ``SHORT_TRACKS``,
+    ``WEIGHT`` or ``COUNT`` in the cycle in which the core changes it returns
+    the old or the new value, and the order is free.
 
 Error event in the cycle of the write that clears its bit
     The bit stays set. No bench step aims at this cycle.

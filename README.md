@@ -128,12 +128,19 @@ Open and weak points, none of them a sign-off item:
 - Flat timing counts one top pin over its slew limit at SS, where sign-off's
   electrical check, which times the slices from their views, counts none.
 - Two buffers of the top (`place10753`, `place10768`) drive nets without a
-  load; they have been load-free since the clock tree stage, and where they
-  come from was not traced.
-- The port budget table leaves seven decoder pins and four pins of each
-  neighbor group untimed, and the slice's max budget is missed at SS by
-  7.8 ps on `out_valid` and by 5.2 ps on `scan_in`; flat timing meets both
-  paths.
+  load. Until the chains are stitched, each scan flop's SI takes its own QN,
+  and placement's repair put these buffers on two such links of
+  `u_input.pin_data`. The scan stage then moved both SI pins to the previous
+  flop's QN and left the buffers in place. Removing load-free buffers after
+  stitching would change the layout from the scan stage on, so it was not
+  done in this release.
+- The port budget table leaves 15 slice pins untimed. These are the
+  `out_last` outputs of the seven slices whose copy the top does not read
+  (it takes slice 3's) and the two ends of the neighbor chain (`nb_lo_in`
+  and `nb_lo_out` of slice 0, `nb_hi_in` and `nb_hi_out` of slice 7), whose
+  inputs are tied and whose outputs have no load.
+- The slice's max port budget is missed at SS by 7.8 ps on `out_valid` and
+  by 5.2 ps on `scan_in`. Flat timing meets both paths.
 - The stage keys name their paths, so a build folder used under another path
   (`make BUILD=...` from another checkout) rebuilds from synthesis.
 - The block has 72 SRAMs, against the 64 of the requirements' estimate,
