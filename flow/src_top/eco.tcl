@@ -59,7 +59,12 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
-set setup_margin 0
+# Setup is repaired to 10 ps on the estimate, because routing the changed
+# nets costs slack that the estimate does not see. In top-29 the first round
+# reached +0.7 ps before its route and -0.2 ps after it, and the second
+# round's slew fix moved a buffer 0.6 um and left -7.8 ps on its rerouted
+# nets (u_station7.outward_far[3]).
+set setup_margin 10
 set hold_margin 5
 proc slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
