@@ -65,3 +65,9 @@ slice-19,2026-12-22,b838abe,GDS and views; sign-off PASS (clean make signoff wit
 top-28,2026-12-22,b449d3d,routed (extracted SS; clean make signoff from b838abe),-19.2,,-0.4,0,0,,,
 top-28,2026-12-22,b449d3d,ECO round 1 (one clock slew buffer),3.4,0.0,10.9,,0,,,
 top-28,2026-12-22,b449d3d,GDS and views (ECO round 2),3.4,0.0,10.9,0,0,4253.8,70.2,26134
+slice-20,2026-12-23,1e6b00c,GDS and views; sign-off PASS (clean make signoff with top-29),45.2,0.0,9.2,0,0,3093.5,55.8,22570
+top-29,2026-12-23,1e6b00c,routed (extracted SS; clean make signoff),-92.4,,11.4,0,0,,,
+top-29,2026-12-23,1e6b00c,ECO round 1,-0.2,-0.2,11.4,,0,,,
+top-29,2026-12-23,1e6b00c,GDS and views (ECO round 2); sign-off FAIL (setup SS),-7.8,-7.8,11.4,0,0,4276.1,70.2,26307
+top-30,2026-12-23,e510727,ECO round 1 on top-29's routed database (setup margin 10 ps),-0.2,-0.2,11.4,,0,,,
+top-30,2026-12-23,e510727,GDS and views (ECO round 2 on top-29's routed database); sign-off FAIL on levels only (slice run missing in its build),11.2,0.0,11.4,0,0,4276.1,70.2,26307

@@ -1,5 +1,5 @@
-Clean-checkout runs of make signoff: top-27 and top-28
-======================================================
+Clean-checkout runs of make signoff: top-27 to top-30
+=====================================================
 
 Each run is ``make signoff`` in a clone of main in a cache folder, with
 ``build/`` an empty link, six threads a level, on the machine that replaced
@@ -14,6 +14,10 @@ top-27                                  pulled into the clone while the top was 
 slice-19,  ``b838abe``, then            the clock slew ECO of ``b449d3d`` pulled into the
 top-28     ``b449d3d`` from the         clone while the top was routed, before its ECO
            top's ECO on                 stage began; the release layout
+slice-20,  ``1e6b00c``                  the release commit in one go, nothing pulled;
+top-29                                  SIGNOFF FAIL at the top (setup -7.8 ps)
+top-30     ``e510727``                  not a clean run: the ECO with a setup margin,
+                                        run by make on a copy of top-29's build
 =========  ===========================  ==================================================
 
 Top-27
@@ -133,3 +137,105 @@ Figures worth watching: setup +3.4 ps at SS, the worst slew 0.3196 ns at SS
 (``u_slice1/cfg_disagree[3]``) against 0.32 ns, static drop 1.014% on VDD
 and 1.238% on VSS (worst at ``clkbuf_leaf_26_clock_tap_west_south_free_net``
 on the west edge), and flat hold +8.6 ps at FF.
+
+Top-29: the release commit in one go
+------------------------------------
+
+The clone was made at ``1e6b00c`` and ``make signoff`` ran from 22:13 to
+01:05 with nothing pulled into it. It ended in ``signoff: 2 of 4 steps
+failed``: the slice signed off, the top did not, and flat timing failed
+on the same path.
+
+Slice-20 signed off (SIGNOFF PASS, 27 checks), with setup +45.2 ps and hold
++9.2 ps. It is not identical to slice-19, although every stage key up to
+the clock stage is. In the clock stage ``optimize_mirroring`` mirrored 8,226
+cells where slice-19's mirrored 8,225 (DPL-0020), and that one cell changed
+the routes, the SPEF and the slice's timing views a little. Through the
+views the top's placement changed too (21,659 cells placed against 21,616,
+placed WNS -39.7 ps against -33.2 ps). So a run does not repeat exactly at
+a fixed thread count, as top-25 and top-27 had suggested.
+
+=========================================  ==============  ==============
+Item                                       top-28          top-29
+=========================================  ==============  ==============
+after the tree: cells, setup, hold         26,134, +13.4,  26,307, +11.9,
+                                           +12.6 ps        +13.4 ps
+routed, extracted: setup, hold, slew pins  -19.2, -0.4     -92.4, +11.4
+                                           ps, 164         ps, 220
+ECO round 1: cells, setup, slew pins       309, +3.4 ps,   308, -0.2 ps, 5
+                                           8
+ECO round 2: cells, setup, slew pins       15, +3.4 ps, 0  11, -7.8 ps, 0
+top's ``signoff run --record``             SIGNOFF PASS    SIGNOFF FAIL
+own scripts                                4 of 4          3 of 4
+=========================================  ==============  ==============
+
+Sign-off of top-29, from the run's log::
+
+  FAIL  slack        29 of 30 items passed, 2280 s
+          fail setup/func/SS: -0.00781 ns (at least 0), u_weight.st_sel[3]$_DFFE_PP_/QN to u_station7.outward_far[3]$_DFF_P_/D; 1 of 12826 endpoints miss, by 0.00781 ns in all
+  SIGNOFF FAIL src_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  flat_timing: FAIL func SS: setup WNS -7.8 ps, TNS -8.8 ps
+
+Every other check passed, electrical and clock slew included. Flat timing
+otherwise read hold +32.8 ps at SS and +9.5 ps at FF, insertion 531.5 ps,
+skew 72.8 ps and the slice budget within 12.5 ps (SS) and 8.0 ps (FF).
+
+The failing path carries ``st_sel[3]`` from the weight unit in the south
+strip (x = 276 um) up the central column and round to station 7 at the
+west edge, through nine buffers. Its last long wire runs 180 um from
+``wire12362`` (BUFx16f) to ``place8201`` (BUFx2), whose input slew is
+233 ps. On top-29's routed database the path had +15.6 ps. The first ECO
+round touched no cell on it, but its route moved three of its nets (the
+net into ``wire12362`` went from 26.8 to 28.8 fF, and its wire delay from
+59.4 to 65.6 ps), which left -0.2 ps. The second round upsized
+``place8201`` to a BUFx3 with a margin of 0 (estimate +0.8 ps), the
+legalizer moved it 0.6 um, and its two nets, routed again, came out at
+-7.8 ps. The paths were read with ``report_checks`` on the routed and the
+first round's databases and their SPEF.
+
+The ECO now repairs setup to 10 ps on the estimate (``e510727``), so that
+the second round has room for what the first round's route and its own
+cost.
+
+Top-30: the ECO with a setup margin, on top-29's build
+------------------------------------------------------
+
+Top-30 is not a clean run. A clone of ``e510727`` got a copy of top-29's
+kit, slice and top build folders, and ``make top-final`` in it found every
+stage key before the ECO unchanged, so only the two ECO rounds, the views
+and the GDS were built again. The top's sign-off and the own scripts then
+ran in the clone as ``make signoff`` runs them.
+
+=========================================  ==============  ==============
+Item                                       top-29          top-30
+=========================================  ==============  ==============
+ECO round 1: cells, estimate, routed       308, +0.7 ps,   318, +11.1 ps,
+setup                                      -0.2 ps         -0.2 ps
+ECO round 2: cells, estimate, routed       11, +0.8 ps,    21, +11.2 ps,
+setup                                      -7.8 ps         +11.2 ps
+final hold FF, slew pins                   +11.4 ps, 0     +11.4 ps, 0
+sign-off setup SS, hold FF                 -7.8, +11.4 ps  +10.5, +11.4 ps
+flat setup SS, hold FF                     -7.8, +9.5 ps   +6.8, +9.5 ps
+own scripts                                3 of 4          4 of 4
+=========================================  ==============  ==============
+
+The first round's route again took the ``st_sel[3]`` path from +15.6 to
+-0.2 ps without touching it, and the second round repaired it with the
+margin (12 cells resized, 10 of them by Vt alone). Flat timing passed 48 of
+48, with insertion 531.5 ps, skew 72.8 ps and the slice budget within
+12.5 ps.
+
+The top's ``signoff run --record`` passed every check but one, 27 passed::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail src_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The slice's own run was missing from the clone's build folder, since only
+the slice's layout had been copied, and so the slices' power was missing
+from the top's figure too (11.5 mW against 355.8 mW in top-29).
+The slice's ``signoff run --record`` was then run in the clone on the same
+GDS (SIGNOFF PASS, 27 checks, setup +45.2 ps and hold +9.2 ps as in
+slice-20), and the top's levels and power checks again with their own
+``--out``: both passed, and the power read 355.81 mW with each slice at
+its own run's 43.04 mW. A whole top run after the slice's has not been
+made on top-30.

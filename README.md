@@ -19,22 +19,31 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 Release 1.0 is declared on top-28 and slice-19, the layout that
 `make signoff` built in a clean checkout with `build/` an empty link
-(runs/top27.rst). `signoff run --record` ended in SIGNOFF PASS at both
-levels, `signoff run --release` ended in SIGNOFF PASS at both levels, and
-the four own scripts passed on it. One thing about how that run was made
-must be read with the verdict: the clone started at commit `b838abe`, and
-the top's ECO change of `b449d3d` (a clock slew buffer, below) was pulled
-into it while the top was being routed, before its ECO stage began. So the
-top's stages up to routing ran with `b838abe`'s files. They differ from
-`b449d3d` only in two ECO settings in `flow/src_top/setup.tcl`, which no
-earlier stage reads, but a clone of `b449d3d` would rebuild those stages,
-and a `make signoff` of the release commit in one go has not been run.
-The same flow on another machine gave the same figures to the 0.1 ps
-(top-25 and top-27), and the ECO run by hand on a copy of top-27's routed
-database wrote a DEF identical to top-28's. The release is main as landed
-with this README; its flow is that of `b449d3d`, and later commits change
-only documents, records, the pending list, the own scripts' bad cases and their
-make recipes.
+(runs/top27.rst). `signoff run --record` and `signoff run --release` ended
+in SIGNOFF PASS at both levels on it, and the four own scripts passed.
+Two things must be read with that verdict.
+
+- That run was not made in one go. The clone started at commit `b838abe`,
+  and the top's ECO change of `b449d3d` (a clock slew buffer) was pulled
+  into it while the top was being routed, before its ECO stage began.
+- The one-go `make signoff` of the release commit `1e6b00c` (slice-20 and
+  top-29, nothing pulled) did not repeat it. The slice signed off, but the
+  top ended in SIGNOFF FAIL on one setup path at SS (-7.8 ps, from
+  `u_weight.st_sel[3]` to `u_station7.outward_far[3]`), and flat timing
+  failed on the same path. One cell that the slice's clock stage mirrored
+  differently changed the slice's views and, through them, the whole top
+  layout. The top's ECO repaired setup to a margin of 0, and its own
+  routing then cost the path its slack.
+
+So the condition that release 1.0 rests on a one-go clean-checkout run is
+not met yet. The ECO now repairs setup to 10 ps (`e510727`). Run by make on
+a copy of top-29's build, where only the ECO and the views were built again
+(top-30), it gave setup +11.2 ps at SS and hold +11.4 ps at FF with no pin
+over a limit, and the top's sign-off failed only
+the levels check, because the slice's own run was missing from that build.
+With the slice's run added, levels and power passed in a run of their own. A one-go `make signoff` of `e510727` has
+not been run, and it is the next step (about 3 h). The release layout's
+views are those of top-28 and slice-19.
 
 ## Targets and results
 
@@ -65,7 +74,7 @@ with a 10% derate, so those figures are estimates.
 | clock slew at register pins, TT | 60 ps | 33.7 ps (top), 15.6 ps (slice) | top-28, slice-19 |
 | flat setup and hold, SS and FF, both modes | met | functional setup +3.4 ps SS, +129.0 ps FF; hold +20.1 ps SS, +8.6 ps FF; shift setup +4,199.8 ps, hold +8.6 ps FF | `make check-flat-timing`, top-28 |
 | flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-28 |
-| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts | passed: 0 of 4 steps failed (with the ECO change pulled in mid-run, above) | top-28 |
+| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | top-28: 0 of 4 steps failed, with the ECO change pulled in mid-run; top-29 (`1e6b00c`, in one go): 2 of 4 failed, top setup -7.8 ps at SS in sign-off and flat timing | top-28, top-29 |
 | insertion delay, assembled block | at most 595 ps | 531.3 ps at SS | `make check-flat-timing`, top-28 |
 | clock skew through the hierarchy | at most 100 ps | 70.0 ps at SS | `make check-flat-timing`, top-28 |
 | slice clock budget against flat timing | within 25 ps | within 12.4 ps at SS, 7.9 ps at FF, in all eight placements | `make check-flat-timing`, top-28 |
@@ -82,7 +91,7 @@ with a 10% derate, so those figures are estimates.
 Routed layouts: [slice](doc/layout_slice.png) (slice-19) and
 [top](doc/layout_top.png) (top-28), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
-the new grid (top-19), and the top's [congestion map](doc/congestion_top.png)
+the new grid (top-28), and the top's [congestion map](doc/congestion_top.png)
 at global route.
 
 ## Status
@@ -122,7 +131,16 @@ Closed:
 Open and weak points, none of them a sign-off item:
 
 - The release layout was not built by one `make signoff` of the release
-  commit (above).
+  commit, and the one-go run of that commit (top-29) failed the top's
+  setup by 7.8 ps (above). The fix of `e510727` was tried only on a copy
+  of top-29's build (top-30).
+- Runs do not repeat exactly at a fixed thread count: the slice's
+  `optimize_mirroring` mirrored 8,226 cells in slice-20 and 8,225 in
+  slice-19 from the same database.
+- The ECO's second round routes its own changes, and nothing times the
+  result again before sign-off. In top-29 the first round's route took
+  15.8 ps from a path that it did not touch, which the 10 ps margin now
+  leaves to the second round to recover.
 - Margins are thin: setup +3.4 ps at SS, the worst slew 0.3196 ns against
   0.32 ns at SS, and fast-corner hold +8.6 ps flat.
 - Flat timing counts one top pin over its slew limit at SS, where sign-off's
