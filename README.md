@@ -39,11 +39,11 @@ So the condition that release 1.0 rests on a one-go clean-checkout run is
 not met yet. The ECO now repairs setup to 10 ps (`e510727`). Run by make on
 a copy of top-29's build, where only the ECO and the views were built again
 (top-30), it gave setup +11.2 ps at SS and hold +11.4 ps at FF with no pin
-over a limit, and the top's sign-off failed only
-the levels check, because the slice's own run was missing from that build.
-With the slice's run added, levels and power passed in a run of their own. A one-go `make signoff` of `e510727` has
-not been run, and it is the next step (about 3 h). The release layout's
-views are those of top-28 and slice-19.
+over a limit. The top's sign-off there failed only the levels check,
+because the slice's own run was missing from that build. With the slice's
+run added, levels and power passed in a run of their own. A one-go
+`make signoff` of `e510727` has not been run, and it is the next step
+(about 3 h). The release layout's views are those of top-28 and slice-19.
 
 ## Targets and results
 
@@ -128,7 +128,7 @@ Closed:
   top's LEF pin check 10 of 10) and the flat reports, on slice-19 and
   top-28.
 
-Open and weak points, none of them a sign-off item:
+Open and weak points:
 
 - The release layout was not built by one `make signoff` of the release
   commit, and the one-go run of that commit (top-29) failed the top's
@@ -137,10 +137,14 @@ Open and weak points, none of them a sign-off item:
 - Runs do not repeat exactly at a fixed thread count: the slice's
   `optimize_mirroring` mirrored 8,226 cells in slice-20 and 8,225 in
   slice-19 from the same database.
-- The ECO's second round routes its own changes, and nothing times the
-  result again before sign-off. In top-29 the first round's route took
+- Nothing repairs what the ECO's second round loses in its own route. In
+  top-29 the first round's route took
   15.8 ps from a path that it did not touch, which the 10 ps margin now
   leaves to the second round to recover.
+- The bench writes nothing in the first cycle after a register-port reset
+  (it reads there), the write in flight at that reset carries the value
+  that the register already holds, and both resets are low together only at
+  the start of each run (interface document, Reset behaviour).
 - Margins are thin: setup +3.4 ps at SS, the worst slew 0.3196 ns against
   0.32 ns at SS, and fast-corner hold +8.6 ps flat.
 - Flat timing counts one top pin over its slew limit at SS, where sign-off's
