@@ -237,5 +237,8 @@ The slice's ``signoff run --record`` was then run in the clone on the same
 GDS (SIGNOFF PASS, 27 checks, setup +45.2 ps and hold +9.2 ps as in
 slice-20), and the top's levels and power checks again with their own
 ``--out``: both passed, and the power read 355.81 mW with each slice at
-its own run's 43.04 mW. A whole top run after the slice's has not been
-made on top-30.
+its own run's 43.04 mW. The top's whole ``signoff run --record`` was then
+run again with its own ``--out``, after the slice's, and ended in SIGNOFF
+PASS with 28 checks (lock, frozen, antenna, rebuilt and faults not
+applicable). ``--release`` was not run on top-30, and its hand-off views
+were not assembled.

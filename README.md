@@ -41,7 +41,8 @@ a copy of top-29's build, where only the ECO and the views were built again
 (top-30), it gave setup +11.2 ps at SS and hold +11.4 ps at FF with no pin
 over a limit. The top's sign-off there failed only the levels check,
 because the slice's own run was missing from that build. With the slice's
-run added, levels and power passed in a run of their own. A one-go
+run added, the top's whole `signoff run --record` ended in SIGNOFF PASS
+(28 checks). A one-go
 `make signoff` of `e510727` has not been run, and it is the next step
 (about 3 h). The release layout's views are those of top-28 and slice-19.
 
