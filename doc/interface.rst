@@ -276,37 +276,65 @@ Register port reset (``reg_rst_n`` low)
     keep their state. After the reset ends, a ``reg_req`` that is high is taken
     as a new request.
 
+The phase of the handshake in which ``reg_rst_n`` falls decides whether a
+write in flight is performed:
+
+==================================================  ==========================
+Handshake when ``reg_rst_n`` falls                  Write
+==================================================  ==========================
+``reg_req`` rises as the reset falls                not performed
+``reg_req`` high, ``reg_ack`` not yet high          performed or not
+``reg_ack`` high, ``reg_req`` still high            performed
+``reg_req`` low, ``reg_ack`` still high             performed
+handshake complete                                  performed
+==================================================  ==========================
+
+In the second row the core performs the access a few cycles after the
+request, at a time that this document does not fix, so both outcomes are
+correct and a testbench must accept either. In the first row the master must
+lower ``reg_req`` before the reset ends, or the request is taken as new.
+
 An access in the first cycle after either reset ends is handled normally.
 The two resets act independently, so with both low each has its own
-effect above.
+effect above. The core reset returns the registers to their reset values and
+holds the access off, and the register-port reset abandons the handshake. A
+request made while both are low is therefore performed only if ``reg_req``
+is still high when ``reg_rst_n`` ends, and then once, after ``rst_n`` has
+also ended.
 
 The testbench (the ``+test=`` runs of the top's design file) drives each
-reset alone, in the middle of traffic and with an access in the first cycle
-after it ends. Steps are numbered as in the generated cases list:
+reset alone and both together, in the middle of traffic and with an access in
+the first cycle after the reset ends. Steps are numbered as in the generated
+cases list:
 
-===================================================  ==========================
-Case                                                 Bench run, step
-===================================================  ==========================
-core reset during a replay                           ``reset_replay`` 1, 3;
-                                                     ``handshake`` 6
-core reset in the middle of a capture                ``reset_replay`` 4
-core reset with marks in the detector lines          ``reset_replay`` 5
-core reset in a feedback round                       ``feedback`` 7
-core reset with a request in each handshake phase    ``handshake`` 3
-access in the first cycle after a core reset         ``handshake`` 2 (its end),
-                                                     3, 6; ``reset_replay`` 4
-register-port reset during a replay                  ``handshake`` 4
-register-port reset with a write in flight           ``handshake`` 4, 5
-access in the first cycle after a register-port      ``handshake`` 4, 5
-reset
-===================================================  ==========================
+=====================================================  ======================================
+Case                                                   Bench run, step
+=====================================================  ======================================
+core reset during a replay                             ``reset_replay`` 1, 3; ``handshake`` 6
+core reset in the middle of a capture                  ``reset_replay`` 4
+core reset with marks in the detector lines            ``reset_replay`` 5
+core reset in a feedback round                         ``feedback`` 7
+core reset with a request in each handshake phase      ``handshake`` 3
+read in the first cycle after a core reset             ``handshake`` 2 (its end), 3, 6;
+                                                       ``reset_replay`` 4
+write in the first cycle after a core reset            ``handshake`` 7, 9, 10
+register-port reset during a replay                    ``handshake`` 4
+register-port reset with a write of the value held     ``handshake`` 4, 5
+register-port reset in each phase of a write           ``handshake`` 8
+read in the first cycle after a register-port reset    ``handshake`` 4, 5
+write in the first cycle after a register-port reset   ``handshake`` 8, 9, 11
+both resets with a write in flight, released together  ``handshake`` 9
+the same, ``reg_rst_n`` released first                 ``handshake`` 10
+the same, ``rst_n`` released first                     ``handshake`` 11
+=====================================================  ======================================
 
 During most core resets of the bench, ``det_valid`` and ``fb_valid`` carry
-random values. The write in flight at a register-port reset carries the value
-that the register already holds, so the bench cannot tell whether it was
-performed. Every access made in the first cycle after a register-port reset
-is a read. Both resets are low together only at the start of each run, where
-``reg_rst_n`` is released first, and no bench run asserts them together later.
+random values. In ``handshake`` step 8 the reset of the second row of the write
+table falls half a ``reg_clk`` period after the request, and the bench accepts
+either outcome there. As built, the write is performed. In every
+register-port reset of the bench the master lowers ``reg_req`` while the
+reset is low, so no run checks that a request still high when ``reg_rst_n``
+ends is taken as new.
 
 Registers
 ---------
@@ -508,7 +536,7 @@ Detector beats against ``CAPTURE`` and ``CLOSE``
 
 Register access during a reset
     See Reset behaviour: held during a core reset and done after it,
-    abandoned by a register-port reset (``handshake`` 3 to 5).
+    abandoned by a register-port reset (``handshake`` 3 to 5, 8 to 11).
 
 Commands in one write
     Refused with ``ERROR.COMMAND_INVALID``, as is ``CLOSE`` with no open

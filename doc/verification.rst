@@ -145,10 +145,12 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 244 replays in about 291,000 ``clk`` cycles at
-``PASSES`` = 5, which take 6.8 s of simulation together in sign-off's bench
-check (4.4 s before the races). The slice's ten runs take 6.5 s. The races add about 60,000 cycles to the
-capture_replay and weights runs.
+The eleven runs check 245 replays in 301,005 ``clk`` cycles at
+``PASSES`` = 5. In sign-off's bench check of 23 December 2026 (``signoff
+run --only lock,design,bench,coverage,mutants`` on the RTL of commit
+``b6d9005``) they took 5.7 s of simulation together, and the slice's ten
+runs took 5.8 s. The races add about 60,000 cycles to the capture_replay and
+weights runs, and the reset steps of the handshake run about 9,800.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -182,7 +184,10 @@ Run                 What it covers                                             F
                     addresses, a core reset in each of the four handshake
                     phases with a write that must happen exactly once, a
                     register-port reset during a replay with a write in
-                    flight, accesses in the first cycle after each reset
+                    flight, a register-port reset in each phase of a write
+                    that changes its register, both resets together during
+                    a replay (released together and in each order), reads
+                    and writes in the first cycle after each reset
 ``capture_replay``  capture into a pass that the replay reads (refused),       R12
                     capture beside a replay, refused and invalid commands, a
                     replay that leaves an open capture's pass out, an
@@ -317,8 +322,10 @@ readings below.
   master keeps ``reg_req`` high for three ``reg_clk`` edges after a short
   core reset ends, which a slow master may do. The first access after a
   reset starts at the ``reg_clk`` edge at which the reset pin rises.
-* A write that a register-port reset abandons rewrites a register with its
-  own value, since the interface leaves open whether it is done.
+* A write that a register-port reset meets after the request and before
+  ``reg_ack`` may or may not be done (interface document, Reset behaviour).
+  The bench accepts either value there, and the model holds the register
+  unknown until it is written again.
 
 Results
 -------
@@ -376,7 +383,12 @@ Mutants
 -------
 
 In the whole sign-off run of the top on the RTL of commit 8d6ee47 the
-mutants caught were 30 of 30, and 19 of 20 in control logic. Earlier,
+mutants caught were 30 of 30, and 19 of 20 in control logic. The partial run
+of 23 December 2026 named above (RTL of ``b6d9005``, the bench with the
+handshake run's reset steps 7 to 11) gave the same: 30 of 30 and 19 of 20
+at the top, whose survivor is the detector line reset below, and 29 of 30
+and 17 of 20 at the slice, with lines 100% and branches 97.7% (top) and
+100% (slice). Earlier,
 sign-off's mutant check was run on the RTL of the time at ``PASSES`` = 5, for the
 draw that the configuration gives and for ``--seed 2``. The first row was
 taken at ``PASSES`` = 4 with the races in place but without the tests below,
@@ -411,6 +423,10 @@ show was answered with a test:
   slice, keeps most counts above 256 at ``PASSES`` = 5, and reads counts while
   a replay is held, and run ``erasure`` replays each pass alone at a collapse
   threshold of 1.
+* The register-port reset held off in the core's synchronizer (an earlier
+  draw's survivor). Steps 8 and 11 of run ``handshake`` now show it: a
+  patched copy of the RTL whose ``access_rst_n`` is held at 1 failed on
+  both.
 
 These survive, and we found no way to show them at the ports:
 
@@ -428,9 +444,6 @@ These survive, and we found no way to show them at the ports:
 * The capture's pass latched in every cycle but the opening one. The top
   changes ``ctl_pass`` only together with ``ctl_capture``, so the pass is the
   same one cycle later.
-* The register-port reset held off in the core's synchronizer. Whether a
-  write in flight at that reset is done is left open by the interface, so the
-  bench cannot tell.
 * The capture's blanking cut from 15 cycles to 7. The blanking has that much
   margin.
 

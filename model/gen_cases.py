@@ -38,6 +38,9 @@ OP_STEP = 0x14
 OP_IN_FRAME = 0x15
 OP_PASSES = 0x16
 OP_RACE = 0x17
+OP_PORT_RESET_WRITE = 0x18
+OP_READ_EITHER = 0x19
+OP_BOTH_RESETS = 0x1A
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -51,6 +54,21 @@ READY_LOW = 5
 RELEASE_WITH_ACCESS = 1 << 23
 INFLIGHT_WRITE = 1 << 22
 
+# where OP_PORT_RESET_WRITE places the register-port reset in the handshake
+PORT_AT_REQUEST = 1
+PORT_AT_ACK = 2
+PORT_AT_RELEASE = 3
+PORT_AFTER = 4
+PORT_BEFORE_ACK = 5
+
+# release orders of OP_BOTH_RESETS
+RELEASE_TOGETHER = 0
+RELEASE_PORT_FIRST = 1
+RELEASE_CORE_FIRST = 2
+
+PLAIN_REGISTERS = (m.CONTROL, m.PASS_MASK, m.SKEW_LIMIT, m.IDLE_LIMIT, m.THRESHOLD,
+                   m.WEIGHT_TABLE0, m.WEIGHT_TABLE1)
+
 NO_CLOSE = 0xFFFFFFFF
 STATUS_LOOSE = m.ST_WEIGHTS_BUSY | m.ST_REPLAY_PENDING
 LATENCY_LIMIT = 40
@@ -63,6 +81,13 @@ RACE_TABLE1 = 0xDDDDBBBB
 RACE_LEADS = range(-3, 31)
 RACE_TRACK = 29
 LAST = 1 << 15
+
+
+def stored(addr, data):
+    """The value that a write leaves in a plain register."""
+    scratch = SrcModel()
+    scratch.write(addr, data)
+    return scratch.regs[addr]
 
 
 class Cases:
@@ -107,6 +132,7 @@ class Program:
         self.model = SrcModel()
         self.words = []
         self.steps = []
+        self.unsettled = {}
         self.op(OP_PASSES, m.PASSES)
 
     def op(self, code, operand=0, *extra):
@@ -141,15 +167,26 @@ class Program:
 
     # register port
     def write(self, addr, data, cut=False):
+        self.unsettled.pop(addr, None)
         replay = self.model.write(addr, data)
         self.expect(replay, cut)
         self.op(OP_WRITE, addr, data)
         return replay
 
     def read(self, addr, mask=0xFFFFFFFF):
+        if addr in self.unsettled:
+            before, after = self.unsettled[addr]
+            self.op(OP_READ_EITHER, addr, before & mask, after & mask, mask)
+            return None
         value = self.model.read(addr)
         self.op(OP_READ, addr, value & mask, mask)
         return value
+
+    def settled(self):
+        """Stops a scenario that goes on while a register holds one of two values."""
+        if self.unsettled:
+            raise m.ModelError("registers 0x%s hold one of two values; write them first" %
+                               ", 0x".join("%03x" % addr for addr in sorted(self.unsettled)))
 
     def status_mask(self):
         mask = 0xFFFFFFFF & ~STATUS_LOOSE
@@ -170,6 +207,7 @@ class Program:
         self.poll(m.STATUS, m.ST_WEIGHTS_BUSY | m.ST_REPLAY_PENDING, 0)
 
     def command(self, bits, capture_pass=0, cut=False):
+        self.settled()
         return self.write(m.COMMAND, bits | (capture_pass << 4), cut)
 
     def replay(self, cut=False, latency=False):
@@ -186,6 +224,7 @@ class Program:
         self.command(m.CAPTURE, capture_pass)
 
     def stimulus(self, segment, profile):
+        self.settled()
         close = self.model.stimulus(segment, profile)
         self.op(OP_CAPTURE, 0, self.cases.segment(segment), self.cases.profile(profile),
                 NO_CLOSE if close is None else close)
@@ -213,6 +252,7 @@ class Program:
 
     # feedback
     def feedback(self, beats, gap=0):
+        self.settled()
         replays = []
         for beat in beats:
             replay = self.model.feedback(beat)
@@ -240,6 +280,7 @@ class Program:
     def core_reset(self, cycles=8, with_access=False):
         self.op(OP_CORE_RESET, cycles | (RELEASE_WITH_ACCESS if with_access else 0))
         self.model.core_reset()
+        self.unsettled.clear()
 
     def reg_reset(self, cycles=5, with_access=False, inflight=None):
         operand = cycles | (RELEASE_WITH_ACCESS if with_access else 0)
@@ -247,6 +288,7 @@ class Program:
             self.op(OP_REG_RESET, operand)
         else:
             addr, data = inflight
+            self.settled()
             if self.model.read(addr) != data:
                 raise m.ModelError("an abandoned write must leave the register as it was")
             self.op(OP_REG_RESET, operand | INFLIGHT_WRITE, addr, data)
@@ -262,7 +304,48 @@ class Program:
             self.model.core_reset()
         if replay is not None:
             raise m.ModelError("no replay around a reset in the handshake")
+        self.unsettled.clear()
         self.op(OP_RESET_WRITE, (phase << 20) | addr, data, cycles)
+
+    def port_reset_write(self, phase, addr, data, cycles=4):
+        """A write with a register-port reset asserted in the given handshake phase.
+
+        A write raised as the reset falls is not done, and one that reg_ack
+        has shown is. In between, either outcome is correct, so the register
+        holds one of two values until it is written again. The next access
+        starts as the reset ends.
+        """
+        if addr == m.COMMAND:
+            if phase == PORT_BEFORE_ACK:
+                raise m.ModelError("a command of unknown outcome leaves the model behind")
+            if phase != PORT_AT_REQUEST and self.model.write(addr, data) is not None:
+                raise m.ModelError("no replay around a reset in the handshake")
+        else:
+            if addr not in PLAIN_REGISTERS:
+                raise m.ModelError("0x%03x is not a plain read-write register" % addr)
+            before, after = self.model.regs[addr], stored(addr, data)
+            if after == before:
+                raise m.ModelError("a write of the value held would not show whether it was done")
+            if phase == PORT_BEFORE_ACK:
+                self.unsettled[addr] = (before, after)
+            elif phase != PORT_AT_REQUEST:
+                self.model.write(addr, data)
+        self.model.reg_reset()
+        self.op(OP_PORT_RESET_WRITE, (phase << 20) | addr, data, cycles)
+
+    def both_resets(self, order, addr, data, cycles=8):
+        """Both resets fall as a write is raised, and end in the given order.
+
+        The core reset returns the registers to their reset values and the
+        port reset abandons the write, which the core never sees. The next
+        access starts as the later reset ends.
+        """
+        if addr not in PLAIN_REGISTERS or stored(addr, data) == m.RESET_VALUES[addr]:
+            raise m.ModelError("the abandoned write must differ from the reset value")
+        self.model.core_reset()
+        self.model.reg_reset()
+        self.unsettled.clear()
+        self.op(OP_BOTH_RESETS, (order << 20) | cycles, addr, data)
 
     def delay(self, cycles):
         self.op(OP_DELAY, cycles)
@@ -850,6 +933,58 @@ def run_handshake(cases, data):
     program.core_reset(9, with_access=True)
     program.read_status()
     program.read(m.THRESHOLD)
+
+    program.step("a write in the first cycle after a core reset")
+    program.write(m.SKEW_LIMIT, 40)
+    program.core_reset(6, with_access=True)
+    program.write(m.SKEW_LIMIT, 24)
+    program.read(m.SKEW_LIMIT)
+
+    # Each write changes its register, so the read after the reset shows
+    # whether it was done. The first access after every reset is a write.
+    program.step("register-port reset in each handshake phase of a write")
+    for phase in (PORT_AT_REQUEST, PORT_AT_ACK, PORT_AT_RELEASE, PORT_AFTER):
+        program.port_reset_write(phase, m.COMMAND, m.CAPTURE | (2 << 4))
+        program.write(m.WEIGHT_TABLE1, 0x13579BD0 | phase)
+        program.read_status()
+        program.read(m.ERROR)
+        if program.model.capture is not None:
+            program.close()
+            program.capture_done()
+            program.read(m.SHORT_TRACKS)
+        program.read(m.WEIGHT_TABLE1)
+    for phase, value in ((PORT_AT_REQUEST, 0x0102), (PORT_AT_ACK, 0x0203),
+                         (PORT_AT_RELEASE, 0x0304), (PORT_AFTER, 0x0405),
+                         (PORT_BEFORE_ACK, 0x0506)):
+        program.port_reset_write(phase, m.THRESHOLD, value)
+        program.write(m.SKEW_LIMIT, 30 + phase)
+        program.read(m.THRESHOLD)
+        program.read(m.SKEW_LIMIT)
+    program.write(m.THRESHOLD, 0x0806)
+
+    # The frame is cut by the core reset, the write raised as both resets
+    # fall is never done, and the next replay runs whole.
+    for order, text in ((RELEASE_TOGETHER, "released together"),
+                        (RELEASE_PORT_FIRST, "the register-port reset released first"),
+                        (RELEASE_CORE_FIRST, "the core reset released first")):
+        program.step("both resets during a replay with a write in flight, " + text)
+        capture_base(program, data, rng, passes=(order,))
+        program.write(m.THRESHOLD, 0x0203)
+        program.ready(READY_RANDOM, 80)
+        program.replay(cut=True)
+        program.wait_beat(40)
+        program.both_resets(order, m.CONTROL, 1)
+        program.write(m.SKEW_LIMIT, 50 + order)
+        program.ready(READY_ALWAYS)
+        program.read(m.SKEW_LIMIT)
+        program.read(m.CONTROL)
+        program.read(m.THRESHOLD)
+        program.read_status()
+        program.read(m.REPLAY_COUNT)
+        program.read(m.ERROR)
+    capture_base(program, data, rng, passes=(0,))
+    program.replay()
+    program.wait_frame()
     program.end()
     return program
 

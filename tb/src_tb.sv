@@ -40,6 +40,9 @@ module src_tb;
   localparam logic [7:0] OP_IN_FRAME = 8'h15;
   localparam logic [7:0] OP_PASSES = 8'h16;
   localparam logic [7:0] OP_RACE = 8'h17;
+  localparam logic [7:0] OP_PORT_RESET_WRITE = 8'h18;
+  localparam logic [7:0] OP_READ_EITHER = 8'h19;
+  localparam logic [7:0] OP_BOTH_RESETS = 8'h1A;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -47,6 +50,18 @@ module src_tb;
   localparam int READY_HOLD = 3;
   localparam int READY_BURSTS = 4;
   localparam int READY_LOW = 5;
+
+  // where OP_PORT_RESET_WRITE places the register-port reset
+  localparam int PORT_AT_REQUEST = 1;
+  localparam int PORT_AT_ACK = 2;
+  localparam int PORT_AT_RELEASE = 3;
+  localparam int PORT_AFTER = 4;
+  localparam int PORT_BEFORE_ACK = 5;
+
+  // release orders of OP_BOTH_RESETS
+  localparam int RELEASE_TOGETHER = 0;
+  localparam int RELEASE_PORT_FIRST = 1;
+  localparam int RELEASE_CORE_FIRST = 2;
 
   localparam logic [31:0] NO_CLOSE = 32'hFFFF_FFFF;
   localparam logic [9:0] STATUS_ADDR = 10'h004;
@@ -632,6 +647,123 @@ module src_tb;
     wait (rst_n === 1'b1);
   endtask
 
+  // a write with a register-port reset in one phase of its handshake
+  task automatic port_reset_write(input int phase, input logic [9:0] addr, input logic [31:0] wdata,
+                                  input int count);
+    logic [31:0] ignored;
+    @(posedge reg_clk);
+    #0.2;
+    case (phase)
+      PORT_AT_REQUEST: begin
+        reg_rst_n = 1'b0;
+        raise_request(1'b1, addr, wdata);
+      end
+      PORT_AT_ACK: begin
+        raise_request(1'b1, addr, wdata);
+        wait_ack(1'b1, ignored);
+        #0.2;
+        reg_rst_n = 1'b0;
+      end
+      PORT_AT_RELEASE: begin
+        raise_request(1'b1, addr, wdata);
+        wait_ack(1'b1, ignored);
+        #0.2;
+        reg_req = 1'b0;
+        scramble();
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b1) $display("note: reg_ack fell one edge after reg_req in phase 3");
+        #0.2;
+        reg_rst_n = 1'b0;
+      end
+      PORT_AFTER: begin
+        raise_request(1'b1, addr, wdata);
+        wait_ack(1'b1, ignored);
+        release_request(ignored, 1'b0);
+        @(posedge reg_clk);
+        #0.2;
+        reg_rst_n = 1'b0;
+      end
+      PORT_BEFORE_ACK: begin
+        // The reset falls half a reg_clk period after the request, before reg_ack can rise.
+        raise_request(1'b1, addr, wdata);
+        #(REG_PERIOD_NS / 2.0);
+        reg_rst_n = 1'b0;
+      end
+      default: abort($sformatf("unknown register-port reset phase %0d", phase));
+    endcase
+
+    // the master abandons the request
+    repeat (2) @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b0;
+    scramble();
+    repeat (count) @(posedge reg_clk);
+    #0.2;
+    reg_rst_n = 1'b1;
+    start_now = 1'b1;
+  endtask
+
+  // detector and feedback junk while the core is in reset
+  bit junk_on = 1'b0;
+
+  task automatic junk_while_on();
+    repeat (3) @(posedge clk);
+    while (junk_on) begin
+      #0.15;
+      fb_valid = 1'b1;
+      fb_data = 16'($urandom);
+      if (!det_busy) begin
+        det_valid = $urandom;
+        junk_detectors();
+      end
+      @(posedge clk);
+    end
+    #0.15;
+    fb_valid = 1'b0;
+    if (!det_busy) det_valid = '0;
+  endtask
+
+  // Both resets fall as a write is raised. The master drops the request two
+  // reg_clk edges before the port reset ends, so with the core released
+  // first the core runs for a while with the request high and the port in
+  // reset. The access of the next instruction starts at the later release.
+  task automatic both_resets(input int order, input int count, input logic [9:0] addr,
+                             input logic [31:0] wdata);
+    int core_release;
+    int port_release;
+    port_release = count;
+    case (order)
+      RELEASE_TOGETHER: core_release = count;
+      RELEASE_PORT_FIRST: core_release = count + 3;
+      RELEASE_CORE_FIRST: core_release = 2;
+      default: abort($sformatf("unknown release order %0d", order));
+    endcase
+    if (count < 5) abort("both resets: the port reset is too short");
+
+    @(posedge reg_clk);
+    #0.2;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    raise_request(1'b1, addr, wdata);
+    junk_on = 1'b1;
+    fork
+      junk_while_on();
+    join_none
+
+    for (int edge_count = 1; rst_n === 1'b0 || reg_rst_n === 1'b0; edge_count++) begin
+      @(posedge reg_clk);
+      #0.2;
+      if (edge_count == core_release - 1) junk_on = 1'b0;
+      if (edge_count == port_release - 2) begin
+        reg_req = 1'b0;
+        scramble();
+      end
+      if (edge_count == core_release) rst_n = 1'b1;
+      if (edge_count == port_release) reg_rst_n = 1'b1;
+    end
+    start_now = 1'b1;
+  endtask
+
   // feedback link
   task automatic send_feedback(input int first, input int count);
     int gap;
@@ -789,6 +921,17 @@ module src_tb;
           end
           pc += 3;
         end
+        OP_READ_EITHER: begin
+          reg_read(operand[9:0], value);
+          if ((value & word_at(pc + 3)) !== word_at(pc + 1) && (value & word_at(pc + 3)) !== word_at(pc + 2)) begin
+            fail($sformatf("read 0x%03h: got %08h, expected %08h or %08h under mask %08h",
+                           operand[9:0], value, word_at(pc + 1), word_at(pc + 2), word_at(pc + 3)));
+          end else begin
+            $display("read 0x%03h: %08h, of %08h or %08h", operand[9:0], value,
+                     word_at(pc + 1), word_at(pc + 2));
+          end
+          pc += 4;
+        end
         OP_POLL: begin
           matched = 1'b0;
           for (int k = 0; k < int'(word_at(pc + 3)) && !matched; k++) begin
@@ -869,6 +1012,14 @@ module src_tb;
         end
         OP_RESET_WRITE: begin
           reset_write(int'(operand[23:20]), operand[9:0], word_at(pc + 1), int'(word_at(pc + 2)));
+          pc += 3;
+        end
+        OP_PORT_RESET_WRITE: begin
+          port_reset_write(int'(operand[23:20]), operand[9:0], word_at(pc + 1), int'(word_at(pc + 2)));
+          pc += 3;
+        end
+        OP_BOTH_RESETS: begin
+          both_resets(int'(operand[21:20]), int'(operand[15:0]), word_at(pc + 1)[9:0], word_at(pc + 2));
           pc += 3;
         end
         OP_DELAY: begin

@@ -142,10 +142,14 @@ Open and weak points:
   top-29 the first round's route took
   15.8 ps from a path that it did not touch, which the 10 ps margin now
   leaves to the second round to recover.
-- The bench writes nothing in the first cycle after a register-port reset
-  (it reads there), the write in flight at that reset carries the value
-  that the register already holds, and both resets are low together only at
-  the start of each run (interface document, Reset behaviour).
+- In the testbench, the master always lowers `reg_req` while `reg_rst_n`
+  is low, so no run checks that a request still high at the end of that
+  reset is taken as new. A register-port reset that falls between the
+  request and `reg_ack` may or may not perform the write (interface
+  document, Reset behaviour), and the bench accepts either value there.
+  Both resets together, a write in the first cycle after each reset and a
+  register-port reset in each phase of a write are tested (run `handshake`,
+  steps 7 to 11).
 - Margins are thin: setup +3.4 ps at SS, the worst slew 0.3196 ns against
   0.32 ns at SS, and fast-corner hold +8.6 ps flat.
 - Flat timing counts one top pin over its slew limit at SS, where sign-off's
