@@ -332,11 +332,13 @@ of the east margin beside the middle channel (605.4, 142.8 um), which are
 fed through the rail vias that the power script adds. With the slice's
 0.52% the two levels spend 1.6% of the 3% a rail.
 
-Routed top-28, the release layout, read 7.09 mV on VDD (1.014%) and
-8.66 mV on VSS (1.238%), both at the row ends of the west edge beside the
-middle channel (1.2, 142.3 um).
+Routed top-28 read 7.09 mV on VDD (1.014%) and 8.66 mV on VSS (1.238%),
+both at the row ends of the west edge beside the middle channel (1.2,
+142.3 um). Top-31, the release layout, read 6.78 mV on VDD (0.969%) and
+6.68 mV on VSS (0.954%), both at the row ends of the east edge beside the
+middle channel (605.2, 149.9 um).
 
-The maps show the VDD drop of top-17 and of top-28 at sign-off, from dark
+The maps show the VDD drop of top-17 and of top-31 at sign-off, from dark
 blue (none) through green to red at the 15.75 mV limit, with magenta above
 it. A slice is drawn in the colour of its own node.
 

@@ -10,9 +10,9 @@ pins are on the south edge. Supply comes in on M9.
 
 These notes give what the chip needs to place, clock, time and test the
 block, and what the top in turn assumes about its slices. The figures come
-from slice-19 and top-28, the layout that ``make signoff`` built from a
-clean checkout (commit ``b838abe``, with the top's ECO of ``b449d3d``; the
-record of the clean runs top-27 and top-28), and each table names its run.
+from slice-21 and top-31, the layout that one ``make signoff`` of commit
+``103e5cc`` built in a clean clone (the record of the clean runs top-27 to
+top-31), and each table names its run.
 ``make flat-reports`` and ``make handoff`` rebuild them from whatever
 layouts are in ``build/``.
 
@@ -52,7 +52,7 @@ its SDC tests before ``set_driving_cell``. The top's SDC has no such test,
 so its views stage writes a copy of the functional SDC without the
 ``set_driving_cell`` line and reads that copy for the Liberty. The views
 stage writes all three corners of the top's Liberty from the routed
-database (top-28).
+database (top-31).
 
 Every input pin (and bus) of both levels' Liberty carries
 ``max_transition : 320`` (ps), the kit's limit for a cell pin, added by the
@@ -137,19 +137,26 @@ plus this latency sees the budgets as written:
 ===========  ======  ======  ======  ============================
 Clock        SS      TT      FF      Registers
 ===========  ======  ======  ======  ============================
-``clk``      451 ps  342 ps  280 ps  5,885 top flip-flops
-``reg_clk``  69 ps   50 ps   40 ps   36 register port flip-flops
+``clk``      447 ps  338 ps  278 ps  5,885 top flip-flops
+``reg_clk``  68 ps   49 ps   39 ps   36 register port flip-flops
 ===========  ======  ======  ======  ============================
 
 These are the means of early and late arrival from the top's views stage
-(top-28). The top's registers now sit about 30 ps after the slices' mean
-flip-flop, inside the window that keeps the block's skew within its limit.
+(top-31). At SS the top's registers and the slices' flip-flops have about
+the same mean arrival (447.2 ps, and 219.3 ps at the slice pins plus the
+slice's own 229.1 ps), inside the window that keeps the block's skew within
+its limit.
 
 The top's Liberty files also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on both clock pins, but their minimum can be
-larger than their maximum (seen in top-19 at SS on ``clk``, 431.6 against
-233.0 ps for the falling edge; not read again on top-28), so these arcs must not be used for
-balancing. The cause was not looked into.
+``max_clock_tree_path`` arcs on both clock pins, but they must not be used
+for balancing. At SS on ``clk`` the view of top-31 gives 198.3 and 220.7 ps
+for the rising edge and 433.5 and 232.5 ps for the falling edge, so the
+minimum is larger than the maximum. ``report_clock_latency`` in a session
+with the same database, constraints and parasitics reads 390.7 to 495.4 ps
+for the rising edge and 411.8 to 527.5 ps for the falling edge, so the
+arcs do not follow the timer's own latency. The cause lies inside
+``write_timing_model``, whose source is not on this machine, and the
+insertion to use is the one below.
 
 Block clock budget for the chip
 -------------------------------
@@ -157,33 +164,33 @@ Block clock budget for the chip
 The specification gives the block an insertion of at most 595 ps from the
 clock pin to any flip-flop or SRAM clock pin at SS and a skew of at most
 100 ps through the hierarchy. Flat timing of the assembled block
-(``make flat-reports``, slice-19 in each of the eight places and top-28, both
-with their extracted parasitics; runs/flat_reports_top28.rst) measures, in
+(``make flat-reports``, slice-21 in each of the eight places and top-31, both
+with their extracted parasitics; runs/flat_reports_top31.rst) measures, in
 functional mode:
 
 =======================  ========  ========  ========  ========
 Figure                   SS        FF        Limit     Sinks
 =======================  ========  ========  ========  ========
-``clk`` insertion        395.2 to  248.4 to  595 ps    31,909
-                         531.3 ps  329.4 ps
-``clk`` skew             70.0 ps   43.0 ps   100 ps
-``clk`` skew, flops      57.5 ps   42.0 ps             31,805
+``clk`` insertion        399.2 to  248.0 to  595 ps    31,909
+                         531.5 ps  329.7 ps
+``clk`` skew             72.8 ps   42.9 ps   100 ps
+``clk`` skew, flops      59.0 ps   41.9 ps             31,805
 alone
-SRAM clock pins          439.3 to  271.5 to            104
-                         531.3 ps  329.4 ps
-``reg_clk`` insertion    61.5 to   35.6 to             36
-                         75.9 ps   44.6 ps
-``reg_clk`` skew         3.5 ps    3.1 ps
+SRAM clock pins          438.7 to  271.0 to            104
+                         531.5 ps  329.7 ps
+``reg_clk`` insertion    61.3 to   35.2 to             36
+                         74.0 ps   42.9 ps
+``reg_clk`` skew         2.1 ps    1.8 ps
 =======================  ========  ========  ========  ========
 
 Insertion runs from the earliest early arrival to the latest late arrival,
 with the early derate (0.95) and the late one (1.05), and the SRAM pins with
 0.90 and 1.10. Skew is the spread of the late arrivals. The latest pins are
-the slices' store macros (``u_slice6`` in top-28), and the earliest a gated
-entry register of the output buffer (``u_output.g_bank[4].entry[42]``,
-read by ``make check-flat-timing`` on top-27, whose clock tree top-28
-shares). In top-17 the earliest were two output buffer registers behind
-gate copies without a tree of their own, and the skew was 142.1 ps.
+the slices' store macros (``u_slice6`` in top-31), and the earliest a
+register of station 0 (``u_station0.outward_far[15]``, read by
+``make check-flat-timing`` on top-31). In top-17 the earliest were two
+output buffer registers behind gate copies without a tree of their own, and
+the skew was 142.1 ps.
 
 In shift mode ``scan_en`` is left free in flat timing, so that every
 register behind a clock gate is clocked. Holding it at 1, as the shift
@@ -295,8 +302,8 @@ Chains         Level         Clock      Flops       Out at ``scan_out``
 17             top           reg_clk    36          as loaded
 =============  ============  =========  ==========  ========================
 
-The lengths come from the scan shift check on the final netlists of slice-19
-and top-28. The longest chain, 16, needs 5,885 shifts, 58.9 us a pattern at
+The lengths come from the scan shift check on the final netlists of slice-21
+and top-31. The longest chain, 16, needs 5,885 shifts, 58.9 us a pattern at
 10 ns. Its length follows the top's flip-flop count, so it can change with
 any layout run, and with it whether the chain inverts.
 
@@ -325,7 +332,7 @@ The top has two supply pins, ``VDD`` and ``VSS``, on M9. Each is a set of
 bump sites: a grid of 12 columns by 6 rows at 47.088 x 46.44 um, one column
 over the middle of each slice, the two nets alternating like a chessboard,
 36 sites a net. Each site is a 16 um square, and its pin is the part of its
-own net's M9 straps under it (144 shapes a net in the LEF of top-28). The
+own net's M9 straps under it (144 shapes a net in the LEF of top-31). The
 chip is expected to land one bump on every site. The grid below them is
 derived in the top floorplan document (section Power grid).
 
@@ -336,9 +343,9 @@ levels, because their drops add: the top may spend 2.25% and each slice
 =========  ==========  ==========  =========
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
-slice      0.516%      0.487%      slice-19
-top        1.014%      1.238%      top-28
-sum        1.53%       1.73%
+slice      0.516%      0.487%      slice-21
+top        0.969%      0.954%      top-31
+sum        1.49%       1.44%
 =========  ==========  ==========  =========
 
 Partition clock budget
@@ -354,16 +361,16 @@ eight placements, from the top's buffer that drives the slice's clock pin:
 Clock pins      Pins    SS budget /           FF budget /
                         flat (ps)             flat (ps)
 ==============  ======  ====================  ====================
-flip-flops      3,240   198.9-267.7 /         121.8-168.1 /
-                        208.7-280.1           127.3-176.0
-store macros    5       242.4-281.2 /         143.5-169.1 /
-                        252.8-293.6           150.1-177.0
-deskew macros   8       236.2-272.9 /         142.9-168.1 /
-                        246.6-285.3           149.5-176.0
+flip-flops      3,240   199.1-266.6 /         121.8-167.7 /
+                        208.9-279.0           127.4-175.7
+store macros    5       242.2-280.4 /         143.4-168.7 /
+                        252.6-292.8           150.0-176.6
+deskew macros   8       236.0-272.3 /         142.8-167.8 /
+                        246.4-284.8           149.4-175.7
 ==============  ======  ====================  ====================
 
-The budget is slice-19's, and the flat figures span all eight slices in
-top-28. No placement lands more than 12.4 ps from the budget at SS or 7.9 ps
+The budget is slice-21's, and the flat figures span all eight slices in
+top-31. No placement lands more than 12.5 ps from the budget at SS or 8.0 ps
 at FF, inside the 25 ps that flat timing allows. The difference is the slice's clock pin: the budget
 starts from an ideal edge there, and in the block the top's column buffer
 drives the pin through its wire and the slice's own pin load.
@@ -379,37 +386,39 @@ beside each pin: for an input the data arrival after the slice's mean late
 (max) or early (min) clock, and for an output the output delay that the
 top's required time leaves, against the early (setup) or late (hold) mean
 clock with the slice's uncertainties. A max figure is met at or below its
-budget and a min figure at or above it. Worst of all eight slices, top-28:
+budget and a min figure at or above it. Worst of all eight slices, top-31:
 
 ================  ====  ===========  =============  =============
 Pins              Dir   Budget max,  SS max, min    FF max, min
                         min (ps)     (ps)           (ps)
 ================  ====  ===========  =============  =============
-``det_valid``,    in    610, 20      553.6, 68.1    363.7, 31.1
+``det_valid``,    in    610, 20      567.1, 71.6    366.7, 33.6
 ``det_data``
-``out_valid``,    out   610, 0       617.8, 7.9     387.1, 6.8
+``out_valid``,    out   610, 0       611.2, 13.1    431.8, 7.1
 ``out_last``,
 ``out_data``
-``rst_n``,        in    610, 20      556.2, 58.7    355.8, 30.7
+``rst_n``,        in    610, 20      593.1, 53.7    384.7, 27.4
 ``ctl_*``,
 ``cfg_*``,
 ``wt_*``
-``st_sel``        in    500, 20      270.7, 77.0    163.7, 43.2
-``st_data``,      out   610, 0       498.0, 17.9    325.7, 14.0
+``st_sel``        in    500, 20      250.6, 71.0    157.6, 40.3
+``st_data``,      out   610, 0       468.8, 11.2    343.5, 9.7
 ``st_full``,
 ``st_busy``,
 ``st_short``
-``nb_*_in``       in    480, 20      202.7, 129.1   103.9, 60.1
-``nb_*_out``      out   480, -20     80.2, 52.0     45.2, 25.3
-``scan_in``       in    610, 20      615.2, 57.5    553.7, 44.9
-``scan_out``      out   610, 0       598.1, 192.8   565.8, 117.9
+``nb_*_in``       in    480, 20      205.7, 127.4   104.6, 59.6
+``nb_*_out``      out   480, -20     81.7, 50.5     46.4, 24.6
+``scan_in``       in    610, 20      620.1, 63.7    554.1, 45.8
+``scan_out``      out   610, 0       600.6, 187.4   541.6, 113.2
 ================  ====  ===========  =============  =============
 
 At SS the top misses two max budgets and none at FF: ``out_valid`` of
-slice 7 by 7.8 ps and ``scan_in`` of slice 0 by 5.2 ps. A budget miss is not
+slice 7 by 1.2 ps and ``scan_in`` of slice 5 by 10.1 ps. A budget miss is not
 a flat violation by itself, since the slice path behind the pin may have
-slack to spare, and here it has: flat setup at SS is +3.4 ps and flat hold
-is met at both corners (top-28). The neighbor pins at the two ends of the
+slack to spare, and here it has: flat setup at SS is +6.8 ps and flat hold
+is met at both corners (top-31). In shift mode the scan pins arrive up to
+177 ps after their 5,000 ps budget at SS, against a flat shift setup slack
+of 4,203 ps. The neighbor pins at the two ends of the
 chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
 ``nb_hi_out`` of slice 7) and seven decoder output pins have no timed path
 in flat timing and are left out of the table. The end inputs are tied and

@@ -188,11 +188,12 @@ east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
 Last results
 ------------
 
-The scripts last ran inside ``make signoff`` on the release layout, slice-19
-and top-28 (each level routed, with its SPEF; the record of the clean runs
-top-27 and top-28), beside the top's sign-off run. The scan shift of the
+The scripts last ran inside ``make signoff`` on the release layout, slice-21
+and top-31 (each level routed, with its SPEF; the record of the clean runs
+top-27 to top-31), beside the top's sign-off run. The scan shift of the
 whole block takes about 45 minutes in Icarus. The bad cases ran on the same
-databases afterwards (``make own-checks-bad``), and each was caught.
+databases afterwards (``make own-checks-bad``, 9 minutes), and each was
+caught.
 
 ==================  =========================  =================================
 Script              Result                     Bad case
@@ -235,9 +236,9 @@ Flat timing
 ~~~~~~~~~~~
 
 The table below is of slice-13 and top-19, with top-17 for comparison; the
-release layout's figures are in the flat reports of top-28 (setup +3.4 ps
-and hold +20.1 ps at SS, hold +8.6 ps at FF, skew 70.0 ps, insertion
-531.3 ps, budget within 12.4 ps). Top-19's figures:
+release layout's figures are in the flat reports of top-31 (setup +6.8 ps
+and hold +32.8 ps at SS, hold +9.5 ps at FF, skew 72.8 ps, insertion
+531.5 ps, budget within 12.5 ps). Top-19's figures:
 
 ==============================  ============  ============  ==========  ==========
 Figure                          SS            FF            Limit       top-17 SS
@@ -270,5 +271,5 @@ On top-14 flat timing also failed in shift mode (``reg_rst_n`` to
 both resets high, as the interface's scan section says.
 
 ``make signoff`` ran to its end from a clean checkout with all four scripts
-passing (top-28); the top's ECO change was pulled into the clone during the
-run, as its record says.
+passing in top-28, with the top's ECO change pulled into the clone during
+the run, and in one go in top-31, the release layout.

@@ -71,3 +71,7 @@ top-29,2026-12-23,1e6b00c,ECO round 1,-0.2,-0.2,11.4,,0,,,
 top-29,2026-12-23,1e6b00c,GDS and views (ECO round 2); sign-off FAIL (setup SS),-7.8,-7.8,11.4,0,0,4276.1,70.2,26307
 top-30,2026-12-23,e510727,ECO round 1 on top-29's routed database (setup margin 10 ps),-0.2,-0.2,11.4,,0,,,
 top-30,2026-12-23,e510727,GDS and views (ECO round 2 on top-29's routed database); sign-off PASS once the slice run was added to its build,11.2,0.0,11.4,0,0,4276.1,70.2,26307
+slice-21,2026-12-23,103e5cc,GDS and views; sign-off PASS (one-go clean make signoff with top-31),45.2,0.0,9.2,0,0,3093.5,55.8,22570
+top-31,2026-12-23,103e5cc,routed (extracted SS; one-go clean make signoff),-92.4,,11.4,0,0,,,
+top-31,2026-12-23,103e5cc,ECO round 1,-0.2,-0.2,11.4,,0,,,
+top-31,2026-12-23,103e5cc,GDS and views (ECO round 2); sign-off PASS,10.5,0.0,11.4,0,0,4276.1,70.2,26307

@@ -1,4 +1,4 @@
-Clean-checkout runs of make signoff: top-27 to top-30
+Clean-checkout runs of make signoff: top-27 to top-31
 =====================================================
 
 Each run is ``make signoff`` in a clone of main in a cache folder, with
@@ -18,6 +18,8 @@ slice-20,  ``1e6b00c``                  the release commit in one go, nothing pu
 top-29                                  SIGNOFF FAIL at the top (setup -7.8 ps)
 top-30     ``e510727``                  not a clean run: the ECO with a setup margin,
                                         run by make on a copy of top-29's build
+slice-21,  ``103e5cc``                  the release commit in one go, nothing pulled;
+top-31                                  SIGNOFF PASS at both levels, the release layout
 =========  ===========================  ==================================================
 
 Top-27
@@ -242,3 +244,46 @@ run again with its own ``--out``, after the slice's, and ended in SIGNOFF
 PASS with 28 checks (lock, frozen, antenna, rebuilt and faults not
 applicable). ``--release`` was not run on top-30, and its hand-off views
 were not assembled.
+
+Top-31: the release layout, in one go
+-------------------------------------
+
+The clone was made at ``103e5cc`` (the ECO's setup margin of ``e510727``
+and the records after it) under the project's parent folder, so that
+sign-off's lock check applies, and ``make signoff`` ran from 04:34 to 07:18
+with nothing pulled into it. The slice reached its GDS at 04:46, the top
+its routed database at 05:34 and its GDS at 06:25. The run ended::
+
+  SIGNOFF PASS src_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS src_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  own-checks: 4 passed, 0 failed
+  signoff: 0 of 4 steps failed
+
+Slice-21 mirrored 8,226 cells in its clock stage, as slice-20 did, and the
+top then repeated top-29 up to its ECO and top-30 after it:
+
+=========================================  ==============  ==============
+Item                                       top-29          top-31
+=========================================  ==============  ==============
+placed: cells, setup                       21,659, -39.7   21,659, -39.7
+                                           ps              ps
+routed, extracted: setup, hold, slew pins  -92.4, +11.4    -92.4, +11.4
+                                           ps, 220         ps, 220
+ECO round 1: cells, routed setup, slew     308, -0.2 ps,   318, -0.2 ps,
+pins                                       5               5
+ECO round 2: cells, estimate, slew pins    11, +0.8 ps, 0  21, +11.2 ps, 0
+sign-off setup SS, hold FF                 -7.8, +11.4 ps  +10.5, +11.4 ps
+flat setup SS, hold FF                     -7.8, +9.5 ps   +6.8, +9.5 ps
+top's ``signoff run --record``             SIGNOFF FAIL    SIGNOFF PASS
+own scripts                                3 of 4          4 of 4
+=========================================  ==============  ==============
+
+Sign-off figures of top-31: static drop 0.969% on VDD and 0.954% on VSS
+(worst at the row ends of the east edge beside the middle channel), the
+worst slew 0.3199 ns at SS (``place10634/A``) against 0.32 ns, register
+clock slew 46.5 ps at TT, and no slew, capacitance or fanout pin over at
+any corner. Flat timing passed 48 of 48: functional setup +6.8 ps at SS and
++106.7 ps at FF, hold +32.8 ps at SS and +9.5 ps at FF, insertion 531.5 ps,
+skew 72.8 ps and the slice budget within 12.5 ps (SS) and 8.0 ps (FF) in
+all eight placements. Physical targets 12 of 12 (hold buffers 5.20%, SLVT
+18.3%), the reset check 13 of 13 and the scan shift 3 of 3 and 20 of 20.

@@ -105,10 +105,11 @@ files::
       --net VDD --die 606.528 278.64 --macros build/src_top/groute_macros.txt
 
 The second map was then drawn from the sign-off run of top-19 (1.085% on
-VDD, 1.071% on VSS) in place of the estimate's voltage file, and is now drawn
-from that of top-28, the release layout (1.014% on VDD, 1.238% on VSS). Its
-``--macros`` file lists the slices' outlines as read from top-28's final
-database, which are the same as at global route.
+VDD, 1.071% on VSS) in place of the estimate's voltage file, then from that
+of top-28 (1.014% on VDD, 1.238% on VSS), and is now drawn from that of
+top-31, the release layout (0.969% on VDD, 0.954% on VSS). Its ``--macros``
+file lists the slices' outlines as read from top-31's final DEF, which are
+the same as at global route.
 
 The estimate is a design aid. The grid has not been through detailed routing
 or sign-off, so these were not checked:
