@@ -287,3 +287,25 @@ any corner. Flat timing passed 48 of 48: functional setup +6.8 ps at SS and
 skew 72.8 ps and the slice budget within 12.5 ps (SS) and 8.0 ps (FF) in
 all eight placements. Physical targets 12 of 12 (hold buffers 5.20%, SLVT
 18.3%), the reset check 13 of 13 and the scan shift 3 of 3 and 20 of 20.
+
+The lock check applied, since the clone stood beside the project's own
+folder. In the same clone, after adding the rows of slice-21 and top-31 to
+``runs/runs.csv`` (which no stage key reads):
+
+- ``make flat-reports`` and ``make handoff`` with ``HANDOFF_SLICE_RUN=slice-21
+  HANDOFF_TOP_RUN=top-31`` wrote 4 of 4 flat reports and 18 hand-off files
+  with their manifest, every file naming commit ``103e5cc``; the top's LEF
+  pin check passed 10 of 10 (runs/flat_reports_top31.rst).
+- ``make own-checks-bad`` caught all seven bad cases in 9 minutes.
+- ``signoff run --release`` with its own ``--out`` ended::
+
+    SIGNOFF PASS src_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS src_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Top-31 is the release layout. Its final database has no buffer without a
+load (``place10753`` and ``place10768`` of top-27 and top-28 drive a buffer
+each here), read with an odb script over every buffer's output net. The
+top's Liberty at SS gives ``min_clock_tree_path`` 198.3 ps rising and
+433.5 ps falling against ``max_clock_tree_path`` 220.7 and 232.5 ps, while
+``report_clock_latency`` on the same database, driverless constraints and
+SPEF reads 390.7 to 495.4 ps rising and 411.8 to 527.5 ps falling.

@@ -22,7 +22,10 @@ top-31 were built by one `make signoff` in a clean clone of that commit,
 with `build/` an empty link and nothing pulled in (runs/top27.rst). The run
 ended in `signoff: 0 of 4 steps failed`. `signoff run --record` gave SIGNOFF
 PASS on the slice (28 checks) and on the top (29 checks), and the four own
-scripts passed.
+scripts passed. `signoff run --release` then gave SIGNOFF PASS on the same
+layouts, slice (29 checks) and top (30 checks), with nothing open. The
+hand-off folder, the flat reports and the own scripts' bad cases were built
+and run on that layout in the same clone.
 
 Later commits change only the testbench, its cases and the documents. The
 bench of `779a451` (steps 7 to 11 of run `handshake`) passed sign-off's
@@ -47,10 +50,10 @@ typical-only timing views with a 10% derate, so those figures are estimates.
 | coverage | 90% lines and branches | lines 100%, branches 97.7% (top); 100%, 100% (slice) | `signoff run`, top-31 and slice-21; the same with `779a451` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top); 29 of 30, 17 of 20 (slice) | `signoff run`, top-31 and slice-21; the same with `779a451` |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) | slice-21 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) and with `--release` (29) | slice-21 |
 | slice routed setup SS, hold FF | met | +45.2 ps, +9.2 ps | slice-21 |
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-21 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) | top-31 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) and with `--release` (30) | top-31 |
 | top placed WNS at SS | at least -44 ps | -39.7 ps | top-31 |
 | top routed setup SS, hold FF | met | +10.5 ps, +11.4 ps (routed -92.4, +11.4 ps before the ECO) | top-31 |
 | top static IR drop | 2.25% | 0.969% VDD, 0.954% VSS (sum with the slice 1.49%, 1.44% of 3%) | top-31 |
@@ -94,8 +97,8 @@ Closed:
 - Constraints for the functional and shift modes at both levels.
 - `make signoff` of the release commit in one go, from a clean clone with
   an empty `build/` (slice-21 and top-31): both levels to GDS with the
-  ECO, SIGNOFF PASS with `--record` at both levels, and the four own
-  scripts. No pending row is left, so `signoff/pending`
+  ECO, SIGNOFF PASS with `--record` and with `--release` at both levels,
+  and the four own scripts. No pending row is left, so `signoff/pending`
   is gone.
 - The top's setup, its static IR drop (a grid derived from the current in
   the top floorplan document), the flat clock skew, and the top's
