@@ -32,17 +32,17 @@ set core [at_mean_arrival clk]
 
 # detector bus, from the top's input stations
 set detectors [get_ports {det_valid[*] det_data[*]}]
-set_input_delay {*}$core -max 610 $detectors
+set_input_delay {*}$core -max 625 $detectors
 set_input_delay {*}$core -min 20 $detectors
 
 # decoder bus, to the top's output buffer
 set decoder [get_ports {out_valid out_last out_data[*]}]
-set_output_delay {*}$core -max 610 $decoder
+set_output_delay {*}$core -max 625 $decoder
 set_output_delay {*}$core -min 0 $decoder
 
 # control, settings and weights from the top's control stations
 set controls [get_ports {rst_n ctl_* cfg_* wt_*}]
-set_input_delay {*}$core -max 610 $controls
+set_input_delay {*}$core -max 625 $controls
 set_input_delay {*}$core -min 20 $controls
 
 # status select, which steers a read mux ahead of its register in one cycle
@@ -63,7 +63,7 @@ set_output_delay {*}$core -max 480 $neighbor_out
 set_output_delay {*}$core -min -20 $neighbor_out
 
 # scan chains, idle in this mode
-set_input_delay {*}$core -max 610 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 650 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 20 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 610 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -31,17 +31,17 @@ set core [at_mean_arrival clk]
 
 # detector bus, from the top's input stations
 set detectors [get_ports {det_valid[*] det_data[*]}]
-set_input_delay {*}$core -max 610 $detectors
+set_input_delay {*}$core -max 625 $detectors
 set_input_delay {*}$core -min 20 $detectors
 
 # decoder bus, to the top's output buffer
 set decoder [get_ports {out_valid out_last out_data[*]}]
-set_output_delay {*}$core -max 610 $decoder
+set_output_delay {*}$core -max 625 $decoder
 set_output_delay {*}$core -min 0 $decoder
 
 # control, settings and weights from the top's control stations
 set controls [get_ports {rst_n ctl_* cfg_* wt_*}]
-set_input_delay {*}$core -max 610 $controls
+set_input_delay {*}$core -max 625 $controls
 set_input_delay {*}$core -min 20 $controls
 
 # status select, which steers a read mux ahead of its register in one cycle
@@ -61,8 +61,10 @@ set neighbor_out [get_ports {nb_lo_out[*] nb_hi_out[*]}]
 set_output_delay {*}$core -max 480 $neighbor_out
 set_output_delay {*}$core -min -20 $neighbor_out
 
-# scan chains, from and to the top's pins at half the shift period
-set_input_delay {*}$core -max 5000 [get_ports {scan_in[*]}]
+# scan chains, from and to the top's pins
+# The top takes half the shift period at its own pins and 1 ns more for its
+# wires to the slice (up to 177 ps at SS in top-31).
+set_input_delay {*}$core -max 6000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 20 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 6000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -197,27 +197,37 @@ the top's floorplan:
 * neighbor flags across one channel of 8 or 10 um, with at most one OR gate,
   under 50 ps.
 
-The slice keeps 254 ps inside for a port register and its wire to the pin,
-and the top gets the rest. The status select ``st_sel`` steers a read mux ahead
-of its register in the same cycle, so it gets 364 ps inside. A neighbor flag
-crosses two slices, so the cycle is split three ways: 384 ps in each slice,
-96 ps in the top.
+The first split kept 254 ps inside the slice for a port register and its
+wire to the pin, and gave the top 610 ps. The routed top (top-31) needed
+more than that on two groups at SS: 611.2 ps to ``out_valid`` of slice 7 and
+620.1 ps from ``scan_in`` of slice 5. Inside the slice those paths had 66 to
+90 ps of setup slack at SS (slice-21), against a worst slack of 43.6 ps on
+``st_busy``. So we moved 15 ps to the top on the detector, control and
+decoder ports and on ``scan_out``, and 40 ps on ``scan_in``, which goes
+straight to a scan flop's SI pin. Every port path of the slice keeps at
+least 50 ps at SS, above the slice's worst slack. The status outputs stay
+at 610 ps, because ``st_busy`` is that worst path. The status select
+``st_sel`` steers a read mux ahead of its register in the same cycle, so it
+gets 364 ps inside. A neighbor flag crosses two slices, so the cycle is
+split three ways: 384 ps in each slice, 96 ps in the top.
 
 ==================================  =====  ============  ===========
 Ports                               Dir    Max (ps)      Min (ps)
 ==================================  =====  ============  ===========
-``det_valid``, ``det_data``         in     610           20
-``out_valid``, ``out_last``,        out    610           0
+``det_valid``, ``det_data``         in     625           20
+``out_valid``, ``out_last``,        out    625           0
 ``out_data``
-``ctl_*``, ``cfg_*``, ``wt_*``,     in     610           20
+``ctl_*``, ``cfg_*``, ``wt_*``,     in     625           20
 ``rst_n``
 ``st_sel``                          in     500           20
 ``st_data``, ``st_full``,           out    610           0
 ``st_busy``, ``st_short``
 ``nb_lo_in``, ``nb_hi_in``          in     480           20
 ``nb_lo_out``, ``nb_hi_out``        out    480           -20
-``scan_in``, ``scan_out``           both   610 (func),   20 and 0
-                                           5000 (shift)
+``scan_in``                         in     650 (func),   20
+                                           6000 (shift)
+``scan_out``                        out    625 (func),   0
+                                           6000 (shift)
 ==================================  =====  ============  ===========
 
 The minimum input delay of 20 ps is the earliest a top register can change a
@@ -226,7 +236,9 @@ edge, which with the neighbor's 20 ps minimum covers its hold time and the
 8 ps hold uncertainty. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output carries 5 fF, about a repeater's input and 20 um of wire. The budgets
 stand in the slice's sign-off configuration as its port limits. In shift mode
-every clock is 10 ns and the scan ports take half the period.
+every clock is 10 ns. The top holds its own scan ports to half of that, and
+its wires from those ports to a slice took up to 177 ps at SS in top-31, so
+the slice's scan ports get 6 ns and leave the top 1 ns for its wires.
 
 The slice's timing views for the top are written from the functional SDC
 without its drivers, one corner an openroad session, because a driver on the

@@ -172,6 +172,8 @@ neighbor nets in the top (28)               buffers, inverters and at most
 slice neighbor pins                         outputs driven by a register
                                             through buffers, inputs into a
                                             register through one gate at most
+buffers and inverters, top and slice        a load on each output (an
+                                            instance pin or a port)
 ==========================================  ==================================
 
 The SRAM count is 72 with five passes, against 64 in the estimate for four.
@@ -181,9 +183,18 @@ flag has a synchronous reset, so one gate stands between the pin and its
 ``D``. The outline and the floorplan targets are judged by
 ``scripts/check_floorplan.tcl`` and are not repeated here.
 
+The load item was added after top-27, top-28 and top-32, where the top's scan
+stage left two placement buffers (``place10753`` and ``place10768``) driving
+nets without a load, and only flat timing noticed them. A failing item names
+the first four such cells. On the release layout (top-31 and slice-21) it
+finds none among the top's 13,619 buffers and inverters and the slice's
+6,572.
+
 The bad case, ``tests/cases/physical_bad_top.tcl``, moves ``u_slice1`` 6 um
-east and puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]``.
-``make check-physical-bad`` requires both faults to be named.
+east, puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]`` and
+hangs a buffer (``unloaded_buffer``) with an unloaded output net on a top
+scan flop's ``QN``. ``make check-physical-bad`` requires all three faults to
+be named.
 
 Last results
 ------------

@@ -56,6 +56,17 @@ tracks 0 and 31 are left unconnected. The slices run in lockstep, so
 ``out_valid`` and ``out_last`` are taken from slice 0 only. Scan outputs 16 and
 17, the top's own chains, are tied to 0 until the chains are stitched.
 
+The top's two chains are stitched after placement (``make top-scan``). Until
+then each flop's ``SI`` takes its own ``QN``, which gives placement about the
+load of a chain neighbor, and placement may buffer that link. A buffer or
+inverter that drove only the ``SI`` has no load once the chain is stitched
+(two of them on top-27, top-28 and top-32), so the scan stage removes it
+with its output net, and repeats until no buffer or inverter of the top is
+left without a load. Each removed cell is printed in ``scan.log`` with its
+master. We remove them there rather than keep placement off the ``SI``
+links, because each link shares its ``QN`` net with the flop's functional
+loads, and the net can only be held from repair as a whole.
+
 Control stations
 ----------------
 

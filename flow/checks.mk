@@ -106,16 +106,17 @@ check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist
 # physical targets
 .PHONY: check-physical check-physical-bad
 PHYSICAL_ENV = PHYSICAL_SLICE_DB=$(SLICE_DIR)/$(OWN_STAGE).odb PHYSICAL_TOP_DB=$(TOP_DIR)/$(OWN_STAGE).odb
-check-physical: ## hold buffer area, SLVT share, size, channels and the neighbor path
+check-physical: ## hold buffer area, SLVT share, size, channels, the neighbor path and buffers without a load
 	$(PHYSICAL_ENV) $(OWN_OPENROAD) scripts/physical_targets.tcl
 
-check-physical-bad: ## the physical check catches a wide channel and a gate on a neighbor net
+check-physical-bad: ## the physical check catches a wide channel, a gate on a neighbor net and a buffer without a load
 	@mkdir -p $(OWN_DIR)
 	@if PHYSICAL_EDIT=tests/cases/physical_bad_top.tcl $(PHYSICAL_ENV) $(OWN_OPENROAD) scripts/physical_targets.tcl \
 	    > $(OWN_DIR)/physical_bad.log 2>&1; then echo "check-physical-bad: the bad top passed"; exit 1; fi
-	@for fault in "FAIL channel u_slice0 to u_slice1" "FAIL 28 neighbor nets"; do \
+	@for fault in "FAIL channel u_slice0 to u_slice1" "FAIL 28 neighbor nets" \
+	    "FAIL buffers and inverters of the top drive a load, [0-9]* checked, 1 without: unloaded_buffer "; do \
 	  grep -q "$$fault" $(OWN_DIR)/physical_bad.log || { cat $(OWN_DIR)/physical_bad.log; echo "check-physical-bad: missed '$$fault'"; exit 1; }; done
-	@echo "check-physical-bad: both faults caught"
+	@echo "check-physical-bad: all three faults caught"
 
 # all scripts, and all their bad cases
 OWN_CHECKS := check-reset-x check-scan-shift check-flat-timing check-physical

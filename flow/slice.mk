@@ -109,6 +109,8 @@ slice-route: $(SLICE_DIR)/final.odb ## slice global and detailed routing, fill, 
 # GDS: the routed DEF streamed with the kit's cell layouts. The store and
 # deskew macros have a LEF only, so their cells stay empty in the GDS. The
 # layer file's LEF paths count from the DEF's folder, or vias are lost.
+# The stream is written again with its dates cleared, so that two builds
+# of one layout give the same file.
 SLICE_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 SLICE_CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -121,7 +123,8 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_DIR)/klayout.lyt
 	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" -rd out_file=$(SLICE_DIR)/final_part.gds \
 	  -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/gds.log 2>&1 || { tail $(SLICE_DIR)/gds.log; exit 1; }
-	mv $(SLICE_DIR)/final_part.gds $@
+	klayout -zz -rd in_file=$(SLICE_DIR)/final_part.gds -rd out_file=$(SLICE_DIR)/final_undated.gds -r scripts/gds_clear_dates.py
+	rm $(SLICE_DIR)/final_part.gds && mv $(SLICE_DIR)/final_undated.gds $@
 
 .PHONY: slice-gds
 slice-gds: $(SLICE_DIR)/final.gds ## slice GDS
@@ -131,7 +134,7 @@ slice-gds: $(SLICE_DIR)/final.gds ## slice GDS
 # in abstract/, and handoff/ holds every view together.
 SLICE_CORNERS := SS TT FF
 $(SLICE_DIR)/views.key: stage-keys $(foreach corner,$(SLICE_CORNERS),$(call kit_libs,$(corner))) | $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
-	$(call stage_key,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.gds $(SLICE_SETUP) flow/$(SLICE)/views.tcl flow/$(SLICE)/clock_lib.tcl flow/lib/kit.tcl flow/lib/view_limits.tcl constraints/$(SLICE).func.sdc,$(FLOW_ENV))
+	$(call stage_key,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_DIR)/final.gds $(SLICE_SETUP) flow/$(SLICE)/views.tcl flow/$(SLICE)/clock_lib.tcl flow/lib/kit.tcl flow/lib/view_limits.tcl flow/lib/view_arcs.tcl constraints/$(SLICE).func.sdc,$(FLOW_ENV))
 
 $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/views.key
 	for corner in $(SLICE_CORNERS); do \

@@ -148,6 +148,7 @@ top-eco: $(TOP_DIR)/final.odb ## top ECO on the routed database in two rounds: s
 # slice's LEF and GDS are only read here: as prerequisites they would start
 # the slice's flow, whose rules make them. KLayout picks the format from
 # the file's extension, so the part file ends in .gds.
+# Its dates are cleared, as the slice's are.
 SLICE_GDS := $(wildcard $(SLICE_DIR)/final.gds)
 TOP_GDS_EMPTY := fake.*$(if $(SLICE_GDS),,|src_slice)
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP_DIR)/final.def
@@ -159,7 +160,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
 	  -rd in_files="$(SLICE_CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$(TOP_DIR)/final_part.gds \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; exit 1; }
-	mv $(TOP_DIR)/final_part.gds $@
+	klayout -zz -rd in_file=$(TOP_DIR)/final_part.gds -rd out_file=$(TOP_DIR)/final_undated.gds -r scripts/gds_clear_dates.py
+	rm $(TOP_DIR)/final_part.gds && mv $(TOP_DIR)/final_undated.gds $@
 
 .PHONY: top-gds
 top-gds: $(TOP_DIR)/final.gds ## top GDS, with the slice's GDS merged once it exists
@@ -167,7 +169,7 @@ top-gds: $(TOP_DIR)/final.gds ## top GDS, with the slice's GDS merged once it ex
 # Hand-off views and routed timing, one openroad session a corner
 TOP_CORNERS := SS TT FF
 $(TOP_DIR)/views.key: stage-keys $(foreach corner,$(TOP_CORNERS),$(call kit_libs,$(corner))) | $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
-	$(call stage_key,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/src_slice_$(corner).lib) $(TOP_SETUP) flow/$(TOP)/views.tcl flow/$(TOP)/clock_lib.tcl flow/lib/kit.tcl flow/lib/view_limits.tcl constraints/$(TOP).func.sdc,$(TOP_ENV))
+	$(call stage_key,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/src_slice_$(corner).lib) $(TOP_SETUP) flow/$(TOP)/views.tcl flow/$(TOP)/clock_lib.tcl flow/lib/kit.tcl flow/lib/view_limits.tcl flow/lib/view_arcs.tcl constraints/$(TOP).func.sdc,$(TOP_ENV))
 
 $(TOP_DIR)/handoff/$(TOP).lef: $(TOP_DIR)/views.key
 	for corner in $(TOP_CORNERS); do \

@@ -257,4 +257,22 @@ foreach name {nb_lo_in[0] nb_lo_in[1] nb_hi_in[0] nb_hi_in[1]} {
   }
 }
 judge [expr {![llength $bad]}] "slice neighbor pins: outputs from registers, inputs into registers with one gate at most[expr {[llength $bad] ? ": [lrange $bad 0 3]" : ""}]"
+
+# buffers and inverters without a load, in the top and in the slice
+foreach {level level_block} [list top $top_block slice $slice_block] {
+  set checked 0
+  set unloaded {}
+  foreach inst [$level_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_buffer $master]} {
+      continue
+    }
+    incr checked
+    set net [output_net $inst]
+    if {$net eq "NULL" || (![llength [$net getBTerms]] && [lsearch [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1] < 0)} {
+      lappend unloaded "[$inst getName] ($master)"
+    }
+  }
+  judge [expr {$checked > 0 && ![llength $unloaded]}] "buffers and inverters of the $level drive a load, $checked checked[expr {[llength $unloaded] ? ", [llength $unloaded] without: [join [lrange $unloaded 0 3] ", "]" : ""}]"
+}
 finish

@@ -44,37 +44,37 @@ load_ff = 5
 # register through the top's wiring.
 [[timing.port]]
 name = "det_*"
-input_ns = [0.020, 0.610]
+input_ns = [0.020, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.020, 0.610]
+input_ns = [0.020, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.020, 0.610]
+input_ns = [0.020, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "wt_*"
-input_ns = [0.020, 0.610]
+input_ns = [0.020, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.020, 0.610]
+input_ns = [0.020, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -115,32 +115,33 @@ output_ns = [-0.020, 0.480]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# In functional mode the scan ports are held to the general budgets, and in
-# shift mode to half the shift period.
+# In functional mode the scan ports are held to budgets of their own, and
+# in shift mode to the 6 ns left after the top's half shift period and its
+# wires.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.020, 0.610]
+input_ns = [0.020, 0.650]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.020, 5.0]
+input_ns = [0.020, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -37,7 +37,6 @@ global_connect
 
 # legalization
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 if {[lsort [lmap gate [get_cells -filter "ref_name =~ ICG*" *] {get_full_name $gate}]] ne $clock_gates} {

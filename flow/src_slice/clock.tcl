@@ -146,7 +146,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 
 # legalization
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

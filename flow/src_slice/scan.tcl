@@ -3,6 +3,11 @@ source flow/src_slice/setup.tcl
 source flow/lib/check.tcl
 
 read_db $build_dir/placed.odb
+# Cells are mirrored here, in a fresh session, and not at the end of the
+# stage before. There, after the repairs, optimize_mirroring flipped one cell
+# of 8,226 differently from run to run on an equal database (the slice's
+# clock stage, 6 threads); from the saved database it gives one result.
+optimize_mirroring
 set_dont_use $dont_use
 read_sdc $sdc_func
 set block [ord::get_db_block]

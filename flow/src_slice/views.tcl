@@ -2,6 +2,7 @@
 source flow/src_slice/setup.tcl
 source flow/src_slice/clock_lib.tcl
 source flow/lib/view_limits.tcl
+source flow/lib/view_arcs.tcl
 
 read_db $build_dir/final.odb
 set_dont_use $dont_use
@@ -18,6 +19,7 @@ source $rc_script
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib
 limit_input_slew $build_dir/abstract/${design}_$corner.lib $input_slew_limit
+clock_tree_arcs $build_dir/abstract/${design}_$corner.lib
 clock_budget $build_dir/clock_budget_$corner.txt "budget $corner"
 
 # netlist, LEF, parasitics and constraints, once

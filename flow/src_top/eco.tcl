@@ -66,6 +66,11 @@ set block [ord::get_db_block]
 # nets (u_station7.outward_far[3]).
 set setup_margin 10
 set hold_margin 5
+
+# Slew is counted and repaired against 95% of each limit, design-wide, so
+# that sign-off's own extraction finds no pin at the limit. Top-32's last
+# round left wire12619/A at 0.320 ns, which sign-off failed.
+set_max_transition $eco_slew_ceiling [current_design]
 proc slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -228,22 +233,13 @@ proc route_and_fill {} {
   check_supplies
 }
 
-set markers 0
-if {$eco_attempt > 0} {
-  # a fresh session: the nets named so far lose their wires, then the route
-  foreach name $retry_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of $retry_file is not in $unrouted_db"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: attempt $eco_attempt, [llength $retry_nets] nets routed again: $retry_nets"
-  route_and_fill
-} elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
-    || [tcl::mathop::+ {*}$electrical_before] || [llength $clock_slew_before]} {
+# One repair pass and the route of what it changed. A full pass repairs the
+# clock slew, slew and capacitance, hold and setup, an electrical pass only
+# slew and capacitance.
+proc repair_pass {full electrical_report} {
+  global block build_dir eco_output setup_margin hold_margin eco_slew_margin eco_cap_margin
+  global eco_clock_slew_target eco_clock_buffer wire_repair_dont_use
+  global eco_detour_length eco_detour_buffer eco_wire_length setup_estimate
   remove_fillers
   set pins_before [net_pins]
   set places_before [cell_places]
@@ -258,19 +254,23 @@ if {$eco_attempt > 0} {
   # timing repairs below see them as ideal wires. An estimate made before
   # the extracted parasitics were read stopped repair_design (EST-0104).
   global_route -start_incremental
-  clock_slew_buffers $eco_clock_slew_target $eco_clock_buffer
+  if {$full} {
+    clock_slew_buffers $eco_clock_slew_target $eco_clock_buffer
+  }
   set_dont_use $wire_repair_dont_use
-  detour_buffers $build_dir/${eco_output}_electrical_before.rpt $eco_detour_length $eco_detour_buffer \
-    $eco_wire_length
+  detour_buffers $electrical_report $eco_detour_length $eco_detour_buffer $eco_wire_length
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   unset_dont_use $wire_repair_dont_use
 
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-  # Setup is repaired by sizing and Vt swaps only: rebuffering needs the
-  # global routes of the nets that it splits, which a routed database read
-  # back does not have (RSZ-0074 on top-16).
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  if {$full} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+    # Setup is repaired by sizing and Vt swaps only: rebuffering needs the
+    # global routes of the nets that it splits, which a routed database read
+    # back does not have (RSZ-0074 on top-16).
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  }
+  set setup_estimate [sta::worst_slack -max]
 
   # Only new and resized cells move.
   set locked {}
@@ -316,26 +316,79 @@ if {$eco_attempt > 0} {
     }
     incr rerouted $changed
   }
-  puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
+  puts [format "eco: %d cells new, resized or moved, %d nets to route again, setup %.1f ps on the estimate" \
+    [dict size $moved] $rerouted $setup_estimate]
   global_route -end_incremental
 
   route_and_fill
+}
+
+# The database and its extraction after a route, with its figures
+proc extract_and_measure {} {
+  global build_dir eco_output platform setup_after hold_after electrical_after
+  write_db $build_dir/$eco_output.odb
+  write_def $build_dir/$eco_output.def
+  write_verilog $build_dir/$eco_output.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$eco_output.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$eco_output.spef
+  }
+  lassign [slacks] setup_after hold_after
+  set electrical_after [electrical $build_dir/${eco_output}_electrical.rpt]
+}
+
+set markers 0
+set setup_estimate ""
+if {$eco_attempt > 0} {
+  # a fresh session: the nets named so far lose their wires, then the route
+  foreach name $retry_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $retry_file is not in $unrouted_db"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: attempt $eco_attempt, [llength $retry_nets] nets routed again: $retry_nets"
+  route_and_fill
+} elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
+    || [tcl::mathop::+ {*}$electrical_before] || [llength $clock_slew_before]} {
+  repair_pass 1 $build_dir/${eco_output}_electrical_before.rpt
 } else {
   puts "eco: nothing to repair"
 }
-
-write_db $build_dir/$eco_output.odb
-write_def $build_dir/$eco_output.def
-write_verilog $build_dir/$eco_output.v
-
-# routed timing at SS, with parasitics extracted again
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/$eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$eco_output.spef
+extract_and_measure
+if {$setup_estimate ne "" && $setup_after < $setup_estimate} {
+  puts [format "eco: round %d lost %.1f ps of setup in its route (%.1f ps on the estimate, %.1f ps extracted)" \
+    $eco_round [expr {$setup_estimate - $setup_after}] $setup_estimate $setup_after]
 }
-lassign [slacks] setup_after hold_after
-set electrical_after [electrical $build_dir/${eco_output}_electrical.rpt]
+if {$setup_after < $setup_before} {
+  puts [format "eco: round %d lost %.1f ps of setup (%.1f ps routed before it, %.1f ps after it)" \
+    $eco_round [expr {$setup_before - $setup_after}] $setup_before $setup_after]
+}
+
+# The last round leaves no pin over a limit: while extraction finds one, it
+# repairs slew and capacitance again and routes what changed.
+if {$eco_round == 2} {
+  set pass 1
+  while {[tcl::mathop::+ {*}$electrical_after]} {
+    if {$pass > $eco_electrical_passes} {
+      error "eco: pins over the slew, capacitance and fanout limits after $eco_electrical_passes electrical passes: $electrical_after, listed in $build_dir/${eco_output}_electrical.rpt"
+    }
+    puts "eco: electrical pass $pass on $electrical_after pins over the slew, capacitance and fanout limits"
+    set setup_pass $setup_after
+    repair_pass 0 $build_dir/${eco_output}_electrical.rpt
+    extract_and_measure
+    if {$setup_after < $setup_pass} {
+      puts [format "eco: electrical pass %d lost %.1f ps of setup (%.1f ps before it, %.1f ps after it)" \
+        $pass [expr {$setup_pass - $setup_after}] $setup_pass $setup_after]
+    }
+    incr pass
+  }
+}
+
 puts [format "eco: setup WNS %.1f ps (was %.1f), hold WNS %.1f ps (was %.1f)" \
   $setup_after $setup_before $hold_after $hold_before]
 puts "eco: pins over the slew, capacitance and fanout limits: $electrical_after (were $electrical_before)"

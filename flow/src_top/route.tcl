@@ -4,6 +4,11 @@ source flow/lib/check.tcl
 source flow/lib/report.tcl
 
 read_db $build_dir/cts.odb
+# Cells are mirrored here, in a fresh session, and not at the end of the
+# stage before. There, after the repairs, optimize_mirroring flipped one cell
+# of 8,226 differently from run to run on an equal database (the slice's
+# clock stage, 6 threads); from the saved database it gives one result.
+optimize_mirroring
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc $sdc_func

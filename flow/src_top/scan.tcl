@@ -4,6 +4,11 @@ source flow/lib/check.tcl
 source flow/src_top/scan_lib.tcl
 
 read_db $build_dir/placed.odb
+# Cells are mirrored here, in a fresh session, and not at the end of the
+# stage before. There, after the repairs, optimize_mirroring flipped one cell
+# of 8,226 differently from run to run on an equal database (the slice's
+# clock stage, 6 threads); from the saved database it gives one result.
+optimize_mirroring
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -148,6 +153,41 @@ foreach inst [$block getInsts] {
 if {[llength $open]} {
   error "scan: [llength $open] scan inputs left open, such as [lrange $open 0 4]"
 }
+
+# buffers and inverters left without a load
+# Placement buffers some of the QN to own SI links, and a buffer that drove
+# only the SI has no load once the SI is stitched (place10753 and place10768
+# on top-27, top-28 and top-32). Such cells are destroyed with their output
+# nets until a pass finds none, since a removal can leave the cell before it
+# unloaded too. remove_buffers is not used, because with an empty list it
+# takes out every buffer of the design.
+set removed 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [lsearch [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1] >= 0)} {
+      continue
+    }
+    lappend unloaded $inst $net
+  }
+  if {![llength $unloaded]} {
+    break
+  }
+  foreach {inst net} $unloaded {
+    puts "scan: removed [$inst getName] ([[$inst getMaster] getName]) and its net [expr {$net eq "NULL" ? "(none)" : [$net getName]}], which had no load"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "scan: $removed buffers and inverters without a load removed"
 
 # The RTL's one tie-low cell holds the edge slices' neighbor inputs, which
 # lie 446 um apart: top-22 routed that net 449 um, with a slew of 575 ps at

@@ -51,11 +51,17 @@ set setup_repair_margin 0
 set setup_repair_passes 10
 
 # electrical repair
-# Margins in percent of Liberty's limits (320 ps of slew). The ECO finds its nets on the extracted parasitics and touches only those
-# over the limits. With 30% margins it rebuffered 617 nets, among them wires
-# of the read pointer that were within the limit, and setup fell from -24.3
-# to -77.8 ps (ECO trial 2 on top-17).
-set eco_slew_margin 0
+# The ECO counts slew against a ceiling of 95% of the kit's 320 ps limit,
+# so that no routed pin comes within 5% of it, and its last round repairs
+# and routes again while a pin is over, three passes at most. It finds its
+# nets on the extracted parasitics and buffers them on the estimate to a
+# further margin in percent, because a new buffer's routed wire reads
+# slower than its estimate. With 30% margins it rebuffered 617 nets, among
+# them wires of the read pointer that were within the limit, and setup fell
+# from -24.3 to -77.8 ps (ECO trial 2 on top-17).
+set eco_slew_ceiling 304
+set eco_electrical_passes 3
+set eco_slew_margin 5
 set eco_cap_margin 0
 # A single-load net over the slew limit is buffered along its way round the
 # slices, a buffer at most this many um of path from the last; any other net

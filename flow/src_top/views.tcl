@@ -2,6 +2,7 @@
 source flow/src_top/setup.tcl
 source flow/src_top/clock_lib.tcl
 source flow/lib/view_limits.tcl
+source flow/lib/view_arcs.tcl
 
 read_db $build_dir/final.odb
 set_dont_use $dont_use
@@ -27,6 +28,7 @@ read_sdc $driverless
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 limit_input_slew $handoff/${design}_$corner.lib $input_slew_limit
+clock_tree_arcs $handoff/${design}_$corner.lib
 
 read_sdc $sdc_func
 read_spef $build_dir/final.spef
