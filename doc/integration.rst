@@ -147,16 +147,46 @@ the same mean arrival (447.2 ps, and 219.3 ps at the slice pins plus the
 slice's own 229.1 ps), inside the window that keeps the block's skew within
 its limit.
 
-The top's Liberty files also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on both clock pins, but they must not be used
-for balancing. At SS on ``clk`` the view of top-31 gives 198.3 and 220.7 ps
-for the rising edge and 433.5 and 232.5 ps for the falling edge, so the
-minimum is larger than the maximum. ``report_clock_latency`` in a session
-with the same database, constraints and parasitics reads 390.7 to 495.4 ps
-for the rising edge and 411.8 to 527.5 ps for the falling edge, so the
-arcs do not follow the timer's own latency. The cause lies inside
-``write_timing_model``, whose source is not on this machine, and the
-insertion to use is the one below.
+Both levels' Liberty files carry a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` arc for each edge of each clock pin. The views stage
+writes their values again after ``write_timing_model``, from
+``report_clock_latency -include_internal_latency`` in the same session: the
+min arc is the earliest latency of the clock's registers and the max arc the
+latest, with the insertion inside a slice taken from the slice's view. We do
+this because ``write_timing_model`` picks the earliest and the latest
+register of each edge with a slice's own insertion counted, and then writes
+only the latency up to the slice's clock pin. On top-31 at SS, without
+derates, it wrote 198.3 and 220.7 ps for the rising edge (``u_slice2/clk``
+and ``u_slice6/clk``), where the timer reads 407.9 to 487.8 ps. Like every
+other arc of the views, the clock tree arcs carry no derates, because the
+chip's timer applies its own. ``make handoff``
+compares every view with the timer on its own layout (own sign-off scripts
+document, section View check). The views handed off with top-31 were
+written before the arcs were rewritten, and every one of their clock tree
+arcs fails that check. On views written by the present views stage from the
+same databases of slice-21 and top-31, the largest differences were:
+
+=================================  =========  =========  =========
+Figure                             SS         TT         FF
+=================================  =========  =========  =========
+slice clock tree arcs              0.000 ps   0.000 ps   0.000 ps
+slice port slacks, no derates      0.68 ps    0.66 ps    0.67 ps
+top clock tree arcs                0.000 ps   0.000 ps   0.000 ps
+top port slacks, no derates        0.33 ps    0.32 ps    0.34 ps
+=================================  =========  =========  =========
+
+Three things cannot be carried by a view, and a chip flow that times the
+block on its views must allow for them (figures at SS, same views). An
+output arc has one delay, taken from the late path, so hold at an output is
+up to 28.4 ps (slice) and 39.6 ps (top) optimistic. The inputs' setup and
+hold constraints are written without derates, and a timer does not derate a
+constraint, so with the sign-off derates the inputs are up to 18.6 ps
+(slice) and 38.3 ps (top) optimistic. The top's register port inputs and
+both resets are bounded by ``set_max_delay -ignore_clock_latency``, which
+the view turns into a setup check with the insertion inside counted. That
+is up to 424.5 ps optimistic, where the layout keeps at least 370.7 ps of
+slack on these paths (``rst_n``). Flat timing reads the netlists and is not
+affected by any of the three.
 
 Block clock budget for the chip
 -------------------------------

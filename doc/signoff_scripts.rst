@@ -196,6 +196,93 @@ hangs a buffer (``unloaded_buffer``) with an unloaded output net on a top
 scan flop's ``QN``. ``make check-physical-bad`` requires all three faults to
 be named.
 
+View check
+----------
+
+``scripts/check_views.py`` compares each Liberty view of the hand-off folder
+with the timer on the layout that it was written from, at every corner of
+both levels. ``make handoff`` runs it on the assembled folder against
+``HANDOFF_SLICE_DIR`` and ``HANDOFF_TOP_DIR``, and ``make check-views`` runs
+it alone. Each view takes one ``openroad`` session on the routed database
+(``final.odb`` and ``final.spef``) and two ``sta`` sessions on a wrapper
+netlist, ``HANDOFF_THREADS`` views at a time, about a minute for all six.
+
+The layout session reads the functional SDC without its driving cells, as
+the views stage does, and for the top the slice's view of the same corner
+from the hand-off folder. A wrapper places the view's cell alone, with every
+pin on a top port of the same name, and is timed under the layout session's
+own constraints, which ``write_sdc`` writes out. Those keep each port delay
+from ``at_mean_arrival`` with its reference register, which the wrapper does
+not have, so the check turns each into a plain number: the register's clock
+arrival (late for ``-max``, early for ``-min``) is added to an input delay
+and taken from an output delay. The judged items are:
+
+========================================  ====================================
+Item                                      Limit
+========================================  ====================================
+``min_clock_tree_path`` and               within 0.5 ps of the clock latency
+``max_clock_tree_path`` of each clock     on the layout, earliest or latest
+pin, rise and fall                        of its registers
+worst setup and hold slack of each        wrapper within 2 ps of the layout,
+chosen port and edge                      both without derates
+========================================  ====================================
+
+The latency is read from ``report_clock_latency -include_internal_latency``,
+with the derates of the SDC and, for the top, the slices' insertion from
+their view, as the views stage writes it.
+
+The chosen ports are one or two bits of every port group of the functional
+SDC, 27 at each level (listed in the script). The data items are judged
+without derates (``unset_timing_derate`` in both sessions), because
+``write_timing_model`` writes every data arc without them. On slice-21 the
+view's setup constraint of ``det_data[3]`` equals the layout's figure without
+derates to 0.01 ps, and is 17.1 ps below it with them. The 2 ps limit is
+about three times the largest difference that we measured (0.68 ps, below).
+Inputs agree to 0.001 ps, and outputs by up to 0.68 ps, since the view
+interpolates an output delay between the load points 2.88 and 5.76 fF.
+
+Three kinds of item are printed as ``note`` lines with both figures and are
+not judged, because a view cannot carry them: hold at an output (one delay
+for each output arc, from the late path), a path that the layout bounds with
+``set_max_delay -ignore_clock_latency`` (the top's register port inputs and
+resets), and every figure with the SDC's derates. Each view closes with a
+note of the largest difference of each kind. The integration notes (section
+Clocks) give these figures for the chip.
+
+A port with no constrained path on the layout and none in the view passes.
+A view without a chosen pin, a clock arc or a data arc that the layout times
+fails, as do a Liberty line that the script does not know, a line of the
+latency report that it does not know, a warning of a wrapper session (a
+constraint that it could not apply) and a session that fails or runs past an
+hour.
+
+The bad case, ``tests/cases/slice_view_bad.sed``, sets the rising
+``max_clock_tree_path`` of the slice's SS view to 250 ps (280.4 ps from the
+timer on slice-21) and the rising setup constraint of ``det_data[0]`` to
+-80 ps (-114.9 ps). ``make check-views-bad`` requires both items to fail and
+nothing else, so the view that it starts from must pass.
+
+==============================  ===================  ===================
+Views                           Result               Largest difference
+==============================  ===================  ===================
+slice-21 at SS, TT, FF,         88 passed and none   clock 0.000 ps,
+written by the present views    failed at each       ports 0.68 ps
+stage                           corner
+top-31 at SS, TT, FF, with      84 passed and none   clock 0.000 ps,
+those slice views               failed at each       ports 0.34 ps
+                                corner
+slice-21 and top-31 as handed   480 passed,          every clock tree arc,
+off (views written before the   36 failed            up to 294.9 ps (top
+arcs were rewritten)                                 ``clk`` max fall at SS)
+the bad case                    86 passed, 2 failed  both faults named
+==============================  ===================  ===================
+
+The views of the present views stage were written from the databases of
+slice-21 and top-31 in a scratch folder, since the hand-off of top-31
+predates them. The slice's arcs in the handed-off views are the latency
+without derates (209.6 ps against 199.1 ps from the timer at SS for the
+earliest), and three of the top's four ``clk`` arcs leave the slices out.
+
 Last results
 ------------
 

@@ -38,11 +38,12 @@ HANDOFF_VIEWS ?= slice-views top-views
 check_lef_pins = $(PYTHON) scripts/check_lef_pins.py --lef $(1) --netlist $(HANDOFF_TOP_DIR)/handoff/$(TOP).v
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) ## hand-off folder: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a manifest
+handoff: $(HANDOFF_VIEWS) ## hand-off folder: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a manifest; checks its LEF and Liberty views
 	rm -rf $(HANDOFF_DIR)
 	$(PYTHON) scripts/handoff.py assemble --slice-dir $(HANDOFF_SLICE_DIR) --top-dir $(HANDOFF_TOP_DIR) --out $(HANDOFF_DIR) \
 	  $(if $(HANDOFF_SLICE_RUN),--slice-run $(HANDOFF_SLICE_RUN)) $(if $(HANDOFF_TOP_RUN),--top-run $(HANDOFF_TOP_RUN))
 	$(call check_lef_pins,$(HANDOFF_DIR)/$(TOP)/$(TOP).lef)
+	$(MAKE) --no-print-directory check-views
 
 # A top LEF with a pin on the wrong edge, a pin missing and VDD on M8
 .PHONY: check-handoff-lef-bad
@@ -56,3 +57,31 @@ check-handoff-lef-bad: ## the LEF pin check catches a bad top LEF
 	  grep -q "$$fault" $(BUILD)/handoff_check/lef_bad/check.log || { cat $(BUILD)/handoff_check/lef_bad/check.log; \
 	    echo "check-handoff-lef-bad: missed '$$fault'"; exit 1; }; done
 	@echo "check-handoff-lef-bad: all three faults caught"
+
+# Liberty views against the timer on their own layouts, one openroad and two
+# sta sessions a view, HANDOFF_THREADS views at a time
+VIEWS_CHECK_DIR := $(BUILD)/handoff_check/views
+check_views = $(FLOW_ENV) $(PYTHON) scripts/check_views.py --slice-dir $(HANDOFF_SLICE_DIR) --top-dir $(HANDOFF_TOP_DIR) \
+  --jobs $(HANDOFF_THREADS) --work $(1) $(2) > $(1)/check.log 2>&1
+
+.PHONY: check-views
+check-views: kit-libs ## each Liberty view of the hand-off folder against the timer on its layout
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call check_views,$(VIEWS_CHECK_DIR),$(foreach level,$(SLICE) $(TOP),$(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))); \
+	  status=$$?; grep -E '^check_views: (FAIL|note [a-z_]+ [A-Z]+: )|^[0-9]+ passed' $(VIEWS_CHECK_DIR)/check.log; \
+	  echo "check-views: every line in $(VIEWS_CHECK_DIR)/check.log"; exit $$status
+
+# The slice's SS view with one clock tree arc and one setup constraint changed
+VIEWS_BAD_DIR := $(BUILD)/handoff_check/views_bad
+.PHONY: check-views-bad
+check-views-bad: kit-libs ## the view check catches a bad clock tree arc and a bad setup constraint in a slice view
+	@mkdir -p $(VIEWS_BAD_DIR)/$(SLICE)
+	sed -f tests/cases/slice_view_bad.sed $(HANDOFF_SLICE_DIR)/handoff/$(SLICE)_SS.lib > $(VIEWS_BAD_DIR)/$(SLICE)/$(SLICE)_SS.lib
+	@if $(call check_views,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR)/$(SLICE)/$(SLICE)_SS.lib); then \
+	  echo "check-views-bad: the bad view passed"; exit 1; fi
+	@for fault in "FAIL $(SLICE) SS clk max_clock_tree_path rise" "FAIL $(SLICE) SS det_data\[0\] rise setup"; do \
+	  grep -q "$$fault" $(VIEWS_BAD_DIR)/check.log || { grep FAIL $(VIEWS_BAD_DIR)/check.log; \
+	    echo "check-views-bad: missed '$$fault'"; exit 1; }; done
+	@grep -qx '[0-9]* passed, 2 failed' $(VIEWS_BAD_DIR)/check.log || { grep FAIL $(VIEWS_BAD_DIR)/check.log; \
+	  echo "check-views-bad: more than the two faults failed, so the slice's SS view is bad already"; exit 1; }
+	@echo "check-views-bad: both faults caught"

@@ -75,3 +75,11 @@ slice-21,2026-12-23,103e5cc,GDS and views; sign-off PASS (one-go clean make sign
 top-31,2026-12-23,103e5cc,routed (extracted SS; one-go clean make signoff),-92.4,,11.4,0,0,,,
 top-31,2026-12-23,103e5cc,ECO round 1,-0.2,-0.2,11.4,,0,,,
 top-31,2026-12-23,103e5cc,GDS and views (ECO round 2); sign-off PASS,10.5,0.0,11.4,0,0,4276.1,70.2,26307
+slice-22,2026-12-23,d12373f,GDS and views; sign-off PASS (clean make signoff with top-32),,,,,,,,
+top-32,2026-12-23,d12373f,placed,-33.2,,,,,,,21616
+top-32,2026-12-23,d12373f,clock tree,13.4,,12.6,,,,,26134
+top-32,2026-12-23,d12373f,routed (extracted SS),-12.9,,,,,,,
+top-32,2026-12-23,d12373f,ECO round 1,7.5,,,,,,,
+top-32,2026-12-23,d12373f,GDS and views (ECO round 2); sign-off FAIL (electrical: one slew pin at 0.32 ns),10.6,,10.3,,,,,
+slice-23,2026-12-23,d12373f,GDS and views (comparison build; 8226 mirrored),45.2,0.0,9.2,,,3093.5,55.8,22570
+slice-24,2026-12-23,d12373f,GDS and views (comparison build; 8225 mirrored),45.0,0.0,9.2,,,3093.5,55.8,22570

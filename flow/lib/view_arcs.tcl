@@ -1,16 +1,17 @@
 # Clock tree arcs of a block's timing view, from the timer
 #
-# write_timing_model gives each clock port a min_clock_tree_path and a
-# max_clock_tree_path arc that do not agree with report_clock_latency in the
-# same session. On top-31 at SS its clk arcs read 198.3 ps (min, rise),
-# 433.5 ps (min, fall), 220.7 ps (max, rise) and 232.5 ps (max, fall), where
-# report_clock_latency -include_internal_latency reads 390.7 to 498.9 ps
-# rising and 411.8 to 527.5 ps falling, and none of the four values is the
-# arrival of any pin of the design. So each arc's value is written here again
-# from report_clock_latency -include_internal_latency of the same session:
-# the min arc takes the earliest latency of the clock's registers for that
-# edge at the port, the max arc the latest, with the internal latency of a
-# block's own view counted in.
+# write_timing_model picks the earliest and the latest register of each
+# clock edge with a hardened block's own insertion counted, and then writes
+# only the network latency up to that register's pin. So the top's clk arcs
+# stop at the slice's clock pin: on top-31 at SS, without derates, 198.3 and
+# 220.7 ps rising (u_slice2/clk, u_slice6/clk) and 232.5 ps as the latest
+# falling, where report_clock_latency -include_internal_latency reads 407.9
+# to 487.8 ps rising and 433.5 to 515.5 ps falling. Each arc is written here
+# again from that report: the min arc takes the earliest latency for that
+# edge at the port, the max arc the latest. Like every other arc of the
+# view, they carry no on-chip variation derate, since the chip's timer
+# applies its own. The derates are unset here, so the caller reads its
+# constraints again afterwards.
 
 # {port {rise|fall {min value max value}}} of every clock with a port source
 proc clock_latencies {} {
@@ -57,6 +58,7 @@ proc clock_latencies {} {
 # Writes the timer's latencies into the clock tree arcs of the view at path,
 # and prints each arc before and after.
 proc clock_tree_arcs {path} {
+  unset_timing_derate
   set latencies [clock_latencies]
   set handle [open $path]
   set lines [split [read $handle] "\n"]

@@ -19,8 +19,8 @@ source $rc_script
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib
 limit_input_slew $build_dir/abstract/${design}_$corner.lib $input_slew_limit
-clock_tree_arcs $build_dir/abstract/${design}_$corner.lib
 clock_budget $build_dir/clock_budget_$corner.txt "budget $corner"
+clock_tree_arcs $build_dir/abstract/${design}_$corner.lib
 
 # netlist, LEF, parasitics and constraints, once
 if {$corner eq "SS"} {
