@@ -227,9 +227,9 @@ worst setup and hold slack of each        wrapper within 2 ps of the layout,
 chosen port and edge                      both without derates
 ========================================  ====================================
 
-The latency is read from ``report_clock_latency -include_internal_latency``,
-with the derates of the SDC and, for the top, the slices' insertion from
-their view, as the views stage writes it.
+The latency is read from ``report_clock_latency -include_internal_latency``
+without derates and, for the top, with the slices' insertion from their
+view, as the views stage writes it.
 
 The chosen ports are one or two bits of every port group of the functional
 SDC, 27 at each level (listed in the script). The data items are judged
@@ -257,8 +257,8 @@ constraint that it could not apply) and a session that fails or runs past an
 hour.
 
 The bad case, ``tests/cases/slice_view_bad.sed``, sets the rising
-``max_clock_tree_path`` of the slice's SS view to 250 ps (280.4 ps from the
-timer on slice-21) and the rising setup constraint of ``det_data[0]`` to
+``max_clock_tree_path`` of the slice's SS view to 250 ps (267.1 ps from the
+timer without derates on slice-21) and the rising setup constraint of ``det_data[0]`` to
 -80 ps (-114.9 ps). ``make check-views-bad`` requires both items to fail and
 nothing else, so the view that it starts from must pass.
 

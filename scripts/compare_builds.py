@@ -81,13 +81,19 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(STAGES))
     parser.add_argument("--work", default=None, help="folder for the DEF copies")
     parser.add_argument("--all", action="store_true", help="go on past the first difference")
+    parser.add_argument("--upto", help="last stage file to compare, such as cts.odb")
     parser.add_argument("build_a")
     parser.add_argument("build_b")
     args = parser.parse_args()
     work = args.work or tempfile.mkdtemp(prefix="compare_builds_")
     os.makedirs(work, exist_ok=True)
     first = None
-    for stage in STAGES[args.level]:
+    stages = STAGES[args.level]
+    if args.upto:
+        if args.upto not in stages:
+            sys.exit(f"compare_builds: FAIL {args.upto} is no stage file of {args.level}")
+        stages = stages[:stages.index(args.upto) + 1]
+    for stage in stages:
         paths = [os.path.join(build, args.level, stage) for build in (args.build_a, args.build_b)]
         for path in paths:
             if not os.path.exists(path):

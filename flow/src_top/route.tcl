@@ -25,33 +25,14 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/route
 estimate_parasitics -global_routing
 report_stage groute_after_tree 1
 
-# setup repair on the global routes
-# Long nets read worse on their routed layers than on the placement estimate
-# (top-14 lost 74 ps from the clock stage to routing). Setup is repaired here
-# at SS with incremental global routing; hold at both corners and the slew
-# that routing adds are left to the ECO stage, which reads the extracted
-# parasitics. Note that repair_design does not serve here. On the global
-# routes it stopped the router on one of its new nets (GRT-0183, heap
-# underflow), and on the placement estimate it took setup on the global
-# routes from -33.4 to -267.7 ps in a route trial on the clock-stage
-# database after top-17.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage groute_repaired 1
-
-# The incremental routing put the nets it touched back without the layer
-# assignment by resistance: in top-19 the core reset's buffer tree then
-# crossed a column channel with 320 ps of wire delay, and setup went from
-# -13.0 ps before the repair to -306.5 ps after it (-198.5 ps extracted).
-# So the whole block is routed globally once more, as at first.
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion_final.rpt \
-  -critical_nets_percentage 10 -resistance_aware -verbose
-estimate_parasitics -global_routing
-report_stage groute_final 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/groute_repaired_electrical.rpt
+# Setup is not repaired on the global routes. On top-31 that repair and the
+# second global route after it put the long buffer-to-buffer wires of the
+# outward controls on M2 and M3 of the column channel and the north strip,
+# and routed setup fell from -10.9 ps on the first global route to -92.4 ps
+# extracted. The same clock-stage database routed on its first global route
+# read -20.9 ps extracted (route trial on top-31), so the ECO repairs what is
+# left on the extracted parasitics.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/groute_electrical.rpt
 
 # antennas
 # The kit's technology LEF has no antenna rules, so both find nothing on
@@ -85,6 +66,7 @@ write_db $build_dir/route.odb
 # written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
 report_stage route 1
 set handle [open $build_dir/route.metrics a]
 puts $handle "router_violations $markers"
