@@ -326,15 +326,18 @@ write in the first cycle after a register-port reset   ``handshake`` 8, 9, 11
 both resets with a write in flight, released together  ``handshake`` 9
 the same, ``reg_rst_n`` released first                 ``handshake`` 10
 the same, ``rst_n`` released first                     ``handshake`` 11
+request still high as a register-port reset ends       ``handshake`` 12
 =====================================================  ======================================
 
 During most core resets of the bench, ``det_valid`` and ``fb_valid`` carry
 random values. In ``handshake`` step 8 the reset of the second row of the write
 table falls half a ``reg_clk`` period after the request, and the bench accepts
-either outcome there. As built, the write is performed. In every
-register-port reset of the bench the master lowers ``reg_req`` while the
-reset is low, so no run checks that a request still high when ``reg_rst_n``
-ends is taken as new.
+either outcome there. As built, the write is performed. In ``handshake``
+step 12 the master raises the request as ``reg_rst_n`` falls or while it is
+low, and keeps it high as the reset ends. The bench checks that ``reg_ack``
+stays 0 during the reset and that the access is performed once after it.
+In every other register-port reset the master lowers ``reg_req`` while the
+reset is low.
 
 Registers
 ---------
@@ -536,7 +539,7 @@ Detector beats against ``CAPTURE`` and ``CLOSE``
 
 Register access during a reset
     See Reset behaviour: held during a core reset and done after it,
-    abandoned by a register-port reset (``handshake`` 3 to 5, 8 to 11).
+    abandoned by a register-port reset (``handshake`` 3 to 5, 8 to 12).
 
 Commands in one write
     Refused with ``ERROR.COMMAND_INVALID``, as is ``CLOSE`` with no open

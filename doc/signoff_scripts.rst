@@ -271,9 +271,9 @@ stage                           corner
 top-31 at SS, TT, FF, with      84 passed and none   clock 0.000 ps,
 those slice views               failed at each       ports 0.34 ps
                                 corner
-slice-21 and top-31 as handed   480 passed,          every clock tree arc,
-off (views written before the   36 failed            up to 294.9 ps (top
-arcs were rewritten)                                 ``clk`` max fall at SS)
+slice-21 and top-31 as handed   505 passed,          11 of the top's 12
+off (views written before the   11 failed            ``clk`` arcs, up to
+arcs were rewritten)                                 283.0 ps (max fall, SS)
 the bad case                    86 passed, 2 failed  both faults named
 ==============================  ===================  ===================
 

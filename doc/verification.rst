@@ -69,8 +69,9 @@ carries an opcode in its top byte. The instructions are register writes,
 reads with an expected value and a mask, polls, capture stimuli and their
 completion, expected frames, waits for a frame or for one beat of it,
 ``out_ready`` modes, feedback beats, core and register-port resets, a core
-reset placed in one phase of a register handshake, a register write raced
-against a feedback beat, delays and the latency measurement. Every program
+reset placed in one phase of a register handshake, a request held high
+across the end of a register-port reset, a register write raced against a
+feedback beat, delays and the latency measurement. Every program
 begins with the ``PASSES`` that it was generated for.
 
 Testbench
@@ -145,12 +146,14 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 245 replays in 301,005 ``clk`` cycles at
-``PASSES`` = 5. In sign-off's bench check of 23 December 2026 (``signoff
-run --only lock,design,bench,coverage,mutants`` on the RTL of commit
-``b6d9005``) they took 5.7 s of simulation together, and the slice's ten
-runs took 5.8 s. The races add about 60,000 cycles to the capture_replay and
-weights runs, and the reset steps of the handshake run about 9,800.
+The eleven runs check 245 replays in 302,468 ``clk`` cycles at
+``PASSES`` = 5. In sign-off's check of the bench with step 12 of the
+handshake run (``signoff run --only design,bench,coverage,mutants`` on the
+RTL of commit ``b6d9005``) they took 4.7 s of simulation together, and the
+slice's ten runs took 4.3 s (``signoff run --only bench`` of the slice). The
+races add about 60,000 cycles to the capture_replay and weights runs, and
+the reset steps of the handshake run about 11,300, of which step 12 takes
+1,463.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -187,7 +190,8 @@ Run                 What it covers                                             F
                     flight, a register-port reset in each phase of a write
                     that changes its register, both resets together during
                     a replay (released together and in each order), reads
-                    and writes in the first cycle after each reset
+                    and writes in the first cycle after each reset, and
+                    requests still high as a register-port reset ends
 ``capture_replay``  capture into a pass that the replay reads (refused),       R12
                     capture beside a replay, refused and invalid commands, a
                     replay that leaves an open capture's pass out, an
@@ -333,9 +337,25 @@ Results
 All eleven runs pass on the RTL of the current main branch at every
 ``PASSES`` of the range. ``PASSES`` = 5 is the value in ``src_pkg``, and 3
 and 4 were run in a scratch copy with only ``src_pkg`` changed and the cases
-regenerated. At 5 the runs pass at both levels, at
+regenerated. The handshake run was repeated in the same way at 3 and 4
+once step 12 was added. At 5 the runs pass at both levels, at
 ``bench_replay_cycles`` = 256 and a replay latency of 25 cycles against the
 limit of 40.
+
+Step 12 of the handshake run raises a request as ``reg_rst_n`` falls or
+while it is low and keeps it high as the reset ends, first for a
+``CAPTURE`` command, then for a write and a read of ``THRESHOLD``. The
+port must take it as a new request, so the capture opens once with
+``ERROR`` still 0, and the write and the read are done after the reset.
+``make bench-held-request-bad`` patches a copy of the RTL so that the
+register-port reset loads the core's acknowledge level from the
+synchronized request. A request still high as the reset ends is then
+acknowledged and never performed. The bench without step 12 passes all
+eleven runs on that copy. The target passes only if the first error of the
+handshake run comes from step 12, and it is not a CI step yet. A second
+copy, whose core side ignores a request that was high during the reset
+until it falls, also passed every run without step 12 and stopped in step
+12 with ``reg_ack`` stuck at 0.
 
 The new runs found two faults of the weight unit, which have since been
 fixed in the RTL.
@@ -384,11 +404,13 @@ Mutants
 
 In the whole sign-off run of the top on the RTL of commit 8d6ee47 the
 mutants caught were 30 of 30, and 19 of 20 in control logic. The partial run
-of 23 December 2026 named above (RTL of ``b6d9005``, the bench with the
-handshake run's reset steps 7 to 11) gave the same: 30 of 30 and 19 of 20
-at the top, whose survivor is the detector line reset below, and 29 of 30
-and 17 of 20 at the slice, with lines 100% and branches 97.7% (top) and
-100% (slice). Earlier,
+of 23 December 2026 (RTL of ``b6d9005``, the bench with the handshake
+run's reset steps 7 to 11) gave the same: 30 of 30 and 19 of 20 at the
+top, whose survivor is the detector line reset below, and 29 of 30 and 17
+of 20 at the slice, with lines 100% and branches 97.7% (top) and 100%
+(slice). The top's run named under Runs, with step 12, gave 30 of 30 and
+19 of 20 with the same survivor, and lines 100% and branches 97.7%
+(258 of 264). Earlier,
 sign-off's mutant check was run on the RTL of the time at ``PASSES`` = 5, for the
 draw that the configuration gives and for ``--seed 2``. The first row was
 taken at ``PASSES`` = 4 with the races in place but without the tests below,
@@ -467,6 +489,10 @@ What is not covered
 * A ``REPLAY`` that reaches the core in the first cycles after a beat with
   ``last``, before the synchronized request can act (see Cases of the
   protocol models).
+* A request that ``reg_ack`` has already answered when ``reg_rst_n`` falls
+  and that is still high as the reset ends. It is taken as new and
+  performed a second time, but step 12 of the handshake run raises its
+  requests only as the reset falls or later.
 * Completion of a capture is checked through ``STATUS`` reads, about 70
   ``clk`` cycles apart, so the 300-cycle bound is checked to that step.
 * Mutants and coverage at ``PASSES`` = 3 and 4 on the current RTL.

@@ -41,6 +41,7 @@ OP_RACE = 0x17
 OP_PORT_RESET_WRITE = 0x18
 OP_READ_EITHER = 0x19
 OP_BOTH_RESETS = 0x1A
+OP_PORT_RESET_HELD = 0x1B
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -332,6 +333,28 @@ class Program:
                 self.model.write(addr, data)
         self.model.reg_reset()
         self.op(OP_PORT_RESET_WRITE, (phase << 20) | addr, data, cycles)
+
+    def port_reset_held(self, addr, data=None, raise_edge=0, cycles=6):
+        """A request raised during a register-port reset and still high as it ends.
+
+        The port takes it as a new request and performs it once after the
+        reset. A write comes with its data and a read with none, and the
+        program word carries the read's expected value instead.
+        """
+        if cycles < 4 or not 0 <= raise_edge < cycles:
+            raise m.ModelError("the request must rise while the reset is held for 4 edges or more")
+        self.settled()
+        self.model.reg_reset()
+        if data is None:
+            value = self.model.read(addr)
+        else:
+            if addr in PLAIN_REGISTERS and stored(addr, data) == self.model.regs[addr]:
+                raise m.ModelError("a write of the value held would not show whether it was done")
+            if self.model.write(addr, data) is not None:
+                raise m.ModelError("no replay around a reset in the handshake")
+            value = data
+        self.op(OP_PORT_RESET_HELD, (0 if data is None else 1 << 20) | addr, value,
+                raise_edge, cycles)
 
     def both_resets(self, order, addr, data, cycles=8):
         """Both resets fall as a write is raised, and end in the given order.
@@ -985,6 +1008,22 @@ def run_handshake(cases, data):
     capture_base(program, data, rng, passes=(0,))
     program.replay()
     program.wait_frame()
+
+    # ERROR is cleared first, so a CAPTURE done twice shows as CAPTURE_REFUSED.
+    program.step("a request still high as a register-port reset ends")
+    program.write(m.ERROR, 0xF)
+    program.port_reset_held(m.COMMAND, m.CAPTURE | (2 << 4), raise_edge=0)
+    program.read_status()
+    program.read(m.ERROR)
+    program.close()
+    program.capture_done()
+    program.read(m.SHORT_TRACKS)
+    program.read_status()
+    program.port_reset_held(m.THRESHOLD, 0x0A05, raise_edge=2)
+    program.read(m.THRESHOLD)
+    program.port_reset_held(m.THRESHOLD, raise_edge=3)
+    program.write(m.THRESHOLD, 0x0806)
+    program.read(m.THRESHOLD)
     program.end()
     return program
 

@@ -93,3 +93,151 @@ with its dates cleared (``scripts/gds_clear_dates.py``), since KLayout puts
 the time of writing into every structure and two equal layouts otherwise
 differ in 1,056 bytes. ``write_spef`` puts the date into its header, and
 the comparison leaves that line out.
+
+After the fix the two clean builds of ``5994411`` (runs A and B below) gave
+the same slice at every stage, GDS included, and the same top up to its
+clock stage::
+
+  synth.v        equal  a65323cc82d17e26  a65323cc82d17e26
+  ...
+  final.def      equal  27998cd168537766  27998cd168537766
+  final.spef     equal  06db671fcc6bd850  06db671fcc6bd850
+  final.gds      equal  5303b344a3e4e839  5303b344a3e4e839
+  compare_builds: every stage of src_slice is equal
+
+Both tops then read the same figures in every stage's metrics up to the
+ECO's first round (placed -39.1 ps, after the tree +10.6 ps, routed and
+extracted -128.5 ps with 297 pins over 95% of the slew limit).
+
+ECO that ends below the limits
+------------------------------
+
+Top-32's ECO left ``wire12619/A`` at 0.320 ns after its second round, and
+nothing looked at it again. The ECO now counts and repairs slew against a
+ceiling of 95% of the limit (304 ps), set design-wide with
+``set_max_transition`` in its session, and buffers new nets to a further 5%
+on the estimate. Its second round extracts after its route and, while any
+pin is over, repairs slew and capacitance and routes again, three passes at
+most. If a pin is still over after that, the stage stops with the count and
+the report's name. Each round also says how much setup its route took from
+the estimate, and how much the round lost against the database it read.
+
+We tried the second round on a copy of top-31's first-round database. At
+the 304 ps ceiling it found 32 pins over (5 over 320 ps), buffered and
+resized 92 cells, routed 156 nets again with no marker, and extracted 3
+pins still over (319.3 ps at ``u_input.station_data[380]$_DFF_P_/SI``,
+318.3 ps at ``place8201/A``, 305.5 ps at ``place8251/A``). It then began
+its first electrical pass, where the session was stopped by the kernel's
+out-of-memory killer (15.4 GB, beside two whole builds). A second try from
+that output was stopped by hand to free memory for the builds, so the loop
+was first seen to its end in the release runs below.
+
+Liberty clock tree arcs
+-----------------------
+
+The top's views of release 1.0 gave ``min_clock_tree_path`` above
+``max_clock_tree_path`` on the falling edge of ``clk``. In a session on
+top-31's final database at SS, with the driverless constraints and SPEF of
+the views stage and the derates unset, the arcs are the ``network latency``
+lines of ``report_clock_latency -include_internal_latency``, and not its
+total::
+
+  rise -> rise
+  198.318         network latency u_slice2/clk
+          220.749 network latency u_slice6/clk
+  209.603 267.060 internal clock latency
+  407.921 487.809 latency
+  fall -> fall
+  433.468         network latency u_output.g_bank[5].entry[344]$_DFF_P_/CLK
+          232.519 network latency u_slice6/clk
+    0.000 282.983 internal clock latency
+  433.468 515.503 latency
+
+So ``write_timing_model`` chooses the earliest and the latest register with
+a slice's own insertion counted, and then writes only the latency up to the
+slice's clock pin. The min fall arc comes from a flop of the top, which has
+no internal latency, and is right; the other three stop at a slice pin.
+The slice's own views, whose registers are flops and SRAMs, were right at
+every corner. The views stage now writes every clock tree arc again from
+that report's total, without derates like every other arc of a view
+(``flow/lib/view_arcs.tcl``), and ``make handoff`` compares every view with
+the timer on its own layout (own sign-off scripts document, section View
+check). On the views handed off with release 1.0 the check passed 505 items and
+failed 11: every ``clk`` arc of the top at every corner but the falling
+min arc at SS. At TT, for example, the view gave 153.4 to 172.3 ps rising
+where the timer reads 311.0 to 371.3 ps. The slice's arcs and the top's
+``reg_clk`` arcs passed.
+
+Slice port budgets
+------------------
+
+Top-31 missed two functional max budgets at SS, ``out_valid`` of slice 7 by
+1.2 ps and ``scan_in`` of slice 5 by 10.1 ps, and in shift mode its scan
+pins arrived up to 177 ps after their 5,000 ps budget. The shift miss is
+one of the split, not of the layout: the top holds its own scan ports to
+half of the 10 ns shift period, and its wires from those ports to a slice
+then come on top of the slice's half. The functional misses are long top
+wires (the decoder bus to the east margin and a scan link) against a split
+that left the top 610 ps. The slice's port paths had 65.6 to 90.1 ps of
+setup slack at SS (slice-21), against its worst slack of 43.6 ps on
+``st_busy``:
+
+===============  ===================  ================
+Ports            slack at SS (ps)     new max budget
+===============  ===================  ================
+``det_*``        66.4                 610 to 625 ps
+``out_*``        70.8                 610 to 625 ps
+controls         65.6                 610 to 625 ps
+``st_*`` out     43.6                 610 ps (kept)
+``scan_in``      90.1                 610 to 650 ps
+``scan_out``     74.3                 610 to 625 ps
+shift scan       not limiting         5,000 to 6,000 ps
+===============  ===================  ================
+
+The slice floorplan document (section Port budgets) gives the new split,
+the slice's constraints and sign-off configuration carry it, and every port
+path of the slice keeps at least 50 ps at SS on slice-21's layout.
+
+Buffers without a load
+----------------------
+
+Until the scan stage stitches the chains, each flop's ``SI`` takes its own
+``QN``, and placement may buffer such a link. A buffer that drove only the
+``SI`` is left without a load by the stitch (``place10753`` and
+``place10768`` on top-27, top-28 and top-32). The scan stage now removes
+every buffer and inverter without a load, and repeats while a removal
+leaves another. On a copy of top-31's placed database with four links
+buffered by hand (a BUFx2, a BUFx3, two buffers in a chain and two
+inverters in a chain), it removed 4 cells in its first pass and 2 in its
+second, and the rest of the database was the same as top-31's scan
+database. The physical check gained an item that fails on any buffer or
+inverter without a load; it passed on top-31 and slice-21, and its bad
+case adds such a buffer.
+
+Routed setup against placed
+---------------------------
+
+Top-31 read -39.7 ps placed and -92.4 ps routed and extracted, and the
+loss fell on other endpoints than the placed worst one. We timed the
+fifteen worst routed endpoints at every step of the flow on top-31's own
+databases and SPEF (mean over the fifteen, ps of slack):
+
+======================================  =======  =======  =========  ==========
+Step                                    slack    clock    cell       wire
+======================================  =======  =======  =========  ==========
+placed to clock tree                    -32.4    -20.0    -16.6      -0.1
+clock tree to first global route        -6.3     -2.4     +2.0       -6.1
+first to second global route            -50.9    +0.4     -18.3      -33.0
+second global route to extraction       -57.0    +4.7     -10.1      -51.4
+======================================  =======  =======  =========  ==========
+
+Every one of them is a one-cycle outward control from the south strip to a
+station beside the middle channel, through six to nine long-wire buffers.
+Their long wires (86 to 238 um) were on M2 and M3 in the central column
+channel and the north strip, where 80 to 85% of their capacitance is
+coupling to neighbours that run beside them, and the extractor puts a
+piece's coupling on its far node. The route stage's setup repair on the
+global routes and the second global route after it had moved those wires
+to M2 and M3. Routed from the same clock-stage database on its first global
+route alone, top-31 read -20.9 ps extracted, with no router marker. The
+route stage now does that.

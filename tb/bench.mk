@@ -24,22 +24,27 @@ cases-check: ## fail if the generated files in tests/cases differ from what the 
 bench: ## run the top's testbench through sign-off
 	signoff run signoff/src_top.toml --only design,bench --out $(BENCH_OUT)/so
 
+# Patched copies of the RTL, each with its own sign-off configuration
+bad_patch = tests/cases/$(subst -,_,$(1))_bad.patch
+define bench_bad_copy
+rm -rf $(BENCH_OUT)/$*_bad && mkdir -p $(BENCH_OUT)/$*_bad/copy
+cp -r rtl $(BENCH_OUT)/$*_bad/copy/
+patch -p1 -s -d $(BENCH_OUT)/$*_bad/copy < $(call bad_patch,$*)
+$(PYTHON) -c 'import json, sys; d = json.load(open("designs/src_top.json")); \
+  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
+  $(BENCH_OUT)/$*_bad/copy $(BENCH_OUT)/$*_bad/src_top.json
+sed 's|^design = .*|design = "$(BENCH_OUT)/$*_bad/src_top.json"|' signoff/src_top.toml > $(BENCH_OUT)/$*_bad/src_top.toml
+endef
+
 # The assertions in src_top, each seen to fail on a patched copy of the RTL:
 # lockstep, with slice 5's out_valid reaching the top a cycle late, and
 # read-select, with the south row's read pointer copy leaving reset at entry
 # 1. The bench must fail on the assertion's own line.
-bad_patch = tests/cases/$(subst -,_,$(1))_bad.patch
 BENCH_BAD_ASSERTION_lockstep := assert (slice_out_valid == '\''0
 BENCH_BAD_ASSERTION_read-select := assert (u_output.g_row[0].read_select ==
 .PHONY: bench-lockstep-bad bench-read-select-bad
 bench-lockstep-bad bench-read-select-bad: bench-%-bad:
-	rm -rf $(BENCH_OUT)/$*_bad && mkdir -p $(BENCH_OUT)/$*_bad/copy
-	cp -r rtl $(BENCH_OUT)/$*_bad/copy/
-	patch -p1 -s -d $(BENCH_OUT)/$*_bad/copy < $(call bad_patch,$*)
-	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/src_top.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
-	  $(BENCH_OUT)/$*_bad/copy $(BENCH_OUT)/$*_bad/src_top.json
-	sed 's|^design = .*|design = "$(BENCH_OUT)/$*_bad/src_top.json"|' signoff/src_top.toml > $(BENCH_OUT)/$*_bad/src_top.toml
+	$(bench_bad_copy)
 	@line=$$(grep -n -F '$(BENCH_BAD_ASSERTION_$*)' $(BENCH_OUT)/$*_bad/copy/rtl/src_top.sv | cut -d: -f1); \
 	  [ -n "$$line" ] || { echo "bench-$*-bad: assertion not found in the patched src_top.sv"; exit 1; }; \
 	  if signoff run $(BENCH_OUT)/$*_bad/src_top.toml --only bench --out $(BENCH_OUT)/$*_bad/so > $(BENCH_OUT)/$*_bad/run.log 2>&1; \
@@ -47,3 +52,20 @@ bench-lockstep-bad bench-read-select-bad: bench-%-bad:
 	  grep -q "src_top.sv:$$line: Assertion failed in src_tb.dut" -r $(BENCH_OUT)/$*_bad/run.log $(BENCH_OUT)/$*_bad/so || \
 	  { tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the assertion at line $$line of the patched src_top.sv did not fail"; exit 1; }; \
 	  echo "bench-$*-bad: caught by the assertion at line $$line of the patched src_top.sv"
+
+# A request still high as reg_rst_n ends must be taken as new. The patched
+# core side counts it as already served, so reg_ack rises and nothing is
+# written. Every other run, and steps 1 to 11 of handshake, pass on this
+# copy, so the first error of the handshake run must come from step 12.
+HELD_REQUEST_STEP := handshake step 12
+.PHONY: bench-held-request-bad
+bench-held-request-bad: bench-%-bad:
+	$(bench_bad_copy)
+	@log=$(BENCH_OUT)/$*_bad/so/bench/run.test=handshake.log; \
+	  if signoff run $(BENCH_OUT)/$*_bad/src_top.toml --only bench --out $(BENCH_OUT)/$*_bad/so > $(BENCH_OUT)/$*_bad/run.log 2>&1; \
+	  then echo "bench-$*-bad: the patched RTL passed"; exit 1; fi; \
+	  first=$$(grep -m 1 '^ERROR \[' $$log); \
+	  case "$$first" in \
+	    "ERROR [$(HELD_REQUEST_STEP),"*) echo "bench-$*-bad: caught by $(HELD_REQUEST_STEP): $$first" ;; \
+	    *) tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the first error of $$log is not from $(HELD_REQUEST_STEP)"; exit 1 ;; \
+	  esac

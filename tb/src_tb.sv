@@ -43,6 +43,7 @@ module src_tb;
   localparam logic [7:0] OP_PORT_RESET_WRITE = 8'h18;
   localparam logic [7:0] OP_READ_EITHER = 8'h19;
   localparam logic [7:0] OP_BOTH_RESETS = 8'h1A;
+  localparam logic [7:0] OP_PORT_RESET_HELD = 8'h1B;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -703,6 +704,27 @@ module src_tb;
     start_now = 1'b1;
   endtask
 
+  // A request raised raise_edge reg_clk edges after the register-port reset
+  // falls and kept high as the reset ends. The port must take it as new and
+  // acknowledge it after the reset, never during it.
+  task automatic port_reset_held(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                                 input int raise_edge, input int count, output logic [31:0] rdata);
+    if (count < 4 || raise_edge >= count) abort("held request: the register-port reset is too short");
+    @(posedge reg_clk);
+    #0.2;
+    reg_rst_n = 1'b0;
+    if (raise_edge == 0) raise_request(we, addr, wdata);
+    for (int edge_count = 1; edge_count <= count; edge_count++) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack rose during the register-port reset");
+      #0.2;
+      if (edge_count == raise_edge) raise_request(we, addr, wdata);
+    end
+    reg_rst_n = 1'b1;
+    wait_ack(1'b1, rdata);
+    release_request(rdata, !we);
+  endtask
+
   // detector and feedback junk while the core is in reset
   bit junk_on = 1'b0;
 
@@ -1021,6 +1043,15 @@ module src_tb;
         OP_BOTH_RESETS: begin
           both_resets(int'(operand[21:20]), int'(operand[15:0]), word_at(pc + 1)[9:0], word_at(pc + 2));
           pc += 3;
+        end
+        OP_PORT_RESET_HELD: begin
+          port_reset_held(operand[20], operand[9:0], word_at(pc + 1), int'(word_at(pc + 2)),
+                          int'(word_at(pc + 3)), value);
+          if (!operand[20] && value !== word_at(pc + 1)) begin
+            fail($sformatf("read 0x%03h held across the register-port reset: got %08h, expected %08h",
+                           operand[9:0], value, word_at(pc + 1)));
+          end
+          pc += 4;
         end
         OP_DELAY: begin
           wait_cycles(int'(operand));

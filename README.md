@@ -126,14 +126,14 @@ Open and weak points:
   top-29 and again in top-31 the first round's route took 15.8 ps from a
   path that it did not touch, and only the 10 ps setup margin of the
   repair left the second round room to recover it.
-- In the testbench, the master always lowers `reg_req` while `reg_rst_n`
-  is low, so no run checks that a request still high at the end of that
-  reset is taken as new. A register-port reset that falls between the
-  request and `reg_ack` may or may not perform the write (interface
-  document, Reset behaviour), and the bench accepts either value there.
-  Both resets together, a write in the first cycle after each reset and a
-  register-port reset in each phase of a write are tested (run `handshake`,
-  steps 7 to 11).
+- In the testbench, a register-port reset that falls between the request
+  and `reg_ack` may or may not perform the write (interface document,
+  Reset behaviour), and the bench accepts either value there. A request
+  still high as that reset ends is checked only when it rose with the reset
+  or during it (run `handshake`, step 12), not when `reg_ack` had already
+  answered it. Both resets together, a write in the first cycle after each
+  reset and a register-port reset in each phase of a write are tested
+  (steps 7 to 11).
 - Margins are thin: setup +10.5 ps at SS (flat +6.8 ps), the worst slew
   0.3199 ns against 0.32 ns at SS, and fast-corner hold +9.5 ps flat.
 - Flat timing counts one top pin over its slew limit at SS, where sign-off's
@@ -191,7 +191,7 @@ its checks, the top through its floorplan, `signoff run
 | `make check-floorplan` | the floorplan and scan targets on both levels |
 | `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
 | `make top-eco` | the top's ECO on its routed database, in two rounds |
-| `make bench-lockstep-bad`, `make bench-read-select-bad` | the bench fails on each assertion of `src_top` on a patched copy of the RTL |
+| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad` | the bench fails on each assertion of `src_top`, and in step 12 of the handshake run, on a patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest |
 | `make top-routed-picture` | the routed top picture in doc/ |
