@@ -9,10 +9,11 @@ link sit on the east edge, and the clocks, resets, register port and scan
 pins are on the south edge. Supply comes in on M9.
 
 These notes give what the chip needs to place, clock, time and test the
-block, and what the top in turn assumes about its slices. The figures come
-from slice-21 and top-31, the layout that one ``make signoff`` of commit
-``103e5cc`` built in a clean clone (the record of the clean runs top-27 to
-top-31), and each table names its run.
+block, and what the top in turn assumes about its slices. The port budgets
+and the Liberty clock tree arcs come from slice-27 and top-35, the layout of
+release 1.1 (commit ``0051163``, runs/release11.rst). The other tables still
+give slice-21 and top-31, the layout of release 1.0 (commit ``103e5cc``), and
+each table names its run.
 ``make flat-reports`` and ``make handoff`` rebuild them from whatever
 layouts are in ``build/``.
 
@@ -162,17 +163,18 @@ other arc of the views, the clock tree arcs carry no derates, because the
 chip's timer applies its own. ``make handoff``
 compares every view with the timer on its own layout (own sign-off scripts
 document, section View check). The views handed off with top-31 were
-written before the arcs were rewritten, and every one of their clock tree
-arcs fails that check. On views written by the present views stage from the
-same databases of slice-21 and top-31, the largest differences were:
+written before the arcs were rewritten, and 11 of the top's 12 ``clk`` arcs
+fail that check. On the views of slice-27 and top-35, which ``make
+handoff`` assembled in run C (516 items passed, none failed), the largest
+differences were:
 
 =================================  =========  =========  =========
 Figure                             SS         TT         FF
 =================================  =========  =========  =========
 slice clock tree arcs              0.000 ps   0.000 ps   0.000 ps
-slice port slacks, no derates      0.68 ps    0.66 ps    0.67 ps
+slice port slacks, no derates      0.68 ps    0.66 ps    0.68 ps
 top clock tree arcs                0.000 ps   0.000 ps   0.000 ps
-top port slacks, no derates        0.33 ps    0.32 ps    0.34 ps
+top port slacks, no derates        0.35 ps    0.34 ps    0.35 ps
 =================================  =========  =========  =========
 
 Three things cannot be carried by a view, and a chip flow that times the
@@ -416,39 +418,35 @@ beside each pin: for an input the data arrival after the slice's mean late
 (max) or early (min) clock, and for an output the output delay that the
 top's required time leaves, against the early (setup) or late (hold) mean
 clock with the slice's uncertainties. A max figure is met at or below its
-budget and a min figure at or above it. Worst of all eight slices, top-31:
+budget and a min figure at or above it. Worst of all eight slices, top-35
+(runs/flat_reports_top35.rst, which also gives the shift mode):
 
 ================  ====  ===========  =============  =============
 Pins              Dir   Budget max,  SS max, min    FF max, min
                         min (ps)     (ps)           (ps)
 ================  ====  ===========  =============  =============
-``det_valid``,    in    610, 20      567.1, 71.6    366.7, 33.6
+``det_valid``,    in    625, 20      574.3, 65.4    384.1, 28.7
 ``det_data``
-``out_valid``,    out   610, 0       611.2, 13.1    431.8, 7.1
+``out_valid``,    out   625, 0       592.4, 6.7     387.7, 4.3
 ``out_last``,
 ``out_data``
-``rst_n``,        in    610, 20      593.1, 53.7    384.7, 27.4
+``rst_n``,        in    625, 20      556.1, 61.0    353.6, 31.1
 ``ctl_*``,
 ``cfg_*``,
 ``wt_*``
-``st_sel``        in    500, 20      250.6, 71.0    157.6, 40.3
-``st_data``,      out   610, 0       468.8, 11.2    343.5, 9.7
+``st_sel``        in    500, 20      412.9, 71.2    254.8, 38.8
+``st_data``,      out   610, 0       499.3, 26.2    348.2, 19.6
 ``st_full``,
 ``st_busy``,
 ``st_short``
-``nb_*_in``       in    480, 20      205.7, 127.4   104.6, 59.6
-``nb_*_out``      out   480, -20     81.7, 50.5     46.4, 24.6
-``scan_in``       in    610, 20      620.1, 63.7    554.1, 45.8
-``scan_out``      out   610, 0       600.6, 187.4   541.6, 113.2
+``nb_*_in``       in    480, 20      196.2, 124.0   102.3, 58.8
+``nb_*_out``      out   480, -20     79.7, 47.3     46.0, 21.3
+``scan_in``       in    650, 20      625.0, 67.2    563.9, 45.6
+``scan_out``      out   625, 0       578.8, 178.6   534.6, 107.4
 ================  ====  ===========  =============  =============
 
-At SS the top misses two max budgets and none at FF: ``out_valid`` of
-slice 7 by 1.2 ps and ``scan_in`` of slice 5 by 10.1 ps. A budget miss is not
-a flat violation by itself, since the slice path behind the pin may have
-slack to spare, and here it has: flat setup at SS is +6.8 ps and flat hold
-is met at both corners (top-31). In shift mode the scan pins arrive up to
-177 ps after their 5,000 ps budget at SS, against a flat shift setup slack
-of 4,203 ps. The neighbor pins at the two ends of the
+Every budget holds at SS and FF, and in shift mode the scan pins arrive at
+most 5,181.5 ps after the mean clock against their 6,000 ps budget. The neighbor pins at the two ends of the
 chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
 ``nb_hi_out`` of slice 7) and seven decoder output pins have no timed path
 in flat timing and are left out of the table. The end inputs are tied and

@@ -265,30 +265,29 @@ nothing else, so the view that it starts from must pass.
 ==============================  ===================  ===================
 Views                           Result               Largest difference
 ==============================  ===================  ===================
-slice-21 at SS, TT, FF,         88 passed and none   clock 0.000 ps,
-written by the present views    failed at each       ports 0.68 ps
-stage                           corner
-top-31 at SS, TT, FF, with      84 passed and none   clock 0.000 ps,
-those slice views               failed at each       ports 0.34 ps
-                                corner
+slice-27 and top-35 at SS, TT,  516 passed, none     clock 0.000 ps,
+FF, as ``make handoff`` of run  failed               ports 0.68 ps
+C assembled them
 slice-21 and top-31 as handed   505 passed,          11 of the top's 12
 off (views written before the   11 failed            ``clk`` arcs, up to
 arcs were rewritten)                                 283.0 ps (max fall, SS)
 the bad case                    86 passed, 2 failed  both faults named
 ==============================  ===================  ===================
 
-The views of the present views stage were written from the databases of
-slice-21 and top-31 in a scratch folder, since the hand-off of top-31
-predates them. The slice's arcs in the handed-off views are the latency
+In the views of release 1.0 the slice's arcs are the latency
 without derates (209.6 ps against 199.1 ps from the timer at SS for the
 earliest), and three of the top's four ``clk`` arcs leave the slices out.
 
 Last results
 ------------
 
-The scripts last ran inside ``make signoff`` on the release layout, slice-21
-and top-31 (each level routed, with its SPEF; the record of the clean runs
-top-27 to top-31), beside the top's sign-off run. The scan shift of the
+Inside ``make signoff`` of release 1.1 (run C, slice-27 and top-35) the
+four scripts passed: reset 13 of 13, scan shift 3 of 3 and 20 of 20, flat
+timing 48 of 48 and physical targets 14 of 14 (runs/release11.rst). The
+table below is of release 1.0, when the scripts ran on slice-21 and top-31
+(each level routed, with its SPEF; the record of the clean runs top-27 to
+top-31), beside the top's sign-off run. The bad cases were not run again on
+the layout of release 1.1. The scan shift of the
 whole block takes about 45 minutes in Icarus. The bad cases ran on the same
 databases afterwards (``make own-checks-bad``, 9 minutes), and each was
 caught.

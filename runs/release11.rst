@@ -241,3 +241,68 @@ global routes and the second global route after it had moved those wires
 to M2 and M3. Routed from the same clock-stage database on its first global
 route alone, top-31 read -20.9 ps extracted, with no router marker. The
 route stage now does that.
+
+In the release runs below the same change took the routed setup before the
+ECO from -128.5 ps (run A, with the repair and the second route) to
+-87.9 ps (runs C and D, with the first route alone), on the same placement
+(-39.1 ps) and clock tree (+10.6 ps). That is 48.8 ps below placed, so the
+target of 30 ps is missed. The ECO then repaired 309 slew pins and the
+setup in two rounds (-18.2 ps, then +1.3 ps), and its second round's route
+again took 15.7 ps from its estimate. What is left of the loss is the step
+from the global routes to extraction: the long buffer-to-buffer wires of the
+outward controls on M2 and M3, whose coupling sits on each piece's far node
+and which the placement and global-route estimates do not see. The fixes
+not yet tried are a higher layer or a double-spacing rule for those nets, a
+per-layer RC for the global-route estimate fitted to extraction, and
+keeping the wires of a cell that the ECO only swaps to another Vt.
+
+Release runs C and D
+--------------------
+
+Two clean clones of ``0051163`` beside the project's folder ran ``make
+signoff`` side by side from 14:40, 6 threads each for the slice and for the
+top, with nothing pulled in. (Runs A and B, of ``5994411``, the commit
+before the route change, were stopped: B by hand once the route change was
+made, A when the out-of-memory killer took its ECO's second round.) Runs C
+and D built slice-27 and slice-28, top-35 and top-36, and every stage's
+metrics agree. Their final files::
+
+  src_slice/final.def   27998cd168537766  27998cd168537766
+  src_slice/final.gds   5303b344a3e4e839  5303b344a3e4e839
+  src_top/final.def     b2d5a172b5d145b7  b2d5a172b5d145b7
+  src_top/final.gds     daaff312387ecd5d  daaff312387ecd5d
+  src_top/final.v       0115189f07f8a7db  0115189f07f8a7db
+  src_top/final.spef    2317b1d0b1c73bae  2317b1d0b1c73bae  (without *DATE)
+
+=========================================  ==================
+Item                                       top-35 (run C)
+=========================================  ==================
+placed: cells, setup                       21,583, -39.1 ps
+after the tree: setup, hold                +10.6, +15.1 ps
+routed, extracted: setup, slew pins        -87.9 ps, 309
+ECO round 1: setup, slew pins              -18.2 ps, 6
+ECO round 2: estimate, extracted, pins     +16.9, +1.3 ps, 0
+sign-off setup SS, hold FF                 +1.3, +8.3 ps
+worst slew (SS), clock slew (TT)           0.3019 ns, 39.7 ps
+static IR drop VDD, VSS                    0.915%, 0.841%
+flat setup SS, hold FF, skew               +1.3, +7.4, 71.0 ps
+=========================================  ==================
+
+Slew pins are counted against 304 ps from the ECO on, 320 ps before it.
+The ECO's second round needed no electrical pass. Run C ended::
+
+  SIGNOFF PASS src_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS src_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  own-checks: 4 passed, 0 failed
+  signoff: 0 of 4 steps failed
+
+Run D's slice passed sign-off in the same way and its own scripts passed 4
+of 4, but the kernel's out-of-memory killer stopped its top's sign-off
+process (14.9 GB), while run C's sign-off and a release sign-off of run C
+shared the machine. The release sign-off was stopped by hand to protect run
+C, and both were run again alone on the same databases afterwards.
+
+In run C's clone, ``make flat-reports`` wrote 4 of 4 reports
+(runs/flat_reports_top35.rst) and ``make handoff`` assembled the hand-off
+folder (the top LEF's pin check 10 of 10, the view check 516 of 516).
+``signoff run --release`` on the slice gave SIGNOFF PASS (29 checks).

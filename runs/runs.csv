@@ -83,3 +83,19 @@ top-32,2026-12-23,d12373f,ECO round 1,7.5,,,,,,,
 top-32,2026-12-23,d12373f,GDS and views (ECO round 2); sign-off FAIL (electrical: one slew pin at 0.32 ns),10.6,,10.3,,,,,
 slice-23,2026-12-23,d12373f,GDS and views (comparison build; 8226 mirrored),45.2,0.0,9.2,,,3093.5,55.8,22570
 slice-24,2026-12-23,d12373f,GDS and views (comparison build; 8225 mirrored),45.0,0.0,9.2,,,3093.5,55.8,22570
+slice-25,2026-12-23,5994411,GDS and views; sign-off PASS (run A; equal to slice-26 at every stage),,,,,,,,
+top-33,2026-12-23,5994411,placed (run A),-39.1,,12.7,,,,,
+top-33,2026-12-23,5994411,clock tree (run A),10.6,,15.1,,,,,
+top-33,2026-12-23,5994411,routed (extracted SS; 297 pins over 304 ps of slew; run A),-128.5,,9.3,,0,,,
+top-33,2026-12-23,5994411,ECO round 1 (10 pins over 304 ps; run A),-65.2,-338.9,8.1,,0,,,
+top-33,2026-12-23,5994411,ECO round 2 stopped by the out-of-memory killer after its route (run A),,,,,,,,
+slice-26,2026-12-23,5994411,GDS and views (run B; equal to slice-25),,,,,,,,
+top-34,2026-12-23,5994411,stopped in detailed routing after the route fix (run B; equal to top-33 through the clock stage),,,,,,,
+slice-27,2026-12-23,0051163,GDS and views; sign-off PASS (run C; equal to slice-25),26.8,0.0,8.5,,,,,
+top-35,2026-12-23,0051163,placed (run C),-39.1,,12.7,,,,,21583
+top-35,2026-12-23,0051163,clock tree (run C),10.6,,15.1,,,,,
+top-35,2026-12-23,0051163,routed (extracted SS; first global route only; 309 pins over 304 ps; run C),-87.9,,3.9,,0,,,
+top-35,2026-12-23,0051163,ECO round 1 (6 pins over 304 ps; run C),-18.2,-58.7,8.3,,0,,,
+top-35,2026-12-23,0051163,ECO round 2 (no pin over 304 ps; run C),1.3,,8.3,,0,,,
+slice-28,2026-12-23,0051163,GDS and views; sign-off PASS (run D; equal to slice-27),26.8,0.0,8.5,,,,,
+top-36,2026-12-23,0051163,ECO round 2 (run D; every stage's metrics and the final DEF and GDS equal to top-35),1.3,,8.3,,0,,,

@@ -1,28 +1,28 @@
 name,figure,value
 src_slice,bench_replay_cycles,256
-src_slice,cell_area_um2,3093.54
+src_slice,cell_area_um2,3092.32
 src_slice,core_area_um2,13616.1
 src_slice,die_area_um2,14082.6
 src_slice,excepted_endpoints,0
 src_slice,exceptions,4
-src_slice,hold_slack_ns,0.009229
+src_slice,hold_slack_ns,0.008499
 src_slice,period_ns,0.8888
-src_slice,power_mw,43.0398
-src_slice,setup_slack_ns,0.045223
+src_slice,power_mw,43.044
+src_slice,setup_slack_ns,0.026811
 src_slice,synth_cells,20371
 src_slice,timed_endpoints,15024
-src_slice,wire_length_um,121185
+src_slice,wire_length_um,121083
 src_top,bench_replay_cycles,256
-src_top,cell_area_um2,4312.37
+src_top,cell_area_um2,4327.88
 src_top,core_area_um2,167096
 src_top,die_area_um2,169003
 src_top,excepted_endpoints,1048
 src_top,exceptions,16
-src_top,hold_slack_ns,0.011435
+src_top,hold_slack_ns,0.00828
 src_top,max_delays_ns,17.6664
 src_top,period_ns,0.8888
-src_top,power_mw,355.808
-src_top,setup_slack_ns,0.010506
+src_top,power_mw,356.02
+src_top,setup_slack_ns,0.00126
 src_top,synth_cells,16898
 src_top,timed_endpoints,26771
-src_top,wire_length_um,680393
+src_top,wire_length_um,672062

@@ -13,7 +13,53 @@ The block is eight copies of the hardened slice `src_slice` (four tracks, five
 store and four deskew SRAMs each) in the top `src_top`, which holds the
 register port, the pass sequencer, the weight unit and the bus stations.
 
-![Routed top (top-31): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+![Routed top (top-35): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+
+## Release 1.1
+
+Release 1.1 is built from commit `0051163`. Two clean clones of it beside
+the project's folder, with `build/` an empty link and nothing pulled in,
+ran `make signoff` side by side (runs C and D, runs/release11.rst). They
+built the same layout: slice-27 and slice-28, top-35 and top-36 have equal
+final DEF, GDS, netlist and SPEF (apart from its date line) at both levels.
+
+| Level | DEF (sha256, first 16) | GDS (sha256, first 16) |
+|---|---|---|
+| `src_slice` | `27998cd168537766` | `5303b344a3e4e839` |
+| `src_top` | `b2d5a172b5d145b7` | `daaff312387ecd5d` |
+
+Run C ended in `signoff: 0 of 4 steps failed`: `signoff run --record`
+gave SIGNOFF PASS on the slice (28 checks) and on the top (29 checks), and
+the four own scripts passed. Run D's slice passed in the same way (28
+checks) and its own scripts passed, but its top sign-off process was
+stopped by the out-of-memory killer while three sign-off runs shared the
+machine; it was run again alone on the same databases. On run C's layout
+`signoff run --release` gave SIGNOFF PASS on the slice (29 checks), and
+the top's release run was started again after run C's sign-off ended.
+Until run D's top and the top's release run have passed, release 1.1 is
+not declared, and release 1.0 below stays the declared release.
+
+What changed from release 1.0:
+
+- `optimize_mirroring` runs in a fresh session at the start of the stage
+  after placement and after the clock tree. At the end of the clock stage it
+  had flipped one cell of 8,226 differently from run to run, which made
+  the top follow one of two families. GDS files are written without dates.
+- The top's route stage keeps its first global route. The setup repair on
+  the global routes and the second global route had put the long outward
+  control wires on M2 and M3.
+- The ECO counts and repairs slew against 95% of the limit, and its last
+  round repairs and routes again while a pin is over, or stops.
+- The Liberty views' clock tree arcs come from `report_clock_latency`, and
+  `make handoff` compares every view with the timer on its layout.
+- The slice's port budgets were split again (slice floorplan document,
+  section Port budgets): 625 ps for the detector, control, decoder and
+  `scan_out` ports, 650 ps for `scan_in`, and 6 ns for the scan ports in
+  shift mode.
+- The scan stage removes buffers and inverters left without a load, and the
+  physical check fails on one.
+- The bench's handshake run holds a request high across the end of
+  `reg_rst_n` (step 12, commit `e0f3e2f`, after the release commit).
 
 ## Release 1.0
 
@@ -27,56 +73,65 @@ layouts, slice (29 checks) and top (30 checks), with nothing open. The
 hand-off folder, the flat reports and the own scripts' bad cases were built
 and run on that layout in the same clone.
 
-Later commits change only the testbench, its cases and the documents. The
-bench of `779a451` (steps 7 to 11 of run `handshake`) passed sign-off's
-bench, coverage and mutant checks on the release RTL, with the figures of
-the table below.
+Release 1.0's layout passed, but a rebuild of its flow did not. A second
+clean `make signoff` of `d12373f`, whose flow, constraints and RTL equal
+`103e5cc`, built slice-22 and top-32 and ended in SIGNOFF FAIL at the top:
+its electrical check found one slew pin at the limit
+(`wire12619/A`, 0.32 ns at SS), which the ECO's second round had left
+(runs/release11.rst). The slice's clock stage had mirrored one cell
+differently (8,225 cells against 8,226), and the top then followed another
+placement and route.
 
 ## Targets and results
 
-Figures come from slice-21 and top-31 (runs `slice-21` and `top-31` of
-`runs/runs.csv`; sign-off figures in `runs/signoff.csv`), the flat reports of
-that layout (runs/flat_reports_top31.rst) and the own scripts that
-`make signoff` ran on it, all from commit `103e5cc`. The RTL is that of
-commit `b6d9005`. Every path through a store or deskew macro rests on their
-typical-only timing views with a 10% derate, so those figures are estimates.
+Figures come from slice-27 and top-35 of run C (runs `slice-27` and
+`top-35` of `runs/runs.csv`; sign-off figures in `runs/signoff.csv`), the
+flat reports of that layout (runs/flat_reports_top35.rst) and the own
+scripts that `make signoff` ran on it, all from commit `0051163`. Run D
+built the same files. The RTL is that of commit `b6d9005`. Every path
+through a store or deskew macro rests on their typical-only timing views
+with a 10% derate, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
 | register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
-| bench | every run passes | 11 of 11 | `signoff run`, top-31; again with the bench of `779a451` |
-| coverage | 90% lines and branches | lines 100%, branches 97.7% (top); 100%, 100% (slice) | `signoff run`, top-31 and slice-21; the same with `779a451` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top); 29 of 30, 17 of 20 (slice) | `signoff run`, top-31 and slice-21; the same with `779a451` |
+| bench | every run passes | 11 of 11 | `signoff run`, top-35; again with step 12 of `handshake` (`e0f3e2f`) |
+| coverage | 90% lines and branches | lines 100%, branches 97.7% (top); 100%, 100% (slice) | `signoff run`, top-35 and slice-27 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, top-35 |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) and with `--release` (29) | slice-21 |
-| slice routed setup SS, hold FF | met | +45.2 ps, +9.2 ps | slice-21 |
-| slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-21 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) and with `--release` (30) | top-31 |
-| top placed WNS at SS | at least -44 ps | -39.7 ps | top-31 |
-| top routed setup SS, hold FF | met | +10.5 ps, +11.4 ps (routed -92.4, +11.4 ps before the ECO) | top-31 |
-| top static IR drop | 2.25% | 0.969% VDD, 0.954% VSS (sum with the slice 1.49%, 1.44% of 3%) | top-31 |
-| top max slew, capacitance, fanout | 0.32 ns | no pin over at SS, TT or FF; worst 0.3199 ns at SS (`place10634/A`) | top-31 |
-| clock slew at register pins, TT | 60 ps | 46.5 ps (top), 15.0 ps (slice) | top-31, slice-21 |
-| flat setup and hold, SS and FF, both modes | met | functional setup +6.8 ps SS, +106.7 ps FF; hold +32.8 ps SS, +9.5 ps FF; shift setup +4,203.0 ps SS, hold +9.5 ps FF | `make check-flat-timing`, top-31 |
-| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-31 |
-| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | top-31 (`103e5cc`): 0 of 4 steps failed | top-31 |
-| insertion delay, assembled block | at most 595 ps | 531.5 ps at SS | `make check-flat-timing`, top-31 |
-| clock skew through the hierarchy | at most 100 ps | 72.8 ps at SS | `make check-flat-timing`, top-31 |
-| slice clock budget against flat timing | within 25 ps | within 12.5 ps at SS, 8.0 ps at FF, in all eight placements | `make check-flat-timing`, top-31 |
-| hold buffers | at most 10% of cell area | 5.20% (slice 5.03%, top 6.16%) | `make check-physical`, top-31 |
-| SLVT share | at most 35% of cells | 18.3% | `make check-physical`, top-31 |
-| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-31 |
-| scan chains | 18, shifting | 18 of 18 shift on the final netlists | `make check-scan-shift`, top-31 |
-| control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x`, top-31 |
+| two builds of one commit | equal | final DEF, GDS, netlist and SPEF equal at both levels | runs C and D |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs | slice-27, slice-28 |
+| slice routed setup SS, hold FF | met | +26.8 ps, +8.5 ps | slice-27 |
+| slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) | top-35 |
+| top placed WNS at SS | at least -44 ps | -39.1 ps | top-35 |
+| top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed) | top-35 |
+| top sign-off setup SS, hold FF | at least +15 ps setup | +1.3 ps (missed), +8.3 ps | top-35 |
+| top static IR drop | 2.25% | 0.915% VDD, 0.841% VSS | top-35 |
+| top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.3019 ns at SS (`wire12630/A`) | top-35 |
+| clock slew at register pins, TT | 60 ps | 39.7 ps | top-35 |
+| flat setup and hold, SS and FF, both modes | met, setup +10 ps at SS, hold +10 ps at FF | functional setup +1.3 ps SS (missed), +112.5 ps FF; hold +28.4 ps SS, +7.4 ps FF (missed); shift setup +4,192.2 ps SS | `make check-flat-timing`, top-35 |
+| slice port budgets | held at SS and FF in both modes | every group; smallest max margin 25.0 ps (`scan_in`, SS) | `make flat-reports`, top-35 |
+| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-35 |
+| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | run C (`0051163`): 0 of 4 steps failed | top-35 |
+| insertion delay, assembled block | at most 595 ps | 537.8 ps at SS | `make check-flat-timing`, top-35 |
+| clock skew through the hierarchy | at most 100 ps | 71.0 ps at SS | `make check-flat-timing`, top-35 |
+| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.1 ps at FF, in all eight placements | `make check-flat-timing`, top-35 |
+| hold buffers | at most 10% of cell area | 5.18% (slice 4.98%, top 6.29%) | `make check-physical`, top-35 |
+| SLVT share | at most 35% of cells | 18.3% | `make check-physical`, top-35 |
+| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-35 |
+| buffers without a load | none | none of 13,818 (top) and 6,549 (slice) | `make check-physical`, top-35 |
+| scan chains | 18, shifting | 18 of 18 shift on the final netlists | `make check-scan-shift`, top-35 |
+| control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x`, top-35 |
 | slice start utilization | 54% | 53.9% | slice-6 |
-| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-31 and slice-21 |
-| block cells | about 175,000 | 181,203 placed (8 x 19,943 + 21,659), 207,169 (8 x 22,570 + 26,609) with trees and hold buffers | slice-21, top-31 |
+| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-35 and slice-27 |
+| block cells | about 175,000 | 207,184 with trees and hold buffers (8 x 22,547 + 26,808) | top-35 |
 | SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
 
-Routed layouts: [slice](doc/layout_slice.png) (slice-21) and
-[top](doc/layout_top.png) (top-31), the top's static drop on VDD
+Routed layouts: [slice](doc/layout_slice.png) (slice-27) and
+[top](doc/layout_top.png) (top-35), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
 the new grid (top-31), and the top's [congestion map](doc/congestion_top.png)
 at global route.
@@ -93,78 +148,68 @@ Closed:
 - Specification, interface, review table, protocol models and their findings.
 - Reference model, RTL of both levels and the self-checking bench, passing
   every run. Coverage and mutants pass and run in CI, and so do the bad
-  cases of the lockstep and read pointer assertions.
+  cases of the lockstep and read pointer assertions and of step 12 of the
+  handshake run, which holds a request high across the end of `reg_rst_n`.
 - Constraints for the functional and shift modes at both levels.
-- `make signoff` of the release commit in one go, from a clean clone with
-  an empty `build/` (slice-21 and top-31): both levels to GDS with the
-  ECO, SIGNOFF PASS with `--record` and with `--release` at both levels,
-  and the four own scripts. No pending row is left, so `signoff/pending`
-  is gone.
-- The top's setup, its static IR drop (a grid derived from the current in
-  the top floorplan document), the flat clock skew, and the top's
-  electrical limits: the ECO buffers each long net along its way round the
-  slices and repairs in two rounds, from 164 slew pins routed to none
-  (runs/top_electrical.rst).
-- Clock slew at the top's register pins: top-27 failed sign-off at
-  60.138 ps at TT on one flop, whose leaf clock buffer stood 70 um from its
-  flops; the ECO now buffers such a net at the centre of its loads
-  (runs/top27.rst).
-- The own scripts pass on top-31, and each is seen to fail on its bad case
-  on the same layout (`make own-checks-bad`, seven cases caught).
-- The hand-off folder (`make handoff`, 18 files with their manifest, the
-  top's LEF pin check 10 of 10) and the flat reports, on slice-21 and
-  top-31.
+- Repeatable builds: two clean `make signoff` runs of `0051163` built equal
+  layouts at every stage of both levels (runs/release11.rst), after
+  `optimize_mirroring` moved into a fresh session and GDS dates were
+  cleared. `scripts/compare_builds.py` finds the first stage at which two
+  builds differ.
+- `make signoff` of the release commit in one go (run C): both levels to
+  GDS with the ECO, SIGNOFF PASS with `--record` at both levels, and the
+  four own scripts.
+- The ECO leaves no pin within 5% of the slew limit, and its last round
+  repairs and routes again while one is over, or stops.
+- Liberty views: the clock tree arcs come from `report_clock_latency`, and
+  `make handoff` compares every view with the timer on its layout, with a
+  bad case.
+- Slice port budgets hold on both sides in both modes at SS and FF
+  (runs/flat_reports_top35.rst).
+- No buffer without a load: the scan stage removes them and the physical
+  check fails on one.
+- The top's static IR drop, the flat clock skew, the clock slew at the
+  register pins and the electrical limits, on top-35.
 
 Open and weak points:
 
-- Runs do not repeat exactly at a fixed thread count: the slice's
-  `optimize_mirroring` mirrored 8,225 cells in slice-19 and 8,226 in
-  slice-20 and slice-21 from the same database. Top-31 then repeated
-  top-29 up to its ECO (placed -39.7 ps, routed -92.4 ps with 220 slew
-  pins) and top-30 after it.
-- Nothing repairs what the ECO's second round loses in its own route. In
-  top-29 and again in top-31 the first round's route took 15.8 ps from a
-  path that it did not touch, and only the 10 ps setup margin of the
-  repair left the second round room to recover it.
-- In the testbench, a register-port reset that falls between the request
-  and `reg_ack` may or may not perform the write (interface document,
-  Reset behaviour), and the bench accepts either value there. A request
-  still high as that reset ends is checked only when it rose with the reset
-  or during it (run `handshake`, step 12), not when `reg_ack` had already
-  answered it. Both resets together, a write in the first cycle after each
-  reset and a register-port reset in each phase of a write are tested
-  (steps 7 to 11).
-- Margins are thin: setup +10.5 ps at SS (flat +6.8 ps), the worst slew
-  0.3199 ns against 0.32 ns at SS, and fast-corner hold +9.5 ps flat.
-- Flat timing counts one top pin over its slew limit at SS, where sign-off's
-  electrical check, which times the slices from their views, counts none.
-- Top-27 and top-28 had two buffers (`place10753`, `place10768`) that
-  drove nets without a load, left by the scan stage's stitching on links
-  that placement had buffered. Top-31's final database has no buffer
-  without a load, since placement buffered other links there. The flow
-  does not remove such buffers, so a later run can have them again.
+- Closure margins are below the release 1.1 targets. Top-35 read -39.1 ps
+  placed and -87.9 ps routed before the ECO, 48.8 ps lower, against a
+  target of 30 ps. The ECO closed it to +1.3 ps at SS in sign-off. The loss lies in the
+  long buffer-to-buffer wires of the outward controls on M2 and M3, whose
+  coupling the estimates do not see (runs/release11.rst, section Routed
+  setup against placed). One attempt (the first global route kept) ran in
+  full and gained 40.6 ps; a higher layer or a spacing rule for those nets
+  and a global-route estimate fitted to extraction were not tried.
+- The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
+  (slice-27), on `st_busy`, whose budget did not change. The layout moved
+  with the new port budgets, and its repair stops at a 10 ps margin, so
+  the split did not keep the slice's margin as the budget derivation
+  intended.
+- The release 1.1 margins miss their targets: sign-off setup +1.3 ps at
+  SS (target +15 ps), flat setup +1.3 ps at SS (target +10 ps) and flat
+  hold +7.4 ps at FF (target +10 ps), all on top-35. The slice's hold at FF
+  is +8.5 ps alone, and flat hold inside a slice reads a few ps less.
+- Nothing repairs what the ECO's own route takes: in top-35 the second
+  round's route took 15.7 ps from its estimate (+16.9 to +1.3 ps). The
+  round reroutes every net of a cell that it only swaps to another Vt.
+- A request that `reg_ack` had already answered when `reg_rst_n` falls, and
+  that is still high as it ends, is not driven by any bench run, and each
+  run places the reset against one phase of `reg_clk`.
 - The port budget table leaves 15 slice pins untimed. These are the
   `out_last` outputs of the seven slices whose copy the top does not read
   (it takes slice 3's) and the two ends of the neighbor chain (`nb_lo_in`
   and `nb_lo_out` of slice 0, `nb_hi_in` and `nb_hi_out` of slice 7), whose
   inputs are tied and whose outputs have no load.
-- The slice's max port budget is missed at SS by 1.2 ps on `out_valid` and
-  by 10.1 ps on `scan_in` (top-31), and in shift mode the scan pins are up
-  to 177 ps over their 5,000 ps budget. Flat timing meets every one of
-  these paths (runs/flat_reports_top31.rst).
 - The stage keys name their paths, so a build folder used under another path
   (`make BUILD=...` from another checkout) rebuilds from synthesis.
 - The block has 72 SRAMs, against the 64 of the requirements' estimate,
   because five passes bring the placed cell count nearest 175,000; three to
-  five passes are accepted. The top has 21,659 cells as placed, against the
+  five passes are accepted. The top has 21,583 cells as placed, against the
   requirements' estimate of 15,000 (specification, section Size).
-- The top's Liberty views carry `min_clock_tree_path` arcs larger than
-  their `max_clock_tree_path` arcs (top-31 at SS: falling edge 433.5
-  against 232.5 ps). `report_clock_latency` in the same session reads
-  390.7 to 495.4 ps for the rising edge and 411.8 to 527.5 ps for the
-  falling edge, so the arcs do not follow the timer's own latency. The
-  cause lies inside `write_timing_model`, whose source is not on this
-  machine, and the integration notes give the insertion from flat timing.
+- A Liberty view cannot carry hold at an output, derates at its inputs, or
+  the top's `set_max_delay -ignore_clock_latency` paths; the view check
+  reports these as notes (integration notes, section Clocks).
 - Every figure through an SRAM is an estimate (typical-only views).
 
 ## Building and testing
@@ -177,8 +222,8 @@ every result and can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
-bad cases of the lockstep and read pointer assertions, the slice's flow through placement with
-its checks, the top through its floorplan, `signoff run
+bad cases of the lockstep and read pointer assertions and of step 12 of the
+handshake run, the slice's flow through placement with its checks, the top through its floorplan, `signoff run
 --early` at both levels and the floorplan check with its bad case.
 
 | Command | What it does |
@@ -193,7 +238,8 @@ its checks, the top through its floorplan, `signoff run
 | `make top-eco` | the top's ECO on its routed database, in two rounds |
 | `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad` | the bench fails on each assertion of `src_top`, and in step 12 of the handshake run, on a patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
-| `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest |
+| `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest and the check of every Liberty view against the timer |
+| `make check-views-bad` | the view check fails on a slice view with a bad clock tree arc and a bad setup constraint |
 | `make top-routed-picture` | the routed top picture in doc/ |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each (the slice's beside the top's build), and the own scripts (beside the top's sign-off run) (hours) |
 
