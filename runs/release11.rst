@@ -300,7 +300,13 @@ Run D's slice passed sign-off in the same way and its own scripts passed 4
 of 4, but the kernel's out-of-memory killer stopped its top's sign-off
 process (14.9 GB), while run C's sign-off and a release sign-off of run C
 shared the machine. The release sign-off was stopped by hand to protect run
-C, and both were run again alone on the same databases afterwards.
+C. Run D's top sign-off, run again on the same databases once run C's had
+ended, gave::
+
+  SIGNOFF PASS src_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's release sign-off of run C was started again at the same time and
+had not ended when this record was written.
 
 In run C's clone, ``make flat-reports`` wrote 4 of 4 reports
 (runs/flat_reports_top35.rst) and ``make handoff`` assembled the hand-off

@@ -96,6 +96,6 @@ top-35,2026-12-23,0051163,placed (run C),-39.1,,12.7,,,,,21583
 top-35,2026-12-23,0051163,clock tree (run C),10.6,,15.1,,,,,
 top-35,2026-12-23,0051163,routed (extracted SS; first global route only; 309 pins over 304 ps; run C),-87.9,,3.9,,0,,,
 top-35,2026-12-23,0051163,ECO round 1 (6 pins over 304 ps; run C),-18.2,-58.7,8.3,,0,,,
-top-35,2026-12-23,0051163,ECO round 2 (no pin over 304 ps; run C),1.3,,8.3,,0,,,
+top-35,2026-12-23,0051163,GDS and views (ECO round 2; no pin over 304 ps; run C); sign-off PASS,1.3,0.0,8.3,0,0,4327.9,70.2,26812
 slice-28,2026-12-23,0051163,GDS and views; sign-off PASS (run D; equal to slice-27),26.8,0.0,8.5,,,,,
-top-36,2026-12-23,0051163,ECO round 2 (run D; every stage's metrics and the final DEF and GDS equal to top-35),1.3,,8.3,,0,,,
+top-36,2026-12-23,0051163,GDS and views (run D; final DEF and GDS equal to top-35); sign-off PASS on a second sign-off run (the first was stopped by the out-of-memory killer),1.3,,8.3,,0,,,

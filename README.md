@@ -33,11 +33,11 @@ gave SIGNOFF PASS on the slice (28 checks) and on the top (29 checks), and
 the four own scripts passed. Run D's slice passed in the same way (28
 checks) and its own scripts passed, but its top sign-off process was
 stopped by the out-of-memory killer while three sign-off runs shared the
-machine; it was run again alone on the same databases. On run C's layout
-`signoff run --release` gave SIGNOFF PASS on the slice (29 checks), and
-the top's release run was started again after run C's sign-off ended.
-Until run D's top and the top's release run have passed, release 1.1 is
-not declared, and release 1.0 below stays the declared release.
+machine. Run again on the same databases, it gave SIGNOFF PASS on the top
+(29 checks). On run C's layout `signoff run --release` gave SIGNOFF PASS on
+the slice (29 checks). The top's release run had not ended when this commit
+was made, so release 1.1 is not yet declared, and release 1.0 below stays
+the declared release.
 
 What changed from release 1.0:
 
@@ -105,7 +105,7 @@ with a 10% derate, so those figures are estimates.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs | slice-27, slice-28 |
 | slice routed setup SS, hold FF | met | +26.8 ps, +8.5 ps | slice-27 |
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) | top-35 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs | top-35, top-36 |
 | top placed WNS at SS | at least -44 ps | -39.1 ps | top-35 |
 | top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed) | top-35 |
 | top sign-off setup SS, hold FF | at least +15 ps setup | +1.3 ps (missed), +8.3 ps | top-35 |
