@@ -299,7 +299,8 @@ The ECO's second round needed no electrical pass. Run C ended::
 Run D's slice passed sign-off in the same way and its own scripts passed 4
 of 4, but the kernel's out-of-memory killer stopped its top's sign-off
 process (14.9 GB), while run C's sign-off and a release sign-off of run C
-shared the machine. The release sign-off was stopped by hand to protect run
+shared the machine, so run D ended in ``signoff: 1 of 4 steps failed``.
+The release sign-off was stopped by hand to protect run
 C. Run D's top sign-off, run again on the same databases once run C's had
 ended, gave::
 

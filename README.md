@@ -33,7 +33,7 @@ gave SIGNOFF PASS on the slice (28 checks) and on the top (29 checks), and
 the four own scripts passed. Run D's slice passed in the same way (28
 checks) and its own scripts passed, but its top sign-off process was
 stopped by the out-of-memory killer while three sign-off runs shared the
-machine. Run again on the same databases, it gave SIGNOFF PASS on the top
+machine, so run D ended in `signoff: 1 of 4 steps failed`. Run again on the same databases, it gave SIGNOFF PASS on the top
 (29 checks). On run C's layout `signoff run --release` gave SIGNOFF PASS on
 the slice (29 checks). The top's release run had not ended when this commit
 was made, so release 1.1 is not yet declared, and release 1.0 below stays
