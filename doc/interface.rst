@@ -327,6 +327,7 @@ both resets with a write in flight, released together  ``handshake`` 9
 the same, ``reg_rst_n`` released first                 ``handshake`` 10
 the same, ``rst_n`` released first                     ``handshake`` 11
 request still high as a register-port reset ends       ``handshake`` 12
+the same, acknowledged before the reset falls          ``handshake`` 13
 =====================================================  ======================================
 
 During most core resets of the bench, ``det_valid`` and ``fb_valid`` carry
@@ -336,8 +337,11 @@ either outcome there. As built, the write is performed. In ``handshake``
 step 12 the master raises the request as ``reg_rst_n`` falls or while it is
 low, and keeps it high as the reset ends. The bench checks that ``reg_ack``
 stays 0 during the reset and that the access is performed once after it.
-In every other register-port reset the master lowers ``reg_req`` while the
-reset is low.
+In step 13 the reset falls after ``reg_ack`` has risen, with ``reg_req``
+still high, and the request stays high through the reset. The bench checks
+that ``reg_ack`` falls during the reset and rises once after it, and that
+the access is performed a second time. In every other register-port reset
+the master lowers ``reg_req`` while the reset is low.
 
 Registers
 ---------

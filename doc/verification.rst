@@ -70,9 +70,11 @@ reads with an expected value and a mask, polls, capture stimuli and their
 completion, expected frames, waits for a frame or for one beat of it,
 ``out_ready`` modes, feedback beats, core and register-port resets, a core
 reset placed in one phase of a register handshake, a request held high
-across the end of a register-port reset, a register write raced against a
-feedback beat, delays and the latency measurement. Every program
-begins with the ``PASSES`` that it was generated for.
+across the end of a register-port reset (raised during the reset, or
+acknowledged before it with feedback beats sent while it is low), a
+register write raced against a feedback beat, delays and the latency
+measurement. Every program begins with the ``PASSES`` that it was generated
+for.
 
 Testbench
 ---------
@@ -146,14 +148,15 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 245 replays in 302,468 ``clk`` cycles at
-``PASSES`` = 5. In sign-off's check of the bench with step 12 of the
-handshake run (``signoff run --only design,bench,coverage,mutants`` on the
-RTL of commit ``b6d9005``) they took 4.7 s of simulation together, and the
-slice's ten runs took 4.3 s (``signoff run --only bench`` of the slice). The
-races add about 60,000 cycles to the capture_replay and weights runs, and
-the reset steps of the handshake run about 11,300, of which step 12 takes
-1,463.
+The eleven runs check 245 replays in 304,202 ``clk`` cycles at
+``PASSES`` = 5. The races add about 60,000 cycles to the capture_replay and
+weights runs, and the reset steps of the handshake run about 13,000, of
+which step 12 takes 1,463 and step 13 takes 1,734. In sign-off's check of
+the bench with step 12 of the handshake run (``signoff run --only
+design,bench,coverage,mutants`` on the RTL of commit ``b6d9005``) they took
+4.7 s of simulation together, and the slice's ten runs took 4.3 s
+(``signoff run --only bench`` of the slice). These times were not taken
+again with step 13.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -191,7 +194,8 @@ Run                 What it covers                                             F
                     that changes its register, both resets together during
                     a replay (released together and in each order), reads
                     and writes in the first cycle after each reset, and
-                    requests still high as a register-port reset ends
+                    requests still high as a register-port reset ends,
+                    raised during it or acknowledged before it
 ``capture_replay``  capture into a pass that the replay reads (refused),       R12
                     capture beside a replay, refused and invalid commands, a
                     replay that leaves an open capture's pass out, an
@@ -338,9 +342,9 @@ All eleven runs pass on the RTL of the current main branch at every
 ``PASSES`` of the range. ``PASSES`` = 5 is the value in ``src_pkg``, and 3
 and 4 were run in a scratch copy with only ``src_pkg`` changed and the cases
 regenerated. The handshake run was repeated in the same way at 3 and 4
-once step 12 was added. At 5 the runs pass at both levels, at
-``bench_replay_cycles`` = 256 and a replay latency of 25 cycles against the
-limit of 40.
+once step 12 was added, and again with step 13. At 5 the runs pass at both
+levels, at ``bench_replay_cycles`` = 256 and a replay latency of 25 cycles
+against the limit of 40.
 
 Step 12 of the handshake run raises a request as ``reg_rst_n`` falls or
 while it is low and keeps it high as the reset ends, first for a
@@ -352,10 +356,29 @@ register-port reset loads the core's acknowledge level from the
 synchronized request. A request still high as the reset ends is then
 acknowledged and never performed. The bench without step 12 passes all
 eleven runs on that copy. The target passes only if the first error of the
-handshake run comes from step 12, and it is not a CI step yet. A second
+handshake run comes from step 12, and it runs in CI. A second
 copy, whose core side ignores a request that was high during the reset
 until it falls, also passed every run without step 12 and stopped in step
 12 with ``reg_ack`` stuck at 0.
+
+Step 13 covers the third row of the table for a register-port reset
+(Interface of the retry combiner, section Reset behaviour). The master raises a request and waits for
+``reg_ack``, and then ``reg_rst_n`` is held low for six ``reg_clk`` edges
+with the request still high. The port must take the request as new once the
+reset ends, so ``reg_ack`` falls during the reset and rises once after it,
+and the access is done a second time. This is checked for a ``CAPTURE``
+command, whose second execution is refused and sets
+``ERROR.CAPTURE_REFUSED``, and for a write and a read of ``FB_DROP_COUNT``.
+For these two the bench sends three feedback beats while the reset is low.
+No feedback wait is open, so the beats are dropped and counted. A second
+write leaves the count at 0, and a second read returns 3 where the first
+returned 2. ``make bench-acked-request-bad``, also in CI, patches a copy of
+the RTL so that the core's acknowledge level is kept through a
+register-port reset while the synchronized request stays high. Every other
+run and steps 1 to 12 pass on that copy, and the handshake run fails first
+in step 13 with ``ERROR`` read as 0 instead of 1. The write and the read
+fail there too. The copy of ``bench-held-request-bad`` still fails first in
+step 12.
 
 The new runs found two faults of the weight unit, which have since been
 fixed in the RTL.
@@ -489,10 +512,6 @@ What is not covered
 * A ``REPLAY`` that reaches the core in the first cycles after a beat with
   ``last``, before the synchronized request can act (see Cases of the
   protocol models).
-* A request that ``reg_ack`` has already answered when ``reg_rst_n`` falls
-  and that is still high as the reset ends. It is taken as new and
-  performed a second time, but step 12 of the handshake run raises its
-  requests only as the reset falls or later.
 * Completion of a capture is checked through ``STATUS`` reads, about 70
   ``clk`` cycles apart, so the 300-cycle bound is checked to that step.
 * Mutants and coverage at ``PASSES`` = 3 and 4 on the current RTL.

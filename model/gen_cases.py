@@ -2,6 +2,7 @@
 """Writes the testbench scenarios and the model's expected results into tests/cases."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -42,6 +43,7 @@ OP_PORT_RESET_WRITE = 0x18
 OP_READ_EITHER = 0x19
 OP_BOTH_RESETS = 0x1A
 OP_PORT_RESET_HELD = 0x1B
+OP_PORT_RESET_ACKED = 0x1C
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -89,6 +91,12 @@ def stored(addr, data):
     scratch = SrcModel()
     scratch.write(addr, data)
     return scratch.regs[addr]
+
+
+def visible(model):
+    """What reads of the registers below 0x00E would return, on a copy."""
+    probe = copy.deepcopy(model)
+    return tuple(probe.read(addr) for addr in range(m.REPLAY_COUNT + 1))
 
 
 class Cases:
@@ -355,6 +363,38 @@ class Program:
             value = data
         self.op(OP_PORT_RESET_HELD, (0 if data is None else 1 << 20) | addr, value,
                 raise_edge, cycles)
+
+    def port_reset_acked(self, addr, data=None, beats=(), cycles=6):
+        """A request that reg_ack has answered as a register-port reset falls.
+
+        The request is still high as the reset ends, so the port takes it as
+        new and does the access a second time. The feedback beats go out
+        while the reset is low, between the two accesses, and must not start
+        a replay. A read carries the values of both accesses instead of data.
+        """
+        if cycles < 4:
+            raise m.ModelError("the register-port reset must be held for 4 edges or more")
+        self.settled()
+        words = [beat & 0xFFFF for beat in beats]
+        if data is None:
+            first = self.model.read(addr)
+        elif self.model.write(addr, data) is not None:
+            raise m.ModelError("no replay around a reset in the handshake")
+        self.model.reg_reset()
+        for beat in beats:
+            if self.model.feedback(beat) is not None:
+                raise m.ModelError("no replay around a reset in the handshake")
+        if data is None:
+            second = self.model.read(addr)
+            if second == first:
+                raise m.ModelError("the second read must differ from the first to show that it was done")
+            self.op(OP_PORT_RESET_ACKED, addr, first, second, cycles, len(words), *words)
+        else:
+            once = visible(self.model)
+            self.model.write(addr, data)
+            if visible(self.model) == once:
+                raise m.ModelError("a second write of 0x%03x would not show" % addr)
+            self.op(OP_PORT_RESET_ACKED, 1 << 20 | addr, data, 0, cycles, len(words), *words)
 
     def both_resets(self, order, addr, data, cycles=8):
         """Both resets fall as a write is raised, and end in the given order.
@@ -1024,6 +1064,31 @@ def run_handshake(cases, data):
     program.port_reset_held(m.THRESHOLD, raise_edge=3)
     program.write(m.THRESHOLD, 0x0806)
     program.read(m.THRESHOLD)
+
+    # A second CAPTURE is refused, and beats dropped during the reset leave
+    # FB_DROP_COUNT nonzero unless it is written or read once more after it.
+    program.step("a request already acknowledged as a register-port reset falls, still high as it ends")
+    program.write(m.ERROR, 0xF)
+    program.port_reset_acked(m.COMMAND, m.CAPTURE | (2 << 4))
+    program.read_status()
+    program.read(m.ERROR)
+    program.close()
+    program.capture_done()
+    program.read(m.SHORT_TRACKS)
+    program.read_status()
+    # end the wait left by the last replay
+    if program.model.fb_wait and program.feedback([LAST | 5 << 10]):
+        raise m.ModelError("the beat that ends the wait must not start a replay")
+    dropped = [t << 10 | 40 for t in (3, 17, 30)]
+    program.feedback(dropped[:2])
+    program.port_reset_acked(m.FB_DROP_COUNT, 0, beats=dropped)
+    program.read(m.FB_DROP_COUNT)
+    program.feedback(dropped[:2])
+    program.port_reset_acked(m.FB_DROP_COUNT, beats=dropped)
+    program.read(m.FB_DROP_COUNT)
+    program.read(m.ERROR)
+    program.write(m.ERROR, 0xF)
+    program.read(m.ERROR)
     program.end()
     return program
 

@@ -53,19 +53,25 @@ bench-lockstep-bad bench-read-select-bad: bench-%-bad:
 	  { tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the assertion at line $$line of the patched src_top.sv did not fail"; exit 1; }; \
 	  echo "bench-$*-bad: caught by the assertion at line $$line of the patched src_top.sv"
 
-# A request still high as reg_rst_n ends must be taken as new. The patched
-# core side counts it as already served, so reg_ack rises and nothing is
-# written. Every other run, and steps 1 to 11 of handshake, pass on this
-# copy, so the first error of the handshake run must come from step 12.
-HELD_REQUEST_STEP := handshake step 12
-.PHONY: bench-held-request-bad
-bench-held-request-bad: bench-%-bad:
+# A request still high as reg_rst_n ends must be taken as new. Each patched
+# copy passes every other run and the handshake steps before its own, so the
+# first error of the handshake run must come from that step.
+# held-request: the register-port reset loads the core's acknowledge level
+# from the synchronized request, so a request raised during the reset is
+# acknowledged and never performed (step 12).
+# acked-request: the acknowledge level survives the reset while the request
+# stays high, so a request acknowledged before the reset is not performed
+# again after it (step 13).
+BENCH_BAD_STEP_held-request := handshake step 12
+BENCH_BAD_STEP_acked-request := handshake step 13
+.PHONY: bench-held-request-bad bench-acked-request-bad
+bench-held-request-bad bench-acked-request-bad: bench-%-bad:
 	$(bench_bad_copy)
 	@log=$(BENCH_OUT)/$*_bad/so/bench/run.test=handshake.log; \
 	  if signoff run $(BENCH_OUT)/$*_bad/src_top.toml --only bench --out $(BENCH_OUT)/$*_bad/so > $(BENCH_OUT)/$*_bad/run.log 2>&1; \
 	  then echo "bench-$*-bad: the patched RTL passed"; exit 1; fi; \
 	  first=$$(grep -m 1 '^ERROR \[' $$log); \
 	  case "$$first" in \
-	    "ERROR [$(HELD_REQUEST_STEP),"*) echo "bench-$*-bad: caught by $(HELD_REQUEST_STEP): $$first" ;; \
-	    *) tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the first error of $$log is not from $(HELD_REQUEST_STEP)"; exit 1 ;; \
+	    "ERROR [$(BENCH_BAD_STEP_$*),"*) echo "bench-$*-bad: caught by $(BENCH_BAD_STEP_$*): $$first" ;; \
+	    *) tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the first error of $$log is not from $(BENCH_BAD_STEP_$*)"; exit 1 ;; \
 	  esac

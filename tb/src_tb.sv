@@ -44,6 +44,7 @@ module src_tb;
   localparam logic [7:0] OP_READ_EITHER = 8'h19;
   localparam logic [7:0] OP_BOTH_RESETS = 8'h1A;
   localparam logic [7:0] OP_PORT_RESET_HELD = 8'h1B;
+  localparam logic [7:0] OP_PORT_RESET_ACKED = 8'h1C;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -725,6 +726,47 @@ module src_tb;
     release_request(rdata, !we);
   endtask
 
+  // A request that reg_ack has answered as the register-port reset falls,
+  // kept high as the reset ends. The port must drop reg_ack during the reset
+  // and take the request as new after it. The feedback beats go out while
+  // the reset is low, so that a second access shows in FB_DROP_COUNT.
+  task automatic port_reset_acked(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                                  input int count, input int first_beat, input int beats,
+                                  output logic [31:0] first_rdata, output logic [31:0] rdata);
+    bit held;
+    bit ack_fell;
+    if (count < 4) abort("acknowledged request: the register-port reset is too short");
+    @(posedge reg_clk);
+    #0.2;
+    raise_request(we, addr, wdata);
+    wait_ack(1'b1, first_rdata);
+    #0.2;
+    reg_rst_n = 1'b0;
+
+    held = 1'b0;
+    ack_fell = 1'b0;
+    fork
+      begin
+        repeat (count) begin
+          @(posedge reg_clk);
+          if (reg_ack !== 1'b1) ack_fell = 1'b1;
+          else if (ack_fell) fail("reg_ack rose again during the register-port reset");
+        end
+        held = 1'b1;
+      end
+      begin
+        if (beats > 0) send_feedback(first_beat, beats);
+        if (held) abort("acknowledged request: the beats outlasted the register-port reset");
+      end
+    join
+    if (reg_ack !== 1'b0) fail("reg_ack still high at the end of the register-port reset");
+    #0.2;
+    reg_rst_n = 1'b1;
+
+    wait_ack(1'b1, rdata);
+    release_request(rdata, !we);
+  endtask
+
   // detector and feedback junk while the core is in reset
   bit junk_on = 1'b0;
 
@@ -907,6 +949,7 @@ module src_tb;
     logic [7:0]  op;
     logic [23:0] operand;
     logic [31:0] value;
+    logic [31:0] first_value;
     int          count;
     bit          matched;
 
@@ -1052,6 +1095,19 @@ module src_tb;
                            operand[9:0], value, word_at(pc + 1)));
           end
           pc += 4;
+        end
+        OP_PORT_RESET_ACKED: begin
+          port_reset_acked(operand[20], operand[9:0], word_at(pc + 1), int'(word_at(pc + 3)),
+                           pc + 5, int'(word_at(pc + 4)), first_value, value);
+          if (!operand[20] && first_value !== word_at(pc + 1)) begin
+            fail($sformatf("read 0x%03h before the register-port reset: got %08h, expected %08h",
+                           operand[9:0], first_value, word_at(pc + 1)));
+          end
+          if (!operand[20] && value !== word_at(pc + 2)) begin
+            fail($sformatf("read 0x%03h taken again after the register-port reset: got %08h, expected %08h",
+                           operand[9:0], value, word_at(pc + 2)));
+          end
+          pc += 5 + int'(word_at(pc + 4));
         end
         OP_DELAY: begin
           wait_cycles(int'(operand));

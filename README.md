@@ -59,7 +59,9 @@ What changed from release 1.0:
 - The scan stage removes buffers and inverters left without a load, and the
   physical check fails on one.
 - The bench's handshake run holds a request high across the end of
-  `reg_rst_n` (step 12, commit `e0f3e2f`, after the release commit).
+  `reg_rst_n` (step 12, commit `e0f3e2f`, after the release commit), and
+  holds one that was acknowledged before the reset (step 13, after the
+  release commit).
 
 ## Release 1.0
 
@@ -97,7 +99,7 @@ with a 10% derate, so those figures are estimates.
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
 | register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
-| bench | every run passes | 11 of 11 | `signoff run`, top-35; again with step 12 of `handshake` (`e0f3e2f`) |
+| bench | every run passes | 11 of 11 | `signoff run`, top-35; again with steps 12 and 13 of `handshake` |
 | coverage | 90% lines and branches | lines 100%, branches 97.7% (top); 100%, 100% (slice) | `signoff run`, top-35 and slice-27 |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, top-35 |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
@@ -148,8 +150,9 @@ Closed:
 - Specification, interface, review table, protocol models and their findings.
 - Reference model, RTL of both levels and the self-checking bench, passing
   every run. Coverage and mutants pass and run in CI, and so do the bad
-  cases of the lockstep and read pointer assertions and of step 12 of the
-  handshake run, which holds a request high across the end of `reg_rst_n`.
+  cases of the lockstep and read pointer assertions and of steps 12 and 13
+  of the handshake run, which hold a request high across the end of
+  `reg_rst_n`, raised during the reset or acknowledged before it.
 - Constraints for the functional and shift modes at both levels.
 - Repeatable builds: two clean `make signoff` runs of `0051163` built equal
   layouts at every stage of both levels (runs/release11.rst), after
@@ -193,9 +196,10 @@ Open and weak points:
 - Nothing repairs what the ECO's own route takes: in top-35 the second
   round's route took 15.7 ps from its estimate (+16.9 to +1.3 ps). The
   round reroutes every net of a cell that it only swaps to another Vt.
-- A request that `reg_ack` had already answered when `reg_rst_n` falls, and
-  that is still high as it ends, is not driven by any bench run, and each
-  run places the reset against one phase of `reg_clk`.
+- Each bench run places `reg_rst_n` against one phase of `reg_clk`. The
+  requests held high across the end of the reset, raised during it (step 12
+  of `handshake`) or acknowledged before it falls (step 13), are driven at
+  that phase only.
 - The port budget table leaves 15 slice pins untimed. These are the
   `out_last` outputs of the seven slices whose copy the top does not read
   (it takes slice 3's) and the two ends of the neighbor chain (`nb_lo_in`
@@ -222,8 +226,8 @@ every result and can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
-bad cases of the lockstep and read pointer assertions and of step 12 of the
-handshake run, the slice's flow through placement with its checks, the top through its floorplan, `signoff run
+bad cases of the lockstep and read pointer assertions and of steps 12 and
+13 of the handshake run, the slice's flow through placement with its checks, the top through its floorplan, `signoff run
 --early` at both levels and the floorplan check with its bad case.
 
 | Command | What it does |
@@ -236,7 +240,7 @@ handshake run, the slice's flow through placement with its checks, the top throu
 | `make check-floorplan` | the floorplan and scan targets on both levels |
 | `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
 | `make top-eco` | the top's ECO on its routed database, in two rounds |
-| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad` | the bench fails on each assertion of `src_top`, and in step 12 of the handshake run, on a patched copy of the RTL |
+| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad`, `make bench-acked-request-bad` | the bench fails on each assertion of `src_top`, and in steps 12 and 13 of the handshake run, each on its own patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest and the check of every Liberty view against the timer |
 | `make check-views-bad` | the view check fails on a slice view with a bad clock tree arc and a bad setup constraint |
