@@ -174,6 +174,11 @@ proc net_pins {} {
   }
   return $pins
 }
+# a master's name without its Vt (BUFx4_ASAP7_75t_L, _R and _SL)
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -288,13 +293,30 @@ proc repair_pass {full electrical_report} {
   }
 
   # wires of the nets whose pins changed or whose cells moved
+  # A cell swapped to another Vt in its place keeps its nets' wires, since
+  # the three Vt of a cell have the same pin shapes. Top-35's second round
+  # rerouted them all and its route took 15.7 ps from its estimate.
+  global eco_keep_swapped_wires
   set places_after [cell_places]
   set moved {}
+  set swapped 0
   dict for {name place} $places_after {
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    if {![dict exists $places_before $name]} {
       dict set moved $name 1
+      continue
     }
+    set before [dict get $places_before $name]
+    if {$before eq $place} {
+      continue
+    }
+    if {$eco_keep_swapped_wires && [lrange $before 1 end] eq [lrange $place 1 end]
+        && [vt_family [lindex $before 0]] eq [vt_family [lindex $place 0]]} {
+      incr swapped
+      continue
+    }
+    dict set moved $name 1
   }
+  puts "eco: $swapped cells swapped to another Vt in place keep their wires"
   set rerouted 0
   foreach net [$block getNets] {
     set name [$net getName]

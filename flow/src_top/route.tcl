@@ -14,6 +14,35 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 top_layer_rc
 
+# spacing of the long critical wires
+if {$route_spacing_slack > 0} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set spaced [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $route_spacing_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver] || [$pin net] eq "NULL"} {
+        continue
+      }
+      set db_net [[ord::get_db_block] findNet [get_full_name [$pin net]]]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$db_net getTermBBox]
+      if {[$box dx] + [$box dy] > [ord::microns_to_dbu $route_spacing_length]} {
+        dict set spaced [$db_net getName] 1
+      }
+    }
+  }
+  create_ndr -name double_spacing -spacing "$min_layer:$max_layer *2"
+  foreach name [dict keys $spaced] {
+    assign_ndr -ndr double_spacing -net $name
+  }
+  puts "route: [dict size $spaced] nets at double spacing"
+  top_layer_rc
+}
+
 # global route
 # Signals and the clock use M2 to M7 (the clock M4 and up, where the tree was
 # estimated), and M8 and M9 carry only the grid. The worst 10% of nets get

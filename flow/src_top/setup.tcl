@@ -46,6 +46,17 @@ set min_layer M2
 set max_layer M7
 set place_density 0.60
 
+# Spacing of the long critical wires
+# Nets on a path with less than route_spacing_slack ps of setup slack at the
+# clock stage, and longer than route_spacing_length um, are routed at twice
+# the spacing, because most of the capacitance of top-35's outward control
+# wires was coupling to their neighbours. On the clock-stage database of
+# top-37, a rebuild equal to top-35, 290 nets got the rule and routed setup
+# read +5.3 ps extracted, against -87.9 ps without it (trial top-38).
+# Detailed routing took 2.7 times the processor time. 0 turns it off.
+set route_spacing_slack 100
+set route_spacing_length 50
+
 # setup repair at placement
 set setup_repair_margin 0
 set setup_repair_passes 10
@@ -79,6 +90,11 @@ set eco_clock_buffer BUFx16f_ASAP7_75t_L
 # routed wires from a BUFx2 (ECO trial 1 on top-17), so it repairs without
 # the two smallest buffers.
 set wire_repair_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+# A cell that the ECO only swaps to another Vt can keep its wires (eco.tcl).
+# On top-37's routed database the first round swapped 4 of 453 cells so,
+# and its route then took 44.3 ps from its estimate against 29.8 ps (trial
+# top-39), so it is off.
+set eco_keep_swapped_wires 0
 
 # The platform gives M8 and M9 no resistance, which stops grid analysis.
 proc top_layer_rc {} {
