@@ -313,3 +313,77 @@ In run C's clone, ``make flat-reports`` wrote 4 of 4 reports
 (runs/flat_reports_top35.rst) and ``make handoff`` assembled the hand-off
 folder (the top LEF's pin check 10 of 10, the view check 516 of 516).
 ``signoff run --release`` on the slice gave SIGNOFF PASS (29 checks).
+
+Run E: a third build of the release commit
+------------------------------------------
+
+On a new machine, with nothing left from runs C and D, a third clean clone
+of ``0051163`` beside the project's folder ran ``make signoff`` from 19:35,
+6 threads for the slice and for the top (run E, slice-29 and top-37). It
+built the same files as runs C and D::
+
+  src_slice/final.def   27998cd168537766
+  src_slice/final.gds   5303b344a3e4e839
+  src_top/final.def     b2d5a172b5d145b7
+  src_top/final.gds     daaff312387ecd5d
+  src_top/final.v       0115189f07f8a7db
+  src_top/final.spef    2317b1d0b1c73bae  (without *DATE)
+
+Every stage's figures were those of run C (placed -39.1 ps, after the tree
++10.6 ps, routed -87.9 ps, ECO rounds -18.2 and +1.3 ps). The slice's
+``signoff run --record`` gave SIGNOFF PASS (28 checks). Once the top's
+final files were written and found equal, the top's ``--record`` sign-off
+that ``make signoff`` had started was stopped, and ``signoff run
+--release`` ran on that layout in its place, so run E has no top figures in
+runs/signoff.csv. Its result is below.
+
+Closure attempts after run C
+----------------------------
+
+Run C lost 48.8 ps from placement to the routed and extracted layout, all
+of it on the long buffer-to-buffer wires of the outward controls, whose
+capacitance is mostly coupling to neighbours running beside them. Two more
+attempts were tried as trials, each on a copy of a database of top-37
+(equal to top-35) with the flow's own stage scripts.
+
+Attempt 2 (trial top-38) gives the nets that matter a double-spacing rule
+before the global route. In the route stage's session, on the placement
+estimate with the clock tree built, we take every net that drives a pin on
+a path with less than 100 ps of setup slack and spans more than 50 um, and
+assign it ``create_ndr -spacing "M2:M7 *2"``. On top-37's clock-stage
+database that chose 290 nets (168 at 50 ps, 516 at 150 ps). The router
+left no marker, and the routed layout read::
+
+  route: 290 nets at double spacing
+  groute_after_tree: setup_wns_ps -1.3
+  route: 0 violations left by the router
+  route: setup_wns_ps 5.3
+  route: setup_tns_ps 0.0
+
+========================================  ===============  ===============
+Item                                      top-37 (flow)    top-38 (spacing)
+========================================  ===============  ===============
+first global route estimate, setup        -17.9 ps         -1.3 ps
+routed and extracted: setup, TNS          -87.9, -573.2    +5.3, 0.0 ps
+routed and extracted: hold                +25.0 ps         +24.1 ps
+routed: slew pins over 304 ps             309              276
+routed against placed (-39.1 ps)          48.8 ps below    44.4 ps above
+detailed route, processor time            3 h 47 min       10 h 18 min
+========================================  ===============  ===============
+
+The worst routed path moved from the outward controls to a slice
+configuration register (``u_station2.slice_cfg_disagree[4]`` into slice 2,
++5.3 ps). The rule costs router time: the detailed route took 2.7 times the
+processor time (1 h 56 min on 6 threads beside two other runs, against
+42 min). The route stage now has the rule on (setup settings,
+``route_spacing_slack``).
+
+Attempt 3 (trial top-39) aims at the loss in the ECO's own route. A cell
+that a round only swaps to another Vt in its place keeps its nets' wires,
+since the three Vt of a cell have the same pin shapes. On top-37's routed
+database the first round swapped only 4 of its 453 changed cells so, and
+rerouted 709 nets against 717. Its route took 44.3 ps from its estimate
+(+11.6 ps to -32.7 ps extracted), against 29.8 ps in top-37 (+11.6 to
+-18.2 ps), so the route of the round's new buffers decides the loss, and
+the kept wires do not. The setting stays in the ECO, off. The trial was
+stopped in its second round to free memory for the release sign-off.
