@@ -334,11 +334,20 @@ fed through the rail vias that the power script adds. With the slice's
 
 Routed top-28 read 7.09 mV on VDD (1.014%) and 8.66 mV on VSS (1.238%),
 both at the row ends of the west edge beside the middle channel (1.2,
-142.3 um). Top-31, the release layout, read 6.78 mV on VDD (0.969%) and
-6.68 mV on VSS (0.954%), both at the row ends of the east edge beside the
-middle channel (605.2, 149.9 um).
+142.3 um). Top-31, the layout of release 1.0, read 6.78 mV on VDD (0.969%)
+and 6.68 mV on VSS (0.954%), both at the row ends of the east edge beside
+the middle channel (605.2, 149.9 um).
 
-The maps show the VDD drop of top-17 and of top-31 at sign-off, from dark
+Top-35, the layout of release 1.1, reads 6.40 mV on VDD (0.915%) and
+5.88 mV on VSS (0.841%). These figures and the second map come from the
+release sign-off of run E, a third build of release 1.1 whose final files
+are equal to top-35's, and run C's sign-off read the same percentages. The
+worst nodes are now slice entries, ``u_slice3`` on VDD (509.8, 204.5 um)
+and ``u_slice6`` on VSS (227.7, 87.5 um). The margins' row ends beside the
+middle channel come close behind, at 6.17 mV on VDD (604.9, 142.3 um) and
+5.77 mV on VSS (1.2, 149.6 um).
+
+The maps show the VDD drop of top-17 and of top-35 at sign-off, from dark
 blue (none) through green to red at the 15.75 mV limit, with magenta above
 it. A slice is drawn in the colour of its own node.
 

@@ -9,11 +9,14 @@ link sit on the east edge, and the clocks, resets, register port and scan
 pins are on the south edge. Supply comes in on M9.
 
 These notes give what the chip needs to place, clock, time and test the
-block, and what the top in turn assumes about its slices. The port budgets
-and the Liberty clock tree arcs come from slice-27 and top-35, the layout of
-release 1.1 (commit ``0051163``, runs/release11.rst). The other tables still
-give slice-21 and top-31, the layout of release 1.0 (commit ``103e5cc``), and
-each table names its run.
+block, and what the top in turn assumes about its slices. The figures come
+from slice-27 and top-35, the layout of release 1.1 (commit ``0051163``),
+which runs C and D built (release 1.1 record, section Release runs C and D).
+Where that record does not give a figure, it was read from a third clean
+build of the same commit (run E, which named its layout slice-29 and top-37;
+same record, section Run E: a third build of the release commit). Its final
+DEF, GDS, netlist and SPEF are equal to those of slice-27 and top-35 at both
+levels, so its figures are theirs. Each table names its run.
 ``make flat-reports`` and ``make handoff`` rebuild them from whatever
 layouts are in ``build/``.
 
@@ -53,7 +56,7 @@ its SDC tests before ``set_driving_cell``. The top's SDC has no such test,
 so its views stage writes a copy of the functional SDC without the
 ``set_driving_cell`` line and reads that copy for the Liberty. The views
 stage writes all three corners of the top's Liberty from the routed
-database (top-31).
+database (top-35).
 
 Every input pin (and bus) of both levels' Liberty carries
 ``max_transition : 320`` (ps), the kit's limit for a cell pin, added by the
@@ -138,15 +141,15 @@ plus this latency sees the budgets as written:
 ===========  ======  ======  ======  ============================
 Clock        SS      TT      FF      Registers
 ===========  ======  ======  ======  ============================
-``clk``      447 ps  338 ps  278 ps  5,885 top flip-flops
-``reg_clk``  68 ps   49 ps   39 ps   36 register port flip-flops
+``clk``      454 ps  344 ps  282 ps  5,885 top flip-flops
+``reg_clk``  67 ps   49 ps   39 ps   36 register port flip-flops
 ===========  ======  ======  ======  ============================
 
 These are the means of early and late arrival from the top's views stage
-(top-31). At SS the top's registers and the slices' flip-flops have about
-the same mean arrival (447.2 ps, and 219.3 ps at the slice pins plus the
-slice's own 229.1 ps), inside the window that keeps the block's skew within
-its limit.
+(top-35, as run E's views stage wrote them). At SS the top's registers and
+the slices' flip-flops have about the same mean arrival, 454.2 ps against
+458.2 ps (221.3 ps at the slice pins plus the slice's own 236.9 ps), inside
+the window that keeps the block's skew within its limit.
 
 Both levels' Liberty files carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc for each edge of each clock pin. The views stage
@@ -195,34 +198,40 @@ Block clock budget for the chip
 
 The specification gives the block an insertion of at most 595 ps from the
 clock pin to any flip-flop or SRAM clock pin at SS and a skew of at most
-100 ps through the hierarchy. Flat timing of the assembled block
-(``make flat-reports``, slice-21 in each of the eight places and top-31, both
-with their extracted parasitics; runs/flat_reports_top31.rst) measures, in
-functional mode:
+100 ps through the hierarchy. Flat timing of the assembled block, with
+slice-27 in each of the eight places and top-35, both with their extracted
+parasitics, measures in functional mode:
 
 =======================  ========  ========  ========  ========
 Figure                   SS        FF        Limit     Sinks
 =======================  ========  ========  ========  ========
-``clk`` insertion        399.2 to  248.0 to  595 ps    31,909
-                         531.5 ps  329.7 ps
-``clk`` skew             72.8 ps   42.9 ps   100 ps
-``clk`` skew, flops      59.0 ps   41.9 ps             31,805
+``clk`` insertion        399.2 to  up to     595 ps    31,909
+                         537.8 ps  336.6 ps
+``clk`` skew             71.0 ps   46.9 ps   100 ps
+``clk`` skew, flops      64.6 ps   46.9 ps             31,805
 alone
-SRAM clock pins          438.7 to  271.0 to            104
-                         531.5 ps  329.7 ps
-``reg_clk`` insertion    61.3 to   35.2 to             36
-                         74.0 ps   42.9 ps
-``reg_clk`` skew         2.1 ps    1.8 ps
+SRAM clock pins, late    507.5 to  313.3 to            104
+arrival                  537.8 ps  333.8 ps
+``reg_clk`` insertion    up to     up to               36
+                         74.2 ps   44.0 ps
+``reg_clk`` skew         3.7 ps    3.4 ps
 =======================  ========  ========  ========  ========
 
-Insertion runs from the earliest early arrival to the latest late arrival,
-with the early derate (0.95) and the late one (1.05), and the SRAM pins with
-0.90 and 1.10. Skew is the spread of the late arrivals. The latest pins are
-the slices' store macros (``u_slice6`` in top-31), and the earliest a
-register of station 0 (``u_station0.outward_far[15]``, read by
-``make check-flat-timing`` on top-31). In top-17 the earliest were two
-output buffer registers behind gate copies without a tree of their own, and
-the skew was 142.1 ps.
+The insertion at SS and the skews come from ``make flat-reports`` in run C's
+clone (record Flat reports on slice-27 and top-35). The rest was read from
+``make check-flat-timing`` in run E's own checks, which passed 48 of 48
+items and gave the same insertion and skews. Insertion runs from the
+earliest early arrival to the latest late arrival, with the early derate
+(0.95) and the late one (1.05), and the SRAM pins with 0.90 and 1.10. Skew
+is the spread of the late arrivals. The earliest early arrival at FF and on
+``reg_clk`` is in neither source, so only the latest is given there.
+
+At SS the latest pin is a store macro of ``u_slice6``
+(``u_store.g_pass[3].u_ram.u_macro``), and the earliest late arrival is an
+output buffer register (``u_output.g_bank[3].entry[55]``). At FF the latest
+is a register of station 1 (``u_station1.slice_st_sel[1]``). In top-17 the
+earliest were two output buffer registers behind gate copies without a tree
+of their own, and the skew was 142.1 ps.
 
 In shift mode ``scan_en`` is left free in flat timing, so that every
 register behind a clock gate is clocked. Holding it at 1, as the shift
@@ -328,16 +337,26 @@ the whole block shifts with every gate open. A pattern is loaded with
 =============  ============  =========  ==========  ========================
 Chains         Level         Clock      Flops       Out at ``scan_out``
 =============  ============  =========  ==========  ========================
-``2k``         slice ``k``   clk        1,579       inverted
-``2k+1``       slice ``k``   clk        1,661       inverted
+``2k``         slice ``k``   clk        1,580       as loaded
+``2k+1``       slice ``k``   clk        1,660       as loaded
 16             top           clk        5,885       inverted
 17             top           reg_clk    36          as loaded
 =============  ============  =========  ==========  ========================
 
-The lengths come from the scan shift check on the final netlists of slice-21
-and top-31. The longest chain, 16, needs 5,885 shifts, 58.9 us a pattern at
-10 ns. Its length follows the top's flip-flop count, so it can change with
-any layout run, and with it whether the chain inverts.
+The slice chains come from the scan shift check on the final netlist of
+slice-27, which passed in run E's own checks (3 passed, 0 failed). In run E
+the check on the whole block stopped at its limit of one hour in Icarus,
+on a machine shared with other runs, and failed without reading a chain.
+It passed in run C (20 of 20), whose lengths were not recorded. Chains 16
+and 17 are therefore as the check found them on top-31. Top-35 has the same
+5,885 ``clk`` and 36 ``reg_clk`` flip-flops (run E's views stage), but its
+chains were not read. The longest chain, 16, needs 5,885 shifts, 58.9 us a
+pattern at 10 ns.
+
+Every chain length can change with a layout run, and with it whether the
+chain inverts. Slice-21 had 1,579 and 1,661 flops on its two chains, so both
+returned every bit inverted. In slice-27 the first chain is one flop longer
+and the second one flop shorter, and both return every bit as loaded.
 
 ``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes
 the previous flop's ``QN``, so every stage inverts. Counting the first flop
@@ -347,9 +366,10 @@ flops returns it at ``scan_out`` inverted when ``n`` is odd. A pattern
 generator must therefore load flop ``i`` of a chain through the bit
 ``v xor ((i - 1) mod 2)`` for a wanted state ``v``, and after capture expect
 the state of flop ``i`` at ``scan_out`` as ``v xor ((n - i + 1) mod 2)``.
-Both slice chains and the top's chain 16 have odd lengths, so they return
-every bit inverted, while chain 17 returns them as loaded. The scan DEF of
-the top is not handed off; the chain order can be read from the netlist.
+Both slice chains and chain 17 have even lengths, so they return every bit
+as loaded, while the top's chain 16 is odd and returns every bit inverted.
+The scan DEF of the top is not handed off, but the chain order can be read
+from the netlist.
 
 After scan test, a functional start needs both resets asserted with
 ``scan_mode`` and ``scan_en`` at 0: ``rst_n`` for at least four ``clk``
@@ -364,7 +384,7 @@ The top has two supply pins, ``VDD`` and ``VSS``, on M9. Each is a set of
 bump sites: a grid of 12 columns by 6 rows at 47.088 x 46.44 um, one column
 over the middle of each slice, the two nets alternating like a chessboard,
 36 sites a net. Each site is a 16 um square, and its pin is the part of its
-own net's M9 straps under it (144 shapes a net in the LEF of top-31). The
+own net's M9 straps under it (144 shapes a net in the LEF of top-35). The
 chip is expected to land one bump on every site. The grid below them is
 derived in the top floorplan document (section Power grid).
 
@@ -375,10 +395,15 @@ levels, because their drops add: the top may spend 2.25% and each slice
 =========  ==========  ==========  =========
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
-slice      0.516%      0.487%      slice-21
-top        0.969%      0.954%      top-31
-sum        1.49%       1.44%
+slice      0.516%      0.487%      slice-27
+top        0.915%      0.841%      top-35
+sum        1.43%       1.33%
 =========  ==========  ==========  =========
+
+The slice's figures are from its sign-off in run E, and the top's from the
+top's release sign-off in run E (``signoff run --release``), which read the
+same drop as run C's sign-off. The worst node of both rails of the top is a
+slice's supply entry (``u_slice3`` on VDD, ``u_slice6`` on VSS).
 
 Partition clock budget
 ----------------------
@@ -393,19 +418,21 @@ eight placements, from the top's buffer that drives the slice's clock pin:
 Clock pins      Pins    SS budget /           FF budget /
                         flat (ps)             flat (ps)
 ==============  ======  ====================  ====================
-flip-flops      3,240   199.1-266.6 /         121.8-167.7 /
-                        208.9-279.0           127.4-175.7
-store macros    5       242.2-280.4 /         143.4-168.7 /
-                        252.6-292.8           150.0-176.6
-deskew macros   8       236.0-272.3 /         142.8-167.8 /
-                        246.4-284.8           149.4-175.7
+flip-flops      3,240   209.6-273.6 /         129.2-172.8 /
+                        219.6-288.0           135.4-181.0
+store macros    5       248.1-286.7 /         148.6-174.1 /
+                        260.3-301.0           155.6-182.3
+deskew macros   8       239.2-277.7 /         145.6-172.5 /
+                        251.4-292.0           152.5-180.7
 ==============  ======  ====================  ====================
 
-The budget is slice-21's, and the flat figures span all eight slices in
-top-31. No placement lands more than 12.5 ps from the budget at SS or 8.0 ps
-at FF, inside the 25 ps that flat timing allows. The difference is the slice's clock pin: the budget
-starts from an ideal edge there, and in the block the top's column buffer
-drives the pin through its wire and the slice's own pin load.
+The budget is slice-27's, and the flat figures span all eight slices in
+top-35, both as run E wrote them (the slice's views stage and
+``make check-flat-timing``). No placement lands more than 14.4 ps from the
+budget at SS or 8.2 ps at FF, inside the 25 ps that flat timing allows. The
+difference is the slice's clock pin: the budget starts from an ideal edge
+there, and in the block the top's column buffer drives the pin through its
+wire and the slice's own pin load.
 
 Port budgets
 ------------

@@ -186,9 +186,9 @@ flag has a synchronous reset, so one gate stands between the pin and its
 The load item was added after top-27, top-28 and top-32, where the top's scan
 stage left two placement buffers (``place10753`` and ``place10768``) driving
 nets without a load, and only flat timing noticed them. A failing item names
-the first four such cells. On the release layout (top-31 and slice-21) it
-finds none among the top's 13,619 buffers and inverters and the slice's
-6,572.
+the first four such cells. On the layout of release 1.1 (slice-27 and
+top-35, read in run E) it finds none among the top's 13,818 buffers and
+inverters and the slice's 6,549.
 
 The bad case, ``tests/cases/physical_bad_top.tcl``, moves ``u_slice1`` 6 um
 east, puts an AND gate on the net from ``u_slice0``'s ``nb_hi_out[0]`` and
@@ -257,10 +257,11 @@ constraint that it could not apply) and a session that fails or runs past an
 hour.
 
 The bad case, ``tests/cases/slice_view_bad.sed``, sets the rising
-``max_clock_tree_path`` of the slice's SS view to 250 ps (267.1 ps from the
-timer without derates on slice-21) and the rising setup constraint of ``det_data[0]`` to
--80 ps (-114.9 ps). ``make check-views-bad`` requires both items to fail and
-nothing else, so the view that it starts from must pass.
+``max_clock_tree_path`` of the slice's SS view to 250 ps (273.0 ps from the
+timer without derates on slice-27) and the rising setup constraint of
+``det_data[0]`` to -80 ps (-103.4 ps). ``make check-views-bad`` requires
+both items to fail and nothing else, so the view that it starts from must
+pass.
 
 ==============================  ===================  ===================
 Views                           Result               Largest difference
@@ -283,13 +284,21 @@ Last results
 
 Inside ``make signoff`` of release 1.1 (run C, slice-27 and top-35) the
 four scripts passed: reset 13 of 13, scan shift 3 of 3 and 20 of 20, flat
-timing 48 of 48 and physical targets 14 of 14 (runs/release11.rst). The
-table below is of release 1.0, when the scripts ran on slice-21 and top-31
-(each level routed, with its SPEF; the record of the clean runs top-27 to
-top-31), beside the top's sign-off run. The bad cases were not run again on
-the layout of release 1.1. The scan shift of the
-whole block takes about 45 minutes in Icarus. The bad cases ran on the same
-databases afterwards (``make own-checks-bad``, 9 minutes), and each was
+timing 48 of 48 and physical targets 14 of 14 (runs/release11.rst). In run
+E, a third clean build of the same commit whose final files are equal to
+run C's, reset, flat timing and physical targets gave the same counts and
+the slice's scan shift passed 3 of 3. Its whole-block scan shift failed
+with ``scan_shift: FAIL the simulation ran past 3600 s`` on a machine
+shared with other builds and sign-off runs. Its trace held about 4,400 of
+the 6,121 cycles when it was stopped, so run E's own scripts ended 3
+passed, 1 failed.
+
+The table below is of release 1.0, when the scripts ran on slice-21 and
+top-31 (each level routed, with its SPEF; the record of the clean runs
+top-27 to top-31), beside the top's sign-off run. The bad cases were not run
+again on the layout of release 1.1. The scan shift of the whole block takes
+about 45 minutes in Icarus on an idle machine. The bad cases ran on the
+same databases afterwards (``make own-checks-bad``, 9 minutes), and each was
 caught.
 
 ==================  =========================  =================================
@@ -323,8 +332,12 @@ that drives an input of ``u_slice0``.
 Scan shift
 ~~~~~~~~~~
 
-All 18 chains shift on the final netlists: 1,579 and 1,661 flops in each
-slice, 5,885 on the top's ``clk`` chain and 36 on its ``reg_clk`` chain.
+All 18 chains shift on the final netlists (3 and 20 items passed in run C).
+The slice's two chains hold 1,580 and 1,660 flops on slice-27, as the slice
+check of run E read them, against 1,579 and 1,661 on slice-21. The top's
+``clk`` chain held 5,885 flops and its ``reg_clk`` chain 36 on top-31. On
+top-35 the top's chains were not read, because run E's whole-block check
+stopped at its one-hour limit (section Last results).
 On top-14 the top's ``clk`` chain failed, because the RTL's tie cell still
 drove a net named ``scan_out[16]``, which a netlist written from the database
 joins to the port; the top's scan stage now renames that net.
@@ -332,10 +345,10 @@ joins to the port; the top's scan stage now renames that net.
 Flat timing
 ~~~~~~~~~~~
 
-The table below is of slice-13 and top-19, with top-17 for comparison; the
-release layout's figures are in the flat reports of top-31 (setup +6.8 ps
-and hold +32.8 ps at SS, hold +9.5 ps at FF, skew 72.8 ps, insertion
-531.5 ps, budget within 12.5 ps). Top-19's figures:
+The table below is of slice-13 and top-19, with top-17 for comparison. The
+release layout's figures are in the flat reports of top-35 (setup +1.3 ps
+and hold +28.4 ps at SS, hold +7.4 ps at FF, skew 71.0 ps, insertion
+537.8 ps, budget within 14.4 ps). Top-19's figures:
 
 ==============================  ============  ============  ==========  ==========
 Figure                          SS            FF            Limit       top-17 SS
@@ -368,5 +381,6 @@ On top-14 flat timing also failed in shift mode (``reg_rst_n`` to
 both resets high, as the interface's scan section says.
 
 ``make signoff`` ran to its end from a clean checkout with all four scripts
-passing in top-28, with the top's ECO change pulled into the clone during
-the run, and in one go in top-31, the release layout.
+passing in top-28 (with the top's ECO change pulled into the clone during
+the run), in one go in top-31 for release 1.0, and in run C of release 1.1
+(top-35).

@@ -387,3 +387,16 @@ rerouted 709 nets against 717. Its route took 44.3 ps from its estimate
 -18.2 ps), so the route of the round's new buffers decides the loss, and
 the kept wires do not. The setting stays in the ECO, off. The trial was
 stopped in its second round to free memory for the release sign-off.
+
+Run E's top release sign-off, on the layout equal to top-35, ended::
+
+  PASS  ir           2 of 2 items passed, 6267 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS src_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the slice's release sign-off on run C's layout (29 checks), release
+1.1 is declared on ``0051163``. Run E's own scripts, which ran beside that
+sign-off on a machine loaded past its cores (load average about 21), passed
+3 of 4: the scan shift check of the top stopped at its one-hour limit with
+about 4,400 of 6,121 cycles simulated (``scan_shift: FAIL the simulation
+ran past 3600 s``), on a netlist equal to run C's, where it passed.

@@ -100,6 +100,6 @@ top-35,2026-12-23,0051163,GDS and views (ECO round 2; no pin over 304 ps; run C)
 slice-28,2026-12-23,0051163,GDS and views; sign-off PASS (run D; equal to slice-27),26.8,0.0,8.5,,,,,
 top-36,2026-12-23,0051163,GDS and views (run D; final DEF and GDS equal to top-35); sign-off PASS on a second sign-off run (the first was stopped by the out-of-memory killer),1.3,,8.3,,0,,,
 slice-29,2026-12-23,0051163,GDS and views; sign-off PASS (run E on a new machine; final DEF and GDS equal to slice-27),26.8,0.0,8.5,,,,,
-top-37,2026-12-23,0051163,GDS and views (run E; final DEF and GDS equal to top-35); its --record sign-off stopped for a --release sign-off of the same layout,1.3,0.0,8.3,,0,,,
+top-37,2026-12-23,0051163,GDS and views (run E; final DEF and GDS equal to top-35); its --record sign-off stopped for a --release sign-off of the same layout; release sign-off PASS (30 checks),1.3,0.0,8.3,,0,,,
 top-38 (trial: double spacing from top-37's clock-stage database),2026-12-23,b4cf398,routed (extracted SS; 290 nets at double spacing; 276 pins over 304 ps),5.3,0.0,24.1,,0,,,
 top-39 (trial: ECO keeps the wires of Vt swaps from top-37's routed database),2026-12-23,b4cf398,ECO round 1 (its route lost 44.3 ps from the estimate; stopped in round 2),-32.7,-111.3,8.3,,0,,,

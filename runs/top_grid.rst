@@ -106,10 +106,12 @@ files::
 
 The second map was then drawn from the sign-off run of top-19 (1.085% on
 VDD, 1.071% on VSS) in place of the estimate's voltage file, then from that
-of top-28 (1.014% on VDD, 1.238% on VSS), and is now drawn from that of
-top-31, the release layout (0.969% on VDD, 0.954% on VSS). Its ``--macros``
-file lists the slices' outlines as read from top-31's final DEF, which are
-the same as at global route.
+of top-28 (1.014% on VDD, 1.238% on VSS), then from that of top-31, the
+layout of release 1.0 (0.969% on VDD, 0.954% on VSS). It is now drawn from
+the release sign-off of run E, a third build of release 1.1 whose final
+files are equal to top-35's (0.915% on VDD, 0.841% on VSS). Its
+``--macros`` file lists the slices' outlines as read from run E's final DEF
+of the top, where the slices are fixed as at global route.
 
 The estimate is a design aid. The grid has not been through detailed routing
 or sign-off, so these were not checked:

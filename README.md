@@ -17,7 +17,7 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ## Release 1.1
 
-Release 1.1 is built from commit `0051163`. Two clean clones of it beside
+Release 1.1 is declared on commit `0051163`. Two clean clones of it beside
 the project's folder, with `build/` an empty link and nothing pulled in,
 ran `make signoff` side by side (runs C and D, runs/release11.rst). They
 built the same layout: slice-27 and slice-28, top-35 and top-36 have equal
@@ -35,9 +35,10 @@ checks) and its own scripts passed, but its top sign-off process was
 stopped by the out-of-memory killer while three sign-off runs shared the
 machine, so run D ended in `signoff: 1 of 4 steps failed`. Run again on the same databases, it gave SIGNOFF PASS on the top
 (29 checks). On run C's layout `signoff run --release` gave SIGNOFF PASS on
-the slice (29 checks). The top's release run had not ended when this commit
-was made, so release 1.1 is not yet declared, and release 1.0 below stays
-the declared release.
+the slice (29 checks). A third clean build on a new machine (run E,
+slice-29 and top-37) wrote the same final files at both levels again, its
+slice signed off with `--record` (28 checks), and `signoff run --release` on
+its top gave SIGNOFF PASS (30 checks) with nothing open.
 
 What changed from release 1.0:
 
@@ -58,10 +59,18 @@ What changed from release 1.0:
   shift mode.
 - The scan stage removes buffers and inverters left without a load, and the
   physical check fails on one.
+
+After the release commit:
+
 - The bench's handshake run holds a request high across the end of
-  `reg_rst_n` (step 12, commit `e0f3e2f`, after the release commit), and
-  holds one that was acknowledged before the reset (step 13, after the
-  release commit).
+  `reg_rst_n` (step 12, commit `e0f3e2f`), and holds one that was
+  acknowledged before the reset (step 13, commit `0c17cfa`).
+- The top's route stage gives a double-spacing rule to the long nets of
+  paths with less than 100 ps of setup slack at the clock stage (commit
+  `b4cf398`). On top-37's clock-stage database it took routed setup before
+  the ECO from -87.9 to +5.3 ps (trial top-38, runs/release11.rst, section
+  Closure attempts after run C). No full `make signoff` has run with it, so
+  the release layout does not have it.
 
 ## Release 1.0
 
@@ -109,7 +118,7 @@ with a 10% derate, so those figures are estimates.
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs | top-35, top-36 |
 | top placed WNS at SS | at least -44 ps | -39.1 ps | top-35 |
-| top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed) | top-35 |
+| top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed); +5.3 ps with the spacing rule of `b4cf398` | top-35; trial top-38 |
 | top sign-off setup SS, hold FF | at least +15 ps setup | +1.3 ps (missed), +8.3 ps | top-35 |
 | top static IR drop | 2.25% | 0.915% VDD, 0.841% VSS | top-35 |
 | top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.3019 ns at SS (`wire12630/A`) | top-35 |
@@ -154,14 +163,16 @@ Closed:
   of the handshake run, which hold a request high across the end of
   `reg_rst_n`, raised during the reset or acknowledged before it.
 - Constraints for the functional and shift modes at both levels.
-- Repeatable builds: two clean `make signoff` runs of `0051163` built equal
-  layouts at every stage of both levels (runs/release11.rst), after
+- Repeatable builds: three clean `make signoff` runs of `0051163` (runs C
+  and D side by side, run E on a new machine) built equal final files, and
+  runs C and D equal layouts at every stage of both levels (runs/release11.rst), after
   `optimize_mirroring` moved into a fresh session and GDS dates were
   cleared. `scripts/compare_builds.py` finds the first stage at which two
   builds differ.
 - `make signoff` of the release commit in one go (run C): both levels to
   GDS with the ECO, SIGNOFF PASS with `--record` at both levels, and the
-  four own scripts.
+  four own scripts. `signoff run --release` passes at both levels on the
+  release layout (slice on run C's, top on run E's, which is equal).
 - The ECO leaves no pin within 5% of the slew limit, and its last round
   repairs and routes again while one is over, or stops.
 - Liberty views: the clock tree arcs come from `report_clock_latency`, and
@@ -176,14 +187,19 @@ Closed:
 
 Open and weak points:
 
-- Closure margins are below the release 1.1 targets. Top-35 read -39.1 ps
-  placed and -87.9 ps routed before the ECO, 48.8 ps lower, against a
-  target of 30 ps. The ECO closed it to +1.3 ps at SS in sign-off. The loss lies in the
-  long buffer-to-buffer wires of the outward controls on M2 and M3, whose
-  coupling the estimates do not see (runs/release11.rst, section Routed
-  setup against placed). One attempt (the first global route kept) ran in
-  full and gained 40.6 ps; a higher layer or a spacing rule for those nets
-  and a global-route estimate fitted to extraction were not tried.
+- Closure margins of the release layout are below the release 1.1
+  targets. Top-35 read -39.1 ps placed and -87.9 ps routed before the ECO,
+  48.8 ps lower, against a target of 30 ps. The ECO closed it to +1.3 ps at
+  SS in sign-off. The loss lies in the coupling of the long buffer-to-buffer
+  wires of the outward controls on M2 and M3 (runs/release11.rst, sections
+  Routed setup against placed and Closure attempts after run C). Three
+  attempts were made. Keeping the first global route (in the release) gained
+  40.6 ps. A double-spacing rule for those nets (trial top-38) read +5.3 ps
+  routed, 44.4 ps above placed, and is now in the flow, but its ECO and
+  sign-off have not run, and its detailed route took 2.7 times the
+  processor time. Keeping the wires of cells that the ECO only swaps to
+  another Vt (trial top-39) lost more in the ECO's route, not less, and is
+  off.
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
   (slice-27), on `st_busy`, whose budget did not change. The layout moved
   with the new port budgets, and its repair stops at a 10 ps margin, so
@@ -194,8 +210,13 @@ Open and weak points:
   hold +7.4 ps at FF (target +10 ps), all on top-35. The slice's hold at FF
   is +8.5 ps alone, and flat hold inside a slice reads a few ps less.
 - Nothing repairs what the ECO's own route takes: in top-35 the second
-  round's route took 15.7 ps from its estimate (+16.9 to +1.3 ps). The
-  round reroutes every net of a cell that it only swaps to another Vt.
+  round's route took 15.7 ps from its estimate (+16.9 to +1.3 ps), and in
+  trial top-39 the first round's took 44.3 ps. The route of the round's new
+  buffers decides it.
+- In run E the top's scan shift check stopped at its one-hour limit on a
+  machine loaded past its cores (about 4,400 of 6,121 cycles), on a netlist
+  equal to run C's, where it passed. The integration notes' lengths of the
+  top's chains 16 and 17 are still those of top-31.
 - Each bench run places `reg_rst_n` against one phase of `reg_clk`. The
   requests held high across the end of the reset, raised during it (step 12
   of `handshake`) or acknowledged before it falls (step 13), are driven at
