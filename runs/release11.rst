@@ -376,7 +376,10 @@ configuration register (``u_station2.slice_cfg_disagree[4]`` into slice 2,
 +5.3 ps). The rule costs router time: the detailed route took 2.7 times the
 processor time (1 h 56 min on 6 threads beside two other runs, against
 42 min). The route stage now has the rule on (setup settings,
-``route_spacing_slack``).
+``route_spacing_slack``). The trial's first ECO round repaired to +40.7 ps
+on the estimate, from 276 slew pins, and was stopped in its route to give
+the release sign-off the processors, so the ECO and sign-off figures with
+the rule are not known.
 
 Attempt 3 (trial top-39) aims at the loss in the ECO's own route. A cell
 that a round only swaps to another Vt in its place keeps its nets' wires,
