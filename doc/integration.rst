@@ -127,11 +127,13 @@ to the eight slice clock pins, all six buffers from the pin. The top's own
 registers are fed from the two pair buffers of the H-tree through twelve
 regional taps. Each region's free registers and each copy of an output
 buffer clock gate form a group, and every group is delayed by its own chain
-of buffers until its earliest and latest registers lie between 240 and
-280 ps after the slice clock pins. The slice's latest sink, a store macro,
-is at 280 ps after its pin, so the whole block stays within the skew limit
-of 100 ps with about 60 ps to spare for what routing changes. ``reg_clk``
-has a small tree of its own.
+of buffers until its earliest and latest registers lie in a window after
+the slice clock pins that ends at the slice's latest sink. In slice-27 that
+sink is a store macro at 286.7 ps after its pin at SS (the slice's clock
+budget), so the clock stage of top-35 placed the window at 246.7 to
+286.7 ps. The whole block then stays within the skew limit of 100 ps with
+about 60 ps to spare for what routing changes. ``reg_clk`` has a small tree
+of its own.
 
 The chip's tree should treat each clock pin as a sink with the block's mean
 insertion to the registers behind its ports. Every port budget of the block
@@ -348,10 +350,15 @@ slice-27, which passed in run E's own checks (3 passed, 0 failed). In run E
 the check on the whole block stopped at its limit of one hour in Icarus,
 on a machine shared with other runs, and failed without reading a chain.
 It passed in run C (20 of 20), whose lengths were not recorded. Chains 16
-and 17 are therefore as the check found them on top-31. Top-35 has the same
-5,885 ``clk`` and 36 ``reg_clk`` flip-flops (run E's views stage), but its
-chains were not read. The longest chain, 16, needs 5,885 shifts, 58.9 us a
-pattern at 10 ns.
+and 17 are therefore given as the top's scan stage stitched them for
+top-35, in run E. The stage put all 5,921 of the top's flip-flops on the
+two chains (the 5,885 ``clk`` and 36 ``reg_clk`` flip-flops of run E's
+views stage), and top-31 had the same lengths. The scan stage's log reads::
+
+  scan: chain 16 has 5885 flops, from u_station6.slice_wt_sel\[1\]$_DFF_P_ to u_station6.slice_cfg_disagree\[4\]$_DFF_P_
+  scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[22\]$_DFFE_PN_ to u_register_port.reg_rdata\[17\]$_DFFE_PN_
+
+The longest chain, 16, needs 5,885 shifts, 58.9 us a pattern at 10 ns.
 
 Every chain length can change with a layout run, and with it whether the
 chain inverts. Slice-21 had 1,579 and 1,661 flops on its two chains, so both

@@ -94,15 +94,20 @@ on an unknown net or a missing power report, and the map script on a file
 that is not a voltage file, as tried once each.
 
 The estimate ran with one thread a net, about 4.5 minutes and 5.6 GB each,
-and the drop maps in the floorplan document were drawn from its voltage
-files::
+on the power of top-17's sign-off run. The first drop map in the floorplan
+document (``doc/ir_top_before.png``) was drawn from that sign-off run's
+voltage file, and the second at first from the estimate's. In the commands
+below, ``<sign-off>`` is the top's folder of a sign-off run, which holds
+``report.json``, ``power/instances.tsv`` and ``ir/VDD.voltage.csv``
+(``build/signoff/src_top`` after a full ``signoff run`` on the top).
+``<outlines>`` lists the slices' outlines in um, one slice a line as
+``x0 y0 x1 y1``, which ``make top-groute`` writes to
+``build/src_top/groute_macros.txt``::
 
-    IR_DB=<database> IR_NET=VDD IR_POWER=build/signoff_top_run1 IR_OUT=<folder>/VDD \
+    IR_DB=<database> IR_NET=VDD IR_POWER=<sign-off> IR_OUT=<folder>/VDD \
       openroad -no_init -no_splash -threads 1 -exit flow/src_top/ir_estimate.tcl
-    python3 flow/src_top/drop_map.py build/signoff_top_run1/ir/VDD.voltage.csv doc/ir_top_before.png \
-      --net VDD --die 606.528 278.64 --macros build/src_top/groute_macros.txt
-    python3 flow/src_top/drop_map.py build/signoff/src_top/ir/VDD.voltage.csv doc/ir_top_after.png \
-      --net VDD --die 606.528 278.64 --macros build/src_top/groute_macros.txt
+    python3 flow/src_top/drop_map.py <sign-off>/ir/VDD.voltage.csv doc/ir_top_after.png \
+      --net VDD --die 606.528 278.64 --macros <outlines>
 
 The second map was then drawn from the sign-off run of top-19 (1.085% on
 VDD, 1.071% on VSS) in place of the estimate's voltage file, then from that

@@ -2,7 +2,8 @@
 """Static drop map of one supply net as a PNG, from a drop analysis voltage file.
 
 Generates doc/ir_top_before.png (sign-off run of top-17) and doc/ir_top_after.png
-(sign-off run of top-28) with the commands in the run record of the top grid.
+(release sign-off of top-35's layout in run E) with the commands in the run record
+of the top grid.
 """
 import argparse
 import csv

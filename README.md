@@ -17,87 +17,32 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ## Release 1.1
 
-Release 1.1 is declared on commit `0051163`. Two clean clones of it beside
-the project's folder, with `build/` an empty link and nothing pulled in,
-ran `make signoff` side by side (runs C and D, runs/release11.rst). They
-built the same layout: slice-27 and slice-28, top-35 and top-36 have equal
-final DEF, GDS, netlist and SPEF (apart from its date line) at both levels.
+Release 1.1 is declared on commit `0051163`. Its layout is slice-27 and
+top-35, built by `make signoff` in two clean clones of that commit run side
+by side (runs C and D, [runs/release11.rst](runs/release11.rst)). Both runs,
+and a third clean build on a new machine (run E, slice-29 and top-37), wrote
+the same final DEF, GDS, netlist and SPEF at both levels.
 
 | Level | DEF (sha256, first 16) | GDS (sha256, first 16) |
 |---|---|---|
 | `src_slice` | `27998cd168537766` | `5303b344a3e4e839` |
 | `src_top` | `b2d5a172b5d145b7` | `daaff312387ecd5d` |
 
-Run C ended in `signoff: 0 of 4 steps failed`: `signoff run --record`
-gave SIGNOFF PASS on the slice (28 checks) and on the top (29 checks), and
-the four own scripts passed. Run D's slice passed in the same way (28
-checks) and its own scripts passed, but its top sign-off process was
-stopped by the out-of-memory killer while three sign-off runs shared the
-machine, so run D ended in `signoff: 1 of 4 steps failed`. Run again on the same databases, it gave SIGNOFF PASS on the top
-(29 checks). On run C's layout `signoff run --release` gave SIGNOFF PASS on
-the slice (29 checks). A third clean build on a new machine (run E,
-slice-29 and top-37) wrote the same final files at both levels again, its
-slice signed off with `--record` (28 checks), and `signoff run --release` on
-its top gave SIGNOFF PASS (30 checks) with nothing open.
-
-What changed from release 1.0:
-
-- `optimize_mirroring` runs in a fresh session at the start of the stage
-  after placement and after the clock tree. At the end of the clock stage it
-  had flipped one cell of 8,226 differently from run to run, which made
-  the top follow one of two families. GDS files are written without dates.
-- The top's route stage keeps its first global route. The setup repair on
-  the global routes and the second global route had put the long outward
-  control wires on M2 and M3.
-- The ECO counts and repairs slew against 95% of the limit, and its last
-  round repairs and routes again while a pin is over, or stops.
-- The Liberty views' clock tree arcs come from `report_clock_latency`, and
-  `make handoff` compares every view with the timer on its layout.
-- The slice's port budgets were split again (slice floorplan document,
-  section Port budgets): 625 ps for the detector, control, decoder and
-  `scan_out` ports, 650 ps for `scan_in`, and 6 ns for the scan ports in
-  shift mode.
-- The scan stage removes buffers and inverters left without a load, and the
-  physical check fails on one.
-
-After the release commit:
-
-- The bench's handshake run holds a request high across the end of
-  `reg_rst_n` (step 12, commit `e0f3e2f`), and holds one that was
-  acknowledged before the reset (step 13, commit `0c17cfa`).
-- The top's route stage gives a double-spacing rule to the long nets of
-  paths with less than 100 ps of setup slack at the clock stage (commit
-  `b4cf398`). On top-37's clock-stage database it took routed setup before
-  the ECO from -87.9 to +5.3 ps (trial top-38, runs/release11.rst, section
-  Closure attempts after run C). No full `make signoff` has run with it, so
-  the release layout does not have it.
-
-## Release 1.0
-
-Release 1.0 is declared on commit `103e5cc`, whose layout slice-21 and
-top-31 were built by one `make signoff` in a clean clone of that commit,
-with `build/` an empty link and nothing pulled in (runs/top27.rst). The run
-ended in `signoff: 0 of 4 steps failed`. `signoff run --record` gave SIGNOFF
-PASS on the slice (28 checks) and on the top (29 checks), and the four own
-scripts passed. `signoff run --release` then gave SIGNOFF PASS on the same
-layouts, slice (29 checks) and top (30 checks), with nothing open. The
-hand-off folder, the flat reports and the own scripts' bad cases were built
-and run on that layout in the same clone.
-
-Release 1.0's layout passed, but a rebuild of its flow did not. A second
-clean `make signoff` of `d12373f`, whose flow, constraints and RTL equal
-`103e5cc`, built slice-22 and top-32 and ended in SIGNOFF FAIL at the top:
-its electrical check found one slew pin at the limit
-(`wire12619/A`, 0.32 ns at SS), which the ECO's second round had left
-(runs/release11.rst). The slice's clock stage had mirrored one cell
-differently (8,225 cells against 8,226), and the top then followed another
-placement and route.
+Run C ended in `signoff: 0 of 4 steps failed`, with SIGNOFF PASS from
+`signoff run --record` on the slice (28 checks) and on the top (29 checks)
+and all four own scripts passing. `signoff run --release` gave SIGNOFF PASS
+on run C's slice (29 checks) and on run E's top (30 checks), with nothing
+open. Run D's top sign-off was stopped by the out-of-memory killer and
+passed when run again. The release runs in full, what changed from release
+1.0, what changed after the release commit and release 1.0 itself are in
+[runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
 Figures come from slice-27 and top-35 of run C (runs `slice-27` and
 `top-35` of `runs/runs.csv`; sign-off figures in `runs/signoff.csv`), the
-flat reports of that layout (runs/flat_reports_top35.rst) and the own
+flat reports of that layout
+([runs/flat_reports_top35.rst](runs/flat_reports_top35.rst)) and the own
 scripts that `make signoff` ran on it, all from commit `0051163`. Run D
 built the same files. The RTL is that of commit `b6d9005`. Every path
 through a store or deskew macro rests on their typical-only timing views
@@ -139,12 +84,12 @@ with a 10% derate, so those figures are estimates.
 | slice start utilization | 54% | 53.9% | slice-6 |
 | outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-35 and slice-27 |
 | block cells | about 175,000 | 207,184 with trees and hold buffers (8 x 22,547 + 26,808) | top-35 |
-| SRAMs | 64 in the estimate | 72 (five passes) | runs/passes_trial.rst |
+| SRAMs | 64 in the estimate | 72 (five passes) | [runs/passes_trial.rst](runs/passes_trial.rst) |
 
 Routed layouts: [slice](doc/layout_slice.png) (slice-27) and
 [top](doc/layout_top.png) (top-35), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
-the new grid (top-31), and the top's [congestion map](doc/congestion_top.png)
+the new grid (top-35), and the top's [congestion map](doc/congestion_top.png)
 at global route.
 
 ## Status
@@ -154,69 +99,46 @@ in commit `b6d9005`, for the top's setup miss that sign-off reported on
 top-17 (the output buffer's read pointer, now two one-hot copies). The change
 was reviewed by working cases through it (design review, R20 to R27).
 
-Closed:
-
-- Specification, interface, review table, protocol models and their findings.
-- Reference model, RTL of both levels and the self-checking bench, passing
-  every run. Coverage and mutants pass and run in CI, and so do the bad
-  cases of the lockstep and read pointer assertions and of steps 12 and 13
-  of the handshake run, which hold a request high across the end of
-  `reg_rst_n`, raised during the reset or acknowledged before it.
-- Constraints for the functional and shift modes at both levels.
-- Repeatable builds: three clean `make signoff` runs of `0051163` (runs C
-  and D side by side, run E on a new machine) built equal final files, and
-  runs C and D equal layouts at every stage of both levels (runs/release11.rst), after
-  `optimize_mirroring` moved into a fresh session and GDS dates were
-  cleared. `scripts/compare_builds.py` finds the first stage at which two
-  builds differ.
-- `make signoff` of the release commit in one go (run C): both levels to
-  GDS with the ECO, SIGNOFF PASS with `--record` at both levels, and the
-  four own scripts. `signoff run --release` passes at both levels on the
-  release layout (slice on run C's, top on run E's, which is equal).
-- The ECO leaves no pin within 5% of the slew limit, and its last round
-  repairs and routes again while one is over, or stops.
-- Liberty views: the clock tree arcs come from `report_clock_latency`, and
-  `make handoff` compares every view with the timer on its layout, with a
-  bad case.
-- Slice port budgets hold on both sides in both modes at SS and FF
-  (runs/flat_reports_top35.rst).
-- No buffer without a load: the scan stage removes them and the physical
-  check fails on one.
-- The top's static IR drop, the flat clock skew, the clock slew at the
-  register pins and the electrical limits, on top-35.
+Closed are the specification, interface, protocol models, reference model,
+RTL and bench of both levels, with coverage, mutants and the bad cases of
+the assertions and handshake steps in CI, and the constraints of both modes.
+The release commit builds repeatably and signs off in one `make signoff`.
+The ECO's slew repair, the Liberty view check, the slice port budgets, the
+removal of buffers without a load, and the top's IR drop, clock skew, clock
+slew and electrical limits on top-35 are closed as well. The full list is in
+[runs/releases.rst](runs/releases.rst), section Closed.
 
 Open and weak points:
 
-- Closure margins of the release layout are below the release 1.1
-  targets. Top-35 read -39.1 ps placed and -87.9 ps routed before the ECO,
-  48.8 ps lower, against a target of 30 ps. The ECO closed it to +1.3 ps at
-  SS in sign-off. The loss lies in the coupling of the long buffer-to-buffer
-  wires of the outward controls on M2 and M3 (runs/release11.rst, sections
-  Routed setup against placed and Closure attempts after run C). Three
-  attempts were made. Keeping the first global route (in the release) gained
+- Closure margins of the release layout are below the release 1.1 targets.
+  Top-35 read -39.1 ps placed and -87.9 ps routed before the ECO, 48.8 ps
+  lower against a target of 30 ps, and the ECO closed it to +1.3 ps at SS in
+  sign-off. The loss lies in the coupling of the long buffer-to-buffer wires
+  of the outward controls on M2 and M3 ([runs/release11.rst](runs/release11.rst),
+  sections Routed setup against placed and Closure attempts after run C).
+  Of three attempts, keeping the first global route (in the release) gained
   40.6 ps. A double-spacing rule for those nets (trial top-38) read +5.3 ps
   routed, 44.4 ps above placed, and is now in the flow, but its ECO and
-  sign-off have not run, and its detailed route took 2.7 times the
-  processor time. Keeping the wires of cells that the ECO only swaps to
-  another Vt (trial top-39) lost more in the ECO's route, not less, and is
-  off.
+  sign-off have not run and its detailed route took 2.7 times the processor
+  time. Keeping the wires of cells that the ECO only swaps to another Vt
+  (trial top-39) lost more in the ECO's route, not less, and is off.
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
   (slice-27), on `st_busy`, whose budget did not change. The layout moved
-  with the new port budgets, and its repair stops at a 10 ps margin, so
-  the split did not keep the slice's margin as the budget derivation
-  intended.
-- The release 1.1 margins miss their targets: sign-off setup +1.3 ps at
-  SS (target +15 ps), flat setup +1.3 ps at SS (target +10 ps) and flat
-  hold +7.4 ps at FF (target +10 ps), all on top-35. The slice's hold at FF
-  is +8.5 ps alone, and flat hold inside a slice reads a few ps less.
-- Nothing repairs what the ECO's own route takes: in top-35 the second
+  with the new port budgets and its repair stops at a 10 ps margin, so the
+  split did not keep the slice's margin as the budget derivation intended.
+- Three release 1.1 margins miss their targets on top-35: sign-off setup
+  +1.3 ps at SS (target +15 ps), flat setup +1.3 ps at SS (target +10 ps)
+  and flat hold +7.4 ps at FF (target +10 ps). The slice's hold at FF is
+  +8.5 ps alone, and flat hold inside a slice reads a few ps less.
+- Nothing repairs what the ECO's own route takes. In top-35 the second
   round's route took 15.7 ps from its estimate (+16.9 to +1.3 ps), and in
   trial top-39 the first round's took 44.3 ps. The route of the round's new
   buffers decides it.
 - In run E the top's scan shift check stopped at its one-hour limit on a
   machine loaded past its cores (about 4,400 of 6,121 cycles), on a netlist
-  equal to run C's, where it passed. The integration notes' lengths of the
-  top's chains 16 and 17 are still those of top-31.
+  equal to run C's, where it passed. Run C's check did not record the chain
+  lengths, so the integration notes give those of the top's chains 16 and 17
+  as run E's scan stage printed them (5,885 and 36 flops, as on top-31).
 - Each bench run places `reg_rst_n` against one phase of `reg_clk`. The
   requests held high across the end of the reset, raised during it (step 12
   of `handshake`) or acknowledged before it falls (step 13), are driven at
@@ -228,12 +150,12 @@ Open and weak points:
   inputs are tied and whose outputs have no load.
 - The stage keys name their paths, so a build folder used under another path
   (`make BUILD=...` from another checkout) rebuilds from synthesis.
-- The block has 72 SRAMs, against the 64 of the requirements' estimate,
-  because five passes bring the placed cell count nearest 175,000; three to
-  five passes are accepted. The top has 21,583 cells as placed, against the
+- The block has 72 SRAMs against the 64 of the requirements' estimate,
+  because five passes bring the placed cell count nearest 175,000 (three to
+  five passes are accepted). The top has 21,583 cells as placed, against the
   requirements' estimate of 15,000 (specification, section Size).
 - A Liberty view cannot carry hold at an output, derates at its inputs, or
-  the top's `set_max_delay -ignore_clock_latency` paths; the view check
+  the top's `set_max_delay -ignore_clock_latency` paths. The view check
   reports these as notes (integration notes, section Clocks).
 - Every figure through an SRAM is an estimate (typical-only views).
 
@@ -248,8 +170,9 @@ every result and can be a link to a cache folder.
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
 bad cases of the lockstep and read pointer assertions and of steps 12 and
-13 of the handshake run, the slice's flow through placement with its checks, the top through its floorplan, `signoff run
---early` at both levels and the floorplan check with its bad case.
+13 of the handshake run, the slice's flow through placement with its
+checks, the top through its floorplan, `signoff run --early` at both levels
+and the floorplan check with its bad case.
 
 | Command | What it does |
 |---|---|
@@ -280,5 +203,5 @@ bad cases of the lockstep and read pointer assertions and of steps 12 and
 | `flow/` | the Tcl flow library and the setup, floorplan, clock and ECO files of each level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, limits and pending items |
 | `doc/` | specification, interface, floorplans, verification plan, review table |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, the release history and a record of each run that decided something |
 | `scripts/` | the project's own checks |
