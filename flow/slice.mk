@@ -95,11 +95,13 @@ slice-cts: $(SLICE_DIR)/cts.odb ## slice clock tree, macro clock pins on the reg
 
 # routing, fill and the final database
 $(SLICE_DIR)/route.key: stage-keys | $(SLICE_DIR)/cts.odb
-	$(call stage_key,$(SLICE_DIR)/cts.odb $(SLICE_SETUP) flow/$(SLICE)/route.tcl $(SLICE_FLOW_LIB) constraints/$(SLICE).func.sdc,$(FLOW_ENV))
+	$(call stage_key,$(SLICE_DIR)/cts.odb $(SLICE_SETUP) flow/$(SLICE)/route.tcl flow/$(SLICE)/hold_repair.tcl flow/lib/two_corners.tcl $(SLICE_FLOW_LIB) constraints/$(SLICE).func.sdc,$(FLOW_ENV))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/route.key
 	$(FLOW_ENV) $(SLICE_OPENROAD) -log $(SLICE_DIR)/route.log flow/$(SLICE)/route.tcl
 	$(call unmatched_constraints,$(SLICE_DIR)/route.log)
+	$(FLOW_ENV) $(SLICE_OPENROAD) -log $(SLICE_DIR)/hold_repair.log flow/$(SLICE)/hold_repair.tcl || { rm -f $@; exit 1; }
+	$(call unmatched_constraints,$(SLICE_DIR)/hold_repair.log)
 
 $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
 

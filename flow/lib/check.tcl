@@ -110,3 +110,16 @@ proc check_supplies {} {
   }
   puts "check: every supply pin is connected"
 }
+
+# Fill after routing, then the placement and supply checks
+# Rows hold cells of all three Vt implants, and each takes fillers of its own.
+proc fill_and_check {} {
+  set fillers {}
+  foreach vt $::env(VTS) {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supplies
+}

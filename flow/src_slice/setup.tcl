@@ -29,6 +29,9 @@ set min_layer M2
 set max_layer M6
 set place_density 0.60
 
+# hold repair on the routed database (hold_repair.tcl), in ps, 0 for none
+set routed_hold_margin 0
+
 # Input slew that the level above may deliver at each pin, written into the
 # timing views (flow/lib/view_limits.tcl), in ps: the kit's own limit for a
 # cell pin, since each slice input reaches a cell inside. The slice is closed

@@ -54,8 +54,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 top_layer_rc
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set spef $build_dir/$eco_input.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$eco_input.spef
+  read_spef -corner $corner $spef
 }
 
 set block [ord::get_db_block]
@@ -65,7 +66,7 @@ set block [ord::get_db_block]
 # round's slew fix moved a buffer 0.6 um and left -7.8 ps on its rerouted
 # nets (u_station7.outward_far[3]).
 set setup_margin 10
-set hold_margin 5
+set hold_margin $eco_hold_margin
 
 # Slew is counted and repaired against 95% of each limit, design-wide, so
 # that sign-off's own extraction finds no pin at the limit. Top-32's last
@@ -187,6 +188,39 @@ proc cell_places {} {
   return $places
 }
 
+# Setup slack of every endpoint within 100 ps
+proc endpoint_slacks {} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# The endpoints that lost most from the estimate to extraction. An endpoint
+# over 100 ps on the estimate counts from 100 ps. Their extracted paths go
+# into a report beside the estimate's.
+proc route_loss {} {
+  global estimate_slacks build_dir eco_output eco_round
+  set losses {}
+  dict for {pin slack} [endpoint_slacks] {
+    set before 100.0
+    if {[dict exists $estimate_slacks $pin]} {
+      set before [dict get $estimate_slacks $pin]
+    }
+    lappend losses [list [expr {$before - $slack}] $pin $before $slack]
+  }
+  set losses [lrange [lsort -real -decreasing -index 0 $losses] 0 9]
+  set report $build_dir/${eco_output}_route_loss.rpt
+  file delete $report
+  foreach loss $losses {
+    lassign $loss lost pin before after
+    puts [format "eco: round %d route loss %.1f ps at %s (%.1f ps on the estimate, %.1f ps extracted)" \
+      $eco_round $lost $pin $before $after]
+    report_checks -path_delay max -to $pin -fields {net cap slew} -digits 1 >> $report
+  }
+}
+
 # Detailed route of what the round changed. The router's messages are teed
 # into a string, since its error carries only its code and the log is not
 # yet written when the error is caught.
@@ -228,14 +262,7 @@ proc route_and_fill {} {
   route_changed
   set ::markers [detailed_route_num_drvs]
   puts "eco: $::markers violations left by the router"
-  set fillers {}
-  foreach vt $::env(VTS) {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  check_supplies
+  fill_and_check
 }
 
 # One repair pass and the route of what it changed. A full pass repairs the
@@ -266,6 +293,21 @@ proc repair_pass {full electrical_report} {
   detour_buffers $electrical_report $eco_detour_length $eco_detour_buffer $eco_wire_length
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   unset_dont_use $wire_repair_dont_use
+
+  # The new nets get the placement estimate, written into a copy of the
+  # extracted parasitics, since a net without parasitics is timed as an ideal
+  # wire and read_spef drops every estimate. In top-35's second round the new
+  # net17164 took 127 ps to its load after the route, and its endpoint fell
+  # from +41.2 ps on the estimate to +11.8 ps.
+  global eco_estimate_new_nets spef
+  if {$eco_estimate_new_nets} {
+    estimate_parasitics -placement -spef_file $build_dir/${eco_output}_estimate.spef
+    foreach corner {slow fast} {
+      set merged $build_dir/${eco_output}_merged_$corner.spef
+      puts [exec python3 flow/src_top/spef_merge.py $spef $build_dir/${eco_output}_estimate_$corner.spef $merged]
+      read_spef -corner $corner $merged
+    }
+  }
 
   if {$full} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
@@ -317,7 +359,18 @@ proc repair_pass {full electrical_report} {
     dict set moved $name 1
   }
   puts "eco: $swapped cells swapped to another Vt in place keep their wires"
+  global eco_spacing_length min_layer max_layer
+  set spacing_rule NULL
+  if {$eco_spacing_length > 0} {
+    set spacing_rule [$block findNonDefaultRule double_spacing]
+    if {$spacing_rule eq "NULL"} {
+      create_ndr -name double_spacing -spacing "$min_layer:$max_layer *2"
+      set spacing_rule [$block findNonDefaultRule double_spacing]
+    }
+  }
+  set spaced 0
   set rerouted 0
+  set rerouted_names {}
   foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $pins_before $name]}]
@@ -336,11 +389,41 @@ proc repair_pass {full electrical_report} {
     if {$changed && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {$changed} {
+      lappend rerouted_names $name
+    }
     incr rerouted $changed
+
+    # A long net routed again here is double spaced, so that it does not run
+    # at minimum spacing beside a critical wire. In top-35's second round the
+    # rerouted net12462 came to lie beside net12563 of the worst path and
+    # added 4.7 fF of coupling, and the new net17165 3.8 fF to _12543_; their
+    # own wires did not change, and the endpoint fell from +17.4 ps on the
+    # estimate to +1.3 ps extracted.
+    if {$changed && $spacing_rule ne "NULL" && [$net getSigType] eq "SIGNAL"
+        && [$net getNonDefaultRule] eq "NULL"} {
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] > [ord::microns_to_dbu $eco_spacing_length]} {
+        $net setNonDefaultRule $spacing_rule
+        incr spaced
+      }
+    }
+  }
+  if {$spacing_rule ne "NULL"} {
+    puts "eco: $spaced nets routed again at double spacing"
   }
   puts [format "eco: %d cells new, resized or moved, %d nets to route again, setup %.1f ps on the estimate" \
     [dict size $moved] $rerouted $setup_estimate]
   global_route -end_incremental
+
+  # the estimate's worst paths and the rerouted nets, for the route's loss
+  global estimate_slacks
+  set estimate_slacks [endpoint_slacks]
+  report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {net cap slew} -digits 1 \
+    > $build_dir/${eco_output}_estimate_paths.rpt
+  set handle [open $build_dir/${eco_output}_rerouted.txt w]
+  puts $handle [join $rerouted_names \n]
+  close $handle
 
   route_and_fill
 }
@@ -353,11 +436,15 @@ proc extract_and_measure {} {
   write_verilog $build_dir/$eco_output.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/$eco_output.spef
+  set ::spef $build_dir/$eco_output.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$eco_output.spef
+    read_spef -corner $corner $::spef
   }
   lassign [slacks] setup_after hold_after
   set electrical_after [electrical $build_dir/${eco_output}_electrical.rpt]
+  if {[info exists ::estimate_slacks]} {
+    route_loss
+  }
 }
 
 set markers 0
@@ -374,6 +461,7 @@ if {$eco_attempt > 0} {
     }
   }
   puts "eco: attempt $eco_attempt, [llength $retry_nets] nets routed again: $retry_nets"
+  set estimate_slacks [endpoint_slacks]
   route_and_fill
 } elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
     || [tcl::mathop::+ {*}$electrical_before] || [llength $clock_slew_before]} {

@@ -57,9 +57,23 @@ set place_density 0.60
 set route_spacing_slack 100
 set route_spacing_length 50
 
+# The ECO times its new nets on the placement estimate (eco.tcl), 0 as
+# ideal wires.
+set eco_estimate_new_nets 0
+
+# Nets that the ECO routes again, longer than this in um, are double spaced
+# (eco.tcl). 0 turns it off.
+set eco_spacing_length 0
+
 # setup repair at placement
 set setup_repair_margin 0
 set setup_repair_passes 10
+
+# hold repair in the ECO, in ps
+# Top-35's ECO repaired to 5 ps and left +8.3 ps at FF, and flat timing
+# read +7.4 ps on the same path (slice 2's out_data[50] into the output
+# buffer), under the +10 ps target.
+set eco_hold_margin 5
 
 # electrical repair
 # The ECO counts slew against a ceiling of 95% of the kit's 320 ps limit,
