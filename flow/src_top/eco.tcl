@@ -60,12 +60,12 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
-# Setup is repaired to 10 ps on the estimate, because routing the changed
+# Setup is repaired to a margin on the estimate, because routing the changed
 # nets costs slack that the estimate does not see. In top-29 the first round
 # reached +0.7 ps before its route and -0.2 ps after it, and the second
 # round's slew fix moved a buffer 0.6 um and left -7.8 ps on its rerouted
 # nets (u_station7.outward_far[3]).
-set setup_margin 10
+set setup_margin $eco_setup_margin
 set hold_margin $eco_hold_margin
 
 # Slew is counted and repaired against 95% of each limit, design-wide, so

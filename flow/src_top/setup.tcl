@@ -69,6 +69,9 @@ set eco_spacing_length 0
 set setup_repair_margin 0
 set setup_repair_passes 10
 
+# setup repair in the ECO, in ps (eco.tcl)
+set eco_setup_margin 10
+
 # hold repair in the ECO, in ps
 # Top-35's ECO repaired to 5 ps and left +8.3 ps at FF, and flat timing
 # read +7.4 ps on the same path (slice 2's out_data[50] into the output
