@@ -75,14 +75,25 @@ Scan shift simulation
 ---------------------
 
 ``scripts/scan_shift.py`` shifts a random pattern through every chain of the
-gate-level netlists in Icarus, with ``scan_mode`` and ``scan_en`` at 1 and
+gate-level netlists in Verilator, with ``scan_mode`` and ``scan_en`` at 1 and
 both clocks at 10 ns. It runs twice: on the slice alone (2 chains) and on the
 top with the slice netlist in its eight places (18 chains, 0 to 15 through
 the slices, 16 on ``clk`` and 17 on ``reg_clk``). The cell models are the
 kit's RVT Verilog models, copied at run time for the LVT and SLVT names and
-stripped of their timing checks. The clock tree is zero-delay in those
-models, so we give every flop output 10 ps, or a flop clocked a few buffers
-later would take its neighbor's new value.
+stripped of their timing checks. Filler, tap and decap cells have no pins and
+are left out of the netlists that Verilator reads, because they are nine
+tenths of the top's netlist. The script builds the model with
+``verilator --binary --timing -j 2`` and runs it on one thread.
+
+Verilator simulates 0 and 1 only, so the kit's flop and latch UDPs are
+replaced by what they do on those values. Their notifier and clock-x inputs
+never change once the timing checks are gone. The flop model updates with a
+nonblocking assignment, so every flop clocked by an edge takes its ``SI``
+before any flop output changes, even though the clock tree is zero-delay in
+these models. Since ``scan_en`` is held at 1, Verilator removes the logic that
+only reaches the ``D`` pins, and what is simulated is the chains and the
+clock tree with its gates. A flop's ``D`` has no effect while its ``SE`` is 1,
+so the shift result is the same.
 
 The script finds, for each chain, the number of shifts after which the
 pattern appears at ``scan_out`` and compares the next bits with what went in.
@@ -90,14 +101,44 @@ Every ``SDFH`` flop passes ``QN`` to the next ``SI``, so a chain of ``n``
 flops returns the pattern inverted when ``n`` is odd, and the script expects
 exactly that polarity. The judged items are each chain (pattern out after its
 length, every later bit right) and the total: the chains of a level must
-hold every scan flop of its netlist exactly once (3,240 a slice). The
-slice's run takes about two minutes and the top's about an hour, since every
-shift toggles the whole datapath.
+hold every scan flop of its netlist exactly once (3,240 a slice).
+
+An unknown cannot appear in a two-state simulation. A chain link that is
+left open reads as a constant, and its pattern never comes out. A net with
+two drivers, which four-state simulation shows as unknown bits, stops the
+build instead (Verilator's ``MULTIDRIVEN`` warning stays fatal), and the
+script fails with ``verilator failed``. We checked this with a slice netlist
+that had one extra buffer driving a link of chain 0.
 
 The bad case, ``tests/cases/scan_cut_link.tcl``, cuts chain 0 of the slice at
 its 100th flop by tying that flop's ``SI`` to its own ``QN``, in the netlist
 written from the slice database. ``make check-scan-shift-bad`` requires the
-failure of chain 0.
+failure of chain 0. In two states the cut flop toggles on every shift, and
+the pattern still never comes out.
+
+We ran both simulators on the layout of release 1.1 (slice-27 and top-35)
+beside a running sign-off, with the script on at most two cores. The Icarus
+runs came first, while the sign-off was starting. In Icarus the whole block
+ran past the script's 3,600 s limit, so we measured it with a longer one.
+Almost all of the Verilator time is its translation of the top (143 s) and
+the C++ build (24 s). The shifts themselves take 0.3 s, and the build needs
+2.6 GB of memory. A trial build of the same top model took 214 s at a load
+average of about 19.
+
+==================  ======================  ====================  ========================
+Run                 Icarus (load)           Verilator (load)      Result
+==================  ======================  ====================  ========================
+slice               284 s (1 to 7)          53 s (27)             3 passed, 0 failed
+whole block         4,788 s (1 to 29)       183 s (8)             20 passed, 0 failed
+bad case (slice)    not run                 52 s (27)             chain 0 never comes out
+==================  ======================  ====================  ========================
+
+Both simulators gave the same lines on the slice and the whole block. To
+compare the two models bit for bit, a copy of the testbench drew its pattern
+from an xorshift instead of ``$random``, so both simulators shifted the same
+bits. On the slice, Verilator's trace equals Icarus's from cycle 1,659 on,
+the first cycle with no unknown at Icarus's outputs. The whole block was
+compared only by its 20 judged items.
 
 Flat timing
 -----------

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a gate-level netlist in Icarus."""
+"""Scan shift simulation through every chain of a gate-level netlist in Verilator."""
 import argparse
 import glob
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", choices=["src_slice", "src_top"], required=True)
@@ -32,6 +34,17 @@ def stop(message):
     sys.exit(1)
 
 
+def run(command, log, what, deadline):
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=args.out,
+                                   start_new_session=True)
+        try:
+            return process.wait(timeout=max(deadline - time.monotonic(), 1))
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            stop(f"{what} ran past {args.timeout} s")
+
+
 netlists = [args.slice_netlist] + ([args.top_netlist] if args.level == "src_top" else [])
 macros = ["tb/macro/fakeram_256x64.sv", "tb/macro/fakeregfile_64x64.sv"]
 kit = os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell")
@@ -41,35 +54,43 @@ for path in netlists + macros + [args.bench] + kit_files:
         stop(f"{path or 'the top netlist'} is missing")
 if len(kit_files) != 6:
     stop(f"{kit} has {len(kit_files) - 1} RVT model files, 5 expected")
-for tool in ("iverilog", "vvp"):
+for tool in ("verilator", "make", "c++"):
     if shutil.which(tool) is None:
         stop(f"{tool} is not installed")
 shutil.rmtree(args.out, ignore_errors=True)
 os.makedirs(args.out)
 
-# Cell models: the kit's RVT models, copied for LVT and SLVT. Each file
-# repeats the same UDPs, so only the first copy of each is kept. Flop
-# outputs get 10 ps, because the clock tree is zero-delay in these models
-# and a flop clocked a few buffers later would otherwise take its
-# neighbor's new value. The timing checks go, which triples the speed, and
-# the delayed inputs that they drove are tied to the pins.
-primitives, modules = {}, []
+# Cell models: the kit's RVT models, copied for LVT and SLVT and stripped of
+# their timing checks, with the delayed inputs that those drove tied to the
+# pins. Verilator is two-state, so the kit's flop and latch UDPs are replaced
+# by what they do on 0 and 1, since their notifier and clock-x inputs never
+# change here. The flop updates with a nonblocking assignment, so every flop
+# samples before any of them changes, however many zero-delay buffers its
+# clock passes.
+udps = """
+module altos_dff_err (output q, input clk, d);
+  assign q = 1'b0;
+endmodule
+
+module altos_dff (output reg q, input v, clk, d, xcr);
+  always @(posedge clk) q <= d;
+endmodule
+
+module altos_latch (output reg q, input v, clk, d);
+  always_latch if (clk) q = d;
+endmodule
+"""
+modules = []
 for path in kit_files:
-    text = open(path).read()
-    for match in re.finditer(r"(?ms)^primitive (\w+).*?^endprimitive", text):
-        primitives.setdefault(match.group(1), match.group(0))
-    for match in re.finditer(r"(?ms)^module (\w+).*?^endmodule", text):
-        body = match.group(0)
-        if re.match(r"module (DFF|SDF|DHL|DLL)", body):
-            body = re.sub(r"buf \((QN?), ", r"buf #0.01 (\1, ", body)
+    for match in re.finditer(r"(?ms)^module (\w+).*?^endmodule", open(path).read()):
+        body = re.sub(r"\b(altos_\w+) \((\w+),", r"\1 \1_\2 (\2,", match.group(0))
         delayed = sorted(set(re.findall(r"\bdelayed_(\w+?)(?:__bar)?\b", body)))
         body = re.sub(r"(?ms)^\s*// Timing.*?endspecify\n", "\n", body)
         ties = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in delayed)
         modules.append(body.replace("\t// Function\n", ties + "\t// Function\n", 1))
 models = os.path.join(args.out, "cells.v")
 with open(models, "w") as handle:
-    handle.write("`timescale 1ns/10ps\n")
-    handle.write("\n".join(primitives.values()) + "\n")
+    handle.write("`timescale 1ns/10ps\n" + udps)
     for suffix in ("R", "L", "SL"):
         for body in modules:
             handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", body) + "\n")
@@ -84,22 +105,28 @@ chains = 2 if args.level == "src_slice" else 18
 bound = [flops["src_slice"] if chain < 16 or args.level == "src_slice" else flops["src_top"] for chain in range(chains)]
 cycles = max(bound) + 200
 
-# compile and run
-image = os.path.join(args.out, "scan_shift.vvp")
+# Filler, tap and decap cells have no pins but make up most of the top's
+# netlist, so they are left out of the copies that Verilator reads.
+sources = []
+for level, path in zip(["src_slice", "src_top"], netlists):
+    sources.append(os.path.join(args.out, f"{level}.v"))
+    with open(sources[-1], "w") as handle:
+        handle.write(re.sub(r"(?m)^\s*(FILLER|TAPCELL|DECAP)\w* \w+ \(\);\n", "", open(path).read()))
+
+# Build and run. Warnings stay fatal: a net with a second driver, which
+# would blur the pattern in a four-state simulator, stops the build with
+# MULTIDRIVEN.
+deadline = time.monotonic() + args.timeout
 defines = ["-DSCAN_TOP"] if args.level == "src_top" else []
-compile_log = os.path.join(args.out, "compile.log")
-command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image] + defines + [models] + macros + netlists + [args.bench]
-with open(compile_log, "w") as log:
-    if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
-        stop(f"iverilog failed, see {compile_log}")
-try:
-    run = subprocess.run(["vvp", "-n", os.path.abspath(image), f"+cycles={cycles}", "+seed=7"],
-                         capture_output=True, text=True, timeout=args.timeout, cwd=args.out)
-except subprocess.TimeoutExpired:
-    stop(f"the simulation ran past {args.timeout} s")
-open(os.path.join(args.out, "run.log"), "w").write(run.stdout + run.stderr)
-if run.returncode or "scan_shift: end" not in run.stdout:
-    stop(f"the simulation stopped early (exit {run.returncode}), see {args.out}/run.log")
+command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "scan_shift_tb",
+           "-Mdir", "build", "-o", "scan_shift"] + defines + \
+    [os.path.abspath(path) for path in [models] + macros + sources + [args.bench]]
+if run(command, os.path.join(args.out, "build.log"), "the build", deadline):
+    stop(f"verilator failed, see {args.out}/build.log")
+code = run(["build/scan_shift", f"+cycles={cycles}", "+seed=7"], os.path.join(args.out, "run.log"),
+           "the simulation", deadline)
+if code or "scan_shift: end" not in open(os.path.join(args.out, "run.log")).read():
+    stop(f"the simulation stopped early (exit {code}), see {args.out}/run.log")
 
 # Line t holds the bits that rising edge t took in and the outputs after it,
 # scan_in[0] rightmost. A chain of n flops gives out[t + n - 1] = in[t],
@@ -107,7 +134,7 @@ if run.returncode or "scan_shift: end" not in run.stdout:
 lines = open(os.path.join(args.out, "scan_shift.trace")).read().split("\n")[1:-1]
 trace = []
 for line in lines:
-    match = re.fullmatch(rf"([01]{{{chains}}}) ([01xz]{{{chains}}})", line)
+    match = re.fullmatch(rf"([01]{{{chains}}}) ([01]{{{chains}}})", line)
     if not match:
         stop(f"unparsed trace line: {line}")
     trace.append((match.group(1)[::-1], match.group(2)[::-1]))
@@ -129,19 +156,7 @@ for chain in range(chains):
     if found is None:
         inverted = [length for length in range(1, bound[chain] + 1)
                     if all(seen[t] == str(applied[t - length + 1] ^ (1 - length % 2)) for t in range(length - 1, length - 1 + window))]
-        # A pattern whose known bits are right but whose 1s or 0s come out
-        # unknown points at a second driver on the chain's path.
-        blurred = None
-        for length in range(1, bound[chain] + 1):
-            tail = [(seen[t], str(applied[t - length + 1] ^ (length % 2))) for t in range(length - 1, length - 1 + window)]
-            unknown = {want for got, want in tail if got not in "01"}
-            if len(unknown) == 1 and all(got == want for got, want in tail if got in "01") and \
-                    sum(got in "01" for got, _ in tail) >= window // 4:
-                blurred = (length, unknown.pop())
-                break
         reason = f"comes out inverted after {inverted[0]} shifts" if inverted else "never comes out"
-        if blurred:
-            reason = f"comes out after {blurred[0]} shifts, but every {blurred[1]} in it is unknown"
         judge(False, f"chain {chain}: the pattern {reason} (at most {bound[chain]} flops)")
         continue
     shift = found - 1

@@ -97,7 +97,7 @@ module scan_shift_tb;
       @(negedge clk);
       $fdisplay(trace, "%b %b", scan_in, scan_out);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = $random(seed);
+        scan_in[chain] = 1'($random(seed));
       end
     end
     $fclose(trace);
