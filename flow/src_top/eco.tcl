@@ -359,13 +359,22 @@ proc repair_pass {full electrical_report} {
     dict set moved $name 1
   }
   puts "eco: $swapped cells swapped to another Vt in place keep their wires"
-  global eco_spacing_length min_layer max_layer
+  global eco_spacing_length route_spacing_slack min_layer max_layer
   set spacing_rule NULL
+  set critical {}
   if {$eco_spacing_length > 0} {
     set spacing_rule [$block findNonDefaultRule double_spacing]
     if {$spacing_rule eq "NULL"} {
       create_ndr -name double_spacing -spacing "$min_layer:$max_layer *2"
       set spacing_rule [$block findNonDefaultRule double_spacing]
+    }
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $route_spacing_slack] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_driver] && [$pin net] ne "NULL"} {
+          dict set critical [get_full_name [$pin net]] 1
+        }
+      }
     }
   }
   set spaced 0
@@ -394,14 +403,17 @@ proc repair_pass {full electrical_report} {
     }
     incr rerouted $changed
 
-    # A long net routed again here is double spaced, so that it does not run
-    # at minimum spacing beside a critical wire. In top-35's second round the
+    # A long net on a critical path that is routed again here is double
+    # spaced, as at the route stage, so that it does not run at minimum
+    # spacing beside another critical wire. In top-35's second round the
     # rerouted net12462 came to lie beside net12563 of the worst path and
     # added 4.7 fF of coupling, and the new net17165 3.8 fF to _12543_; their
     # own wires did not change, and the endpoint fell from +17.4 ps on the
-    # estimate to +1.3 ps extracted.
-    if {$changed && $spacing_rule ne "NULL" && [$net getSigType] eq "SIGNAL"
-        && [$net getNonDefaultRule] eq "NULL"} {
+    # estimate to +1.3 ps extracted. With every long net routed again so
+    # spaced (619 of 729 in the first round of trial t3), the round's route
+    # took over an hour.
+    if {$changed && $spacing_rule ne "NULL" && [dict exists $critical $name]
+        && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
       set box [$net getTermBBox]
       if {[$box dx] + [$box dy] > [ord::microns_to_dbu $eco_spacing_length]} {
         $net setNonDefaultRule $spacing_rule

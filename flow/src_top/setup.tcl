@@ -61,8 +61,8 @@ set route_spacing_length 50
 # ideal wires.
 set eco_estimate_new_nets 0
 
-# Nets that the ECO routes again, longer than this in um, are double spaced
-# (eco.tcl). 0 turns it off.
+# Nets that the ECO routes again on paths under route_spacing_slack, longer
+# than this in um, are double spaced (eco.tcl). 0 turns it off.
 set eco_spacing_length 0
 
 # setup repair at placement
