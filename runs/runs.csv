@@ -103,3 +103,10 @@ slice-29,2026-12-23,0051163,GDS and views; sign-off PASS (run E on a new machine
 top-37,2026-12-23,0051163,GDS and views (run E; final DEF and GDS equal to top-35); its --record sign-off stopped for a --release sign-off of the same layout; release sign-off PASS (30 checks),1.3,0.0,8.3,,0,,,
 top-38 (trial: double spacing from top-37's clock-stage database),2026-12-23,b4cf398,routed (extracted SS; 290 nets at double spacing; 276 pins over 304 ps),5.3,0.0,24.1,,0,,,
 top-39 (trial: ECO keeps the wires of Vt swaps from top-37's routed database),2026-12-23,b4cf398,ECO round 1 (its route lost 44.3 ps from the estimate; stopped in round 2),-32.7,-111.3,8.3,,0,,,
+slice-30,2026-12-24,cd24ee1,GDS and views (run F; final DEF and GDS equal to slice-27); sign-off PASS (28 checks),26.8,0.0,8.5,,,,,
+slice-31 (trial s1: clock-stage hold margin 25 ps from slice-27's scan database),2026-12-24,cd24ee1,clock stage stopped (RSZ-0060 after 4481 hold buffers),,,,,,,,
+slice-32 (trial s2: hold repair at 15 ps on slice-27's routed database),2026-12-24,9850533,routed and extracted (139 hold buffers; FF hold from views),26.8,0.0,12.8,,0,,,
+top-41 (trial t2: top-35's second ECO round again with the route-loss log),2026-12-24,9850533,ECO round 2 (final DEF equal to top-35),1.3,0.0,8.3,,0,,,
+top-42 (trial t3: ECO from top-38's route; hold 15 ps; every long rerouted net double spaced),2026-12-24,9850533,ECO round 1 stopped in its route after 65 min,,,,,,,,
+top-40,2026-12-24,cd24ee1,routed (run F; route database equal to top-38; 290 nets at double spacing; route stage 2 h 22 min); first ECO round still running at the time of this row,5.3,0.0,24.1,,0,,,
+top-43 (trial t4: ECO from top-38's route; hold 15 ps; setup margin 20 ps; new nets estimated; long critical rerouted nets double spaced),2026-12-24,89f25c0,ECO round 1 (lost 12.5 ps in its route; 15 pins over 304 ps); round 2 still running at the time of this row,11.3,0.0,15.0,,0,,,

@@ -1,0 +1,236 @@
+Release 1.2: the spacing rule in a full build, hold and the ECO's route
+=======================================================================
+
+Release 1.1 (``0051163``) signs off at both levels, but on thin margins:
+sign-off setup +1.3 ps at SS, flat hold +7.4 ps at FF, routed setup 48.8 ps
+below placed, and the ECO's own route took 15.7 ps in its second round. This
+record covers the work towards release 1.2: a full build of the head with the
+double-spacing rule of ``b4cf398`` (run F), the causes of the hold misses at
+FF and of the ECO's route loss, and the trials of their fixes.
+
+Run F: the spacing rule in a full build
+---------------------------------------
+
+A clean clone of ``cd24ee1`` beside the project's folder, with ``build/`` an
+empty link and the pinned thread counts (6 for the slice and the top), ran
+``make signoff``. Its slice is slice-30 and its top top-40.
+
+The slice's flow has not changed since the release commit, and slice-30's
+final DEF and GDS equal slice-27's (``27998cd168537766``,
+``5303b344a3e4e839``). Its ``--record`` sign-off gave SIGNOFF PASS with 28
+checks. The top's placed and clock-stage figures equal top-35's, as they
+should, since the rule only acts from the route stage on.
+
+The route stage gave 290 nets the rule, the same nets as trial top-38, and
+its detailed route reported the same violation counts at each step of its
+first iterations as top-38's. Its routed database is the same
+file as top-38's (``route.odb``, ``94110651d63a3bdf``), and it read the same
+figures: setup +5.3 ps and hold +24.1 ps extracted at SS, no router marker.
+
+=================================  ==================  ==================
+Route stage                        top-35 (run E)      top-40 (run F)
+=================================  ==================  ==================
+nets at double spacing             none                290
+routed setup, extracted SS         -87.9 ps            +5.3 ps
+below placed (-39.1 ps)            48.8 ps             none (44.4 ps above)
+detailed route, processor time     3 h 47 min          10 h 37 min
+detailed route, wall               42 min              2 h 0 min
+whole stage, wall                  1 h 6 min           2 h 22 min
+=================================  ==================  ==================
+
+Where the route's time goes was read from the logs of top-38 and top-35,
+whose detailed routes ended with no marker:
+
+==================  =====================  =====================
+Iteration           top-35 (no rule)       top-38 (290 nets)
+==================  =====================  =====================
+0                   1 h 30 min, 10,175     3 h 33 min, 13,739
+1                   1 h 28 min, 1,690      4 h 35 min, 1,705
+2                   34 min, 1,115          1 h 6 min, 1,276
+3                   11 min, 39             34 min, 68
+later, to 0         3 min                  30 min
+whole stage         3 h 47 min             10 h 18 min
+==================  =====================  =====================
+
+The figures are processor time and the violations left after each
+iteration. The violation counts are close, so the rule does not make the
+router repair more. Each pass over the die costs 2.4 to 3 times as much, and
+run F's route, beside only one other run of 6 threads, went at the pace of
+top-38's, which had run beside a sign-off at a load of about 21. The cost is
+the rule, not the load.
+
+We did not change the thresholds. From top-35's clock-stage database
+(placement estimate) and its routed and extracted database, 27 endpoints end
+under 15 ps routed without the rule. Their clock-stage slack lies between
+10 and over 150 ps, with 8 between 110 and 130 ps, so a lower slack
+threshold would leave paths that need the rule without it. On top-38 one
+endpoint ends under 15 ps, ``u_slice2/cfg_disagree[4]`` at +5.3 ps, whose
+clock-stage slack was over 150 ps.
+
+Run F's first ECO round read the same figures as trial top-38's before its
+route (415 cells changed, 660 nets routed again, +40.7 ps on the estimate).
+Its route was still running when this record was written, with the detailed
+route's iterations as slow as the route stage's, so run F's ECO, sign-off
+and own scripts are not known yet.
+
+Hold at FF
+----------
+
+Flat timing of top-35 at FF lists 76 hold endpoints under 10 ps in each mode
+(a one-off listing with ``scripts/flat_load.tcl``, every endpoint under
+15 ps). The functional and shift lists are the same:
+
+=============================================  ========  ==============
+Group                                          Count     Worst
+=============================================  ========  ==============
+inside a slice, store and deskew macro inputs  72 (9 in  +8.5 ps
+                                               each)
+slice output into the top (``out_data[50]``    2         +7.4 ps
+into the output buffer's bank 2)
+top, station ``outward_far`` into              2         +8.3 ps
+``slice_wt_data`` and ``slice_st_sel``
+=============================================  ========  ==============
+
+No neighbor path through the top's OR gate, no SRAM clock pin and no scan
+link is among them.
+
+Inside the slice the clock stage repairs hold to 15 ps on the placement
+estimate, and the slice is not repaired again after routing. The estimate
+reads the short data nets slower than extraction at FF. On the worst path,
+``u_capture.store_data[46]`` into ``wd_in[46]`` of the fifth store macro, the
+flop's output took 45.0 ps into 7.2 fF on the estimate and 38.6 ps into
+4.3 fF extracted, and the wire to the macro 13.5 ps against 10.7 ps. The
+clock arrivals moved by 5 and 7 ps in the same direction. The endpoint went
+from +19.3 ps on the estimate to +8.5 ps routed.
+
+=====================================  ==========================  ============================
+Trial on slice-27                      Result                      Cost
+=====================================  ==========================  ============================
+clock stage hold margin 25 ps (s1)     stopped: ``RSZ-0060 Max     4,481 buffers and still
+                                       buffer count reached``      short, against 2,113 at 15 ps
+hold repair on the routed database     FF hold +8.5 to +12.8 ps,   139 buffers, 274 nets
+at 15 ps (s2)                          SS setup +26.8 ps as        routed again, no router
+                                       before                      marker, 14 min at 6 threads
+=====================================  ==========================  ============================
+
+The routed repair is ``flow/src_slice/hold_repair.tcl``, run by the slice's
+route stage after ``route.tcl``. It reads the final database and its
+extracted parasitics at both corners, repairs hold to
+``routed_hold_margin``, lets only the new cells move, and routes what
+changed. Its clock budget moved by 0.1 ps. The setting is 0 (off) until a
+full build runs with it.
+
+At the top the ECO repairs hold to 5 ps on the extracted parasitics, and
+top-35 ended at +8.3 ps at FF. Flat timing read 0.9 ps less on the same path.
+The margin is now the setting ``eco_hold_margin``, 5 ps until a full build
+runs with 15.
+
+The ECO's own route
+-------------------
+
+Each ECO round now lists the ten endpoints that lost most from the estimate
+to extraction, and writes their paths beside the estimate's worst paths and
+the list of nets it routed again. We ran the second round of top-35 again
+from run E's ``eco1`` database with that logging (trial t2, 6 threads). It
+wrote the same final DEF as top-35 (``b2d5a172b5d145b7``), so the logging
+changes nothing, and it gave::
+
+  eco: round 2 route loss 29.4 ps at u_weight.read_data[1]$_DFF_P_/D (41.2 ps on the estimate, 11.8 ps extracted)
+  eco: round 2 route loss 16.1 ps at u_weight.count_value[9]$_DFF_P_/D (17.4 ps on the estimate, 1.3 ps extracted)
+  eco: round 2 route loss 11.9 ps at u_weight.count_value[5]$_DFF_P_/D (43.0 ps on the estimate, 31.0 ps extracted)
+
+Two causes show in these paths.
+
+- A new net is an ideal wire on the estimate. On ``read_data[1]`` the
+  round's slew repair put ``wire17193`` on ``st_data[1]``, and its new net
+  ``net17164`` took 127.4 ps to ``place8290`` once routed.
+- A net routed again adds coupling to wires that were not touched. On
+  ``count_value[9]`` neither ``net12563`` nor ``_12543_`` was routed again,
+  and their resistance is unchanged in the two SPEF files, but their coupling
+  grew from 9.85 to 12.68 fF and from 7.42 to 9.51 fF. Of that, 4.69 fF is
+  to ``net12462`` and 3.78 fF to ``net17165``, both routed in the round.
+
+The fixes act ahead of the round's route, and each is a setting that stays
+off until a full build runs with it:
+
+- ``eco_estimate_new_nets``: after the slew repair the round writes the
+  placement estimate of every net to a SPEF file and merges the nets that
+  extraction lacks into a copy of the extracted SPEF
+  (``flow/src_top/spef_merge.py``), which it reads for both corners.
+  ``read_spef`` drops every estimate, so the estimate cannot simply be laid
+  over the extracted parasitics. On trial top-38's first-round database the
+  merge added 414 nets (348 detour nets, 65 repair buffers and the clock
+  slew buffer), and a detour net read 12.9 fF in place of none.
+- ``eco_spacing_length``: a net longer than this that the round routes
+  again gets the double-spacing rule of the route stage.
+- ``eco_setup_margin``: the setup margin on the estimate, 10 ps as before.
+
+Two trials ran the ECO from trial top-38's routed database, which run F
+then built again bit for bit, with 6 threads each:
+
+- t3: hold margin 15 ps and every long net routed again double spaced. The
+  first round gave 619 of its 729 rerouted nets the rule, and its route had
+  not ended after 65 minutes and 5.8 h of processor time, when we stopped
+  it. Spacing is therefore limited to the long rerouted nets on paths under
+  ``route_spacing_slack``.
+- t4: hold margin 15 ps, setup margin 20 ps, new nets estimated, and long
+  rerouted nets on critical paths double spaced (13 nets in round 1).
+
+=====================================  ==================  ==================
+ECO round 1                            top-35 (no rule)    t4
+=====================================  ==================  ==================
+routed setup, hold before the round    -87.9, +3.9 ps      +5.3, +5.5 ps
+slew pins over 304 ps before           309                 276
+cells changed, nets routed again       453, 717            448, 726
+setup on the estimate                  +11.6 ps            +23.7 ps
+setup, hold extracted after            -18.2, +8.3 ps      +11.3, +15.0 ps
+lost in the route                      29.8 ps             12.5 ps
+slew pins over 304 ps after            6                   15
+round, wall                            52 min              2 h 5 min
+=====================================  ==================  ==================
+
+In t4's first round the estimate added 414 nets to the extracted SPEF, but
+none of them lay on the 87 endpoints within 60 ps, so the estimate's worst
+slack was the same as without them. Nine of the ten endpoints that lost most
+are ``out_data`` registers of the output buffer fed from ``out_ready``::
+
+  eco: round 1 route loss 12.7 ps at u_output.out_data[130]$_DFF_P_/D (24.0 ps on the estimate, 11.3 ps extracted)
+
+On that path the hold repair put ``hold17154`` on the ``out_ready`` input,
+which the estimate counted, and ``net8444`` after ``place8444`` was routed
+again. The estimate's worst path there rises at the register and the
+extracted one falls, so the two reports do not give the loss net by net. We
+have not found this cause yet.
+
+T4's second round changed 35 cells and routed 60 nets again, with +29.8 ps
+on the estimate. Its route was still running when this record was written.
+
+The scan check under load
+-------------------------
+
+Run E's scan shift check of the top stopped at its 3600 s limit in Icarus.
+The check now builds the netlists in Verilator (doc/signoff_scripts.rst,
+section Scan shift simulation). On the release 1.1 netlists the whole block
+took 183 s against 4,788 s in Icarus, with the same 20 report lines, and the
+slice 53 s against 284 s. The cut-link bad case still fails on chain 0.
+
+Open
+----
+
+- Release 1.2 is not declared. No full ``make signoff`` has run with the
+  hold repairs, the ECO's new settings or the Verilator scan check, and run
+  F had not reached its sign-off when this record was written (its first ECO round was in its route).
+  The release build, a second build of the same commit and ``signoff run
+  --release`` at both levels are still to run.
+- The spacing rule more than doubles the route stage (2 h 22 min against
+  1 h 6 min of wall time) and slows every ECO route that follows on the
+  same database in the same way: t4's first round took 2 h 5 min against
+  top-35's 52 min. A full ``make signoff`` with the rule will take about
+  seven hours.
+- The last ECO round's route still costs more than 5 ps. T4's first round
+  lost 12.5 ps, on ``out_ready`` paths whose cause is not found.
+- The outward controls from the south strip to the stations are no longer
+  the worst routed paths with the rule: top-38's and top-40's worst routed
+  path is ``u_station2.slice_cfg_disagree[4]`` into slice 2 (+5.3 ps), a net
+  over the slew limit that the ECO buffers. No register stage was added,
+  and the RTL is unchanged.

@@ -37,6 +37,27 @@ passed when run again. The release runs in full, what changed from release
 1.0, what changed after the release commit and release 1.0 itself are in
 [runs/releases.rst](runs/releases.rst).
 
+## Towards release 1.2
+
+The head of main builds the release 1.1 layout with one change, the
+double-spacing rule of the top's route stage, and run F is its first full
+`make signoff`. Run F's slice equals release 1.1's and signed off, and its top
+routed at +5.3 ps, but its ECO was still running when this README was written,
+so the rule has no sign-off yet. Every other flow change since the release is
+a setting that stays off until a full build has run with it:
+
+| Setting | Level | What it does | Trial |
+|---|---|---|---|
+| `routed_hold_margin` | slice | hold repair on the routed and extracted database | s2 on slice-27 at 15 ps: FF hold +8.5 to +12.8 ps, 139 buffers |
+| `eco_hold_margin` | top | the ECO's hold margin (5 ps) | t4 at 15 ps: FF hold +5.5 to +15.0 ps in round 1 |
+| `eco_setup_margin` | top | the ECO's setup margin on its estimate (10 ps) | t4 at 20 ps: +23.7 ps on the estimate, +11.3 ps extracted in round 1 |
+| `eco_estimate_new_nets` | top | the ECO times its new nets on the placement estimate, not as ideal wires | t4: 414 nets estimated in round 1, none on a path within 60 ps |
+| `eco_spacing_length` | top | the ECO double spaces the long nets it routes again on critical paths | t4 at 50 um: 13 nets in round 1; t3 with every long net (619) was stopped in its route after an hour |
+
+The causes behind them, the trials and run F are in
+[runs/release12.rst](runs/release12.rst). The scan shift check now runs in
+Verilator, and the whole block's took 183 s against 4,788 s in Icarus.
+
 ## Targets and results
 
 Figures come from slice-27 and top-35 of run C (runs `slice-27` and
@@ -63,7 +84,7 @@ with a 10% derate, so those figures are estimates.
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs | top-35, top-36 |
 | top placed WNS at SS | at least -44 ps | -39.1 ps | top-35 |
-| top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed); +5.3 ps with the spacing rule of `b4cf398` | top-35; trial top-38 |
+| top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed); +5.3 ps with the spacing rule of `b4cf398` | top-35; trial top-38 and run F (top-40) |
 | top sign-off setup SS, hold FF | at least +15 ps setup | +1.3 ps (missed), +8.3 ps | top-35 |
 | top static IR drop | 2.25% | 0.915% VDD, 0.841% VSS | top-35 |
 | top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.3019 ns at SS (`wire12630/A`) | top-35 |
@@ -110,35 +131,36 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
-- Closure margins of the release layout are below the release 1.1 targets.
-  Top-35 read -39.1 ps placed and -87.9 ps routed before the ECO, 48.8 ps
-  lower against a target of 30 ps, and the ECO closed it to +1.3 ps at SS in
-  sign-off. The loss lies in the coupling of the long buffer-to-buffer wires
-  of the outward controls on M2 and M3 ([runs/release11.rst](runs/release11.rst),
-  sections Routed setup against placed and Closure attempts after run C).
-  Of three attempts, keeping the first global route (in the release) gained
-  40.6 ps. A double-spacing rule for those nets (trial top-38) read +5.3 ps
-  routed, 44.4 ps above placed, and is now in the flow, but its ECO and
-  sign-off have not run and its detailed route took 2.7 times the processor
-  time. Keeping the wires of cells that the ECO only swaps to another Vt
-  (trial top-39) lost more in the ECO's route, not less, and is off.
+- Closure margins of the release layout are below the release 1.1 targets:
+  routed setup before the ECO 48.8 ps below placed (target 30 ps), sign-off
+  setup +1.3 ps at SS (target +15 ps), flat setup +1.3 ps at SS (target
+  +10 ps) and flat hold +7.4 ps at FF (target +10 ps), all on top-35
+  ([runs/release11.rst](runs/release11.rst)).
+- The double-spacing rule on the top's long critical nets, in the flow since
+  `b4cf398`, routed run F at +5.3 ps extracted, 44.4 ps above placed and
+  within the target, but it more than doubles the route stage (2 h 22 min
+  against 1 h 6 min) and slows each ECO route on that database as much. Its
+  ECO and sign-off in a full build had not finished at the time of this
+  README ([runs/release12.rst](runs/release12.rst)).
+- The ECO's own route loses slack in two ways, both read from top-35's second
+  round: new nets are ideal wires on its estimate, and rerouted nets add
+  coupling to critical wires that were not touched. The fixes are settings,
+  off until a full build runs with them. With them on, trial t4's first round
+  lost 12.5 ps against 29.8 ps on top-35, over the 5 ps target, on
+  `out_ready` paths whose cause is not yet found.
+- Hold at FF is lost inside the slice after routing (store and deskew macro
+  inputs, +8.5 ps) and left at the ECO's 5 ps margin at the top. A routed
+  hold repair of the slice (trial s2: +12.8 ps) and a 15 ps ECO margin (trial
+  t4: +15.0 ps after round 1) are settings, off until a full build.
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
   (slice-27), on `st_busy`, whose budget did not change. The layout moved
   with the new port budgets and its repair stops at a 10 ps margin, so the
   split did not keep the slice's margin as the budget derivation intended.
-- Three release 1.1 margins miss their targets on top-35: sign-off setup
-  +1.3 ps at SS (target +15 ps), flat setup +1.3 ps at SS (target +10 ps)
-  and flat hold +7.4 ps at FF (target +10 ps). The slice's hold at FF is
-  +8.5 ps alone, and flat hold inside a slice reads a few ps less.
-- Nothing repairs what the ECO's own route takes. In top-35 the second
-  round's route took 15.7 ps from its estimate (+16.9 to +1.3 ps), and in
-  trial top-39 the first round's took 44.3 ps. The route of the round's new
-  buffers decides it.
-- In run E the top's scan shift check stopped at its one-hour limit on a
-  machine loaded past its cores (about 4,400 of 6,121 cycles), on a netlist
-  equal to run C's, where it passed. Run C's check did not record the chain
-  lengths, so the integration notes give those of the top's chains 16 and 17
-  as run E's scan stage printed them (5,885 and 36 flops, as on top-31).
+- The scan shift check now runs in Verilator, two-state, so it cannot show
+  unknown bits; a net with two drivers stops its build instead. Run C's
+  check did not record the chain lengths, so the integration notes give
+  those of the top's chains 16 and 17 as run E's scan stage printed them
+  (5,885 and 36 flops, as on top-31).
 - Each bench run places `reg_rst_n` against one phase of `reg_clk`. The
   requests held high across the end of the reset, raised during it (step 12
   of `handshake`) or acknowledged before it falls (step 13), are driven at
