@@ -67,11 +67,16 @@ threshold would leave paths that need the rule without it. On top-38 one
 endpoint ends under 15 ps, ``u_slice2/cfg_disagree[4]`` at +5.3 ps, whose
 clock-stage slack was over 150 ps.
 
-Run F's first ECO round read the same figures as trial top-38's before its
-route (415 cells changed, 660 nets routed again, +40.7 ps on the estimate).
-Its route was still running when this record was written, with the detailed
-route's iterations as slow as the route stage's, so run F's ECO, sign-off
-and own scripts are not known yet.
+Run F's first ECO round, with the ECO's settings as in release 1.1, lost
+almost nothing in its route::
+
+  eco: 415 cells new, resized or moved, 660 nets to route again, setup 40.7 ps on the estimate
+  eco: round 1 lost 0.6 ps of setup in its route (40.7 ps on the estimate, 40.1 ps extracted)
+  eco: setup WNS 40.1 ps (was 5.3), hold WNS 5.6 ps (was 5.5)
+  eco: pins over the slew, capacitance and fanout limits: 7 0 0 (were 276 0 0)
+
+The round took 2 h 4 min. Its second round, the sign-off and the own scripts
+were still running when this record was written.
 
 Hold at FF
 ----------
@@ -200,7 +205,12 @@ On that path the hold repair put ``hold17154`` on the ``out_ready`` input,
 which the estimate counted, and ``net8444`` after ``place8444`` was routed
 again. The estimate's worst path there rises at the register and the
 extracted one falls, so the two reports do not give the loss net by net. We
-have not found this cause yet.
+have not found this cause yet. Run F's first round, on the same routed
+database with the ECO's release 1.1 settings, lost 0.6 ps (+40.7 to
++40.1 ps) but left hold at +5.6 ps. So on this database the loss in t4 comes
+with its settings, most likely the 15 ps hold margin, whose buffers took
+setup from +40.7 to +23.7 ps on the estimate and sit on the ``out_ready``
+paths that lost most.
 
 T4's second round changed 35 cells and routed 60 nets again, with +29.8 ps
 on the estimate. Its route was still running when this record was written.
@@ -219,7 +229,7 @@ Open
 
 - Release 1.2 is not declared. No full ``make signoff`` has run with the
   hold repairs, the ECO's new settings or the Verilator scan check, and run
-  F had not reached its sign-off when this record was written (its first ECO round was in its route).
+  F had not reached its sign-off when this record was written (its second ECO round was running).
   The release build, a second build of the same commit and ``signoff run
   --release`` at both levels are still to run.
 - The spacing rule more than doubles the route stage (2 h 22 min against
@@ -227,8 +237,10 @@ Open
   same database in the same way: t4's first round took 2 h 5 min against
   top-35's 52 min. A full ``make signoff`` with the rule will take about
   seven hours.
-- The last ECO round's route still costs more than 5 ps. T4's first round
-  lost 12.5 ps, on ``out_ready`` paths whose cause is not found.
+- With the spacing rule and the release 1.1 ECO settings, run F's first
+  round lost 0.6 ps in its route. With the 15 ps hold margin and the other
+  settings on, t4's first round lost 12.5 ps on ``out_ready`` paths. The
+  hold margin and the route loss have to be traded on the release build.
 - The outward controls from the south strip to the stations are no longer
   the worst routed paths with the rule: top-38's and top-40's worst routed
   path is ``u_station2.slice_cfg_disagree[4]`` into slice 2 (+5.3 ps), a net

@@ -42,8 +42,9 @@ passed when run again. The release runs in full, what changed from release
 The head of main builds the release 1.1 layout with one change, the
 double-spacing rule of the top's route stage, and run F is its first full
 `make signoff`. Run F's slice equals release 1.1's and signed off, and its top
-routed at +5.3 ps, but its ECO was still running when this README was written,
-so the rule has no sign-off yet. Every other flow change since the release is
+routed at +5.3 ps, and its first ECO round reached +40.1 ps, losing 0.6 ps in
+its route. Its second round and sign-off were still running when this README
+was written, so the rule has no sign-off yet. Every other flow change since the release is
 a setting that stays off until a full build has run with it:
 
 | Setting | Level | What it does | Trial |
@@ -145,9 +146,10 @@ Open and weak points:
 - The ECO's own route loses slack in two ways, both read from top-35's second
   round: new nets are ideal wires on its estimate, and rerouted nets add
   coupling to critical wires that were not touched. The fixes are settings,
-  off until a full build runs with them. With them on, trial t4's first round
-  lost 12.5 ps against 29.8 ps on top-35, over the 5 ps target, on
-  `out_ready` paths whose cause is not yet found.
+  off until a full build runs with them. With the spacing rule alone, run
+  F's first round lost 0.6 ps (+40.7 to +40.1 ps). With the settings on and a
+  15 ps hold margin, trial t4's first round lost 12.5 ps on `out_ready`
+  paths, where the hold buffers sit.
 - Hold at FF is lost inside the slice after routing (store and deskew macro
   inputs, +8.5 ps) and left at the ECO's 5 ps margin at the top. A routed
   hold repair of the slice (trial s2: +12.8 ps) and a 15 ps ECO margin (trial
