@@ -30,7 +30,9 @@ set max_layer M6
 set place_density 0.60
 
 # hold repair on the routed database (hold_repair.tcl), in ps, 0 for none
-set routed_hold_margin 0
+# On slice-27's routed database 15 ps took the worst hold at FF from +8.5 to
+# +12.8 ps with 139 buffers and left setup at SS at +26.8 ps (trial s2).
+set routed_hold_margin 15
 
 # Input slew that the level above may deliver at each pin, written into the
 # timing views (flow/lib/view_limits.tcl), in ps: the kit's own limit for a

@@ -58,25 +58,35 @@ set route_spacing_slack 100
 set route_spacing_length 50
 
 # The ECO times its new nets on the placement estimate (eco.tcl), 0 as
-# ideal wires.
-set eco_estimate_new_nets 0
+# ideal wires. As ideal wires, a new net of top-35's second round read
+# 127 ps once routed and took read_data[1] to -29.4 ps (trial t2).
+set eco_estimate_new_nets 1
 
 # Nets that the ECO routes again on paths under route_spacing_slack, longer
-# than this in um, are double spaced (eco.tcl). 0 turns it off.
-set eco_spacing_length 0
+# than this in um, are double spaced (eco.tcl). 0 turns it off. Rerouted
+# nets had added up to 4.7 fF of coupling to untouched critical wires of
+# top-35's second round (trial t2); at 50 um, 13 nets of trial t4's first
+# round took the rule.
+set eco_spacing_length 50
 
 # setup repair at placement
 set setup_repair_margin 0
 set setup_repair_passes 10
 
-# setup repair in the ECO, in ps (eco.tcl)
-set eco_setup_margin 10
+# setup repair in the ECO, in ps (eco.tcl): the +15 ps sign-off target and
+# the 5 ps that the ECO's own route may take from its estimate.
+set eco_setup_margin 20
 
 # hold repair in the ECO, in ps
 # Top-35's ECO repaired to 5 ps and left +8.3 ps at FF, and flat timing
 # read +7.4 ps on the same path (slice 2's out_data[50] into the output
-# buffer), under the +10 ps target.
-set eco_hold_margin 5
+# buffer), under the +10 ps target. At 15 ps, trial t4's first round
+# reached +15.0 ps, with setup at +23.7 ps on its estimate and +11.3 ps
+# extracted, against +40.7 and +40.1 ps in run F's first round at 5 ps; its
+# route lost most on the out_ready paths, where its hold buffers sit. 12 ps
+# is the target and the 0.9 ps by which flat timing read that path worse,
+# with 1 ps to spare.
+set eco_hold_margin 12
 
 # electrical repair
 # The ECO counts slew against a ceiling of 95% of the kit's 320 ps limit,
