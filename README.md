@@ -39,21 +39,23 @@ passed when run again. The release runs in full, what changed from release
 
 ## Towards release 1.2
 
-The head of main builds the release 1.1 layout with one change, the
-double-spacing rule of the top's route stage, and run F is its first full
-`make signoff`. Run F's slice equals release 1.1's and signed off, and its top
-routed at +5.3 ps, and its first ECO round reached +40.1 ps, losing 0.6 ps in
-its route. Its second round and sign-off were still running when this README
-was written, so the rule has no sign-off yet. Every other flow change since the release is
-a setting that stays off until a full build has run with it:
+The head of main is the release 1.2 candidate, commit `d22385f`: the top's
+double-spacing rule of `b4cf398` and every setting below switched on. No
+`make signoff` of it has finished, so the head does not yet build a
+signed-off layout; release 1.1 is built from `0051163`. Two clean builds of
+the candidate (runs G and H, side by side, 6 threads a level) started on
+2026-12-24 at 08:00; a full build with the rule takes about 7 hours. Run F,
+a clean build of the rule alone (`cd24ee1`), gave a slice equal to release
+1.1's that signed off, a top routed at +5.3 ps, and a first ECO round at
++40.1 ps that lost 0.6 ps in its route; its second round was stopped.
 
-| Setting | Level | What it does | Trial |
-|---|---|---|---|
-| `routed_hold_margin` | slice | hold repair on the routed and extracted database | s2 on slice-27 at 15 ps: FF hold +8.5 to +12.8 ps, 139 buffers |
-| `eco_hold_margin` | top | the ECO's hold margin (5 ps) | t4 at 15 ps: FF hold +5.5 to +15.0 ps in round 1 |
-| `eco_setup_margin` | top | the ECO's setup margin on its estimate (10 ps) | t4 at 20 ps: +23.7 ps on the estimate, +11.3 ps extracted in round 1 |
-| `eco_estimate_new_nets` | top | the ECO times its new nets on the placement estimate, not as ideal wires | t4: 414 nets estimated in round 1, none on a path within 60 ps |
-| `eco_spacing_length` | top | the ECO double spaces the long nets it routes again on critical paths | t4 at 50 um: 13 nets in round 1; t3 with every long net (619) was stopped in its route after an hour |
+| Setting | Level | Value | What it does | Trial |
+|---|---|---|---|---|
+| `routed_hold_margin` | slice | 15 ps (was off) | hold repair on the routed and extracted database | s2 on slice-27: FF hold +8.5 to +12.8 ps, 139 buffers, SS setup unchanged |
+| `eco_hold_margin` | top | 12 ps (was 5) | the ECO's hold margin | t4 at 15 ps: FF hold +15.0 ps in round 1, setup lost on `out_ready` paths |
+| `eco_setup_margin` | top | 20 ps (was 10) | the ECO's setup margin on its estimate | t4: +23.7 ps on the estimate, +11.3 ps extracted in round 1 |
+| `eco_estimate_new_nets` | top | on | the ECO times its new nets on the placement estimate, not as ideal wires | t4: 414 nets estimated in round 1 |
+| `eco_spacing_length` | top | 50 um | the ECO double spaces the long nets it routes again on critical paths | t4: 13 nets in round 1; t3 with every long net (619) was stopped in its route after an hour |
 
 The causes behind them, the trials and run F are in
 [runs/release12.rst](runs/release12.rst). The scan shift check now runs in
@@ -96,7 +98,7 @@ with a 10% derate, so those figures are estimates.
 | `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | run C (`0051163`): 0 of 4 steps failed | top-35 |
 | insertion delay, assembled block | at most 595 ps | 537.8 ps at SS | `make check-flat-timing`, top-35 |
 | clock skew through the hierarchy | at most 100 ps | 71.0 ps at SS | `make check-flat-timing`, top-35 |
-| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.1 ps at FF, in all eight placements | `make check-flat-timing`, top-35 |
+| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.2 ps at FF, in all eight placements | `make check-flat-timing`, top-35 |
 | hold buffers | at most 10% of cell area | 5.18% (slice 4.98%, top 6.29%) | `make check-physical`, top-35 |
 | SLVT share | at most 35% of cells | 18.3% | `make check-physical`, top-35 |
 | channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-35 |
@@ -142,18 +144,19 @@ Open and weak points:
   within the target, but it more than doubles the route stage (2 h 22 min
   against 1 h 6 min) and slows each ECO route on that database as much. Its
   ECO and sign-off in a full build had not finished at the time of this
-  README ([runs/release12.rst](runs/release12.rst)).
+  README ([runs/release12.rst](runs/release12.rst)); runs G and H are the
+  candidate's.
 - The ECO's own route loses slack in two ways, both read from top-35's second
   round: new nets are ideal wires on its estimate, and rerouted nets add
   coupling to critical wires that were not touched. The fixes are settings,
-  off until a full build runs with them. With the spacing rule alone, run
-  F's first round lost 0.6 ps (+40.7 to +40.1 ps). With the settings on and a
-  15 ps hold margin, trial t4's first round lost 12.5 ps on `out_ready`
-  paths, where the hold buffers sit.
+  on in the candidate and not yet through a full build. With the spacing
+  rule alone, run F's first round lost 0.6 ps (+40.7 to +40.1 ps). With the
+  fixes on and a 15 ps hold margin, trial t4's first round lost 12.5 ps on
+  `out_ready` paths, where the hold buffers sit.
 - Hold at FF is lost inside the slice after routing (store and deskew macro
   inputs, +8.5 ps) and left at the ECO's 5 ps margin at the top. A routed
-  hold repair of the slice (trial s2: +12.8 ps) and a 15 ps ECO margin (trial
-  t4: +15.0 ps after round 1) are settings, off until a full build.
+  hold repair of the slice (trial s2: +12.8 ps) and a 12 ps ECO margin are
+  on in the candidate (trial t4 reached +15.0 ps after round 1 at 15 ps).
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
   (slice-27), on `st_busy`, whose budget did not change. The layout moved
   with the new port budgets and its repair stops at a 10 ps margin, so the
