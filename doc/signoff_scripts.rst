@@ -337,8 +337,9 @@ passed, 1 failed.
 The table below is of release 1.0, when the scripts ran on slice-21 and
 top-31 (each level routed, with its SPEF; the record of the clean runs
 top-27 to top-31), beside the top's sign-off run. The bad cases were not run
-again on the layout of release 1.1. The scan shift of the whole block takes
-about 45 minutes in Icarus on an idle machine. The bad cases ran on the
+again on the layout of release 1.1. The scan shift then ran in Icarus and
+took about 45 minutes for the whole block on an idle machine; it now runs in
+Verilator (section Scan shift simulation above). The bad cases ran on the
 same databases afterwards (``make own-checks-bad``, 9 minutes), and each was
 caught.
 
