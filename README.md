@@ -189,7 +189,7 @@ Open and weak points:
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off: its verdict
-is the only one that counts), OpenROAD, Yosys with `read_slang`, Verilator,
+is the only one that counts), OpenROAD, Yosys with `read_slang`, Verilator with a C++ compiler (`c++`, for the scan shift check's model),
 Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `make model` also
 needs `rumur` (a Debian package, installed by the target). `build/` holds
 every result and can be a link to a cache folder.
