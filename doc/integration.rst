@@ -486,7 +486,8 @@ chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
 in flat timing and are left out of the table. The end inputs are tied and
 the end outputs have no load. The seven decoder pins are the ``out_last``
 outputs of every slice but slice 3, whose copy is the only one the top
-reads, so they have no load either (read from top-28's routed database).
+reads, so they have no load either (read from top-35's final netlist,
+where each of those seven nets joins only its slice pin).
 
 What is an estimate
 -------------------
