@@ -215,6 +215,71 @@ paths that lost most.
 T4's second round changed 35 cells and routed 60 nets again, with +29.8 ps
 on the estimate. Its route was still running when this record was written.
 
+Runs G and H: the candidate
+---------------------------
+
+Commit ``d22385f`` turns the settings on: the slice's routed hold repair at
+15 ps, and in the top's ECO estimated new nets, double spacing of long
+rerouted nets on critical paths (50 um), a setup margin of 20 ps and a hold
+margin of 12 ps. The setup margin is the +15 ps sign-off target and the
+5 ps that the ECO's own route may lose. The hold margin is the +10 ps flat
+target and the 0.9 ps by which flat timing read top-35's worst top path
+worse than the ECO did, with 1 ps to spare, below t4's 15 ps, which cost
+setup on the ``out_ready`` paths.
+
+Two clean clones of ``d22385f`` (runs G and H, ``build/`` an empty link
+each, 6 threads a level) started ``make signoff`` side by side at 08:00.
+Their slices, slice-33 and slice-34, wrote the same final DEF and GDS
+(``e97ff8debce0ad12``, ``f28421a157077902``), and each ``--record`` sign-off
+gave SIGNOFF PASS with 28 checks. The routed hold repair did what trial s2
+did on slice-27::
+
+  hold_repair: routed setup WNS 28.9 ps, hold WNS 8.5 ps
+  hold_repair: hold repair added 139 cells
+  hold_repair: 274 nets to route again
+  hold_repair: 0 violations left by the router
+  hold_repair: setup WNS 28.9 ps (was 28.9), hold WNS 12.8 ps (was 8.5)
+
+Sign-off read +26.8 ps setup at SS and +12.8 ps hold at FF, against +26.8
+and +8.5 ps on slice-27, for 10.1 um2 more cell area (3,092.3 to
+3,102.5 um2).
+
+The slice's timing view changed with the buffers, and the top's placement
+reads it, so the top no longer follows top-35. Both tops came out the same,
+and worse than top-35 at the placed and clock stages:
+
+==========================  ==================  ==================
+Top, SS                     top-35              runs G and H
+==========================  ==================  ==================
+placed WNS, hold            -39.1, +12.7 ps     -53.0, +12.7 ps
+clock stage WNS, hold       +10.6, +15.1 ps     -2.7, +15.0 ps
+==========================  ==================  ==================
+
+The worst placed path is now inside the top, ``u_station3.st_full`` into
+``u_sequencer.slices_full`` through the OR tree of the station flags, at
+-53.0 ps with ideal clocks, which misses the -44 ps placed target. After the
+tree the worst paths are the outward controls again,
+``u_output.ctl_adv`` into ``u_station0.slice_ctl_adv`` (-2.7 ps) and
+``u_weight.wt_sel[3]`` into ``u_station0.outward_far[15]`` (-1.5 ps).
+
+The route stage gave 326 nets the double-spacing rule (290 in run F) and
+took 2 h 30 min of wall time beside the other build. Both routed databases
+are the same file (``route.odb``, ``6e0ef1d0c39828eb``)::
+
+  route: 326 nets at double spacing
+  route: 0 violations left by the router
+  route: setup_wns_ps -14.4
+  route: hold_wns_ps 28.4
+
+Routed setup is 38.6 ps above placed, inside the 30 ps target. The worst
+routed paths run from the ``out_ready`` input port into the output buffer's
+``out_data`` registers, where an AO21x2 drives the register through 146.5 ps
+of its own delay and wire. The ECO's first round read -12.2 ps and 291 slew
+pins before its repair, and +38.9 ps on its estimate after it::
+
+  eco: 13 nets routed again at double spacing
+  eco: 443 cells new, resized or moved, 688 nets to route again, setup 38.9 ps on the estimate
+
 The scan check under load
 -------------------------
 

@@ -108,5 +108,11 @@ slice-31 (trial s1: clock-stage hold margin 25 ps from slice-27's scan database)
 slice-32 (trial s2: hold repair at 15 ps on slice-27's routed database),2026-12-24,9850533,routed and extracted (139 hold buffers; FF hold from views),26.8,0.0,12.8,,0,,,
 top-41 (trial t2: top-35's second ECO round again with the route-loss log),2026-12-24,9850533,ECO round 2 (final DEF equal to top-35),1.3,0.0,8.3,,0,,,
 top-42 (trial t3: ECO from top-38's route; hold 15 ps; every long rerouted net double spaced),2026-12-24,9850533,ECO round 1 stopped in its route after 65 min,,,,,,,,
-top-40,2026-12-24,cd24ee1,ECO round 1 (run F; route database equal to top-38 at +5.3 ps; route stage 2 h 22 min; round 1 lost 0.6 ps in its route; 7 pins over 304 ps); round 2 and sign-off still running at the time of this row,40.1,,5.6,,0,,,
-top-43 (trial t4: ECO from top-38's route; hold 15 ps; setup margin 20 ps; new nets estimated; long critical rerouted nets double spaced),2026-12-24,89f25c0,ECO round 1 (lost 12.5 ps in its route; 15 pins over 304 ps); round 2 still running at the time of this row,11.3,0.0,15.0,,0,,,
+top-40,2026-12-24,cd24ee1,ECO round 1 (run F; route database equal to top-38 at +5.3 ps; route stage 2 h 22 min; round 1 lost 0.6 ps in its route; 7 pins over 304 ps); round 2 and sign-off stopped by the end of the session,40.1,,5.6,,0,,,
+top-43 (trial t4: ECO from top-38's route; hold 15 ps; setup margin 20 ps; new nets estimated; long critical rerouted nets double spaced),2026-12-24,89f25c0,ECO round 1 (lost 12.5 ps in its route; 15 pins over 304 ps); round 2 (35 cells, +29.8 ps on the estimate) stopped in its route by the end of the session,11.3,0.0,15.0,,0,,,
+slice-33,2026-12-24,d22385f,GDS and views (run G; routed hold repair 139 buffers); sign-off PASS (28 checks),26.8,0.0,12.8,,,3102.5,,
+slice-34,2026-12-24,d22385f,GDS and views (run H; final DEF and GDS equal to slice-33); sign-off PASS (28 checks),26.8,0.0,12.8,,,3102.5,,
+top-44,2026-12-24,d22385f,placed (run G),-53.0,,12.7,,,,,
+top-44,2026-12-24,d22385f,clock tree (run G),-2.7,,15.0,,,,,
+top-44,2026-12-24,d22385f,routed (extracted SS; 326 nets at double spacing; route stage 2 h 30 min; run G),-14.4,-339.7,28.4,,0,,,
+top-45,2026-12-24,d22385f,routed (run H; placed, clock-stage and routed databases equal to top-44),-14.4,-339.7,28.4,,0,,,
