@@ -280,6 +280,12 @@ pins before its repair, and +38.9 ps on its estimate after it::
   eco: 13 nets routed again at double spacing
   eco: 443 cells new, resized or moved, 688 nets to route again, setup 38.9 ps on the estimate
 
+The round's detailed route was in its later iterations at 14:00, when this
+record was written, so its extracted figures, the second round, the top's
+sign-off and the own scripts of both runs are still to come. Trial t5, the
+second round with the candidate's settings on t4's first round (3 threads),
+had not finished either.
+
 The scan check under load
 -------------------------
 
