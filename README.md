@@ -44,7 +44,11 @@ double-spacing rule of `b4cf398` and every setting below switched on. No
 `make signoff` of it has finished, so the head does not yet build a
 signed-off layout; release 1.1 is built from `0051163`. Two clean builds of
 the candidate (runs G and H, side by side, 6 threads a level) started on
-2026-12-24 at 08:00; a full build with the rule takes about 7 hours. Run F,
+2026-12-24 at 08:00; a full build with the rule takes about 7 hours. Their
+slices are equal and signed off (+26.8 ps setup at SS, +12.8 ps hold at FF),
+and their tops are equal through the route stage (-14.4 ps routed, 38.6 ps
+above placed); the first ECO round was routing when this README was
+written. Run F,
 a clean build of the rule alone (`cd24ee1`), gave a slice equal to release
 1.1's that signed off, a top routed at +5.3 ps, and a first ECO round at
 +40.1 ps that lost 0.6 ps in its route; its second round was stopped.
