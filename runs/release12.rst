@@ -280,11 +280,32 @@ pins before its repair, and +38.9 ps on its estimate after it::
   eco: 13 nets routed again at double spacing
   eco: 443 cells new, resized or moved, 688 nets to route again, setup 38.9 ps on the estimate
 
-The round's detailed route was in its later iterations at 14:00, when this
-record was written, so its extracted figures, the second round, the top's
-sign-off and the own scripts of both runs are still to come. Trial t5, the
-second round with the candidate's settings on t4's first round (3 threads),
-had not finished either.
+The session stopped both runs during the second round's route. Run again
+with ``make signoff`` in the same clones at 14:22, both restarted at the
+second round, since the first had written its database before the stop and
+every stage is keyed by the content of its inputs. The first round's DEF is
+the same file in both runs. Its route lost 3.3 ps against the estimate, well
+inside the 5 ps that the setup margin allows for::
+
+  eco: 0 violations left by the router
+  eco: round 1 route loss 42.6 ps at u_output.out_data[140]$_DFF_P_/D (79.6 ps on the estimate, 36.9 ps extracted)
+  eco: round 1 lost 3.3 ps of setup in its route (38.9 ps on the estimate, 35.7 ps extracted)
+  eco: setup WNS 35.7 ps (was -12.2), hold WNS 12.3 ps (was 7.0)
+  eco: pins over the slew, capacitance and fanout limits: 11 0 0 (were 291 0 0)
+
+The paths that lost most are the ``out_data`` registers behind
+``out_ready``, 40 ps each, but from 77 to 80 ps on the estimate, so they
+stay well above the worst path. The second round started from +35.7 ps with
+11 slew pins and one register clock pin at 60.2 ps of slew::
+
+  eco: 36 cells new, resized or moved, 62 nets to route again, setup 35.7 ps on the estimate
+
+After the restart each run's slice ``--record`` sign-off, run again by
+``make signoff``, gave SIGNOFF PASS with 28 checks as before, and
+``signoff run --release`` on slice-33 gave SIGNOFF PASS with 29 checks.
+Trial t5, the second round with the candidate's settings on t4's first
+round, was stopped with the session and not run again, since the
+candidate's own second round answers the same question.
 
 The scan check under load
 -------------------------

@@ -110,9 +110,11 @@ top-41 (trial t2: top-35's second ECO round again with the route-loss log),2026-
 top-42 (trial t3: ECO from top-38's route; hold 15 ps; every long rerouted net double spaced),2026-12-24,9850533,ECO round 1 stopped in its route after 65 min,,,,,,,,
 top-40,2026-12-24,cd24ee1,ECO round 1 (run F; route database equal to top-38 at +5.3 ps; route stage 2 h 22 min; round 1 lost 0.6 ps in its route; 7 pins over 304 ps); round 2 and sign-off stopped by the end of the session,40.1,,5.6,,0,,,
 top-43 (trial t4: ECO from top-38's route; hold 15 ps; setup margin 20 ps; new nets estimated; long critical rerouted nets double spaced),2026-12-24,89f25c0,ECO round 1 (lost 12.5 ps in its route; 15 pins over 304 ps); round 2 (35 cells, +29.8 ps on the estimate) stopped in its route by the end of the session,11.3,0.0,15.0,,0,,,
-slice-33,2026-12-24,d22385f,GDS and views (run G; routed hold repair 139 buffers); sign-off PASS (28 checks),26.8,0.0,12.8,,,3102.5,,
+slice-33,2026-12-24,d22385f,GDS and views (run G; routed hold repair 139 buffers); sign-off PASS (28 checks); release sign-off PASS (29 checks),26.8,0.0,12.8,,,3102.5,,
 slice-34,2026-12-24,d22385f,GDS and views (run H; final DEF and GDS equal to slice-33); sign-off PASS (28 checks),26.8,0.0,12.8,,,3102.5,,
 top-44,2026-12-24,d22385f,placed (run G),-53.0,,12.7,,,,,
 top-44,2026-12-24,d22385f,clock tree (run G),-2.7,,15.0,,,,,
 top-44,2026-12-24,d22385f,routed (extracted SS; 326 nets at double spacing; route stage 2 h 30 min; run G),-14.4,-339.7,28.4,,0,,,
+top-44,2026-12-24,d22385f,ECO round 1 (run G; -12.2 ps before it; +38.9 ps on its estimate; lost 3.3 ps in its route; 443 cells; 688 nets routed again; 13 at double spacing; 11 pins over 304 ps),35.7,0.0,12.3,,0,,,
 top-45,2026-12-24,d22385f,routed (run H; placed, clock-stage and routed databases equal to top-44),-14.4,-339.7,28.4,,0,,,
+top-45,2026-12-24,d22385f,ECO round 1 (run H; eco1 DEF equal to top-44),35.7,0.0,12.3,,0,,,
