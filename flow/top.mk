@@ -112,14 +112,17 @@ $(TOP_DIR)/eco1.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner)
 	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=1)
 
 # A round whose detailed route stops on a pin without access point leaves a
-# retry file and runs again in a fresh session, twice at most (eco.tcl).
+# retry file and runs again in a fresh session, twice at most (eco.tcl). The
+# second round's electrical passes each leave a pass file and run in a fresh
+# session as well; eco.tcl stops the round after its third pass.
 # $(1): round, $(2): output name, $(3): log name
 define eco_round
-	rm -f $(TOP_DIR)/$(2)_retry.tcl
-	@attempt=0; while :; do \
-	  log=$(TOP_DIR)/$(3).log; [ $$attempt -eq 0 ] || log=$(TOP_DIR)/$(3)_retry$$attempt.log; \
-	  echo "ECO round $(1), attempt $$attempt, log $$log"; \
-	  if ECO_ROUND=$(1) ECO_ATTEMPT=$$attempt $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/$(TOP)/eco.tcl; then break; fi; \
+	rm -f $(TOP_DIR)/$(2)_retry.tcl $(TOP_DIR)/$(2)_pass.tcl
+	@attempt=0; pass=0; while :; do \
+	  log=$(TOP_DIR)/$(3); [ $$pass -eq 0 ] || log=$${log}_pass$$pass; [ $$attempt -eq 0 ] || log=$${log}_retry$$attempt; log=$$log.log; \
+	  echo "ECO round $(1), pass $$pass, attempt $$attempt, log $$log"; \
+	  if ECO_ROUND=$(1) ECO_PASS=$$pass ECO_ATTEMPT=$$attempt $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/$(TOP)/eco.tcl; then break; fi; \
+	  if [ -f $(TOP_DIR)/$(2)_pass.tcl ] && [ $$pass -lt 3 ]; then pass=$$((pass + 1)); attempt=0; continue; fi; \
 	  attempt=$$((attempt + 1)); \
 	  if [ $$attempt -gt 2 ] || [ ! -f $(TOP_DIR)/$(2)_retry.tcl ]; then exit 1; fi; \
 	done

@@ -34,10 +34,26 @@ set eco_output [expr {$eco_round == 2 ? "final" : "eco$eco_round"}]
 # that database and a retry file, and stops; the make recipe runs it again
 # with ECO_ATTEMPT 1 and then 2, which read both, destroy the wires of the
 # nets named so far, and only route.
+#
+# The second round's electrical passes run in fresh sessions too (ECO_PASS 1
+# to 3). In run G (commit d22385f) the first pass, in the session that had
+# routed the round, spent over an hour on one processor in remove_fillers:
+# after a detailed route the router's callback on every disconnected pin of
+# the 1,563,701 fillers searched the supply nets' pin lists. A pass file
+# carries the round's figures from one session to the next.
+#
+# The round writes its database, DEF, netlist and SPEF under working names
+# (_routed) and gives them the stage's names only at its end, so that a
+# round stopped during an electrical pass leaves no output that make would
+# take as finished.
 set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
 set retry_file $build_dir/${eco_output}_retry.tcl
+set pass_file $build_dir/${eco_output}_pass.tcl
 set unrouted_db $build_dir/${eco_output}_unrouted.odb
+set routed $build_dir/${eco_output}_routed
 set retry_nets {}
+set setup_pass ""
 if {$eco_attempt > 0} {
   if {![file exists $retry_file]} {
     error "eco: attempt $eco_attempt without $retry_file"
@@ -46,6 +62,16 @@ if {$eco_attempt > 0} {
   # taken away, so that a retry file after this attempt is this attempt's
   file delete $retry_file
   read_db $unrouted_db
+} elseif {$eco_pass > 0} {
+  if {![file exists $pass_file]} {
+    error "eco: electrical pass $eco_pass without $pass_file"
+  }
+  source $pass_file
+  file delete $pass_file
+  if {$pass_number != $eco_pass} {
+    error "eco: $pass_file is for electrical pass $pass_number, not $eco_pass"
+  }
+  read_db $routed.odb
 } else {
   read_db $build_dir/$eco_input.odb
 }
@@ -54,7 +80,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 top_layer_rc
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set spef $build_dir/$eco_input.spef
+set spef [expr {$eco_pass > 0 ? "$routed.spef" : "$build_dir/$eco_input.spef"}]
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -157,7 +183,7 @@ proc clock_slew_buffers {target buffer_cell} {
   return $count
 }
 
-if {$eco_attempt == 0} {
+if {$eco_attempt == 0 && $eco_pass == 0} {
   set clock_slew_before [clock_slew_pins $eco_clock_slew_target]
   puts "eco: register clock pins over $eco_clock_slew_target ps of slew: [llength $clock_slew_before] [lrange $clock_slew_before 0 4]"
   lassign [slacks] setup_before hold_before
@@ -252,6 +278,7 @@ proc route_changed {} {
   puts $handle [list set setup_before $setup_before]
   puts $handle [list set hold_before $hold_before]
   puts $handle [list set electrical_before $electrical_before]
+  puts $handle [list set setup_pass $::setup_pass]
   puts $handle [list set retry_nets [concat $retry_nets [list [$net getName]]]]
   close $handle
   puts "eco: no access point on $inst_name/$pin_name, net [$net getName]; the route runs again in a fresh session"
@@ -442,13 +469,13 @@ proc repair_pass {full electrical_report} {
 
 # The database and its extraction after a route, with its figures
 proc extract_and_measure {} {
-  global build_dir eco_output platform setup_after hold_after electrical_after
-  write_db $build_dir/$eco_output.odb
-  write_def $build_dir/$eco_output.def
-  write_verilog $build_dir/$eco_output.v
+  global build_dir eco_output platform setup_after hold_after electrical_after routed
+  write_db $routed.odb
+  write_def $routed.def
+  write_verilog $routed.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/$eco_output.spef
-  set ::spef $build_dir/$eco_output.spef
+  write_spef $routed.spef
+  set ::spef $routed.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
@@ -475,6 +502,9 @@ if {$eco_attempt > 0} {
   puts "eco: attempt $eco_attempt, [llength $retry_nets] nets routed again: $retry_nets"
   set estimate_slacks [endpoint_slacks]
   route_and_fill
+} elseif {$eco_pass > 0} {
+  puts "eco: electrical pass $eco_pass on $electrical_pins pins over the slew, capacitance and fanout limits, in a fresh session"
+  repair_pass 0 $build_dir/${eco_output}_electrical.rpt
 } elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
     || [tcl::mathop::+ {*}$electrical_before] || [llength $clock_slew_before]} {
   repair_pass 1 $build_dir/${eco_output}_electrical_before.rpt
@@ -482,6 +512,10 @@ if {$eco_attempt > 0} {
   puts "eco: nothing to repair"
 }
 extract_and_measure
+if {$setup_pass ne "" && $setup_after < $setup_pass} {
+  puts [format "eco: electrical pass %d lost %.1f ps of setup (%.1f ps before it, %.1f ps after it)" \
+    $eco_pass [expr {$setup_pass - $setup_after}] $setup_pass $setup_after]
+}
 if {$setup_estimate ne "" && $setup_after < $setup_estimate} {
   puts [format "eco: round %d lost %.1f ps of setup in its route (%.1f ps on the estimate, %.1f ps extracted)" \
     $eco_round [expr {$setup_estimate - $setup_after}] $setup_estimate $setup_after]
@@ -492,23 +526,25 @@ if {$setup_after < $setup_before} {
 }
 
 # The last round leaves no pin over a limit: while extraction finds one, it
-# repairs slew and capacitance again and routes what changed.
-if {$eco_round == 2} {
-  set pass 1
-  while {[tcl::mathop::+ {*}$electrical_after]} {
-    if {$pass > $eco_electrical_passes} {
-      error "eco: pins over the slew, capacitance and fanout limits after $eco_electrical_passes electrical passes: $electrical_after, listed in $build_dir/${eco_output}_electrical.rpt"
-    }
-    puts "eco: electrical pass $pass on $electrical_after pins over the slew, capacitance and fanout limits"
-    set setup_pass $setup_after
-    repair_pass 0 $build_dir/${eco_output}_electrical.rpt
-    extract_and_measure
-    if {$setup_after < $setup_pass} {
-      puts [format "eco: electrical pass %d lost %.1f ps of setup (%.1f ps before it, %.1f ps after it)" \
-        $pass [expr {$setup_pass - $setup_after}] $setup_pass $setup_after]
-    }
-    incr pass
+# repairs slew and capacitance again and routes what changed, each pass in a
+# session of its own: this session writes the pass file and stops with code
+# 4, and the make recipe starts the next pass.
+if {$eco_round == 2 && [tcl::mathop::+ {*}$electrical_after]} {
+  set next_pass [expr {$eco_pass + 1}]
+  if {$next_pass > $eco_electrical_passes} {
+    error "eco: pins over the slew, capacitance and fanout limits after $eco_electrical_passes electrical passes: $electrical_after, listed in $build_dir/${eco_output}_electrical.rpt"
   }
+  set handle [open $pass_file w]
+  puts $handle "# written by flow/src_top/eco.tcl: the round's figures for its next electrical pass"
+  puts $handle [list set pass_number $next_pass]
+  puts $handle [list set setup_before $setup_before]
+  puts $handle [list set hold_before $hold_before]
+  puts $handle [list set electrical_before $electrical_before]
+  puts $handle [list set electrical_pins $electrical_after]
+  puts $handle [list set setup_pass $setup_after]
+  close $handle
+  puts "eco: electrical pass $next_pass on $electrical_after pins over the slew, capacitance and fanout limits; it runs in a fresh session"
+  exit 4
 }
 
 puts [format "eco: setup WNS %.1f ps (was %.1f), hold WNS %.1f ps (was %.1f)" \
@@ -529,3 +565,8 @@ foreach limit {slew capacitance fanout} before $electrical_before after $electri
 close $handle
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/${eco_output}_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/${eco_output}_paths.rpt
+
+# the stage's outputs, the database last, since make takes it as the stage's end
+foreach extension {def v spef odb} {
+  file rename -force $routed.$extension $build_dir/$eco_output.$extension
+}
