@@ -307,6 +307,63 @@ Trial t5, the second round with the candidate's settings on t4's first
 round, was stopped with the session and not run again, since the
 candidate's own second round answers the same question.
 
+The second round and its electrical pass
+----------------------------------------
+
+The second round of runs G and H repaired 36 cells and routed 62 nets again,
+in a detailed route of 1 h 34 min of wall time (8 h 57 min of processor
+time) with no marker left. Its route lost 0.1 ps against its estimate::
+
+  eco: round 2 route loss 6.7 ps at u_input.station_data[251]$_DFF_P_/D (99.1 ps on the estimate, 92.3 ps extracted)
+  eco: round 2 lost 0.1 ps of setup in its route (35.7 ps on the estimate, 35.5 ps extracted)
+  eco: electrical pass 1 on 1 0 0 pins over the slew, capacitance and fanout limits
+
+So the last round's loss is well inside the 5 ps target. The DEF that the
+round wrote after its route was the same file in both runs. One pin was
+over the 304 ps ceiling after extraction (``_22456_/A``, 311.8 ps), and the
+round began its first electrical pass in the same session at 16:41. At
+18:02 both runs were still in it, each on one processor. A backtrace of
+run G's process read::
+
+  #1  drt::DesignCallBack::inDbITermPostDisconnect(odb::dbITerm*, odb::dbNet*)
+  #2  odb::dbITerm::disconnect()
+  #3  odb::dbInst::destroy(odb::dbInst*)
+  #4  dpl::Opendp::removeFillers()
+
+The pass starts with ``remove_fillers``. After a detailed route in the same
+session, the router's callback runs on every pin that a removed filler
+disconnects, 1,563,701 fillers with their supply pins here, and copies the
+supply nets' pin lists each time. In a fresh session nothing is registered,
+and the same removal took seconds at the start of each round. No
+electrical pass had run to its end before: run C needed none, and the trial
+in the release 1.1 record was stopped. The ECO's own comment also records
+that a second detailed route in the session of a first one left markers
+that it could not clear.
+
+A second fault came with it: the round wrote ``final.odb`` after its route,
+before the pass. Had the session been stopped there by the machine rather
+than by make, the next ``make`` would have taken that database, with its pin
+over the ceiling, as the finished stage.
+
+Commit ``6bb8303`` runs each electrical pass in a session of its own. The
+round writes a pass file with its figures and stops with code 4, and the
+make recipe starts the next pass, three at most. Each round writes its
+database, DEF, netlist and SPEF under working names and renames them to the
+stage's names at its end, the database last. Both runs were stopped at
+18:27, pulled ``6bb8303`` and started ``make signoff`` again. Since
+``eco.tcl`` is an input of both rounds, both start again at the first round;
+the slices, placement, tree and route stages are reused.
+
+Trial p1 ran the first electrical pass alone in a fresh session, on run G's
+database and SPEF after the second round's route, with a pass file written
+by hand from the round's figures (3 threads), from 18:26. Reading the
+database, removing the fillers, the repair and its estimate took 2 min 15 s,
+where the pass in the route's session was still removing fillers after
+1 h 21 min (the backtrace at 18:02) and was stopped at 18:27. Its route started at 18:29::
+
+  eco: electrical pass 1 on 1 0 0 pins over the slew, capacitance and fanout limits, in a fresh session
+  eco: 2 cells new, resized or moved, 3 nets to route again, setup 35.5 ps on the estimate
+
 The scan check under load
 -------------------------
 

@@ -116,5 +116,7 @@ top-44,2026-12-24,d22385f,placed (run G),-53.0,,12.7,,,,,
 top-44,2026-12-24,d22385f,clock tree (run G),-2.7,,15.0,,,,,
 top-44,2026-12-24,d22385f,routed (extracted SS; 326 nets at double spacing; route stage 2 h 30 min; run G),-14.4,-339.7,28.4,,0,,,
 top-44,2026-12-24,d22385f,ECO round 1 (run G; -12.2 ps before it; +38.9 ps on its estimate; lost 3.3 ps in its route; 443 cells; 688 nets routed again; 13 at double spacing; 11 pins over 304 ps),35.7,0.0,12.3,,0,,,
+top-44,2026-12-24,d22385f,ECO round 2 route (run G; 36 cells; 62 nets routed again; +35.7 ps on its estimate; lost 0.1 ps in its route; 1 pin over 304 ps); its first electrical pass was still in remove_fillers after 1 h 21 min in the session of the route and was stopped,35.5,,,,0,,,
 top-45,2026-12-24,d22385f,routed (run H; placed, clock-stage and routed databases equal to top-44),-14.4,-339.7,28.4,,0,,,
 top-45,2026-12-24,d22385f,ECO round 1 (run H; eco1 DEF equal to top-44),35.7,0.0,12.3,,0,,,
+top-45,2026-12-24,d22385f,ECO round 2 route (run H; DEF after the route equal to top-44); electrical pass stopped as in top-44,35.5,,,,0,,,
