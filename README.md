@@ -39,16 +39,25 @@ passed when run again. The release runs in full, what changed from release
 
 ## Towards release 1.2
 
-The head of main is the release 1.2 candidate, commit `d22385f`: the top's
-double-spacing rule of `b4cf398` and every setting below switched on. No
+The head of main is the release 1.2 candidate: the top's double-spacing rule
+of `b4cf398`, every setting below switched on (`d22385f`), and the ECO's
+electrical passes each in a session of their own (`6bb8303`). No
 `make signoff` of it has finished, so the head does not yet build a
-signed-off layout; release 1.1 is built from `0051163`. Two clean builds of
-the candidate (runs G and H, side by side, 6 threads a level) started on
-2026-12-24 at 08:00; a full build with the rule takes about 7 hours. Their
-slices are equal and signed off (+26.8 ps setup at SS, +12.8 ps hold at FF),
-and their tops are equal through the route stage (-14.4 ps routed, 38.6 ps
-above placed); the first ECO round was routing when this README was
-written. Run F,
+signed-off layout; release 1.1 is built from `0051163`.
+
+Two clean builds of `d22385f` (runs G and H, side by side, 6 threads a
+level) gave equal slices, signed off (+26.8 ps setup at SS, +12.8 ps hold
+at FF; `signoff run --release` passed), and equal tops through the ECO's
+second route: routed -14.4 ps (38.6 ps above placed), first ECO round
++35.7 ps (3.3 ps lost in its route), second round +35.5 ps (0.1 ps lost).
+The second round then left one pin over the 304 ps slew ceiling, and its
+electrical pass stalled in the session of the route, in the removal of the
+fillers. Commit `6bb8303` runs each pass in a fresh session, and both
+builds were restarted on it from the first ECO round on 2026-12-24 at
+18:29; a trial of the pass in a fresh session reached its route in
+2 min 15 s. From the stage times of runs G and H, a full build with the rule takes about
+12 hours of wall time, longer than one working session, and resumes by its
+stage keys. Run F,
 a clean build of the rule alone (`cd24ee1`), gave a slice equal to release
 1.1's that signed off, a top routed at +5.3 ps, and a first ECO round at
 +40.1 ps that lost 0.6 ps in its route; its second round was stopped.
@@ -150,17 +159,17 @@ Open and weak points:
   ECO and sign-off in a full build had not finished at the time of this
   README ([runs/release12.rst](runs/release12.rst)); runs G and H are the
   candidate's.
-- The ECO's own route loses slack in two ways, both read from top-35's second
-  round: new nets are ideal wires on its estimate, and rerouted nets add
-  coupling to critical wires that were not touched. The fixes are settings,
-  on in the candidate and not yet through a full build. With the spacing
-  rule alone, run F's first round lost 0.6 ps (+40.7 to +40.1 ps). With the
-  fixes on and a 15 ps hold margin, trial t4's first round lost 12.5 ps on
-  `out_ready` paths, where the hold buffers sit.
+- The ECO's own route lost slack in two ways, both read from top-35's second
+  round: new nets were ideal wires on its estimate, and rerouted nets added
+  coupling to critical wires that were not touched. With the fixes on, runs
+  G and H lost 3.3 ps in the first round's route and 0.1 ps in the second's,
+  within the 5 ps target; the electrical pass and sign-off of that layout
+  have not run.
 - Hold at FF is lost inside the slice after routing (store and deskew macro
-  inputs, +8.5 ps) and left at the ECO's 5 ps margin at the top. A routed
-  hold repair of the slice (trial s2: +12.8 ps) and a 12 ps ECO margin are
-  on in the candidate (trial t4 reached +15.0 ps after round 1 at 15 ps).
+  inputs, +8.5 ps on slice-27) and left at the ECO's 5 ps margin at the top.
+  With the routed hold repair the slice signs off at +12.8 ps (slice-33),
+  and with the 12 ps margin the top's first ECO round reached +12.3 ps at FF
+  (top-44); flat hold at FF has not been measured on the candidate.
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
   (slice-27), on `st_busy`, whose budget did not change. The layout moved
   with the new port budgets and its repair stops at a 10 ps margin, so the
