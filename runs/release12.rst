@@ -364,6 +364,11 @@ where the pass in the route's session was still removing fillers after
   eco: electrical pass 1 on 1 0 0 pins over the slew, capacitance and fanout limits, in a fresh session
   eco: 2 cells new, resized or moved, 3 nets to route again, setup 35.5 ps on the estimate
 
+Its route was stopped at 19:10, 30% into the first iteration (150
+violations after 27 min), to leave the processors to runs G and H, so
+the pass's own route, extraction and outputs under the new names have not
+been seen to their end.
+
 The scan check under load
 -------------------------
 
