@@ -354,7 +354,7 @@ stage's names at its end, the database last. Both runs were stopped at
 ``eco.tcl`` is an input of both rounds, both start again at the first round;
 the slices, placement, tree and route stages are reused.
 
-Trial p1 ran the first electrical pass alone in a fresh session, on run G's
+Trial p1 (top-46 in the run table) ran the first electrical pass alone in a fresh session, on run G's
 database and SPEF after the second round's route, with a pass file written
 by hand from the round's figures (3 threads), from 18:26. Reading the
 database, removing the fillers, the repair and its estimate took 2 min 15 s,

@@ -120,4 +120,4 @@ top-44,2026-12-24,d22385f,ECO round 2 route (run G; 36 cells; 62 nets routed aga
 top-45,2026-12-24,d22385f,routed (run H; placed, clock-stage and routed databases equal to top-44),-14.4,-339.7,28.4,,0,,,
 top-45,2026-12-24,d22385f,ECO round 1 (run H; eco1 DEF equal to top-44),35.7,0.0,12.3,,0,,,
 top-45,2026-12-24,d22385f,ECO round 2 route (run H; DEF after the route equal to top-44); electrical pass stopped as in top-44,35.5,,,,0,,,
-p1,2026-12-24,6bb8303,trial: first electrical pass of the second round in a fresh session on top-44's routed second round (3 threads); 2 cells; 3 nets to route again in 2 min 15 s from its start; stopped in its route,35.5,,,,,,,
+top-46 (trial p1: top-44's second ECO round after its route; first electrical pass in a fresh session; 3 threads),2026-12-24,6bb8303,electrical pass: 2 cells and 3 nets to route again 2 min 15 s after its start; stopped in its route,35.5,,,,,,,
