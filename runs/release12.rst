@@ -352,7 +352,10 @@ database, DEF, netlist and SPEF under working names and renames them to the
 stage's names at its end, the database last. Both runs were stopped at
 18:27, pulled ``6bb8303`` and started ``make signoff`` again. Since
 ``eco.tcl`` is an input of both rounds, both start again at the first round;
-the slices, placement, tree and route stages are reused.
+the slices, placement, tree and route stages are reused. Restarted on ``6bb8303``,
+the first round read and repaired as before (-12.2 ps and 291 slew pins
+before it, 443 cells, 688 nets to route again, +38.9 ps on the estimate), and
+its route was in its first iteration at 19:25, when this record was written.
 
 Trial p1 (top-46 in the run table) ran the first electrical pass alone in a fresh session, on run G's
 database and SPEF after the second round's route, with a pass file written
