@@ -372,6 +372,36 @@ violations after 27 min), to leave the processors to runs G and H, so
 the pass's own route, extraction and outputs under the new names have not
 been seen to their end.
 
+Flat timing after the second round's route
+-------------------------------------------
+
+Trial f44 ran ``scripts/flat_timing.tcl`` (the check of ``make
+check-flat-timing``) in both modes at SS and FF on run G's netlist and SPEF
+after the second round's route of ``d22385f`` (top-44), with slice-33's
+final netlist, SPEF and clock budgets, on 2026-12-24 from 20:43, one sta
+session a mode and corner, beside runs G and H. That layout is the one
+before the electrical pass, which changes two cells and three nets. All four
+runs passed every item::
+
+  flat_timing: ok   func SS: setup WNS 23.9 ps, TNS 0.0 ps
+  flat_timing: ok   func SS: hold WNS 26.4 ps, TNS 0.0 ps
+  flat_timing: ok   func FF: setup WNS 119.0 ps, TNS 0.0 ps
+  flat_timing: ok   func FF: hold WNS 12.3 ps, TNS 0.0 ps
+  flat_timing: ok   shift SS: setup WNS 4196.2 ps, TNS 0.0 ps
+  flat_timing: ok   shift FF: hold WNS 12.3 ps, TNS 0.0 ps
+  flat_timing: ok   func SS: clk insertion at most 543.5 ps over 31909 pins (u_slice6/u_store.g_pass[3].u_ram.u_macro/clk), limit 595 ps
+  flat_timing: ok   func SS: clk skew 72.3 ps, from u_input.station_data[99]$_DFF_P_/CLK to u_slice6/u_store.g_pass[3].u_ram.u_macro/clk, limit 100 ps
+
+The slice clock budget held in all eight placements, off by at most 14.5 ps
+at SS and 8.4 ps at FF. Against release 1.1's flat figures (top-35), setup
+at SS rose from +1.3 to +23.9 ps and hold at FF from +7.4 to +12.3 ps, so
+both flat targets (+10 ps setup at SS and hold at FF) are met on this layout. The
+worst hold path at FF is inside the top, ``u_input.pin_valid[31]`` to
+``u_sequencer.slices_short[28]`` (+12.3 ps); the worst inside a slice is
+``u_input.beat_data[52]`` to the deskew macro of track 3 (+12.8 ps in slices
+0 to 3). The release figures come from ``make check-flat-timing`` on the
+release build's final databases, which had not run when this was written.
+
 The scan check under load
 -------------------------
 

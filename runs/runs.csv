@@ -121,3 +121,4 @@ top-45,2026-12-24,d22385f,routed (run H; placed, clock-stage and routed database
 top-45,2026-12-24,d22385f,ECO round 1 (run H; eco1 DEF equal to top-44),35.7,0.0,12.3,,0,,,
 top-45,2026-12-24,d22385f,ECO round 2 route (run H; DEF after the route equal to top-44); electrical pass stopped as in top-44,35.5,,,,0,,,
 top-46 (trial p1: top-44's second ECO round after its route; first electrical pass in a fresh session; 3 threads),2026-12-24,6bb8303,electrical pass: 2 cells and 3 nets to route again 2 min 15 s after its start; stopped in its route,35.5,,,,,,,
+top-44 (trial f44: flat timing of the second ECO round after its route; before the electrical pass),2026-12-24,d22385f,flat timing both modes SS and FF: every item passed; func SS setup +23.9 ps; func FF hold +12.3 ps; insertion 543.5 ps; skew 72.3 ps,23.9,0.0,12.3,,,,,
