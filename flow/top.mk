@@ -115,17 +115,35 @@ $(TOP_DIR)/eco1.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner)
 # retry file and runs again in a fresh session, twice at most (eco.tcl). The
 # second round's electrical passes each leave a pass file and run in a fresh
 # session as well; eco.tcl stops the round after its third pass.
+# A machine stopped during an electrical pass loses only that pass. Before
+# each pass the recipe keeps the pass file and the database and SPEF that the
+# pass reads under _resume names, the stage's key last. A later make whose
+# key is the same starts the round again at that pass, from those files.
+# Each pass reads only them, so the result is the one of an unbroken round.
 # $(1): round, $(2): output name, $(3): log name
 define eco_round
-	rm -f $(TOP_DIR)/$(2)_retry.tcl $(TOP_DIR)/$(2)_pass.tcl
-	@attempt=0; pass=0; while :; do \
+	rm -f $(TOP_DIR)/$(2)_retry.tcl
+	@resume=$(TOP_DIR)/$(2)_resume; attempt=0; pass=0; \
+	if [ -f $$resume.key ] && cmp -s $$resume.key $<; then \
+	  pass=$$(sed -n 's/^set pass_number \([0-9][0-9]*\)$$/\1/p' $$resume.tcl); \
+	  [ -n "$$pass" ] || { echo "ECO round $(1): no pass number in $$resume.tcl"; exit 1; }; \
+	  cp $$resume.odb $(TOP_DIR)/$(2)_routed.odb && cp $$resume.spef $(TOP_DIR)/$(2)_routed.spef && \
+	    cp $$resume.tcl $(TOP_DIR)/$(2)_pass.tcl || exit 1; \
+	  echo "ECO round $(1): its key is the same as when electrical pass $$pass started, so the round starts again at that pass"; \
+	else rm -f $$resume.key $$resume.tcl $$resume.odb $$resume.spef $(TOP_DIR)/$(2)_pass.tcl; fi; \
+	while :; do \
 	  log=$(TOP_DIR)/$(3); [ $$pass -eq 0 ] || log=$${log}_pass$$pass; [ $$attempt -eq 0 ] || log=$${log}_retry$$attempt; log=$$log.log; \
 	  echo "ECO round $(1), pass $$pass, attempt $$attempt, log $$log"; \
 	  if ECO_ROUND=$(1) ECO_PASS=$$pass ECO_ATTEMPT=$$attempt $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/$(TOP)/eco.tcl; then break; fi; \
-	  if [ -f $(TOP_DIR)/$(2)_pass.tcl ] && [ $$pass -lt 3 ]; then pass=$$((pass + 1)); attempt=0; continue; fi; \
+	  if [ -f $(TOP_DIR)/$(2)_pass.tcl ] && [ $$pass -lt 3 ]; then \
+	    pass=$$((pass + 1)); attempt=0; rm -f $$resume.key; \
+	    cp $(TOP_DIR)/$(2)_pass.tcl $$resume.tcl && cp $(TOP_DIR)/$(2)_routed.odb $$resume.odb && \
+	      cp $(TOP_DIR)/$(2)_routed.spef $$resume.spef && cp $< $$resume.key || exit 1; \
+	    continue; fi; \
 	  attempt=$$((attempt + 1)); \
 	  if [ $$attempt -gt 2 ] || [ ! -f $(TOP_DIR)/$(2)_retry.tcl ]; then exit 1; fi; \
-	done
+	done; \
+	rm -f $$resume.key $$resume.tcl $$resume.odb $$resume.spef
 	$(call unmatched_constraints,$(TOP_DIR)/$(3).log)
 endef
 
@@ -141,6 +159,19 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.key
 	$(call eco_round,2,final,eco)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# The recipe's restart at an electrical pass, with a stub for openroad
+.PHONY: check-eco-resume check-eco-resume-bad
+check-eco-resume: ## the ECO recipe starts again at a stopped electrical pass, from the files that the pass read
+	scripts/eco_resume_test.sh
+
+check-eco-resume-bad: ## the restart test catches a recipe that does not give the pass its database back
+	@mkdir -p $(BUILD)
+	@if scripts/eco_resume_test.sh tests/cases/eco_resume_no_restore.sed > $(BUILD)/eco_resume_bad.log 2>&1; then \
+	  cat $(BUILD)/eco_resume_bad.log; echo "check-eco-resume-bad: the recipe without the restore passed"; exit 1; fi
+	@grep -q "^eco_resume: FAIL it starts again at pass 1, from the round's database and SPEF" $(BUILD)/eco_resume_bad.log || \
+	  { cat $(BUILD)/eco_resume_bad.log; echo "check-eco-resume-bad: the half-written database not reported"; exit 1; }
+	@echo "check-eco-resume-bad: the pass that read a half-written database caught"
 
 .PHONY: top-route top-eco
 top-route: $(TOP_DIR)/route.odb ## top global and detailed routing to M7, fill, routed database and SPEF
@@ -240,7 +271,7 @@ check-floorplan-bad: $(TOP_CHECK_DB) ## the floorplan check catches a bad top fl
 # slice through placement and the top through its floorplan, on the
 # placeholder slice, since the top's placement needs the slice's views.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad held-request-bad acked-request-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad
+CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad held-request-bad acked-request-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad eco-resume eco-resume-bad
 ci_log = $(CI_DIR)/$(1).log
 
 .PHONY: ci
@@ -293,4 +324,8 @@ $(CI_DIR)/floorplan.ok: $(CI_DIR)/slice-flow.ok $(CI_DIR)/top-flow.ok
 
 $(CI_DIR)/floorplan-bad.ok: $(CI_DIR)/top-flow.ok
 	$(MAKE) --no-print-directory check-floorplan-bad TOP_CHECK_STAGE=floorplan > $(call ci_log,floorplan-bad) 2>&1
+	touch $@
+
+$(CI_DIR)/eco-resume.ok $(CI_DIR)/eco-resume-bad.ok: $(CI_DIR)/%.ok:
+	$(MAKE) --no-print-directory check-$* > $(call ci_log,$*) 2>&1
 	touch $@
