@@ -402,6 +402,38 @@ worst hold path at FF is inside the top, ``u_input.pin_valid[31]`` to
 0 to 3). The release figures come from ``make check-flat-timing`` on the
 release build's final databases, which had not run when this was written.
 
+A stop during the electrical pass
+---------------------------------
+
+With ``6bb8303`` a machine stopped during the second round's electrical
+pass lost the whole round: the round's outputs carry the stage's names only
+at its end, and its recipe deleted the pass file before starting again, so
+the next make ran the round from its start (about 2 h 15 min in runs G and
+H) and then the pass. Commit ``77deebc`` changes only the recipe in
+``flow/top.mk``, which is not an input of any stage key. Before each pass
+it keeps the pass file, the database and SPEF that the pass reads and the
+stage's key under ``_resume`` names, the key last; a later make whose key
+is the same puts them back and runs only that pass. The pass reads nothing
+else, so the result is the one of an unbroken round.
+
+``make check-eco-resume`` runs the recipe with a stub in place of
+openroad, whose pass half writes the database and, in the first make, dies
+there as a stopped machine would::
+
+  eco_resume: ok   it starts again at pass 1, from the round's database and SPEF (trace: pass 0,pass 1,pass 1 read round round,pass 1,pass 1 read round round,)
+  eco_resume: ok   it starts the round again at pass 0 (trace: pass 0,pass 1,pass 1 read round round,pass 0,pass 1,pass 1 read round round,)
+  8 passed, 0 failed
+
+Its bad case (``make check-eco-resume-bad``) takes the restore of the
+database out of the recipe, and the test then fails on the pass that read
+the half-written one (``pass 1 read half round``). Both run in CI.
+
+Runs G and H had started their make with the old recipe, so their
+``_resume`` files were made outside the flow: a shell loop waited for each
+run's pass file and copied it, the round's database and SPEF and the stage
+key under the names that the new recipe uses, before the first pass
+changed them.
+
 The scan check under load
 -------------------------
 

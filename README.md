@@ -41,7 +41,8 @@ passed when run again. The release runs in full, what changed from release
 
 The head of main is the release 1.2 candidate: the top's double-spacing rule
 of `b4cf398`, every setting below switched on (`d22385f`), and the ECO's
-electrical passes each in a session of their own (`6bb8303`). No
+electrical passes each in a session of their own (`6bb8303`), restarted
+at a stopped pass by `77deebc`, which changes only make's recipe. No
 `make signoff` of it has finished, so the head does not yet build a
 signed-off layout; release 1.1 is built from `0051163`.
 
