@@ -446,20 +446,21 @@ slice 53 s against 284 s. The cut-link bad case still fails on chain 0.
 Open
 ----
 
-- Release 1.2 is not declared. No full ``make signoff`` has run with the
-  hold repairs, the ECO's new settings or the Verilator scan check, and run
-  F had not reached its sign-off when this record was written (its second ECO round was running).
-  The release build, a second build of the same commit and ``signoff run
-  --release`` at both levels are still to run.
+- Release 1.2 is not declared. Runs G and H (clean clones, now at
+  ``b5fed0b``) have built equal slices that signed off (slice-33, also
+  with ``--release``) and equal tops through the second ECO round's route.
+  The second round's electrical pass, the top's views, its ``--record``
+  sign-off and the own scripts, the comparison of the final DEF and GDS,
+  and ``signoff run --release`` at the top are still to run.
 - The spacing rule more than doubles the route stage (2 h 22 min against
-  1 h 6 min of wall time) and slows every ECO route that follows on the
-  same database in the same way: t4's first round took 2 h 5 min against
-  top-35's 52 min. A full ``make signoff`` with the rule will take about
-  seven hours.
-- With the spacing rule and the release 1.1 ECO settings, run F's first
-  round lost 0.6 ps in its route. With the 15 ps hold margin and the other
-  settings on, t4's first round lost 12.5 ps on ``out_ready`` paths. The
-  hold margin and the route loss have to be traded on the release build.
+  1 h 6 min of wall time), and every ECO route on that database sweeps the
+  whole die: about 1 h 35 min even for the 3 nets of an electrical pass. A
+  full ``make signoff`` with the rule takes about 12 hours of wall time,
+  more than one working session, and resumes by its stage keys.
+- The placed setup target (-44 ps) is missed at -53.0 ps, on the station
+  flags' OR tree (``u_station3.st_full`` to ``u_sequencer.slices_full``),
+  and no fix was tried. The route and the ECO recover it: +35.5 ps after
+  the second round.
 - The outward controls from the south strip to the stations are no longer
   the worst routed paths with the rule: top-38's and top-40's worst routed
   path is ``u_station2.slice_cfg_disagree[4]`` into slice 2 (+5.3 ps), a net

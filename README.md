@@ -170,7 +170,9 @@ Open and weak points:
   inputs, +8.5 ps on slice-27) and left at the ECO's 5 ps margin at the top.
   With the routed hold repair the slice signs off at +12.8 ps (slice-33),
   and with the 12 ps margin the top's first ECO round reached +12.3 ps at FF
-  (top-44); flat hold at FF has not been measured on the candidate.
+  (top-44). Flat timing of top-44 after the second round's route, before
+  its electrical pass (trial f44), read hold +12.3 ps at FF and setup
+  +23.9 ps at SS; the release build's own check has not run.
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
   (slice-27), on `st_busy`, whose budget did not change. The layout moved
   with the new port budgets and its repair stops at a 10 ps margin, so the
