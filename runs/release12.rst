@@ -354,8 +354,29 @@ stage's names at its end, the database last. Both runs were stopped at
 ``eco.tcl`` is an input of both rounds, both start again at the first round;
 the slices, placement, tree and route stages are reused. Restarted on ``6bb8303``,
 the first round read and repaired as before (-12.2 ps and 291 slew pins
-before it, 443 cells, 688 nets to route again, +38.9 ps on the estimate), and
-its route was in its first iteration at 19:25, when this record was written.
+before it, 443 cells, 688 nets to route again, +38.9 ps on the estimate).
+The working session ended at about 19:45, in that round's route, and both
+runs started ``make signoff`` again at 19:53; with no ``eco1.odb`` under the
+new names the round ran again from its start.
+
+Rerun on ``6bb8303``, both rounds gave the files of the ``d22385f`` run, in
+G and H alike (sha256, first 16; the SPEF differs only in its date line):
+
+- First round: ``eco1.def`` ``039c8333e14033cd``, netlist
+  ``9ffe89eb90c8403f``; +35.7 ps at SS and hold +12.3 ps at FF extracted,
+  11 pins over the ceiling. Its route ended at 22:12, beside the slices'
+  ``--record`` runs for its first 40 minutes.
+- Second round: ``final_routed.def`` after its route
+  ``5ed2b4eb4cfc3255``; 36 cells, 62 nets, +35.7 ps on the estimate and
+  +35.5 ps extracted (0.1 ps lost), one pin over 304 ps. It ran from 22:25
+  to 00:30; its route ended with no violation after four optimisation
+  iterations (2,224, 384, 367 and 0 left), as before.
+
+At 00:30 each second round wrote its pass file and stopped with
+code 4, and make started the first electrical pass in a fresh session. It
+read the database, removed the fillers and repaired within 3 minutes, as in
+trial p1 (2 cells, 3 nets, +35.5 ps on the estimate), and was in its route
+when this record was written.
 
 Trial p1 (top-46 in the run table) ran the first electrical pass alone in a fresh session, on run G's
 database and SPEF after the second round's route, with a pass file written
@@ -431,8 +452,11 @@ the half-written one (``pass 1 read half round``). Both run in CI.
 Runs G and H had started their make with the old recipe, so their
 ``_resume`` files were made outside the flow: a shell loop waited for each
 run's pass file and copied it, the round's database and SPEF and the stage
-key under the names that the new recipe uses, before the first pass
-changed them.
+key under the names that the new recipe uses, the key last, at 00:30:41
+(G) and 00:31:38 (H), within a second of the pass file. ``cmp`` then found
+each copy equal to the file that the pass was reading and the key equal to
+``eco.key``, in both runs. The clones were brought to the new recipe by a
+pull, which changes no stage key.
 
 The scan check under load
 -------------------------

@@ -90,7 +90,7 @@ top-33,2026-12-23,5994411,routed (extracted SS; 297 pins over 304 ps of slew; ru
 top-33,2026-12-23,5994411,ECO round 1 (10 pins over 304 ps; run A),-65.2,-338.9,8.1,,0,,,
 top-33,2026-12-23,5994411,ECO round 2 stopped by the out-of-memory killer after its route (run A),,,,,,,,
 slice-26,2026-12-23,5994411,GDS and views (run B; equal to slice-25),,,,,,,,
-top-34,2026-12-23,5994411,stopped in detailed routing after the route fix (run B; equal to top-33 through the clock stage),,,,,,,
+top-34,2026-12-23,5994411,stopped in detailed routing after the route fix (run B; equal to top-33 through the clock stage),,,,,,,,
 slice-27,2026-12-23,0051163,GDS and views; sign-off PASS (run C; equal to slice-25),26.8,0.0,8.5,,,,,
 top-35,2026-12-23,0051163,placed (run C),-39.1,,12.7,,,,,21583
 top-35,2026-12-23,0051163,clock tree (run C),10.6,,15.1,,,,,
@@ -109,7 +109,7 @@ slice-32 (trial s2: hold repair at 15 ps on slice-27's routed database),2026-12-
 top-41 (trial t2: top-35's second ECO round again with the route-loss log),2026-12-24,9850533,ECO round 2 (final DEF equal to top-35),1.3,0.0,8.3,,0,,,
 top-42 (trial t3: ECO from top-38's route; hold 15 ps; every long rerouted net double spaced),2026-12-24,9850533,ECO round 1 stopped in its route after 65 min,,,,,,,,
 top-40,2026-12-24,cd24ee1,ECO round 1 (run F; route database equal to top-38 at +5.3 ps; route stage 2 h 22 min; round 1 lost 0.6 ps in its route; 7 pins over 304 ps); round 2 and sign-off stopped by the end of the session,40.1,,5.6,,0,,,
-top-43 (trial t4: ECO from top-38's route; hold 15 ps; setup margin 20 ps; new nets estimated; long critical rerouted nets double spaced),2026-12-24,89f25c0,ECO round 1 (lost 12.5 ps in its route; 15 pins over 304 ps); round 2 (35 cells, +29.8 ps on the estimate) stopped in its route by the end of the session,11.3,0.0,15.0,,0,,,
+top-43 (trial t4: ECO from top-38's route; hold 15 ps; setup margin 20 ps; new nets estimated; long critical rerouted nets double spaced),2026-12-24,89f25c0,"ECO round 1 (lost 12.5 ps in its route; 15 pins over 304 ps); round 2 (35 cells, +29.8 ps on the estimate) stopped in its route by the end of the session",11.3,0.0,15.0,,0,,,
 slice-33,2026-12-24,d22385f,GDS and views (run G; routed hold repair 139 buffers); sign-off PASS (28 checks); release sign-off PASS (29 checks),26.8,0.0,12.8,,,3102.5,,
 slice-34,2026-12-24,d22385f,GDS and views (run H; final DEF and GDS equal to slice-33); sign-off PASS (28 checks),26.8,0.0,12.8,,,3102.5,,
 top-44,2026-12-24,d22385f,placed (run G),-53.0,,12.7,,,,,
@@ -117,8 +117,12 @@ top-44,2026-12-24,d22385f,clock tree (run G),-2.7,,15.0,,,,,
 top-44,2026-12-24,d22385f,routed (extracted SS; 326 nets at double spacing; route stage 2 h 30 min; run G),-14.4,-339.7,28.4,,0,,,
 top-44,2026-12-24,d22385f,ECO round 1 (run G; -12.2 ps before it; +38.9 ps on its estimate; lost 3.3 ps in its route; 443 cells; 688 nets routed again; 13 at double spacing; 11 pins over 304 ps),35.7,0.0,12.3,,0,,,
 top-44,2026-12-24,d22385f,ECO round 2 route (run G; 36 cells; 62 nets routed again; +35.7 ps on its estimate; lost 0.1 ps in its route; 1 pin over 304 ps); its first electrical pass was still in remove_fillers after 1 h 21 min in the session of the route and was stopped,35.5,,,,0,,,
-top-45,2026-12-24,d22385f,routed (run H; placed, clock-stage and routed databases equal to top-44),-14.4,-339.7,28.4,,0,,,
+top-45,2026-12-24,d22385f,"routed (run H; placed, clock-stage and routed databases equal to top-44)",-14.4,-339.7,28.4,,0,,,
 top-45,2026-12-24,d22385f,ECO round 1 (run H; eco1 DEF equal to top-44),35.7,0.0,12.3,,0,,,
 top-45,2026-12-24,d22385f,ECO round 2 route (run H; DEF after the route equal to top-44); electrical pass stopped as in top-44,35.5,,,,0,,,
 top-46 (trial p1: top-44's second ECO round after its route; first electrical pass in a fresh session; 3 threads),2026-12-24,6bb8303,electrical pass: 2 cells and 3 nets to route again 2 min 15 s after its start; stopped in its route,35.5,,,,,,,
 top-44 (trial f44: flat timing of the second ECO round after its route; before the electrical pass),2026-12-24,d22385f,flat timing both modes SS and FF: every item passed; func SS setup +23.9 ps; func FF hold +12.3 ps; insertion 543.5 ps; skew 72.3 ps,23.9,0.0,12.3,,,,,
+top-44,2026-12-24,6bb8303,ECO round 1 (run G restarted on 6bb8303; eco1 DEF 039c8333e14033cd and netlist equal to the d22385f run's and to top-45),35.7,0.0,12.3,,0,,,
+top-45,2026-12-24,6bb8303,ECO round 1 (run H restarted on 6bb8303; equal to top-44),35.7,0.0,12.3,,0,,,
+top-44,2026-12-25,6bb8303,ECO round 2 (run G; DEF after its route 5ed2b4eb4cfc3255 equal to the d22385f run's and to top-45; 1 pin over 304 ps); electrical pass 1 in a fresh session reached its route within 3 min and was in it at the end of the working session,35.5,,,,0,,,
+top-45,2026-12-25,6bb8303,ECO round 2 (run H; equal to top-44); electrical pass 1 in its route at the end of the working session as in top-44,35.5,,,,0,,,
