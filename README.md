@@ -46,17 +46,18 @@ at a stopped pass by `77deebc`, which changes only make's recipe. No
 `make signoff` of it has finished, so the head does not yet build a
 signed-off layout; release 1.1 is built from `0051163`.
 
-Two clean builds of `d22385f` (runs G and H, side by side, 6 threads a
-level) gave equal slices, signed off (+26.8 ps setup at SS, +12.8 ps hold
-at FF; `signoff run --release` passed), and equal tops through the ECO's
-second route: routed -14.4 ps (38.6 ps above placed), first ECO round
-+35.7 ps (3.3 ps lost in its route), second round +35.5 ps (0.1 ps lost).
-The second round then left one pin over the 304 ps slew ceiling, and its
-electrical pass stalled in the session of the route, in the removal of the
-fillers. Commit `6bb8303` runs each pass in a fresh session, and both
-builds were restarted on it from the first ECO round on 2026-12-24 at
-18:29; a trial of the pass in a fresh session reached its route in
-2 min 15 s. From the stage times of runs G and H, a full build with the rule takes about
+Two clean builds (runs G and H, side by side, 6 threads a level, started
+on `d22385f` and brought to `6bb8303` and then to the recipe of `77deebc`
+by pulls that reran only the stages whose inputs changed) gave equal slices,
+signed off (+26.8 ps setup at SS, +12.8 ps hold at FF; `signoff run
+--release` passed), and equal tops through the ECO's second route: routed
+-14.4 ps (38.6 ps above placed), first ECO round +35.7 ps (3.3 ps lost in
+its route), second round +35.5 ps (0.1 ps lost), with one pin left over
+the 304 ps slew ceiling for the electrical pass. Flat timing of that
+layout (trial f44) read setup +23.9 ps at SS and hold +12.3 ps at FF. The
+pass was in its route, in a fresh session, when the last working session
+ended; a new `make signoff` in each clone starts again at that pass. From
+the stage times of runs G and H, a full build with the rule takes about
 12 hours of wall time, longer than one working session, and resumes by its
 stage keys. Run F,
 a clean build of the rule alone (`cd24ee1`), gave a slice equal to release
