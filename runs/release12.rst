@@ -423,6 +423,15 @@ worst hold path at FF is inside the top, ``u_input.pin_valid[31]`` to
 0 to 3). The release figures come from ``make check-flat-timing`` on the
 release build's final databases, which had not run when this was written.
 
+The same netlists and SPEF went through ``scripts/flat_reports.tcl`` (the
+sessions of ``make flat-reports``, run by their log targets, since the run
+table has no row for a layout before its pass). Every slice port budget
+held on both sides, in both modes, at SS and FF. The smallest max margin is
+22.5 ps on ``scan_in`` at SS (627.5 against 650 ps; top-35: 25.0 ps), and
+the smallest min margin 3.1 ps on the controls at FF (23.1 against 20 ps;
+top-35's smallest was 4.3 ps on the decoder outputs). These reports are
+not the release's; ``make flat-reports`` on the final layout gives those.
+
 A stop during the electrical pass
 ---------------------------------
 
