@@ -160,19 +160,6 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.key
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
-# The recipe's restart at an electrical pass, with a stub for openroad
-.PHONY: check-eco-resume check-eco-resume-bad
-check-eco-resume: ## the ECO recipe starts again at a stopped electrical pass, from the files that the pass read
-	scripts/eco_resume_test.sh
-
-check-eco-resume-bad: ## the restart test catches a recipe that does not give the pass its database back
-	@mkdir -p $(BUILD)
-	@if scripts/eco_resume_test.sh tests/cases/eco_resume_no_restore.sed > $(BUILD)/eco_resume_bad.log 2>&1; then \
-	  cat $(BUILD)/eco_resume_bad.log; echo "check-eco-resume-bad: the recipe without the restore passed"; exit 1; fi
-	@grep -q "^eco_resume: FAIL it starts again at pass 1, from the round's database and SPEF" $(BUILD)/eco_resume_bad.log || \
-	  { cat $(BUILD)/eco_resume_bad.log; echo "check-eco-resume-bad: the half-written database not reported"; exit 1; }
-	@echo "check-eco-resume-bad: the pass that read a half-written database caught"
-
 .PHONY: top-route top-eco
 top-route: $(TOP_DIR)/route.odb ## top global and detailed routing to M7, fill, routed database and SPEF
 top-eco: $(TOP_DIR)/final.odb ## top ECO on the routed database in two rounds: slew, hold and setup repair, final database and SPEF
@@ -271,7 +258,7 @@ check-floorplan-bad: $(TOP_CHECK_DB) ## the floorplan check catches a bad top fl
 # slice through placement and the top through its floorplan, on the
 # placeholder slice, since the top's placement needs the slice's views.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad held-request-bad acked-request-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad eco-resume eco-resume-bad
+CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad held-request-bad acked-request-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad
 ci_log = $(CI_DIR)/$(1).log
 
 .PHONY: ci
@@ -324,8 +311,4 @@ $(CI_DIR)/floorplan.ok: $(CI_DIR)/slice-flow.ok $(CI_DIR)/top-flow.ok
 
 $(CI_DIR)/floorplan-bad.ok: $(CI_DIR)/top-flow.ok
 	$(MAKE) --no-print-directory check-floorplan-bad TOP_CHECK_STAGE=floorplan > $(call ci_log,floorplan-bad) 2>&1
-	touch $@
-
-$(CI_DIR)/eco-resume.ok $(CI_DIR)/eco-resume-bad.ok: $(CI_DIR)/%.ok:
-	$(MAKE) --no-print-directory check-$* > $(call ci_log,$*) 2>&1
 	touch $@

@@ -446,17 +446,18 @@ stage's key under ``_resume`` names, the key last; a later make whose key
 is the same puts them back and runs only that pass. The pass reads nothing
 else, so the result is the one of an unbroken round.
 
-``make check-eco-resume`` runs the recipe with a stub in place of
-openroad, whose pass half writes the database and, in the first make, dies
-there as a stopped machine would::
+The recipe was run once outside the flow, with a stub in place of
+openroad whose pass half writes the database and, in the first make, dies
+there as a stopped machine would. The stub and its make file are not kept,
+because the requirements leave tests of the build scripts out of scope::
 
   eco_resume: ok   it starts again at pass 1, from the round's database and SPEF (trace: pass 0,pass 1,pass 1 read round round,pass 1,pass 1 read round round,)
   eco_resume: ok   it starts the round again at pass 0 (trace: pass 0,pass 1,pass 1 read round round,pass 0,pass 1,pass 1 read round round,)
   8 passed, 0 failed
 
-Its bad case (``make check-eco-resume-bad``) takes the restore of the
-database out of the recipe, and the test then fails on the pass that read
-the half-written one (``pass 1 read half round``). Both run in CI.
+With the restore of the database taken out of the recipe, the same run
+failed on the pass that read the half-written one (``pass 1 read half
+round``).
 
 Runs G and H had started their make with the old recipe, so their
 ``_resume`` files were made outside the flow: a shell loop waited for each

@@ -215,9 +215,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
 bad cases of the lockstep and read pointer assertions and of steps 12 and
 13 of the handshake run, the slice's flow through placement with its
-checks, the top through its floorplan, `signoff run --early` at both levels,
-the floorplan check with its bad case, and the ECO recipe's restart at an
-electrical pass (with a stub for OpenROAD) with its bad case.
+checks, the top through its floorplan, `signoff run --early` at both levels
+and the floorplan check with its bad case.
 
 | Command | What it does |
 |---|---|
@@ -229,7 +228,6 @@ electrical pass (with a stub for OpenROAD) with its bad case.
 | `make check-floorplan` | the floorplan and scan targets on both levels |
 | `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
 | `make top-eco` | the top's ECO on its routed database, in two rounds |
-| `make check-eco-resume`, `make check-eco-resume-bad` | the ECO recipe starts a stopped electrical pass again from the files that it read, and the test fails on a recipe that does not restore the database |
 | `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad`, `make bench-acked-request-bad` | the bench fails on each assertion of `src_top`, and in steps 12 and 13 of the handshake run, each on its own patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest and the check of every Liberty view against the timer |
