@@ -67,12 +67,15 @@ set_max_delay 888.8 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # register port into the core
-# reg_req reaches only its synchronizer, and the handshake holds reg_we,
-# reg_addr and reg_wdata while the core reads them at the pins. The request
-# needs two core edges through the synchronizer before the access can use
-# them, so the bound is the 5 ns port budget from the reg_clk edge plus two
-# core periods on chip. Hold is not checked across the asynchronous clocks.
-set_max_delay 6777.6 -ignore_clock_latency -from $register_in -to [get_clocks clk]
+# reg_req reaches only its synchronizer, bounded by one core period on chip.
+# The access takes reg_we, reg_addr and reg_wdata at the eighth core edge after
+# the synchronizer's first stage took the request. The request arrives no
+# earlier than the reg_clk edge that launched the fields, so eight core periods
+# from that edge, the 5 ns port budget included, bound the fields. Hold is not
+# checked across the asynchronous clocks.
+set_max_delay 5888.8 -ignore_clock_latency -from [get_ports reg_req] -to [get_clocks clk]
+set register_fields [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
+set_max_delay 7110.4 -ignore_clock_latency -from $register_fields -to [get_clocks clk]
 set_false_path -hold -from $register_in -to [get_clocks clk]
 
 # acknowledge back to the register port
@@ -81,3 +84,13 @@ set_false_path -hold -from $register_in -to [get_clocks clk]
 # period bounds both, and hold is not checked across the clocks.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# acknowledge seen by the core
+# The port's synchronized acknowledge comes back into clk through a second
+# synchronizer, bounded by one core period like the other direction.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# reg_ack falls with reg_rst_n through gates, with no register between them.
+# One core period bounds that path on chip, inside the 5 ns output budget.
+set_max_delay 5888.8 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]

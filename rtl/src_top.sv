@@ -45,7 +45,11 @@ module src_top
   // register port
   logic        ack_level;
   logic [31:0] ack_rdata;
+  logic        ack_shown;
   logic        access_valid;
+  logic        access_we;
+  logic [9:0]  access_addr;
+  logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] access_rdata;
 
@@ -93,6 +97,7 @@ module src_top
   logic                   wt_revert;
   logic                   fb_wait;
   logic                   weights_busy;
+  logic                   round_closing;
   logic                   beat_done;
   logic                   beat_full;
   logic [15:0]            beat_data;
@@ -199,11 +204,13 @@ module src_top
 
   src_top_register_port u_register_port (
     .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
     .port_rst_n (port_rst_n),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .ack_level  (ack_level),
-    .ack_rdata  (ack_rdata)
+    .ack_rdata  (ack_rdata),
+    .ack_shown  (ack_shown)
   );
 
   src_top_register_access u_register_access (
@@ -211,9 +218,16 @@ module src_top
     .access_rst_n (access_rst_n),
     .core_rst_n   (core_rst_n),
     .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .ack_shown    (ack_shown),
     .ack_level    (ack_level),
     .ack_rdata    (ack_rdata),
     .access_valid (access_valid),
+    .access_we    (access_we),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
     .access_done  (access_done),
     .access_rdata (access_rdata)
   );
@@ -222,9 +236,9 @@ module src_top
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .access_valid       (access_valid),
-    .access_we          (reg_we),
-    .access_addr        (reg_addr),
-    .access_wdata       (reg_wdata),
+    .access_we          (access_we),
+    .access_addr        (access_addr),
+    .access_wdata       (access_wdata),
     .access_done        (access_done),
     .access_rdata       (access_rdata),
     .read_valid         (read_valid),
@@ -274,7 +288,7 @@ module src_top
     .st_short        (st_short),
     .idle_close      (idle_close),
     .last_moved      (last_moved),
-    .weights_busy    (weights_busy),
+    .round_closing   (round_closing),
     .weights_applied (wt_commit),
     .ctl_replay      (ctl_replay),
     .ctl_capture     (ctl_capture),
@@ -323,6 +337,7 @@ module src_top
     .weight_table (weight_table),
     .fb_wait      (fb_wait),
     .weights_busy (weights_busy),
+    .round_closing (round_closing),
     .read_valid   (read_valid),
     .read_weight  (read_weight),
     .read_track   (read_track),

@@ -23,7 +23,7 @@ module src_top_sequencer
   input  logic [31:0]           st_short,
   input  logic                  idle_close,
   input  logic                  last_moved,
-  input  logic                  weights_busy,
+  input  logic                  round_closing,
   input  logic                  weights_applied,
 
   // slice commands
@@ -129,8 +129,8 @@ module src_top_sequencer
 
   // replay start
   assign replay_accept = replay_command & ~replaying & ~replay_pending;
-  assign replay_hold = replay_accept & weights_busy;
-  assign replay_try = (replay_accept & ~weights_busy)
+  assign replay_hold = replay_accept & round_closing;
+  assign replay_try = (replay_accept & ~round_closing)
                     | (weights_applied & (auto_replay | replay_pending));
   assign start_mask = pass_mask & pass_valid & ~(capture_accept ? capture_onehot : '0);
   assign replay_start = replay_try & (start_mask != '0);

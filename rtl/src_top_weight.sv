@@ -26,6 +26,7 @@ module src_top_weight
   input  logic [63:0]                     weight_table,
   output logic                            fb_wait,
   output logic                            weights_busy,
+  output logic                            round_closing,
 
   // register reads
   input  logic                            read_valid,
@@ -106,6 +107,11 @@ module src_top_weight
   assign read_done = (state == UNIT_READ) & sample;
   assign read_data = st_sel[5] ? COUNT_BITS'(count_value[WEIGHT_BITS-1:0]) : count_value;
 
+  // The sequencer sees weights_busy a cycle after the last beat is taken, so
+  // it holds a commanded replay on that beat as well. A replay start in the
+  // same cycle ends the wait instead, and the beat is discarded.
+  assign round_closing = weights_busy | (last_taken & fb_wait);
+
   // feedback round
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -117,7 +123,7 @@ module src_top_weight
       end else if (replay_start || (last_taken && fb_wait)) begin
         fb_wait <= 1'b0;
       end
-      if (last_taken && fb_wait) begin
+      if (last_taken && fb_wait && !replay_start) begin
         weights_busy <= 1'b1;
       end else if (state == UNIT_COMMIT) begin
         weights_busy <= 1'b0;

@@ -48,12 +48,17 @@ reason = "the register port's four-phase request, an outside pin in the reg_clk 
 [[crossing]]
 scheme = "qualified"
 from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "held by the master until reg_ack rises; the core reads them only while the synchronized request is up"
+reason = "launched no later than reg_req and held by the master until reg_ack rises; the core takes them at the eighth core edge after the request synchronizer's first stage took reg_req, and the SDC bounds them from their launching reg_clk edge to that edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_access.ack_level"]
 reason = "the core's acknowledge level, taken into reg_clk by u_register_port.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.ack_sync"]
+reason = "the port's synchronized acknowledge, taken back into clk by u_register_access.u_seen_sync so that the core knows whether a write in flight at a core reset was acknowledged"
 
 [[crossing]]
 scheme = "qualified"
