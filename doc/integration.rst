@@ -268,13 +268,16 @@ Ports                               Dir    Clock      Max    Min    Note
 all inputs and outputs, shift mode  both   either     5,000  0
 ==================================  =====  =========  =====  =====  ============
 
-Each reset is asserted asynchronously and reaches only the first stage of
-its synchronizers, which the SDC bounds by one core period from the pin with
-no hold check. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are bounded by
-6,777.6 ps to the core registers (the 5 ns port budget plus two core
-periods), because the core reads them only after ``reg_req`` has passed its
-two-stage synchronizer. The chip must therefore launch them from the same
-``reg_clk`` edge as ``reg_req`` or earlier.
+Each reset is asserted asynchronously and reaches the first stage of its
+synchronizers, which the SDC bounds by one core period from the pin with no
+hold check. ``reg_rst_n`` also gates ``reg_ack`` through logic alone, and
+that path is bounded by 5,888.8 ps from pin to pin, the 5 ns output budget
+included. ``reg_req`` reaches only its synchronizer, bounded by 5,888.8 ps.
+The core takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the eighth core
+edge after the synchronizer's first stage took ``reg_req``, so they are
+bounded by 7,110.4 ps to the core registers (the 5 ns port budget plus
+2,110.4 ps on chip). The chip may launch them from the same ``reg_clk`` edge
+as ``reg_req`` or earlier, each within its 5 ns.
 
 Resets
 ------
@@ -292,9 +295,12 @@ Reset alone        Effect
                    register and weight to its reset value. The slices leave
                    reset two cycles after the top's units. A register
                    request made before or during the reset is served once
-                   after it.
+                   after it, and a write performed just before it whose
+                   ``reg_ack`` had not yet risen is performed again after it
+                   (interface document, Reset behaviour).
 ``reg_rst_n``      abandons the handshake in flight and holds ``reg_ack``
-                   at 0. An access already performed by the core stays done.
+                   at 0 from the moment the pin falls. An access already
+                   performed by the core stays done.
                    Captures, replays, feedback and the registers carry on.
 =================  =========================================================
 
@@ -320,7 +326,7 @@ Step                                                   Time
 ``reg_req`` high to ``reg_ack`` high to ``reg_req``    about 6 ``reg_clk``
 low to ``reg_ack`` low                                 cycles, as the interface
                                                        document gives
-``reg_req`` high to the first beat of a commanded      25 ``clk`` cycles in the
+``reg_req`` high to the first beat of a commanded      31 ``clk`` cycles in the
 replay                                                 bench, 40 at most
 =====================================================  ========================
 

@@ -7,8 +7,10 @@ Internal structure is in the specification.
 
 All ports of ``src_top`` are listed below. Clocks are ``clk`` (core, period
 888.8 ps) and ``reg_clk`` (register port, 10 ns), asynchronous to each other.
-Every data port except the register port and the resets is sampled or driven
-on the rising edge of ``clk``.
+Both run at these periods, and the register port's timing and the reset hold
+times below are given for them. ``reg_clk`` may stop while ``reg_req`` and
+``reg_ack`` are both 0. Every data port except the register port and the
+resets is sampled or driven on the rising edge of ``clk``.
 
 Ports
 -----
@@ -183,11 +185,12 @@ any number of cycles, at any beat, and no beat is lost or repeated.
 ``out_valid`` is 0, ``out_data`` and ``out_last`` have no meaning.
 
 With ``out_ready`` held at 1, the 256 beats of a replay leave on 256
-consecutive cycles. The first beat of a commanded replay leaves no later than
-40 cycles after the first ``clk`` edge at which ``reg_req`` of the command is
-high, when the command is accepted at once. Of those, the path from the
-store's read address to the output port is at most 28 cycles; the rest is the
-request synchronizer and the sequencer.
+consecutive cycles. The first beat of a commanded replay is on ``out_valid``
+no later than 40 cycles after the first ``clk`` edge at which ``reg_req`` of
+the command is high, when the command is accepted at once. Of those, the
+path from the store's read address to the output port is at most 28 cycles;
+the rest is the request synchronizer, the wait for the register fields (see
+Register port) and the sequencer.
 
 A replay is complete when its beat 255 has moved. A core reset during a
 replay discards the rest of it, and no further beat of that replay appears:
@@ -201,7 +204,7 @@ A feedback beat moves when ``fb_valid`` and ``fb_ready`` are both 1 at a
 ``clk`` edge. ``fb_ready`` is 0 during a core reset and may be 0 for up to 24
 cycles while the weight unit works on a beat. Otherwise ``fb_ready`` is 1:
 beats that are not expected are accepted and dropped, so the link never
-hangs.
+hangs. The decoder may lower ``fb_valid`` before the beat has moved.
 
 After a replay completes, the block waits for feedback (``STATUS.FB_WAIT``).
 While it waits, each beat updates the weights of its track. At any other time
@@ -236,6 +239,13 @@ weights apply starts at once with them. When a commanded replay is pending
 and ``CONTROL.AUTO`` is 1, exactly one replay starts once the weights apply,
 and nothing is refused.
 
+With five passes, the first beat of an automatic or held replay leaves at
+most 45 cycles after the beat with ``last`` = 1 is taken, with one
+``WEIGHT`` or ``COUNT`` read served first. Such a replay starts one cycle
+after ``STATUS.WEIGHTS_BUSY`` falls, so a ``STATUS`` read in that cycle shows
+neither ``WEIGHTS_BUSY`` nor ``REPLAYING``. A held replay still shows
+``REPLAY_PENDING`` there.
+
 Register port
 -------------
 
@@ -250,9 +260,12 @@ The port uses a four-phase handshake in the ``reg_clk`` domain:
 4. The block lowers ``reg_ack``. The master may start the next request once
    it has seen ``reg_ack`` low.
 
-The access itself happens in the core clock domain a few cycles after the
-request. A read returns the register as it is at that moment. An access takes
-about 6 ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling after
+``reg_we``, ``reg_addr`` and ``reg_wdata`` may be launched from the same
+``reg_clk`` edge as ``reg_req`` or earlier, and may settle up to 5 ns after
+their launching edge. The access itself happens in the core clock domain
+eight ``clk`` cycles after the request, once the fields have settled. A read
+returns the register as it is at that moment. An access takes about 6
+``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling after
 ``reg_req`` falls.
 
 Reset behaviour
@@ -262,14 +275,24 @@ Core reset (``rst_n`` low)
     Stops any capture or replay, marks every pass empty, clears the output
     stream (``out_valid`` 0), holds ``fb_ready`` at 0, ignores
     ``det_valid``, ends any feedback wait and returns every register of the
-    core to its reset value and every weight to 8. The register port keeps
-    its handshake state: a request made before or during the core reset is
+    core to its reset value and every weight to 8. ``out_valid`` and
+    ``fb_ready`` are 0 from the third ``clk`` edge after ``rst_n`` falls, and
+    ``fb_ready`` is 1 again from the third ``clk`` edge after ``rst_n``
+    rises. The register port keeps its handshake state: a request made
+    before or during the core reset that the core has not yet performed is
     carried out after the core reset ends, exactly once, and then
     acknowledged. A request that was acknowledged before the reset is not
-    repeated.
+    repeated. A write that the core performed before the reset but whose
+    ``reg_ack`` had not risen when ``rst_n`` fell is performed again once the
+    reset ends, ahead of any later access, and its ``reg_ack`` may rise
+    during the reset. Where ``reg_ack`` rises between one ``clk`` cycle
+    before and two ``clk`` cycles after the fall of ``rst_n``, the write may
+    be repeated or not. A read performed before the reset returns the value
+    that it read then.
 
 Register port reset (``reg_rst_n`` low)
-    Abandons the handshake in flight: ``reg_ack`` falls and stays 0 during the
+    Abandons the handshake in flight: ``reg_ack`` falls with ``reg_rst_n``,
+    through gates with no register between them, and stays 0 during the
     reset, and requests are not accepted. An access that the core had already
     performed stays done; one that it had not started is not performed. The
     core carries on unaffected: captures, replays, feedback and the registers
@@ -282,16 +305,16 @@ write in flight is performed:
 ==================================================  ==========================
 Handshake when ``reg_rst_n`` falls                  Write
 ==================================================  ==========================
-``reg_req`` rises as the reset falls                not performed
+``reg_req`` rises as the reset falls                performed or not
 ``reg_req`` high, ``reg_ack`` not yet high          performed or not
 ``reg_ack`` high, ``reg_req`` still high            performed
 ``reg_req`` low, ``reg_ack`` still high             performed
 handshake complete                                  performed
 ==================================================  ==========================
 
-In the second row the core performs the access a few cycles after the
-request, at a time that this document does not fix, so both outcomes are
-correct and a testbench must accept either. In the first row the master must
+In the first two rows the core may or may not have performed the access
+before the reset reaches it, so both outcomes are correct and a testbench
+must accept either. Neither row's write is acknowledged. The master must
 lower ``reg_req`` before the reset ends, or the request is taken as new.
 
 An access in the first cycle after either reset ends is handled normally.
@@ -420,9 +443,9 @@ in the cycle of an access to ``FB_DROP_COUNT`` is counted after the clear.
 
 ``STATUS.REPLAYING`` falls one cycle after beat 255 has moved, so a
 ``REPLAY`` command executed in exactly that cycle is refused, as is a
-``CAPTURE`` into one of the replay's passes. A feedback beat taken in the
-cycle in which a commanded replay starts is discarded and not counted as
-dropped.
+``CAPTURE`` into one of the replay's passes. A feedback beat taken while the
+block waits for feedback, in the cycle in which a commanded replay starts, is
+discarded and not counted as dropped.
 
 Where requests meet
 -------------------
@@ -472,7 +495,8 @@ Commanded and automatic replay together
     (``weights`` 4).
 
 Feedback beat in the cycle in which a commanded replay starts
-    Discarded and not counted as dropped. ``weights`` 5 moves the beat from
+    A beat taken while the block waits for feedback, in the cycle in which a
+    commanded replay starts, is discarded and not counted as dropped. ``weights`` 5 moves the beat from
     24 cycles before the request to 3 cycles after it, but no step is known
     to hit exactly the cycle in which the replay starts. The step clears
     ``FB_DROP_COUNT`` and ``ERROR`` without reading them, so it does not

@@ -224,7 +224,7 @@ Edge   Event
 =====  ========================================================
 
 The read address to the port takes 18 cycles, against 28, and the command to
-the first beat 25 cycles, against the 40 that the interface document
+the first beat 31 cycles, against the 40 that the interface document
 (section Decoder stream) allows.
 
 Captures
@@ -318,7 +318,9 @@ capture leaves that pass out as well. ``REPLAYING`` is set with
 ``REPLAY_COUNT``.
 
 A ``REPLAY`` is refused while a replay runs or is pending. While the weight
-unit applies new weights it is held in ``REPLAY_PENDING``. The commit of the
+unit applies new weights it is held in ``REPLAY_PENDING``, and so it is in
+the cycle in which the receiver shows the round's last beat, because
+``WEIGHTS_BUSY`` rises only at the end of that cycle. The commit of the
 weights (``wt_commit`` in the weight unit's register) then starts one replay
 if a replay is pending or ``CONTROL.AUTO`` is 1, and ``ctl_replay`` follows
 ``wt_commit`` by one cycle at the slice pins. A replay that finds no pass is
@@ -331,7 +333,9 @@ Weight unit
 The weight unit owns the feedback round. ``FB_WAIT`` is set when beat 255
 has moved, and the receiver already accepts a beat in the very next cycle.
 The wait ends with the beat whose ``last`` is 1, which also sets
-``WEIGHTS_BUSY``, or with a replay start or a core reset.
+``WEIGHTS_BUSY``, or with a replay start or a core reset. A replay start
+that meets the last beat ends the wait as well, and then ``WEIGHTS_BUSY``
+stays 0 and the beat is discarded.
 
 =======  ====================================================================
 State    Work
@@ -370,12 +374,17 @@ Register port
 -------------
 
 The request crosses into the core domain through ``src_sync``. The master
-holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from before ``reg_req``
-rises until ``reg_ack`` rises, so the core reads them at the pins while the
-synchronized request is high and the acknowledge is low. The access is done
-exactly once, in the first such cycle for every register except ``WEIGHT``
-and ``COUNT``, which wait for the weight unit. The core then loads the read
-data into a hold register and raises its acknowledge level in the same edge.
+holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack`` rises, but
+it may launch them from the same ``reg_clk`` edge as ``reg_req``, and each of
+the four pins may arrive up to 5 ns after that edge. So the request can be
+up while the fields are still moving. We count six more cycles after the
+synchronizer shows the request, and the core reads the fields at the pins at
+the eighth core edge after the synchronizer's first stage took the request
+(7,110.4 ps, which the SDC gives the fields from their launching edge, 5 ns
+of it outside the block). The access is done exactly once, in that cycle for
+every register except ``WEIGHT`` and ``COUNT``, which wait for the weight
+unit. The core then loads the read data into a hold register and raises its
+acknowledge level in the same edge.
 
 =================================  ===============  ========  ============================================
 Synchronizer                       From             Into      Qualifies
@@ -383,20 +392,26 @@ Synchronizer                       From             Into      Qualifies
 ``u_register_access.u_req_sync``   ``reg_req`` pin  clk       ``reg_we``, ``reg_addr`` and ``reg_wdata``
                                                               into every register they reach
 ``u_register_port.u_ack_sync``     acknowledge      reg_clk   the hold register into ``reg_rdata``
+``u_register_access.u_seen_sync``  port's           clk       the repeat of a write after a core reset
+                                   acknowledge
 ``u_reset.u_core_sync``            ``rst_n``        clk
 ``u_reset.u_access_sync``          ``reg_rst_n``    clk
 ``u_reset.u_port_sync``            ``reg_rst_n``    reg_clk
 =================================  ===============  ========  ============================================
 
-``reg_ack`` is the output of the acknowledge synchronizer, gated by the port
-reset. While ``reg_ack`` is low, ``reg_rdata`` copies the hold register on
+``reg_ack`` is the output of the acknowledge synchronizer, gated by the
+synchronized port reset and by the ``reg_rst_n`` pin itself. The pin is
+needed because the synchronized reset comes two ``reg_clk`` edges late,
+while the core side sees the reset within two core cycles and may have
+raised its level just before. Without the pin, ``reg_ack`` could rise inside
+the reset. While the acknowledge is low, ``reg_rdata`` copies the hold register on
 every ``reg_clk`` edge. The hold register changes on the same core edge as the
 acknowledge level, and the synchronizer shows that level one ``reg_clk`` edge
 after its first stage took it, so ``reg_rdata`` loads stable data on the edge
 where ``reg_ack`` rises and holds it from there. The acknowledge level falls
 when the synchronized request is low. A master that changes its outputs just
 after a ``reg_clk`` edge sees ``reg_ack`` six edges after raising ``reg_req``
-low again, and a commanded replay's first beat leaves 25 cycles after the
+low again, and a commanded replay's first beat leaves 31 cycles after the
 request.
 
 Note that ``reg_req`` goes straight from the pin into the core's synchronizer.
@@ -422,7 +437,7 @@ Reset               Reaches                       Effect
                                                   the reset
 ``reg_rst_n`` in    core side of the handshake    acknowledge level and hold register cleared
 clk
-``reg_rst_n`` in    ``reg_ack``                   ``reg_ack`` 0
+``reg_rst_n`` in    ``reg_ack``                   ``reg_ack`` 0, at once through the pin's gate
 reg_clk
 ==================  ============================  ===============================================
 
@@ -430,7 +445,14 @@ The slice pins take the synchronized core reset through the two station
 stages, so the slices enter and leave reset two cycles after the top's own
 units. A core reset alone leaves
 the handshake as it is, so a request that was acknowledged before the reset
-is not repeated, and one that was not is served after it. A register port
+is not repeated, and one that was not performed is served after it. A write
+that the core performed just before the reset is wiped by it while its
+acknowledge may still be crossing. The core side therefore takes the port's
+synchronized acknowledge back through ``u_seen_sync``, and when the reset
+finds the level high but not yet seen at the port, it repeats the write
+after the reset from a copy of its address and data. The copy is needed
+because ``reg_ack`` may rise during the reset, and the master may then
+change the fields. A register port
 reset alone clears both sides of the handshake while the core carries on. As
 the core side leaves its reset a few core cycles after the pin and the port
 side one or two ``reg_clk`` edges later, a request that is high is served
@@ -447,8 +469,8 @@ implements them.
   the cycle of the access is counted after the clear.
 * An ``ERROR`` bit whose event comes in the cycle of the clearing write stays
   set.
-* A feedback beat taken in the cycle in which a commanded replay starts is
-  discarded without being counted as dropped.
+* A feedback beat taken while the block waits for feedback, in the cycle in
+  which a commanded replay starts, is discarded and not counted as dropped.
 * ``REPLAYING`` is cleared one cycle after beat 255 has moved, so a
   ``REPLAY`` whose access falls exactly in that cycle is refused.
 
@@ -463,17 +485,17 @@ libraries, slices as black boxes), as written to the cell table in runs/ by
 Unit                                    Cells   Flip-flops
 ======================================  ======  ===========
 output buffer and advance source        10,304  3,637
-input stations                           2,515  1,112
+input stations                           2,524  1,112
 control stations (8)                     1,552    776
 registers                                  972    128
 pass sequencer                             651    123
-weight unit                                478     52
-register port, core side                   181     35
-register port, reg_clk side                141     34
+weight unit                                490     52
+register port, core side                   499     84
+register port, reg_clk side                140     34
 feedback receiver                           88     20
 reset synchronizers                         18      6
 wiring at the top (ties, status ORs)        14      0
-**total**                               16,914  5,923
+**total**                               17,252  5,972
 ======================================  ======  ===========
 
 The buffer's cells include its 48 clock gates, the read multiplexer of six

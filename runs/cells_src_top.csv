@@ -48,17 +48,18 @@ src_top,u_output.g_bank[7].g_entry[3].u_gate,1,0,0.3
 src_top,u_output.g_bank[7].g_entry[4].u_gate,1,0,0.3
 src_top,u_output.g_bank[7].g_entry[5].u_gate,1,0,0.3
 src_top,u_register_access.u_req_sync,4,2,0.7
+src_top,u_register_access.u_seen_sync,4,2,0.7
 src_top,u_register_port.u_ack_sync,4,2,0.7
 src_top,u_reset.u_access_sync,4,2,0.7
 src_top,u_reset.u_core_sync,4,2,0.7
 src_top,u_reset.u_port_sync,4,2,0.7
 src_top,src_top,14,0,0.6
 src_top,u_feedback,88,20,11.5
-src_top,u_input,2515,1112,404.7
-src_top,u_output,9118,3637,1628.4
+src_top,u_input,2524,1112,404.8
+src_top,u_output,9118,3637,1621.5
 src_top,u_output.u_ready_select,1138,0,110.8
-src_top,u_register_access,177,33,23.9
-src_top,u_register_port,137,32,18.1
+src_top,u_register_access,491,80,59.8
+src_top,u_register_port,136,32,17.7
 src_top,u_registers,972,128,113.5
 src_top,u_reset,6,0,0.5
 src_top,u_sequencer,651,123,82.1
@@ -70,5 +71,5 @@ src_top,u_station4,194,97,35.4
 src_top,u_station5,194,97,35.4
 src_top,u_station6,194,97,35.4
 src_top,u_station7,194,97,35.4
-src_top,u_weight,478,52,54.8
-src_top,total,16914,5923,2747.9
+src_top,u_weight,490,52,55.7
+src_top,total,17252,5972,2778.3
