@@ -450,9 +450,26 @@ class SrcModel:
         return None
 
 
+_combined = {}
+
+
 def combine(store, passes, weights, disagree_threshold, collapse_threshold):
-    """One replay: returns the 256 output words and the counts C[t][p]."""
+    """One replay: returns the 256 output words and the counts C[t][p].
+
+    Races replay the same passes with the same weights many times, so
+    results are kept by their inputs.
+    """
     selected = [p for p in range(PASSES) if (passes >> p) & 1]
+    key = (passes, disagree_threshold, collapse_threshold,
+           tuple(tuple(weights[t][p] for p in selected) for t in range(TRACKS)),
+           tuple(tuple(track) for p in selected for track in store[p]))
+    if key not in _combined:
+        _combined[key] = combine_once(store, selected, weights, disagree_threshold, collapse_threshold)
+    frame, counts = _combined[key]
+    return list(frame), [row[:] for row in counts]
+
+
+def combine_once(store, selected, weights, disagree_threshold, collapse_threshold):
     flags = []
     outputs = []
     counts = [[0] * PASSES for _ in range(TRACKS)]
