@@ -44,6 +44,7 @@ OP_READ_EITHER = 0x19
 OP_BOTH_RESETS = 0x1A
 OP_PORT_RESET_HELD = 0x1B
 OP_PORT_RESET_ACKED = 0x1C
+OP_EXPECT_EITHER = 0x1D
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -85,6 +86,10 @@ RACE_LEADS = range(-3, 31)
 RACE_TRACK = 29
 LAST = 1 << 15
 
+# A REPLAY against the round's only beat, from 10 cycles before the request
+# to 40 after it. Here either order is correct, so the offsets run both ways.
+EITHER_OFFSETS = range(-10, 41)
+
 
 def stored(addr, data):
     """The value that a write leaves in a plain register."""
@@ -97,6 +102,15 @@ def visible(model):
     """What reads of the registers below 0x00E would return, on a copy."""
     probe = copy.deepcopy(model)
     return tuple(probe.read(addr) for addr in range(m.REPLAY_COUNT + 1))
+
+
+def snapshot(model):
+    """The whole state of a model, for comparing two of them."""
+    state = dict(vars(model))
+    replay = state.pop("replay")
+    if replay is not None:
+        state["replay"] = (replay.passes, replay.frame, replay.counts, replay.automatic)
+    return state
 
 
 class Cases:
@@ -272,6 +286,43 @@ class Program:
         words = [((gap & 0xFF) << 16) | (beat & 0xFFFF) for beat in beats]
         self.op(OP_FEEDBACK, len(words), *words)
         return replays
+
+    def expect_either(self, first, second):
+        self.op(OP_EXPECT_EITHER, self.cases.frame(first.frame), self.cases.frame(second.frame))
+
+    def race_either(self, lead, addr, data, beat, settle):
+        """A register write against one feedback beat, where either order is correct.
+
+        The replay that the two start between them may use the weights of
+        either order but never a mix of them. After the frame, ERROR and
+        FB_DROP_COUNT are cleared and the settle beat, a round of its own,
+        must bring both orders to the same state. Returns the replay that
+        the settle beat starts, if any.
+        """
+        assert -128 <= lead < 128
+        self.settled()
+        write_first = copy.deepcopy(self.model)
+        beat_first = self.model
+        first = [r for r in (write_first.write(addr, data), write_first.feedback(beat)) if r]
+        second = [r for r in (beat_first.feedback(beat), beat_first.write(addr, data)) if r]
+        if len(first) != 1 or len(second) != 1:
+            raise m.ModelError("each order must start exactly one replay")
+        if first[0].frame == second[0].frame:
+            raise m.ModelError("both orders give the same frame, so the race would show nothing")
+        self.expect_either(first[0], second[0])
+        self.op(OP_RACE, lead & 0xFF, addr, data, beat)
+        self.op(OP_WAIT_FRAME)
+        for model in (write_first, beat_first):
+            model.replay_done()
+            model.write(m.ERROR, 0xF)
+            model.write(m.FB_DROP_COUNT, 0)
+        self.op(OP_WRITE, m.ERROR, 0xF)
+        self.op(OP_WRITE, m.FB_DROP_COUNT, 0)
+        write_first.feedback(settle)
+        replays = self.feedback([settle])
+        if snapshot(write_first) != snapshot(beat_first):
+            raise m.ModelError("the settle beat leaves the two orders apart")
+        return replays[0] if replays else None
 
     def race(self, lead, addr, data, beat):
         """A register write against one feedback beat.
@@ -1089,6 +1140,7 @@ def run_handshake(cases, data):
     program.read(m.ERROR)
     program.write(m.ERROR, 0xF)
     program.read(m.ERROR)
+
     program.end()
     return program
 
@@ -1376,6 +1428,26 @@ def run_weights(cases, data):
     program.write(m.ERROR, 0xF)
     program.write(m.FB_DROP_COUNT, 0)
     all_weights(program, tracks=(0, 31))
+
+    # The round's beat for track 29 gives weight 13 and the settle beat 5,
+    # on every pass, so the counts and the settle round come out alike
+    # whichever weights the raced replay used.
+    program.step("a replay commanded against the round's only beat, from before the request to past it")
+    if not program.model.fb_wait:
+        raise m.ModelError("the race needs a completed replay")
+    for auto in (0, 1):
+        program.write(m.CONTROL, auto)
+        for offset in EITHER_OFFSETS:
+            replay = program.race_either(-offset, m.COMMAND, m.REPLAY, LAST | RACE_TRACK << 10 | 200,
+                                         LAST | RACE_TRACK << 10)
+            if replay is None:
+                program.weights_settled()
+                program.replay()
+            program.wait_frame()
+    program.write(m.CONTROL, 0)
+    program.read(m.REPLAY_COUNT)
+    program.read(m.ERROR)
+    all_weights(program, tracks=(RACE_TRACK,))
     program.end()
     return program
 

@@ -45,6 +45,7 @@ module src_tb;
   localparam logic [7:0] OP_BOTH_RESETS = 8'h1A;
   localparam logic [7:0] OP_PORT_RESET_HELD = 8'h1B;
   localparam logic [7:0] OP_PORT_RESET_ACKED = 8'h1C;
+  localparam logic [7:0] OP_EXPECT_EITHER = 8'h1D;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -168,9 +169,11 @@ module src_tb;
   endtask
 
   // expected frames
+  // alt is a second frame that the replay may send instead, or -1
   typedef struct {
     int frame;
     bit cut;
+    int alt;
   } expect_t;
 
   expect_t expected[$];
@@ -216,6 +219,55 @@ module src_tb;
     end
     if (out_last !== (beat == BEATS - 1)) begin
       fail($sformatf("frame %0d beat %0d: out_last %0b", frame, beat, out_last));
+    end
+  endtask
+
+  // A replay that may send either of two frames. Every beat must belong to
+  // the frame that all earlier beats matched, so a frame that changes weight
+  // set part way fails at the beat where it changes.
+  bit either_first = 1'b1;
+  bit either_second = 1'b1;
+  bit either_failed = 1'b0;
+
+  task automatic compare_either(input int first, input int second, input int beat);
+    logic [511:0] want_first;
+    logic [511:0] want_second;
+    bit           now_first;
+    bit           now_second;
+    int           shown;
+    want_first = frames[first * BEATS + beat];
+    want_second = frames[second * BEATS + beat];
+    now_first = out_data === want_first;
+    now_second = out_data === want_second;
+    if (beat == 0) begin
+      either_first = 1'b1;
+      either_second = 1'b1;
+      either_failed = 1'b0;
+    end
+    if (!either_failed && !(either_first && now_first) && !(either_second && now_second)) begin
+      either_failed = 1'b1;
+      if (now_first || now_second) begin
+        fail($sformatf("frame %0d or %0d beat %0d: a mix, this beat is of frame %0d and an earlier one is not",
+                       first, second, beat, now_first ? first : second));
+      end else begin
+        fail($sformatf("frame %0d or %0d beat %0d: of neither frame", first, second, beat));
+        shown = 0;
+        for (int s = 0; s < 2 * TRACKS && shown < 4; s++) begin
+          if (out_data[8*s +: 8] !== want_first[8*s +: 8] && out_data[8*s +: 8] !== want_second[8*s +: 8]) begin
+            $display("  track %0d position %0d: got %02h, expected %02h or %02h", s / 2, 2 * beat + s % 2,
+                     out_data[8*s +: 8], want_first[8*s +: 8], want_second[8*s +: 8]);
+            shown++;
+          end
+        end
+      end
+    end
+    either_first &= now_first;
+    either_second &= now_second;
+    if (out_last !== (beat == BEATS - 1)) begin
+      fail($sformatf("frame %0d or %0d beat %0d: out_last %0b", first, second, beat, out_last));
+    end
+    if (beat == BEATS - 1 && !either_failed) begin
+      $display("frame %0d of %0d or %0d", either_first ? first : second, first, second);
     end
   endtask
 
@@ -271,7 +323,11 @@ module src_tb;
         if (expected.size() == 0) begin
           fail("a beat with no replay expected");
         end else begin
-          compare_beat(expected[0].frame, head_beats);
+          if (expected[0].alt < 0) begin
+            compare_beat(expected[0].frame, head_beats);
+          end else begin
+            compare_either(expected[0].frame, expected[0].alt, head_beats);
+          end
           if (head_beats == 0) begin
             head_first = cycle;
             head_stalled = 1'b0;
@@ -1036,7 +1092,11 @@ module src_tb;
           pc += 1;
         end
         OP_EXPECT: begin
-          expected.push_back('{frame: int'(operand), cut: word_at(pc + 1)[0]});
+          expected.push_back('{frame: int'(operand), cut: word_at(pc + 1)[0], alt: -1});
+          pc += 2;
+        end
+        OP_EXPECT_EITHER: begin
+          expected.push_back('{frame: int'(operand), cut: 1'b0, alt: int'(word_at(pc + 1))});
           pc += 2;
         end
         OP_WAIT_FRAME: begin
