@@ -45,6 +45,7 @@ OP_BOTH_RESETS = 0x1A
 OP_PORT_RESET_HELD = 0x1B
 OP_PORT_RESET_ACKED = 0x1C
 OP_EXPECT_EITHER = 0x1D
+OP_PORT_RESET_RACE = 0x1E
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -89,6 +90,9 @@ LAST = 1 << 15
 # A REPLAY against the round's only beat, from 10 cycles before the request
 # to 40 after it. Here either order is correct, so the offsets run both ways.
 EITHER_OFFSETS = range(-10, 41)
+
+# register-port reset after a request, in ps, past the acknowledge
+PORT_RESET_DELAYS_PS = range(0, 50001, 1000)
 
 
 def stored(addr, data):
@@ -446,6 +450,36 @@ class Program:
             if visible(self.model) == once:
                 raise m.ModelError("a second write of 0x%03x would not show" % addr)
             self.op(OP_PORT_RESET_ACKED, 1 << 20 | addr, data, 0, cycles, len(words), *words)
+
+    def port_reset_race(self, addr, data=None, delay_ps=0, cycles=8):
+        """A request with the register-port reset falling delay_ps after it.
+
+        reg_ack must stay 0 while reg_rst_n is low. The bench reads the
+        register back as the reset ends. A write raised as the reset falls is
+        not done and one that reg_ack has answered is, and in between either
+        is correct, so the bench judges that from what it saw. A read carries
+        the register's value and a mask instead of data.
+        """
+        self.settled()
+        if data is None:
+            if addr in (m.FB_DROP_COUNT,):
+                raise m.ModelError("a read of unknown outcome must not change the register")
+            mask = self.status_mask() if addr == m.STATUS else 0xFFFFFFFF
+            before = after = self.model.read(addr)
+            wdata = 0
+        else:
+            if addr not in PLAIN_REGISTERS:
+                raise m.ModelError("0x%03x is not a plain read-write register" % addr)
+            before, after = self.model.regs[addr], stored(addr, data)
+            if after == before:
+                raise m.ModelError("a write of the value held would not show whether it was done")
+            mask = 0xFFFFFFFF
+            wdata = data
+        self.model.reg_reset()
+        if data is not None and delay_ps > 0:
+            self.unsettled[addr] = (before, after)
+        self.op(OP_PORT_RESET_RACE, (0 if data is None else 1 << 20) | addr, wdata, before, after, mask,
+                delay_ps, cycles)
 
     def both_resets(self, order, addr, data, cycles=8):
         """Both resets fall as a write is raised, and end in the given order.
@@ -1140,6 +1174,18 @@ def run_handshake(cases, data):
     program.read(m.ERROR)
     program.write(m.ERROR, 0xF)
     program.read(m.ERROR)
+
+    # A write is put back to 0x0806 after each race, since its outcome is
+    # open until reg_ack has risen.
+    program.step("a register-port reset at each ns of a read and of a write, reg_ack low while it is low")
+    if not program.model.pass_valid:
+        raise m.ModelError("STATUS must read nonzero, so that a read returned as 0 shows")
+    for delay in PORT_RESET_DELAYS_PS:
+        program.port_reset_race(m.STATUS, delay_ps=delay)
+    for index, delay in enumerate(PORT_RESET_DELAYS_PS):
+        program.port_reset_race(m.THRESHOLD, 0x0300 | (index % 31 + 1), delay_ps=delay)
+        program.write(m.THRESHOLD, 0x0806)
+    program.read(m.THRESHOLD)
 
     program.end()
     return program

@@ -46,6 +46,7 @@ module src_tb;
   localparam logic [7:0] OP_PORT_RESET_HELD = 8'h1B;
   localparam logic [7:0] OP_PORT_RESET_ACKED = 8'h1C;
   localparam logic [7:0] OP_EXPECT_EITHER = 8'h1D;
+  localparam logic [7:0] OP_PORT_RESET_RACE = 8'h1E;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -420,6 +421,21 @@ module src_tb;
       if (reg_ack === 1'b1 && !ack_seen && !reg_req && reg_rst_n) fail("reg_ack rose with no request");
     end
     ack_seen = reg_ack === 1'b1;
+  end
+
+  // reg_ack against reg_rst_n at every change of either, while a step asks
+  // for it. The check waits one time step, so that a reg_ack that falls
+  // with the reset through gates has settled.
+  bit    port_reset_strict = 1'b0;
+  string port_reset_case = "";
+
+  always @(reg_ack or reg_rst_n) begin
+    if (port_reset_strict) begin
+      #0.001;
+      if (checking && reg_rst_n === 1'b0 && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack %b while reg_rst_n is low, %s", reg_ack, port_reset_case));
+      end
+    end
   end
 
   // register master
@@ -823,6 +839,38 @@ module src_tb;
     release_request(rdata, !we);
   endtask
 
+  // A request with the register-port reset falling delay_ps after it, held
+  // for count reg_clk edges. The master keeps the request up until the reset
+  // and lowers it during the reset, and the next access starts as the reset
+  // ends. answered tells whether reg_ack was high as the reset fell, and
+  // rdata is the read data it showed then.
+  task automatic port_reset_race(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                                 input int delay_ps, input int count,
+                                 output bit answered, output logic [31:0] rdata);
+    if (count < 4) abort("register-port reset race: the reset is too short");
+    start_now = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    raise_request(we, addr, wdata);
+    port_reset_case = $sformatf("reset %0d ps after the request of a %0s", delay_ps, we ? "write" : "read");
+    #(delay_ps / 1000.0);
+    answered = reg_ack === 1'b1;
+    rdata = reg_rdata;
+    port_reset_strict = 1'b1;
+    reg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= count; edge_count++) begin
+      @(posedge reg_clk);
+      #0.2;
+      if (edge_count == 2) begin
+        reg_req = 1'b0;
+        scramble();
+      end
+    end
+    reg_rst_n = 1'b1;
+    port_reset_strict = 1'b0;
+    start_now = 1'b1;
+  endtask
+
   // detector and feedback junk while the core is in reset
   bit junk_on = 1'b0;
 
@@ -1008,6 +1056,9 @@ module src_tb;
     logic [31:0] first_value;
     int          count;
     bit          matched;
+    bit          answered;
+    logic [31:0] mask;
+    logic [31:0] want;
 
     forever begin
       word = word_at(pc);
@@ -1168,6 +1219,28 @@ module src_tb;
                            operand[9:0], value, word_at(pc + 2)));
           end
           pc += 5 + int'(word_at(pc + 4));
+        end
+        OP_PORT_RESET_RACE: begin
+          port_reset_race(operand[20], operand[9:0], word_at(pc + 1), int'(word_at(pc + 5)),
+                          int'(word_at(pc + 6)), answered, first_value);
+          mask = word_at(pc + 4);
+          if (!operand[20] && answered && (first_value & mask) !== (word_at(pc + 2) & mask)) begin
+            fail($sformatf("read 0x%03h answered before the register-port reset: got %08h, expected %08h under mask %08h",
+                           operand[9:0], first_value, word_at(pc + 2), mask));
+          end
+          reg_read(operand[9:0], value);
+          if (!operand[20] || word_at(pc + 5) == 0) begin
+            want = word_at(pc + 2);
+          end else if (answered) begin
+            want = word_at(pc + 3);
+          end else begin
+            want = (value & mask) === (word_at(pc + 3) & mask) ? word_at(pc + 3) : word_at(pc + 2);
+          end
+          if ((value & mask) !== (want & mask)) begin
+            fail($sformatf("read 0x%03h after a register-port reset %0d ps into the %0s: got %08h, expected %08h under mask %08h",
+                           operand[9:0], word_at(pc + 5), operand[20] ? "write" : "read", value, want, mask));
+          end
+          pc += 7;
         end
         OP_DELAY: begin
           wait_cycles(int'(operand));
