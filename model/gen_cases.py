@@ -46,6 +46,7 @@ OP_PORT_RESET_HELD = 0x1B
 OP_PORT_RESET_ACKED = 0x1C
 OP_EXPECT_EITHER = 0x1D
 OP_PORT_RESET_RACE = 0x1E
+OP_LATE_FIELDS = 0x1F
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -93,6 +94,9 @@ EITHER_OFFSETS = range(-10, 41)
 
 # register-port reset after a request, in ps, past the acknowledge
 PORT_RESET_DELAYS_PS = range(0, 50001, 1000)
+
+# fields behind reg_req, within the 5 ns input budget
+FIELD_LAGS_PS = (0, 1800, 2100, 2400, 3500, 4900)
 
 
 def stored(addr, data):
@@ -480,6 +484,20 @@ class Program:
             self.unsettled[addr] = (before, after)
         self.op(OP_PORT_RESET_RACE, (0 if data is None else 1 << 20) | addr, wdata, before, after, mask,
                 delay_ps, cycles)
+
+    def late_fields(self, addr, data=None, lag_ps=0, idle=0, decoy=(0, 0, 0)):
+        """An access whose reg_we, reg_addr and reg_wdata reach the pins lag_ps after reg_req.
+
+        Until they arrive the pins carry the decoy fields (we, addr, wdata).
+        The bench reads a write back at once.
+        """
+        self.settled()
+        decoy_we, decoy_addr, decoy_data = decoy
+        if data is not None and self.model.write(addr, data) is not None:
+            raise m.ModelError("no replay from a late-field write")
+        value = self.model.read(addr)
+        self.op(OP_LATE_FIELDS, (0 if data is None else 1 << 20) | addr, data or 0, value, 0xFFFFFFFF,
+                lag_ps, idle, (decoy_we << 20) | decoy_addr, decoy_data)
 
     def both_resets(self, order, addr, data, cycles=8):
         """Both resets fall as a write is raised, and end in the given order.
@@ -1186,6 +1204,21 @@ def run_handshake(cases, data):
         program.port_reset_race(m.THRESHOLD, 0x0300 | (index % 31 + 1), delay_ps=delay)
         program.write(m.THRESHOLD, 0x0806)
     program.read(m.THRESHOLD)
+
+    # Until its fields arrive, the write finds those of a read on the pins
+    # and the read those of the write, so a late reg_we turns each access
+    # into the other kind. The clk phase of the launch edge moves 232 ps
+    # with each idle reg_clk cycle, so four idle counts cover the clk period.
+    program.step("reg_we, reg_addr and reg_wdata arriving up to 4.9 ns after reg_req")
+    program.write(m.THRESHOLD, 0x1503)
+    program.read(m.THRESHOLD)
+    for lag in FIELD_LAGS_PS:
+        for idle in range(4):
+            value = rng.getrandbits(32)
+            program.late_fields(m.WEIGHT_TABLE0, value, lag, idle, decoy=(0, m.THRESHOLD, 0))
+            program.late_fields(m.THRESHOLD, lag_ps=lag, idle=idle, decoy=(1, m.WEIGHT_TABLE0, value))
+            program.read(m.THRESHOLD)
+    program.write(m.WEIGHT_TABLE0, m.RESET_VALUES[m.WEIGHT_TABLE0])
 
     program.end()
     return program

@@ -13,6 +13,7 @@ module src_tb;
   localparam int REG_WAIT_LIMIT = 400;
   localparam int FB_READY_LOW_LIMIT = 24;
   localparam realtime REG_PERIOD_NS = 10.0;
+  localparam int FIELD_BUDGET_PS = 5000;
   localparam int RACE_EDGES = 4;
 
   // program opcodes, as written by model/gen_cases.py
@@ -47,6 +48,7 @@ module src_tb;
   localparam logic [7:0] OP_PORT_RESET_ACKED = 8'h1C;
   localparam logic [7:0] OP_EXPECT_EITHER = 8'h1D;
   localparam logic [7:0] OP_PORT_RESET_RACE = 8'h1E;
+  localparam logic [7:0] OP_LATE_FIELDS = 8'h1F;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -871,6 +873,34 @@ module src_tb;
     start_now = 1'b1;
   endtask
 
+  // reg_req launched at a reg_clk edge and the other three fields lag_ps
+  // later, within the port's input budget. Until then the pins carry the
+  // decoy fields, as a master would leave them from its last access.
+  task automatic late_fields(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                             input int lag_ps, input int idle, input logic decoy_we,
+                             input logic [9:0] decoy_addr, input logic [31:0] decoy_wdata,
+                             output logic [31:0] rdata);
+    if (lag_ps < 0 || lag_ps >= FIELD_BUDGET_PS) abort($sformatf("late fields: lag of %0d ps", lag_ps));
+    start_now = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    reg_we = decoy_we;
+    reg_addr = decoy_addr;
+    reg_wdata = decoy_wdata;
+    repeat (idle + 1) @(posedge reg_clk);
+    // One time step after the launch edge, so that a reg_clk register cannot
+    // take the request at the edge that launches it.
+    #0.001;
+    reg_req = 1'b1;
+    last_req_cycle = cycle;
+    if (lag_ps > 1) #((lag_ps - 1) / 1000.0);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    wait_ack(1'b1, rdata);
+    release_request(rdata, !we);
+  endtask
+
   // detector and feedback junk while the core is in reset
   bit junk_on = 1'b0;
 
@@ -1241,6 +1271,18 @@ module src_tb;
                            operand[9:0], word_at(pc + 5), operand[20] ? "write" : "read", value, want, mask));
           end
           pc += 7;
+        end
+        OP_LATE_FIELDS: begin
+          late_fields(operand[20], operand[9:0], word_at(pc + 1), int'(word_at(pc + 4)), int'(word_at(pc + 5)),
+                      word_at(pc + 6)[20], word_at(pc + 6)[9:0], word_at(pc + 7), value);
+          if (operand[20]) reg_read(operand[9:0], value);
+          mask = word_at(pc + 3);
+          if ((value & mask) !== (word_at(pc + 2) & mask)) begin
+            fail($sformatf("%0s 0x%03h with the fields %0d ps after reg_req: read %08h, expected %08h under mask %08h",
+                           operand[20] ? "write" : "read", operand[9:0], word_at(pc + 4), value,
+                           word_at(pc + 2), mask));
+          end
+          pc += 8;
         end
         OP_DELAY: begin
           wait_cycles(int'(operand));
