@@ -47,6 +47,7 @@ OP_PORT_RESET_ACKED = 0x1C
 OP_EXPECT_EITHER = 0x1D
 OP_PORT_RESET_RACE = 0x1E
 OP_LATE_FIELDS = 0x1F
+OP_CORE_RESET_RACE = 0x20
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -97,6 +98,9 @@ PORT_RESET_DELAYS_PS = range(0, 50001, 1000)
 
 # fields behind reg_req, within the 5 ns input budget
 FIELD_LAGS_PS = (0, 1800, 2100, 2400, 3500, 4900)
+
+# core reset after a write's request, in clk cycles, past the acknowledge
+CORE_RESET_EDGES = range(1, 41)
 
 
 def stored(addr, data):
@@ -498,6 +502,24 @@ class Program:
         value = self.model.read(addr)
         self.op(OP_LATE_FIELDS, (0 if data is None else 1 << 20) | addr, data or 0, value, 0xFFFFFFFF,
                 lag_ps, idle, (decoy_we << 20) | decoy_addr, decoy_data)
+
+    def core_reset_race(self, addr, data, edges, cycles):
+        """A write with the core reset falling edges cycles after its request.
+
+        The write is done after the reset unless reg_ack rose before the
+        reset fell, and the bench judges that from where reg_ack rose. It
+        reads the register back once the reset has ended.
+        """
+        if addr not in PLAIN_REGISTERS:
+            raise m.ModelError("0x%03x is not a plain read-write register" % addr)
+        before, after = m.RESET_VALUES[addr], stored(addr, data)
+        if after == before:
+            raise m.ModelError("the write must differ from the reset value")
+        # the core reset settles whatever an earlier race left open
+        self.model.core_reset()
+        self.unsettled.clear()
+        self.unsettled[addr] = (before, after)
+        self.op(OP_CORE_RESET_RACE, addr, data, before, after, edges, cycles)
 
     def both_resets(self, order, addr, data, cycles=8):
         """Both resets fall as a write is raised, and end in the given order.
@@ -1220,6 +1242,16 @@ def run_handshake(cases, data):
             program.read(m.THRESHOLD)
     program.write(m.WEIGHT_TABLE0, m.RESET_VALUES[m.WEIGHT_TABLE0])
 
+    program.step("a core reset from 1 to 40 cycles into a write, before and after reg_ack")
+    for edges in CORE_RESET_EDGES:
+        if edges % 2:
+            program.core_reset_race(m.THRESHOLD, 0x0100 | edges, edges, 6 + edges % 7)
+        else:
+            program.core_reset_race(m.WEIGHT_TABLE0, 0x13570000 | edges, edges, 6 + edges % 7)
+    program.write(m.WEIGHT_TABLE0, m.RESET_VALUES[m.WEIGHT_TABLE0])
+    program.write(m.THRESHOLD, m.RESET_VALUES[m.THRESHOLD])
+    program.read_status()
+    program.read(m.ERROR)
     program.end()
     return program
 

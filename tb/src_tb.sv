@@ -49,6 +49,7 @@ module src_tb;
   localparam logic [7:0] OP_EXPECT_EITHER = 8'h1D;
   localparam logic [7:0] OP_PORT_RESET_RACE = 8'h1E;
   localparam logic [7:0] OP_LATE_FIELDS = 8'h1F;
+  localparam logic [7:0] OP_CORE_RESET_RACE = 8'h20;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -901,6 +902,42 @@ module src_tb;
     release_request(rdata, !we);
   endtask
 
+  // A write with the core reset falling edges clk cycles after the first clk
+  // edge at which its request is high, held for count cycles. The master
+  // runs the handshake as usual, and reg_ack may rise during the reset.
+  // Returns the times at which reg_ack rose and rst_n fell.
+  task automatic core_reset_race(input logic [9:0] addr, input logic [31:0] wdata, input int edges,
+                                 input int count, output realtime ack_ns, output realtime fall_ns);
+    logic [31:0] ignored;
+    realtime     rise_ns;
+    realtime     low_ns;
+    start_now = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    raise_request(1'b1, addr, wdata);
+    fork
+      begin
+        wait_ack(1'b1, ignored);
+        release_request(ignored, 1'b0);
+      end
+      begin
+        @(posedge reg_ack);
+        rise_ns = $realtime;
+      end
+      begin
+        @(posedge clk);
+        repeat (edges) @(posedge clk);
+        #0.15;
+        rst_n = 1'b0;
+        low_ns = $realtime;
+        hold_core_reset(count, 1'b1);
+        rst_n = 1'b1;
+      end
+    join
+    ack_ns = rise_ns;
+    fall_ns = low_ns;
+  endtask
+
   // detector and feedback junk while the core is in reset
   bit junk_on = 1'b0;
 
@@ -1089,6 +1126,9 @@ module src_tb;
     bit          answered;
     logic [31:0] mask;
     logic [31:0] want;
+    realtime     ack_ns;
+    realtime     fall_ns;
+    real         ack_lead;
 
     forever begin
       word = word_at(pc);
@@ -1283,6 +1323,26 @@ module src_tb;
                            word_at(pc + 2), mask));
           end
           pc += 8;
+        end
+        OP_CORE_RESET_RACE: begin
+          core_reset_race(operand[9:0], word_at(pc + 1), int'(word_at(pc + 4)), int'(word_at(pc + 5)),
+                          ack_ns, fall_ns);
+          reg_read(operand[9:0], value);
+          ack_lead = (ack_ns - fall_ns) / period_ns;
+          if (ack_lead < -1.0) begin
+            want = word_at(pc + 2);
+          end else if (ack_lead > 2.0) begin
+            want = word_at(pc + 3);
+          end else begin
+            want = value === word_at(pc + 3) ? word_at(pc + 3) : word_at(pc + 2);
+          end
+          $display("core reset %0d cycles after the request: reg_ack %.2f cycles after the fall, read %08h",
+                   word_at(pc + 4), ack_lead, value);
+          if (value !== want) begin
+            fail($sformatf("read 0x%03h after a core reset %0d cycles into the write, reg_ack %.2f cycles after the fall: got %08h, expected %08h",
+                           operand[9:0], word_at(pc + 4), ack_lead, value, want));
+          end
+          pc += 6;
         end
         OP_DELAY: begin
           wait_cycles(int'(operand));
