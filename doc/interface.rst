@@ -328,6 +328,8 @@ the same, ``reg_rst_n`` released first                 ``handshake`` 10
 the same, ``rst_n`` released first                     ``handshake`` 11
 request still high as a register-port reset ends       ``handshake`` 12
 the same, acknowledged before the reset falls          ``handshake`` 13
+register-port reset at every ns of a read or a write   ``handshake`` 14
+core reset at every cycle of a write                   ``handshake`` 16
 =====================================================  ======================================
 
 During most core resets of the bench, ``det_valid`` and ``fb_valid`` carry
@@ -465,6 +467,9 @@ Replay commanded against a feedback round
     weights are being applied, it is held until they apply (``feedback`` 4).
     In the cycle in which they apply, it starts at once with them.
     ``weights`` 4 sweeps the command from the last beat to past the commit.
+    ``weights`` 6 takes the round's only beat from 10 cycles before the
+    command's first ``clk`` edge to 40 after it, and accepts either weight
+    set but never a mix.
 
 Commanded and automatic replay together
     With ``CONTROL.AUTO`` = 1 and a commanded replay pending, exactly one

@@ -67,13 +67,15 @@ Segments and frames are shared between runs, and a frame that two replays
 produce alike is stored once, so the folder stays near 3 MB. A program word
 carries an opcode in its top byte. The instructions are register writes,
 reads with an expected value and a mask, polls, capture stimuli and their
-completion, expected frames, waits for a frame or for one beat of it,
-``out_ready`` modes, feedback beats, core and register-port resets, a core
-reset placed in one phase of a register handshake, a request held high
-across the end of a register-port reset (raised during the reset, or
-acknowledged before it with feedback beats sent while it is low), a
-register write raced against a feedback beat, delays and the latency
-measurement. Every program begins with the ``PASSES`` that it was generated
+completion, expected frames (one frame, or either of two), waits for a
+frame or for one beat of it, ``out_ready`` modes, feedback beats, core and
+register-port resets, a core reset placed in one phase of a register
+handshake, a request held high across the end of a register-port reset
+(raised during the reset, or acknowledged before it with feedback beats
+sent while it is low), a register write raced against a feedback beat, a
+register-port reset or a core reset placed a set time after a request, an
+access whose fields reach the pins after its request, delays and the
+latency measurement. Every program begins with the ``PASSES`` that it was generated
 for.
 
 Testbench
@@ -100,6 +102,9 @@ Check                            Rule
 ===============================  ============================================
 stream data                      every beat that moves, all 512 bits and
                                  ``out_last``, against the expected frame
+either frame                     where a race leaves the order free, every
+                                 beat against the one of two frames that
+                                 all earlier beats of the replay matched
 unexpected beat                  a beat with no replay expected fails, which
                                  covers beats of a replay cut by a reset
 stall                            while ``out_valid`` is 1 and ``out_ready``
@@ -112,7 +117,8 @@ latency                          at most 40 cycles from the first ``clk``
 core reset                       ``out_valid`` and ``fb_ready`` are 0 from
                                  the fourth ``clk`` edge of a core reset on
 register-port reset              ``reg_ack`` is 0 from the fourth ``reg_clk``
-                                 edge of the reset on
+                                 edge of the reset on, and in ``handshake``
+                                 step 14 whenever ``reg_rst_n`` is 0
 acknowledge                      ``reg_ack`` never rises without a request,
                                  and ``reg_rdata`` holds while it is high
 feedback ready                   ``fb_ready`` is low for at most 24 cycles
@@ -140,6 +146,14 @@ always reaches the core after the beat. For example, a sweep of the lead from
 -3 to 30 moves a command across every cycle from just before a beat to past
 the commit of its weights, one cycle a step, without knowing the depth of the
 synchronizer or the weight unit.
+
+Where the interface leaves the order free, the race expects either of two
+frames, one for each order, as the model computes them. The first beat
+picks no frame. Every beat must match a frame that all earlier beats of the
+replay matched, so a replay that changes weight set part way fails at the
+beat where it changes. Each such race is followed by a one-beat round that
+brings both orders to the same weights, and the generator checks that the
+two model states are then equal, so the cases can run back to back.
 
 During a core reset the bench offers feedback beats and random detector
 beats, which the block must ignore. ``FIGURE replay_cycles`` is the longest
@@ -193,9 +207,12 @@ Run                 What it covers                                             F
                     flight, a register-port reset in each phase of a write
                     that changes its register, both resets together during
                     a replay (released together and in each order), reads
-                    and writes in the first cycle after each reset, and
+                    and writes in the first cycle after each reset,
                     requests still high as a register-port reset ends,
-                    raised during it or acknowledged before it
+                    raised during it or acknowledged before it, a
+                    register-port reset at every ns of an access, fields
+                    up to 4.9 ns behind the request, and a core reset at
+                    every cycle of a write
 ``capture_replay``  capture into a pass that the replay reads (refused),       R12
                     capture beside a replay, refused and invalid commands, a
                     replay that leaves an open capture's pass out, an
@@ -215,7 +232,9 @@ Run                 What it covers                                             F
                     capture, also for a capture opened during the feedback
                     wait, a replay raced from the last beat to past the
                     commit with ``AUTO`` 0 and 1, a replay raced across the
-                    work on a beat
+                    work on a beat, a replay raced across the round's only
+                    beat in both orders, with either weight set accepted
+                    but never a mix
 ``random``          forty random actions: captures with random skew, short      R1, R3, R4
                     and dead tracks, replays with random masks, thresholds
                     and ``out_ready``, full and partial feedback rounds,
@@ -295,7 +314,8 @@ at the core. A ``REPLAY`` that reaches the core before a beat with ``last``
 ends the wait instead, and the replay then uses the old weights, so
 ``replay_commanded_at_commit`` starts at a lead of 0. The first cycles after
 the beat, before the synchronized request can act, are therefore not reached
-there. For the other two races both orders give the same weights and frames.
+there. Step 6 of the weights run reaches them with leads from 10 to -40,
+where the frame may use either weight set. For the other two races both orders give the same weights and frames.
 Only the drop count and ``ERROR`` can differ, and both are cleared by writes
 before they are read.
 
@@ -333,10 +353,53 @@ readings below.
 * A write that a register-port reset meets after the request and before
   ``reg_ack`` may or may not be done (interface document, Reset behaviour).
   The bench accepts either value there, and the model holds the register
-  unknown until it is written again.
+  unknown until it is written again. In step 14 of the handshake run a
+  reset that falls with the request (0 ns) counts as the first row of the
+  table, so the write must not be done.
+* The rule that ``reg_ack`` is 0 while ``reg_rst_n`` is 0 is checked one
+  time step (1 ps) after every change of either. The bench has no gate
+  delays, so a ``reg_ack`` that falls with the reset through gates has
+  fallen by then.
+* A request can arrive at once after its ``reg_clk`` edge and the other
+  fields up to 5 ns later (integration notes, Port timing at the block's
+  pins). In step 15 of the handshake run ``reg_req`` rises 1 ps after the
+  edge, so that no ``reg_clk`` register can take it at the edge that
+  launches it, and the fields follow up to 4.9 ns after the edge.
+* Whether a write met by a core reset is repeated is judged at the pins,
+  from the rise of ``reg_ack`` to the fall of ``rst_n`` in ``clk`` periods.
+  The bench takes the written value when ``reg_ack`` rose more than two
+  periods after the fall, the reset value when it rose more than one period
+  before it, and either value in between.
 
 Results
 -------
+
+Four steps were added for defects found at the ports. Each failed on the
+RTL of commit ``b7fda47``, where the first error was as follows.
+
+=================  ==========================================================
+Run and step       First error on ``b7fda47``
+=================  ==========================================================
+``weights`` 6      at a command 1 cycle after the beat, ``frame 63 or 64 beat
+                   11: a mix``. With ``AUTO`` = 0 the replay switched weight
+                   set at beat 11 (beat 13 at 2 cycles). With ``AUTO`` = 1 it
+                   did the same, lacked ``out_last`` on beat 255, and 13 or
+                   15 more beats followed with no replay expected.
+``handshake`` 14   ``reg_ack 1 while reg_rst_n is low, reset 10000 ps after
+                   the request of a read``. Every case from 10 ns on failed,
+                   for the read and the write.
+``handshake`` 15   ``write 0x00b with the fields 1800 ps after reg_req``, the
+                   register unchanged. From 2.1 ns on, reads of ``THRESHOLD``
+                   returned ``WEIGHT_TABLE0``.
+``handshake`` 16   ``read 0x00a after a core reset 1 cycles into the write,
+                   reg_ack 20.69 cycles after the fall: got 00000806``. Every
+                   case up to 19 cycles read the reset value although
+                   ``reg_ack`` rose after the fall.
+=================  ==========================================================
+
+Step 14 stops the handshake run after 40 errors, so steps 15 and 16 were
+seen to fail on cases generated without the steps before them, with the
+same step numbers.
 
 All eleven runs pass on the RTL of the current main branch at every
 ``PASSES`` of the range. ``PASSES`` = 5 is the value in ``src_pkg``, and 3
@@ -509,9 +572,6 @@ What is not covered
 * A write to ``SKEW_LIMIT`` or ``IDLE_LIMIT`` while a capture is open.
 * The saturation of ``FB_DROP_COUNT`` at 65,535 and the wrap of
   ``REPLAY_COUNT``, which need too many beats or replays.
-* A ``REPLAY`` that reaches the core in the first cycles after a beat with
-  ``last``, before the synchronized request can act (see Cases of the
-  protocol models).
 * Completion of a capture is checked through ``STATUS`` reads, about 70
   ``clk`` cycles apart, so the 300-cycle bound is checked to that step.
 * Mutants and coverage at ``PASSES`` = 3 and 4 on the current RTL.
