@@ -1428,11 +1428,13 @@ def run_saturation(cases, data):
     all_weights(program)
 
     # Counts read while the replay is held at beat 20 are still those of the
-    # replay before.
-    program.ready(READY_HOLD, (20 << 16) | 4500)
+    # replay before. The hold allows 120 cycles a read, where a COUNT read
+    # takes 79 to 90, so that a slower register port still reads inside it.
+    held_tracks = list(range(4)) + list(range(5, 32, 4))
+    program.ready(READY_HOLD, (20 << 16) | 120 * m.PASSES * len(held_tracks))
     program.replay()
     program.wait_beat(20)
-    all_counts(program, tracks=list(range(4)) + list(range(5, 32, 4)))
+    all_counts(program, tracks=held_tracks)
     program.in_frame()
     program.wait_frame()
     program.ready(READY_ALWAYS)
