@@ -53,21 +53,35 @@ bench-lockstep-bad bench-read-select-bad: bench-%-bad:
 	  { tail $(BENCH_OUT)/$*_bad/run.log; echo "bench-$*-bad: the assertion at line $$line of the patched src_top.sv did not fail"; exit 1; }; \
 	  echo "bench-$*-bad: caught by the assertion at line $$line of the patched src_top.sv"
 
-# A request still high as reg_rst_n ends must be taken as new. Each patched
-# copy passes every other run and the handshake steps before its own, so the
-# first error of the handshake run must come from that step.
+# Patched copies that each undo one rule of the register port or of the
+# feedback round. Every other run and the steps before its own pass on each
+# copy, so the first error of that step's run must come from the step.
 # held-request: the register-port reset loads the core's acknowledge level
 # from the synchronized request, so a request raised during the reset is
-# acknowledged and never performed (step 12).
+# acknowledged and never performed (handshake step 12).
 # acked-request: the acknowledge level survives the reset while the request
 # stays high, so a request acknowledged before the reset is not performed
-# again after it (step 13).
+# again after it (handshake step 13).
+# last-beat: a REPLAY commanded as the last feedback beat is taken starts at
+# once, and the new weights commit in the middle of it (weights step 6).
+# port-reset-ack: reg_ack follows the synchronized port reset alone, so it
+# is high for up to two reg_clk edges after reg_rst_n falls (handshake
+# step 14).
+# late-fields: the access reads reg_we, reg_addr and reg_wdata as soon as
+# the request is synchronized, before their 5 ns budget (handshake step 15).
+# core-reset-write: a write performed just before a core reset and not yet
+# acknowledged is wiped and not repeated (handshake step 16).
 BENCH_BAD_STEP_held-request := handshake step 12
 BENCH_BAD_STEP_acked-request := handshake step 13
-.PHONY: bench-held-request-bad bench-acked-request-bad
-bench-held-request-bad bench-acked-request-bad: bench-%-bad:
+BENCH_BAD_STEP_last-beat := weights step 6
+BENCH_BAD_STEP_port-reset-ack := handshake step 14
+BENCH_BAD_STEP_late-fields := handshake step 15
+BENCH_BAD_STEP_core-reset-write := handshake step 16
+BENCH_BAD_STEPS := held-request acked-request last-beat port-reset-ack late-fields core-reset-write
+.PHONY: $(foreach case,$(BENCH_BAD_STEPS),bench-$(case)-bad)
+$(foreach case,$(BENCH_BAD_STEPS),bench-$(case)-bad): bench-%-bad:
 	$(bench_bad_copy)
-	@log=$(BENCH_OUT)/$*_bad/so/bench/run.test=handshake.log; \
+	@log=$(BENCH_OUT)/$*_bad/so/bench/run.test=$(firstword $(BENCH_BAD_STEP_$*)).log; \
 	  if signoff run $(BENCH_OUT)/$*_bad/src_top.toml --only bench --out $(BENCH_OUT)/$*_bad/so > $(BENCH_OUT)/$*_bad/run.log 2>&1; \
 	  then echo "bench-$*-bad: the patched RTL passed"; exit 1; fi; \
 	  first=$$(grep -m 1 '^ERROR \[' $$log); \
