@@ -162,15 +162,15 @@ replay among those that ran with ``out_ready`` held at 1 in the workload run.
 Runs
 ----
 
-The eleven runs check 245 replays in 304,202 ``clk`` cycles at
-``PASSES`` = 5. The races add about 60,000 cycles to the capture_replay and
-weights runs, and the reset steps of the handshake run about 13,000, of
-which step 12 takes 1,463 and step 13 takes 1,734. In sign-off's check of
-the bench with step 12 of the handshake run (``signoff run --only
-design,bench,coverage,mutants`` on the RTL of commit ``b6d9005``) they took
-4.7 s of simulation together, and the slice's ten runs took 4.3 s
-(``signoff run --only bench`` of the slice). These times were not taken
-again with step 13.
+The eleven runs check 449 replays in 445,334 ``clk`` cycles at
+``PASSES`` = 5 on the RTL of commit ``93a3e22``. Step 6 of the weights run
+alone takes about 88,000 cycles and 204 replays, and steps 14 to 16 with
+the slower register port took the handshake run from 22,085 to 61,657
+cycles. ``make bench`` on four cores took 6.3 s of simulation for the
+eleven runs, against the 15 s of the design file, of which the weights
+run took 1.8 s, and the slice's ten runs took 6.2 s (``signoff run --only
+design,bench`` of the slice). Before these steps the runs checked 245
+replays in 304,202 cycles.
 
 ==================  =========================================================  ==============
 Run                 What it covers                                             Findings
@@ -374,8 +374,17 @@ readings below.
 Results
 -------
 
+All eleven runs pass on the RTL of commit ``93a3e22``, which repairs the
+four defects below, at every ``PASSES`` of the range. ``PASSES`` = 5 is the
+value in ``src_pkg``, and 3 and 4 were run in a scratch copy with only
+``src_pkg`` changed and the cases regenerated. At 5 the runs pass at both
+levels, at ``bench_replay_cycles`` = 256 and a replay latency of 31 cycles
+against the limit of 40. The latency was 25 cycles before the repair, which
+waits six more cycles for the register fields.
+
 Four steps were added for defects found at the ports. Each failed on the
-RTL of commit ``b7fda47``, where the first error was as follows.
+RTL of commit ``b7fda47``, where the first error was as follows, and each
+passes on ``93a3e22``.
 
 =================  ==========================================================
 Run and step       First error on ``b7fda47``
@@ -401,13 +410,38 @@ Step 14 stops the handshake run after 40 errors, so steps 15 and 16 were
 seen to fail on cases generated without the steps before them, with the
 same step numbers.
 
-All eleven runs pass on the RTL of the current main branch at every
-``PASSES`` of the range. ``PASSES`` = 5 is the value in ``src_pkg``, and 3
-and 4 were run in a scratch copy with only ``src_pkg`` changed and the cases
-regenerated. The handshake run was repeated in the same way at 3 and 4
-once step 12 was added, and again with step 13. At 5 the runs pass at both
-levels, at ``bench_replay_cycles`` = 256 and a replay latency of 25 cycles
-against the limit of 40.
+Each repair has a bad case, a patch of the repaired RTL that undoes it
+alone. Its target passes only if the first error of the step's run comes
+from the new step, and all four run in CI. On each patched copy every
+other run passed, and the failing run had errors in the new step only.
+
+==============================  ==========================================
+Target                          First error on the patched copy
+==============================  ==========================================
+``bench-last-beat-bad``         ``weights`` step 6, ``frame 63 or 64 beat
+                                11: a mix``
+``bench-port-reset-ack-bad``    ``handshake`` step 14, ``reg_ack 1 while
+                                reg_rst_n is low``, 10 ns after a read
+``bench-late-fields-bad``       ``handshake`` step 15, a write to
+                                ``WEIGHT_TABLE0`` with the fields 2.1 ns
+                                late left the register unchanged
+``bench-core-reset-write-bad``  ``handshake`` step 16, ``WEIGHT_TABLE0``
+                                read its reset value after a core reset 6
+                                cycles into the write, with ``reg_ack``
+                                15.1 cycles after the fall
+==============================  ==========================================
+
+The repair made the register port slower. A ``COUNT`` read takes 90
+``clk`` cycles from one request to the next, where it took 79, while a read
+of ``ID`` still takes 79. Step 2 of the saturation run reads 60 counts while
+``out_ready`` holds a replay at beat 20, and its fixed hold of 4,500 cycles
+ended before the reads did. The hold now allows 120 cycles a read. The
+patches of ``bench-held-request-bad`` and ``bench-acked-request-bad`` were
+moved to the new text of the register access, with the same change, and
+still fail first in steps 12 and 13.
+
+The handshake run was repeated at ``PASSES`` = 3 and 4 once step 12 was
+added, and again with step 13, on the RTL of that time.
 
 Step 12 of the handshake run raises a request as ``reg_rst_n`` falls or
 while it is low and keeps it high as the reset ends, first for a
@@ -494,9 +528,14 @@ of 23 December 2026 (RTL of ``b6d9005``, the bench with the handshake
 run's reset steps 7 to 11) gave the same: 30 of 30 and 19 of 20 at the
 top, whose survivor is the detector line reset below, and 29 of 30 and 17
 of 20 at the slice, with lines 100% and branches 97.7% (top) and 100%
-(slice). The top's run named under Runs, with step 12, gave 30 of 30 and
-19 of 20 with the same survivor, and lines 100% and branches 97.7%
-(258 of 264). Earlier,
+(slice). The top's design, bench, coverage and mutants checks on
+``b6d9005`` with step 12 of the handshake run, whose eleven runs then took
+4.7 s of simulation, gave 30 of 30 and 19 of 20 with the same survivor, and lines 100% and branches 97.7%
+(258 of 264). On the RTL of ``93a3e22`` with weights step 6 and
+handshake steps 14 to 16, the top's design, bench, coverage and mutants
+checks (7 min on four cores) gave 30 of 30 and 19 of 20 with the same
+survivor, lines 100% (698 of 698) and branches 97.9% (274 of 280). The
+slice's coverage and mutants were not run again with these steps. Earlier,
 sign-off's mutant check was run on the RTL of the time at ``PASSES`` = 5, for the
 draw that the configuration gives and for ``--seed 2``. The first row was
 taken at ``PASSES`` = 4 with the races in place but without the tests below,
