@@ -44,6 +44,10 @@ OP_READ_EITHER = 0x19
 OP_BOTH_RESETS = 0x1A
 OP_PORT_RESET_HELD = 0x1B
 OP_PORT_RESET_ACKED = 0x1C
+OP_EXPECT_EITHER = 0x1D
+OP_PORT_RESET_RACE = 0x1E
+OP_LATE_FIELDS = 0x1F
+OP_CORE_RESET_RACE = 0x20
 
 # out_ready modes
 READY_ALWAYS = 0
@@ -85,6 +89,19 @@ RACE_LEADS = range(-3, 31)
 RACE_TRACK = 29
 LAST = 1 << 15
 
+# A REPLAY against the round's only beat, from 10 cycles before the request
+# to 40 after it. Here either order is correct, so the offsets run both ways.
+EITHER_OFFSETS = range(-10, 41)
+
+# register-port reset after a request, in ps, past the acknowledge
+PORT_RESET_DELAYS_PS = range(0, 50001, 1000)
+
+# fields behind reg_req, within the 5 ns input budget
+FIELD_LAGS_PS = (0, 1800, 2100, 2400, 3500, 4900)
+
+# core reset after a write's request, in clk cycles, past the acknowledge
+CORE_RESET_EDGES = range(1, 41)
+
 
 def stored(addr, data):
     """The value that a write leaves in a plain register."""
@@ -97,6 +114,15 @@ def visible(model):
     """What reads of the registers below 0x00E would return, on a copy."""
     probe = copy.deepcopy(model)
     return tuple(probe.read(addr) for addr in range(m.REPLAY_COUNT + 1))
+
+
+def snapshot(model):
+    """The whole state of a model, for comparing two of them."""
+    state = dict(vars(model))
+    replay = state.pop("replay")
+    if replay is not None:
+        state["replay"] = (replay.passes, replay.frame, replay.counts, replay.automatic)
+    return state
 
 
 class Cases:
@@ -273,6 +299,43 @@ class Program:
         self.op(OP_FEEDBACK, len(words), *words)
         return replays
 
+    def expect_either(self, first, second):
+        self.op(OP_EXPECT_EITHER, self.cases.frame(first.frame), self.cases.frame(second.frame))
+
+    def race_either(self, lead, addr, data, beat, settle):
+        """A register write against one feedback beat, where either order is correct.
+
+        The replay that the two start between them may use the weights of
+        either order but never a mix of them. After the frame, ERROR and
+        FB_DROP_COUNT are cleared and the settle beat, a round of its own,
+        must bring both orders to the same state. Returns the replay that
+        the settle beat starts, if any.
+        """
+        assert -128 <= lead < 128
+        self.settled()
+        write_first = copy.deepcopy(self.model)
+        beat_first = self.model
+        first = [r for r in (write_first.write(addr, data), write_first.feedback(beat)) if r]
+        second = [r for r in (beat_first.feedback(beat), beat_first.write(addr, data)) if r]
+        if len(first) != 1 or len(second) != 1:
+            raise m.ModelError("each order must start exactly one replay")
+        if first[0].frame == second[0].frame:
+            raise m.ModelError("both orders give the same frame, so the race would show nothing")
+        self.expect_either(first[0], second[0])
+        self.op(OP_RACE, lead & 0xFF, addr, data, beat)
+        self.op(OP_WAIT_FRAME)
+        for model in (write_first, beat_first):
+            model.replay_done()
+            model.write(m.ERROR, 0xF)
+            model.write(m.FB_DROP_COUNT, 0)
+        self.op(OP_WRITE, m.ERROR, 0xF)
+        self.op(OP_WRITE, m.FB_DROP_COUNT, 0)
+        write_first.feedback(settle)
+        replays = self.feedback([settle])
+        if snapshot(write_first) != snapshot(beat_first):
+            raise m.ModelError("the settle beat leaves the two orders apart")
+        return replays[0] if replays else None
+
     def race(self, lead, addr, data, beat):
         """A register write against one feedback beat.
 
@@ -395,6 +458,68 @@ class Program:
             if visible(self.model) == once:
                 raise m.ModelError("a second write of 0x%03x would not show" % addr)
             self.op(OP_PORT_RESET_ACKED, 1 << 20 | addr, data, 0, cycles, len(words), *words)
+
+    def port_reset_race(self, addr, data=None, delay_ps=0, cycles=8):
+        """A request with the register-port reset falling delay_ps after it.
+
+        reg_ack must stay 0 while reg_rst_n is low. The bench reads the
+        register back as the reset ends. A write raised as the reset falls is
+        not done and one that reg_ack has answered is, and in between either
+        is correct, so the bench judges that from what it saw. A read carries
+        the register's value and a mask instead of data.
+        """
+        self.settled()
+        if data is None:
+            if addr in (m.FB_DROP_COUNT,):
+                raise m.ModelError("a read of unknown outcome must not change the register")
+            mask = self.status_mask() if addr == m.STATUS else 0xFFFFFFFF
+            before = after = self.model.read(addr)
+            wdata = 0
+        else:
+            if addr not in PLAIN_REGISTERS:
+                raise m.ModelError("0x%03x is not a plain read-write register" % addr)
+            before, after = self.model.regs[addr], stored(addr, data)
+            if after == before:
+                raise m.ModelError("a write of the value held would not show whether it was done")
+            mask = 0xFFFFFFFF
+            wdata = data
+        self.model.reg_reset()
+        if data is not None and delay_ps > 0:
+            self.unsettled[addr] = (before, after)
+        self.op(OP_PORT_RESET_RACE, (0 if data is None else 1 << 20) | addr, wdata, before, after, mask,
+                delay_ps, cycles)
+
+    def late_fields(self, addr, data=None, lag_ps=0, idle=0, decoy=(0, 0, 0)):
+        """An access whose reg_we, reg_addr and reg_wdata reach the pins lag_ps after reg_req.
+
+        Until they arrive the pins carry the decoy fields (we, addr, wdata).
+        The bench reads a write back at once.
+        """
+        self.settled()
+        decoy_we, decoy_addr, decoy_data = decoy
+        if data is not None and self.model.write(addr, data) is not None:
+            raise m.ModelError("no replay from a late-field write")
+        value = self.model.read(addr)
+        self.op(OP_LATE_FIELDS, (0 if data is None else 1 << 20) | addr, data or 0, value, 0xFFFFFFFF,
+                lag_ps, idle, (decoy_we << 20) | decoy_addr, decoy_data)
+
+    def core_reset_race(self, addr, data, edges, cycles):
+        """A write with the core reset falling edges cycles after its request.
+
+        The write is done after the reset unless reg_ack rose before the
+        reset fell, and the bench judges that from where reg_ack rose. It
+        reads the register back once the reset has ended.
+        """
+        if addr not in PLAIN_REGISTERS:
+            raise m.ModelError("0x%03x is not a plain read-write register" % addr)
+        before, after = m.RESET_VALUES[addr], stored(addr, data)
+        if after == before:
+            raise m.ModelError("the write must differ from the reset value")
+        # the core reset settles whatever an earlier race left open
+        self.model.core_reset()
+        self.unsettled.clear()
+        self.unsettled[addr] = (before, after)
+        self.op(OP_CORE_RESET_RACE, addr, data, before, after, edges, cycles)
 
     def both_resets(self, order, addr, data, cycles=8):
         """Both resets fall as a write is raised, and end in the given order.
@@ -1089,6 +1214,44 @@ def run_handshake(cases, data):
     program.read(m.ERROR)
     program.write(m.ERROR, 0xF)
     program.read(m.ERROR)
+
+    # A write is put back to 0x0806 after each race, since its outcome is
+    # open until reg_ack has risen.
+    program.step("a register-port reset at each ns of a read and of a write, reg_ack low while it is low")
+    if not program.model.pass_valid:
+        raise m.ModelError("STATUS must read nonzero, so that a read returned as 0 shows")
+    for delay in PORT_RESET_DELAYS_PS:
+        program.port_reset_race(m.STATUS, delay_ps=delay)
+    for index, delay in enumerate(PORT_RESET_DELAYS_PS):
+        program.port_reset_race(m.THRESHOLD, 0x0300 | (index % 31 + 1), delay_ps=delay)
+        program.write(m.THRESHOLD, 0x0806)
+    program.read(m.THRESHOLD)
+
+    # Until its fields arrive, the write finds those of a read on the pins
+    # and the read those of the write, so a late reg_we turns each access
+    # into the other kind. The clk phase of the launch edge moves 232 ps
+    # with each idle reg_clk cycle, so four idle counts cover the clk period.
+    program.step("reg_we, reg_addr and reg_wdata arriving up to 4.9 ns after reg_req")
+    program.write(m.THRESHOLD, 0x1503)
+    program.read(m.THRESHOLD)
+    for lag in FIELD_LAGS_PS:
+        for idle in range(4):
+            value = rng.getrandbits(32)
+            program.late_fields(m.WEIGHT_TABLE0, value, lag, idle, decoy=(0, m.THRESHOLD, 0))
+            program.late_fields(m.THRESHOLD, lag_ps=lag, idle=idle, decoy=(1, m.WEIGHT_TABLE0, value))
+            program.read(m.THRESHOLD)
+    program.write(m.WEIGHT_TABLE0, m.RESET_VALUES[m.WEIGHT_TABLE0])
+
+    program.step("a core reset from 1 to 40 cycles into a write, before and after reg_ack")
+    for edges in CORE_RESET_EDGES:
+        if edges % 2:
+            program.core_reset_race(m.THRESHOLD, 0x0100 | edges, edges, 6 + edges % 7)
+        else:
+            program.core_reset_race(m.WEIGHT_TABLE0, 0x13570000 | edges, edges, 6 + edges % 7)
+    program.write(m.WEIGHT_TABLE0, m.RESET_VALUES[m.WEIGHT_TABLE0])
+    program.write(m.THRESHOLD, m.RESET_VALUES[m.THRESHOLD])
+    program.read_status()
+    program.read(m.ERROR)
     program.end()
     return program
 
@@ -1265,11 +1428,13 @@ def run_saturation(cases, data):
     all_weights(program)
 
     # Counts read while the replay is held at beat 20 are still those of the
-    # replay before.
-    program.ready(READY_HOLD, (20 << 16) | 4500)
+    # replay before. The hold allows 120 cycles a read, where a COUNT read
+    # takes 79 to 90, so that a slower register port still reads inside it.
+    held_tracks = list(range(4)) + list(range(5, 32, 4))
+    program.ready(READY_HOLD, (20 << 16) | 120 * m.PASSES * len(held_tracks))
     program.replay()
     program.wait_beat(20)
-    all_counts(program, tracks=list(range(4)) + list(range(5, 32, 4)))
+    all_counts(program, tracks=held_tracks)
     program.in_frame()
     program.wait_frame()
     program.ready(READY_ALWAYS)
@@ -1376,6 +1541,26 @@ def run_weights(cases, data):
     program.write(m.ERROR, 0xF)
     program.write(m.FB_DROP_COUNT, 0)
     all_weights(program, tracks=(0, 31))
+
+    # The round's beat for track 29 gives weight 13 and the settle beat 5,
+    # on every pass, so the counts and the settle round come out alike
+    # whichever weights the raced replay used.
+    program.step("a replay commanded against the round's only beat, from before the request to past it")
+    if not program.model.fb_wait:
+        raise m.ModelError("the race needs a completed replay")
+    for auto in (0, 1):
+        program.write(m.CONTROL, auto)
+        for offset in EITHER_OFFSETS:
+            replay = program.race_either(-offset, m.COMMAND, m.REPLAY, LAST | RACE_TRACK << 10 | 200,
+                                         LAST | RACE_TRACK << 10)
+            if replay is None:
+                program.weights_settled()
+                program.replay()
+            program.wait_frame()
+    program.write(m.CONTROL, 0)
+    program.read(m.REPLAY_COUNT)
+    program.read(m.ERROR)
+    all_weights(program, tracks=(RACE_TRACK,))
     program.end()
     return program
 

@@ -13,6 +13,7 @@ module src_tb;
   localparam int REG_WAIT_LIMIT = 400;
   localparam int FB_READY_LOW_LIMIT = 24;
   localparam realtime REG_PERIOD_NS = 10.0;
+  localparam int FIELD_BUDGET_PS = 5000;
   localparam int RACE_EDGES = 4;
 
   // program opcodes, as written by model/gen_cases.py
@@ -45,6 +46,10 @@ module src_tb;
   localparam logic [7:0] OP_BOTH_RESETS = 8'h1A;
   localparam logic [7:0] OP_PORT_RESET_HELD = 8'h1B;
   localparam logic [7:0] OP_PORT_RESET_ACKED = 8'h1C;
+  localparam logic [7:0] OP_EXPECT_EITHER = 8'h1D;
+  localparam logic [7:0] OP_PORT_RESET_RACE = 8'h1E;
+  localparam logic [7:0] OP_LATE_FIELDS = 8'h1F;
+  localparam logic [7:0] OP_CORE_RESET_RACE = 8'h20;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -168,9 +173,11 @@ module src_tb;
   endtask
 
   // expected frames
+  // alt is a second frame that the replay may send instead, or -1
   typedef struct {
     int frame;
     bit cut;
+    int alt;
   } expect_t;
 
   expect_t expected[$];
@@ -216,6 +223,55 @@ module src_tb;
     end
     if (out_last !== (beat == BEATS - 1)) begin
       fail($sformatf("frame %0d beat %0d: out_last %0b", frame, beat, out_last));
+    end
+  endtask
+
+  // A replay that may send either of two frames. Every beat must belong to
+  // the frame that all earlier beats matched, so a frame that changes weight
+  // set part way fails at the beat where it changes.
+  bit either_first = 1'b1;
+  bit either_second = 1'b1;
+  bit either_failed = 1'b0;
+
+  task automatic compare_either(input int first, input int second, input int beat);
+    logic [511:0] want_first;
+    logic [511:0] want_second;
+    bit           now_first;
+    bit           now_second;
+    int           shown;
+    want_first = frames[first * BEATS + beat];
+    want_second = frames[second * BEATS + beat];
+    now_first = out_data === want_first;
+    now_second = out_data === want_second;
+    if (beat == 0) begin
+      either_first = 1'b1;
+      either_second = 1'b1;
+      either_failed = 1'b0;
+    end
+    if (!either_failed && !(either_first && now_first) && !(either_second && now_second)) begin
+      either_failed = 1'b1;
+      if (now_first || now_second) begin
+        fail($sformatf("frame %0d or %0d beat %0d: a mix, this beat is of frame %0d and an earlier one is not",
+                       first, second, beat, now_first ? first : second));
+      end else begin
+        fail($sformatf("frame %0d or %0d beat %0d: of neither frame", first, second, beat));
+        shown = 0;
+        for (int s = 0; s < 2 * TRACKS && shown < 4; s++) begin
+          if (out_data[8*s +: 8] !== want_first[8*s +: 8] && out_data[8*s +: 8] !== want_second[8*s +: 8]) begin
+            $display("  track %0d position %0d: got %02h, expected %02h or %02h", s / 2, 2 * beat + s % 2,
+                     out_data[8*s +: 8], want_first[8*s +: 8], want_second[8*s +: 8]);
+            shown++;
+          end
+        end
+      end
+    end
+    either_first &= now_first;
+    either_second &= now_second;
+    if (out_last !== (beat == BEATS - 1)) begin
+      fail($sformatf("frame %0d or %0d beat %0d: out_last %0b", first, second, beat, out_last));
+    end
+    if (beat == BEATS - 1 && !either_failed) begin
+      $display("frame %0d of %0d or %0d", either_first ? first : second, first, second);
     end
   endtask
 
@@ -271,7 +327,11 @@ module src_tb;
         if (expected.size() == 0) begin
           fail("a beat with no replay expected");
         end else begin
-          compare_beat(expected[0].frame, head_beats);
+          if (expected[0].alt < 0) begin
+            compare_beat(expected[0].frame, head_beats);
+          end else begin
+            compare_either(expected[0].frame, expected[0].alt, head_beats);
+          end
           if (head_beats == 0) begin
             head_first = cycle;
             head_stalled = 1'b0;
@@ -364,6 +424,21 @@ module src_tb;
       if (reg_ack === 1'b1 && !ack_seen && !reg_req && reg_rst_n) fail("reg_ack rose with no request");
     end
     ack_seen = reg_ack === 1'b1;
+  end
+
+  // reg_ack against reg_rst_n at every change of either, while a step asks
+  // for it. The check waits one time step, so that a reg_ack that falls
+  // with the reset through gates has settled.
+  bit    port_reset_strict = 1'b0;
+  string port_reset_case = "";
+
+  always @(reg_ack or reg_rst_n) begin
+    if (port_reset_strict) begin
+      #0.001;
+      if (checking && reg_rst_n === 1'b0 && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack %b while reg_rst_n is low, %s", reg_ack, port_reset_case));
+      end
+    end
   end
 
   // register master
@@ -767,6 +842,102 @@ module src_tb;
     release_request(rdata, !we);
   endtask
 
+  // A request with the register-port reset falling delay_ps after it, held
+  // for count reg_clk edges. The master keeps the request up until the reset
+  // and lowers it during the reset, and the next access starts as the reset
+  // ends. answered tells whether reg_ack was high as the reset fell, and
+  // rdata is the read data it showed then.
+  task automatic port_reset_race(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                                 input int delay_ps, input int count,
+                                 output bit answered, output logic [31:0] rdata);
+    if (count < 4) abort("register-port reset race: the reset is too short");
+    start_now = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    raise_request(we, addr, wdata);
+    port_reset_case = $sformatf("reset %0d ps after the request of a %0s", delay_ps, we ? "write" : "read");
+    #(delay_ps / 1000.0);
+    answered = reg_ack === 1'b1;
+    rdata = reg_rdata;
+    port_reset_strict = 1'b1;
+    reg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= count; edge_count++) begin
+      @(posedge reg_clk);
+      #0.2;
+      if (edge_count == 2) begin
+        reg_req = 1'b0;
+        scramble();
+      end
+    end
+    reg_rst_n = 1'b1;
+    port_reset_strict = 1'b0;
+    start_now = 1'b1;
+  endtask
+
+  // reg_req launched at a reg_clk edge and the other three fields lag_ps
+  // later, within the port's input budget. Until then the pins carry the
+  // decoy fields, as a master would leave them from its last access.
+  task automatic late_fields(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                             input int lag_ps, input int idle, input logic decoy_we,
+                             input logic [9:0] decoy_addr, input logic [31:0] decoy_wdata,
+                             output logic [31:0] rdata);
+    if (lag_ps < 0 || lag_ps >= FIELD_BUDGET_PS) abort($sformatf("late fields: lag of %0d ps", lag_ps));
+    start_now = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    reg_we = decoy_we;
+    reg_addr = decoy_addr;
+    reg_wdata = decoy_wdata;
+    repeat (idle + 1) @(posedge reg_clk);
+    // One time step after the launch edge, so that a reg_clk register cannot
+    // take the request at the edge that launches it.
+    #0.001;
+    reg_req = 1'b1;
+    last_req_cycle = cycle;
+    if (lag_ps > 1) #((lag_ps - 1) / 1000.0);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    wait_ack(1'b1, rdata);
+    release_request(rdata, !we);
+  endtask
+
+  // A write with the core reset falling edges clk cycles after the first clk
+  // edge at which its request is high, held for count cycles. The master
+  // runs the handshake as usual, and reg_ack may rise during the reset.
+  // Returns the times at which reg_ack rose and rst_n fell.
+  task automatic core_reset_race(input logic [9:0] addr, input logic [31:0] wdata, input int edges,
+                                 input int count, output realtime ack_ns, output realtime fall_ns);
+    logic [31:0] ignored;
+    realtime     rise_ns;
+    realtime     low_ns;
+    start_now = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    raise_request(1'b1, addr, wdata);
+    fork
+      begin
+        wait_ack(1'b1, ignored);
+        release_request(ignored, 1'b0);
+      end
+      begin
+        @(posedge reg_ack);
+        rise_ns = $realtime;
+      end
+      begin
+        @(posedge clk);
+        repeat (edges) @(posedge clk);
+        #0.15;
+        rst_n = 1'b0;
+        low_ns = $realtime;
+        hold_core_reset(count, 1'b1);
+        rst_n = 1'b1;
+      end
+    join
+    ack_ns = rise_ns;
+    fall_ns = low_ns;
+  endtask
+
   // detector and feedback junk while the core is in reset
   bit junk_on = 1'b0;
 
@@ -952,6 +1123,12 @@ module src_tb;
     logic [31:0] first_value;
     int          count;
     bit          matched;
+    bit          answered;
+    logic [31:0] mask;
+    logic [31:0] want;
+    realtime     ack_ns;
+    realtime     fall_ns;
+    real         ack_lead;
 
     forever begin
       word = word_at(pc);
@@ -1036,7 +1213,11 @@ module src_tb;
           pc += 1;
         end
         OP_EXPECT: begin
-          expected.push_back('{frame: int'(operand), cut: word_at(pc + 1)[0]});
+          expected.push_back('{frame: int'(operand), cut: word_at(pc + 1)[0], alt: -1});
+          pc += 2;
+        end
+        OP_EXPECT_EITHER: begin
+          expected.push_back('{frame: int'(operand), cut: 1'b0, alt: int'(word_at(pc + 1))});
           pc += 2;
         end
         OP_WAIT_FRAME: begin
@@ -1108,6 +1289,60 @@ module src_tb;
                            operand[9:0], value, word_at(pc + 2)));
           end
           pc += 5 + int'(word_at(pc + 4));
+        end
+        OP_PORT_RESET_RACE: begin
+          port_reset_race(operand[20], operand[9:0], word_at(pc + 1), int'(word_at(pc + 5)),
+                          int'(word_at(pc + 6)), answered, first_value);
+          mask = word_at(pc + 4);
+          if (!operand[20] && answered && (first_value & mask) !== (word_at(pc + 2) & mask)) begin
+            fail($sformatf("read 0x%03h answered before the register-port reset: got %08h, expected %08h under mask %08h",
+                           operand[9:0], first_value, word_at(pc + 2), mask));
+          end
+          reg_read(operand[9:0], value);
+          if (!operand[20] || word_at(pc + 5) == 0) begin
+            want = word_at(pc + 2);
+          end else if (answered) begin
+            want = word_at(pc + 3);
+          end else begin
+            want = (value & mask) === (word_at(pc + 3) & mask) ? word_at(pc + 3) : word_at(pc + 2);
+          end
+          if ((value & mask) !== (want & mask)) begin
+            fail($sformatf("read 0x%03h after a register-port reset %0d ps into the %0s: got %08h, expected %08h under mask %08h",
+                           operand[9:0], word_at(pc + 5), operand[20] ? "write" : "read", value, want, mask));
+          end
+          pc += 7;
+        end
+        OP_LATE_FIELDS: begin
+          late_fields(operand[20], operand[9:0], word_at(pc + 1), int'(word_at(pc + 4)), int'(word_at(pc + 5)),
+                      word_at(pc + 6)[20], word_at(pc + 6)[9:0], word_at(pc + 7), value);
+          if (operand[20]) reg_read(operand[9:0], value);
+          mask = word_at(pc + 3);
+          if ((value & mask) !== (word_at(pc + 2) & mask)) begin
+            fail($sformatf("%0s 0x%03h with the fields %0d ps after reg_req: read %08h, expected %08h under mask %08h",
+                           operand[20] ? "write" : "read", operand[9:0], word_at(pc + 4), value,
+                           word_at(pc + 2), mask));
+          end
+          pc += 8;
+        end
+        OP_CORE_RESET_RACE: begin
+          core_reset_race(operand[9:0], word_at(pc + 1), int'(word_at(pc + 4)), int'(word_at(pc + 5)),
+                          ack_ns, fall_ns);
+          reg_read(operand[9:0], value);
+          ack_lead = (ack_ns - fall_ns) / period_ns;
+          if (ack_lead < -1.0) begin
+            want = word_at(pc + 2);
+          end else if (ack_lead > 2.0) begin
+            want = word_at(pc + 3);
+          end else begin
+            want = value === word_at(pc + 3) ? word_at(pc + 3) : word_at(pc + 2);
+          end
+          $display("core reset %0d cycles after the request: reg_ack %.2f cycles after the fall, read %08h",
+                   word_at(pc + 4), ack_lead, value);
+          if (value !== want) begin
+            fail($sformatf("read 0x%03h after a core reset %0d cycles into the write, reg_ack %.2f cycles after the fall: got %08h, expected %08h",
+                           operand[9:0], word_at(pc + 4), ack_lead, value, want));
+          end
+          pc += 6;
         end
         OP_DELAY: begin
           wait_cycles(int'(operand));
