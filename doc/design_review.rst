@@ -374,3 +374,80 @@ The timing of the change was not checked, since no layout run was made for
 this review, nor whether placement puts each copy beside its half of the port
 register. The gate-level runs were not made, because the final netlist
 predates the change, and the scan chains were not simulated.
+
+Register port and feedback round
+--------------------------------
+
+Four defects at the ports, each reproduced by a directed bench step on every
+seed before the RTL changed. Each step fails on the RTL before the change
+and passes after it, and a bad case in CI undoes each repair on a copy of
+the RTL and sees its step fail first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R28
+     - A ``REPLAY`` whose start meets the cycle in which the round's last
+       feedback beat is taken switches the weights at beat 11 of the replay
+       (``AUTO`` = 0), or starts a second replay over the first
+       (``AUTO`` = 1). The sequencer learns of the closing round from
+       ``WEIGHTS_BUSY`` one cycle late, and the weight unit learns of the
+       start from ``ctl_replay`` one cycle late.
+     - serious
+     - The sequencer holds a commanded replay on the last beat with
+       ``FB_WAIT`` as well as on ``WEIGHTS_BUSY``, and the weight unit does
+       not set ``WEIGHTS_BUSY`` in a cycle whose replay start ends the wait.
+     - ``weights`` step 6: the command from 10 cycles before to 40 after the
+       last beat, ``AUTO`` 0 and 1
+     - passes
+   * - R29
+     - ``reg_ack`` rises two ``reg_clk`` edges after ``reg_rst_n`` falls,
+       because the port side sees the reset through its synchronizer while
+       the core side has already raised the level, and a read answered
+       that way returns 0.
+     - serious
+     - ``reg_ack`` is also gated by the ``reg_rst_n`` pin, through logic
+       alone.
+     - ``handshake`` step 14: the reset every 1 ns from 0 to 50 ns after a
+       read and a write
+     - passes
+   * - R30
+     - ``reg_we``, ``reg_addr`` and ``reg_wdata`` launched with ``reg_req``
+       but arriving 1.8 ns or more after it are read before they settle,
+       since the access came two core edges after the synchronizer took
+       the request. The SDC bounded them from the ``reg_clk`` edge, and the
+       crossing's reason did not bound them against the request.
+     - serious
+     - The access waits six more cycles, so the fields are taken eight core
+       periods after the request reached the synchronizer. The SDC bounds
+       them by that time (7,110.4 ps) and the crossing's reason says so.
+       The command to the first beat grows from 25 to 31 cycles, within 40.
+     - ``handshake`` step 15: the fields 0 to 4.9 ns behind the request, at
+       four ``clk`` phases
+     - passes
+   * - R31
+     - A write that the core performs shortly before a core reset is wiped
+       by the reset, and its ``reg_ack`` rises afterwards, so the master
+       believes it done. R2 kept the acknowledge level through the reset but
+       nothing performed the write again.
+     - serious
+     - The port's synchronized acknowledge comes back into the core. When
+       the core reset finds the level high and not yet seen at the port,
+       the write is repeated after the reset from a copy of its fields. A
+       write whose ``reg_ack`` had risen is not repeated, as R2 requires.
+     - ``handshake`` step 16: the reset 1 to 40 cycles into a write of
+       ``THRESHOLD`` and of ``WEIGHT_TABLE0``
+     - passes
+
+The protocol models did not find R28 or R31. The weight unit's model sets
+``WEIGHTS_BUSY`` in the step that takes the last beat, so the one-cycle gap
+of R28 does not exist there. The protocol model does let a core reset fall
+while the acknowledge crosses, but it has no property that a write
+acknowledged after the reset still holds. The models were not changed.

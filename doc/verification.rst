@@ -350,12 +350,12 @@ readings below.
   master keeps ``reg_req`` high for three ``reg_clk`` edges after a short
   core reset ends, which a slow master may do. The first access after a
   reset starts at the ``reg_clk`` edge at which the reset pin rises.
-* A write that a register-port reset meets after the request and before
-  ``reg_ack`` may or may not be done (interface document, Reset behaviour).
-  The bench accepts either value there, and the model holds the register
-  unknown until it is written again. In step 14 of the handshake run a
-  reset that falls with the request (0 ns) counts as the first row of the
-  table, so the write must not be done.
+* A write that a register-port reset meets as the request rises, or after
+  it and before ``reg_ack``, may or may not be done (interface document,
+  Reset behaviour, the table's first two rows). The bench accepts either
+  value there, and the model holds the register unknown until it is written
+  again. Step 14 of the handshake run includes a reset that falls with the
+  request (0 ns).
 * The rule that ``reg_ack`` is 0 while ``reg_rst_n`` is 0 is checked one
   time step (1 ps) after every change of either. The bench has no gate
   delays, so a ``reg_ack`` that falls with the reset through gates has

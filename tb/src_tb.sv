@@ -1299,7 +1299,7 @@ module src_tb;
                            operand[9:0], first_value, word_at(pc + 2), mask));
           end
           reg_read(operand[9:0], value);
-          if (!operand[20] || word_at(pc + 5) == 0) begin
+          if (!operand[20]) begin
             want = word_at(pc + 2);
           end else if (answered) begin
             want = word_at(pc + 3);
