@@ -126,3 +126,6 @@ top-44,2026-12-24,6bb8303,ECO round 1 (run G restarted on 6bb8303; eco1 DEF 039c
 top-45,2026-12-24,6bb8303,ECO round 1 (run H restarted on 6bb8303; equal to top-44),35.7,0.0,12.3,,0,,,
 top-44,2026-12-25,6bb8303,ECO round 2 (run G; DEF after its route 5ed2b4eb4cfc3255 equal to the d22385f run's and to top-45; 1 pin over 304 ps); electrical pass 1 in a fresh session reached its route within 3 min and was in it at the end of the working session,35.5,,,,0,,,
 top-45,2026-12-25,6bb8303,ECO round 2 (run H; equal to top-44); electrical pass 1 in its route at the end of the working session as in top-44,35.5,,,,0,,,
+slice-35,2026-12-25,eee604a,GDS and views (run I on a new machine; final DEF and GDS equal to slice-33); first --record sign-off failed in bench; coverage; mutants and gatesim on the top bench's saturation step before its hold was mended,26.8,0.0,12.8,,,3102.5,,
+top-47,2026-12-25,eee604a,placed (run I; repaired RTL of 93a3e22; worst path u_weight.wt_revert to u_station7.outward_far[6]),-111.3,-522.1,12.7,,,3878.8,69.9,22045
+top-47,2026-12-25,eee604a,clock tree (run I),8.5,0.0,-3.8,,,4397.6,70.3,26666

@@ -57,7 +57,7 @@ reason = "the core's acknowledge level, taken into reg_clk by u_register_port.u_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.ack_sync"]
+from = ["u_register_port.u_ack_sync.q"]
 reason = "the port's synchronized acknowledge, taken back into clk by u_register_access.u_seen_sync so that the core knows whether a write in flight at a core reset was acknowledged"
 
 [[crossing]]

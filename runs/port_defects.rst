@@ -1,0 +1,126 @@
+Four port defects and the layout of the repaired RTL
+====================================================
+
+Four defects at the block's ports were reproduced by directed bench steps on
+the RTL of release 1.1 and of ``b7fda47``, on every seed. They were mended in
+one change of the RTL and constraints (``93a3e22``), and the block is being
+laid out again from a clean build of that RTL (run I). The design review
+lists them as R28 to R31.
+
+The failing lines
+-----------------
+
+Each new step was run on ``b7fda47`` before the change. Steps 15 and 16 of
+``handshake`` were seen to fail with the cases of the earlier new steps left
+out of a scratch copy of the generator, since step 14 stops the run first.
+
+==============  ==========================================================
+Step            First error on ``b7fda47``
+==============  ==========================================================
+``weights`` 6   ``frame 63 or 64 beat 11: a mix, this beat is of frame 64
+                and an earlier one is not``
+``handshake``   ``reg_ack 1 while reg_rst_n is low, reset 10000 ps after
+14              the request of a read``
+``handshake``   ``write 0x00b with the fields 1800 ps after reg_req: read
+15              419dad4e, expected 80b35782``
+``handshake``   ``read 0x00a after a core reset 1 cycles into the write,
+16              reg_ack 20.69 cycles after the fall: got 00000806,
+                expected 00000101``
+==============  ==========================================================
+
+Causes and repairs
+------------------
+
+A replay commanded as the round's last feedback beat was taken
+    The sequencer decided on ``WEIGHTS_BUSY``, which the weight unit sets
+    one cycle after the beat, and the weight unit saw the start one cycle
+    after the sequencer. A start in the beat's cycle let the beat commit
+    during the replay; a start one cycle earlier ended the wait, but
+    ``WEIGHTS_BUSY`` was set anyway and its commit started a second replay
+    with ``AUTO``. The sequencer now also holds a commanded replay on the
+    beat with ``FB_WAIT``, and the weight unit does not set ``WEIGHTS_BUSY``
+    in a cycle whose start ends the wait.
+
+``reg_ack`` after ``reg_rst_n`` fell
+    ``reg_ack`` was gated by the synchronized port reset, two ``reg_clk``
+    edges late, while the core side could raise its level just before its
+    own reset. The ``reg_rst_n`` pin now gates ``reg_ack`` as well, and the
+    functional SDC bounds that path by 5,888.8 ps pin to pin.
+
+Register fields read early
+    The access came two core edges after the synchronizer took ``reg_req``,
+    about 2 ns after the request, while the fields may settle 5 ns after
+    their launching edge. The SDC's 6,777.6 ps bound counted from that edge
+    and did not hold the fields against the access. The access now waits six
+    more cycles, at the eighth core edge after the first stage took the
+    request. The fields' bound is 7,110.4 ps and ``reg_req``'s 5,888.8 ps.
+    The command to the first beat went from 25 to 31 cycles (``workload``,
+    ``ready``), within the 40 of the interface.
+
+A write wiped by a core reset
+    The access was performed and its acknowledge level raised, the core
+    reset then cleared the register, and ``reg_ack`` rose afterwards. The
+    core now takes the port's synchronized acknowledge back through a
+    synchronizer. A core reset that finds the level high and not yet seen
+    repeats the write once the reset ends, from a copy of its address and
+    data. Writes whose ``reg_ack`` rose before the reset are not repeated
+    (R2).
+
+On the repaired RTL every bench run passes (``make bench``, 11 runs), and the
+bench also passed at ``PASSES`` = 3 and 4. ``signoff run --only
+coverage,mutants`` on the top gave 698 of 698 lines, 274 of 280 branches, and
+mutants 30 of 30 and 19 of 20, the same survivor as before. Each of the four
+bad cases (``bench-last-beat-bad``, ``bench-port-reset-ack-bad``,
+``bench-late-fields-bad``, ``bench-core-reset-write-bad``) undoes one repair
+on a copy of the RTL and fails first in its own step.
+
+The saturation run's step 2 reads 60 ``COUNT`` registers while
+``out_ready`` holds a replay. A ``COUNT`` read now takes 90 core cycles from
+request to request instead of 79, so the fixed hold of 4,500 cycles ended
+before the reads and the step failed. The hold is now 120 cycles a read.
+The existing bad patches of steps 12 and 13 were moved to the new text of
+the register access file, with the same change.
+
+Run I
+-----
+
+A clean clone of ``eee604a`` (``build/`` a link of its own, 6 threads a
+level) ran ``make signoff``. After the bench merge it was pulled to
+``95012fa``, which changed only the bench and records, and restarted at the
+route stage.
+
+Slice-35 wrote the same final DEF and GDS as slice-33 of runs G and H
+(``e97ff8debce0ad12``, ``f28421a157077902``), on a new machine. Its first
+``--record`` sign-off failed in bench, coverage, mutants and gatesim, all on
+the top bench's saturation step 2 before the hold above was merged.
+
+The top, top-47, placed at -111.3 ps, against -53.0 ps for top-44 with the
+old RTL. The worst paths leave the weight unit for the stations' first
+stage::
+
+  u_weight.wt_revert$_SDFF_PN0_/QN  u_station7.outward_far[6]$_DFF_P_/D  -111.29
+  u_weight.wt_sel[4]$_DFF_P_/QN     u_station7.outward_far[16]$_DFF_P_/D  -67.33
+  u_station3.st_full$_DFF_P_/QN     ...                                    -7.62
+
+Global placement put ``wt_revert`` and ``wt_sel[4:3]`` in the east margin
+beside the feedback receiver (x = 580 to 597 um), while the rest of the
+weight unit sits in the south strip at about x = 280 um. The flow then moves
+each station's first stage beside its driver, so the first stages of
+stations 0 and 7 were 560 um from it. The clock stage's repair brought the
+design to +8.5 ps (hold -3.8 ps before the route's repair), against -2.7 ps
+for top-44, so the placement was kept and no flow change was made.
+
+============================  ==========  ==========
+Stage                         top-44      top-47
+============================  ==========  ==========
+placed setup, SS              -53.0 ps    -111.3 ps
+placed hold                   +12.7 ps    +12.7 ps
+clock stage setup             -2.7 ps     +8.5 ps
+cells after the clock stage               26,666
+chain 16 (``clk``)            5,885       5,934
+chain 17 (``reg_clk``)        36          36
+============================  ==========  ==========
+
+The route was in progress at the time of this record. The ECO, the
+electrical pass, the views and the sign-off of both levels have not run on
+this RTL.

@@ -15,86 +15,68 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ![Routed top (top-35): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
 
+## State of the head
+
+The head of main (`95012fa`) holds RTL that is not yet laid out. Commit
+`93a3e22` mended four defects at the ports, each reproduced by a directed
+bench step that fails before the change and passes after it (design review
+R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
+
+| Defect | Repair | Bench step |
+|---|---|---|
+| a `REPLAY` meeting the round's last feedback beat switched weights in mid-frame, or started a second replay with `AUTO` | the sequencer holds the command on the last beat too, and the weight unit leaves `WEIGHTS_BUSY` clear when the start ends the wait | `weights` 6 |
+| `reg_ack` rose two `reg_clk` edges into a `reg_rst_n` reset | `reg_ack` is gated by the `reg_rst_n` pin as well | `handshake` 14 |
+| `reg_we`, `reg_addr` and `reg_wdata` were read about 2 ns after the request, inside their 5 ns budget | the access waits for the eighth core edge after the request's first synchronizer stage; the SDC bounds the fields by 7,110.4 ps | `handshake` 15 |
+| a write performed just before a core reset was wiped and then acknowledged | the write is repeated after the reset when its acknowledge had not reached the port | `handshake` 16 |
+
+Run I, a clean build of the head, is laying the block out again: its slice
+(slice-35) equals slice-33 and the top (top-47) had passed its clock stage
+at +8.5 ps and was in its route at the time of this README. No layout of
+the head's RTL has been signed off. The flow is that of the release 1.2
+candidate (the double-spacing rule, the ECO settings and the electrical
+passes in sessions of their own, [runs/release12.rst](runs/release12.rst)),
+whose runs G and H on the old RTL were stopped in their last ECO pass.
+
 ## Release 1.1
 
-Release 1.1 is declared on commit `0051163`. Its layout is slice-27 and
-top-35, built by `make signoff` in two clean clones of that commit run side
-by side (runs C and D, [runs/release11.rst](runs/release11.rst)). Both runs,
-and a third clean build on a new machine (run E, slice-29 and top-37), wrote
-the same final DEF, GDS, netlist and SPEF at both levels.
+Release 1.1 is declared on commit `0051163`. Its RTL predates the four
+repairs above. Its layout is slice-27 and top-35, built by `make signoff`
+in two clean clones of that commit run side by side (runs C and D,
+[runs/release11.rst](runs/release11.rst)), and a third clean build on a new
+machine (run E) wrote the same final DEF, GDS, netlist and SPEF at both
+levels.
 
 | Level | DEF (sha256, first 16) | GDS (sha256, first 16) |
 |---|---|---|
 | `src_slice` | `27998cd168537766` | `5303b344a3e4e839` |
 | `src_top` | `b2d5a172b5d145b7` | `daaff312387ecd5d` |
 
-Run C ended in `signoff: 0 of 4 steps failed`, with SIGNOFF PASS from
-`signoff run --record` on the slice (28 checks) and on the top (29 checks)
-and all four own scripts passing. `signoff run --release` gave SIGNOFF PASS
-on run C's slice (29 checks) and on run E's top (30 checks), with nothing
-open. Run D's top sign-off was stopped by the out-of-memory killer and
-passed when run again. The release runs in full, what changed from release
-1.0, what changed after the release commit and release 1.0 itself are in
-[runs/releases.rst](runs/releases.rst).
-
-## Towards release 1.2
-
-The head of main is the release 1.2 candidate: the top's double-spacing rule
-of `b4cf398`, every setting below switched on (`d22385f`), and the ECO's
-electrical passes each in a session of their own (`6bb8303`), restarted
-at a stopped pass by `77deebc`, which changes only make's recipe. No
-`make signoff` of it has finished, so the head does not yet build a
-signed-off layout; release 1.1 is built from `0051163`.
-
-Two clean builds (runs G and H, side by side, 6 threads a level, started
-on `d22385f` and brought to `6bb8303` and then to the recipe of `77deebc`
-by pulls that reran only the stages whose inputs changed) gave equal slices,
-signed off (+26.8 ps setup at SS, +12.8 ps hold at FF; `signoff run
---release` passed), and equal tops through the ECO's second route: routed
--14.4 ps (38.6 ps above placed), first ECO round +35.7 ps (3.3 ps lost in
-its route), second round +35.5 ps (0.1 ps lost), with one pin left over
-the 304 ps slew ceiling for the electrical pass. Flat timing of that
-layout (trial f44) read setup +23.9 ps at SS and hold +12.3 ps at FF. The
-pass was in its route, in a fresh session, when the last working session
-ended; a new `make signoff` in each clone starts again at that pass. From
-the stage times of runs G and H, a full build with the rule takes about
-12 hours of wall time, longer than one working session, and resumes by its
-stage keys. Run F,
-a clean build of the rule alone (`cd24ee1`), gave a slice equal to release
-1.1's that signed off, a top routed at +5.3 ps, and a first ECO round at
-+40.1 ps that lost 0.6 ps in its route; its second round was stopped.
-
-| Setting | Level | Value | What it does | Trial |
-|---|---|---|---|---|
-| `routed_hold_margin` | slice | 15 ps (was off) | hold repair on the routed and extracted database | s2 on slice-27: FF hold +8.5 to +12.8 ps, 139 buffers, SS setup unchanged |
-| `eco_hold_margin` | top | 12 ps (was 5) | the ECO's hold margin | t4 at 15 ps: FF hold +15.0 ps in round 1, setup lost on `out_ready` paths |
-| `eco_setup_margin` | top | 20 ps (was 10) | the ECO's setup margin on its estimate | t4: +23.7 ps on the estimate, +11.3 ps extracted in round 1 |
-| `eco_estimate_new_nets` | top | on | the ECO times its new nets on the placement estimate, not as ideal wires | t4: 414 nets estimated in round 1 |
-| `eco_spacing_length` | top | 50 um | the ECO double spaces the long nets it routes again on critical paths | t4: 13 nets in round 1; t3 with every long net (619) was stopped in its route after an hour |
-
-The causes behind them, the trials and run F are in
-[runs/release12.rst](runs/release12.rst). The scan shift check now runs in
-Verilator, and the whole block's took 183 s against 4,788 s in Icarus.
+`signoff run --record` gave SIGNOFF PASS on the slice (28 checks) and on
+the top (29 checks), `signoff run --release` passed on both, and all four
+own scripts passed. The release runs, what changed from release 1.0 and
+release 1.0 itself are in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
-Figures come from slice-27 and top-35 of run C (runs `slice-27` and
+The rows of the bench, latency, coverage and mutants come from the head's
+RTL (`95012fa`). Every other figure comes from release 1.1's layout of the
+RTL of commit `b6d9005`: slice-27 and top-35 of run C (runs `slice-27` and
 `top-35` of `runs/runs.csv`; sign-off figures in `runs/signoff.csv`), the
 flat reports of that layout
 ([runs/flat_reports_top35.rst](runs/flat_reports_top35.rst)) and the own
 scripts that `make signoff` ran on it, all from commit `0051163`. Run D
-built the same files. The RTL is that of commit `b6d9005`. Every path
-through a store or deskew macro rests on their typical-only timing views
-with a 10% derate, so those figures are estimates.
+built the same files. Every path through a store or deskew macro rests on
+their typical-only timing views with a 10% derate, so those figures are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
-| register request to first beat | at most 40 cycles | 25 | bench `workload`, `ready` |
-| bench | every run passes | 11 of 11 | `signoff run`, top-35; again with steps 12 and 13 of `handshake` |
-| coverage | 90% lines and branches | lines 100%, branches 97.7% (top); 100%, 100% (slice) | `signoff run`, top-35 and slice-27 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run`, top-35 |
+| register request to first beat | at most 40 cycles | 31 | bench `workload`, `ready`, head's RTL |
+| bench | every run passes | 11 of 11, with `weights` step 6 and `handshake` steps 12 to 16 | `make bench`, head's RTL |
+| coverage | 90% lines and branches | lines 100%, branches 97.9% (top, head's RTL); 100%, 100% (slice, slice-27) | `signoff run --only coverage,mutants` on the head; `signoff run`, slice-27 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run --only coverage,mutants`, head's RTL |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
 | two builds of one commit | equal | final DEF, GDS, netlist and SPEF equal at both levels | runs C and D |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs | slice-27, slice-28 |
@@ -133,10 +115,12 @@ at global route.
 
 ## Status
 
-RTL freeze was declared at commit `8d6ee47`. Since then the RTL changed once,
-in commit `b6d9005`, for the top's setup miss that sign-off reported on
-top-17 (the output buffer's read pointer, now two one-hot copies). The change
-was reviewed by working cases through it (design review, R20 to R27).
+RTL freeze was declared at commit `8d6ee47`. Since then the RTL changed
+twice. Commit `b6d9005` answered the top's setup miss that sign-off reported
+on top-17 (the output buffer's read pointer, now two one-hot copies), and was
+reviewed by working cases through it (design review, R20 to R27). Commit
+`93a3e22` mended the four port defects above, each shown by a bench step
+that failed before it (design review, R28 to R31).
 
 Closed are the specification, interface, protocol models, reference model,
 RTL and bench of both levels, with coverage, mutants and the bad cases of
@@ -149,6 +133,14 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
+- The head's RTL has no signed-off layout. Run I's route, ECO, electrical
+  pass, views and the sign-off of both levels, the own scripts, the flat
+  reports, the hand-off folder and the pictures are still to come; every
+  layout figure in the table above is release 1.1's, on the old RTL.
+- Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
+  global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
+  the east margin beside the feedback receiver. The clock stage's repair
+  reached +8.5 ps, so no flow change was made.
 - Closure margins of the release layout are below the release 1.1 targets:
   routed setup before the ECO 48.8 ps below placed (target 30 ps), sign-off
   setup +1.3 ps at SS (target +15 ps), flat setup +1.3 ps at SS (target
@@ -213,8 +205,8 @@ every result and can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
-bad cases of the lockstep and read pointer assertions and of steps 12 and
-13 of the handshake run, the slice's flow through placement with its
+bad cases of the lockstep and read pointer assertions, of steps 12 to 16 of
+the handshake run and of step 6 of the weights run, the slice's flow through placement with its
 checks, the top through its floorplan, `signoff run --early` at both levels
 and the floorplan check with its bad case.
 
@@ -228,7 +220,7 @@ and the floorplan check with its bad case.
 | `make check-floorplan` | the floorplan and scan targets on both levels |
 | `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
 | `make top-eco` | the top's ECO on its routed database, in two rounds |
-| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad`, `make bench-acked-request-bad` | the bench fails on each assertion of `src_top`, and in steps 12 and 13 of the handshake run, each on its own patched copy of the RTL |
+| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad`, `make bench-acked-request-bad`, `make bench-port-reset-ack-bad`, `make bench-late-fields-bad`, `make bench-core-reset-write-bad`, `make bench-last-beat-bad` | the bench fails on each assertion of `src_top`, in steps 12 to 16 of the handshake run and in step 6 of the weights run, each on its own patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest and the check of every Liberty view against the timer |
 | `make check-views-bad` | the view check fails on a slice view with a bad clock tree arc and a bad setup constraint |
