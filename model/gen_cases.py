@@ -379,6 +379,15 @@ class Program:
         self.unsettled.clear()
         self.op(OP_RESET_WRITE, (phase << 20) | addr, data, cycles)
 
+    def visible_write(self, addr, data):
+        """The register's value before and after a write that must show."""
+        if addr not in PLAIN_REGISTERS:
+            raise m.ModelError("0x%03x is not a plain read-write register" % addr)
+        before, after = self.model.regs[addr], stored(addr, data)
+        if after == before:
+            raise m.ModelError("a write of the value held would not show whether it was done")
+        return before, after
+
     def port_reset_write(self, phase, addr, data, cycles=4):
         """A write with a register-port reset asserted in the given handshake phase.
 
@@ -393,11 +402,7 @@ class Program:
             if phase != PORT_AT_REQUEST and self.model.write(addr, data) is not None:
                 raise m.ModelError("no replay around a reset in the handshake")
         else:
-            if addr not in PLAIN_REGISTERS:
-                raise m.ModelError("0x%03x is not a plain read-write register" % addr)
-            before, after = self.model.regs[addr], stored(addr, data)
-            if after == before:
-                raise m.ModelError("a write of the value held would not show whether it was done")
+            before, after = self.visible_write(addr, data)
             if phase == PORT_BEFORE_ACK:
                 self.unsettled[addr] = (before, after)
             elif phase != PORT_AT_REQUEST:
@@ -476,11 +481,7 @@ class Program:
             before = after = self.model.read(addr)
             wdata = 0
         else:
-            if addr not in PLAIN_REGISTERS:
-                raise m.ModelError("0x%03x is not a plain read-write register" % addr)
-            before, after = self.model.regs[addr], stored(addr, data)
-            if after == before:
-                raise m.ModelError("a write of the value held would not show whether it was done")
+            before, after = self.visible_write(addr, data)
             mask = 0xFFFFFFFF
             wdata = data
         self.model.reg_reset()
