@@ -501,9 +501,10 @@ Commanded and automatic replay together
 
 Feedback beat in the cycle in which a commanded replay starts
     A beat taken while the block waits for feedback, in the cycle in which a
-    commanded replay starts, is discarded and not counted as dropped. ``weights`` 5 moves the beat from
-    24 cycles before the request to 3 cycles after it, but no step is known
-    to hit exactly the cycle in which the replay starts. The step clears
+    commanded replay starts, is discarded and not counted as dropped.
+    ``weights`` 5 moves the beat from 24 cycles before the request to 3
+    cycles after it, but no step is known to hit exactly the cycle in which
+    the replay starts. The step clears
     ``FB_DROP_COUNT`` and ``ERROR`` without reading them, so it does not
     check the count.
 

@@ -161,8 +161,8 @@ total                                                 21       18
 The combiner runs beside the detector, and its 7-bit results wait for the
 flags in a delay line, so it adds no cycle of its own. The stage tables are
 in the slice and top sections. The bench checks the bound at the ports, from
-the register request to the first beat (40 cycles, of which the synchronizer
-and the sequencer take the difference).
+the register request to the first beat (40 cycles, of which the synchronizer,
+the wait for the register fields and the sequencer take the difference).
 
 Units
 -----
