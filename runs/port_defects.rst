@@ -92,7 +92,10 @@ route stage.
 Slice-35 wrote the same final DEF and GDS as slice-33 of runs G and H
 (``e97ff8debce0ad12``, ``f28421a157077902``), on a new machine. Its first
 ``--record`` sign-off failed in bench, coverage, mutants and gatesim, all on
-the top bench's saturation step 2 before the hold above was merged.
+the top bench's saturation step 2 before the hold above was merged. The
+second, with the merged bench, gave SIGNOFF PASS with 28 checks (setup
++26.8 ps at SS, hold +12.8 ps at FF), and its figures are the slice's rows
+of ``runs/signoff.csv``.
 
 The top, top-47, placed at -111.3 ps, against -53.0 ps for top-44 with the
 old RTL. The worst paths leave the weight unit for the stations' first
@@ -120,6 +123,20 @@ cells after the clock stage               26,666
 chain 16 (``clk``)            5,885       5,934
 chain 17 (``reg_clk``)        36          36
 ============================  ==========  ==========
+
+Trial p47 tried the obvious fix at placement, on a copy of the floorplan
+database: after global placement, each driver of a station's first stage
+that lay more than 100 um from the median of its unit's registers went back
+there, with the inverter on its output (``wt_revert``, ``wt_sel[4:3]`` and
+``wt_we[4]``). It placed at -392.9 ps. The 320 first stages then all sat on
+the crowded middle of the south strip, and legalization spread them, so
+station 7's copy of ``wt_revert`` ended two long wires away again::
+
+  wire12139/Y (BUFx24_ASAP7_75t_SL)      346.0   475.2
+  place7898/Y (BUFx12f_ASAP7_75t_SL)     367.9  1203.8
+  u_station7.outward_far[6]$_DFF_P_/D    slack -392.9
+
+The trial was dropped and the flow is unchanged.
 
 The route was in progress at the time of this record. The ECO, the
 electrical pass, the views and the sign-off of both levels have not run on

@@ -129,3 +129,4 @@ top-45,2026-12-25,6bb8303,ECO round 2 (run H; equal to top-44); electrical pass 
 slice-35,2026-12-25,eee604a,GDS and views (run I on a new machine; final DEF and GDS equal to slice-33); first --record sign-off failed in bench; coverage; mutants and gatesim on the top bench's saturation step before its hold was mended,26.8,0.0,12.8,,,3102.5,,
 top-47,2026-12-25,eee604a,placed (run I; repaired RTL of 93a3e22; worst path u_weight.wt_revert to u_station7.outward_far[6]),-111.3,-522.1,12.7,,,3878.8,69.9,22045
 top-47,2026-12-25,eee604a,clock tree (run I),8.5,0.0,-3.8,,,4397.6,70.3,26666
+top-48 (trial p47: top-47's floorplan; drivers of the station first stages moved back to their units after global placement),2026-12-25,95012fa,placed (worse; trial dropped),-392.9,-1509.1,12.7,,,3889.4,70.0,22083

@@ -1,17 +1,17 @@
 name,figure,value
 src_slice,bench_replay_cycles,256
-src_slice,cell_area_um2,3092.32
+src_slice,cell_area_um2,3102.45
 src_slice,core_area_um2,13616.1
 src_slice,die_area_um2,14082.6
 src_slice,excepted_endpoints,0
 src_slice,exceptions,4
-src_slice,hold_slack_ns,0.008499
+src_slice,hold_slack_ns,0.012799
 src_slice,period_ns,0.8888
-src_slice,power_mw,43.044
-src_slice,setup_slack_ns,0.026811
+src_slice,power_mw,42.7617
+src_slice,setup_slack_ns,0.026834
 src_slice,synth_cells,20371
 src_slice,timed_endpoints,15024
-src_slice,wire_length_um,121083
+src_slice,wire_length_um,121185
 src_top,bench_replay_cycles,256
 src_top,cell_area_um2,4327.88
 src_top,core_area_um2,167096
