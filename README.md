@@ -61,7 +61,7 @@ release 1.0 itself are in [runs/releases.rst](runs/releases.rst).
 The rows of the bench, latency, coverage and mutants come from the head's
 RTL (`95012fa`). Every other figure comes from release 1.1's layout of the
 RTL of commit `b6d9005`: slice-27 and top-35 of run C (runs `slice-27` and
-`top-35` of `runs/runs.csv`; sign-off figures in `runs/signoff.csv`), the
+`top-35` of `runs/runs.csv`; the top's sign-off figures in `runs/signoff.csv`, whose slice rows are now slice-35's), the
 flat reports of that layout
 ([runs/flat_reports_top35.rst](runs/flat_reports_top35.rst)) and the own
 scripts that `make signoff` ran on it, all from commit `0051163`. Run D
@@ -79,7 +79,7 @@ estimates.
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run --only coverage,mutants`, head's RTL |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
 | two builds of one commit | equal | final DEF, GDS, netlist and SPEF equal at both levels | runs C and D |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs | slice-27, slice-28 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs; again on the head with the new bench (+26.8 ps setup SS, +12.8 ps hold FF) | slice-27, slice-28; slice-35 |
 | slice routed setup SS, hold FF | met | +26.8 ps, +8.5 ps | slice-27 |
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs | top-35, top-36 |
