@@ -36,7 +36,8 @@ feedback receiver              ``src_top_feedback``          east margin   ``fb_
                                                                            unit, dropped beats
 register port, reg_clk side    ``src_top_register_port``     south strip   ``reg_ack`` and ``reg_rdata``
 register port, core side       ``src_top_register_access``   south strip   request synchronizer, one access per
-                                                                           request
+                                                                           request after the fields settle,
+                                                                           write repeat after a core reset
 registers                      ``src_top_registers``         south strip   settings, status, errors, read mux
 pass sequencer                 ``src_top_sequencer``         south strip   captures, replays, pass states
 weight unit                    ``src_top_weight``            south strip   feedback rounds, weight writes, commits,
