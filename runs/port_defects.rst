@@ -138,6 +138,29 @@ station 7's copy of ``wt_revert`` ended two long wires away again::
 
 The trial was dropped and the flow is unchanged.
 
-The route was in progress at the time of this record. The ECO, the
+The route stage took 1 h 21 min at 6 threads (top-44: 2 h 30 min) and gave
+273 nets the double spacing (top-44: 326). Global route after the clock
+stage read +3.3 ps. The extracted routed database read -78.4 ps, 32.9 ps
+above placed, so the target of routed within 30 ps of placed is met here
+only because placement was so poor. The worst path runs from a station's
+second stage to its slice, on two long wire stages::
+
+  u_station2.slice_cfg_disagree[1]$_DFF_P_/QN   115.7    624.5
+  wire12460/Y (BUFx12f_ASAP7_75t_R)             225.6    894.1
+  _23064_/Y (INVx3_ASAP7_75t_SL)                231.1   1159.6
+  u_slice2/cfg_disagree[1] (src_slice)          140.1   1299.6   slack -78.4
+
+============================  ==========  ==========
+Route stage                   top-44      top-47
+============================  ==========  ==========
+global route after the tree               +3.3 ps
+routed setup, extracted SS    -14.4 ps    -78.4 ps
+routed hold                   +28.4 ps    +25.9 ps
+nets at double spacing        326         273
+route stage, wall             2 h 30 min  1 h 21 min
+============================  ==========  ==========
+
+The first ECO round's estimate after its repair read +23.1 ps, with 365
+cells new, resized or moved and 569 nets to route again. The ECO, the
 electrical pass, the views and the sign-off of both levels have not run on
 this RTL.

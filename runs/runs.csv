@@ -130,3 +130,4 @@ slice-35,2026-12-25,eee604a,GDS and views (run I on a new machine; final DEF and
 top-47,2026-12-25,eee604a,placed (run I; repaired RTL of 93a3e22; worst path u_weight.wt_revert to u_station7.outward_far[6]),-111.3,-522.1,12.7,,,3878.8,69.9,22045
 top-47,2026-12-25,eee604a,clock tree (run I),8.5,0.0,-3.8,,,4397.6,70.3,26666
 top-48 (trial p47: top-47's floorplan; drivers of the station first stages moved back to their units after global placement),2026-12-25,95012fa,placed (worse; trial dropped),-392.9,-1509.1,12.7,,,3889.4,70.0,22083
+top-47,2026-12-25,95012fa,routed (run I; extracted SS; 273 nets at double spacing; route stage 1 h 21 min; worst u_station2.slice_cfg_disagree[1] to u_slice2/cfg_disagree[1]),-78.4,-82.4,25.9,,0,,,
