@@ -161,6 +161,19 @@ route stage, wall             2 h 30 min  1 h 21 min
 ============================  ==========  ==========
 
 The first ECO round's estimate after its repair read +23.1 ps, with 365
-cells new, resized or moved and 569 nets to route again. The ECO, the
+cells new, resized or moved and 569 nets to route again, 11 of them at
+double spacing. Extracted after its route it read +27.4 ps, so it gained
+4.3 ps over its estimate, though single endpoints lost up to 24.0 ps::
+
+  eco: round 1 route loss 24.0 ps at u_weight.count_value[4]$_DFF_P_/D (78.6 ps on the estimate, 54.6 ps extracted)
+  eco: setup WNS 27.4 ps (was -78.4), hold WNS 5.8 ps (was -7.2)
+  eco: pins over the slew, capacitance and fanout limits: 12 0 0 (were 211 0 0)
+
+Hold is +5.8 ps at FF on ``out_ready`` into ``u_output.last_moved``, which
+the round's repair had taken to +12.6 ps on its estimate with one buffer.
+Top-44's first round read +12.3 ps. One register clock pin is over the
+54 ps clock slew (``u_input.station_data[106]``, 59.6 ps), which the
+second round's clock net repair takes up. The second round's estimate read
++23.3 ps with 21 cells and 36 nets to route again. The ECO, the
 electrical pass, the views and the sign-off of both levels have not run on
 this RTL.
