@@ -29,10 +29,13 @@ R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
 | `reg_we`, `reg_addr` and `reg_wdata` were read about 2 ns after the request, inside their 5 ns budget | the access waits for the eighth core edge after the request's first synchronizer stage; the SDC bounds the fields by 7,110.4 ps | `handshake` 15 |
 | a write performed just before a core reset was wiped and then acknowledged | the write is repeated after the reset when its acknowledge had not reached the port | `handshake` 16 |
 
-Run I, a clean build of the head, is laying the block out again: its slice
-(slice-35) equals slice-33 and the top (top-47) had passed its clock stage
-at +8.5 ps and was in its route at the time of this README. No layout of
-the head's RTL has been signed off. The flow is that of the release 1.2
+Run I, a clean build of the head, is laying the block out again. Its
+slice (slice-35) equals slice-33 and signs off (`--record`, SIGNOFF PASS,
+28 checks). Its top (top-47) placed at -111.3 ps, reached +8.5 ps after the
+clock stage, routed at -78.4 ps extracted and came out of the first ECO
+round at +27.4 ps with hold +5.8 ps at FF. The second round was running at
+the time of this README. The top of the head's RTL has not been signed
+off. The flow is that of the release 1.2
 candidate (the double-spacing rule, the ECO settings and the electrical
 passes in sessions of their own, [runs/release12.rst](runs/release12.rst)),
 whose runs G and H on the old RTL were stopped in their last ECO pass.
@@ -133,10 +136,10 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
-- The head's RTL has no signed-off layout. Run I's route, ECO, electrical
-  pass, views and the sign-off of both levels, the own scripts, the flat
+- The head's top has no signed-off layout. Run I's second ECO round,
+  electrical pass, views and top sign-off, the own scripts, the flat
   reports, the hand-off folder and the pictures are still to come; every
-  layout figure in the table above is release 1.1's, on the old RTL.
+  top layout figure in the table above is release 1.1's, on the old RTL.
 - Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
   global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
   the east margin beside the feedback receiver. The clock stage's repair
