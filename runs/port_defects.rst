@@ -173,7 +173,15 @@ Hold is +5.8 ps at FF on ``out_ready`` into ``u_output.last_moved``, which
 the round's repair had taken to +12.6 ps on its estimate with one buffer.
 Top-44's first round read +12.3 ps. One register clock pin is over the
 54 ps clock slew (``u_input.station_data[106]``, 59.6 ps), which the
-second round's clock net repair takes up. The second round's estimate read
-+23.3 ps with 21 cells and 36 nets to route again. The ECO, the
+second round's clock net repair takes up.
+
+The second round's estimate read +23.3 ps with 21 cells and 36 nets to
+route again, and its route took 49 minutes. The largest loss against its
+estimate at one endpoint was 7.6 ps (``u_weight.count_value[4]``, 54.6 ps
+on the estimate, 46.9 ps extracted), at paths far from the worst. One pin
+was left over the slew ceiling, so the first electrical pass ran, in a
+session of its own: 4 cells and 7 nets, +27.5 ps on its estimate. It was in
+its route when this record was written. The round's extracted setup and
+hold are printed at the end of its passes. The ECO, the
 electrical pass, the views and the sign-off of both levels have not run on
 this RTL.

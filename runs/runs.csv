@@ -132,3 +132,4 @@ top-47,2026-12-25,eee604a,clock tree (run I),8.5,0.0,-3.8,,,4397.6,70.3,26666
 top-48 (trial p47: top-47's floorplan; drivers of the station first stages moved back to their units after global placement),2026-12-25,95012fa,placed (worse; trial dropped),-392.9,-1509.1,12.7,,,3889.4,70.0,22083
 top-47,2026-12-25,95012fa,routed (run I; extracted SS; 273 nets at double spacing; route stage 1 h 21 min; worst u_station2.slice_cfg_disagree[1] to u_slice2/cfg_disagree[1]),-78.4,-82.4,25.9,,0,,,
 top-47,2026-12-25,95012fa,ECO round 1 (run I; -78.4 ps before it; +23.1 ps on its estimate; 365 cells; 569 nets routed again; 11 at double spacing; 12 pins over 304 ps; 1 register clock pin over 54 ps; worst hold out_ready to u_output.last_moved at FF),27.4,0.0,5.8,,0,,,
+top-47,2026-12-25,95012fa,ECO round 2 route (run I; 21 cells; 36 nets routed again; +23.3 ps on its estimate; largest route loss 7.6 ps at u_weight.count_value[4]; 1 pin over 304 ps left for the electrical pass; 12:06 to 12:55),,,,,0,,,
