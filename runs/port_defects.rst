@@ -180,8 +180,30 @@ route again, and its route took 49 minutes. The largest loss against its
 estimate at one endpoint was 7.6 ps (``u_weight.count_value[4]``, 54.6 ps
 on the estimate, 46.9 ps extracted), at paths far from the worst. One pin
 was left over the slew ceiling, so the first electrical pass ran, in a
-session of its own: 4 cells and 7 nets, +27.5 ps on its estimate. It was in
-its route when this record was written. The round's extracted setup and
-hold are printed at the end of its passes. The ECO, the
+session of its own: 4 cells and 7 nets, +27.5 ps on its estimate. The
+round ended at 13:44::
+
+  eco: setup WNS 27.5 ps (was 27.4), hold WNS 12.3 ps (was 5.8)
+  eco: pins over the slew, capacitance and fanout limits: 0 0 0 (were 12 0 0)
+  eco: register clock pins over 54 ps of slew: 1 {clock_slew_0_net16556 {u_input.station_data[106]$_DFF_P_/CLK} 87.467308}
+
+The clock pin got worse in the second round, from 59.6 ps to 87.5 ps. The
+round buffers every clock net with a pin over its 54 ps target, with one
+buffer at the centre of all the net's loads. The leaf net
+``clknet_leaf_32_clock_tap_west_north_free_net`` has six loads beside its
+leaf buffer at about (17.3, 160) um and one, ``u_input.station_data[106]``,
+at (23.8, 258.4) um. The centre of the loads lies next to the leaf buffer,
+so the new buffer (``clock_slew_016591`` at (17.5, 175.5) um) only added a
+stage and still drove the 85 um wire to the far flop. The sign-off limit is
+60 ps at TT, and this pin is expected to miss it. The repair has to place
+its buffer at the pins over the target and drive only those. That changes
+the ECO's stage key, so the rounds run again from the routed database.
+
+The final DEF and GDS of this layout are ``65d51ceed52a3993`` and
+``29b4bc888aa5f977``. Its views were written, and the top's ``--record``
+sign-off had passed lock, size, design, equiv, structure, bench (15 of 15),
+coverage, rtl, gatesim, placement, mutants and crossings (8 of 8) when the
+working session ended. The rest of that run, the own scripts, the flat
+reports and ``--release`` have not run. The ECO, the
 electrical pass, the views and the sign-off of both levels have not run on
 this RTL.
