@@ -142,33 +142,53 @@ proc clock_slew_pins {target} {
   return $over
 }
 
-# A clock net with a register pin over the target gets a buffer at the
-# centre of its loads that drives them all, so that the long wire is driven
-# by the old driver into one load. On top-27 the leaf buffer of
+# A clock net with register pins over the target gets a buffer at the
+# centre of those pins, which drives them and the net's other loads within
+# 20 um of that centre, so that the long wire is driven by the old driver
+# into one load. On top-27 the leaf buffer of
 # clknet_3_3__leaf_clock_tap_north_1_free_net stood 70 um west of its 11
 # flops, and u_input.station_data[143] had 60.138 ps at TT in sign-off,
-# over the 60 ps limit. The new net keeps the clock type and the routing
-# rule of the old one.
+# over the 60 ps limit. On top-47 a leaf net had six flops beside its
+# buffer and u_input.station_data[106] 85 um away, and a buffer at the
+# centre of all seven loads stood beside the leaf buffer and left that flop
+# at 87.5 ps. The new net keeps the clock type and the routing rule of the
+# old one.
 proc clock_slew_buffers {target buffer_cell} {
   set block [ord::get_db_block]
+  set reach 20.0
   set nets [lsort -unique [lmap row [clock_slew_pins $target] {lindex $row 0}]]
   set count 0
   foreach name $nets {
     set net [get_nets $name]
     set db_net [sta::sta_to_db_net $net]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+
+    # loads and the centre of those over the target
+    set placed {}
     set sx 0.0
     set sy 0.0
-    foreach iterm [$db_net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
+    set n 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      lappend placed [list $pin $x $y]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $target && [string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
+        incr n
       }
     }
-    set n [llength $loads]
-    set x [ord::dbu_to_microns [expr {round($sx / $n)}]]
-    set y [ord::dbu_to_microns [expr {round($sy / $n)}]]
+    set x [expr {$sx / $n}]
+    set y [expr {$sy / $n}]
+    set loads {}
+    foreach load $placed {
+      lassign $load pin load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) <= $reach} {
+        lappend loads $pin
+      }
+    }
+
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
       -buffer_name clock_slew_$count -net_name clock_slew_${count}_net]
     set inst [$block findInst [get_full_name $buffer]]
@@ -177,7 +197,8 @@ proc clock_slew_buffers {target buffer_cell} {
     if {[$db_net getNonDefaultRule] ne "NULL"} {
       $new_net setNonDefaultRule [$db_net getNonDefaultRule]
     }
-    puts [format "eco: clock net %s, %d loads, a %s at (%.1f, %.1f)" $name $n $buffer_cell $x $y]
+    puts [format "eco: clock net %s, %d of %d loads, a %s at (%.1f, %.1f)" $name [llength $loads] \
+      [llength $placed] $buffer_cell $x $y]
     incr count
   }
   return $count
