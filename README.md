@@ -17,7 +17,7 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ## State of the head
 
-The head of main (`95012fa`) holds RTL that is not yet laid out. Commit
+The head of main holds RTL that is not yet signed off at the top. Commit
 `93a3e22` mended four defects at the ports, each reproduced by a directed
 bench step that fails before the change and passes after it (design review
 R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
@@ -32,10 +32,13 @@ R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
 Run I, a clean build of the head, is laying the block out again. Its
 slice (slice-35) equals slice-33 and signs off (`--record`, SIGNOFF PASS,
 28 checks). Its top (top-47) placed at -111.3 ps, reached +8.5 ps after the
-clock stage, routed at -78.4 ps extracted and came out of the first ECO
-round at +27.4 ps with hold +5.8 ps at FF. The second round was running at
-the time of this README. The top of the head's RTL has not been signed
-off. The flow is that of the release 1.2
+clock stage, routed at -78.4 ps extracted and came out of the ECO at
++27.5 ps setup at SS and +12.3 ps hold at FF, with no slew pin left. The
+second ECO round's clock buffer made one register clock pin worse (87.5 ps,
+against the 60 ps TT limit), so the ECO's clock slew repair changed in
+`646b22b`, which no ECO round has yet run. The top of the head's RTL has
+not been signed off: run I's `--record` sign-off of the layout before that
+change had passed its first twelve checks when the working session ended. The flow is that of the release 1.2
 candidate (the double-spacing rule, the ECO settings and the electrical
 passes in sessions of their own, [runs/release12.rst](runs/release12.rst)),
 whose runs G and H on the old RTL were stopped in their last ECO pass.
@@ -136,8 +139,8 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
-- The head's top has no signed-off layout. Run I's second ECO round,
-  electrical pass, views and top sign-off, the own scripts, the flat
+- The head's top has no signed-off layout. The ECO rounds with the new
+  clock slew repair, the views, the top sign-off, the own scripts, the flat
   reports, the hand-off folder and the pictures are still to come; every
   top layout figure in the table above is release 1.1's, on the old RTL.
 - Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
