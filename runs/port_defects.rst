@@ -201,9 +201,12 @@ the ECO's stage key, so the rounds run again from the routed database.
 
 The final DEF and GDS of this layout are ``65d51ceed52a3993`` and
 ``29b4bc888aa5f977``. Its views were written, and the top's ``--record``
-sign-off had passed lock, size, design, equiv, structure, bench (15 of 15),
-coverage, rtl, gatesim, placement, mutants and crossings (8 of 8) when the
-working session ended. The rest of that run, the own scripts, the flat
-reports and ``--release`` have not run. The ECO, the
+sign-off had passed 21 checks when the working session ended: lock, size,
+design, equiv, structure, bench (15 of 15), coverage, rtl, gatesim (22 of
+22), placement, mutants, crossings (8 of 8), lvs, grid, macros, power, drc,
+parasitics, electrical, slack (30 of 30) and corners, with ir. Clocks, where
+the 87.5 ps pin is expected to fail, sdc, constrained, exceptions and
+routing had not reported. The own scripts, the flat reports and
+``--release`` have not run. The ECO, the
 electrical pass, the views and the sign-off of both levels have not run on
 this RTL.

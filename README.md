@@ -38,7 +38,9 @@ second ECO round's clock buffer made one register clock pin worse (87.5 ps,
 against the 60 ps TT limit), so the ECO's clock slew repair changed in
 `646b22b`, which no ECO round has yet run. The top of the head's RTL has
 not been signed off: run I's `--record` sign-off of the layout before that
-change had passed its first twelve checks when the working session ended.
+change had passed 21 checks, slack (30 of 30 items) and drc among them,
+when the working session ended, and clocks, sdc, constrained, exceptions
+and routing had not reported.
 The flow is that of the release 1.2 candidate (the double-spacing rule, the
 ECO settings and the electrical passes in sessions of their own,
 [runs/release12.rst](runs/release12.rst)), whose runs G and H on the old
