@@ -9,14 +9,29 @@ link sit on the east edge, and the clocks, resets, register port and scan
 pins are on the south edge. Supply comes in on M9.
 
 These notes give what the chip needs to place, clock, time and test the
-block, and what the top in turn assumes about its slices. The figures come
-from slice-27 and top-35, the layout of release 1.1 (commit ``0051163``),
-which runs C and D built (release 1.1 record, section Release runs C and D).
-Where that record does not give a figure, it was read from a third clean
-build of the same commit (run E, which named its layout slice-29 and top-37;
-same record, section Run E: a third build of the release commit). Its final
-DEF, GDS, netlist and SPEF are equal to those of slice-27 and top-35 at both
-levels, so its figures are theirs. Each table names its run.
+block, and what the top in turn assumes about its slices. The layout
+figures come from two runs, and each table and paragraph names its run.
+
+The slice's clock budget, chain lengths and IR drop, the window of the
+top's clock stage, the top's register counts and its scan chains come from
+run I, the layout of the repaired register port and sequencer RTL of commit
+``93a3e22`` (record Four port defects and the layout of the repaired RTL,
+section Run I). Its slice is slice-35, whose final DEF and GDS equal those
+of slice-33. Its top is top-47, placed and clocked at commit ``eee604a``
+and routed at ``95012fa`` (runs ``slice-35`` and ``top-47`` of
+``runs/runs.csv``).
+
+The top's timing is still that of slice-27 and top-35, the layout of release
+1.1 (commit ``0051163``), until run I's top sign-off and flat reports are
+done. This covers the clock latency means, the view check and the views'
+optimism at both levels, the block clock budget, the slice port budgets in
+flat timing, the top's IR drop and the flat columns of the partition clock
+budget. Runs C and D built that layout (release 1.1 record, section Release
+runs C and D). Where that record does not give a figure, it was read from a
+third clean build of the same commit (run E, which named its layout
+slice-29 and top-37; same record, section Run E: a third build of the
+release commit). Its final DEF, GDS, netlist and SPEF are equal to those of
+slice-27 and top-35 at both levels, so its figures are theirs.
 ``make flat-reports`` and ``make handoff`` rebuild them from whatever
 layouts are in ``build/``.
 
@@ -128,12 +143,19 @@ registers are fed from the two pair buffers of the H-tree through twelve
 regional taps. Each region's free registers and each copy of an output
 buffer clock gate form a group, and every group is delayed by its own chain
 of buffers until its earliest and latest registers lie in a window after
-the slice clock pins that ends at the slice's latest sink. In slice-27 that
-sink is a store macro at 286.7 ps after its pin at SS (the slice's clock
-budget), so the clock stage of top-35 placed the window at 246.7 to
-286.7 ps. The whole block then stays within the skew limit of 100 ps with
-about 60 ps to spare for what routing changes. ``reg_clk`` has a small tree
-of its own.
+the slice clock pins that ends at the slice's latest sink. In slice-35 that
+sink is a store macro at 286.6 ps after its pin at SS (the slice's clock
+budget), so the clock stage of top-47 placed the window at 246.6 to
+286.6 ps (slice-27 and top-35 had 286.7 ps and 246.7 to 286.7 ps). The
+whole block then stays within the skew limit of 100 ps with about 60 ps to
+spare for what routing changes. ``reg_clk`` has a small tree of its own.
+
+Top-47's clock stage put the slice pins at a mean of 283.1 ps from the
+block's pin at SS, so the window ran from 529.7 to 569.7 ps. After its last
+round the top's registers lay at 533.4 to 580.6 ps, and four of the 82
+groups (the free registers of ``east_north``, ``east_south``, ``north_2``
+and ``north_3``) ended up to 10.9 ps past the window. These are the clock
+stage's estimates before routing.
 
 The chip's tree should treat each clock pin as a sink with the block's mean
 insertion to the registers behind its ports. Every port budget of the block
@@ -143,15 +165,18 @@ plus this latency sees the budgets as written:
 ===========  ======  ======  ======  ============================
 Clock        SS      TT      FF      Registers
 ===========  ======  ======  ======  ============================
-``clk``      454 ps  344 ps  282 ps  5,885 top flip-flops
+``clk``      454 ps  344 ps  282 ps  5,934 top flip-flops
 ``reg_clk``  67 ps   49 ps   39 ps   36 register port flip-flops
 ===========  ======  ======  ======  ============================
 
-These are the means of early and late arrival from the top's views stage
-(top-35, as run E's views stage wrote them). At SS the top's registers and
-the slices' flip-flops have about the same mean arrival, 454.2 ps against
-458.2 ps (221.3 ps at the slice pins plus the slice's own 236.9 ps), inside
-the window that keeps the block's skew within its limit.
+The means are those of early and late arrival from the top's views stage
+for top-35, as run E's views stage wrote them. The register counts are
+top-47's, from its clock stage report (5,934 ``clk`` and 36 ``reg_clk``
+flip-flops), and they equal the lengths of its scan chains 16 and 17.
+Top-35 had 5,885 ``clk`` flip-flops. At SS the top's registers and the
+slices' flip-flops of top-35 have about the same mean arrival, 454.2 ps
+against 458.2 ps (221.3 ps at the slice pins plus slice-27's own 236.9 ps),
+inside the window that keeps the block's skew within its limit.
 
 Both levels' Liberty files carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc for each edge of each clock pin. The views stage
@@ -347,29 +372,35 @@ Chains         Level         Clock      Flops       Out at ``scan_out``
 =============  ============  =========  ==========  ========================
 ``2k``         slice ``k``   clk        1,580       as loaded
 ``2k+1``       slice ``k``   clk        1,660       as loaded
-16             top           clk        5,885       inverted
+16             top           clk        5,934       as loaded
 17             top           reg_clk    36          as loaded
 =============  ============  =========  ==========  ========================
 
-The slice chains come from the scan shift check on the final netlist of
-slice-27, which passed in run E's own checks (3 passed, 0 failed). In run E
-the check on the whole block stopped at its limit of one hour in Icarus,
-on a machine shared with other runs, and failed without reading a chain.
-It passed in run C (20 of 20), whose lengths were not recorded. Chains 16
-and 17 are therefore given as the top's scan stage stitched them for
-top-35, in run E. The stage put all 5,921 of the top's flip-flops on the
-two chains (the 5,885 ``clk`` and 36 ``reg_clk`` flip-flops of run E's
-views stage), and top-31 had the same lengths. The scan stage's log reads::
+The lengths are those that run I's scan stages stitched. The slice's scan
+stage put 1,580 and 1,660 flops on the two chains of slice-35, the same
+lengths as in slice-27, whose final netlist passed the scan shift check in
+run E's own checks (3 passed, 0 failed). The top's scan stage put all 5,970
+of top-47's flip-flops on chains 16 and 17, which are the 5,934 ``clk`` and
+36 ``reg_clk`` flip-flops that its clock stage counts. Its log reads::
 
-  scan: chain 16 has 5885 flops, from u_station6.slice_wt_sel\[1\]$_DFF_P_ to u_station6.slice_cfg_disagree\[4\]$_DFF_P_
-  scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[22\]$_DFFE_PN_ to u_register_port.reg_rdata\[17\]$_DFFE_PN_
+  scan: chain 16 has 5934 flops, from u_station6.slice_cfg_collapse\[2\]$_DFF_P_ to u_station6.slice_cfg_collapse\[3\]$_DFF_P_
+  scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[21\]$_DFFE_PN_ to u_register_port.reg_rdata\[23\]$_DFFE_PN_
 
-The longest chain, 16, needs 5,885 shifts, 58.9 us a pattern at 10 ns.
+The scan shift check of the whole block has not been run on top-47's final
+netlist after its last ECO round, so chains 16 and 17 are given as stitched.
+For release 1.1 the check passed on top-35 in run C (20 of 20) without
+recording the lengths, and top-35's scan stage stitched 5,885 and 36 flops
+in run E.
+
+The longest chain, 16, needs 5,934 shifts, 59.3 us a pattern at 10 ns.
 
 Every chain length can change with a layout run, and with it whether the
 chain inverts. Slice-21 had 1,579 and 1,661 flops on its two chains, so both
-returned every bit inverted. In slice-27 the first chain is one flop longer
-and the second one flop shorter, and both return every bit as loaded.
+returned every bit inverted. In slice-27 the first chain was one flop longer
+and the second one flop shorter, so both returned every bit as loaded, and
+slice-35 has the same lengths. Chain 16 of the top had 5,885 flops in top-31
+and top-35 and returned every bit inverted. In top-47 it has 5,934 flops
+and returns every bit as loaded.
 
 ``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes
 the previous flop's ``QN``, so every stage inverts. Counting the first flop
@@ -379,10 +410,9 @@ flops returns it at ``scan_out`` inverted when ``n`` is odd. A pattern
 generator must therefore load flop ``i`` of a chain through the bit
 ``v xor ((i - 1) mod 2)`` for a wanted state ``v``, and after capture expect
 the state of flop ``i`` at ``scan_out`` as ``v xor ((n - i + 1) mod 2)``.
-Both slice chains and chain 17 have even lengths, so they return every bit
-as loaded, while the top's chain 16 is odd and returns every bit inverted.
-The scan DEF of the top is not handed off, but the chain order can be read
-from the netlist.
+In slice-35 and top-47 every chain has an even length, so every chain
+returns every bit as loaded. The scan DEF of the top is not handed off, but
+the chain order can be read from the netlist.
 
 After scan test, a functional start needs both resets asserted with
 ``scan_mode`` and ``scan_en`` at 0: ``rst_n`` for at least four ``clk``
@@ -408,15 +438,19 @@ levels, because their drops add: the top may spend 2.25% and each slice
 =========  ==========  ==========  =========
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
-slice      0.516%      0.487%      slice-27
+slice      0.516%      0.487%      slice-35
 top        0.915%      0.841%      top-35
 sum        1.43%       1.33%
 =========  ==========  ==========  =========
 
-The slice's figures are from its sign-off in run E, and the top's from the
-top's release sign-off in run E (``signoff run --release``), which read the
-same drop as run C's sign-off. The worst node of both rails of the top is a
-slice's supply entry (``u_slice3`` on VDD, ``u_slice6`` on VSS).
+The slice's figures are from slice-35's sign-off in run I
+(``signoff run --record``), which read 0.51629% on VDD and 0.48657% on VSS,
+both at the deskew macro of track 2. Slice-27's sign-off in run E gave the
+same 0.516% and 0.487%.
+The top's figures are still from the top's release sign-off in run E
+(``signoff run --release``), which read the same drop as run C's sign-off.
+In top-35 the worst node of both rails of the top is a slice's supply entry
+(``u_slice3`` on VDD, ``u_slice6`` on VSS).
 
 Partition clock budget
 ----------------------
@@ -431,21 +465,22 @@ eight placements, from the top's buffer that drives the slice's clock pin:
 Clock pins      Pins    SS budget /           FF budget /
                         flat (ps)             flat (ps)
 ==============  ======  ====================  ====================
-flip-flops      3,240   209.6-273.6 /         129.2-172.8 /
+flip-flops      3,240   209.6-273.7 /         129.1-172.8 /
                         219.6-288.0           135.4-181.0
-store macros    5       248.1-286.7 /         148.6-174.1 /
+store macros    5       248.1-286.6 /         148.6-174.0 /
                         260.3-301.0           155.6-182.3
-deskew macros   8       239.2-277.7 /         145.6-172.5 /
+deskew macros   8       239.2-277.6 /         145.6-172.4 /
                         251.4-292.0           152.5-180.7
 ==============  ======  ====================  ====================
 
-The budget is slice-27's, and the flat figures span all eight slices in
-top-35, both as run E wrote them (the slice's views stage and
-``make check-flat-timing``). No placement lands more than 14.4 ps from the
-budget at SS or 8.2 ps at FF, inside the 25 ps that flat timing allows. The
-difference is the slice's clock pin: the budget starts from an ideal edge
-there, and in the block the top's column buffer drives the pin through its
-wire and the slice's own pin load.
+The budget is slice-35's, as its views stage wrote it in run I. The flat
+figures are still those of top-35 with slice-27 in all eight places, as run
+E's ``make check-flat-timing`` wrote them. Slice-27's budget differs from
+slice-35's by at most 0.1 ps, and against it no placement landed more than
+14.4 ps away at SS or 8.2 ps at FF, inside the 25 ps that flat timing
+allows. The difference is the slice's clock pin: the budget starts from an
+ideal edge there, and in the block the top's column buffer drives the pin
+through its wire and the slice's own pin load.
 
 Port budgets
 ------------
@@ -458,8 +493,9 @@ beside each pin: for an input the data arrival after the slice's mean late
 (max) or early (min) clock, and for an output the output delay that the
 top's required time leaves, against the early (setup) or late (hold) mean
 clock with the slice's uncertainties. A max figure is met at or below its
-budget and a min figure at or above it. Worst of all eight slices, top-35
-(runs/flat_reports_top35.rst, which also gives the shift mode):
+budget and a min figure at or above it. Worst of all eight slices, with
+slice-27 in each place and top-35 (record Flat reports on slice-27 and
+top-35, which also gives the shift mode):
 
 ================  ====  ===========  =============  =============
 Pins              Dir   Budget max,  SS max, min    FF max, min
