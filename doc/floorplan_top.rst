@@ -136,7 +136,7 @@ makes the local tree of each region. The clock stage then delays each
 region's free registers at their tap and each clock gate copy ahead of its
 clock pin, until every group lies in a window after the slice clock pins
 that keeps the block's skew within its limit. The clock tree and its
-figures are described in the integration notes, section Top clock tree.
+figures are described in the integration notes, section Clocks.
 
 Pins
 ----

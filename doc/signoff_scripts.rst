@@ -169,7 +169,7 @@ at SS and FF (functional mode)         the top's own pins are only counted
 
 The budget is the one written by the slice's view stage
 (``build/src_slice/clock_budget_SS.txt`` and ``_FF.txt``), which the slice
-integration notes (section Clock budget) publish. Flat arrivals are counted
+integration notes (section Partition clock budget) publish. Flat arrivals are counted
 from the top's buffer that drives each slice's ``clk`` pin. At FF the
 insertion and skew are reported as notes. A missing SPEF fails its item, and
 the session then goes on with ideal wires so that the other figures can still
