@@ -116,7 +116,7 @@ estimates.
 | block cells | about 175,000 | 207,184 with trees and hold buffers (8 x 22,547 + 26,808) | top-35 |
 | SRAMs | 64 in the estimate | 72 (five passes) | [runs/passes_trial.rst](runs/passes_trial.rst) |
 
-Routed layouts: [slice](doc/layout_slice.png) (slice-27) and
+Routed layouts: [slice](doc/layout_slice.png) (slice-35) and
 [top](doc/layout_top.png) (top-35), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
 the new grid (top-35), and the top's [congestion map](doc/congestion_top.png)
