@@ -180,10 +180,10 @@ Open and weak points:
   with the new port budgets and its repair stops at a 10 ps margin, so the
   split did not keep the slice's margin as the budget derivation intended.
 - The scan shift check now runs in Verilator, two-state, so it cannot show
-  unknown bits; a net with two drivers stops its build instead. Run C's
-  check did not record the chain lengths, so the integration notes give
-  those of the top's chains 16 and 17 as run E's scan stage printed them
-  (5,885 and 36 flops, as on top-31).
+  unknown bits; a net with two drivers stops its build instead. The
+  integration notes give the top's chains 16 and 17 as top-47's scan stage
+  stitched them (5,934 and 36 flops), since the check has not yet run on
+  top-47's final netlist.
 - Each bench run places `reg_rst_n` against one phase of `reg_clk`. The
   requests held high across the end of the reset, raised during it (step 12
   of `handshake`) or acknowledged before it falls (step 13), are driven at
