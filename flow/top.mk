@@ -107,7 +107,7 @@ $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 # setup repair at both corners with extracted parasitics, and routing of what
 # changed only. The second round repairs again on the first round's routed
 # buffers.
-ECO_DEPENDS = $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/detour.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc
+ECO_DEPENDS = $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/spef_merge.py flow/$(TOP)/detour.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc
 $(TOP_DIR)/eco1.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/route.odb
 	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=1)
 

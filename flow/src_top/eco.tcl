@@ -54,6 +54,7 @@ set unrouted_db $build_dir/${eco_output}_unrouted.odb
 set routed $build_dir/${eco_output}_routed
 set retry_nets {}
 set setup_pass ""
+set hold_pass 0
 if {$eco_attempt > 0} {
   if {![file exists $retry_file]} {
     error "eco: attempt $eco_attempt without $retry_file"
@@ -315,8 +316,8 @@ proc route_and_fill {} {
 
 # One repair pass and the route of what it changed. A full pass repairs the
 # clock slew, slew and capacitance, hold and setup, an electrical pass only
-# slew and capacitance.
-proc repair_pass {full electrical_report} {
+# slew and capacitance, and hold when the round left a hold miss.
+proc repair_pass {full electrical_report {hold 0}} {
   global block build_dir eco_output setup_margin hold_margin eco_slew_margin eco_cap_margin
   global eco_clock_slew_target eco_clock_buffer wire_repair_dont_use
   global eco_detour_length eco_detour_buffer eco_wire_length setup_estimate
@@ -349,16 +350,29 @@ proc repair_pass {full electrical_report} {
   # from +41.2 ps on the estimate to +11.8 ps.
   global eco_estimate_new_nets spef
   if {$eco_estimate_new_nets} {
+    set changed_file $build_dir/${eco_output}_changed_nets.txt
+    set handle [open $changed_file w]
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[dict exists $pins_before $name] && [lsort [lmap iterm [$net getITerms] {
+          list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] ne [dict get $pins_before $name]} {
+        puts $handle $name
+      }
+    }
+    close $handle
     estimate_parasitics -placement -spef_file $build_dir/${eco_output}_estimate.spef
     foreach corner {slow fast} {
       set merged $build_dir/${eco_output}_merged_$corner.spef
-      puts [exec python3 flow/src_top/spef_merge.py $spef $build_dir/${eco_output}_estimate_$corner.spef $merged]
+      puts [exec python3 flow/src_top/spef_merge.py $spef $build_dir/${eco_output}_estimate_$corner.spef $merged \
+        --changed $changed_file]
       read_spef -corner $corner $merged
     }
   }
 
-  if {$full} {
+  if {$full || $hold} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  }
+  if {$full} {
     # Setup is repaired by sizing and Vt swaps only: rebuffering needs the
     # global routes of the nets that it splits, which a routed database read
     # back does not have (RSZ-0074 on top-16).
@@ -524,8 +538,8 @@ if {$eco_attempt > 0} {
   set estimate_slacks [endpoint_slacks]
   route_and_fill
 } elseif {$eco_pass > 0} {
-  puts "eco: electrical pass $eco_pass on $electrical_pins pins over the slew, capacitance and fanout limits, in a fresh session"
-  repair_pass 0 $build_dir/${eco_output}_electrical.rpt
+  puts "eco: electrical pass $eco_pass on $electrical_pins pins over the slew, capacitance and fanout limits[expr {$hold_pass ? " and the hold miss" : ""}], in a fresh session"
+  repair_pass 0 $build_dir/${eco_output}_electrical.rpt $hold_pass
 } elseif {$setup_before < $setup_margin || $hold_before < $hold_margin
     || [tcl::mathop::+ {*}$electrical_before] || [llength $clock_slew_before]} {
   repair_pass 1 $build_dir/${eco_output}_electrical_before.rpt
@@ -546,14 +560,15 @@ if {$setup_after < $setup_before} {
     $eco_round [expr {$setup_before - $setup_after}] $setup_before $setup_after]
 }
 
-# The last round leaves no pin over a limit: while extraction finds one, it
-# repairs slew and capacitance again and routes what changed, each pass in a
-# session of its own: this session writes the pass file and stops with code
-# 4, and the make recipe starts the next pass.
-if {$eco_round == 2 && [tcl::mathop::+ {*}$electrical_after]} {
+# The last round leaves no pin over a limit and no hold miss: while
+# extraction finds one, it repairs again and routes what changed, each pass
+# in a session of its own: this session writes the pass file and stops with
+# code 4, and the make recipe starts the next pass.
+if {$eco_round == 2 && ([tcl::mathop::+ {*}$electrical_after] || $hold_after < 0)} {
   set next_pass [expr {$eco_pass + 1}]
   if {$next_pass > $eco_electrical_passes} {
-    error "eco: pins over the slew, capacitance and fanout limits after $eco_electrical_passes electrical passes: $electrical_after, listed in $build_dir/${eco_output}_electrical.rpt"
+    error [format "eco: after %d electrical passes, pins over the slew, capacitance and fanout limits: %s (listed in %s), hold WNS %.1f ps" \
+      $eco_electrical_passes $electrical_after $build_dir/${eco_output}_electrical.rpt $hold_after]
   }
   set handle [open $pass_file w]
   puts $handle "# written by flow/src_top/eco.tcl: the round's figures for its next electrical pass"
@@ -563,8 +578,10 @@ if {$eco_round == 2 && [tcl::mathop::+ {*}$electrical_after]} {
   puts $handle [list set electrical_before $electrical_before]
   puts $handle [list set electrical_pins $electrical_after]
   puts $handle [list set setup_pass $setup_after]
+  puts $handle [list set hold_pass [expr {$hold_after < 0}]]
   close $handle
-  puts "eco: electrical pass $next_pass on $electrical_after pins over the slew, capacitance and fanout limits; it runs in a fresh session"
+  puts [format "eco: electrical pass %d on %s pins over the slew, capacitance and fanout limits, hold WNS %.1f ps; it runs in a fresh session" \
+    $next_pass $electrical_after $hold_after]
   exit 4
 }
 

@@ -30,26 +30,48 @@ parser = argparse.ArgumentParser()
 parser.add_argument("extracted")
 parser.add_argument("estimate")
 parser.add_argument("out")
+parser.add_argument("--changed", help="file of the nets whose pins changed, one a line")
 args = parser.parse_args()
 
 extracted = open(args.extracted).read().split("\n")
 estimate = open(args.estimate).read().split("\n")
+changed = set()
+if args.changed:
+    changed = {plain(line.strip()) for line in open(args.changed) if line.strip()}
 to_unit = units(extracted, args.extracted)
 from_unit = units(estimate, args.estimate)
 cap_scale = from_unit["C"] / to_unit["C"]
 res_scale = from_unit["R"] / to_unit["R"]
 
+# Extracted blocks of changed nets are dropped. Such a net's block still
+# lists the pins that it lost and lacks the new ones, which the timer then
+# takes as unconnected: on top-47 a clock buffer at the end of an 85 um leaf
+# wire was timed with no wire before it, and its flop missed hold by 2.2 ps
+# once routed.
 names = {}
 nets = set()
+kept = []
+dropped = set()
+drop = False
 for line in extracted:
     match = re.match(r"(\*\d+)\s+(\S+)$", line)
     if match:
         names[match.group(1)] = match.group(2)
     elif line.startswith("*D_NET"):
         net = line.split()[1]
-        nets.add(plain(names.get(net, net)))
+        name = plain(names.get(net, net))
+        drop = name in changed
+        if drop:
+            dropped.add(name)
+        else:
+            nets.add(name)
+    if not drop:
+        kept.append(line)
+    elif line.startswith("*END"):
+        drop = False
 if not nets:
     sys.exit(f"spef_merge: {args.extracted} has no nets")
+extracted = kept
 
 # blocks of the nets that extraction does not have, in its units
 added = []
@@ -78,7 +100,12 @@ for line in estimate:
         sys.exit(f"spef_merge: unparsed line in {args.estimate}: {line}")
     added.append(line)
 
+estimated = {plain(line.split()[1]) for line in added if line.startswith("*D_NET")}
+if dropped - estimated:
+    sys.exit(f"spef_merge: {len(dropped - estimated)} changed nets have no estimate in {args.estimate}")
+
 with open(args.out, "w") as handle:
     handle.write("\n".join(extracted).rstrip("\n") + "\n\n")
     handle.write("\n".join(added) + "\n")
-print(f"spef_merge: {sum(line.startswith('*D_NET') for line in added)} estimated nets added to {args.extracted}")
+print(f"spef_merge: {len(estimated)} estimated nets added to {args.extracted}, "
+      f"{len(dropped)} of them in place of their extracted parasitics")
