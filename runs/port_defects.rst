@@ -207,6 +207,60 @@ design, equiv, structure, bench (15 of 15), coverage, rtl, gatesim (22 of
 parasitics, electrical, slack (30 of 30) and corners, with ir. Clocks, where
 the 87.5 ps pin is expected to fail, sdc, constrained, exceptions and
 routing had not reported. The own scripts, the flat reports and
-``--release`` have not run. The ECO, the
-electrical pass, the views and the sign-off of both levels have not run on
-this RTL.
+``--release`` did not run on it.
+
+The ECO with the clock buffer at the far pins
+---------------------------------------------
+
+Commit ``646b22b`` puts the clock slew buffer at the centre of the register
+pins over the target and lets it drive only the loads within 20 um of that
+centre. The same clone, pulled to ``4017d2b``, ran ``make signoff`` again.
+The slice's ``--record`` sign-off passed again (28 checks), and the ECO ran
+from the routed database.
+
+The first round wrote the same figures as before (+27.4 ps, hold +5.8 ps).
+The second round buffered 1 of the 7 loads of the leaf net, beside the far
+flop::
+
+  eco: clock net clknet_leaf_32_clock_tap_west_north_free_net, 1 of 7 loads, a BUFx16f_ASAP7_75t_L at (23.9, 258.5)
+
+After the round and one electrical pass (4 cells, 7 nets) no register clock
+pin was over 54 ps and no pin over a limit, but hold at FF had become a
+miss::
+
+  eco: setup WNS 27.5 ps (was 27.4), hold WNS -2.2 ps (was 5.8)
+  eco: pins over the slew, capacitance and fanout limits: 0 0 0 (were 12 0 0)
+  eco: register clock pins over 54 ps of slew: 0
+
+The new buffer clocks ``u_input.station_data[106]`` at 348.7 ps at FF,
+against 324.2 ps for its neighbour ``station_data[109]``, and the flop's
+input comes from ``pin_data[106]`` through two cells (arrival 325.1 ps,
+required 327.3 ps). The round's hold repair had read +12.3 ps on its
+estimate. The estimate is the extracted SPEF with the new nets' placement
+estimates merged in (spef_merge.py), and the leaf net kept its extracted
+block. That block still named the far flop's clock pin and did not name the
+new buffer's input, so the timer warned that the flop was not connected to
+the net (STA-1651) and had no wire from the leaf driver to the buffer. The
+85 um wire that now feeds the buffer's large input was left out, so the
+repair read the far flop's clock too early and added no delay on its input.
+This reading comes from the round's log and the merged SPEF; the estimate's
+arrival at that flop was not reported.
+
+The top's ``--record`` sign-off of this layout (final DEF
+``00641bc2d6b66a8f``, GDS ``df30afd7fd13e358``) failed in slack alone::
+
+  FAIL  slack        28 of 30 items passed
+        fail hold/func/FF: -0.002155 ns (at least 0), u_input.pin_data[106]$_DFF_P_/QN to u_input.station_data[106]$_DFF_P_/D; 1 of 12920 endpoints miss
+        fail hold/shift/FF: -0.002155 ns (at least 0), u_input.pin_data[106]$_DFF_P_/QN to u_input.station_data[106]$_DFF_P_/D; 1 of 12911 endpoints miss
+
+Clocks passed (10 of 10), so the clock pin repair works. Commit ``4e982e8``
+mends the cause and adds a guard. Every net whose pins a pass changed now
+takes its placement estimate in place of its extracted block, and a hold
+miss left after the last round starts a further pass, in a session of its
+own like the electrical passes, which repairs hold as well. The merge is in
+the ECO's stage key now, which it was not before. On the round-1 SPEF of
+this layout the merge replaced the leaf net's block with an estimate that
+names ``clock_slew_016591:A``. The first round of the new code replaced 191
+extracted blocks and wrote 364 cells and 565 nets (the old code 365 and
+569), at the same +23.1 ps on its estimate.
+

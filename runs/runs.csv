@@ -134,3 +134,4 @@ top-47,2026-12-25,95012fa,routed (run I; extracted SS; 273 nets at double spacin
 top-47,2026-12-25,95012fa,ECO round 1 (run I; -78.4 ps before it; +23.1 ps on its estimate; 365 cells; 569 nets routed again; 11 at double spacing; 12 pins over 304 ps; 1 register clock pin over 54 ps; worst hold out_ready to u_output.last_moved at FF),27.4,0.0,5.8,,0,,,
 top-47,2026-12-25,95012fa,ECO round 2 route (run I; 21 cells; 36 nets routed again; +23.3 ps on its estimate; largest route loss 7.6 ps at u_weight.count_value[4]; 1 pin over 304 ps left for the electrical pass; 12:06 to 12:55),,,,,0,,,
 top-47,2026-12-25,95012fa,ECO round 2 with electrical pass 1 (run I; 4 cells; 7 nets; no slew pin left; one register clock pin at 87.5 ps after the round's clock buffer: u_input.station_data[106]/CLK); final DEF 65d51ceed52a3993; GDS 29b4bc888aa5f977; views written; top --record sign-off running at the end of the working session,27.5,0.0,12.3,,0,49761.7,97.4,1587048
+top-47,2026-12-25,4017d2b,ECO again from the routed database with the clock buffer at the far pins of 646b22b (run I; round 1 as before; round 2 buffers 1 of 7 loads of clknet_leaf_32_clock_tap_west_north_free_net at (23.9 258.5); electrical pass 1 with 4 cells and 7 nets; no pin over a limit; no register clock pin over 54 ps; hold miss at FF on u_input.station_data[106] whose split clock net the round had timed on its stale extraction); final DEF 00641bc2d6b66a8f; GDS df30afd7fd13e358; --record sign-off failed in slack alone (hold FF -2.2 ps in both modes),27.5,0.0,-2.2,,0,49761.7,97.4,1587050

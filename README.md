@@ -29,18 +29,20 @@ R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
 | `reg_we`, `reg_addr` and `reg_wdata` were read about 2 ns after the request, inside their 5 ns budget | the access waits for the eighth core edge after the request's first synchronizer stage; the SDC bounds the fields by 7,110.4 ps | `handshake` 15 |
 | a write performed just before a core reset was wiped and then acknowledged | the write is repeated after the reset when its acknowledge had not reached the port | `handshake` 16 |
 
-Run I, a clean build of the head, is laying the block out again. Its
-slice (slice-35) equals slice-33 and signs off (`--record`, SIGNOFF PASS,
-28 checks). Its top (top-47) placed at -111.3 ps, reached +8.5 ps after the
-clock stage, routed at -78.4 ps extracted and came out of the ECO at
-+27.5 ps setup at SS and +12.3 ps hold at FF, with no slew pin left. The
-second ECO round's clock buffer made one register clock pin worse (87.5 ps,
-against the 60 ps TT limit), so the ECO's clock slew repair changed in
-`646b22b`, which no ECO round has yet run. The top of the head's RTL has
-not been signed off: run I's `--record` sign-off of the layout before that
-change had passed 21 checks, slack (30 of 30 items) and drc among them,
-when the working session ended, and clocks, sdc, constrained, exceptions
-and routing had not reported.
+Run I, a clean build of the head, laid the block out again. Its slice
+(slice-35) equals slice-33 and signs off (`--record`, SIGNOFF PASS, 28
+checks). Its top (top-47) placed at -111.3 ps, reached +8.5 ps after the
+clock stage and routed at -78.4 ps extracted. Its ECO, run with the clock
+slew repair of `646b22b`, left no pin over a limit and no register clock
+pin over 54 ps, at +27.5 ps setup at SS, but hold at FF missed by 2.2 ps
+on one flop (`u_input.station_data[106]`) behind the new clock buffer. The
+top's `--record` sign-off of that layout failed in slack alone, on that
+hold path in both modes ([runs/port_defects.rst](runs/port_defects.rst),
+section The ECO with the clock buffer at the far pins). The round had timed
+the split clock net on its stale extraction. Commit `4e982e8` gives such
+nets their placement estimate and adds a hold pass after the last round.
+Its ECO rounds from run I's routed database had not finished when this
+README was written, so the top of the head's RTL has no signed-off layout.
 The flow is that of the release 1.2 candidate (the double-spacing rule, the
 ECO settings and the electrical passes in sessions of their own,
 [runs/release12.rst](runs/release12.rst)), whose runs G and H on the old
@@ -142,10 +144,10 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
-- The head's top has no signed-off layout. The ECO rounds with the new
-  clock slew repair, the views, the top sign-off, the own scripts, the flat
-  reports, the hand-off folder and the pictures are still to come; every
-  top layout figure in the table above is release 1.1's, on the old RTL.
+- The head's top has no signed-off layout. Top-47's ECO with `4e982e8`,
+  its views, the top sign-off, the own scripts, the flat reports, the
+  hand-off folder and the top picture are still to come; every top layout
+  figure in the table above is release 1.1's, on the old RTL.
 - Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
   global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
   the east margin beside the feedback receiver. The clock stage's repair
