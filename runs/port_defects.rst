@@ -253,14 +253,30 @@ The top's ``--record`` sign-off of this layout (final DEF
         fail hold/func/FF: -0.002155 ns (at least 0), u_input.pin_data[106]$_DFF_P_/QN to u_input.station_data[106]$_DFF_P_/D; 1 of 12920 endpoints miss
         fail hold/shift/FF: -0.002155 ns (at least 0), u_input.pin_data[106]$_DFF_P_/QN to u_input.station_data[106]$_DFF_P_/D; 1 of 12911 endpoints miss
 
-Clocks passed (10 of 10), so the clock pin repair works. Commit ``4e982e8``
-mends the cause and adds a guard. Every net whose pins a pass changed now
-takes its placement estimate in place of its extracted block, and a hold
-miss left after the last round starts a further pass, in a session of its
-own like the electrical passes, which repairs hold as well. The merge is in
-the ECO's stage key now, which it was not before. On the round-1 SPEF of
-this layout the merge replaced the leaf net's block with an estimate that
-names ``clock_slew_016591:A``. The first round of the new code replaced 191
-extracted blocks and wrote 364 cells and 565 nets (the old code 365 and
-569), at the same +23.1 ps on its estimate.
+Every other check of the top passed (28 checks), clocks among them
+(10 of 10), so the clock pin repair works. The own scripts ran beside it on
+the same layout. Scan shift (18 chains, chain 16 with 5,934 flops and
+chain 17 with 36), reset-x and the physical targets passed. Flat timing
+failed on the same hold path and nothing else:
+
+=================  ===========  ===========  ===========  ===========
+Flat timing        setup SS     hold SS      setup FF     hold FF
+=================  ===========  ===========  ===========  ===========
+functional         +14.6 ps     +32.3 ps     +131.0 ps    -2.2 ps
+shift              +4,269.0 ps  +32.3 ps     +4,573.2 ps  -2.2 ps
+=================  ===========  ===========  ===========  ===========
+
+Its clock figures at SS were an insertion of at most 547.9 ps and a skew
+of 72.6 ps, and every slice placement lay within 14.4 ps of the slice's
+clock budget (8.2 ps at FF).
+
+Commit ``4e982e8`` mends the cause and adds a guard. Every net whose pins a
+pass changed now takes its placement estimate in place of its extracted
+block, and a hold miss left after the last round starts a further pass, in a
+session of its own like the electrical passes, which repairs hold as well.
+The merge is in the ECO's stage key now, which it was not before. On the
+round-1 SPEF of this layout the merge replaced the leaf net's block with an
+estimate that names ``clock_slew_016591:A``. The first round of the new code
+replaced 191 extracted blocks and wrote 364 cells and 565 nets (the old code
+365 and 569), at the same +23.1 ps on its estimate.
 
