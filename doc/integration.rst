@@ -386,11 +386,12 @@ of top-47's flip-flops on chains 16 and 17, which are the 5,934 ``clk`` and
   scan: chain 16 has 5934 flops, from u_station6.slice_cfg_collapse\[2\]$_DFF_P_ to u_station6.slice_cfg_collapse\[3\]$_DFF_P_
   scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[21\]$_DFFE_PN_ to u_register_port.reg_rdata\[23\]$_DFFE_PN_
 
-The scan shift check of the whole block has not been run on top-47's final
-netlist after its last ECO round, so chains 16 and 17 are given as stitched.
-For release 1.1 the check passed on top-35 in run C (20 of 20) without
-recording the lengths, and top-35's scan stage stitched 5,885 and 36 flops
-in run E.
+The scan shift check of the whole block shifted all 18 chains at these
+lengths through the final netlist of top-47's ECO with the clock slew repair
+of ``646b22b`` (20 passed, 0 failed). That layout missed hold at FF and is
+being repaired by a further ECO, which adds buffers but no flip-flops. For
+release 1.1 the check passed on top-35 in run C (20 of 20) without recording
+the lengths, and top-35's scan stage stitched 5,885 and 36 flops in run E.
 
 The longest chain, 16, needs 5,934 shifts, 59.3 us a pattern at 10 ns.
 
