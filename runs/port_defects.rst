@@ -280,3 +280,43 @@ estimate that names ``clock_slew_016591:A``. The first round of the new code
 replaced 191 extracted blocks and wrote 364 cells and 565 nets (the old code
 365 and 569), at the same +23.1 ps on its estimate.
 
+
+The ECO with the changed nets on their estimate
+-----------------------------------------------
+
+A new clone of ``4e982e8`` (clone J) took a copy of run I's build folder.
+The stage keys name their files by relative path, so ``make signoff`` there
+found every stage up to the route unchanged and ran the ECO from top-47's
+routed database. At 6 threads the first round took 53 minutes, the second
+46 and its electrical pass 42.
+
+The first round timed 191 nets on their estimate in place of their
+extraction. It wrote almost the same change as before (364 cells and 565
+nets against 365 and 569) with the same result, +27.4 ps and hold +5.8 ps,
+and left 10 pins over the slew ceiling and no register clock pin over
+54 ps. The far flop's clock pin stayed under the target in this route, so
+the second round added no clock buffer. After its route hold read
++12.7 ps, and one pass for the last slew pin ended the ECO::
+
+  eco: setup WNS 27.5 ps (was 27.4), hold WNS 12.7 ps (was 5.8)
+  eco: pins over the slew, capacitance and fanout limits: 0 0 0 (were 10 0 0)
+  eco: register clock pins over 54 ps of slew: 0
+
+==========================  ============  ============
+Figure                      ECO of        ECO of
+                            ``646b22b``   ``4e982e8``
+==========================  ============  ============
+setup at SS, ECO            +27.5 ps      +27.5 ps
+hold at FF, ECO             -2.2 ps       +12.7 ps
+setup at SS, views stage    +25.4 ps      +25.4 ps
+hold at SS, TT, views       +32.3, +13.1  +34.2, +21.3
+pins over a limit           0             0
+register clock pins over    0             0
+54 ps
+final DEF                   00641bc2...   ea5cb9fe...
+final GDS                   df30afd7...   4597d3ac...
+==========================  ============  ============
+
+The views stage times with the input drivers of the SDC, so its setup
+differs from the ECO's figure. The hold guard of ``4e982e8`` did not fire
+in this run, since the round ended with hold above zero.

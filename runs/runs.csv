@@ -135,3 +135,6 @@ top-47,2026-12-25,95012fa,ECO round 1 (run I; -78.4 ps before it; +23.1 ps on it
 top-47,2026-12-25,95012fa,ECO round 2 route (run I; 21 cells; 36 nets routed again; +23.3 ps on its estimate; largest route loss 7.6 ps at u_weight.count_value[4]; 1 pin over 304 ps left for the electrical pass; 12:06 to 12:55),,,,,0,,,
 top-47,2026-12-25,95012fa,ECO round 2 with electrical pass 1 (run I; 4 cells; 7 nets; no slew pin left; one register clock pin at 87.5 ps after the round's clock buffer: u_input.station_data[106]/CLK); final DEF 65d51ceed52a3993; GDS 29b4bc888aa5f977; views written; top --record sign-off running at the end of the working session,27.5,0.0,12.3,,0,49761.7,97.4,1587048
 top-47,2026-12-25,4017d2b,ECO again from the routed database with the clock buffer at the far pins of 646b22b (run I; round 1 as before; round 2 buffers 1 of 7 loads of clknet_leaf_32_clock_tap_west_north_free_net at (23.9 258.5); electrical pass 1 with 4 cells and 7 nets; no pin over a limit; no register clock pin over 54 ps; hold miss at FF on u_input.station_data[106] whose split clock net the round had timed on its stale extraction); final DEF 00641bc2d6b66a8f; GDS df30afd7fd13e358; --record sign-off failed in slack alone (hold FF -2.2 ps in both modes),27.5,0.0,-2.2,,0,49761.7,97.4,1587050
+top-47,2026-12-25,4e982e8,ECO round 1 again with the changed nets on their estimate (clone J from run I's routed database; 364 cells; 565 nets routed again; 17 at double spacing; 191 nets timed on their estimate in place of their extraction; 10 pins over 304 ps left; no register clock pin over 54 ps),27.4,0.0,5.8,,0,,,
+top-47,2026-12-25,4e982e8,ECO round 2 with electrical pass 1 (clone J; 19 cells and 32 nets; no clock slew buffer needed; hold +12.7 ps after its route; pass 1 with 4 cells and 7 nets; no pin over a limit; no register clock pin over 54 ps),27.5,0.0,12.7,,0,49761.7,97.4,1587059
+top-47,2026-12-25,4e982e8,GDS and views (clone J; final DEF ea5cb9fe4987af8e; GDS 4597d3acb1739cd9; routed timing of the views stage with the input drivers; hold at FF),25.4,0.0,12.7,,0,49761.7,97.4,1587059

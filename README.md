@@ -41,8 +41,13 @@ hold path in both modes ([runs/port_defects.rst](runs/port_defects.rst),
 section The ECO with the clock buffer at the far pins). The round had timed
 the split clock net on its stale extraction. Commit `4e982e8` gives such
 nets their placement estimate and adds a hold pass after the last round.
-Its ECO rounds from run I's routed database had not finished when this
-README was written, so the top of the head's RTL has no signed-off layout.
+With it, the ECO from run I's routed database (clone J) ended at +27.5 ps
+setup at SS and +12.7 ps hold at FF, with no pin over a limit and no
+register clock pin over 54 ps (final DEF `ea5cb9fe4987af8e`, GDS
+`4597d3acb1739cd9`; same record, section The ECO with the changed nets on
+their estimate). Its views are written. Its top `--record` sign-off had not
+finished when this README was written, so the top of the head's RTL has no
+signed-off layout yet.
 The flow is that of the release 1.2 candidate (the double-spacing rule, the
 ECO settings and the electrical passes in sessions of their own,
 [runs/release12.rst](runs/release12.rst)), whose runs G and H on the old
@@ -144,10 +149,10 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
-- The head's top has no signed-off layout. Top-47's ECO with `4e982e8`,
-  its views, the top sign-off, the own scripts, the flat reports, the
-  hand-off folder and the top picture are still to come; every top layout
-  figure in the table above is release 1.1's, on the old RTL.
+- The head's top has no signed-off layout. Top-47's top sign-off on the
+  ECO of `4e982e8`, its own scripts, flat reports, hand-off folder and
+  picture are still to come; every top layout figure in the table above is
+  release 1.1's, on the old RTL.
 - Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
   global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
   the east margin beside the feedback receiver. The clock stage's repair
