@@ -13,7 +13,7 @@ The block is eight copies of the hardened slice `src_slice` (four tracks, five
 store and four deskew SRAMs each) in the top `src_top`, which holds the
 register port, the pass sequencer, the weight unit and the bus stations.
 
-![Routed top (top-35): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+![Routed top (top-47, after the ECO of 4e982e8): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
 
 ## State of the head
 
@@ -124,7 +124,7 @@ estimates.
 | SRAMs | 64 in the estimate | 72 (five passes) | [runs/passes_trial.rst](runs/passes_trial.rst) |
 
 Routed layouts: [slice](doc/layout_slice.png) (slice-35) and
-[top](doc/layout_top.png) (top-35), the top's static drop on VDD
+[top](doc/layout_top.png) (top-47), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
 the new grid (top-35), and the top's [congestion map](doc/congestion_top.png)
 at global route.
