@@ -9,31 +9,27 @@ link sit on the east edge, and the clocks, resets, register port and scan
 pins are on the south edge. Supply comes in on M9.
 
 These notes give what the chip needs to place, clock, time and test the
-block, and what the top in turn assumes about its slices. The layout
-figures come from two runs, and each table and paragraph names its run.
+block, and what the top in turn assumes about its slices. Each table and
+paragraph names the layout that its figures come from.
 
-The slice's clock budget, chain lengths and IR drop, the window of the
-top's clock stage, the top's register counts and its scan chains come from
-run I, the layout of the repaired register port and sequencer RTL of commit
-``93a3e22`` (record Four port defects and the layout of the repaired RTL,
-section Run I). Its slice is slice-35, whose final DEF and GDS equal those
-of slice-33. Its top is top-47, placed and clocked at commit ``eee604a``
-and routed at ``95012fa`` (runs ``slice-35`` and ``top-47`` of
-``runs/runs.csv``).
+The figures come from run I, the layout of the repaired register port and
+sequencer RTL of commit ``93a3e22`` (record Four port defects and the layout
+of the repaired RTL, section Run I). Its slice is slice-35, whose final DEF
+and GDS equal those of slice-33. Its top is top-47, placed and clocked at
+commit ``eee604a`` and routed at ``95012fa`` (runs ``slice-35`` and
+``top-47`` of ``runs/runs.csv``). The ECO that finished top-47 is that of
+commit ``4e982e8``, run again from run I's routed database in a second clone
+(clone J). The top's views and the flat reports are those of clone J (record
+Flat reports on slice-35 and top-47).
 
-The top's timing is still that of slice-27 and top-35, the layout of release
-1.1 (commit ``0051163``), until run I's top sign-off and flat reports are
-done. This covers the clock latency means, the view check and the views'
-optimism at both levels, the block clock budget, the slice port budgets in
-flat timing, the top's IR drop and the flat columns of the partition clock
-budget. Runs C and D built that layout (release 1.1 record, section Release
-runs C and D). Where that record does not give a figure, it was read from a
-third clean build of the same commit (run E, which named its layout
-slice-29 and top-37; same record, section Run E: a third build of the
-release commit). Its final DEF, GDS, netlist and SPEF are equal to those of
-slice-27 and top-35 at both levels, so its figures are theirs.
-``make flat-reports`` and ``make handoff`` rebuild them from whatever
-layouts are in ``build/``.
+Some figures of the top are still those of slice-27 and top-35, the layout
+of release 1.1 (commit ``0051163``; release 1.1 record, sections Release
+runs C and D and Run E): the top's IR drop, because top-47's sign-off in
+clone J had not ended, and the top's half of the view check with the views'
+optimism at the top, because the view check of clone J did not read the
+top's views (``make handoff`` has not run on this layout). Each of these
+places says so. ``make flat-reports`` and ``make handoff`` rebuild the
+timing figures from whatever layouts are in ``build/``.
 
 Hand-off views
 --------------
@@ -71,7 +67,7 @@ its SDC tests before ``set_driving_cell``. The top's SDC has no such test,
 so its views stage writes a copy of the functional SDC without the
 ``set_driving_cell`` line and reads that copy for the Liberty. The views
 stage writes all three corners of the top's Liberty from the routed
-database (top-35).
+database (top-47).
 
 Every input pin (and bus) of both levels' Liberty carries
 ``max_transition : 320`` (ps), the kit's limit for a cell pin, added by the
@@ -162,21 +158,21 @@ insertion to the registers behind its ports. Every port budget of the block
 counts from that mean, so a chip register clocked at the block's pin time
 plus this latency sees the budgets as written:
 
-===========  ======  ======  ======  ============================
-Clock        SS      TT      FF      Registers
-===========  ======  ======  ======  ============================
-``clk``      454 ps  344 ps  282 ps  5,934 top flip-flops
-``reg_clk``  67 ps   49 ps   39 ps   36 register port flip-flops
-===========  ======  ======  ======  ============================
+===========  ========  ========  ========  ============================
+Clock        SS        TT        FF        Registers
+===========  ========  ========  ========  ============================
+``clk``      466.5 ps  353.3 ps  290.0 ps  5,934 top flip-flops
+``reg_clk``  68.2 ps   49.1 ps   39.5 ps   36 register port flip-flops
+===========  ========  ========  ========  ============================
 
-The means are those of early and late arrival from the top's views stage
-for top-35, as run E's views stage wrote them. The register counts are
-top-47's, from its clock stage report (5,934 ``clk`` and 36 ``reg_clk``
-flip-flops), and they equal the lengths of its scan chains 16 and 17.
-Top-35 had 5,885 ``clk`` flip-flops. At SS the top's registers and the
-slices' flip-flops of top-35 have about the same mean arrival, 454.2 ps
-against 458.2 ps (221.3 ps at the slice pins plus slice-27's own 236.9 ps),
-inside the window that keeps the block's skew within its limit.
+The means are those of early and late arrival that top-47's views stage
+wrote. The register counts are top-47's, from its clock stage report (5,934
+``clk`` and 36 ``reg_clk`` flip-flops), and they equal the lengths of its
+scan chains 16 and 17. Top-35 had 5,885 ``clk`` flip-flops and a mean of 454
+ps at SS. At SS the top's registers and the slices' flip-flops have about
+the same mean arrival, 466.5 ps against 470.0 ps (233.2 ps at the slice pins
+plus slice-35's own 236.8 ps), inside the window that keeps the block's skew
+within its limit.
 
 Both levels' Liberty files carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc for each edge of each clock pin. The views stage
@@ -194,9 +190,11 @@ chip's timer applies its own. ``make handoff``
 compares every view with the timer on its own layout (own sign-off scripts
 document, section View check). The views handed off with top-31 were
 written before the arcs were rewritten, and 11 of the top's 12 ``clk`` arcs
-fail that check. On the views of slice-27 and top-35, which ``make
-handoff`` assembled in run C (516 items passed, none failed), the largest
-differences were:
+fail that check. The slice rows below are from the views of slice-35,
+checked in clone J by the script of ``make handoff`` (all 264 items of the
+slice passed). That run could not read the top's views, so the top rows are
+still those of top-35, whose views ``make handoff`` checked in run C (516
+items passed, none failed). The largest differences were:
 
 =================================  =========  =========  =========
 Figure                             SS         TT         FF
@@ -208,17 +206,18 @@ top port slacks, no derates        0.35 ps    0.34 ps    0.35 ps
 =================================  =========  =========  =========
 
 Three things cannot be carried by a view, and a chip flow that times the
-block on its views must allow for them (figures at SS, same views). An
-output arc has one delay, taken from the late path, so hold at an output is
-up to 28.4 ps (slice) and 39.6 ps (top) optimistic. The inputs' setup and
-hold constraints are written without derates, and a timer does not derate a
-constraint, so with the sign-off derates the inputs are up to 18.6 ps
-(slice) and 38.3 ps (top) optimistic. The top's register port inputs and
-both resets are bounded by ``set_max_delay -ignore_clock_latency``, which
-the view turns into a setup check with the insertion inside counted. That
-is up to 424.5 ps optimistic, where the layout keeps at least 370.7 ps of
-slack on these paths (``rst_n``). Flat timing reads the netlists and is not
-affected by any of the three.
+block on its views must allow for them (figures at SS, slice-35's views and
+the top's of release 1.1). An output arc has one delay, taken from the late
+path, so hold at an output is up to 29.3 ps (slice) and 39.6 ps (top)
+optimistic. The inputs' setup and hold constraints are written without
+derates, and a timer does not derate a constraint, so with the sign-off
+derates the inputs are up to 19.1 ps (slice) and 38.3 ps (top) optimistic.
+The top's register port inputs and both resets are bounded by
+``set_max_delay -ignore_clock_latency``, which the view turns into a setup
+check with the insertion inside counted. That is up to 424.5 ps optimistic,
+where the layout keeps at least 370.7 ps of slack on these paths
+(``rst_n``). Flat timing reads the netlists and is not affected by any of
+the three.
 
 Block clock budget for the chip
 -------------------------------
@@ -226,39 +225,34 @@ Block clock budget for the chip
 The specification gives the block an insertion of at most 595 ps from the
 clock pin to any flip-flop or SRAM clock pin at SS and a skew of at most
 100 ps through the hierarchy. Flat timing of the assembled block, with
-slice-27 in each of the eight places and top-35, both with their extracted
+slice-35 in each of the eight places and top-47, both with their extracted
 parasitics, measures in functional mode:
 
 =======================  ========  ========  ========  ========
 Figure                   SS        FF        Limit     Sinks
 =======================  ========  ========  ========  ========
-``clk`` insertion        399.2 to  up to     595 ps    31,909
-                         537.8 ps  336.6 ps
-``clk`` skew             71.0 ps   46.9 ps   100 ps
-``clk`` skew, flops      64.6 ps   46.9 ps             31,805
+``clk`` insertion        410.8 to  254.5 to  595 ps    31,958
+                         547.9 ps  341.1 ps
+``clk`` skew             72.6 ps   47.6 ps   100 ps
+``clk`` skew, flops      59.7 ps   46.4 ps             31,854
 alone
-SRAM clock pins, late    507.5 to  313.3 to            104
-arrival                  537.8 ps  333.8 ps
-``reg_clk`` insertion    up to     up to               36
-                         74.2 ps   44.0 ps
-``reg_clk`` skew         3.7 ps    3.4 ps
+SRAM clock pins, late    519.1 to  320.8 to            104
+arrival                  547.9 ps  341.1 ps
+``reg_clk`` insertion    61.8 to   35.6 to             36
+                         74.9 ps   43.6 ps
+``reg_clk`` skew         2.3 ps    2.1 ps
 =======================  ========  ========  ========  ========
 
-The insertion at SS and the skews come from ``make flat-reports`` in run C's
-clone (record Flat reports on slice-27 and top-35). The rest was read from
-``make check-flat-timing`` in run E's own checks, which passed 48 of 48
-items and gave the same insertion and skews. Insertion runs from the
-earliest early arrival to the latest late arrival, with the early derate
-(0.95) and the late one (1.05), and the SRAM pins with 0.90 and 1.10. Skew
-is the spread of the late arrivals. The earliest early arrival at FF and on
-``reg_clk`` is in neither source, so only the latest is given there.
-
-At SS the latest pin is a store macro of ``u_slice6``
-(``u_store.g_pass[3].u_ram.u_macro``), and the earliest late arrival is an
-output buffer register (``u_output.g_bank[3].entry[55]``). At FF the latest
-is a register of station 1 (``u_station1.slice_st_sel[1]``). In top-17 the
-earliest were two output buffer registers behind gate copies without a tree
-of their own, and the skew was 142.1 ps.
+These come from the flat reports of top-47 in clone J (record Flat reports
+on slice-35 and top-47). Insertion runs from the earliest early arrival to
+the latest late arrival, with the early derate (0.95) and the late one
+(1.05), and the SRAM pins with 0.90 and 1.10. Skew is the spread of the late
+arrivals, so the SRAM row runs from the latest late arrival less the SRAM
+pins' skew to the latest. At both corners the latest pin of the block is an
+SRAM clock pin inside a slice. ``make check-flat-timing``, which names the
+pins at both ends, had not reported on top-47. In top-17 the earliest were
+two output buffer registers behind gate copies without a tree of their own,
+and the skew was 142.1 ps.
 
 In shift mode ``scan_en`` is left free in flat timing, so that every
 register behind a clock gate is clocked. Holding it at 1, as the shift
@@ -388,10 +382,12 @@ of top-47's flip-flops on chains 16 and 17, which are the 5,934 ``clk`` and
 
 The scan shift check of the whole block shifted all 18 chains at these
 lengths through the final netlist of top-47's ECO with the clock slew repair
-of ``646b22b`` (20 passed, 0 failed). That layout missed hold at FF and is
-being repaired by a further ECO, which adds buffers but no flip-flops. For
-release 1.1 the check passed on top-35 in run C (20 of 20) without recording
-the lengths, and top-35's scan stage stitched 5,885 and 36 flops in run E.
+of ``646b22b`` (20 passed, 0 failed). That layout missed hold at FF. The ECO
+of ``4e982e8`` that finished top-47 kept the same flip-flops (its views
+stage counts the same 5,934 and 36), and the scan shift check had not
+reported on its netlist when these notes were written. For release 1.1 the
+check passed on top-35 in run C (20 of 20) without recording the lengths,
+and top-35's scan stage stitched 5,885 and 36 flops in run E.
 
 The longest chain, 16, needs 5,934 shifts, 59.3 us a pattern at 10 ns.
 
@@ -428,7 +424,7 @@ The top has two supply pins, ``VDD`` and ``VSS``, on M9. Each is a set of
 bump sites: a grid of 12 columns by 6 rows at 47.088 x 46.44 um, one column
 over the middle of each slice, the two nets alternating like a chessboard,
 36 sites a net. Each site is a 16 um square, and its pin is the part of its
-own net's M9 straps under it (144 shapes a net in the LEF of top-35). The
+own net's M9 straps under it (144 shapes a net in the LEF of top-47). The
 chip is expected to land one bump on every site. The grid below them is
 derived in the top floorplan document (section Power grid).
 
@@ -450,8 +446,9 @@ both at the deskew macro of track 2. Slice-27's sign-off in run E gave the
 same 0.516% and 0.487%.
 The top's figures are still from the top's release sign-off in run E
 (``signoff run --release``), which read the same drop as run C's sign-off.
-In top-35 the worst node of both rails of the top is a slice's supply entry
-(``u_slice3`` on VDD, ``u_slice6`` on VSS).
+Top-47's sign-off in clone J had not reached its IR check when these notes
+were written. In top-35 the worst node of both rails of the top is a slice's
+supply entry (``u_slice3`` on VDD, ``u_slice6`` on VSS).
 
 Partition clock budget
 ----------------------
@@ -467,21 +464,20 @@ Clock pins      Pins    SS budget /           FF budget /
                         flat (ps)             flat (ps)
 ==============  ======  ====================  ====================
 flip-flops      3,240   209.6-273.7 /         129.1-172.8 /
-                        219.6-288.0           135.4-181.0
+                        219.6-288.1           135.4-181.1
 store macros    5       248.1-286.6 /         148.6-174.0 /
-                        260.3-301.0           155.6-182.3
+                        260.4-301.0           155.6-182.3
 deskew macros   8       239.2-277.6 /         145.6-172.4 /
                         251.4-292.0           152.5-180.7
 ==============  ======  ====================  ====================
 
 The budget is slice-35's, as its views stage wrote it in run I. The flat
-figures are still those of top-35 with slice-27 in all eight places, as run
-E's ``make check-flat-timing`` wrote them. Slice-27's budget differs from
-slice-35's by at most 0.1 ps, and against it no placement landed more than
-14.4 ps away at SS or 8.2 ps at FF, inside the 25 ps that flat timing
-allows. The difference is the slice's clock pin: the budget starts from an
-ideal edge there, and in the block the top's column buffer drives the pin
-through its wire and the slice's own pin load.
+figures are top-47's with slice-35 in all eight places, from the flat
+reports of clone J. No placement landed more than 14.4 ps from the budget at
+SS or 8.3 ps at FF, inside the 25 ps that flat timing allows. The difference
+is the slice's clock pin: the budget starts from an ideal edge there, and in
+the block the top's column buffer drives the pin through its wire and the
+slice's own pin load.
 
 Port budgets
 ------------
@@ -495,42 +491,48 @@ beside each pin: for an input the data arrival after the slice's mean late
 top's required time leaves, against the early (setup) or late (hold) mean
 clock with the slice's uncertainties. A max figure is met at or below its
 budget and a min figure at or above it. Worst of all eight slices, with
-slice-27 in each place and top-35 (record Flat reports on slice-27 and
-top-35, which also gives the shift mode):
+slice-35 in each place and top-47 (record Flat reports on slice-35 and
+top-47, which also gives the shift mode):
 
 ================  ====  ===========  =============  =============
 Pins              Dir   Budget max,  SS max, min    FF max, min
                         min (ps)     (ps)           (ps)
 ================  ====  ===========  =============  =============
-``det_valid``,    in    625, 20      574.3, 65.4    384.1, 28.7
+``det_valid``,    in    625, 20      554.8, 67.9    387.5, 27.9
 ``det_data``
-``out_valid``,    out   625, 0       592.4, 6.7     387.7, 4.3
+``out_valid``,    out   625, 0       526.4, 19.9    368.1, 18.6
 ``out_last``,
 ``out_data``
-``rst_n``,        in    625, 20      556.1, 61.0    353.6, 31.1
+``rst_n``,        in    625, 20      571.1, 55.2    334.7, 27.0
 ``ctl_*``,
 ``cfg_*``,
 ``wt_*``
-``st_sel``        in    500, 20      412.9, 71.2    254.8, 38.8
-``st_data``,      out   610, 0       499.3, 26.2    348.2, 19.6
+``st_sel``        in    500, 20      572.5, 70.3    367.0, 36.9
+``st_data``,      out   610, 0       436.6, 8.9     285.6, 9.3
 ``st_full``,
 ``st_busy``,
 ``st_short``
-``nb_*_in``       in    480, 20      196.2, 124.0   102.3, 58.8
-``nb_*_out``      out   480, -20     79.7, 47.3     46.0, 21.3
-``scan_in``       in    650, 20      625.0, 67.2    563.9, 45.6
-``scan_out``      out   625, 0       578.8, 178.6   534.6, 107.4
+``nb_*_in``       in    480, 20      194.7, 125.3   102.0, 59.0
+``nb_*_out``      out   480, -20     95.0, 51.2     52.8, 23.9
+``scan_in``       in    650, 20      589.3, 78.8    559.9, 50.0
+``scan_out``      out   625, 0       550.0, 181.6   518.4, 107.7
 ================  ====  ===========  =============  =============
 
-Every budget holds at SS and FF, and in shift mode the scan pins arrive at
-most 5,181.5 ps after the mean clock against their 6,000 ps budget. The neighbor pins at the two ends of the
-chain of slices (``nb_lo_in`` and ``nb_lo_out`` of slice 0, ``nb_hi_in`` and
-``nb_hi_out`` of slice 7) and seven decoder output pins have no timed path
-in flat timing and are left out of the table. The end inputs are tied and
-the end outputs have no load. The seven decoder pins are the ``out_last``
-outputs of every slice but slice 3, whose copy is the only one the top
-reads, so they have no load either (read from top-35's final netlist,
-where each of those seven nets joins only its slice pin).
+Top-47 misses one budget, the max budget of ``st_sel`` by 72.5 ps at SS
+(``u_slice1/st_sel[5]``), in both modes. Flat setup is still met (+14.5 ps
+at SS), because the slice paths behind ``st_sel`` need less than the share
+of the cycle that its budget leaves them. Every other budget holds at SS and
+FF, and in shift mode the scan pins arrive at most 5,145.4 ps after the mean
+clock against their 6,000 ps budget.
+
+The neighbor pins at the two ends of the chain of slices (``nb_lo_in`` and
+``nb_lo_out`` of slice 0, ``nb_hi_in`` and ``nb_hi_out`` of slice 7) and
+seven decoder output pins have no timed path in flat timing and are left out
+of the table. The end inputs are tied and the end outputs have no load. The
+seven decoder pins are the ``out_last`` outputs of every slice but slice 3,
+whose copy is the only one the top reads, so they have no load either (read
+from top-47's final netlist, where each of those seven nets joins only its
+slice pin).
 
 What is an estimate
 -------------------
