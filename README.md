@@ -153,6 +153,12 @@ Open and weak points:
   ECO of `4e982e8`, its own scripts, flat reports, hand-off folder and
   picture are still to come; every top layout figure in the table above is
   release 1.1's, on the old RTL.
+- In flat timing of top-47, the slices' `st_sel` inputs arrive 572.5 ps
+  after the slice's mean clock at SS, against their 500 ps budget (a miss
+  of 72.5 ps, `u_slice1/st_sel[5]`), in both modes. Flat setup still passes
+  (+14.5 ps), so the split of that path between the levels no longer
+  matches the budget. The path was not read further
+  ([runs/flat_reports_top47.rst](runs/flat_reports_top47.rst)).
 - Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
   global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
   the east margin beside the feedback receiver. The clock stage's repair
