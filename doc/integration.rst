@@ -22,14 +22,12 @@ commit ``4e982e8``, run again from run I's routed database in a second clone
 (clone J). The top's views and the flat reports are those of clone J (record
 Flat reports on slice-35 and top-47).
 
-Some figures of the top are still those of slice-27 and top-35, the layout
-of release 1.1 (commit ``0051163``; release 1.1 record, sections Release
-runs C and D and Run E): the top's IR drop, because top-47's sign-off in
-clone J had not ended, and the top's half of the view check with the views'
-optimism at the top, because the view check of clone J did not read the
-top's views (``make handoff`` has not run on this layout). Each of these
-places says so. ``make flat-reports`` and ``make handoff`` rebuild the
-timing figures from whatever layouts are in ``build/``.
+The top's IR drop is still that of top-35, the layout of release 1.1
+(commit ``0051163``; release 1.1 record, sections Release runs C and D and
+Run E), because top-47's sign-off in clone J had not ended when these
+figures were read; that table says so. ``make flat-reports`` and ``make
+handoff`` rebuild the timing figures from whatever layouts are in
+``build/``.
 
 Hand-off views
 --------------
@@ -190,11 +188,10 @@ chip's timer applies its own. ``make handoff``
 compares every view with the timer on its own layout (own sign-off scripts
 document, section View check). The views handed off with top-31 were
 written before the arcs were rewritten, and 11 of the top's 12 ``clk`` arcs
-fail that check. The slice rows below are from the views of slice-35,
-checked in clone J by the script of ``make handoff`` (all 264 items of the
-slice passed). That run could not read the top's views, so the top rows are
-still those of top-35, whose views ``make handoff`` checked in run C (516
-items passed, none failed). The largest differences were:
+fail that check. The views of slice-35 and top-47 were checked in clone J
+by the script of ``make handoff``, run outside make while the top's
+sign-off held the build (264 items of the slice and 246 of the top passed,
+none failed). The largest differences were:
 
 =================================  =========  =========  =========
 Figure                             SS         TT         FF
@@ -202,22 +199,22 @@ Figure                             SS         TT         FF
 slice clock tree arcs              0.000 ps   0.000 ps   0.000 ps
 slice port slacks, no derates      0.68 ps    0.66 ps    0.68 ps
 top clock tree arcs                0.000 ps   0.000 ps   0.000 ps
-top port slacks, no derates        0.35 ps    0.34 ps    0.35 ps
+top port slacks, no derates        0.34 ps    0.33 ps    0.34 ps
 =================================  =========  =========  =========
 
 Three things cannot be carried by a view, and a chip flow that times the
-block on its views must allow for them (figures at SS, slice-35's views and
-the top's of release 1.1). An output arc has one delay, taken from the late
-path, so hold at an output is up to 29.3 ps (slice) and 39.6 ps (top)
-optimistic. The inputs' setup and hold constraints are written without
-derates, and a timer does not derate a constraint, so with the sign-off
-derates the inputs are up to 19.1 ps (slice) and 38.3 ps (top) optimistic.
-The top's register port inputs and both resets are bounded by
-``set_max_delay -ignore_clock_latency``, which the view turns into a setup
-check with the insertion inside counted. That is up to 424.5 ps optimistic,
-where the layout keeps at least 370.7 ps of slack on these paths
-(``rst_n``). Flat timing reads the netlists and is not affected by any of
-the three.
+block on its views must allow for them (figures at SS, views of slice-35
+and top-47). An output arc has one delay, taken from the late path, so hold
+at an output is up to 29.3 ps (slice) and 38.9 ps (top) optimistic. The
+inputs' setup and hold constraints are written without derates, and a
+timer does not derate a constraint, so with the sign-off derates the inputs
+are up to 19.1 ps (slice) and 38.6 ps (top) optimistic. The top's register
+port inputs and both resets are bounded by ``set_max_delay
+-ignore_clock_latency``, which the view turns into a setup check with the
+insertion inside counted. That is up to 447.4 ps optimistic (``reg_we``),
+where the layout keeps at least 298.6 ps of slack on these paths
+(``reg_rst_n`` to ``reg_ack``). Flat timing reads the netlists and is not
+affected by any of the three.
 
 Block clock budget for the chip
 -------------------------------
