@@ -320,3 +320,9 @@ final GDS                   df30afd7...   4597d3ac...
 The views stage times with the input drivers of the SDC, so its setup
 differs from the ECO's figure. The hold guard of ``4e982e8`` did not fire
 in this run, since the round ended with hold above zero.
+
+The top's ``--record`` sign-off of this layout gave SIGNOFF PASS with 29
+checks (setup +25.4 ps at SS, hold +12.7 ps at FF, slack 30 of 30, clocks
+16 of 16, drc, lvs and ir among them); its figures are the top's rows of
+``runs/signoff.csv``. The own scripts ran beside it and had not reported
+when this record was written, and ``--release`` has not run.

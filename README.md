@@ -17,8 +17,8 @@ register port, the pass sequencer, the weight unit and the bus stations.
 
 ## State of the head
 
-The head of main holds RTL that is not yet signed off at the top. Commit
-`93a3e22` mended four defects at the ports, each reproduced by a directed
+The head of main holds the RTL of commit `93a3e22`, signed off at both
+levels on top-47 and slice-35 (run I and clone J). That commit mended four defects at the ports, each reproduced by a directed
 bench step that fails before the change and passes after it (design review
 R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
 
@@ -45,9 +45,8 @@ With it, the ECO from run I's routed database (clone J) ended at +27.5 ps
 setup at SS and +12.7 ps hold at FF, with no pin over a limit and no
 register clock pin over 54 ps (final DEF `ea5cb9fe4987af8e`, GDS
 `4597d3acb1739cd9`; same record, section The ECO with the changed nets on
-their estimate). Its views are written. Its top `--record` sign-off had not
-finished when this README was written, so the top of the head's RTL has no
-signed-off layout yet.
+their estimate). Its views are written, and its top `--record` sign-off
+gave SIGNOFF PASS (29 checks, +25.4 ps setup at SS, +12.7 ps hold at FF).
 The flow is that of the release 1.2 candidate (the double-spacing rule, the
 ECO settings and the electrical passes in sessions of their own,
 [runs/release12.rst](runs/release12.rst)), whose runs G and H on the old
@@ -98,7 +97,7 @@ estimates.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs; again on the head with the new bench (+26.8 ps setup SS, +12.8 ps hold FF) | slice-27, slice-28; slice-35 |
 | slice routed setup SS, hold FF | met | +26.8 ps, +8.5 ps | slice-27 |
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs | top-35, top-36 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs; on the head's RTL, SIGNOFF PASS with `--record` (29 checks, +25.4 ps setup SS, +12.7 ps hold FF) | top-35, top-36; top-47 (ECO of `4e982e8`) |
 | top placed WNS at SS | at least -44 ps | -39.1 ps | top-35 |
 | top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed); +5.3 ps with the spacing rule of `b4cf398` | top-35; trial top-38 and run F (top-40) |
 | top sign-off setup SS, hold FF | at least +15 ps setup | +1.3 ps (missed), +8.3 ps | top-35 |
@@ -149,10 +148,10 @@ slew and electrical limits on top-35 are closed as well. The full list is in
 
 Open and weak points:
 
-- The head's top has no signed-off layout. Top-47's top sign-off on the
-  ECO of `4e982e8`, its own scripts, flat reports, hand-off folder and
-  picture are still to come; every top layout figure in the table above is
-  release 1.1's, on the old RTL.
+- Top-47 signs off, but the targets table still gives release 1.1's layout
+  figures beyond the sign-off rows, and the integration notes still give
+  release 1.1's top timing tables. `signoff run --release`, `make
+  flat-reports` and `make handoff` have not run on top-47's own clone.
 - In flat timing of top-47, the slices' `st_sel` inputs arrive 572.5 ps
   after the slice's mean clock at SS, against their 500 ps budget (a miss
   of 72.5 ps, `u_slice1/st_sel[5]`), in both modes. Flat setup still passes
