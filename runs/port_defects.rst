@@ -324,5 +324,6 @@ in this run, since the round ended with hold above zero.
 The top's ``--record`` sign-off of this layout gave SIGNOFF PASS with 29
 checks (setup +25.4 ps at SS, hold +12.7 ps at FF, slack 30 of 30, clocks
 16 of 16, drc, lvs and ir among them); its figures are the top's rows of
-``runs/signoff.csv``. The own scripts ran beside it and had not reported
-when this record was written, and ``--release`` has not run.
+``runs/signoff.csv``. The own scripts ran beside it and passed (4 of 4),
+so ``make signoff`` ended with 0 of 4 steps failed. ``--release`` has not
+run.

@@ -138,4 +138,4 @@ top-47,2026-12-25,4017d2b,ECO again from the routed database with the clock buff
 top-47,2026-12-25,4e982e8,ECO round 1 again with the changed nets on their estimate (clone J from run I's routed database; 364 cells; 565 nets routed again; 17 at double spacing; 191 nets timed on their estimate in place of their extraction; 10 pins over 304 ps left; no register clock pin over 54 ps),27.4,0.0,5.8,,0,,,
 top-47,2026-12-25,4e982e8,ECO round 2 with electrical pass 1 (clone J; 19 cells and 32 nets; no clock slew buffer needed; hold +12.7 ps after its route; pass 1 with 4 cells and 7 nets; no pin over a limit; no register clock pin over 54 ps),27.5,0.0,12.7,,0,49761.7,97.4,1587059
 top-47,2026-12-25,4e982e8,GDS and views (clone J; final DEF ea5cb9fe4987af8e; GDS 4597d3acb1739cd9; routed timing of the views stage with the input drivers; hold at FF),25.4,0.0,12.7,,0,49761.7,97.4,1587059
-top-47,2026-12-25,4e982e8,signed off (clone J; top --record SIGNOFF PASS with 29 checks; own scripts not yet reported),25.4,0.0,12.7,,0,49761.7,97.4,1587059
+top-47,2026-12-25,4e982e8,signed off (clone J; top --record SIGNOFF PASS with 29 checks; own scripts 4 of 4 passed),25.4,0.0,12.7,,0,49761.7,97.4,1587059

@@ -150,8 +150,8 @@ Open and weak points:
 
 - Top-47 signs off, but the targets table still gives release 1.1's layout
   figures beyond the sign-off rows, and the integration notes still give
-  release 1.1's top timing tables. `signoff run --release`, `make
-  flat-reports` and `make handoff` have not run on top-47's own clone.
+  release 1.1's top IR row. The own scripts passed on top-47 (4 of 4);
+  `signoff run --release` and `make handoff` have not run on it.
 - In flat timing of top-47, the slices' `st_sel` inputs arrive 572.5 ps
   after the slice's mean clock at SS, against their 500 ps budget (a miss
   of 72.5 ps, `u_slice1/st_sel[5]`), in both modes. Flat setup still passes
