@@ -107,9 +107,12 @@ $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 # setup repair at both corners with extracted parasitics, and routing of what
 # changed only. The second round repairs again on the first round's routed
 # buffers.
-ECO_DEPENDS = $(SLICE_VIEWS)/src_slice_FF.lib $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/spef_merge.py flow/$(TOP)/detour.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc
+# The slice's clock budget and constraints give its input port budgets
+# (port_budgets.tcl).
+ECO_DEPENDS = $(SLICE_VIEWS)/src_slice_FF.lib $(SLICE_BUDGET) $(TOP_SETUP) flow/$(TOP)/eco.tcl flow/$(TOP)/spef_merge.py flow/$(TOP)/detour.tcl flow/$(TOP)/port_budgets.tcl flow/$(TOP)/clock_lib.tcl flow/lib/two_corners.tcl $(TOP_FLOW_LIB) constraints/$(TOP).func.sdc constraints/$(SLICE).func.sdc
+TOP_ECO_ENV = $(TOP_CTS_ENV)
 $(TOP_DIR)/eco1.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/route.odb
-	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=1)
+	$(call stage_key,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(ECO_DEPENDS),$(TOP_ECO_ENV) ECO_ROUND=1)
 
 # A round whose detailed route stops on a pin without access point leaves a
 # retry file and runs again in a fresh session, twice at most (eco.tcl). The
@@ -134,7 +137,7 @@ define eco_round
 	while :; do \
 	  log=$(TOP_DIR)/$(3); [ $$pass -eq 0 ] || log=$${log}_pass$$pass; [ $$attempt -eq 0 ] || log=$${log}_retry$$attempt; log=$$log.log; \
 	  echo "ECO round $(1), pass $$pass, attempt $$attempt, log $$log"; \
-	  if ECO_ROUND=$(1) ECO_PASS=$$pass ECO_ATTEMPT=$$attempt $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/$(TOP)/eco.tcl; then break; fi; \
+	  if ECO_ROUND=$(1) ECO_PASS=$$pass ECO_ATTEMPT=$$attempt $(TOP_ECO_ENV) $(TOP_OPENROAD) -log $$log flow/$(TOP)/eco.tcl; then break; fi; \
 	  if [ -f $(TOP_DIR)/$(2)_pass.tcl ] && [ $$pass -lt 3 ]; then \
 	    pass=$$((pass + 1)); attempt=0; rm -f $$resume.key; \
 	    cp $(TOP_DIR)/$(2)_pass.tcl $$resume.tcl && cp $(TOP_DIR)/$(2)_routed.odb $$resume.odb && \
@@ -153,7 +156,7 @@ $(TOP_DIR)/eco1.odb: $(TOP_DIR)/eco1.key
 $(TOP_DIR)/eco1.spef: $(TOP_DIR)/eco1.odb
 
 $(TOP_DIR)/eco.key: stage-keys $(foreach corner,SS FF,$(call kit_libs,$(corner))) | $(TOP_DIR)/eco1.odb
-	$(call stage_key,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(ECO_DEPENDS),$(TOP_ENV) ECO_ROUND=2)
+	$(call stage_key,$(TOP_DIR)/eco1.odb $(TOP_DIR)/eco1.spef $(ECO_DEPENDS),$(TOP_ECO_ENV) ECO_ROUND=2)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.key
 	$(call eco_round,2,final,eco)

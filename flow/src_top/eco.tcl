@@ -14,6 +14,7 @@ source flow/lib/check.tcl
 source flow/lib/report.tcl
 source flow/src_top/clock_lib.tcl
 source flow/src_top/detour.tcl
+source flow/src_top/port_budgets.tcl
 
 # The stage runs twice (ECO_ROUND 1 and 2). The first round reads the routed
 # database and writes eco1, the second reads eco1 and writes final. The
@@ -94,6 +95,22 @@ set block [ord::get_db_block]
 # nets (u_station7.outward_far[3]).
 set setup_margin $eco_setup_margin
 set hold_margin $eco_hold_margin
+
+# The slice's input port budgets (port_budgets.tcl), with the slice's mean
+# flop insertion from its clock budget at SS. Views of a placeholder slice
+# come without a clock budget, and the ECO then leaves the budgets alone.
+set slice_budgets [slice_input_budgets $slice_func_sdc]
+set slice_flop_mean ""
+if {[info exists ::env(SLICE_BUDGET)] && $::env(SLICE_BUDGET) ne ""} {
+  set slice_flop_mean [slice_flop_mean $::env(SLICE_BUDGET)]
+}
+proc budget_summary {} {
+  global slice_budgets slice_flop_mean
+  set figures [slice_input_figures $slice_budgets $slice_flop_mean]
+  set over [llength [lmap row $figures {expr {[lindex $row 1] > [lindex $row 2] ? 1 : [continue]}}]]
+  lassign [lindex $figures 0] pin figure budget
+  return [list $over [llength $figures] $pin $figure $budget]
+}
 
 # Slew is counted and repaired against 95% of each limit, design-wide, so
 # that sign-off's own extraction finds no pin at the limit. Top-32's last
@@ -211,6 +228,11 @@ if {$eco_attempt == 0 && $eco_pass == 0} {
   lassign [slacks] setup_before hold_before
   set electrical_before [electrical $build_dir/${eco_output}_electrical_before.rpt]
   puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+  if {$slice_flop_mean ne ""} {
+    lassign [budget_summary] over count pin figure budget
+    puts [format "eco: routed slice inputs over their budget at SS: %d of %d, worst %s at %.1f ps against %.1f ps" \
+      $over $count $pin $figure $budget]
+  }
   puts "eco: routed pins over the slew, capacitance and fanout limits: $electrical_before"
 }
 
@@ -335,6 +357,15 @@ proc repair_pass {full electrical_report {hold 0}} {
   # timing repairs below see them as ideal wires. An estimate made before
   # the extracted parasitics were read stopped repair_design (EST-0104).
   global_route -start_incremental
+  # Slice inputs within the margin of their budget get their launch
+  # register beside the pin (port_budgets.tcl). This comes first, while
+  # every net still has its extracted parasitics: a new buffer's net has
+  # none and times as an ideal wire.
+  global slice_budgets slice_flop_mean eco_budget_margin slice_halo budget_moved
+  set budget_moved {}
+  if {$full && $slice_flop_mean ne ""} {
+    set budget_moved [budget_repair $slice_budgets $slice_flop_mean $eco_budget_margin $slice_halo]
+  }
   if {$full} {
     clock_slew_buffers $eco_clock_slew_target $eco_clock_buffer
   }
@@ -359,6 +390,16 @@ proc repair_pass {full electrical_report {hold 0}} {
         puts $handle $name
       }
     }
+    # the nets of the cells moved to their slice pins, whose extracted
+    # wires no longer run as they will be routed
+    foreach name $budget_moved {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          puts $handle [$net getName]
+        }
+      }
+    }
     close $handle
     estimate_parasitics -placement -spef_file $build_dir/${eco_output}_estimate.spef
     foreach corner {slow fast} {
@@ -381,11 +422,11 @@ proc repair_pass {full electrical_report {hold 0}} {
   }
   set setup_estimate [sta::worst_slack -max]
 
-  # Only new and resized cells move.
+  # Only new, resized and moved cells move.
   set locked {}
   dict for {name place} $places_before {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $place 0]
+    if {$inst ne "NULL" && [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq $place
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -516,6 +557,11 @@ proc extract_and_measure {} {
   }
   lassign [slacks] setup_after hold_after
   set electrical_after [electrical $build_dir/${eco_output}_electrical.rpt]
+  if {$::slice_flop_mean ne ""} {
+    lassign [budget_summary] over count pin figure budget
+    puts [format "eco: slice inputs over their budget at SS after the route: %d of %d, worst %s at %.1f ps against %.1f ps" \
+      $over $count $pin $figure $budget]
+  }
   if {[info exists ::estimate_slacks]} {
     route_loss
   }
