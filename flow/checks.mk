@@ -59,6 +59,7 @@ flat_env = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _,
   FLAT_SLICE_NETLIST=$(call own_netlist,src_slice) FLAT_TOP_NETLIST=$(call own_netlist,src_top) \
   FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_BUDGET=$(or $(FLAT_BUDGET),$(SLICE_DIR)/clock_budget_$(word 2,$(subst _, ,$(1))).txt) \
+  FLAT_SLICE_SDC=$(or $(FLAT_SLICE_SDC),constraints/$(SLICE).$(word 1,$(subst _, ,$(1))).sdc) \
   FLAT_REPORT=$(OWN_DIR)/flat/$(1).rpt
 
 $(OWN_DIR)/flat/%.log: $(call own_netlist,src_slice) $(call own_netlist,src_top) FORCE
@@ -66,7 +67,7 @@ $(OWN_DIR)/flat/%.log: $(call own_netlist,src_slice) $(call own_netlist,src_top)
 	-$(call flat_env,$*) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $@ 2>&1
 
 .PHONY: check-flat-timing check-flat-timing-bad
-check-flat-timing: kit-libs ## flat setup, hold, insertion, skew and the slice's clock budget, both modes at SS and FF
+check-flat-timing: kit-libs ## flat setup, hold, the slice's port budgets, insertion, skew and the slice's clock budget, both modes at SS and FF
 	$(MAKE) --no-print-directory -j $(OWN_THREADS) $(foreach run,$(FLAT_RUNS),$(OWN_DIR)/flat/$(run).log)
 	@passed=0; failed=0; for run in $(FLAT_RUNS); do \
 	  log=$(OWN_DIR)/flat/$$run.log; grep '^flat_timing: ' $$log; \
@@ -75,8 +76,15 @@ check-flat-timing: kit-libs ## flat setup, hold, insertion, skew and the slice's
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # A budget file whose figures are 60 ps below the slice's own
-check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, clock gates stopped in shift mode, a slow slew inside a slice and a top net without parasitics
+check-flat-timing-bad: kit-libs $(call own_netlist,src_slice) $(call own_netlist,src_top) ## the flat timing check catches a slice clock budget that the layout misses, a slice port budget that it misses, clock gates stopped in shift mode, a slow slew inside a slice and a top net without parasitics
 	@mkdir -p $(OWN_DIR)/flat
+	sed -f tests/cases/slice_sdc_st_sel_bad.sed constraints/$(SLICE).func.sdc > $(OWN_DIR)/flat/bad_budget.sdc
+	@if $(call flat_env,func_SS) FLAT_SLICE_SDC=$(OWN_DIR)/flat/bad_budget.sdc FLAT_REPORT=$(OWN_DIR)/flat/bad_budget.rpt \
+	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad_budget.log 2>&1; then \
+	  echo "check-flat-timing-bad: the st_sel budget of 50 ps passed"; exit 1; fi
+	@grep -q "flat_timing: FAIL func SS: st_sel input max [0-9.]* ps at u_slice[0-7]/st_sel\[[0-5]\], budget 50.0 ps" $(OWN_DIR)/flat/bad_budget.log || \
+	  { grep '^flat_timing' $(OWN_DIR)/flat/bad_budget.log; echo "check-flat-timing-bad: the missed st_sel budget not reported"; exit 1; }
+	@echo "check-flat-timing-bad: the missed st_sel budget caught"
 	@if $(call flat_env,func_SS) FLAT_BUDGET=tests/cases/clock_budget_bad.txt FLAT_REPORT=$(OWN_DIR)/flat/bad.rpt \
 	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/bad.log 2>&1; then \
 	  echo "check-flat-timing-bad: the wrong budget passed"; exit 1; fi

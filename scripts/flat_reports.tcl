@@ -11,6 +11,7 @@ if {$report_dir eq ""} {
 file mkdir $report_dir
 set ::env(FLAT_REPORT) $report_dir/[string map {" " _} "$::env(FLAT_MODE) $::env(FLAT_CORNER)"].rpt
 source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] flat_budgets.tcl]
 set stem $report_dir/${mode}_$corner
 set summary [open $stem.rpt w]
 proc out {text} {
@@ -48,9 +49,6 @@ out_report [sta::redirect_string_end]
 # insertion and skew of each clock
 # A sink that the clock does not reach in this mode, such as a flop behind
 # a gate that case analysis closes, is counted apart.
-proc untimed {value} {
-  return [expr {![string is double -strict $value] || abs($value) > 1e9}]
-}
 set arrivals {}
 set untimed_sinks {}
 dict for {clock rows} [clock_sink_arrivals] {
@@ -98,26 +96,9 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 out_report [sta::redirect_string_end]
 
-# Mean clock arrival at each slice's flops, late and early. The slice's port
-# budgets count from its mean flop arrival, so the top's figures below do
-# the same.
-set means {}
-foreach slice $slices {
-  set late {}
-  set early {}
-  foreach row [dict get $arrivals clk] {
-    lassign $row name late_time early_time
-    if {[string match $slice/* $name] && [string match */CLK $name]} {
-      lappend late $late_time
-      lappend early $early_time
-    }
-  }
-  if {![llength $late]} {
-    judge 0 "$label: no flop of $slice has a clock arrival"
-    finish
-  }
-  dict set means $slice [list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
-}
+# The slice's port budgets count from its mean flop arrival, so the top's
+# figures below do the same.
+set means [slice_means $slices [dict get $arrivals clk]]
 
 # partition clock budget, in functional mode
 if {$mode eq "func"} {
@@ -151,159 +132,30 @@ if {$mode eq "func"} {
   note [format "%s: slice clock budget met within %.1f ps in all placements" $label $worst]
 }
 
-# Port budgets of the slice, as its constraints of the mode give them:
-# {group {patterns {input|output max|min value ...}}}
-proc slice_port_budgets {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set sets {}
-  set budgets {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {[regexp {^set (\w+) \[get_ports \{([^\}]*)\}\]$} $line -> name patterns]} {
-      dict set sets $name $patterns
-    } elseif {[regexp {^create_clock .*-period ([\d.]+)} $line -> period]} {
-      set ::slice_period $period
-    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([\d.]+)} $line -> side value]} {
-      set ::slice_uncertainty($side) $value
-    } elseif {[regexp {^set_(input|output)_delay } $line]} {
-      if {![regexp {^set_(input|output)_delay \{\*\}\$core -(max|min) (-?[\d.]+) (\$(\w+)|\[get_ports \{([^\}]*)\}\])$} $line -> direction side value target name patterns]} {
-        judge 0 "$::label: unparsed port delay in $path: $line"
-        continue
-      }
-      if {$name ne ""} {
-        if {![dict exists $sets $name]} {
-          judge 0 "$::label: $path sets no \$$name before it is used"
-          continue
-        }
-        set group $name
-        set patterns [dict get $sets $name]
-      } else {
-        set group [lindex [split $patterns "\[*"] 0]
-        regsub {_$} $group {} group
-      }
-      dict set budgets $group patterns $patterns
-      dict set budgets $group $direction $side $value
-    }
-  }
-  return $budgets
-}
-
 set slice_sdc [need FLAT_SLICE_SDC]
 if {![file exists $slice_sdc]} {
   judge 0 "$label: $slice_sdc is missing"
   finish
 }
 set budgets [slice_port_budgets $slice_sdc]
-foreach name {slice_period slice_uncertainty(setup) slice_uncertainty(hold)} {
-  if {![info exists ::$name]} {
-    judge 0 "$label: no $name in $slice_sdc"
-    finish
-  }
-}
-
-# Each slice pin is read at the leaf pins beside it: the loads of an input
-# and the driver of an output, both the slice's port buffers. An input's
-# figure is its data arrival after the slice's mean flop clock, late for max
-# and early for min. An output's figure is the output delay that the top's
-# required time leaves, against the capture clock of the slice's mean flop,
-# early for setup and late for hold, with the slice's uncertainties. Every
-# figure is then held to the slice's input or output delay.
-proc pin_figures {slice pin direction} {
-  lassign [dict get $::means $slice] late_mean early_mean
-  set net [get_nets -quiet $slice/[get_property $pin lib_pin_name]]
-  if {![llength $net]} {
-    return {}
-  }
-  set leaves [lmap leaf [get_pins -quiet -of_objects $net] {
-    expr {[get_property $leaf is_hierarchical] ? [continue] : $leaf}
-  }]
-  set figures {}
-  foreach leaf $leaves {
-    set leaf_direction [get_property $leaf direction]
-    foreach edge {rise fall} {
-      if {$direction eq "input" && $leaf_direction eq "input"} {
-        set late [get_property $leaf arrival_max_$edge]
-        set early [get_property $leaf arrival_min_$edge]
-        if {[untimed $late] || [untimed $early]} {
-          continue
-        }
-        dict lappend figures max [expr {$late - $late_mean}]
-        dict lappend figures min [expr {$early - $early_mean}]
-      } elseif {$direction eq "output" && $leaf_direction eq "output"} {
-        set late [get_property $leaf arrival_max_$edge]
-        set early [get_property $leaf arrival_min_$edge]
-        set setup_slack [get_property $leaf slack_max_$edge]
-        set hold_slack [get_property $leaf slack_min_$edge]
-        if {[untimed $late] || [untimed $early] || [untimed $setup_slack] || [untimed $hold_slack]} {
-          continue
-        }
-        set setup_required [expr {$late + $setup_slack}]
-        set hold_required [expr {$early - $hold_slack}]
-        dict lappend figures max [expr {$early_mean + $::slice_period - $::slice_uncertainty(setup) - $setup_required}]
-        dict lappend figures min [expr {$late_mean + $::slice_uncertainty(hold) - $hold_required}]
-      }
-    }
-  }
-  return $figures
-}
 out "\nPort budgets: what the top delivers at each slice's pins, against the slice's budget in $slice_sdc"
 out "Inputs: data arrival after the slice's mean flop clock. Outputs: the output delay left by the top's required time."
 out "Max is met at or below the budget, min at or above it."
 out [format "%-12s %-6s %5s %8s %8s %8s  %8s %8s %8s  %s" group dir pins max budget margin min budget margin "worst pins (max, min)"]
-foreach group [dict keys $budgets] {
-  set patterns [dict get $budgets $group patterns]
-  foreach direction {input output} {
-    if {![dict exists $budgets $group $direction]} {
-      continue
-    }
-    set budget_max [dict get $budgets $group $direction max]
-    set budget_min [dict get $budgets $group $direction min]
-    set count 0
-    set untimed_count 0
-    set worst_max {}
-    set worst_min {}
-    foreach slice $slices {
-      foreach pattern $patterns {
-        foreach pin [get_pins -quiet $slice/$pattern] {
-          if {[get_property $pin direction] ne $direction} {
-            continue
-          }
-          incr count
-          set figures [pin_figures $slice $pin $direction]
-          if {![dict exists $figures max]} {
-            incr untimed_count
-            continue
-          }
-          set high [tcl::mathfunc::max {*}[dict get $figures max]]
-          set low [tcl::mathfunc::min {*}[dict get $figures min]]
-          if {$worst_max eq "" || $high > [lindex $worst_max 0]} {
-            set worst_max [list $high [get_full_name $pin]]
-          }
-          if {$worst_min eq "" || $low < [lindex $worst_min 0]} {
-            set worst_min [list $low [get_full_name $pin]]
-          }
-        }
-      }
-    }
-    if {!$count} {
-      judge 0 "$label: no $direction pin of the slices matches $patterns"
-      continue
-    }
-    if {$worst_max eq ""} {
-      out [format "%-12s %-6s %5d  untimed in this mode: %d pins" $group $direction $count $untimed_count]
-      note "$label: $group, $count $direction pins, none timed in this mode"
-      continue
-    }
-    set margin_max [expr {$budget_max - [lindex $worst_max 0]}]
-    set margin_min [expr {[lindex $worst_min 0] - $budget_min}]
-    out [format "%-12s %-6s %5d %8.1f %8.1f %+8.1f  %8.1f %8.1f %+8.1f  %s, %s%s" $group $direction $count \
-      [lindex $worst_max 0] $budget_max $margin_max [lindex $worst_min 0] $budget_min $margin_min \
-      [lindex $worst_max 1] [lindex $worst_min 1] [expr {$untimed_count ? ", $untimed_count pins untimed" : ""}]]
-    note [format "%s: %s %s max %.1f against %.1f, min %.1f against %.1f" $label $group $direction \
-      [lindex $worst_max 0] $budget_max [lindex $worst_min 0] $budget_min]
+foreach row [port_budget_rows $budgets $slices $means] {
+  lassign $row group direction count untimed_count worst_max worst_min budget_max budget_min
+  if {$worst_max eq ""} {
+    out [format "%-12s %-6s %5d  untimed in this mode: %d pins" $group $direction $count $untimed_count]
+    note "$label: $group, $count $direction pins, none timed in this mode"
+    continue
   }
+  set margin_max [expr {$budget_max - [lindex $worst_max 0]}]
+  set margin_min [expr {[lindex $worst_min 0] - $budget_min}]
+  out [format "%-12s %-6s %5d %8.1f %8.1f %+8.1f  %8.1f %8.1f %+8.1f  %s, %s%s" $group $direction $count \
+    [lindex $worst_max 0] $budget_max $margin_max [lindex $worst_min 0] $budget_min $margin_min \
+    [lindex $worst_max 1] [lindex $worst_min 1] [expr {$untimed_count ? ", $untimed_count pins untimed" : ""}]]
+  note [format "%s: %s %s max %.1f against %.1f, min %.1f against %.1f" $label $group $direction \
+    [lindex $worst_max 0] $budget_max [lindex $worst_min 0] $budget_min]
 }
 close $summary
 finish

@@ -1,10 +1,12 @@
 # Flat timing of the assembled block in one corner and one mode: sta -exit scripts/flat_timing.tcl
 # FLAT_CORNER (SS or FF), FLAT_MODE (func or shift), FLAT_SLICE_NETLIST,
 # FLAT_TOP_NETLIST, FLAT_SLICE_SPEF, FLAT_TOP_SPEF, FLAT_BUDGET (the slice's
-# clock budget of this corner), FLAT_REPORT (paths, written beside), KIT.
+# clock budget of this corner), FLAT_SLICE_SDC (the slice's constraints of
+# the mode, with its port budgets), FLAT_REPORT (paths, written beside), KIT.
 
 set check_name flat_timing
 source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] flat_budgets.tcl]
 
 # clocked sinks
 set unclocked [unclocked_sinks]
@@ -20,6 +22,36 @@ if {[info exists ::env(FLAT_REPORT)]} {
   report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(FLAT_REPORT)
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(FLAT_REPORT)
 }
+
+# The slice's port budgets, in both modes: what the top delivers at every
+# slice pin, on both sides, against the slice's input and output delays.
+# Sign-off times the top on the slice's timing view, whose arcs hold the
+# slice's own paths, so a pin can miss its budget while every path of the
+# block meets timing (top-47's st_sel inputs, 572.5 ps against 500 ps).
+set slice_sdc [need FLAT_SLICE_SDC]
+if {![file exists $slice_sdc]} {
+  judge 0 "$label: $slice_sdc is missing"
+  finish
+}
+set arrivals [clock_sink_arrivals]
+if {![dict exists $arrivals clk]} {
+  judge 0 "$label: no clock arrival of clk"
+  finish
+}
+set means [slice_means $slices [dict get $arrivals clk]]
+foreach row [port_budget_rows [slice_port_budgets $slice_sdc] $slices $means] {
+  lassign $row group direction count untimed_count worst_max worst_min budget_max budget_min
+  if {$worst_max eq ""} {
+    judge 0 "$label: $group $direction budget: none of its $count pins timed"
+    continue
+  }
+  set pins [expr {$untimed_count ? "[expr {$count - $untimed_count}] of $count pins timed" : "$count pins"}]
+  judge [expr {[lindex $worst_max 0] <= $budget_max}] [format "%s: %s %s max %.1f ps at %s, budget %.1f ps (%s)" \
+    $label $group $direction {*}$worst_max $budget_max $pins]
+  judge [expr {[lindex $worst_min 0] >= $budget_min}] [format "%s: %s %s min %.1f ps at %s, budget %.1f ps (%s)" \
+    $label $group $direction {*}$worst_min $budget_min $pins]
+}
+
 if {$mode ne "func"} {
   finish
 }
@@ -64,7 +96,6 @@ judge [expr {![llength $over]}] "$label: slew within the limit at every pin insi
 note "$label: $outside pins of the top over their slew limit (sign-off's electrical check)"
 
 # insertion and skew of each clock, over the hierarchy
-set arrivals [clock_sink_arrivals]
 foreach clock [lsort [dict keys $arrivals]] {
   set pins [dict get $arrivals $clock]
   set late [lsort -real -index 1 $pins]

@@ -99,6 +99,13 @@ set hold_margin $eco_hold_margin
 # The slice's input port budgets (port_budgets.tcl), with the slice's mean
 # flop insertion from its clock budget at SS. Views of a placeholder slice
 # come without a clock budget, and the ECO then leaves the budgets alone.
+# A slice input whose data arrives at SS within eco_budget_margin ps of its
+# budget gets its launch register beside the pin. The margin is the setup
+# margin, for the same reason: the route of what moved costs slack that the
+# estimate does not see. These settings stay here, out of setup.tcl, which
+# every stage of the top reads.
+set eco_budget_margin $eco_setup_margin
+set slice_func_sdc constraints/src_slice.func.sdc
 set slice_budgets [slice_input_budgets $slice_func_sdc]
 set slice_flop_mean ""
 if {[info exists ::env(SLICE_BUDGET)] && $::env(SLICE_BUDGET) ne ""} {

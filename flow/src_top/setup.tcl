@@ -77,14 +77,6 @@ set setup_repair_passes 10
 # the 5 ps that the ECO's own route may take from its estimate.
 set eco_setup_margin 20
 
-# Slice input port budgets in the ECO (port_budgets.tcl): a slice input
-# whose data arrives at SS within this margin of its budget, in ps, gets
-# its launch register beside the pin. It is the setup margin, for the same
-# reason: the route of what moved costs slack that the estimate does not
-# see. The budgets are the slice's set_input_delay -max of this file.
-set eco_budget_margin $eco_setup_margin
-set slice_func_sdc constraints/src_slice.func.sdc
-
 # hold repair in the ECO, in ps
 # Top-35's ECO repaired to 5 ps and left +8.3 ps at FF, and flat timing
 # read +7.4 ps on the same path (slice 2's out_data[50] into the output
