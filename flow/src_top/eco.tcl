@@ -100,7 +100,8 @@ set hold_margin $eco_hold_margin
 # flop insertion from its clock budget at SS. Views of a placeholder slice
 # come without a clock budget, and the ECO then leaves the budgets alone.
 # A slice input whose data arrives at SS within eco_budget_margin ps of its
-# budget gets its launch register beside the pin. The margin is the setup
+# budget gets the buffers and inverters after its register placed again
+# along its way round the slices. The margin is the setup
 # margin, for the same reason: the route of what moved costs slack that the
 # estimate does not see. These settings stay here, out of setup.tcl, which
 # every stage of the top reads.
@@ -364,14 +365,14 @@ proc repair_pass {full electrical_report {hold 0}} {
   # timing repairs below see them as ideal wires. An estimate made before
   # the extracted parasitics were read stopped repair_design (EST-0104).
   global_route -start_incremental
-  # Slice inputs within the margin of their budget get their launch
-  # register beside the pin (port_budgets.tcl). This comes first, while
+  # Slice inputs within the margin of their budget get their chains placed
+  # again along their way (port_budgets.tcl). This comes first, while
   # every net still has its extracted parasitics: a new buffer's net has
   # none and times as an ideal wire.
-  global slice_budgets slice_flop_mean eco_budget_margin slice_halo budget_moved
+  global slice_budgets slice_flop_mean eco_budget_margin budget_moved
   set budget_moved {}
   if {$full && $slice_flop_mean ne ""} {
-    set budget_moved [budget_repair $slice_budgets $slice_flop_mean $eco_budget_margin $slice_halo]
+    set budget_moved [budget_repair $slice_budgets $slice_flop_mean $eco_budget_margin]
   }
   if {$full} {
     clock_slew_buffers $eco_clock_slew_target $eco_clock_buffer
@@ -397,7 +398,7 @@ proc repair_pass {full electrical_report {hold 0}} {
         puts $handle $name
       }
     }
-    # the nets of the cells moved to their slice pins, whose extracted
+    # the nets of the cells placed again for the port budgets, whose extracted
     # wires no longer run as they will be routed
     foreach name $budget_moved {
       foreach iterm [[$block findInst $name] getITerms] {

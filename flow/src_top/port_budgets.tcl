@@ -1,23 +1,12 @@
-# The slice's input port budgets at the top, and the ECO's repair of them
+# Slice input port budgets at the top, and their repair in the ECO
 #
-# The top times each slice input against the slice's timing view, whose
-# setup arc holds the slice's own path from the pin, not the pin's budget.
-# A slice whose path from a pin is short leaves the top free to spend the
-# rest of the cycle on its side, and the placer then needs no reason to put
-# a station's second stage beside its slice. On top-47, global placement
-# left u_station1's st_sel[5] register in the south strip, 118 um below
-# slice 1's pin, with its output inverter in the north strip; the wire
-# between them took six buffers, and the pin's data arrived 572.5 ps after
-# slice 1's mean flop clock at SS, against the budget of 500 ps (flat
-# reports of top-47).
-#
-# Here a pin's figure is its latest data arrival at SS less the slice's
-# mean flop clock, which is the clock's latest arrival at the slice's clock
-# pin plus the mean insertion of the slice's flops in its clock budget. The
-# budget of each input group is the slice constraints' set_input_delay -max.
-# On top-47 this read 595.8 ps at u_slice1/st_sel[5], where flat timing,
-# which takes the mean of the flops' own arrivals, read 572.5 ps: the
-# figure here errs on the side of a repair.
+# The top times a slice input against the slice's view, whose setup arc holds
+# only the slice's own short path, so nothing in the flow keeps the top's
+# side of the pin within its budget. A pin's figure here is its latest data
+# arrival at SS less the slice's mean flop clock, taken as the clock's arrival
+# at the slice's clock pin plus the mean flop insertion of the slice's clock
+# budget. On top-47 that read 595.8 ps at u_slice1/st_sel[5] where flat timing
+# read 572.5 ps, so it errs on the side of a repair.
 
 # {patterns budget} for each input group with a max budget in the slice's
 # constraints. Lines of the form
@@ -104,14 +93,13 @@ proc slice_input_figures {budgets flop_mean} {
   return [lsort -real -decreasing -index 1 $figures]
 }
 
-# The chain that drives a slice pin: the cells back from the pin through
-# buffers and inverters to the register that launches it. Returns
-# {register {inverters} {buffers}}, or {} where the chain meets another cell.
+# The chain that drives a slice pin: the register that launches it and the
+# buffers and inverters after it, in order from the register, or {} where
+# the chain meets another cell.
 proc budget_chain {block pin_name} {
   lassign [split $pin_name /] slice_name term
   set net [[[$block findInst $slice_name] findITerm $term] getNet]
-  set inverters {}
-  set buffers {}
+  set cells {}
   while {$net ne "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -125,16 +113,12 @@ proc budget_chain {block pin_name} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     if {[$master isSequential]} {
-      return [list $inst $inverters $buffers]
+      return [list $driver [lreverse $cells]]
     }
-    set cell [$master getName]
-    if {[string match INV* $cell]} {
-      lappend inverters $inst
-    } elseif {[string match BUF* $cell]} {
-      lappend buffers $inst
-    } else {
+    if {![string match INV* [$master getName]] && ![string match BUF* [$master getName]]} {
       return {}
     }
+    lappend cells $inst
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
       return {}
@@ -144,34 +128,14 @@ proc budget_chain {block pin_name} {
   return {}
 }
 
-# The point just outside the slice's halo beside a pin, in dbu
-proc budget_target {block pin_name halo} {
-  lassign [split $pin_name /] slice_name term
-  set inst [$block findInst $slice_name]
-  lassign [[$inst findITerm $term] getAvgXY] ok x y
-  set box [$inst getBBox]
-  set gap [ord::microns_to_dbu [expr {$halo + 0.5}]]
-  set edges [list \
-    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-  lassign [lindex [lsort -integer -index 0 $edges] 0] distance tx ty
-  return [list $tx $ty]
-}
-
-# Every pin whose figure exceeds its budget less the margin gets its launch
-# register and the buffers and inverters after it moved beside it, since
-# the wire that they drove shrinks to a few um. The register's own input,
-# from the station's first stage, then has the whole cycle less its launch.
-# The buffers stay: their removal (remove_buffers) stopped in the global
-# router (GRT-0703) on a net whose routed wire no longer reached a pin,
-# with or without those wires destroyed first, and a buffer beside its
-# load costs about 25 ps at SS. The moved cells are left for the caller's
-# legalization, and their nets' wires are destroyed, so that the caller
-# routes them again. Returns the names of the moved cells.
-proc budget_repair {budgets flop_mean margin halo} {
+# Every pin whose figure exceeds its budget less the margin gets the
+# buffers and inverters of its chain spread evenly along the shortest path
+# round the slices from its register's output to the pin (detour.tcl). The
+# register keeps its place and its clock. The chain's nets lose their wires,
+# so that the caller routes them again. Returns the names of the moved cells.
+proc budget_repair {budgets flop_mean margin} {
   set block [ord::get_db_block]
+  set boxes [detour_blocks 1.0]
   set repaired 0
   set moved {}
   foreach row [slice_input_figures $budgets $flop_mean] {
@@ -180,29 +144,38 @@ proc budget_repair {budgets flop_mean margin halo} {
       continue
     }
     set chain [budget_chain $block $pin]
-    if {![llength $chain]} {
-      puts [format "eco: %s at %.1f ps against its %.1f ps budget is driven through a cell other than a buffer or an inverter, left as it is" \
+    if {![llength $chain] || ![llength [lindex $chain 1]]} {
+      puts [format "eco: %s at %.1f ps against its %.1f ps budget has no chain of buffers and inverters to place, left as it is" \
         $pin $figure $budget]
       continue
     }
-    lassign $chain register inverters buffers
-    lassign [budget_target $block $pin $halo] x y
-    foreach inst [concat [list $register] $inverters $buffers] {
+    lassign $chain output cells
+    lassign [split $pin /] slice_name term
+    set points [detour_path $boxes [detour_pin_center $output] \
+      [detour_pin_center [[$block findInst $slice_name] findITerm $term]] 3.0]
+    if {![llength $points]} {
+      error "port_budgets: no path round the blocks to $pin"
+    }
+    set length [detour_length $points]
+    set step [expr {$length / ([llength $cells] + 1)}]
+    set k 0
+    foreach inst $cells {
+      incr k
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      $inst setLocation $x $y
+      lassign [detour_point $points [expr {$k * $step}]] x y
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
       lappend moved [$inst getName]
     }
-    puts [format "eco: %s at %.1f ps against its %.1f ps budget: %s, %d inverters and %d buffers to (%.1f, %.1f)" \
-      $pin $figure $budget [$register getName] [llength $inverters] [llength $buffers] \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts [format "eco: %s at %.1f ps against its %.1f ps budget: %d cells after %s spread over %.1f um round the slices" \
+      $pin $figure $budget [llength $cells] [[$output getInst] getName] $length]
     incr repaired
   }
-  puts "eco: $repaired slice inputs within $margin ps of their budget, [llength $moved] cells moved beside them"
-  return [lsort -unique $moved]
+  puts "eco: $repaired slice inputs within $margin ps of their budget, [llength $moved] cells placed again"
+  return $moved
 }
