@@ -22,12 +22,12 @@ commit ``4e982e8``, run again from run I's routed database in a second clone
 (clone J). The top's views and the flat reports are those of clone J (record
 Flat reports on slice-35 and top-47).
 
-The top's IR drop is still that of top-35, the layout of release 1.1
-(commit ``0051163``; release 1.1 record, sections Release runs C and D and
-Run E), because top-47's sign-off in clone J had not ended when these
-figures were read; that table says so. ``make flat-reports`` and ``make
-handoff`` rebuild the timing figures from whatever layouts are in
-``build/``.
+Top-47's sign-off in clone J (``signoff run --record``) passed, with 29
+checks passed and five not applicable, and the top's IR drop below is from
+it. The own scripts passed on top-47 as well (4 passed, 0 failed), before
+their flat timing check judged the slice port budgets (section Port
+budgets). ``make flat-reports`` and ``make handoff`` rebuild the timing
+figures from whatever layouts are in ``build/``.
 
 Hand-off views
 --------------
@@ -433,19 +433,18 @@ levels, because their drops add: the top may spend 2.25% and each slice
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
 slice      0.516%      0.487%      slice-35
-top        0.915%      0.841%      top-35
-sum        1.43%       1.33%
+top        1.026%      0.878%      top-47
+sum        1.54%       1.36%
 =========  ==========  ==========  =========
 
 The slice's figures are from slice-35's sign-off in run I
 (``signoff run --record``), which read 0.51629% on VDD and 0.48657% on VSS,
 both at the deskew macro of track 2. Slice-27's sign-off in run E gave the
 same 0.516% and 0.487%.
-The top's figures are still from the top's release sign-off in run E
-(``signoff run --release``), which read the same drop as run C's sign-off.
-Top-47's sign-off in clone J had not reached its IR check when these notes
-were written. In top-35 the worst node of both rails of the top is a slice's
-supply entry (``u_slice3`` on VDD, ``u_slice6`` on VSS).
+The top's figures are from top-47's sign-off in clone J, which read 1.0263%
+on VDD and 0.87771% on VSS. The worst node of both rails is the clock leaf
+buffer ``clkbuf_leaf_26_clock_tap_west_south_free_net`` on the west edge, at
+(2.214, 143.37) um on VDD and (2.214, 143.1) um on VSS.
 
 Partition clock budget
 ----------------------
