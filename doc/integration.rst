@@ -184,14 +184,13 @@ only the latency up to the slice's clock pin. On top-31 at SS, without
 derates, it wrote 198.3 and 220.7 ps for the rising edge (``u_slice2/clk``
 and ``u_slice6/clk``), where the timer reads 407.9 to 487.8 ps. Like every
 other arc of the views, the clock tree arcs carry no derates, because the
-chip's timer applies its own. ``make handoff``
-compares every view with the timer on its own layout (own sign-off scripts
-document, section View check). The views handed off with top-31 were
-written before the arcs were rewritten, and 11 of the top's 12 ``clk`` arcs
-fail that check. The views of slice-35 and top-47 were checked in clone J
-by the script of ``make handoff``, run outside make while the top's
-sign-off held the build (264 items of the slice and 246 of the top passed,
-none failed). The largest differences were:
+chip's timer applies its own. ``make handoff`` compares every view with the
+timer on its own layout (own sign-off scripts document, section View check).
+The views handed off with top-31 were written before the arcs were
+rewritten, and 11 of the top's 12 ``clk`` arcs fail that check. The views of
+slice-35 and top-47 were checked in clone J by the script of ``make
+handoff``, run outside make (264 items of the slice and 246 of the top
+passed, none failed). The largest differences were:
 
 =================================  =========  =========  =========
 Figure                             SS         TT         FF
@@ -246,10 +245,12 @@ the latest late arrival, with the early derate (0.95) and the late one
 (1.05), and the SRAM pins with 0.90 and 1.10. Skew is the spread of the late
 arrivals, so the SRAM row runs from the latest late arrival less the SRAM
 pins' skew to the latest. At both corners the latest pin of the block is an
-SRAM clock pin inside a slice. ``make check-flat-timing``, which names the
-pins at both ends, had not reported on top-47. In top-17 the earliest were
-two output buffer registers behind gate copies without a tree of their own,
-and the skew was 142.1 ps.
+SRAM clock pin inside a slice, that of the store macro
+``u_slice6/u_store.g_pass[3].u_ram.u_macro``, and at SS the skew runs from
+``u_input.station_data[89]`` in the top's input unit to it, as ``make
+check-flat-timing`` reports. In top-17 the earliest were two output buffer
+registers behind gate copies without a tree of their own, and the skew was
+142.1 ps.
 
 In shift mode ``scan_en`` is left free in flat timing, so that every
 register behind a clock gate is clocked. Holding it at 1, as the shift
@@ -378,13 +379,9 @@ of top-47's flip-flops on chains 16 and 17, which are the 5,934 ``clk`` and
   scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[21\]$_DFFE_PN_ to u_register_port.reg_rdata\[23\]$_DFFE_PN_
 
 The scan shift check of the whole block shifted all 18 chains at these
-lengths through the final netlist of top-47's ECO with the clock slew repair
-of ``646b22b`` (20 passed, 0 failed). That layout missed hold at FF. The ECO
-of ``4e982e8`` that finished top-47 kept the same flip-flops (its views
-stage counts the same 5,934 and 36), and the scan shift check had not
-reported on its netlist when these notes were written. For release 1.1 the
-check passed on top-35 in run C (20 of 20) without recording the lengths,
-and top-35's scan stage stitched 5,885 and 36 flops in run E.
+lengths through top-47's final netlist in clone J (20 passed, 0 failed). For
+release 1.1 the check passed on top-35 in run C (20 of 20) without recording
+the lengths, and top-35's scan stage stitched 5,885 and 36 flops in run E.
 
 The longest chain, 16, needs 5,934 shifts, 59.3 us a pattern at 10 ns.
 
