@@ -511,10 +511,12 @@ Pins              Dir   Budget max,  SS max, min    FF max, min
 ``scan_out``      out   625, 0       550.0, 181.6   518.4, 107.7
 ================  ====  ===========  =============  =============
 
-Top-47 misses one budget, the max budget of ``st_sel`` by 72.5 ps at SS
-(``u_slice1/st_sel[5]``), in both modes. Flat setup is still met (+14.5 ps
-at SS), because the slice paths behind ``st_sel`` need less than the share
-of the cycle that its budget leaves them. Every other budget holds at SS and
+Top-47 misses one budget, the max budget of ``st_sel`` at SS, in both modes.
+``u_slice1/st_sel[5]`` sees its data 572.5 ps after the mean clock against
+its 500 ps budget, and ``make check-flat-timing``, which judges every slice
+port budget, fails top-47 on that pin. Flat setup is still met (+14.5 ps at
+SS), because the slice paths behind ``st_sel`` need less than the share of
+the cycle that its budget leaves them. Every other budget holds at SS and
 FF, and in shift mode the scan pins arrive at most 5,145.4 ps after the mean
 clock against their 6,000 ps budget.
 
