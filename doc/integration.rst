@@ -22,12 +22,12 @@ commit ``4e982e8``, run again from run I's routed database in a second clone
 (clone J). The top's views and the flat reports are those of clone J (record
 Flat reports on slice-35 and top-47).
 
-The top's IR drop is still that of top-35, the layout of release 1.1
-(commit ``0051163``; release 1.1 record, sections Release runs C and D and
-Run E), because top-47's sign-off in clone J had not ended when these
-figures were read; that table says so. ``make flat-reports`` and ``make
-handoff`` rebuild the timing figures from whatever layouts are in
-``build/``.
+Top-47's sign-off in clone J (``signoff run --record``) passed, with 29
+checks passed and five not applicable, and the top's IR drop below is from
+it. The own scripts passed on top-47 as well (4 passed, 0 failed), before
+their flat timing check judged the slice port budgets (section Port
+budgets). ``make flat-reports`` and ``make handoff`` rebuild the timing
+figures from whatever layouts are in ``build/``.
 
 Hand-off views
 --------------
@@ -184,14 +184,13 @@ only the latency up to the slice's clock pin. On top-31 at SS, without
 derates, it wrote 198.3 and 220.7 ps for the rising edge (``u_slice2/clk``
 and ``u_slice6/clk``), where the timer reads 407.9 to 487.8 ps. Like every
 other arc of the views, the clock tree arcs carry no derates, because the
-chip's timer applies its own. ``make handoff``
-compares every view with the timer on its own layout (own sign-off scripts
-document, section View check). The views handed off with top-31 were
-written before the arcs were rewritten, and 11 of the top's 12 ``clk`` arcs
-fail that check. The views of slice-35 and top-47 were checked in clone J
-by the script of ``make handoff``, run outside make while the top's
-sign-off held the build (264 items of the slice and 246 of the top passed,
-none failed). The largest differences were:
+chip's timer applies its own. ``make handoff`` compares every view with the
+timer on its own layout (own sign-off scripts document, section View check).
+The views handed off with top-31 were written before the arcs were
+rewritten, and 11 of the top's 12 ``clk`` arcs fail that check. The views of
+slice-35 and top-47 were checked in clone J by the script of ``make
+handoff``, run outside make (264 items of the slice and 246 of the top
+passed, none failed). The largest differences were:
 
 =================================  =========  =========  =========
 Figure                             SS         TT         FF
@@ -246,10 +245,12 @@ the latest late arrival, with the early derate (0.95) and the late one
 (1.05), and the SRAM pins with 0.90 and 1.10. Skew is the spread of the late
 arrivals, so the SRAM row runs from the latest late arrival less the SRAM
 pins' skew to the latest. At both corners the latest pin of the block is an
-SRAM clock pin inside a slice. ``make check-flat-timing``, which names the
-pins at both ends, had not reported on top-47. In top-17 the earliest were
-two output buffer registers behind gate copies without a tree of their own,
-and the skew was 142.1 ps.
+SRAM clock pin inside a slice, that of the store macro
+``u_slice6/u_store.g_pass[3].u_ram.u_macro``, and at SS the skew runs from
+``u_input.station_data[89]`` in the top's input unit to it, as ``make
+check-flat-timing`` reports. In top-17 the earliest were two output buffer
+registers behind gate copies without a tree of their own, and the skew was
+142.1 ps.
 
 In shift mode ``scan_en`` is left free in flat timing, so that every
 register behind a clock gate is clocked. Holding it at 1, as the shift
@@ -378,13 +379,9 @@ of top-47's flip-flops on chains 16 and 17, which are the 5,934 ``clk`` and
   scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[21\]$_DFFE_PN_ to u_register_port.reg_rdata\[23\]$_DFFE_PN_
 
 The scan shift check of the whole block shifted all 18 chains at these
-lengths through the final netlist of top-47's ECO with the clock slew repair
-of ``646b22b`` (20 passed, 0 failed). That layout missed hold at FF. The ECO
-of ``4e982e8`` that finished top-47 kept the same flip-flops (its views
-stage counts the same 5,934 and 36), and the scan shift check had not
-reported on its netlist when these notes were written. For release 1.1 the
-check passed on top-35 in run C (20 of 20) without recording the lengths,
-and top-35's scan stage stitched 5,885 and 36 flops in run E.
+lengths through top-47's final netlist in clone J (20 passed, 0 failed). For
+release 1.1 the check passed on top-35 in run C (20 of 20) without recording
+the lengths, and top-35's scan stage stitched 5,885 and 36 flops in run E.
 
 The longest chain, 16, needs 5,934 shifts, 59.3 us a pattern at 10 ns.
 
@@ -433,19 +430,18 @@ levels, because their drops add: the top may spend 2.25% and each slice
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
 slice      0.516%      0.487%      slice-35
-top        0.915%      0.841%      top-35
-sum        1.43%       1.33%
+top        1.026%      0.878%      top-47
+sum        1.54%       1.36%
 =========  ==========  ==========  =========
 
 The slice's figures are from slice-35's sign-off in run I
 (``signoff run --record``), which read 0.51629% on VDD and 0.48657% on VSS,
 both at the deskew macro of track 2. Slice-27's sign-off in run E gave the
 same 0.516% and 0.487%.
-The top's figures are still from the top's release sign-off in run E
-(``signoff run --release``), which read the same drop as run C's sign-off.
-Top-47's sign-off in clone J had not reached its IR check when these notes
-were written. In top-35 the worst node of both rails of the top is a slice's
-supply entry (``u_slice3`` on VDD, ``u_slice6`` on VSS).
+The top's figures are from top-47's sign-off in clone J, which read 1.0263%
+on VDD and 0.87771% on VSS. The worst node of both rails is the clock leaf
+buffer ``clkbuf_leaf_26_clock_tap_west_south_free_net`` on the west edge, at
+(2.214, 143.37) um on VDD and (2.214, 143.1) um on VSS.
 
 Partition clock budget
 ----------------------
@@ -515,10 +511,12 @@ Pins              Dir   Budget max,  SS max, min    FF max, min
 ``scan_out``      out   625, 0       550.0, 181.6   518.4, 107.7
 ================  ====  ===========  =============  =============
 
-Top-47 misses one budget, the max budget of ``st_sel`` by 72.5 ps at SS
-(``u_slice1/st_sel[5]``), in both modes. Flat setup is still met (+14.5 ps
-at SS), because the slice paths behind ``st_sel`` need less than the share
-of the cycle that its budget leaves them. Every other budget holds at SS and
+Top-47 misses one budget, the max budget of ``st_sel`` at SS, in both modes.
+``u_slice1/st_sel[5]`` sees its data 572.5 ps after the mean clock against
+its 500 ps budget, and ``make check-flat-timing``, which judges every slice
+port budget, fails top-47 on that pin. Flat setup is still met (+14.5 ps at
+SS), because the slice paths behind ``st_sel`` need less than the share of
+the cycle that its budget leaves them. Every other budget holds at SS and
 FF, and in shift mode the scan pins arrive at most 5,145.4 ps after the mean
 clock against their 6,000 ps budget.
 
