@@ -20,7 +20,9 @@ commit ``eee604a`` and routed at ``95012fa`` (runs ``slice-35`` and
 ``top-47`` of ``runs/runs.csv``). The ECO that finished top-47 is that of
 commit ``4e982e8``, run again from run I's routed database in a second clone
 (clone J). The top's views and the flat reports are those of clone J (record
-Flat reports on slice-35 and top-47).
+Flat reports on slice-35 and top-47). The head's ECO repairs top-47's
+``st_sel`` port budget miss and so builds a different top, which has not
+been built yet (record The st_sel port budget, top-49 and the head's ECO).
 
 Top-47's sign-off in clone J (``signoff run --record``) passed, with 29
 checks passed and five not applicable, and the top's IR drop below is from

@@ -18,7 +18,10 @@ reports were read. It had passed 14 checks (lock, size, design, equiv,
 structure, bench, coverage, rtl, crossings, gatesim, mutants, lvs,
 placement, grid) and failed none, and the rest, among them drc, slack,
 clocks and ir, had not reported. The own scripts had not reported either,
-and ``make handoff`` had not run on this layout.
+and ``make handoff`` had not run on this layout. The sign-off ended later
+with SIGNOFF PASS (29 checks), and the own scripts passed 4 of 4, since the
+flat timing check of the time did not judge port budgets. Top-48 replaced
+this layout (record The st_sel port budget and top-48).
 
 Summary
 -------

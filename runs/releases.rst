@@ -68,6 +68,11 @@ After the release commit
   the ECO from -87.9 to +5.3 ps (trial top-38, release 1.1 record, section
   Closure attempts after run C). No full ``make signoff`` has run with it,
   so the release layout does not have it.
+* The flat timing check judges every slice port budget (commit
+  ``5d57266``). It fails top-47 on ``st_sel`` (572.5 ps against 500 ps at
+  SS), and the ECO repairs slice inputs near their budget (commit
+  ``91d703e``), whose layout has not been built (record The st_sel port
+  budget, top-49 and the head's ECO).
 
 Release 1.0
 -----------

@@ -139,3 +139,6 @@ top-47,2026-12-25,4e982e8,ECO round 1 again with the changed nets on their estim
 top-47,2026-12-25,4e982e8,ECO round 2 with electrical pass 1 (clone J; 19 cells and 32 nets; no clock slew buffer needed; hold +12.7 ps after its route; pass 1 with 4 cells and 7 nets; no pin over a limit; no register clock pin over 54 ps),27.5,0.0,12.7,,0,49761.7,97.4,1587059
 top-47,2026-12-25,4e982e8,GDS and views (clone J; final DEF ea5cb9fe4987af8e; GDS 4597d3acb1739cd9; routed timing of the views stage with the input drivers; hold at FF),25.4,0.0,12.7,,0,49761.7,97.4,1587059
 top-47,2026-12-25,4e982e8,signed off (clone J; top --record SIGNOFF PASS with 29 checks; own scripts 4 of 4 passed),25.4,0.0,12.7,,0,49761.7,97.4,1587059
+top-49,2026-12-25,aefd610,ECO round 1 with the port budget repair (clone K from run I's routed database; 3 chains with their registers moved beside their slice pins: u_slice2/cfg_disagree[1] at 822.8 ps; u_slice1/st_sel[5] at 692.2 ps; u_slice5/st_sel[3] at 543.2 ps; 367 cells; 576 nets routed again; no slice input over its budget after the route; 28 register clock pins over 54 ps; worst hold u_station5.outward_far[3] to u_station5.slice_st_sel[3]),25.7,0.0,-27.1,,0,,,
+top-49,2026-12-26,5d57266,ECO round 2 with electrical passes 1 and 2 (clone K; 3 clock slew buffers; hold -4.3 ps after round 2 repaired in pass 1; no pin over a limit; 9 register clock pins over 54 ps with u_station1.slice_st_sel[5] at 262.2 ps and u_station2.slice_cfg_disagree[1] at 220.1 ps); final DEF 5d150840c1e60397; GDS 5c6d236e710d5073; views written,27.1,0.0,12.7,,0,49761.7,97.4,1586947
+top-49,2026-12-26,5d57266,GDS and views (clone K; routed timing of the views stage; hold at FF),22.2,0.0,12.7,,0,49761.7,97.4,1586947
