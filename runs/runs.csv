@@ -142,3 +142,5 @@ top-47,2026-12-25,4e982e8,signed off (clone J; top --record SIGNOFF PASS with 29
 top-49,2026-12-25,aefd610,ECO round 1 with the port budget repair (clone K from run I's routed database; 3 chains with their registers moved beside their slice pins: u_slice2/cfg_disagree[1] at 822.8 ps; u_slice1/st_sel[5] at 692.2 ps; u_slice5/st_sel[3] at 543.2 ps; 367 cells; 576 nets routed again; no slice input over its budget after the route; 28 register clock pins over 54 ps; worst hold u_station5.outward_far[3] to u_station5.slice_st_sel[3]),25.7,0.0,-27.1,,0,,,
 top-49,2026-12-26,5d57266,ECO round 2 with electrical passes 1 and 2 (clone K; 3 clock slew buffers; hold -4.3 ps after round 2 repaired in pass 1; no pin over a limit; 9 register clock pins over 54 ps with u_station1.slice_st_sel[5] at 262.2 ps and u_station2.slice_cfg_disagree[1] at 220.1 ps); final DEF 5d150840c1e60397; GDS 5c6d236e710d5073; views written,27.1,0.0,12.7,,0,49761.7,97.4,1586947
 top-49,2026-12-26,5d57266,GDS and views (clone K; routed timing of the views stage; hold at FF),22.2,0.0,12.7,,0,49761.7,97.4,1586947
+top-49,2026-12-26,5d57266,sign-off without --record (clone K; SIGNOFF FAIL in clocks alone: 254.27 ps of clock slew at TT at u_station1.slice_st_sel[5] with 4 of 5970 register clock pins over 60 ps; 29 checks passed); own scripts 3 of 4 (flat timing held every slice port budget and failed clk insertion 649.3 ps and skew 173.2 ps at u_station5.slice_st_sel[3]),22.2,0.0,12.7,,0,49761.7,97.4,1586947
+top-50,2026-12-26,91d703e,ECO round 1 with the chains spread along their way (clone L from run I's routed database; 3 chains of 4 cells placed again over 159.5 to 210.2 um; 364 cells; 564 nets routed again; no slice input over its budget; no register clock pin over 54 ps; 8 pins over 304 ps left for round 2; round 2 not finished),27.4,0.0,5.8,,0,,,

@@ -154,7 +154,14 @@ the clock at the moved registers:
   118 passed, 2 failed
 
 Flat setup read +15.3 ps at SS and hold +12.7 ps at FF. The scan shift,
-reset and physical checks passed. @T49_SIGNOFF@
+reset and physical checks passed. The top's sign-off, run without
+``--record`` into a folder of its own, ended in SIGNOFF FAIL with 29 checks
+passed and clocks failed:
+
+::
+
+  fail slew/func/TT: 254.27 ps (at most 60), u_station1.slice_st_sel[5]$_DFF_P_/CLK; 4 of 5970 pins over
+  SIGNOFF FAIL src_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
 
 ==========================  ==============  ==============
 Figure                      top-47          top-49
@@ -182,7 +189,23 @@ slices from the register's output to the pin, as the detour buffering of
 the ECO does for slew. In a scratch round on run I's routed database the
 three chains were spread over 159.5 to 210.2 um. On the estimate no slice
 input was over its budget, no register clock pin was over 54 ps, and setup
-and hold read +23.1 ps and +8.0 ps, as in the first form. @T50_ROUND1@
+and hold read +23.1 ps and +8.0 ps, as in the first form.
+
+Clone L, a clone of ``91d703e`` with a copy of run I's build, started the
+head's ``make top-eco`` at 01:07 (6 threads). Its first round placed 12
+cells again, routed 564 nets again and ended at 02:04:
+
+::
+
+  eco: slice inputs over their budget at SS after the route: 0 of 916, worst u_slice4/scan_in[1] at 599.7 ps against 650.0 ps
+  eco: setup WNS 27.4 ps (was -78.4), hold WNS 5.8 ps (was -7.2)
+  eco: pins over the slew, capacitance and fanout limits: 8 0 0 (were 211 0 0)
+  eco: register clock pins over 54 ps of slew: 0
+
+These are top-47's first-round figures for setup and hold, with no slice
+input over its budget and no register clock pin over the target. The
+second round had started when this record was written; the rest of the
+ECO, the GDS, the views, sign-off and the own scripts have not run.
 
 What was not done
 -----------------

@@ -13,14 +13,19 @@ The block is eight copies of the hardened slice `src_slice` (four tracks, five
 store and four deskew SRAMs each) in the top `src_top`, which holds the
 register port, the pass sequencer, the weight unit and the bus stations.
 
-![Routed top (top-47, after the ECO of 4e982e8): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+![Routed top (top-47): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
 
 ## State of the head
 
-The head of main holds the RTL of commit `93a3e22`, signed off at both
-levels on top-47 and slice-35 (run I and clone J). That commit mended four defects at the ports, each reproduced by a directed
-bench step that fails before the change and passes after it (design review
-R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
+The layout figures of this README come from top-47 (clone J, commit
+`4e982e8`) and top-49 (clone K, commit `5d57266`), and the own scripts on
+both from the scripts of commit `5d57266`; the bench and RTL figures from
+the head's RTL.
+
+The head of main holds the RTL of commit `93a3e22`, which mended four
+defects at the ports (design review, R28 to R31;
+[runs/port_defects.rst](runs/port_defects.rst)). Each has a directed bench
+step that fails without the repair:
 
 | Defect | Repair | Bench step |
 |---|---|---|
@@ -29,97 +34,88 @@ R28 to R31, [runs/port_defects.rst](runs/port_defects.rst)):
 | `reg_we`, `reg_addr` and `reg_wdata` were read about 2 ns after the request, inside their 5 ns budget | the access waits for the eighth core edge after the request's first synchronizer stage; the SDC bounds the fields by 7,110.4 ps | `handshake` 15 |
 | a write performed just before a core reset was wiped and then acknowledged | the write is repeated after the reset when its acknowledge had not reached the port | `handshake` 16 |
 
-Run I, a clean build of the head, laid the block out again. Its slice
-(slice-35) equals slice-33 and signs off (`--record`, SIGNOFF PASS, 28
-checks). Its top (top-47) placed at -111.3 ps, reached +8.5 ps after the
-clock stage and routed at -78.4 ps extracted. Its ECO, run with the clock
-slew repair of `646b22b`, left no pin over a limit and no register clock
-pin over 54 ps, at +27.5 ps setup at SS, but hold at FF missed by 2.2 ps
-on one flop (`u_input.station_data[106]`) behind the new clock buffer. The
-top's `--record` sign-off of that layout failed in slack alone, on that
-hold path in both modes ([runs/port_defects.rst](runs/port_defects.rst),
-section The ECO with the clock buffer at the far pins). The round had timed
-the split clock net on its stale extraction. Commit `4e982e8` gives such
-nets their placement estimate and adds a hold pass after the last round.
-With it, the ECO from run I's routed database (clone J) ended at +27.5 ps
-setup at SS and +12.7 ps hold at FF, with no pin over a limit and no
-register clock pin over 54 ps (final DEF `ea5cb9fe4987af8e`, GDS
-`4597d3acb1739cd9`; same record, section The ECO with the changed nets on
-their estimate). Its views are written, and its top `--record` sign-off
-gave SIGNOFF PASS (29 checks, +25.4 ps setup at SS, +12.7 ps hold at FF).
-The flow is that of the release 1.2 candidate (the double-spacing rule, the
-ECO settings and the electrical passes in sessions of their own,
-[runs/release12.rst](runs/release12.rst)), whose runs G and H on the old
-RTL were stopped in their last ECO pass.
+The layout that the head's flow builds (top-50 with slice-35) has not been
+finished. Its ECO (`91d703e`) spaces the buffers and inverters after the
+launch register of each slice input near its port budget along the path
+round the slices. Its first round on run I's routed database ended with
+setup +27.4 ps and hold +5.8 ps, no slice input over its budget and no
+register clock pin over 54 ps; its second round, GDS, views, sign-off and
+own scripts have not run ([runs/top49.rst](runs/top49.rst)). Two tops of
+the repaired RTL were finished from run I's routed database (placed and
+clocked at `eee604a`, routed at `95012fa`), each with slice-35:
+
+| Layout | ECO | DEF, GDS (sha256, first 16) | Sign-off | Own scripts | Slice port budgets |
+|---|---|---|---|---|---|
+| slice-35 (run I) | | `e97ff8debce0ad12`, `f28421a157077902` | SIGNOFF PASS, `--record`, 28 checks | passed with both tops | |
+| top-47 (clone J) | `4e982e8` | `ea5cb9fe4987af8e`, `4597d3acb1739cd9` | SIGNOFF PASS, `--record`, 29 checks | 3 of 4: the head's flat timing check fails `st_sel` | `st_sel` missed, 572.5 ps against 500 ps at SS |
+| top-49 (clone K) | `aefd610` | `5d150840c1e60397`, `5c6d236e710d5073` | SIGNOFF FAIL (run without `--record`), in clocks alone: 254.3 ps of clock slew at TT at `u_station1.slice_st_sel[5]`, 4 of 5,970 register clock pins over 60 ps | 3 of 4: clock insertion 649.3 ps, skew 173.2 ps | every group held, `st_sel` 397.2 ps |
+
+Top-47 is the layout of the repaired RTL that signs off. Top-49 moved the
+three launch registers beside their pins and left them on clock leaves more
+than 100 um away (262.2 ps of clock slew at `u_station1.slice_st_sel[5]`).
+
+No layout of the repaired RTL has been handed off: `make handoff` and
+`signoff run --release` wait for one that both signs off and holds its
+port budgets. The last hand-off folder is release 1.1's.
 
 ## Release 1.1
 
 Release 1.1 is declared on commit `0051163`. Its RTL predates the four
-repairs above. Its layout is slice-27 and top-35, built by `make signoff`
-in two clean clones of that commit run side by side (runs C and D,
-[runs/release11.rst](runs/release11.rst)), and a third clean build on a new
-machine (run E) wrote the same final DEF, GDS, netlist and SPEF at both
-levels.
-
-| Level | DEF (sha256, first 16) | GDS (sha256, first 16) |
-|---|---|---|
-| `src_slice` | `27998cd168537766` | `5303b344a3e4e839` |
-| `src_top` | `b2d5a172b5d145b7` | `daaff312387ecd5d` |
-
-`signoff run --record` gave SIGNOFF PASS on the slice (28 checks) and on
-the top (29 checks), `signoff run --release` passed on both, and all four
-own scripts passed. The release runs, what changed from release 1.0 and
-release 1.0 itself are in [runs/releases.rst](runs/releases.rst).
+repairs above. Its layout is slice-27 and top-35, which two clean clones of
+that commit built alike with `make signoff` (runs C and D) and a third, on
+a new machine, again (run E). `signoff run --record` and `--release` gave
+SIGNOFF PASS at both levels. Its hand-off folder holds that layout. The
+release runs, what changed from release 1.0 and release 1.0 itself are in
+[runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
-The rows of the bench, latency, coverage and mutants come from the head's
-RTL (`95012fa`). Every other figure comes from release 1.1's layout of the
-RTL of commit `b6d9005`: slice-27 and top-35 of run C (runs `slice-27` and
-`top-35` of `runs/runs.csv`; the top's sign-off figures in `runs/signoff.csv`, whose slice rows are now slice-35's), the
-flat reports of that layout
-([runs/flat_reports_top35.rst](runs/flat_reports_top35.rst)) and the own
-scripts that `make signoff` ran on it, all from commit `0051163`. Run D
-built the same files. Every path through a store or deskew macro rests on
-their typical-only timing views with a 10% derate, so those figures are
-estimates.
+The bench, latency, coverage and mutant rows come from the head's RTL. The
+layout rows give top-47 and slice-35 (runs `top-47` and `slice-35` of
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`), the layout of the
+repaired RTL that signs off, with the own scripts as the head runs them
+(clone J's databases, [runs/top49.rst](runs/top49.rst)). Top-49's figure
+follows where it differs. Every path through a store or deskew macro rests
+on their typical-only timing views with a 10% derate, so those figures are
+estimates. A target that is not met says "missed".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
-| register request to first beat | at most 40 cycles | 31 | bench `workload`, `ready`, head's RTL |
-| bench | every run passes | 11 of 11, with `weights` step 6 and `handshake` steps 12 to 16 | `make bench`, head's RTL |
-| coverage | 90% lines and branches | lines 100%, branches 97.9% (top, head's RTL); 100%, 100% (slice, slice-27) | `signoff run --only coverage,mutants` on the head; `signoff run`, slice-27 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top) | `signoff run --only coverage,mutants`, head's RTL |
+| register request to first beat | at most 40 cycles | 31 | bench `workload`, `ready` |
+| bench | every run passes | 11 of 11, with `weights` step 6 and `handshake` steps 12 to 16 | `make bench` |
+| coverage | 90% lines and branches | lines 100%, branches 97.9% (top); 100%, 100% (slice) | `signoff run`, top-47 and slice-35 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top); 29 of 30, 17 of 20 (slice) | `signoff run`, top-47 and slice-35 |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| two builds of one commit | equal | final DEF, GDS, netlist and SPEF equal at both levels | runs C and D |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) in both runs; again on the head with the new bench (+26.8 ps setup SS, +12.8 ps hold FF) | slice-27, slice-28; slice-35 |
-| slice routed setup SS, hold FF | met | +26.8 ps, +8.5 ps | slice-27 |
-| slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-27 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) in both runs; on the head's RTL, SIGNOFF PASS with `--record` (29 checks, +25.4 ps setup SS, +12.7 ps hold FF) | top-35, top-36; top-47 (ECO of `4e982e8`) |
-| top placed WNS at SS | at least -44 ps | -39.1 ps | top-35 |
-| top routed setup before the ECO | within 30 ps of placed | -87.9 ps, 48.8 ps below placed (missed); +5.3 ps with the spacing rule of `b4cf398` | top-35; trial top-38 and run F (top-40) |
-| top sign-off setup SS, hold FF | at least +15 ps setup | +1.3 ps (missed), +8.3 ps | top-35 |
-| top static IR drop | 2.25% | 0.915% VDD, 0.841% VSS | top-35 |
-| top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.3019 ns at SS (`wire12630/A`) | top-35 |
-| clock slew at register pins, TT | 60 ps | 39.7 ps | top-35 |
-| flat setup and hold, SS and FF, both modes | met, setup +10 ps at SS, hold +10 ps at FF | functional setup +1.3 ps SS (missed), +112.5 ps FF; hold +28.4 ps SS, +7.4 ps FF (missed); shift setup +4,192.2 ps SS | `make check-flat-timing`, top-35 |
-| slice port budgets | held at SS and FF in both modes | every group; smallest max margin 25.0 ps (`scan_in`, SS) | `make flat-reports`, top-35 |
-| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-35 |
-| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | run C (`0051163`): 0 of 4 steps failed | top-35 |
-| insertion delay, assembled block | at most 595 ps | 537.8 ps at SS | `make check-flat-timing`, top-35 |
-| clock skew through the hierarchy | at most 100 ps | 71.0 ps at SS | `make check-flat-timing`, top-35 |
-| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.2 ps at FF, in all eight placements | `make check-flat-timing`, top-35 |
-| hold buffers | at most 10% of cell area | 5.18% (slice 4.98%, top 6.29%) | `make check-physical`, top-35 |
-| SLVT share | at most 35% of cells | 18.3% | `make check-physical`, top-35 |
-| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-35 |
-| buffers without a load | none | none of 13,818 (top) and 6,549 (slice) | `make check-physical`, top-35 |
-| scan chains | 18, shifting | 18 of 18 shift on the final netlists | `make check-scan-shift`, top-35 |
-| control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x`, top-35 |
+| two builds of one commit | equal | slice-33, slice-34 and slice-35 equal; the head's top not finished (not run) | runs G, H and I |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) | slice-35 |
+| slice routed setup SS, hold FF | met | +26.8 ps, +12.8 ps | slice-35 |
+| slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-35 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks); top-49: SIGNOFF FAIL in clocks alone (29 passed) | top-47; top-49 |
+| top placed WNS at SS | at least -44 ps | -111.3 ps (missed) | run I's placement |
+| top routed setup before the ECO | within 30 ps of placed | -78.4 ps, 32.9 ps above placed | run I's route |
+| top sign-off setup SS, hold FF | at least +15 ps setup | +25.4 ps, +12.7 ps | top-47 |
+| top static IR drop | 2.25% | 1.026% VDD, 0.878% VSS | top-47 |
+| top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.2935 ns at SS (`place10359/A`) | top-47 |
+| clock slew at register pins, TT | 60 ps | 46.0 ps; top-49: 254.3 ps (missed) | top-47; top-49 |
+| flat setup and hold, SS and FF, both modes | met, setup +10 ps at SS, hold +10 ps at FF | functional setup +14.5 ps SS, +130.9 ps FF; hold +34.2 ps SS, +12.7 ps FF; shift setup +4,269.0 ps SS | `make check-flat-timing`, top-47 |
+| slice port budgets | held at SS and FF in both modes | `st_sel` 572.5 ps against 500 ps at SS in both modes (missed), every other group held; top-49: every group held, `st_sel` 397.2 ps | `make check-flat-timing`, top-47; top-49 |
+| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-47 |
+| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | not run on the head | |
+| insertion delay, assembled block | at most 595 ps | 547.9 ps at SS; top-49: 649.3 ps (missed) | `make check-flat-timing`, top-47; top-49 |
+| clock skew through the hierarchy | at most 100 ps | 72.6 ps at SS; top-49: 173.2 ps (missed) | `make check-flat-timing`, top-47; top-49 |
+| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.3 ps at FF, in all eight placements | `make check-flat-timing`, top-47 |
+| hold buffers | at most 10% of cell area | 5.37% (slice 5.29%, top 5.80%) | `make check-physical`, top-47 |
+| SLVT share | at most 35% of cells | 18.4% | `make check-physical`, top-47 |
+| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-47 |
+| buffers without a load | none | none of 13,793 (top) and 6,688 (slice) | `make check-physical`, top-47 |
+| scan chains | 18, shifting | 18 of 18 shift on the final netlists; chains 16 and 17 of 5,934 and 36 flops | `make check-scan-shift`, top-47 |
+| control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x` |
+| hand-off of the head's layout | `make handoff`, `signoff run --release` at both levels | not done (missed) | |
 | slice start utilization | 54% | 53.9% | slice-6 |
-| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-35 and slice-27 |
-| block cells | about 175,000 | 207,184 with trees and hold buffers (8 x 22,547 + 26,808) | top-35 |
+| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-47 and slice-35 |
+| block cells | about 175,000 | 208,537 with trees and hold buffers (8 x 22,686 + 27,049) | `make check-physical`, top-47 |
 | SRAMs | 64 in the estimate | 72 (five passes) | [runs/passes_trial.rst](runs/passes_trial.rst) |
 
 Routed layouts: [slice](doc/layout_slice.png) (slice-35) and
@@ -140,66 +136,50 @@ that failed before it (design review, R28 to R31).
 Closed are the specification, interface, protocol models, reference model,
 RTL and bench of both levels, with coverage, mutants and the bad cases of
 the assertions and handshake steps in CI, and the constraints of both modes.
-The release commit builds repeatably and signs off in one `make signoff`.
-The ECO's slew repair, the Liberty view check, the slice port budgets, the
-removal of buffers without a load, and the top's IR drop, clock skew, clock
-slew and electrical limits on top-35 are closed as well. The full list is in
-[runs/releases.rst](runs/releases.rst), section Closed.
+The repaired RTL's slice-35 and top-47 sign off at both levels with
+`--record`. The ECO's slew and clock slew repair, the Liberty view check,
+the flat timing check of the slice port budgets, the removal of buffers
+without a load, and the top's IR drop, clock skew, clock slew and
+electrical limits on top-47 are closed as well. The history of what closed
+when is in [runs/releases.rst](runs/releases.rst), section Closed.
 
 Open and weak points:
 
-- Top-47 signs off, but the targets table still gives release 1.1's layout
-  figures beyond the sign-off rows, and the integration notes still give
-  release 1.1's top IR row. The own scripts passed on top-47 (4 of 4);
-  `signoff run --release` and `make handoff` have not run on it.
-- In flat timing of top-47, the slices' `st_sel` inputs arrive 572.5 ps
-  after the slice's mean clock at SS, against their 500 ps budget (a miss
-  of 72.5 ps, `u_slice1/st_sel[5]`), in both modes. Flat setup still passes
-  (+14.5 ps), so the split of that path between the levels no longer
-  matches the budget. The path was not read further
-  ([runs/flat_reports_top47.rst](runs/flat_reports_top47.rst)).
-- Top-47 placed at -111.3 ps (target -44 ps, top-44 read -53.0 ps), because
-  global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
-  the east margin beside the feedback receiver. The clock stage's repair
-  reached +8.5 ps, so no flow change was made.
-- Closure margins of the release layout are below the release 1.1 targets:
-  routed setup before the ECO 48.8 ps below placed (target 30 ps), sign-off
-  setup +1.3 ps at SS (target +15 ps), flat setup +1.3 ps at SS (target
-  +10 ps) and flat hold +7.4 ps at FF (target +10 ps), all on top-35
-  ([runs/release11.rst](runs/release11.rst)).
-- The double-spacing rule on the top's long critical nets, in the flow since
-  `b4cf398`, routed run F at +5.3 ps extracted, 44.4 ps above placed and
-  within the target, but it more than doubles the route stage (2 h 22 min
-  against 1 h 6 min) and slows each ECO route on that database as much. Its
-  ECO and sign-off in a full build had not finished at the time of this
-  README ([runs/release12.rst](runs/release12.rst)); runs G and H are the
-  candidate's.
-- The ECO's own route lost slack in two ways, both read from top-35's second
-  round: new nets were ideal wires on its estimate, and rerouted nets added
-  coupling to critical wires that were not touched. With the fixes on, runs
-  G and H lost 3.3 ps in the first round's route and 0.1 ps in the second's,
-  within the 5 ps target; the electrical pass and sign-off of that layout
-  have not run.
-- Hold at FF is lost inside the slice after routing (store and deskew macro
-  inputs, +8.5 ps on slice-27) and left at the ECO's 5 ps margin at the top.
-  With the routed hold repair the slice signs off at +12.8 ps (slice-33),
-  and with the 12 ps margin the top's first ECO round reached +12.3 ps at FF
-  (top-44). Flat timing of top-44 after the second round's route, before
-  its electrical pass (trial f44), read hold +12.3 ps at FF and setup
-  +23.9 ps at SS; the release build's own check has not run.
+- The head's layout (top-50) is built through the ECO's first round only.
+  Top-47 misses the `st_sel` port
+  budget, and top-49, which holds it, misses the clock at three moved
+  registers ([runs/top49.rst](runs/top49.rst)). No layout of the repaired
+  RTL has been handed off or run with `signoff run --release`.
+- `make signoff` has not run on the head from a clean checkout, and no top
+  of the repaired RTL has been built twice.
+- Run I's placement read -111.3 ps against the -44 ps target (top-44 read
+  -53.0 ps on the RTL before the repairs), because global placement put
+  `wt_revert` and `wt_sel[4:3]` of the weight unit in the east margin
+  beside the feedback receiver. The clock stage's repair reached +8.5 ps.
+- Placement and repair do not see the slice's port budgets: the top times a
+  slice input against the slice's view, whose arc holds the slice's short
+  path. The ECO repairs a pin once it comes within 20 ps of its budget by
+  its own figure, which read 23.3 ps above flat timing's on top-47, and
+  flat timing fails a missed budget. The repair keeps the chain's buffers,
+  because `remove_buffers` stopped in the global router on a routed
+  database.
+- The double-spacing rule on the top's long critical nets more than doubles
+  the route stage (2 h 22 min against 1 h 6 min in run F), and every ECO
+  route sweeps the whole die, about 40 minutes a pass
+  ([runs/release12.rst](runs/release12.rst)).
 - The slice's setup at SS fell from +45.2 ps (slice-21) to +26.8 ps
-  (slice-27), on `st_busy`, whose budget did not change. The layout moved
-  with the new port budgets and its repair stops at a 10 ps margin, so the
-  split did not keep the slice's margin as the budget derivation intended.
-- The scan shift check now runs in Verilator, two-state, so it cannot show
-  unknown bits; a net with two drivers stops its build instead. The
-  integration notes give the top's chains 16 and 17 as top-47's scan stage
-  stitched them (5,934 and 36 flops), since the check has not yet run on
-  top-47's final netlist.
+  (slice-27, and slice-35 alike), on `st_busy`, whose budget did not
+  change. The layout moved with the new port budgets and its repair stops
+  at a 10 ps margin, so the split did not keep the slice's margin as the
+  budget derivation intended.
+- The scan shift check runs in Verilator, two-state, so it cannot show
+  unknown bits; a net with two drivers stops its build instead.
 - Each bench run places `reg_rst_n` against one phase of `reg_clk`. The
   requests held high across the end of the reset, raised during it (step 12
   of `handshake`) or acknowledged before it falls (step 13), are driven at
   that phase only.
+- The Murphi models do not cover the repairs of R28 and R31; their bench
+  steps do.
 - The port budget table leaves 15 slice pins untimed. These are the
   `out_last` outputs of the seven slices whose copy the top does not read
   (it takes slice 3's) and the two ends of the neighbor chain (`nb_lo_in`
@@ -209,7 +189,7 @@ Open and weak points:
   (`make BUILD=...` from another checkout) rebuilds from synthesis.
 - The block has 72 SRAMs against the 64 of the requirements' estimate,
   because five passes bring the placed cell count nearest 175,000 (three to
-  five passes are accepted). The top has 21,583 cells as placed, against the
+  five passes are accepted). The top has 22,045 cells as placed, against the
   requirements' estimate of 15,000 (specification, section Size).
 - A Liberty view cannot carry hold at an output, derates at its inputs, or
   the top's `set_max_delay -ignore_clock_latency` paths. The view check
