@@ -204,8 +204,10 @@ cells again, routed 564 nets again and ended at 02:04:
 
 These are top-47's first-round figures for setup and hold, with no slice
 input over its budget and no register clock pin over the target. The
-second round had started when this record was written; the rest of the
-ECO, the GDS, the views, sign-off and the own scripts have not run.
+second round changed 14 cells and 24 nets and ended its route at 02:50 with
+setup +27.5 ps, hold +12.7 ps at FF and one slew pin, which its first
+electrical pass was routing when this record was written. The GDS, the
+views, sign-off and the own scripts have not run.
 
 What was not done
 -----------------

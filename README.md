@@ -37,10 +37,11 @@ step that fails without the repair:
 The layout that the head's flow builds (top-50 with slice-35) has not been
 finished. Its ECO (`91d703e`) spaces the buffers and inverters after the
 launch register of each slice input near its port budget along the path
-round the slices. Its first round on run I's routed database ended with
-setup +27.4 ps and hold +5.8 ps, no slice input over its budget and no
-register clock pin over 54 ps; its second round, GDS, views, sign-off and
-own scripts have not run ([runs/top49.rst](runs/top49.rst)). Two tops of
+round the slices. On run I's routed database its first round ended with
+no slice input over its budget and no register clock pin over 54 ps, and
+its second round with setup +27.5 ps, hold +12.7 ps at FF and one slew pin
+for its electrical pass. Its GDS, views, sign-off and own scripts have not
+run ([runs/top49.rst](runs/top49.rst)). Two tops of
 the repaired RTL were finished from run I's routed database (placed and
 clocked at `eee604a`, routed at `95012fa`), each with slice-35:
 
@@ -145,7 +146,7 @@ when is in [runs/releases.rst](runs/releases.rst), section Closed.
 
 Open and weak points:
 
-- The head's layout (top-50) is built through the ECO's first round only.
+- The head's layout (top-50) is built through the ECO's second round only.
   Top-47 misses the `st_sel` port
   budget, and top-49, which holds it, misses the clock at three moved
   registers ([runs/top49.rst](runs/top49.rst)). No layout of the repaired
