@@ -12,24 +12,29 @@ These notes give what the chip needs to place, clock, time and test the
 block, and what the top in turn assumes about its slices. Each table and
 paragraph names the layout that its figures come from.
 
-The figures come from run I, the layout of the repaired register port and
-sequencer RTL of commit ``93a3e22`` (record Four port defects and the layout
-of the repaired RTL, section Run I). Its slice is slice-35, whose final DEF
-and GDS equal those of slice-33. Its top is top-47, placed and clocked at
-commit ``eee604a`` and routed at ``95012fa`` (runs ``slice-35`` and
-``top-47`` of ``runs/runs.csv``). The ECO that finished top-47 is that of
-commit ``4e982e8``, run again from run I's routed database in a second clone
-(clone J). The top's views and the flat reports are those of clone J (record
-Flat reports on slice-35 and top-47). The head's ECO repairs top-47's
-``st_sel`` port budget miss and so builds a different top, which has not
-been built yet (record The st_sel port budget, top-49 and the head's ECO).
+The figures come from slice-35 and top-50 (runs ``slice-35`` and ``top-50``
+of ``runs/runs.csv``). Slice-35 is the slice of run I, the layout of the
+repaired register port and sequencer RTL of commit ``93a3e22`` (record Four
+port defects and the layout of the repaired RTL, section Run I), and its
+final DEF and GDS equal those of slice-33. Top-50 is run I's top, placed and
+clocked at commit ``eee604a`` and routed at ``95012fa`` (the routed database
+that top-47 was finished from), and finished by the ECO of commit
+``91d703e`` in clone L, a clone of main with a copy of run I's build. The
+RTL, constraints and flow of ``91d703e`` are those of the head. The ECO
+spreads the buffers and inverters after the launch register of every slice
+input near its port budget evenly along its path round the slices, and keeps
+the register and its clock (record The st_sel port budget, top-49 and the
+head's ECO). Top-50's final DEF and GDS are ``abf248c5e0dfc518`` and
+``d9d509181b6691c7`` (SHA-256, first 16 hex digits). The top's views and the
+flat reports are those of clone L (record Flat reports on slice-35 and
+top-50).
 
-Top-47's sign-off in clone J (``signoff run --record``) passed, with 29
+Top-50's sign-off in clone L (``signoff run --record``) passed, with 29
 checks passed and five not applicable, and the top's IR drop below is from
-it. The own scripts passed on top-47 as well (4 passed, 0 failed), before
-their flat timing check judged the slice port budgets (section Port
-budgets). ``make flat-reports`` and ``make handoff`` rebuild the timing
-figures from whatever layouts are in ``build/``.
+it. The own scripts passed on top-50 (4 passed, 0 failed), and their flat
+timing check judges every slice port budget. ``make flat-reports`` and
+``make handoff`` rebuild the timing figures from whatever layouts are in
+``build/``.
 
 Hand-off views
 --------------
@@ -67,7 +72,7 @@ its SDC tests before ``set_driving_cell``. The top's SDC has no such test,
 so its views stage writes a copy of the functional SDC without the
 ``set_driving_cell`` line and reads that copy for the Liberty. The views
 stage writes all three corners of the top's Liberty from the routed
-database (top-47).
+database (top-50).
 
 Every input pin (and bus) of both levels' Liberty carries
 ``max_transition : 320`` (ps), the kit's limit for a cell pin, added by the
@@ -138,19 +143,19 @@ to the eight slice clock pins, all six buffers from the pin. The top's own
 registers are fed from the two pair buffers of the H-tree through twelve
 regional taps. Each region's free registers and each copy of an output
 buffer clock gate form a group, and every group is delayed by its own chain
-of buffers until its earliest and latest registers lie in a window after
-the slice clock pins that ends at the slice's latest sink. In slice-35 that
-sink is a store macro at 286.6 ps after its pin at SS (the slice's clock
-budget), so the clock stage of top-47 placed the window at 246.6 to
-286.6 ps (slice-27 and top-35 had 286.7 ps and 246.7 to 286.7 ps). The
-whole block then stays within the skew limit of 100 ps with about 60 ps to
-spare for what routing changes. ``reg_clk`` has a small tree of its own.
+of buffers until its earliest and latest registers lie in a window after the
+slice clock pins that ends at the slice's latest sink. In slice-35 that sink
+is a store macro at 286.6 ps after its pin at SS (the slice's clock budget),
+so run I's clock stage placed the window at 246.6 to 286.6 ps (slice-27 and
+top-35 had 286.7 ps and 246.7 to 286.7 ps). The whole block then stays
+within the skew limit of 100 ps with about 60 ps to spare for what routing
+changes. ``reg_clk`` has a small tree of its own.
 
-Top-47's clock stage put the slice pins at a mean of 283.1 ps from the
-block's pin at SS, so the window ran from 529.7 to 569.7 ps. After its last
-round the top's registers lay at 533.4 to 580.6 ps, and four of the 82
-groups (the free registers of ``east_north``, ``east_south``, ``north_2``
-and ``north_3``) ended up to 10.9 ps past the window. These are the clock
+That clock stage put the slice pins at a mean of 283.1 ps from the block's
+pin at SS, so the window ran from 529.7 to 569.7 ps. After its last round
+the top's registers lay at 533.4 to 580.6 ps, and four of the 82 groups (the
+free registers of ``east_north``, ``east_south``, ``north_2`` and
+``north_3``) ended up to 10.9 ps past the window. These are the clock
 stage's estimates before routing.
 
 The chip's tree should treat each clock pin as a sink with the block's mean
@@ -165,14 +170,14 @@ Clock        SS        TT        FF        Registers
 ``reg_clk``  68.2 ps   49.1 ps   39.5 ps   36 register port flip-flops
 ===========  ========  ========  ========  ============================
 
-The means are those of early and late arrival that top-47's views stage
-wrote. The register counts are top-47's, from its clock stage report (5,934
-``clk`` and 36 ``reg_clk`` flip-flops), and they equal the lengths of its
-scan chains 16 and 17. Top-35 had 5,885 ``clk`` flip-flops and a mean of 454
-ps at SS. At SS the top's registers and the slices' flip-flops have about
-the same mean arrival, 466.5 ps against 470.0 ps (233.2 ps at the slice pins
-plus slice-35's own 236.8 ps), inside the window that keeps the block's skew
-within its limit.
+The means are those of early and late arrival that top-50's views stage
+wrote, and its sign-off reads the same. The register counts are top-50's,
+from the same files (5,934 ``clk`` and 36 ``reg_clk`` flip-flops), and they
+equal the lengths of its scan chains 16 and 17. Top-35 had 5,885 ``clk``
+flip-flops and a mean of 454 ps at SS. At SS the top's registers and the
+slices' flip-flops have about the same mean arrival, 466.5 ps against 470.0
+ps (233.2 ps at the slice pins plus slice-35's own 236.8 ps), inside the
+window that keeps the block's skew within its limit.
 
 Both levels' Liberty files carry a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc for each edge of each clock pin. The views stage
@@ -189,10 +194,10 @@ other arc of the views, the clock tree arcs carry no derates, because the
 chip's timer applies its own. ``make handoff`` compares every view with the
 timer on its own layout (own sign-off scripts document, section View check).
 The views handed off with top-31 were written before the arcs were
-rewritten, and 11 of the top's 12 ``clk`` arcs fail that check. The views of
-slice-35 and top-47 were checked in clone J by the script of ``make
-handoff``, run outside make (264 items of the slice and 246 of the top
-passed, none failed). The largest differences were:
+rewritten, and 11 of the top's 12 ``clk`` arcs fail that check. ``make
+handoff`` in clone L checked the views of slice-35 and top-50 (264 items of
+the slice and 246 of the top passed, none failed). The largest differences
+were:
 
 =================================  =========  =========  =========
 Figure                             SS         TT         FF
@@ -204,18 +209,17 @@ top port slacks, no derates        0.34 ps    0.33 ps    0.34 ps
 =================================  =========  =========  =========
 
 Three things cannot be carried by a view, and a chip flow that times the
-block on its views must allow for them (figures at SS, views of slice-35
-and top-47). An output arc has one delay, taken from the late path, so hold
-at an output is up to 29.3 ps (slice) and 38.9 ps (top) optimistic. The
-inputs' setup and hold constraints are written without derates, and a
-timer does not derate a constraint, so with the sign-off derates the inputs
-are up to 19.1 ps (slice) and 38.6 ps (top) optimistic. The top's register
-port inputs and both resets are bounded by ``set_max_delay
--ignore_clock_latency``, which the view turns into a setup check with the
-insertion inside counted. That is up to 447.4 ps optimistic (``reg_we``),
-where the layout keeps at least 298.6 ps of slack on these paths
-(``reg_rst_n`` to ``reg_ack``). Flat timing reads the netlists and is not
-affected by any of the three.
+block on its views must allow for them (figures at SS, views of slice-35 and
+top-50). An output arc has one delay, taken from the late path, so hold at
+an output is up to 29.3 ps (slice) and 38.9 ps (top) optimistic. The inputs'
+setup and hold constraints are written without derates, and a timer does not
+derate a constraint, so with the sign-off derates the inputs are up to 19.1
+ps (slice) and 38.6 ps (top) optimistic. The top's register port inputs and
+both resets are bounded by ``set_max_delay -ignore_clock_latency``, which
+the view turns into a setup check with the insertion inside counted. That is
+up to 447.3 ps optimistic (``reg_we``), where the layout keeps at least
+298.6 ps of slack on these paths (``reg_rst_n`` to ``reg_ack``). Flat timing
+reads the netlists and is not affected by any of the three.
 
 Block clock budget for the chip
 -------------------------------
