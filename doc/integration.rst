@@ -227,7 +227,7 @@ Block clock budget for the chip
 The specification gives the block an insertion of at most 595 ps from the
 clock pin to any flip-flop or SRAM clock pin at SS and a skew of at most
 100 ps through the hierarchy. Flat timing of the assembled block, with
-slice-35 in each of the eight places and top-47, both with their extracted
+slice-35 in each of the eight places and top-50, both with their extracted
 parasitics, measures in functional mode:
 
 =======================  ========  ========  ========  ========
@@ -245,8 +245,8 @@ arrival                  547.9 ps  341.1 ps
 ``reg_clk`` skew         2.3 ps    2.1 ps
 =======================  ========  ========  ========  ========
 
-These come from the flat reports of top-47 in clone J (record Flat reports
-on slice-35 and top-47). Insertion runs from the earliest early arrival to
+These come from the flat reports of top-50 in clone L (record Flat reports
+on slice-35 and top-50). Insertion runs from the earliest early arrival to
 the latest late arrival, with the early derate (0.95) and the late one
 (1.05), and the SRAM pins with 0.90 and 1.10. Skew is the spread of the late
 arrivals, so the SRAM row runs from the latest late arrival less the SRAM
@@ -471,8 +471,8 @@ deskew macros   8       239.2-277.6 /         145.6-172.4 /
 ==============  ======  ====================  ====================
 
 The budget is slice-35's, as its views stage wrote it in run I. The flat
-figures are top-47's with slice-35 in all eight places, from the flat
-reports of clone J. No placement landed more than 14.4 ps from the budget at
+figures are top-50's with slice-35 in all eight places, from the flat
+reports of clone L. No placement landed more than 14.4 ps from the budget at
 SS or 8.3 ps at FF, inside the 25 ps that flat timing allows. The difference
 is the slice's clock pin: the budget starts from an ideal edge there, and in
 the block the top's column buffer drives the pin through its wire and the
@@ -490,41 +490,41 @@ beside each pin: for an input the data arrival after the slice's mean late
 top's required time leaves, against the early (setup) or late (hold) mean
 clock with the slice's uncertainties. A max figure is met at or below its
 budget and a min figure at or above it. Worst of all eight slices, with
-slice-35 in each place and top-47 (record Flat reports on slice-35 and
-top-47, which also gives the shift mode):
+slice-35 in each place and top-50 (record Flat reports on slice-35 and
+top-50, which also gives the shift mode):
 
 ================  ====  ===========  =============  =============
 Pins              Dir   Budget max,  SS max, min    FF max, min
                         min (ps)     (ps)           (ps)
 ================  ====  ===========  =============  =============
-``det_valid``,    in    625, 20      554.8, 67.9    387.5, 27.9
+``det_valid``,    in    625, 20      551.5, 67.9    385.2, 27.9
 ``det_data``
-``out_valid``,    out   625, 0       526.4, 19.9    368.1, 18.6
+``out_valid``,    out   625, 0       526.6, 19.9    368.1, 18.6
 ``out_last``,
 ``out_data``
-``rst_n``,        in    625, 20      571.1, 55.2    334.7, 27.0
+``rst_n``,        in    625, 20      496.2, 55.2    338.4, 27.0
 ``ctl_*``,
 ``cfg_*``,
 ``wt_*``
-``st_sel``        in    500, 20      572.5, 70.3    367.0, 36.9
-``st_data``,      out   610, 0       436.6, 8.9     285.6, 9.3
+``st_sel``        in    500, 20      279.6, 70.3    159.0, 36.9
+``st_data``,      out   610, 0       460.9, 8.9     328.7, 9.3
 ``st_full``,
 ``st_busy``,
 ``st_short``
-``nb_*_in``       in    480, 20      194.7, 125.3   102.0, 59.0
-``nb_*_out``      out   480, -20     95.0, 51.2     52.8, 23.9
+``nb_*_in``       in    480, 20      194.6, 125.3   102.0, 59.0
+``nb_*_out``      out   480, -20     94.9, 51.2     52.8, 23.9
 ``scan_in``       in    650, 20      589.3, 78.8    559.9, 50.0
-``scan_out``      out   625, 0       550.0, 181.6   518.4, 107.7
+``scan_out``      out   625, 0       550.7, 181.6   518.4, 107.5
 ================  ====  ===========  =============  =============
 
-Top-47 misses one budget, the max budget of ``st_sel`` at SS, in both modes.
-``u_slice1/st_sel[5]`` sees its data 572.5 ps after the mean clock against
-its 500 ps budget, and ``make check-flat-timing``, which judges every slice
-port budget, fails top-47 on that pin. Flat setup is still met (+14.5 ps at
-SS), because the slice paths behind ``st_sel`` need less than the share of
-the cycle that its budget leaves them. Every other budget holds at SS and
-FF, and in shift mode the scan pins arrive at most 5,145.4 ps after the mean
-clock against their 6,000 ps budget.
+Every budget holds on top-50, on both sides, at SS and FF and in both modes,
+and ``make check-flat-timing``, which judges every slice port budget, passes
+each of them. The ``st_sel`` inputs arrive at most 279.6 ps after the mean
+clock at SS (``u_slice1/st_sel[0]``), against their 500 ps budget. The
+smallest max margin is 60.7 ps, on ``scan_in`` at SS
+(``u_slice4/scan_in[1]``), and flat setup is met (+14.5 ps at SS). In shift
+mode the scan pins arrive at most 5,145.4 ps after the mean clock against
+their 6,000 ps budget.
 
 The neighbor pins at the two ends of the chain of slices (``nb_lo_in`` and
 ``nb_lo_out`` of slice 0, ``nb_hi_in`` and ``nb_hi_out`` of slice 7) and
@@ -532,7 +532,7 @@ seven decoder output pins have no timed path in flat timing and are left out
 of the table. The end inputs are tied and the end outputs have no load. The
 seven decoder pins are the ``out_last`` outputs of every slice but slice 3,
 whose copy is the only one the top reads, so they have no load either (read
-from top-47's final netlist, where each of those seven nets joins only its
+from top-50's final netlist, where each of those seven nets joins only its
 slice pin).
 
 What is an estimate
