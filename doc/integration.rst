@@ -376,18 +376,18 @@ Chains         Level         Clock      Flops       Out at ``scan_out``
 
 The lengths are those that run I's scan stages stitched. The slice's scan
 stage put 1,580 and 1,660 flops on the two chains of slice-35, the same
-lengths as in slice-27, whose final netlist passed the scan shift check in
-run E's own checks (3 passed, 0 failed). The top's scan stage put all 5,970
-of top-47's flip-flops on chains 16 and 17, which are the 5,934 ``clk`` and
-36 ``reg_clk`` flip-flops that its clock stage counts. Its log reads::
+lengths as in slice-27. The top's scan stage put all 5,970 of the top's
+flip-flops on chains 16 and 17, and the ECO keeps them: they are the 5,934
+``clk`` and 36 ``reg_clk`` flip-flops that top-50's views stage counts. The
+scan stage's log reads::
 
   scan: chain 16 has 5934 flops, from u_station6.slice_cfg_collapse\[2\]$_DFF_P_ to u_station6.slice_cfg_collapse\[3\]$_DFF_P_
   scan: chain 17 has 36 flops, from u_register_port.reg_rdata\[21\]$_DFFE_PN_ to u_register_port.reg_rdata\[23\]$_DFFE_PN_
 
-The scan shift check of the whole block shifted all 18 chains at these
-lengths through top-47's final netlist in clone J (20 passed, 0 failed). For
-release 1.1 the check passed on top-35 in run C (20 of 20) without recording
-the lengths, and top-35's scan stage stitched 5,885 and 36 flops in run E.
+The scan shift check of the own scripts shifted all 18 chains at these
+lengths through top-50's final netlist with slice-35 in every place (20
+passed, 0 failed), and slice-35's two chains through its own final netlist
+(3 passed, 0 failed).
 
 The longest chain, 16, needs 5,934 shifts, 59.3 us a pattern at 10 ns.
 
@@ -396,7 +396,7 @@ chain inverts. Slice-21 had 1,579 and 1,661 flops on its two chains, so both
 returned every bit inverted. In slice-27 the first chain was one flop longer
 and the second one flop shorter, so both returned every bit as loaded, and
 slice-35 has the same lengths. Chain 16 of the top had 5,885 flops in top-31
-and top-35 and returned every bit inverted. In top-47 it has 5,934 flops
+and top-35 and returned every bit inverted. In top-50 it has 5,934 flops
 and returns every bit as loaded.
 
 ``SDFH`` has only the inverted output ``QN``, and each flop's ``SI`` takes
@@ -407,7 +407,7 @@ flops returns it at ``scan_out`` inverted when ``n`` is odd. A pattern
 generator must therefore load flop ``i`` of a chain through the bit
 ``v xor ((i - 1) mod 2)`` for a wanted state ``v``, and after capture expect
 the state of flop ``i`` at ``scan_out`` as ``v xor ((n - i + 1) mod 2)``.
-In slice-35 and top-47 every chain has an even length, so every chain
+In slice-35 and top-50 every chain has an even length, so every chain
 returns every bit as loaded. The scan DEF of the top is not handed off, but
 the chain order can be read from the netlist.
 
@@ -424,7 +424,7 @@ The top has two supply pins, ``VDD`` and ``VSS``, on M9. Each is a set of
 bump sites: a grid of 12 columns by 6 rows at 47.088 x 46.44 um, one column
 over the middle of each slice, the two nets alternating like a chessboard,
 36 sites a net. Each site is a 16 um square, and its pin is the part of its
-own net's M9 straps under it (144 shapes a net in the LEF of top-47). The
+own net's M9 straps under it (144 shapes a net in the LEF of top-50). The
 chip is expected to land one bump on every site. The grid below them is
 derived in the top floorplan document (section Power grid).
 
@@ -436,18 +436,19 @@ levels, because their drops add: the top may spend 2.25% and each slice
 Level      VDD         VSS         Run
 =========  ==========  ==========  =========
 slice      0.516%      0.487%      slice-35
-top        1.026%      0.878%      top-47
+top        1.026%      0.878%      top-50
 sum        1.54%       1.36%
 =========  ==========  ==========  =========
 
-The slice's figures are from slice-35's sign-off in run I
-(``signoff run --record``), which read 0.51629% on VDD and 0.48657% on VSS,
-both at the deskew macro of track 2. Slice-27's sign-off in run E gave the
-same 0.516% and 0.487%.
-The top's figures are from top-47's sign-off in clone J, which read 1.0263%
-on VDD and 0.87771% on VSS. The worst node of both rails is the clock leaf
-buffer ``clkbuf_leaf_26_clock_tap_west_south_free_net`` on the west edge, at
-(2.214, 143.37) um on VDD and (2.214, 143.1) um on VSS.
+The slice's figures are from slice-35's sign-off in run I (``signoff run
+--record``), which read 0.51629% on VDD and 0.48657% on VSS, both at the
+deskew macro of track 2. Slice-35's sign-off in clone L read the same.
+
+The top's figures are from top-50's sign-off in clone L, which read 1.0264%
+on VDD and 0.87771% on VSS. The worst node is the inverter ``_23510_`` at
+(1.755, 143.37) um on VDD and the clock leaf buffer
+``clkbuf_leaf_26_clock_tap_west_south_free_net`` at (2.214, 143.1) um on
+VSS, two cells side by side on the west edge.
 
 Partition clock budget
 ----------------------
