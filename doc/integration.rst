@@ -47,6 +47,10 @@ its SHA-256. The target only reads the layouts: it depends on the views
 stages of both levels, which find their keys unchanged once the main run has
 finished.
 
+The folder handed off now holds slice-35 and top-50 (18 files, manifest
+SHA-256 ``198a914a536b74c2``). ``signoff run --release`` gave SIGNOFF PASS
+on both layouts, with 29 checks on the slice and 30 on the top.
+
 ==========================  =================================================
 File (in each level)        Content
 ==========================  =================================================

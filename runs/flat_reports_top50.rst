@@ -138,6 +138,6 @@ What was not checked
 The untimed pins of the port budget table (seven decoder pins, four pins of
 each neighbor group) are the ones named in the integration notes. In
 top-50's final netlist the ``out_last`` net of every slice but slice 3 joins
-only its slice pin. The flat reports were not run at TT. The release
-sign-off of both levels (``signoff run --release``) was still running when
-this record was written, so no release verdict is given here.
+only its slice pin. The flat reports were not run at TT. ``signoff run
+--release`` then gave SIGNOFF PASS on the slice (29 checks) and the top
+(30 checks).

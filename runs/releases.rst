@@ -71,7 +71,10 @@ After the release commit
 * The flat timing check judges every slice port budget (commit
   ``5d57266``). It fails top-47 on ``st_sel`` (572.5 ps against 500 ps at
   SS), and the ECO repairs slice inputs near their budget (commit
-  ``91d703e``), whose layout has not been built (record The st_sel port
+  ``91d703e``). Its layout, top-50, holds every budget (``st_sel`` at
+  279.6 ps), signs off at both levels and fills the hand-off folder. It was
+  finished from run I's routed database, not built by a clean ``make
+  signoff``, so no release is declared on it (record The st_sel port
   budget, top-49 and the head's ECO).
 
 Release 1.0
@@ -125,7 +128,8 @@ Closed
   ``make handoff`` compares every view with the timer on its layout, with a
   bad case.
 * Slice port budgets hold on both sides in both modes at SS and FF (record
-  Flat reports on slice-27 and top-35).
+  Flat reports on slice-35 and top-50), and flat timing fails a missed
+  one.
 * No buffer without a load. The scan stage removes them and the physical
   check fails on one.
 * The top's static IR drop, the flat clock skew, the clock slew at the

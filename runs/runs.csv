@@ -145,3 +145,6 @@ top-49,2026-12-26,5d57266,GDS and views (clone K; routed timing of the views sta
 top-49,2026-12-26,5d57266,sign-off without --record (clone K; SIGNOFF FAIL in clocks alone: 254.27 ps of clock slew at TT at u_station1.slice_st_sel[5] with 4 of 5970 register clock pins over 60 ps; 29 checks passed); own scripts 3 of 4 (flat timing held every slice port budget and failed clk insertion 649.3 ps and skew 173.2 ps at u_station5.slice_st_sel[3]),22.2,0.0,12.7,,0,49761.7,97.4,1586947
 top-50,2026-12-26,91d703e,ECO round 1 with the chains spread along their way (clone L from run I's routed database; 3 chains of 4 cells placed again over 159.5 to 210.2 um; 364 cells; 564 nets routed again; no slice input over its budget; no register clock pin over 54 ps; 8 pins over 304 ps left for round 2; round 2 not finished),27.4,0.0,5.8,,0,,,
 top-50,2026-12-26,91d703e,ECO round 2 route (clone L; 14 cells; 24 nets routed again; no slice input over its budget; 1 pin over 304 ps left for electrical pass 1; the stop ended the pass),27.5,0.0,12.7,,0,,,
+top-50,2026-12-26,91d703e,ECO round 2 with electrical pass 1 (clone L; 4 cells; 7 nets; no pin over a limit; no register clock pin over 54 ps; no slice input over its budget with the worst u_slice4/scan_in[1] at 599.7 ps against 650 ps); final DEF abf248c5e0dfc518; GDS d9d509181b6691c7,27.5,0.0,12.7,,0,49761.7,97.4,1587103
+top-50,2026-12-26,91d703e,GDS and views (clone L; routed timing of the views stage; hold at FF),25.4,0.0,12.7,,0,49761.7,97.4,1587103
+top-50,2026-12-26,91d703e,signed off (clone L; slice and top --record SIGNOFF PASS with 28 and 29 checks; own scripts 4 of 4 passed; flat timing held every slice port budget with st_sel at 279.6 ps against 500 ps at SS; make handoff with MANIFEST.tsv 198a914a536b74c2 and 510 view check items passed; --release SIGNOFF PASS with 29 and 30 checks),25.4,0.0,12.7,,0,49761.7,97.4,1587103

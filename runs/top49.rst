@@ -205,19 +205,71 @@ cells again, routed 564 nets again and ended at 02:04:
 These are top-47's first-round figures for setup and hold, with no slice
 input over its budget and no register clock pin over the target. The
 second round changed 14 cells and 24 nets and ended its route at 02:50 with
-setup +27.5 ps, hold +12.7 ps at FF and one slew pin, which its first
-electrical pass was routing when this record was written. The GDS, the
-views, sign-off and the own scripts have not run.
+setup +27.5 ps, hold +12.7 ps at FF and one slew pin.
+
+Top-50
+------
+
+A stop ended the second round's first electrical pass. Clone L's checkout
+was lost with it, but its build folder was kept, so clone L was made again
+from main at ``0cdc48e``, whose RTL, constraints and flow equal those of
+``91d703e``. Its ``make top-final`` found the round's key unchanged and
+started again at that pass (03:23). It put 2 buffers on the one pin's net
+(``slice_ctl_mask[27]``, 187.7 um round the slices), changed 4 cells and
+routed 7 nets again, and the GDS and views followed by 04:13:
+
+::
+
+  eco: setup WNS 27.5 ps (was 27.4), hold WNS 12.7 ps (was 5.8)
+  eco: pins over the slew, capacitance and fanout limits: 0 0 0 (were 8 0 0)
+  eco: register clock pins over 54 ps of slew: 0
+  timing SS: setup_wns_ps 25.4
+  timing FF: hold_wns_ps 12.7
+
+Final DEF ``abf248c5e0dfc518``, GDS ``d9d509181b6691c7``. ``make
+own-checks`` passed 4 of 4, and flat timing held every port budget group:
+
+::
+
+  flat_timing: ok   func SS: st_sel input max 279.6 ps at u_slice1/st_sel[0], budget 500.0 ps (48 pins)
+  flat_timing: ok   func SS: controls input max 496.2 ps at u_slice2/wt_data[2], budget 625.0 ps (280 pins)
+  flat_timing: ok   func SS: clk insertion at most 547.9 ps over 31958 pins (u_slice6/u_store.g_pass[3].u_ram.u_macro/clk), limit 595 ps
+  flat_timing: ok   func SS: clk skew 72.6 ps, from u_input.station_data[89]$_DFF_P_/CLK to u_slice6/u_store.g_pass[3].u_ram.u_macro/clk, limit 100 ps
+
+``signoff run --record`` passed at both levels:
+
+::
+
+  SIGNOFF PASS src_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS src_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make handoff`` filled the hand-off folder with slice-35 and top-50 (18
+files, ``MANIFEST.tsv`` ``198a914a536b74c2``), and its view check passed
+510 items. ``signoff run --release``, each level in a run and folder of its
+own, then gave SIGNOFF PASS on the slice (29 checks) and the top (30
+checks).
+
+==========================  ==============  ==============  ==============
+Figure                      top-47          top-49          top-50
+==========================  ==============  ==============  ==============
+``st_sel`` max at SS        572.5 ps        397.2 ps        279.6 ps
+controls max at SS          571.1 ps        549.0 ps        496.2 ps
+flat setup at SS            +14.5 ps        +15.3 ps        +14.5 ps
+flat hold at FF             +12.7 ps        +12.7 ps        +12.7 ps
+``clk`` insertion at SS     547.9 ps        649.3 ps        547.9 ps
+``clk`` skew at SS          72.6 ps         173.2 ps        72.6 ps
+clock slew at TT            46.0 ps         254.3 ps        46.0 ps
+sign-off, top               SIGNOFF PASS    SIGNOFF FAIL    SIGNOFF PASS
+==========================  ==============  ==============  ==============
 
 What was not done
 -----------------
 
-* The layout of the head's ECO (top-50) has not been built to GDS, signed
-  off or checked by the own scripts.
-* Top-49 was not handed off, and ``make flat-reports`` did not run on it
-  (its ``runs/runs.csv`` rows were written after the attempt).
-* The hand-off of the repaired RTL's layout, with ``signoff run --release``
-  at both levels, waits for a layout that passes.
+* Top-50 was built once, from run I's routed database. No clean ``make
+  signoff`` of the head has run, so the layout is not a declared release.
+* Top-49 was not handed off, and ``make flat-reports`` did not run on it.
+* The chains keep their three buffers each, because ``remove_buffers``
+  stopped with GRT-0703 inside the incremental global route.
 * ``signoff run --release --record`` stopped at once (SIGNOFF ERROR: CI and
   releases compare figures with the record; write it in a run of your own),
-  so the two must run apart.
+  so the two ran apart.

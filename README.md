@@ -13,14 +13,14 @@ The block is eight copies of the hardened slice `src_slice` (four tracks, five
 store and four deskew SRAMs each) in the top `src_top`, which holds the
 register port, the pass sequencer, the weight unit and the bus stations.
 
-![Routed top (top-47): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
+![Routed top (top-50): eight slices in two rows, the top's cells coloured by unit, the supply straps and the M9 supply pins](doc/layout_top.png)
 
 ## State of the head
 
-The layout figures of this README come from top-47 (clone J, commit
-`4e982e8`) and top-49 (clone K, commit `5d57266`), and the own scripts on
-both from the scripts of commit `5d57266`; the bench and RTL figures from
-the head's RTL.
+The layout figures of this README come from slice-35 and top-50, whose ECO,
+GDS, views, own scripts and flat reports ran with the flow and scripts of
+commit `91d703e`. The RTL, constraints, flow and scripts of `91d703e` equal
+the head's. The bench and RTL figures come from the head's RTL.
 
 The head of main holds the RTL of commit `93a3e22`, which mended four
 defects at the ports (design review, R28 to R31;
@@ -34,30 +34,29 @@ step that fails without the repair:
 | `reg_we`, `reg_addr` and `reg_wdata` were read about 2 ns after the request, inside their 5 ns budget | the access waits for the eighth core edge after the request's first synchronizer stage; the SDC bounds the fields by 7,110.4 ps | `handshake` 15 |
 | a write performed just before a core reset was wiped and then acknowledged | the write is repeated after the reset when its acknowledge had not reached the port | `handshake` 16 |
 
-The layout that the head's flow builds (top-50 with slice-35) has not been
-finished. Its ECO (`91d703e`) spaces the buffers and inverters after the
-launch register of each slice input near its port budget along the path
-round the slices. On run I's routed database its first round ended with
-no slice input over its budget and no register clock pin over 54 ps, and
-its second round with setup +27.5 ps, hold +12.7 ps at FF and one slew pin
-for its electrical pass. Its GDS, views, sign-off and own scripts have not
-run ([runs/top49.rst](runs/top49.rst)). Two tops of
-the repaired RTL were finished from run I's routed database (placed and
-clocked at `eee604a`, routed at `95012fa`), each with slice-35:
+The head builds slice-35 and top-50. Slice-35 is run I's slice, a clean
+build of that RTL; slice-33 and slice-34 (runs G and H) wrote the same final
+DEF and GDS. Top-50 is run I's routed top (placed and clocked at `eee604a`,
+routed at `95012fa`) finished by the head's ECO. Clone L, a checkout of
+`91d703e` with a copy of run I's build, ran the ECO, the GDS and the views
+(`make top-final`). Its stage keys are those of the head's flow
+([runs/top49.rst](runs/top49.rst), section Top-50).
 
-| Layout | ECO | DEF, GDS (sha256, first 16) | Sign-off | Own scripts | Slice port budgets |
-|---|---|---|---|---|---|
-| slice-35 (run I) | | `e97ff8debce0ad12`, `f28421a157077902` | SIGNOFF PASS, `--record`, 28 checks | passed with both tops | |
-| top-47 (clone J) | `4e982e8` | `ea5cb9fe4987af8e`, `4597d3acb1739cd9` | SIGNOFF PASS, `--record`, 29 checks | 3 of 4: the head's flat timing check fails `st_sel` | `st_sel` missed, 572.5 ps against 500 ps at SS |
-| top-49 (clone K) | `aefd610` | `5d150840c1e60397`, `5c6d236e710d5073` | SIGNOFF FAIL (run without `--record`), in clocks alone: 254.3 ps of clock slew at TT at `u_station1.slice_st_sel[5]`, 4 of 5,970 register clock pins over 60 ps | 3 of 4: clock insertion 649.3 ps, skew 173.2 ps | every group held, `st_sel` 397.2 ps |
+| Level | Run | DEF (sha256, first 16) | GDS (sha256, first 16) |
+|---|---|---|---|
+| `src_slice` | slice-35 | `e97ff8debce0ad12` | `f28421a157077902` |
+| `src_top` | top-50 | `abf248c5e0dfc518` | `d9d509181b6691c7` |
 
-Top-47 is the layout of the repaired RTL that signs off. Top-49 moved the
-three launch registers beside their pins and left them on clock leaves more
-than 100 um away (262.2 ps of clock slew at `u_station1.slice_st_sel[5]`).
+On this layout `signoff run --record` gave SIGNOFF PASS on the slice (28
+checks) and SIGNOFF PASS on the top (29 checks), and `make own-checks`
+passed 4 of 4 scripts. `signoff run --release`, run apart, gave SIGNOFF PASS
+on the slice (29 checks) and on the top (30 checks), with nothing open.
 
-No layout of the repaired RTL has been handed off: `make handoff` and
-`signoff run --release` wait for one that both signs off and holds its
-port budgets. The last hand-off folder is release 1.1's.
+The hand-off folder (`make handoff`) holds this layout, slice-35 and
+top-50: 18 files with their manifest (`MANIFEST.tsv`, sha256
+`198a914a536b74c2`), whose view check passed 510 items. It is not a
+declared release, because top-50 was finished from run I's routed
+database and not built by a clean `make signoff` (section Status).
 
 ## Release 1.1
 
@@ -65,20 +64,18 @@ Release 1.1 is declared on commit `0051163`. Its RTL predates the four
 repairs above. Its layout is slice-27 and top-35, which two clean clones of
 that commit built alike with `make signoff` (runs C and D) and a third, on
 a new machine, again (run E). `signoff run --record` and `--release` gave
-SIGNOFF PASS at both levels. Its hand-off folder holds that layout. The
-release runs, what changed from release 1.0 and release 1.0 itself are in
-[runs/releases.rst](runs/releases.rst).
+SIGNOFF PASS at both levels. The release runs, what changed from release
+1.0 and release 1.0 itself are in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
-The bench, latency, coverage and mutant rows come from the head's RTL. The
-layout rows give top-47 and slice-35 (runs `top-47` and `slice-35` of
-`runs/runs.csv`, sign-off figures in `runs/signoff.csv`), the layout of the
-repaired RTL that signs off, with the own scripts as the head runs them
-(clone J's databases, [runs/top49.rst](runs/top49.rst)). Top-49's figure
-follows where it differs. Every path through a store or deskew macro rests
-on their typical-only timing views with a 10% derate, so those figures are
-estimates. A target that is not met says "missed".
+Each figure is of the head: the bench, latency, coverage and mutant rows
+from its RTL, every other row from its layout, slice-35 and top-50 (runs
+`slice-35` and `top-50` of `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`), with the own scripts and flat reports that clone L ran
+on it ([runs/top49.rst](runs/top49.rst), section Top-50). Every path
+through a store or deskew macro rests on their typical-only timing views with a 10% derate, so
+those figures are estimates. A target that is not met says "missed".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,41 +83,41 @@ estimates. A target that is not met says "missed".
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
 | register request to first beat | at most 40 cycles | 31 | bench `workload`, `ready` |
 | bench | every run passes | 11 of 11, with `weights` step 6 and `handshake` steps 12 to 16 | `make bench` |
-| coverage | 90% lines and branches | lines 100%, branches 97.9% (top); 100%, 100% (slice) | `signoff run`, top-47 and slice-35 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top); 29 of 30, 17 of 20 (slice) | `signoff run`, top-47 and slice-35 |
+| coverage | 90% lines and branches | lines 100%, branches 97.9% (top); 100%, 100% (slice) | `signoff run`, top-50 and slice-35 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top); 29 of 30, 17 of 20 (slice) | `signoff run`, top-50 and slice-35 |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
-| two builds of one commit | equal | slice-33, slice-34 and slice-35 equal; the head's top not finished (not run) | runs G, H and I |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) | slice-35 |
+| two builds of one commit | equal | slice: slice-33, slice-34 and slice-35 equal; top: top-50 not built twice (not run) | runs G, H and I |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks) | slice-35 |
 | slice routed setup SS, hold FF | met | +26.8 ps, +12.8 ps | slice-35 |
 | slice static IR drop | 0.75% of the 3% | 0.516% VDD, 0.487% VSS | slice-35 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks); top-49: SIGNOFF FAIL in clocks alone (29 passed) | top-47; top-49 |
-| top placed WNS at SS | at least -44 ps | -111.3 ps (missed) | run I's placement |
-| top routed setup before the ECO | within 30 ps of placed | -78.4 ps, 32.9 ps above placed | run I's route |
-| top sign-off setup SS, hold FF | at least +15 ps setup | +25.4 ps, +12.7 ps | top-47 |
-| top static IR drop | 2.25% | 1.026% VDD, 0.878% VSS | top-47 |
-| top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.2935 ns at SS (`place10359/A`) | top-47 |
-| clock slew at register pins, TT | 60 ps | 46.0 ps; top-49: 254.3 ps (missed) | top-47; top-49 |
-| flat setup and hold, SS and FF, both modes | met, setup +10 ps at SS, hold +10 ps at FF | functional setup +14.5 ps SS, +130.9 ps FF; hold +34.2 ps SS, +12.7 ps FF; shift setup +4,269.0 ps SS | `make check-flat-timing`, top-47 |
-| slice port budgets | held at SS and FF in both modes | `st_sel` 572.5 ps against 500 ps at SS in both modes (missed), every other group held; top-49: every group held, `st_sel` 397.2 ps | `make check-flat-timing`, top-47; top-49 |
-| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-47 |
-| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | not run on the head | |
-| insertion delay, assembled block | at most 595 ps | 547.9 ps at SS; top-49: 649.3 ps (missed) | `make check-flat-timing`, top-47; top-49 |
-| clock skew through the hierarchy | at most 100 ps | 72.6 ps at SS; top-49: 173.2 ps (missed) | `make check-flat-timing`, top-47; top-49 |
-| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.3 ps at FF, in all eight placements | `make check-flat-timing`, top-47 |
-| hold buffers | at most 10% of cell area | 5.37% (slice 5.29%, top 5.80%) | `make check-physical`, top-47 |
-| SLVT share | at most 35% of cells | 18.4% | `make check-physical`, top-47 |
-| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-47 |
-| buffers without a load | none | none of 13,793 (top) and 6,688 (slice) | `make check-physical`, top-47 |
-| scan chains | 18, shifting | 18 of 18 shift on the final netlists; chains 16 and 17 of 5,934 and 36 flops | `make check-scan-shift`, top-47 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks) | top-50 |
+| top placed WNS at SS | at least -44 ps | -111.3 ps (missed) | run I's placement, kept by top-50 |
+| top routed setup before the ECO | within 30 ps of placed | -78.4 ps, 32.9 ps above placed | run I's route, kept by top-50 |
+| top sign-off setup SS, hold FF | at least +15 ps setup | +25.4 ps, +12.7 ps | top-50 |
+| top static IR drop | 2.25% | 1.026% VDD, 0.878% VSS | top-50 |
+| top max slew, capacitance, fanout | no pin within 5% of 0.32 ns | no pin over at SS, TT or FF; worst 0.2982 ns at SS (`u_slice6/cfg_collapse[0]`) | top-50 |
+| clock slew at register pins, TT | 60 ps | 46.0 ps | top-50 |
+| flat setup and hold, SS and FF, both modes | met, setup +10 ps at SS, hold +10 ps at FF | functional setup +14.5 ps SS, +130.9 ps FF; hold +34.2 ps SS, +12.7 ps FF; shift setup +4,269.0 ps SS | `make check-flat-timing`, top-50 |
+| slice port budgets | held at SS and FF in both modes | every group on both sides; smallest margin 7.0 ps (controls min, FF); `st_sel` 279.6 ps against 500 ps at SS (`u_slice1/st_sel[0]`) | `make check-flat-timing`, top-50 |
+| flat slew inside the slices | within each pin's limit | no pin over at SS or FF | `make check-flat-timing`, top-50 |
+| `make signoff` from a clean checkout | both levels to GDS, sign-off and own scripts, in one go | not run on the head; clone L reused run I's stages up to the route | top-50 |
+| insertion delay, assembled block | at most 595 ps | 547.9 ps at SS | `make check-flat-timing`, top-50 |
+| clock skew through the hierarchy | at most 100 ps | 72.6 ps at SS | `make check-flat-timing`, top-50 |
+| slice clock budget against flat timing | within 25 ps | within 14.4 ps at SS, 8.3 ps at FF, in all eight placements | `make check-flat-timing`, top-50 |
+| hold buffers | at most 10% of cell area | 5.37% (slice 5.29%, top 5.81%) | `make check-physical`, top-50 |
+| SLVT share | at most 35% of cells | 18.4% | `make check-physical`, top-50 |
+| channels between slices | at most 12 um | 7.8 to 10.8 um | `make check-physical`, top-50 |
+| buffers without a load | none | none of 13,776 (top) and 6,688 (slice) | `make check-physical`, top-50 |
+| scan chains | 18, shifting | 18 of 18 shift on the final netlists (and the slice alone, 2 of 2); chains 16 and 17 of 5,934 and 36 flops | `make check-scan-shift`, top-50 |
 | control outputs after reset | none unknown | 13 of 13 known | `make check-reset-x` |
-| hand-off of the head's layout | `make handoff`, `signoff run --release` at both levels | not done (missed) | |
+| hand-off of the head's layout | `make handoff`, `signoff run --release` at both levels | done: 18 files, manifest `198a914a536b74c2`, view check 510 passed; `--release` SIGNOFF PASS, 29 checks (slice) and 30 (top) | slice-35 and top-50 |
 | slice start utilization | 54% | 53.9% | slice-6 |
-| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-47 and slice-35 |
-| block cells | about 175,000 | 208,537 with trees and hold buffers (8 x 22,686 + 27,049) | `make check-physical`, top-47 |
+| outline | at most 172,000 um2, about 2:1 | 606.5 x 278.6 um (169,003 um2), 2.18; slice 14,083 um2 of 14,200 | `signoff run`, top-50 and slice-35 |
+| block cells | about 175,000 | 208,520 with trees and hold buffers (8 x 22,686 + 27,032) | `make check-physical`, top-50 |
 | SRAMs | 64 in the estimate | 72 (five passes) | [runs/passes_trial.rst](runs/passes_trial.rst) |
 
 Routed layouts: [slice](doc/layout_slice.png) (slice-35) and
-[top](doc/layout_top.png) (top-47), the top's static drop on VDD
+[top](doc/layout_top.png) (top-50), the top's static drop on VDD
 [before](doc/ir_top_before.png) (top-17) and [after](doc/ir_top_after.png)
 the new grid (top-35), and the top's [congestion map](doc/congestion_top.png)
 at global route.
@@ -137,33 +134,34 @@ that failed before it (design review, R28 to R31).
 Closed are the specification, interface, protocol models, reference model,
 RTL and bench of both levels, with coverage, mutants and the bad cases of
 the assertions and handshake steps in CI, and the constraints of both modes.
-The repaired RTL's slice-35 and top-47 sign off at both levels with
-`--record`. The ECO's slew and clock slew repair, the Liberty view check,
-the flat timing check of the slice port budgets, the removal of buffers
-without a load, and the top's IR drop, clock skew, clock slew and
-electrical limits on top-47 are closed as well. The history of what closed
+The head's layout signs off at both levels with `--release`, passes the own
+scripts and is handed off. The ECO's slew and clock slew repair, the Liberty
+view check, the slice port budgets with their check in flat timing, the
+removal of buffers without a load, and the top's IR drop, clock skew, clock
+slew and electrical limits are closed as well. The history of what closed
 when is in [runs/releases.rst](runs/releases.rst), section Closed.
 
 Open and weak points:
 
-- The head's layout (top-50) is built through the ECO's second round only.
-  Top-47 misses the `st_sel` port
-  budget, and top-49, which holds it, misses the clock at three moved
-  registers ([runs/top49.rst](runs/top49.rst)). No layout of the repaired
-  RTL has been handed off or run with `signoff run --release`.
-- `make signoff` has not run on the head from a clean checkout, and no top
-  of the repaired RTL has been built twice.
-- Run I's placement read -111.3 ps against the -44 ps target (top-44 read
-  -53.0 ps on the RTL before the repairs), because global placement put
-  `wt_revert` and `wt_sel[4:3]` of the weight unit in the east margin
-  beside the feedback receiver. The clock stage's repair reached +8.5 ps.
+- Top-50 was not built twice, and `make signoff` has not run on the head
+  from a clean checkout: clone L reused run I's stages up to the route,
+  whose keys the head's flow leaves unchanged. So no release is declared on
+  the head.
+- Run I's placement, which top-50 keeps, read -111.3 ps against the -44 ps
+  target (top-44 read -53.0 ps on the RTL before the repairs), because
+  global placement put `wt_revert` and `wt_sel[4:3]` of the weight unit in
+  the east margin beside the feedback receiver. The clock stage's repair
+  reached +8.5 ps.
 - Placement and repair do not see the slice's port budgets: the top times a
   slice input against the slice's view, whose arc holds the slice's short
-  path. The ECO repairs a pin once it comes within 20 ps of its budget by
-  its own figure, which read 23.3 ps above flat timing's on top-47, and
-  flat timing fails a missed budget. The repair keeps the chain's buffers,
-  because `remove_buffers` stopped in the global router on a routed
-  database.
+  path. The ECO takes a slice input once it comes within 20 ps of its
+  budget and spreads the buffers and inverters after its launch register
+  evenly along the path round the slices; the register and its clock stay.
+  Flat timing fails a missed budget. The ECO's figure reads about 23 ps
+  above flat timing's, because it uses the slice's clock budget mean, so it
+  repairs early. The chains keep their buffers, because `remove_buffers`
+  stopped in the global router on a routed database
+  ([runs/top49.rst](runs/top49.rst)).
 - The double-spacing rule on the top's long critical nets more than doubles
   the route stage (2 h 22 min against 1 h 6 min in run F), and every ECO
   route sweeps the whole die, about 40 minutes a pass
@@ -190,8 +188,9 @@ Open and weak points:
   (`make BUILD=...` from another checkout) rebuilds from synthesis.
 - The block has 72 SRAMs against the 64 of the requirements' estimate,
   because five passes bring the placed cell count nearest 175,000 (three to
-  five passes are accepted). The top has 22,045 cells as placed, against the
-  requirements' estimate of 15,000 (specification, section Size).
+  five passes are accepted). The top has 22,045 cells as placed,
+  against the requirements' estimate of 15,000 (specification, section
+  Size).
 - A Liberty view cannot carry hold at an output, derates at its inputs, or
   the top's `set_max_delay -ignore_clock_latency` paths. The view check
   reports these as notes (integration notes, section Clocks).
