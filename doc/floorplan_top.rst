@@ -347,6 +347,11 @@ and ``u_slice6`` on VSS (227.7, 87.5 um). The margins' row ends beside the
 middle channel come close behind, at 6.17 mV on VDD (604.9, 142.3 um) and
 5.77 mV on VSS (1.2, 149.6 um).
 
+Top-50, the head's layout, reads 1.026% on VDD and 0.878% on VSS, both at
+two cells side by side at the west edge beside the middle channel (1.8 to
+2.2, 143.1 to 143.4 um). With the slice's 0.52% the two levels spend 1.54%
+of the 3% a rail (integration notes, section Supply).
+
 The maps show the VDD drop of top-17 and of top-35 at sign-off, from dark
 blue (none) through green to red at the 15.75 mV limit, with magenta above
 it. A slice is drawn in the colour of its own node.
