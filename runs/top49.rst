@@ -236,6 +236,9 @@ own-checks`` passed 4 of 4, and flat timing held every port budget group:
   flat_timing: ok   func SS: clk insertion at most 547.9 ps over 31958 pins (u_slice6/u_store.g_pass[3].u_ram.u_macro/clk), limit 595 ps
   flat_timing: ok   func SS: clk skew 72.6 ps, from u_input.station_data[89]$_DFF_P_/CLK to u_slice6/u_store.g_pass[3].u_ram.u_macro/clk, limit 100 ps
 
+``make check-flat-timing-bad`` on the same build caught all five bad
+cases, the 50 ps ``st_sel`` budget among them.
+
 ``signoff run --record`` passed at both levels:
 
 ::
