@@ -186,9 +186,9 @@ Run                 What it covers                                             F
                     one beat short, extra beats, idle gaps one cycle under
                     and exactly at the limit, every track stopping early,
                     a reread after an idle close, ``CLOSE``, beats with no
-                    capture open, limit minimums, each slice in turn the
-                    last to finish a capture, with the next capture opened
-                    at once
+                    capture open, limit writes of 0 to 16 read back
+                    across the floor of 8, each slice in turn the last to
+                    finish a capture, with the next capture opened at once
 ``feedback``        feedback during the next replay, a partial round ended     R4
                     by a replay, a full round, a replay commanded right after
                     the last beat, a repeated track, an automatic replay,
@@ -430,6 +430,31 @@ Target                          First error on the patched copy
                                 cycles into the write, with ``reg_ack``
                                 15.1 cycles after the fall
 ==============================  ==========================================
+
+The floor of the limit registers
+--------------------------------
+
+``SKEW_LIMIT`` and ``IDLE_LIMIT`` store 8 for a write below 8 and the value
+written otherwise (Interface of the retry combiner, section Registers).
+Step 1 of the skew run writes 3 and 0, then 7, 8, 9, 15 and 16 to each
+limit and reads each back. The values of 9 to 15 differ from the floor only
+in their low three bits, so they read back as written only if the
+comparison with the floor takes every bit of the written value. Two bad
+cases, each a patch of the RTL whose comparison leaves out bit 0 of one
+limit, so that a write of 9 to 15 stores 8, run in CI. On each copy every
+other run passed, and the skew run failed in step 1 only, on the reads of
+9 and 15.
+
+==============================  ==========================================
+Target                          First error on the patched copy
+==============================  ==========================================
+``bench-idle-limit-bad``        ``skew`` step 1, ``read 0x009: got
+                                00000008, expected 00000009``
+``bench-skew-limit-bad``        ``skew`` step 1, ``read 0x008: got
+                                00000008, expected 00000009``
+==============================  ==========================================
+
+Without these reads, the bench passed all eleven runs on both copies.
 
 The repair made the register port slower. A ``COUNT`` read takes 90
 ``clk`` cycles from one request to the next, where it took 79, while a read

@@ -261,7 +261,7 @@ check-floorplan-bad: $(TOP_CHECK_DB) ## the floorplan check catches a bad top fl
 # slice through placement and the top through its floorplan, on the
 # placeholder slice, since the top's placement needs the slice's views.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad held-request-bad acked-request-bad last-beat-bad port-reset-ack-bad late-fields-bad core-reset-write-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad
+CI_STEPS := lock slice-bench top-bench lockstep-bad read-select-bad held-request-bad acked-request-bad last-beat-bad port-reset-ack-bad late-fields-bad core-reset-write-bad idle-limit-bad skew-limit-bad slice-flow top-flow slice-early top-early floorplan floorplan-bad
 ci_log = $(CI_DIR)/$(1).log
 
 .PHONY: ci
@@ -289,7 +289,8 @@ $(CI_DIR)/top-bench.ok:
 	touch $@
 
 $(CI_DIR)/lockstep-bad.ok $(CI_DIR)/read-select-bad.ok $(CI_DIR)/held-request-bad.ok $(CI_DIR)/acked-request-bad.ok \
-$(CI_DIR)/last-beat-bad.ok $(CI_DIR)/port-reset-ack-bad.ok $(CI_DIR)/late-fields-bad.ok $(CI_DIR)/core-reset-write-bad.ok: $(CI_DIR)/%-bad.ok:
+$(CI_DIR)/last-beat-bad.ok $(CI_DIR)/port-reset-ack-bad.ok $(CI_DIR)/late-fields-bad.ok $(CI_DIR)/core-reset-write-bad.ok \
+$(CI_DIR)/idle-limit-bad.ok $(CI_DIR)/skew-limit-bad.ok: $(CI_DIR)/%-bad.ok:
 	$(MAKE) --no-print-directory bench-$*-bad > $(call ci_log,$*-bad) 2>&1
 	touch $@
 

@@ -793,11 +793,18 @@ def run_ready(cases, data):
 def run_skew(cases, data):
     program = Program(cases, "skew")
     rng = random.Random(3)
-    program.step("limit registers")
+    program.step("limit registers, below, at and just above their floor of 8")
     program.write(m.SKEW_LIMIT, 3)
     program.read(m.SKEW_LIMIT)
     program.write(m.IDLE_LIMIT, 0)
     program.read(m.IDLE_LIMIT)
+    # Values of 9 to 15 read back as written only if the comparison with the
+    # floor uses every bit of the written value.
+    for value in (7, 8, 9, 15, 16):
+        program.write(m.SKEW_LIMIT, value)
+        program.read(m.SKEW_LIMIT)
+        program.write(m.IDLE_LIMIT, value)
+        program.read(m.IDLE_LIMIT)
     program.write(m.SKEW_LIMIT, 20)
     program.write(m.IDLE_LIMIT, 1024)
 

@@ -71,13 +71,17 @@ bench-lockstep-bad bench-read-select-bad: bench-%-bad:
 # the request is synchronized, before their 5 ns budget (handshake step 15).
 # core-reset-write: a write performed just before a core reset and not yet
 # acknowledged is wiped and not repeated (handshake step 16).
+# idle-limit, skew-limit: the floor of 8 compares bits 15 (11) to 1 of the
+# written value, so a write of 9 to 15 stores 8 (skew step 1).
 BENCH_BAD_STEP_held-request := handshake step 12
 BENCH_BAD_STEP_acked-request := handshake step 13
 BENCH_BAD_STEP_last-beat := weights step 6
 BENCH_BAD_STEP_port-reset-ack := handshake step 14
 BENCH_BAD_STEP_late-fields := handshake step 15
 BENCH_BAD_STEP_core-reset-write := handshake step 16
-BENCH_BAD_STEPS := held-request acked-request last-beat port-reset-ack late-fields core-reset-write
+BENCH_BAD_STEP_idle-limit := skew step 1
+BENCH_BAD_STEP_skew-limit := skew step 1
+BENCH_BAD_STEPS := held-request acked-request last-beat port-reset-ack late-fields core-reset-write idle-limit skew-limit
 .PHONY: $(foreach case,$(BENCH_BAD_STEPS),bench-$(case)-bad)
 $(foreach case,$(BENCH_BAD_STEPS),bench-$(case)-bad): bench-%-bad:
 	$(bench_bad_copy)

@@ -82,7 +82,7 @@ those figures are estimates. A target that is not met says "missed".
 | replay throughput (`bench_replay_cycles`) | 256 cycles | 256 | bench `workload` |
 | store read address to output port | at most 28 cycles | 18 | specification, Replay latency |
 | register request to first beat | at most 40 cycles | 31 | bench `workload`, `ready` |
-| bench | every run passes | 11 of 11, with `weights` step 6 and `handshake` steps 12 to 16 | `make bench` |
+| bench | every run passes | 11 of 11, with `weights` step 6, `handshake` steps 12 to 16 and the limit floor reads of `skew` step 1 | `make bench` |
 | coverage | 90% lines and branches | lines 100%, branches 97.9% (top); 100%, 100% (slice) | `signoff run`, top-50 and slice-35 |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top); 29 of 30, 17 of 20 (slice) | `signoff run`, top-50 and slice-35 |
 | protocol models | pass, under 5 minutes each | pass, 2 s each | `make model` |
@@ -207,7 +207,8 @@ every result and can be a link to a cache folder.
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, the bench with coverage and mutants at both levels, the
 bad cases of the lockstep and read pointer assertions, of steps 12 to 16 of
-the handshake run and of step 6 of the weights run, the slice's flow through placement with its
+the handshake run, of step 6 of the weights run and of the two limit
+registers' floor in step 1 of the skew run, the slice's flow through placement with its
 checks, the top through its floorplan, `signoff run --early` at both levels
 and the floorplan check with its bad case.
 
@@ -221,7 +222,7 @@ and the floorplan check with its bad case.
 | `make check-floorplan` | the floorplan and scan targets on both levels |
 | `make slice-final`, `make top-final` | each level to GDS and its hand-off views |
 | `make top-eco` | the top's ECO on its routed database, in two rounds |
-| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad`, `make bench-acked-request-bad`, `make bench-port-reset-ack-bad`, `make bench-late-fields-bad`, `make bench-core-reset-write-bad`, `make bench-last-beat-bad` | the bench fails on each assertion of `src_top`, in steps 12 to 16 of the handshake run and in step 6 of the weights run, each on its own patched copy of the RTL |
+| `make bench-lockstep-bad`, `make bench-read-select-bad`, `make bench-held-request-bad`, `make bench-acked-request-bad`, `make bench-port-reset-ack-bad`, `make bench-late-fields-bad`, `make bench-core-reset-write-bad`, `make bench-last-beat-bad`, `make bench-idle-limit-bad`, `make bench-skew-limit-bad` | the bench fails on each assertion of `src_top`, in steps 12 to 16 of the handshake run, in step 6 of the weights run and in step 1 of the skew run, each on its own patched copy of the RTL |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts, and their bad cases |
 | `make flat-reports`, `make handoff` | flat timing reports of the assembled block, and the hand-off folder with its manifest and the check of every Liberty view against the timer |
 | `make check-views-bad` | the view check fails on a slice view with a bad clock tree arc and a bad setup constraint |
